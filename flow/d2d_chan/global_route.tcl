@@ -17,8 +17,10 @@ report_slacks 5_2_global_route_before $corners
 # repair on routed parasitics with both corners loaded; the router updates the changed nets. In the
 # first routed run, extraction read the fabric outputs 7 ps worse and fast-corner hold 5 ps worse
 # than this estimate, and three nets over Liberty's slew limit (390 ps at SS and 415 ps at FF
-# against 320) that placement's repair had passed; the margins below cover that
-set slew_margin 10  ;# percent below Liberty's limits, as in placement
+# against 320) that placement's repair had passed. In run R6, with a 10% margin here, one net of
+# d2d_lane_steer (a BUFx10 driving 80 pins) came out of extraction at 324.6 ps at FF, 12.7% over
+# what this repair had left, so the slew margin is 20%
+set slew_margin 20  ;# percent below Liberty's limits
 set cap_margin 10
 set setup_margin 15.0
 set hold_margin 10.0

@@ -26,11 +26,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the M5 straps pass over the macros, which block only M1-M4, and drop onto their M4 supply pins
+# the M5 straps pass over the macros, which block only M1-M4, and drop onto their M4 supply pins.
+# At the core grid's 5.4 um pitch one pair crossed each 8.36 um macro, and run R6 read 1.64% of
+# static drop at the macros against the 1% limit, all of it at their own nodes (9.2 mW each, the
+# rows beside them 0.56%). The macro grid adds a pair every 1.08 um: with only the macros drawing
+# current, an OpenROAD estimate on R6's layout fell from 4.25 to 1.32 mV at the worst macro.
 set macro_halo 1.08
+set macro_strap_pitch 1.08
 define_pdn_grid -name replay -voltage_domains CORE -macro -cells $macro_name \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid replay -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_strap_pitch -offset $m5_offset
 add_pdn_connect -grid replay -layers {M4 M5}
+add_pdn_connect -grid replay -layers {M5 M6}
 
 pdngen
 
