@@ -3,7 +3,8 @@
 # (the Makefile's patched copy of the RTL) is the netlist that signoff/d2d_chan_b.toml proves it
 # against, with the modules that the patch leaves alone taken from revision A's synthesis
 eco_build ?= build/d2d_chan_eco
-eco_start ?= build/d2d_chan/6_final.odb
+# the partition after its fix stage; the script times it on the SPEF of the same root name beside it
+eco_start ?= build/d2d_chan/6_3_final.odb
 # detailed routing peaks near 19 GB, so four threads rather than the flow's eight
 eco_threads ?= 4
 eco_start_synth ?= $(dir $(eco_start))1_synth.v

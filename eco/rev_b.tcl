@@ -165,14 +165,8 @@ for {set bit 0} {$bit < 7} {incr bit} {
   dict set ports rx_ack\[$bit\] [find_net rx_ack\[$bit\]]
   dict set ports next_q\[$bit\] [find_net next_seq\[$bit\]]
 }
-for {set bit 1} {$bit < 7} {incr bit} {
-  dict set ports window\[$bit\] [find_net window\[$bit\]]
-}
+dict set ports window_6 [find_net window\[6\]]
 foreach {port net driver} {
-  next_read_0_n u_retry/_287_ u_retry/_650_
-  read_carry_4_n u_retry/_267_ u_retry/_626_
-  next_read_5_n u_retry/_262_ u_retry/_620_
-  next_read_6 u_retry/_396_ u_retry/_795_
   next_less_one_1_n u_retry/_404_ u_retry/_803_
   next_less_one_3_n u_retry/_390_ u_retry/_789_
   next_less_one_6_n u_retry/_402_ u_retry/_801_
@@ -181,6 +175,9 @@ foreach {port net driver} {
   rewind_n u_retry/_256_ u_retry/_614_
   restart_nak_n u_retry/_230_ u_retry/_588_
   clear_n u_retry/_291_ u_retry/_655_
+  window_ones u_retry/_408_ u_retry/_807_
+  accept_replay_a[0] u_retry/_377_ u_retry/_776_
+  accept_replay_a[1] u_retry/_407_ u_retry/_806_
   run count_en u_link_ctrl/_05273_
   seq_clear inc_dropped u_link_ctrl/_05388_
   serve_pending u_ring_seg/_1300_ u_ring_seg/_3481_
@@ -190,12 +187,11 @@ foreach {port net driver} {
 } {
   dict set ports $port [find_synthesis_net $net $driver]
 }
-for {set bit 0} {$bit < 4} {incr bit} {
+for {set bit 0} {$bit < 7} {incr bit} {
   dict set ports read_q_n\[$bit\] [flop_qn u_retry/replay_seq\[$bit\]]
 }
 foreach {port flop} {
   read_valid_q_n u_retry/replay_valid
-  read_q_4_n u_retry/replay_seq[4]
   replay_q_n u_retry/replay_active
   serve_state_2_n u_ring_seg/serve_q[2]
   head_write_n u_ring_seg/queue_write_q[0]
@@ -234,15 +230,11 @@ for {set bit 0} {$bit < 6} {incr bit} {
   dict set ports read_addr\[$bit\] $new
   lappend changed_nets $old $new
 }
-foreach {port net} {read_now rd_en accept_hold accept_hold} {
-  lassign [take_over_net $net] old new
-  if {$port eq "read_now"} {
-    keep_retry_loads $new $old
-  }
-  dict set ports ${port}_a $old
-  dict set ports $port $new
-  lappend changed_nets $old $new
-}
+lassign [take_over_net rd_en] old new
+keep_retry_loads $new $old
+dict set ports read_now_a $old
+dict set ports read_now $new
+lappend changed_nets $old $new
 for {set bit 0} {$bit < 7} {incr bit} {
   lassign [take_over_d u_retry/replay_seq\[$bit\]] old new
   dict set ports read_q_d_a\[$bit\] $old
@@ -294,12 +286,31 @@ foreach iterm [$tied getITerms] {
   odb::dbNet_destroy $tie_net
 }
 
+# revision A's accept_hold is one OR4, whose two replay terms arrive late; the patch drives the net
+# from the OR4's inputs in its place, so that those terms pass one gate, and the OR4 goes
+set accept_net [find_synthesis_net accept_hold u_retry/_808_]
+foreach iterm [$accept_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set accept_or [$iterm getInst]
+  }
+}
+foreach iterm [$accept_or getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend changed_nets [$iterm getNet]
+  }
+}
+lappend removed_cells [$accept_or getName]
+odb::dbInst_destroy $accept_or
+dict set ports accept_hold $accept_net
+lappend changed_nets $accept_net
+
 # the patch's cells from its mapped netlist, with its internal wires as new nets
 set channel [open $patch_netlist]
 set netlist [read $channel]
 close $channel
+# a cell of a generate loop comes as an escaped name, such as \g_read_addr[0].u_select
 proc patch_name {name} {
-  return rev_b_[string trim $name _]
+  return rev_b_[string trim [string map {\\ {} [ _ ] {} . _} $name] _]
 }
 set new_cells {}
 foreach {match master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_L)\s+(\S+)\s*\(([^;]*)\);} $netlist] {
@@ -325,62 +336,62 @@ foreach entry $new_flops {
 puts "patch: [llength $new_cells] cells, [llength $removed_cells] removed"
 
 # first place: the mean of the cells each new cell connects to, repeated so that cells fed only by
-# new cells follow their neighbours; cells beside d2d_retry stay in the floorplan's ECO region
-lassign [[odb::dbStringProperty_find $block eco_region] getValue] region_x1 region_y1 region_x2 region_y2
-set region [list [dbu $region_x1] [dbu $region_y1] [dbu $region_x2] [dbu $region_y2]]
-set centre [list [expr {([lindex $region 0] + [lindex $region 2]) / 2}] [expr {([lindex $region 1] + [lindex $region 3]) / 2}]]
+# new cells follow their neighbours, from the mean of all the patch's neighbours. The floorplan's
+# eco_region is not used: in run R6 the placer put d2d_retry's loop 20 to 30 um west of it, with
+# about half of the sites there free, and cells held in the region lengthened the loop by its wires.
+set placement_rounds 8
+set wide_net 16  ;# pins; a reset or a select spread over the partition says nothing about the place
 set is_new {}
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
-  $inst setLocation {*}$centre
 }
-proc in_retry {inst} {
+proc neighbour_places {inst} {
+  set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::wide_net} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[string match u_retry/* [[$other getInst] getName]] || [string match u_replay_buf/* [[$other getInst] getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set placement_rounds 4
-set wide_net 16  ;# pins; a reset or a select spread over the partition says nothing about the place
-for {set round 0} {$round < $placement_rounds} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net} {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} {
         continue
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} {
-          continue
-        }
-        lassign [$neighbour getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
+      lappend places [list [dict exists $::is_new [$neighbour getName]] {*}[$neighbour getLocation]]
     }
-    if {$count == 0} {
+  }
+  return $places
+}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst $new_cells {
+  foreach place [neighbour_places $inst] {
+    lassign $place new x y
+    if {!$new} {
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+}
+foreach inst $new_cells {
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+for {set round 0} {$round < $placement_rounds} {incr round} {
+  foreach inst $new_cells {
+    set places [neighbour_places $inst]
+    if {[llength $places] == 0} {
       continue
     }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    if {[in_retry $inst]} {
-      set x [expr {min(max($x, [lindex $region 0]), [lindex $region 2])}]
-      set y [expr {min(max($y, [lindex $region 1]), [lindex $region 3])}]
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      lassign $place new x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    $inst setLocation $x $y
+    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
   }
 }
 
@@ -393,17 +404,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# only the new cells move: every other cell is locked while the legalizer runs
+# only the new cells move: every other cell is locked while the legalizer runs. New cells keep two
+# sites from their neighbours, as in the partition's fix stage, because a cell that abutted a scan
+# flop there left the flop's SE pin without an access point (DRT-1231).
+set padding_sites 2
 proc legalize_new_cells {} {
   set statuses {}
+  set names {}
   foreach inst [$::block getInsts] {
     if {[dict exists $::start_cells [$inst getName]]} {
       dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     } else {
       $inst setPlacementStatus PLACED
+      lappend names [$inst getName]
     }
   }
+  set_placement_padding -instances [get_cells $names] -left $::padding_sites -right $::padding_sites
   detailed_placement
   dict for {name status} $statuses {
     [$::block findInst $name] setPlacementStatus $status
@@ -412,9 +429,9 @@ proc legalize_new_cells {} {
 legalize_new_cells
 
 # sizes of the new cells, and buffers on nets that only new cells read: the resizer may not touch
-# a start cell, nor a net with a start cell among its loads, while the loop into raddr_in is held to
-# the margin that revision A keeps
-set replay_margin 120.0  ;# revision A keeps 120 ps on the loop (specification, Go-back-N: transmitter)
+# a start cell, nor a net with a start cell among its loads. Revision B's loop into raddr_in needs
+# only to close in one cycle, and its margin is the one that the whole partition gets here.
+set repair_margin 20.0  ;# ps lost from placement to global-route parasitics in run R3
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] || [$inst getName] eq "rev_b_u_restart"} {
     $inst setDoNotTouch 1
@@ -433,11 +450,8 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-set read_clocks [get_pins u_replay_buf/u_ram*/rclk]
-set_clock_uncertainty -setup [expr {$setup_uncertainty + $replay_margin}] $read_clocks
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap \
-  -skip_crit_vt_swap
-unset_clock_uncertainty -setup -hold $read_clocks
+repair_timing -setup -setup_margin $repair_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_vt_swap -skip_crit_vt_swap
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -667,7 +681,40 @@ if {$routed} {
   }
   global_route -end_incremental
   if {$detail_route} {
-    detailed_route -verbose 1 -output_drc $report_dir/${result_name}_route_drc.rpt
+    # the router can stop with DRT-1231 on a pin of a cell that nothing touched (closing notes of
+    # the sign-off tool, ECOs); the nets of the pins that it names lose their wires and the router
+    # starts again
+    set route_attempts 4  ;# each attempt runs the router's first pass again
+    for {set attempt 1} {1} {incr attempt} {
+      set attempt_log $report_dir/${result_name}_route_attempt_$attempt.log
+      if {![catch {tee -file $attempt_log [list detailed_route -verbose 1 -output_drc $report_dir/${result_name}_route_drc.rpt]} message]} {
+        break
+      }
+      if {$attempt == $route_attempts || ![string match *DRT-1231* $message] || ![file exists $attempt_log]} {
+        error "detailed route failed on attempt $attempt: $message"
+      }
+      set channel [open $attempt_log]
+      set text [read $channel]
+      close $channel
+      set cleared 0
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+          error "DRT-1231 names $pin, which is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set rerouted [$net getName] $net
+          incr cleared
+        }
+      }
+      puts "detailed route attempt $attempt stopped on DRT-1231; $cleared nets lose their wires"
+      if {!$cleared} {
+        error "detailed route stopped on DRT-1231 and no named net had a wire left to remove"
+      }
+    }
   }
 }
 check_placement -verbose

@@ -2,13 +2,8 @@ module rev_b_patch (
   // read pointer and window of d2d_retry, from revision A's nets
   input  [6:0] rx_ack,
   input  [6:0] next_q,
-  input  [3:0] read_q_n,
+  input  [6:0] read_q_n,
   input        read_valid_q_n,
-  input        next_read_0_n,
-  input        read_carry_4_n,
-  input        read_q_4_n,
-  input        next_read_5_n,
-  input        next_read_6,
   input        next_less_one_1_n,
   input        next_less_one_3_n,
   input        next_less_one_6_n,
@@ -17,7 +12,8 @@ module rev_b_patch (
   input        rewind_n,
   input        restart_nak_n,
   input        clear_n,
-  input  [6:1] window,
+  input        window_6,
+  input        window_ones,
   input        run,
   input        seq_clear,
   input        replay_q_n,
@@ -28,7 +24,7 @@ module rev_b_patch (
   input        read_now_a,
   input        read_valid_d_a,
   input        replay_d_a,
-  input        accept_hold_a,
+  input  [1:0] accept_replay_a,
 
   // revision B's values
   output [5:0] read_addr,
@@ -58,35 +54,43 @@ module rev_b_patch (
   output       sync_d
 );
 
-  wire [6:0] next_read;
+  wire [6:0] read_q;
+  wire       read_valid;
   wire [6:0] next_less_one;
-  wire [3:0] read_low;
   wire       ack_at_next;
   wire       window_high;
 
-  // revision A has no net for bits 1 to 3 of next_read, bits 2, 4 and 5 of next_q - 1,
-  // rx_ack == next_q or outstanding >= 62, so the patch forms them from registers and nets it has
-  assign read_low = ~read_q_n + {3'd0, ~read_valid_q_n};
-  assign next_read = {next_read_6, ~next_read_5_n, read_q_4_n ^ read_carry_4_n, read_low[3:1],
-                      ~next_read_0_n};
+  // revision A has no net for bits 2, 4 and 5 of next_q - 1 or rx_ack == next_q, so the patch
+  // forms them from registers and nets it has; window_ones is revision A's AND of window[5:1]
+  assign read_q = ~read_q_n;
+  assign read_valid = ~read_valid_q_n;
   assign next_less_one = {~next_less_one_6_n, next_q[5] ^ ~|next_q[4:0], next_q[4] ^ ~|next_q[3:0],
                           ~next_less_one_3_n, next_q[2] ^ ~|next_q[1:0], ~next_less_one_1_n, ~next_q[0]};
   assign ack_at_next = rx_ack == next_q;
-  assign window_high = window[6] | &window[5:1];
+  assign window_high = window_6 | window_ones;
+
+  // next_read is read_q + read_valid, and rx_ack past it lies in the cyclic interval
+  // (next_read, next_q]. With read_valid, that interval is (read_q, next_q] less read_q + 1, or
+  // every value but read_q + 1 when read_q is next_q, so the patch compares only registers and
+  // revision A's carry chain sits in none of its paths.
+  wire wraps;
+  wire past;
+  wire ack_past_read_q;
+  wire ack_past_read;
+
+  assign wraps = read_q > next_q;
+  assign past = rx_ack > read_q;
+  assign ack_past_read_q = wraps ? past | ack_to_next : past & ack_to_next;
+  assign ack_past_read = (ack_past_read_q | read_valid & read_q == next_q) & (~read_valid | rx_ack != read_q + 7'd1);
 
   // ack-skip
-  wire read_wraps;
-  wire ack_past_read;
   wire skip;
   wire skip_all;
   wire restart;
   wire jump;
+  wire keep;
   wire jump_clear;
-  wire [6:0] skip_read;
   wire hold;
-
-  assign read_wraps = next_read > next_q;
-  assign ack_past_read = read_wraps ? rx_ack > next_read | ack_to_next : rx_ack > next_read & ack_to_next;
 
   // a copy of revision A's restart gate, one small load on its inputs, so that the patch does not
   // slow the original
@@ -96,37 +100,93 @@ module rev_b_patch (
     .Y(restart)
   );
 
-  assign skip = ~sync_q_n & ~replay_q_n & ~ack_valid_n & ack_past_read;
+  // ack_valid and restart come late from d2d_retry, so they meet the rest only in the gates of
+  // skip, jump and keep, which the mapping cannot fold back into the compares
+  wire skip_ready_n;
+
+  assign skip_ready_n = ~(~sync_q_n & ~replay_q_n & ack_past_read);
+
+  NOR2x1_ASAP7_75t_L u_skip (
+    .A(ack_valid_n),
+    .B(skip_ready_n),
+    .Y(skip)
+  );
+
+  NOR3x1_ASAP7_75t_L u_jump (
+    .A(ack_valid_n),
+    .B(skip_ready_n),
+    .C(restart),
+    .Y(jump)
+  );
+
+  OR3x1_ASAP7_75t_L u_keep (
+    .A(ack_valid_n),
+    .B(skip_ready_n),
+    .C(restart),
+    .Y(keep)
+  );
+
   assign skip_all = skip & ack_at_next;
-  assign jump = skip & ~restart;
   assign jump_clear = jump & clear_n;
 
   // a jump without a restart keeps the replay unless it reads the last flit or skips them all
   assign hold = run & ~seq_clear & ~skip_all & ~(read_now & rx_ack == next_less_one);
 
-  // without a restart revision A reads next_read, so the late restart selects only in the last gate
-  assign skip_read = skip ? rx_ack : next_read;
-  assign read_addr = restart ? read_addr_a : skip_read[5:0];
-  assign read_q_d = restart ? read_q_d_a : {7{clear_n}} & skip_read;
+  // revision A's read address and next read pointer differ from revision B's only on a jump, so
+  // each passes one gate of the patch, whose other inputs are ready before it
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin : g_read_addr
+      AO22x2_ASAP7_75t_L u_select (
+        .A1(read_addr_a[bit_index]),
+        .A2(keep),
+        .B1(rx_ack[bit_index]),
+        .B2(jump),
+        .Y(read_addr[bit_index])
+      );
+    end
+    for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin : g_read_q_d
+      AO22x1_ASAP7_75t_L u_select (
+        .A1(read_q_d_a[bit_index]),
+        .A2(keep),
+        .B1(rx_ack[bit_index]),
+        .B2(jump_clear),
+        .Y(read_q_d[bit_index])
+      );
+    end
+  endgenerate
 
   // d2d_retry's own logic reads revision A's read_now, which differs only when all flits are
   // skipped, and a restart then keeps the replay
+  wire replay_keep;
+  wire replay_set;
+
   assign read_now = read_now_a & ~skip_all;
   assign read_valid_d = read_valid_d_a & ~skip_all;
-  assign replay_d = jump_clear ? hold : skip_all ? clear_n & run : replay_d_a;
+  assign replay_keep = ~jump_clear & ~skip_all;
+  assign replay_set = jump_clear ? hold : skip_all & clear_n & run;
 
-  // accept_hold_a arrives late from d2d_retry's window logic, so it passes one gate, and the
-  // patch's own terms come in beside it
+  AO21x1_ASAP7_75t_L u_replay (
+    .A1(replay_d_a),
+    .A2(replay_keep),
+    .B(replay_set),
+    .Y(replay_d)
+  );
+
+  // revision A's accept_hold is one OR4 of window[6], window_ones and two terms of replay_d, which
+  // arrive late. The patch takes the OR4's place, so that those terms pass one gate.
   wire accept_keep;
-  wire accept_skip;
+  wire accept_set;
 
   assign accept_keep = ~(jump | skip_all);
-  assign accept_skip = ~accept_keep & ((jump ? hold : run & ~seq_clear) | window_high);
+  assign accept_set = window_high | ~accept_keep & (jump ? hold : run & ~seq_clear);
 
-  AO21x2_ASAP7_75t_L u_accept_hold (
-    .A1(accept_hold_a),
+  AO221x1_ASAP7_75t_L u_accept_hold (
+    .A1(accept_replay_a[0]),
     .A2(accept_keep),
-    .B(accept_skip),
+    .B1(accept_replay_a[1]),
+    .B2(accept_keep),
+    .C(accept_set),
     .Y(accept_hold)
   );
 

@@ -7,7 +7,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [vars]
 build = "build/d2d_chan_eco"     # eco/eco.mk's eco_build; another folder with -D build=FOLDER
-start = "build/d2d_chan/6_final.odb"  # revision A's routed partition, which the ECO starts from
+start = "build/d2d_chan/6_3_final.odb"  # revision A after its fix stage, which the ECO starts from (eco/eco.mk's eco_start)
 
 [files]
 synth = "$build/1_synth.v"       # revision B's synthesis merged with revision A's (eco/rev_b_netlist.tcl)
@@ -21,8 +21,9 @@ except = [
   "u_ring_seg/ack_skip_en_q*",
   "u_ring_seg/u_ack_skip_sync/*",
   "u_ring_seg/_5527_*",
+  "u_retry/_808_",
 ]
-reason = "the three registers of revision B join existing clock leaves; revision A's tie of ack_skip_en and its buffer are swept"
+reason = "the three registers of revision B join existing clock leaves; revision A's tie of ack_skip_en and its buffer are swept, and the patch's gate takes the place of revision A's OR4 of accept_hold"
 
 [[goal]]                         # the ECO adds at most 150 cells (requirements, the ECO)
 figure = "cells_added"
