@@ -20,6 +20,7 @@
     "rtl/d2d_ring_node.v",
     "rtl/d2d_repair_mgr.v",
     "rtl/d2d_err_log.v",
+    "rtl/d2d_clk_mon.v",
     "rtl/d2d_top.v"
   ],
   "inc": [],

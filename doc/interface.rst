@@ -443,6 +443,12 @@ Registers of ``d2d_top``
      - RO
      - 0
      - bit c: channel c has used the spare of at least one group
+   * - 0x006
+     - LINK_CLK
+     - RO
+     - 0
+     - 0 ``active``: the ``clk_link`` count changed in the last 4 ``clk_ring`` cycles
+       (specification, Top units)
    * - 0x100 + 8e + w
      - LOG entry e (0 to 31), word w (0 to 4)
      - RO

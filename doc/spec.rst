@@ -47,12 +47,14 @@ Clocks, resets and modes
      - ring stops, ring-side register holding, error-log time stamp
 
 The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer
-(``d2d_sync``), either on a single-bit level or on the request and acknowledge of a four-phase
-handshake that carries a multi-bit value held stable for its whole duration.
+(``d2d_sync``), either on a single-bit level, on each bit of a Gray count of which one bit changes
+at a time (the top's link clock monitor, Top units), or on the request and acknowledge of a
+four-phase handshake that carries a multi-bit value held stable for its whole duration.
 
 ``rst_n`` is active low and asynchronous. Each level synchronizes it into each clock domain
 with a ``d2d_reset_sync`` (two ``DFFASRHQNx1`` flops, asynchronous assertion, release two edges
-after ``rst_n`` rises). All other flops reset synchronously from the synchronized reset. The
+after ``rst_n`` rises). At the top, the ``clk_link`` synchronizer resets only the link clock
+monitor's count. All other flops reset synchronously from the synchronized reset. The
 minimum ``rst_n`` low time is 40 ns (four ``clk_ring`` periods) with both clocks running. This
 covers the ring domain's synchronizer and one complete clear of every handshake: both ends of a
 handshake are in reset together, so no half-finished transfer survives.
@@ -449,6 +451,30 @@ the maps to 18. For a BOND_THRESHOLD event on a bond that carries lanes, when
 channel is in flight, it writes the channel's ``REPAIR_REQ`` with that group and bond. The request
 is logged as REPAIR_START. A channel's repair is in flight until its REPAIR_DONE or REPAIR_FAILED
 event with the direction bit clear; every request ends in one of them.
+
+``d2d_clk_mon`` shows whether ``clk_link`` runs, in ``LINK_CLK.active``. In ``clk_link`` it
+keeps a 4-bit Gray count that advances by one on every edge and is reset by the top's own
+``d2d_reset_sync`` in ``clk_link``. Each bit of the count crosses to ``clk_ring`` through its own
+``d2d_sync``. One bit changes at a time, so a sample is the count before or after that bit's
+change, never a mix of two counts. In every ``clk_ring`` cycle the monitor compares the
+synchronized count with the sample of the cycle before. ``active`` is 1 when the two differed in
+one of the last N = 4 ``clk_ring`` cycles, and 0 after reset.
+
+N follows from the clock ratio. In ``func``, 1.125 GHz / 100 MHz = 11.25 ``clk_link`` cycles pass
+in one ``clk_ring`` cycle, so two samples lie 10 to 13 counts apart (11 or 12, and one more or
+less when a sample meets a change): every sample differs from the one before. N = 4 leaves three
+samples of margin. In ``shift`` both clocks run at 100 MHz, and a sample that meets a change can
+read as the one before, but never two in a row. A ``clk_link`` whose frequency is a whole
+multiple of 16 times that of ``clk_ring`` (1.6 GHz, for example) moves the count by whole turns
+between samples and reads as stopped; a frequency close to such a multiple can read 0 at times.
+
+Edge 1 is the first rising ``clk_ring`` edge after a ``clk_link`` edge, which takes the new count
+into the first synchronizer stage; when that stage resolves to the old value, every edge below
+comes one later. Counted from the last ``clk_link`` edge before a stop, ``active`` is still 1 after edge 6 and 0
+from edge 7. Counted from the first ``clk_link`` edge after a restart, it is 1 from edge 3. A ring
+READ returns the value held before the edge at which its W2 word arrives. With ``clk_link``
+stopped through a reset, the count keeps its value until the clock restarts, and its return to 0
+then is a change like any other.
 
 ``d2d_err_log`` holds 32 entries in flops: valid, kind, channel, direction, group, bond, count
 and a 32-bit time stamp (``clk_ring`` cycles since reset). New entries fill the lowest free

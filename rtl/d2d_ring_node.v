@@ -34,7 +34,8 @@ module d2d_ring_node #(
   input         [15:0] log_read_data,
   input         [5:0]  log_count,
   input         [15:0] log_lost,
-  input   [NUM_CH-1:0] spare_used
+  input   [NUM_CH-1:0] spare_used,
+  input                link_clk_active
 );
 
   localparam [1:0] TYPE_WRITE = 2'd1;
@@ -47,6 +48,7 @@ module d2d_ring_node #(
   localparam [15:0] ADDR_LOG_LOST = 16'h003;
   localparam [15:0] ADDR_LOG_CLEAR = 16'h004;
   localparam [15:0] ADDR_SPARE_USED = 16'h005;
+  localparam [15:0] ADDR_LINK_CLK = 16'h006;
   localparam [7:0] LOG_PAGE = 8'h01;
   localparam [7:0] TOP_ID = NUM_CH[7:0];
   localparam [7:0] LAST_CHANNEL = TOP_ID - 8'd1;
@@ -110,6 +112,7 @@ module d2d_ring_node #(
         ADDR_LOG_LOST: register_value = log_lost;
         ADDR_LOG_CLEAR: register_value = 16'h0000;
         ADDR_SPARE_USED: register_value[NUM_CH-1:0] = spare_used;
+        ADDR_LINK_CLK: register_value[0] = link_clk_active;
         default: register_hit = 1'b0;
       endcase
     end

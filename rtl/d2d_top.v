@@ -35,11 +35,29 @@ module d2d_top #(
 );
 
   wire rst_ring;
+  wire rst_link;
 
   d2d_reset_sync u_reset_ring (
     .clk(clk_ring),
     .rst_n(rst_n),
     .rst(rst_ring)
+  );
+
+  d2d_reset_sync u_reset_link (
+    .clk(clk_link),
+    .rst_n(rst_n),
+    .rst(rst_link)
+  );
+
+  // link clock activity for LINK_CLK
+  wire link_clk_active;
+
+  d2d_clk_mon u_clk_mon (
+    .clk_link(clk_link),
+    .rst_link(rst_link),
+    .clk_ring(clk_ring),
+    .rst_ring(rst_ring),
+    .active(link_clk_active)
   );
 
   // node to repair manager and error log
@@ -100,7 +118,8 @@ module d2d_top #(
     .log_read_data(log_read_data),
     .log_count(log_count),
     .log_lost(log_lost),
-    .spare_used(spare_used)
+    .spare_used(spare_used),
+    .link_clk_active(link_clk_active)
   );
 
   d2d_repair_mgr #(

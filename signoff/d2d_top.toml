@@ -76,12 +76,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by the flow; both enables are 0 in func"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch in chain 18 where it passes from the top's clk_link flops to its clk_ring flops (flow/d2d_top/scan.tcl)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_ring.u_first", "u_reset_ring.u_second"]
 modes = ["func"]
 reason = "asynchronous reset into the top's d2d_reset_sync in clk_ring (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_link.u_first", "u_reset_link.u_second"]
+modes = ["func"]
+reason = "asynchronous reset into the top's d2d_reset_sync in clk_link, which resets only the link clock monitor's count (specification, Clocks, resets and modes)"
+
+[[crossing]]                     # the link clock monitor, one d2d_sync per bit
+scheme = "synchroniser"
+from = ["u_clk_mon.gray_q"]
+reason = "4-bit Gray count in clk_link, one bit changes on each edge, so a clk_ring sample is the count before or after that change (specification, Top units)"
 
 [[crossing]]
 scheme = "other"

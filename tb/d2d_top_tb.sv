@@ -10,6 +10,7 @@ module d2d_top_tb;
   localparam logic [15:0] LOG_LOST = 16'h003;
   localparam logic [15:0] LOG_CLEAR = 16'h004;
   localparam logic [15:0] SPARE_USED = 16'h005;
+  localparam logic [15:0] LINK_CLK = 16'h006;
   localparam logic [15:0] LOG_ENTRY0 = 16'h100;
 
   // registers of each d2d_chan
@@ -58,6 +59,8 @@ module d2d_top_tb;
   localparam int STEER_CH = 1;
   localparam int REJECT_CH = 0;
   localparam int RETRY_CH = NUM_CH - 2;
+  localparam int CHARGE_CH = 4;
+  localparam int CHARGE_BOND = 19 * 4 + 14;
 
   // the retried request's first attempt samples from 128 to 640 cycles after the request lands, about 150 cycles
   // after the flips start; its second attempt samples from 770 (specification, Training and map change)
@@ -267,6 +270,61 @@ module d2d_top_tb;
       end
   end
 
+  // link start at the pins (specification, Link start): a START of the block that leaves HEARD_CYCLES or more after a
+  // CRC-good START of the peer reached phy_rx_lane, with no new start number of the block between, carries heard = 1
+  localparam int HEARD_CYCLES = 16;
+  int           heard_wait [NUM_CH];
+  int           block_epoch [NUM_CH];
+  int           heard_checks;
+
+  initial begin
+    heard_checks = 0;
+    for (int c = 0; c < NUM_CH; c++) begin
+      heard_wait[c] = -1;
+      block_epoch[c] = -1;
+    end
+  end
+
+  // a reset restarts the block's start numbers, also while clk_link is stopped
+  always @(negedge rst_n)
+    for (int c = 0; c < NUM_CH; c++) begin
+      heard_wait[c] = -1;
+      block_epoch[c] = -1;
+    end
+
+  function automatic logic is_start(input logic [287:0] flit);
+    return crc_good(flit) && flit[257:256] == KIND_CTRL && flit[255:248] == OP_START;
+  endfunction
+
+  always @(negedge clk_link) begin
+    logic [287:0] out_flit;
+    logic [287:0] in_flit;
+    for (int c = 0; c < NUM_CH; c++) begin
+      out_flit = restore(phy_tx_lane[304 * c +: 304], DEFAULT_MAPS);
+      in_flit = restore(phy_rx_lane[304 * c +: 304], DEFAULT_MAPS);
+      if (!rst_n) begin
+        heard_wait[c] = -1;
+        block_epoch[c] = -1;
+      end else begin
+        if (is_start(out_flit) && !out_flit[240 + FLAG_REPLY]) begin
+          if (int'(start_epoch(out_flit)) != block_epoch[c]) begin
+            block_epoch[c] = int'(start_epoch(out_flit));
+            heard_wait[c] = -1;
+          end else if (heard_wait[c] >= HEARD_CYCLES) begin
+            check(out_flit[240 + FLAG_HEARD],
+                  $sformatf("channel %0d sent START %0d with heard = 0, %0d cycles after a START of the peer came",
+                            c, block_epoch[c], heard_wait[c]));
+            heard_checks++;
+          end
+        end
+        if (heard_wait[c] >= 0)
+          heard_wait[c]++;
+        if (is_start(in_flit) && heard_wait[c] < 0)
+          heard_wait[c] = 0;
+      end
+    end
+  end
+
   task automatic check(input logic condition, input string text);
     if (!condition) begin
       $display("MISMATCH %0t: %s", $time, text);
@@ -365,6 +423,7 @@ module d2d_top_tb;
     #(RESET_NS + 20.0);
     release_and_read(0, TOP_ID, 16'(NUM_CH), "TOP_ID in the first ring cycle after reset");
     wait_run(3000);
+    ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK with clk_link running since reset");
   endtask
 
   function automatic logic drained();
@@ -523,12 +582,14 @@ module d2d_top_tb;
     ring_expect(0, LOG_COUNT, 16'd0, "LOG_COUNT reset value");
     ring_expect(0, LOG_LOST, 16'd0, "LOG_LOST reset value");
     ring_expect(0, SPARE_USED, 16'd0, "SPARE_USED reset value");
+    ring_write(0, LINK_CLK, 16'h0000);
+    ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK after writing 0");
     for (int e = 0; e < 32; e += 31) begin
       read_entry(e, words);
       for (int w = 0; w < 5; w++)
         check(words[w] == 16'd0, $sformatf("log entry %0d word %0d reads %04h after reset", e, w, words[w]));
     end
-    ring_expect_missing(0, 16'h006);
+    ring_expect_missing(0, 16'h007);
     ring_expect_missing(0, 16'h0FF);
     ring_expect_missing(0, LOG_ENTRY0 + 16'd5);
     ring_expect_missing(0, LOG_ENTRY0 + 16'(8 * 32));
@@ -774,15 +835,56 @@ module d2d_top_tb;
       check(env[c].corrupted == 0, $sformatf("channel %0d delivered %0d corrupted payloads", c, env[c].corrupted));
   endtask
 
+  // clk_link stops or restarts 2 ns after a rising clk_ring edge, so its last or first rising edge comes within one
+  // clk_link period after that, well before the next clk_ring edge (edge 1)
+  localparam real CLOCK_STEP_NS = 2.0;
+
+  task automatic step_link_clock(input logic stop);
+    @(posedge clk_ring);
+    #(CLOCK_STEP_NS);
+    clk_link_stop = stop;
+  endtask
+
+  // LINK_CLK around two stops and restarts of clk_link, each read timed by the clk_ring edge at which its W2 word
+  // reaches the node, so that it returns active as it was after the edge before: 1 after edge 6 and 0 after edge 7
+  // of a stop, 0 after edge 2 and 1 after edge 3 of a restart (specification, Top units)
+  task automatic test_link_clock();
+    step_link_clock(1'b1);
+    repeat (4) @(posedge clk_ring);
+    ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK read at clk_ring edge 7 after clk_link stopped");
+    ring_expect(0, LINK_CLK, 16'd0, "LINK_CLK with clk_link stopped");
+    step_link_clock(1'b0);
+    ring_expect(0, LINK_CLK, 16'd0, "LINK_CLK read at clk_ring edge 3 after clk_link restarted");
+    ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK after clk_link restarted");
+    step_link_clock(1'b1);
+    repeat (5) @(posedge clk_ring);
+    ring_expect(0, LINK_CLK, 16'd0, "LINK_CLK read at clk_ring edge 8 after clk_link stopped");
+    step_link_clock(1'b0);
+    @(posedge clk_ring);
+    ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK read at clk_ring edge 4 after clk_link restarted");
+  endtask
+
   // rst_n mid-traffic and with clk_link stopped; the log and every port start clean
+  // the peers go down this many cycles after the reset, while LOST_STARTS of the block's STARTs fail on their way
+  localparam int PEER_LINKDOWN_CYCLES = 100;
+  localparam int LOST_STARTS = 300;
+
   task automatic test_reset();
     logic [15:0] words [5];
+    int heard_start;
     peer_rst[1] = 1'b1;
     cycles(40);
     peer_rst[1] = 1'b0;
     stream(1'b1);
     cycles(400);
     ring_expect(0, LOG_COUNT, 16'd1, "LOG_COUNT before reset");
+    // the peers lose the block's first STARTs after the reset and go down on their own, so the block hears a START
+    // with heard = 0 from a peer that cannot hear it yet (specification, Link start)
+    heard_start = heard_checks;
+    for (int c = 0; c < NUM_CH; c++) begin
+      peer_ctl[c].linkdown_cycles = 16'(PEER_LINKDOWN_CYCLES);
+      flip(c, 1'b0, MATCH_START, bond_bit(140, 0), LOST_STARTS, 0);
+    end
     for (int c = 0; c < NUM_CH; c++)
       fab_ctl[c].rx_mode = 2'd3;
     cycles(12);
@@ -799,7 +901,14 @@ module d2d_top_tb;
     read_entry(0, words);
     check(words[0] == 16'd0 && words[2] == 16'd0, $sformatf("log entry 0 after reset: %04h %04h", words[0], words[2]));
     wait_run(3000);
+    check(heard_checks > heard_start + NUM_CH * LOST_STARTS / 4,
+          $sformatf("only %0d STARTs of the block were checked for heard = 1 after the peers went down",
+                    heard_checks - heard_start));
+    for (int c = 0; c < NUM_CH; c++)
+      peer_ctl[c].linkdown_cycles = 16'd4096;
     cycles(300);
+    test_link_clock();
+    cycles(100);
 
     for (int c = 0; c < NUM_CH; c++)
       fab_ctl[c].rx_mode = 2'd3;
@@ -815,6 +924,7 @@ module d2d_top_tb;
     #(RESET_NS);
     release_and_read(2, NAK_INTERVAL, 16'd48, "channel 1 NAK_INTERVAL in the first ring cycle after reset");
     wait_run(3000);
+    ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK after clk_link restarted through reset");
     cycles(300);
     drain(3000);
   endtask
@@ -1056,18 +1166,109 @@ module d2d_top_tb;
         check(find_channel_event(EVENT_RESTART, c, 0) < 0, $sformatf("channel %0d raised LINK_RESTART", c));
       end
     end
+    mixed_failure();
+    spare_everywhere(1'b1);
+    ring_expect(0, SPARE_USED, 16'((1 << NUM_CH) - 1), "SPARE_USED after every group's spare was taken");
+    spare_everywhere(1'b0);
+    for (int g = 0; g < 8; g += 7) begin
+      ring_expect(NUM_CH, RX_MAP0 + 16'(g), 16'd0,
+                  $sformatf("channel %0d RX_MAP%0d after every spare was taken", LAST_CH, g));
+      ring_expect(NUM_CH, TX_MAP0 + 16'(g), 16'd0,
+                  $sformatf("channel %0d TX_MAP%0d after every spare was taken", LAST_CH, g));
+    end
+    drain(3000);
+    for (int c = 0; c < NUM_CH; c++)
+      check(env[c].corrupted == 0, $sformatf("channel %0d delivered %0d corrupted payloads", c, env[c].corrupted));
+  endtask
+
+  // three erroring bonds in group 1 and one in each other group of every channel: every attempt fails, however the
+  // other groups could map, until the attempts run out and the link goes down (specification, Training and map
+  // change)
+  task automatic mixed_failure();
+    logic [303:0] mask;
+    int first;
+    int failed;
+    int found;
+    mask = '0;
+    for (int g = 0; g < 8; g++)
+      mask |= bond_bit(19 * g, 0);
+    mask |= bond_bit(20, 1) | bond_bit(21, 0);
+    first = event_count;
+    stream(1'b1);
+    for (int c = 0; c < NUM_CH; c++)
+      flip(c, 1'b1, MATCH_ANY, mask, 16'hFFFF, 0);
+    for (int c = 0; c < NUM_CH; c++) begin
+      wait_channel_event(EVENT_FAILED, c, first, 1500, failed);
+      if (failed >= 0)
+        check(event_w1[failed][11] == 1'b0 && int'(event_w1[failed][7:5]) == REASON_EXHAUSTED,
+              $sformatf("channel %0d REPAIR_FAILED detail %03h after a mixed failure, expected reason %0d", c,
+                        event_w1[failed][11:0], REASON_EXHAUSTED));
+    end
+    for (int c = 0; c < NUM_CH; c++)
+      flip(c, 1'b1, MATCH_ANY, '0, 0, 0);
+    wait_run(3000);
+    expect_no_more_done(1'b0, first, '0);
+    for (int c = 0; c < NUM_CH; c++) begin
+      wait_channel_event(EVENT_RESTART, c, first, 300, found);
+      if (found >= 0)
+        check(event_w1[found][0],
+              $sformatf("channel %0d LINK_RESTART %04h after a mixed failure, expected link down", c, event_w1[found]));
+    end
+    ring_expect(0, SPARE_USED, 16'd0, "SPARE_USED after every channel's link went down");
+  endtask
+
+  // bond 0 of every group fails in one direction of every channel at once: hard-fail trainings map all eight groups to
+  // 0, so that every lane moves to the bond above it (specification, Lanes, groups and steering; Training and map
+  // change)
+  task automatic spare_everywhere(input logic to_dut);
+    logic [303:0] mask;
+    int first;
+    mask = '0;
+    for (int g = 0; g < 8; g++)
+      mask |= bond_bit(19 * g, 0);
+    first = event_count;
+    stream(1'b1);
+    for (int c = 0; c < NUM_CH; c++)
+      flip(c, to_dut, MATCH_ANY, mask, 16'hFFFF, 0);
+    for (int c = 0; c < NUM_CH; c++)
+      expect_all_done(c, !to_dut, 0, first, 1500);
+    wait_run(3000);
+    cycles(300);
+    for (int c = 0; c < NUM_CH; c++)
+      flip(c, to_dut, MATCH_ANY, '0, 0, 0);
   endtask
 
   // the stuck bond of each channel's hard-fail training in the receive direction, and in the transmit direction:
   // the groups differ between channels, and the positions reach both ends of a group
   function automatic int stuck_rx_bond(input int c);
     case (c)
-      1: return 19 * 3 + 4;
+      1: return 19 * 0 + 7;
       2: return 19 * 5 + 7;
-      3: return 19 * 1 + 11;
+      3: return 19 * 1 + 17;
       4: return 19 * 4 + 7;
       5: return 19 * 7 + 0;
       default: return 19 * (c % 8) + 13;
+    endcase
+  endfunction
+
+  // bond 36 carries flit bits 71:70, which are 1 in every payload that d2d_tb_pkg's payload() makes, so stuck at 1
+  // it would fail only flits with a zero payload there (IDLE, NAK, CTRL) and never start a hard-fail training
+  function automatic logic [1:0] stuck_rx_value(input int c);
+    return c == 3 ? 2'b00 : 2'b11;
+  endfunction
+
+  // a second bad bond in the repaired group of channels 1 to 4, carrying a lane that control flits leave at 0, also
+  // when every other group maps its bond 0
+  localparam int CONFLICT_FIRST = 1;
+  localparam int CONFLICT_LAST = 4;
+  localparam logic [NUM_CH-1:0] CONFLICT_CHANNELS = NUM_CH'(6'b011110);
+
+  function automatic int conflict_rx_bond(input int c);
+    case (c)
+      1: return 19 * 0 + 10;
+      2: return 19 * 5 + 12;
+      3: return 19 * 1 + 2;
+      default: return 19 * 4 + 3;
     endcase
   endfunction
 
@@ -1098,6 +1299,38 @@ module d2d_top_tb;
                     event_w1[slot][11:0], direction, bond / 19, bond % 19));
   endtask
 
+  // a training that maps every group: one REPAIR_DONE per group of a channel in that direction, each with its new map
+  task automatic expect_all_done(input int c, input logic direction, input int map, input int first,
+                                 input int ring_cycles);
+    int waited;
+    int seen [8];
+    int count;
+    waited = 0;
+    count = 0;
+    while (count < 8 && waited < ring_cycles) begin
+      @(posedge clk_ring);
+      waited++;
+      count = 0;
+      for (int i = first; i < event_count && i < EVENT_SLOTS; i++)
+        if (int'(event_w0[i][7:0]) == NUM_CH - 1 - c && int'(event_w1[i][15:12]) == EVENT_DONE &&
+            event_w1[i][11] == direction)
+          count++;
+    end
+    seen = '{default: 0};
+    for (int i = first; i < event_count && i < EVENT_SLOTS; i++)
+      if (int'(event_w0[i][7:0]) == NUM_CH - 1 - c && int'(event_w1[i][15:12]) == EVENT_DONE &&
+          event_w1[i][11] == direction) begin
+        check(event_w1[i][7:0] == 8'(map),
+              $sformatf("channel %0d REPAIR_DONE detail %03h, expected direction %0d map %0d", c, event_w1[i][11:0],
+                        direction, map));
+        seen[event_w1[i][10:8]]++;
+      end
+    for (int g = 0; g < 8; g++)
+      check(seen[g] == 1,
+            $sformatf("channel %0d raised %0d REPAIR_DONE of direction %0d, group %0d in %0d ring cycles, expected 1",
+                      c, seen[g], direction, g, ring_cycles));
+  endtask
+
   // once the links run again, no channel has raised a second REPAIR_DONE in that direction
   task automatic expect_no_more_done(input logic direction, input int first, input logic [NUM_CH-1:0] trained);
     int count;
@@ -1122,6 +1355,8 @@ module d2d_top_tb;
     int failed;
     int found;
     int first;
+    int uncharged;
+    logic [303:0] mask;
     stream(1'b1);
     cycles(100);
     repaired = '0;
@@ -1129,7 +1364,7 @@ module d2d_top_tb;
       if (c != EXHAUST_CH) begin
         inject_tx[c].stuck_en = 1'b1;
         inject_tx[c].stuck_bond = 8'(stuck_rx_bond(c));
-        inject_tx[c].stuck_value = 2'b11;
+        inject_tx[c].stuck_value = stuck_rx_value(c);
         repaired[c] = 1'b1;
       end
     end
@@ -1171,6 +1406,63 @@ module d2d_top_tb;
     check(found >= 0 && words[0][7:4] == 4'd0 && int'(words[1][7:5]) == REASON_EXHAUSTED,
           $sformatf("channel %0d REPAIR_FAILED logged as %04h %04h", EXHAUST_CH, words[0], words[1]));
 
+    // flits charged on channel 4 under map 7 of group 4: bond 90 carries lane 13, and bond 83, now unused and
+    // clean, is left out of the comparison (specification, Bond monitor)
+    inject_tx[CHARGE_CH].stuck_en = 1'b0;
+    cycles(50);
+    ring_write(CHARGE_CH + 1, CNT_CLEAR, 16'd0);
+    uncharged = int'(env[CHARGE_CH].uncharged);
+    stream(1'b1);
+    cycles(50);
+    flip(CHARGE_CH, 1'b1, MATCH_DATA_NEW, bond_bit(CHARGE_BOND, 1), 3, 200);
+    cycles(900);
+    drain(2000);
+    ring_expect(CHARGE_CH + 1, BOND_ERR0 + 16'(CHARGE_BOND), 16'd3,
+                $sformatf("channel %0d BOND_ERR%0d after three failed flits under map 7", CHARGE_CH, CHARGE_BOND));
+    ring_expect(CHARGE_CH + 1, BOND_ERR0 + 16'(stuck_rx_bond(CHARGE_CH)), 16'd0,
+                $sformatf("channel %0d BOND_ERR%0d, the unused bond of group 4", CHARGE_CH, stuck_rx_bond(CHARGE_CH)));
+    ring_expect(CHARGE_CH + 1, CNT_UNCHARGED, 16'(int'(env[CHARGE_CH].uncharged) - uncharged),
+                $sformatf("channel %0d CNT_UNCHARGED after three failed flits under map 7", CHARGE_CH));
+    check(env[CHARGE_CH].charged[CHARGE_BOND], $sformatf("channel %0d: the monitor never charged bond %0d under map 7",
+                                                         CHARGE_CH, CHARGE_BOND));
+
+    // the repaired group of channels 1 to 4 fails again at another bond, stuck at 0 where control flits carry zeros,
+    // and bond 0 of every other group fails: the repaired group cannot take a second spare, so every attempt fails
+    // however the other groups could map, until the attempts run out and the link goes down (specification, Training
+    // and map change)
+    first = event_count;
+    stream(1'b1);
+    for (int c = CONFLICT_FIRST; c <= CONFLICT_LAST; c++) begin
+      inject_tx[c].stuck_bond = 8'(conflict_rx_bond(c));
+      inject_tx[c].stuck_value = 2'b00;
+      inject_tx[c].stuck_en = 1'b1;
+      mask = '0;
+      for (int g = 0; g < 8; g++)
+        if (g != stuck_rx_bond(c) / 19)
+          mask |= bond_bit(19 * g, 0);
+      flip(c, 1'b1, MATCH_ANY, mask, 16'hFFFF, 0);
+    end
+    for (int c = CONFLICT_FIRST; c <= CONFLICT_LAST; c++) begin
+      wait_channel_event(EVENT_FAILED, c, first, 1500, failed);
+      if (failed >= 0)
+        check(event_w1[failed][11] == 1'b0 && int'(event_w1[failed][7:5]) == REASON_EXHAUSTED,
+              $sformatf("channel %0d REPAIR_FAILED detail %03h, a second bad bond in group %0d, expected reason %0d",
+                        c, event_w1[failed][11:0], stuck_rx_bond(c) / 19, REASON_EXHAUSTED));
+    end
+    for (int c = CONFLICT_FIRST; c <= CONFLICT_LAST; c++) begin
+      inject_tx[c].stuck_en = 1'b0;
+      flip(c, 1'b1, MATCH_ANY, '0, 0, 0);
+    end
+    for (int c = CONFLICT_FIRST; c <= CONFLICT_LAST; c++) begin
+      wait_channel_event(EVENT_RESTART, c, first, 300, found);
+      if (found >= 0)
+        check(event_w1[found][0],
+              $sformatf("channel %0d LINK_RESTART %04h after the attempts, expected link down", c, event_w1[found]));
+    end
+    wait_run(3000);
+    expect_no_more_done(1'b0, first, '0);
+    ring_expect(0, SPARE_USED, 16'(repaired & ~CONFLICT_CHANNELS), "SPARE_USED after the links went down");
+
     // a bond inverted out of every channel, so that every flit fails: the peer trains, and every generator of the
     // base die sends PRBS
     first = event_count;
@@ -1205,6 +1497,7 @@ module d2d_top_tb;
     check(value == 16'(env[EXHAUST_CH].expect_dropped),
           $sformatf("channel %0d CNT_DROPPED reads %0d, %0d flits were unacknowledged at the link down", EXHAUST_CH,
                     value, env[EXHAUST_CH].expect_dropped));
+
   endtask
 
   // a bad spare is logged as unused and never repaired
