@@ -681,6 +681,19 @@ if {$routed} {
   }
   global_route -end_incremental
   if {$detail_route} {
+    # an incremental detailed route on revision A's layout did not converge in the partition's fix
+    # stage (runs R6 and R7: DRT-1231 on untouched scan pins, then 25 to 112 violations left), so
+    # every signal wire is taken off and the layout is routed again from a new global route with
+    # the settings of the partition's global_route.tcl
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] $net
+      }
+    }
+    set layer_adjustment 0.25  ;# as in flow/d2d_chan/global_route.tcl
+    set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+    global_route -congestion_report_file $report_dir/${result_name}_congestion.rpt
     # the router can stop with DRT-1231 on a pin of a cell that nothing touched (closing notes of
     # the sign-off tool, ECOs); the nets of the pins that it names lose their wires and the router
     # starts again

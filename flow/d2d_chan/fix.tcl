@@ -7,38 +7,20 @@ foreach corner $corners {
 }
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# each net's pins with their cells' masters and places, so that every net that a repair touches
-# can be found afterwards and routed again
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 set start_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
-set before [net_signatures]
 
-# the last slew and capacitance misses on extracted parasitics: in run R6 the routed layout left
-# 12 pins of d2d_lane_steer up to 4.6 ps over Liberty's 320 ps slew at FF. Setup and hold passed
-# sign-off there, so timing repair is left out to keep the change small.
+# the last misses on extracted parasitics. In run R6 the routed layout left 12 pins of
+# d2d_lane_steer up to 4.6 ps over Liberty's 320 ps slew at FF; in run R7 one port path,
+# fab_rx_ready into u_rx_check, missed hold at FF by 0.9 ps.
 remove_fillers
-global_route -start_incremental
 set slew_margin 5  ;# percent, for the difference between this extraction and sign-off's
 set cap_margin 5
+set hold_margin 5.0  ;# ps; closing notes, asap7: hold inside a block read 4 to 6 ps worse flat
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 set changed_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -49,6 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cells added or resized by repair $changed_cells"
 # with nothing to mend, the routed layout stands as it is: no placement, no new route
 set route_again [expr {$changed_cells > 0}]
+set rerouted 0
 
 if {$route_again} {
   # only new and resized cells move
@@ -79,59 +62,23 @@ if {$route_again} {
   }
   check_placement -verbose
 
-  # wires of every net whose pins changed are taken off, so the router builds them again
-  set after [net_signatures]
-  set rerouted 0
+  # An incremental detailed route on this layout did not converge: in R6 and R7 it stopped on
+  # DRT-1231 at untouched scan pins, and after the retry stayed at 25 to 112 violations. So every
+  # signal wire is taken off and the layout is routed again from a new global route with the
+  # settings of global_route.tcl; R7's full detailed route from its global route ended clean.
   foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ![dict exists $after $name]} {
+    if {[$net isSpecial]} {
       continue
     }
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
       incr rerouted
     }
   }
-  # the router also loses pin access next to a changed cell (DRT-1231 on a net that repair never
-  # touched), so the nets of every cell within a few sites of a changed one are routed again too
-  set access_margin 1.0  ;# um, about 18 sites and one row on each side
-  set changed_boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [[$inst getMaster] getName]} {
-      set box [$inst getBBox]
-      lappend changed_boxes [list [expr {[$box xMin] - [dbu $access_margin]}] [expr {[$box yMin] - [dbu $access_margin]}] \
-        [expr {[$box xMax] + [dbu $access_margin]}] [expr {[$box yMax] + [dbu $access_margin]}]]
-    }
-  }
-  set neighbours 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    foreach changed $changed_boxes {
-      lassign $changed x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr rerouted
-        }
-      }
-      incr neighbours
-      break
-    }
-  }
-  puts "cells beside a changed cell $neighbours"
-  global_route -end_incremental
+  set layer_adjustment 0.25  ;# as in global_route.tcl
+  set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+  global_route -congestion_report_file $report_dir/6_2_congestion.rpt
   # the router can stop with DRT-1231 on a pin of a cell that nothing touched (closing notes of
   # the sign-off tool, ECOs); the nets of the pins that it names lose their wires and the router
   # starts again
@@ -166,10 +113,6 @@ if {$route_again} {
       error "detailed route stopped on DRT-1231 and no named net had a wire left to remove"
     }
   }
-
-} else {
-  global_route -end_incremental
-  set rerouted 0
 }
 
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
