@@ -8,7 +8,8 @@ if {![info exists ::MODE]} {
 }
 source /opt/signoff/sdc.tcl
 
-# clocks: clk_link only passes to the partitions, the top's own logic is on clk_ring
+# clocks: clk_link reaches the partitions and the top's link-clock monitor, the rest of the top's
+# logic is on clk_ring
 set link_period [dict get {func 888.8 shift 10000.0} $::MODE]  ;# specification, Clocks, resets and modes
 set ring_period 10000.0                                         ;# register ring and scan shift, 100 MHz
 set setup_uncertainty 27.0                                      ;# locked limits, timing.clock
@@ -77,10 +78,10 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # scan chains: 0 to 15 on clk_link through the partitions, 16 on clk_ring through the
-# partitions, 17 and 18 the top's own on clk_ring
-set link_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+# partitions, 17 and 18 the top's own; 18 starts on the top's clk_link flops and ends on clk_ring
+set link_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[18]}]
 set link_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set ring_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
+set ring_scan_in [get_ports {scan_in[16] scan_in[17]}]
 set ring_scan_out [get_ports {scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay {*}$link_outside -max $scan_budget $link_scan_in
 set_input_delay {*}$link_outside -min 0.0 $link_scan_in
@@ -99,8 +100,13 @@ if {$::MODE eq "func"} {
 
 # crossings and reset
 set crossing_bound $link_period  ;# one link period: a synchronizer's first stage settles within it
-# the top's own logic is all in clk_ring, and every clk_link to clk_ring crossing lies inside a
-# partition, whose own constraints bound it, so the top needs no crossing exception
+# clk_link and clk_ring are asynchronous: the top's crossings are the link-clock monitor's Gray count
+# into its d2d_sync first stages, and in shift chain 18's lockup latch into its first clk_ring flop, so
+# a bound of one link period replaces the setup check (the partitions' own constraints bound theirs);
+# no path at the top runs from clk_ring to clk_link, so that direction has no exception
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_link] -to [get_clocks clk_ring]
+# a crossing has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_ring]
 # rst_n is asynchronous and reaches only the d2d_reset_sync flops, which assert at once and release
 # on their own clock, so a bound of one link period replaces the recovery check
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]

@@ -6,10 +6,21 @@ west end, with the top's own logic in a region west of P0. PHY ports leave on th
 fabric ports on the south edge, each directly over or under its partition. The ring, reset,
 ``clk_ring`` and scan ports are on the west edge, and ``clk_link`` enters at the south-west
 corner. The flow is ``flow/d2d_top/``, one stage a file, run by the targets ``abstract-chan``,
-``synth-top``, ``floorplan-top``, ``place-top``, ``cts-top``, ``repair-top``, ``route-top`` and
-``final-top`` of ``flow/d2d_top/top.mk``. Every size below is computed by
+``synth-top``, ``floorplan-top``, ``place-top``, ``scan-top``, ``cts-top``, ``repair-top``,
+``route-top`` and ``final-top`` of ``flow/d2d_top/top.mk``. Every size below is computed by
 ``flow/d2d_top/floorplan.tcl`` from the partition's abstract, so the strip follows the partition
 when it changes.
+
+Partition views
+---------------
+
+``flow/d2d_top/abstract.tcl`` (target ``abstract-chan``) writes the partition's LEF and one
+Liberty view per corner, each in a session of its own, from the partition's database, its SPEF and
+its SDC with ``set_driving_cell`` made void. Once the partition has a clock tree, the clocks are
+propagated, so that every arc holds the partition's own tree. The script used to look for cells
+named ``cts*``; the tree builder names them ``clkbuf_*``, so the views of runs T2b and T3 had every
+arc on an ideal clock: ``phy_tx_lane[59]``'s clock to output was 90.2 ps at SS, inside a tree of
+155.3 to 196.0 ps. It now looks for both, and the same arc reads 279.9 ps.
 
 Strip
 -----
@@ -159,6 +170,44 @@ partition move down to its south strip, where the ring and scan returns run. Por
 buffers inside the west region join its group, since the legaliser keeps other cells out of a
 region.
 
+Scan
+----
+
+The top's own flops form chains 17 and 18 (architecture, Clocks and test). ``place.tcl`` swaps
+each ``DFFHQNx1``, ``x2`` or ``x3`` for the ``SDFHx1``, ``x2`` or ``x3`` of its drive strength before
+placement, so that placement sees the scan flop's size; only ``QN`` is kept, so the chains invert.
+The reset synchronizers' ``DFFASRHQNx1`` and the clock gates stay out. ``flow/d2d_top/scan.tcl``
+(target ``scan-top``) stitches the placed flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Order
+     - Ports
+   * - 17
+     - the first half of the ``clk_ring`` flops
+     - ``scan_in[17]``, ``scan_out[17]``, on ``clk_ring``
+   * - 18
+     - the ``clk_link`` flops, a ``DLLx1_ASAP7_75t_L`` lockup latch on ``clk_link``
+       (``scan_lockup_18``), then the second half of the ``clk_ring`` flops
+     - ``scan_in[18]`` on ``clk_link``, ``scan_out[18]`` on ``clk_ring``
+
+The flops of each clock are grouped by the net on their clock pin (each of the 32 clock gates'
+outputs, or the clock itself), the groups taken from south to north by their mean height, and each
+group in bands of 0.54 um from south to north, each band west to east and back. Neighbours in a
+chain then share a branch of the tree. The first trial of run T4 ordered all flops in one such
+snake; its chains crossed between gated and free branches at almost every step, and hold repair put
+5,307 buffers on them (48.1 ps of hold at SS before repair) and then failed to legalize six.
+
+A flop whose D comes from a register of the other clock within three cells is a synchronizer's
+first stage; its second stage is moved right behind it, so that no chain ends on a first stage. The
+RTL's constant on ``scan_out[18:17]`` is taken off the ports with its tie cell, and each of the
+four ports gets a ``BUFx2_ASAP7_75t_L`` beside its pin, as ``buffer_ports`` gives the others.
+``SE`` takes the ``scan_en`` net that the partitions take, behind its port buffer. The stage stops
+(FLW-0030) when a scan flop's clock traces to neither clock port; a copy of the placed database
+with one flop's clock on a new undriven net stopped there as it should.
+
 Clock trees
 -----------
 
@@ -168,22 +217,54 @@ apart, from 1 um east of the core's west edge to the last one short of the farth
 eight-row band that placement keeps free around the ``clk_link`` pin's height (``clk_link`` on
 the pin's row, ``clk_ring`` three rows lower). Each partition clock pin hangs on a tap of its own,
 one ``BUFx16f_ASAP7_75t_L`` in the first row above the band, fed from the spine segment that
-passes under the pin. The ``clk_link`` spine's nets carry a non-default rule of four times the
-width and twice the spacing on M4 to M7, and every clock net routes on M5 to M7, so the spines
-run on M6.
+passes under the pin. Each clock also has a tap in the west region for the top's own registers:
+``clk_ring_tap_top``, fed from the spine's first segment, and, when the top has ``clk_link``
+registers (the link-clock monitor's Gray count and its reset synchronizer, and chain 18's lockup
+latch), ``clk_link_tap_top``. ``clock_tree_synthesis`` builds a tree below each top tap, with the
+output of each of the error log's 32 clock gates listed as a root of its own (a gated net gets a
+tree only when listed).
 
-``clk_link`` reaches only the partitions. ``clk_ring`` also reaches the top's own registers: a
-third tap in the west region drives the root of a tree that ``clock_tree_synthesis`` builds below
-it, with the output of each of the error log's 32 clock gates listed as a root of its own (a gated
-net gets a tree only when listed).
+``clk_link_tap_top`` takes its clock from the spine at 495 um (``link_return_x``) and back west
+through ``clk_link_return_0`` and ``_1``, two ``BUFx16f_ASAP7_75t_L`` at the spine's pitch. The
+spine's delay is mostly wire, which speeds up less from SS to FF than the ``BUFx2_ASAP7_75t_L``
+delay cells do, so a top tap matched at SS with delay cells alone comes early at FF. In the
+clock-tree trials of run T4 (placement parasitics), the PHY and fabric inputs' hold at FF was
+-73.6 ps with the tap on the first segment and 22 delay cells, -57.5 ps with one return buffer at
+245 um, and -23.1 ps with the return from 495 um; from 745 um the path alone came 57 ps past its
+SS target. A spine of 125 um pitch reached the partition pins 45 ps later at SS than one of
+250 um.
+
+The ``clk_link`` spine's nets carry a non-default rule of five times the minimum width and twice
+the spacing on M6 and M7. The architecture asks for four times, but the kit's width table allows
+only 1, 5, 9 and more times the minimum on M4 to M7, and the deck's W.3 rules bar a width that is
+an even multiple. Runs T2 and T3 used four times on M4 to M7, a width that the table does not hold: the detailed
+router moved 85 to 249 um of the spine's middle segments onto M2, where the rule
+sets nothing, although global routing had kept them to M6; those segments took 107 ps each at SS
+and the spine reached the partition pins at 376.6 to 432.9 ps, and the wide M4 and M5 pads at the
+buffers' pins broke M4.W.3 and M5.W.3 (20 markers in T2). M4 and M5 now keep the minimum width. With five times, run T4's ``clk_link`` spine stayed on M6 over its whole length.
 
 Taps are delay-matched to the latest one. ``BUFx2_ASAP7_75t_L`` delay cells go in front of each
 earlier tap, as many as the first one's measured gain says, then one at a time while that brings
 the tap nearer. Every partition tap drives the same pin through the same wire, so partition taps
-are compared at their inputs. The top's ``clk_ring`` tree is compared at its registers' mean
-arrival, less one partition tap's own delay and the partition's own ``clk_ring`` tree (the view's
-clock-tree arc, 111.0 ps at SS in run T2b), so that the top's registers are balanced to the
-partitions' registers.
+are compared at their inputs. The top's own registers of each clock are compared at their mean
+arrival, less one partition tap's own delay and the partition's own tree, so that they are
+balanced to the partitions' registers and the port budgets count from one mean (architecture,
+Clocks and test). The partition's own tree is the mean of its view's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs: 155.3 and 196.0 ps for ``clk_link``, 75.2 and 97.2 ps for
+``clk_ring`` at SS (run R6). The matching estimates clock wires at 13.1 ohm and 0.101 fF a
+micron, which run T3's extraction gave for ``clk_link_spine_0_out`` (3,295 ohm and 25.5 fF over
+251.9 um).
+
+The tree builder puts the clock gates on a tree of their own (CTS-0011, "for macros"). On run
+T3's placement it left ``u_err_log.gen_entry[10].u_gate.u_icg/CLK`` out of its clusters, with
+clusters of 4 (its own choice), 8 and 32 alike, so that gate's 69 registers had no clock. Before
+the tree, ``cts.tcl`` records the net of every clock input (``USE CLOCK`` in the LEF); a pin that
+the tree leaves unconnected joins the net of the nearest pin of the same cell that shared its net
+(FLW-0023 names it). After the tree, every clock input must be connected to a driven net, or the
+stage stops (FLW-0024, ``flow/d2d_top/clock_pins.tcl``). On T3's ``cts.odb`` the check stopped as
+it should::
+
+  [ERROR FLW-0024] 1 of 2711 clock pins are unconnected or undriven: {u_err_log.gen_entry\[10\].u_gate.u_icg/CLK}
 
 Reset
 -----
@@ -204,16 +285,17 @@ parasitics at SS, and +184.2 ps remains on extracted parasitics (Results). The R
 Repair
 ------
 
-``flow/d2d_top/repair.tcl`` runs ``repair_design``, then ``repair_timing`` for setup and for hold
-with a 10 ps hold margin, in one session with the SS and FF corners. Clock nets are left as
-``cts.tcl`` built them.
-
-The top has no register on ``clk_link``. ``at_mean_arrival clk_link`` then gives no reference
-pin, and the budgets of the ports on ``clk_link`` (PHY, fabric and the 16 link scan chains) count
-from the ``clk_link`` pin, while the partitions' registers see the spine and their own tree. No
-repair at the top closes that gap, so the repair session leaves those ports' paths out
-(``set_false_path`` in the session only) instead of padding thousands of port nets with hold
-buffers. Sign-off reads ``constraints/d2d_top.sdc`` alone and still times these paths (Open items).
+``flow/d2d_top/repair.tcl`` runs ``repair_design`` 15% below Liberty's 320 ps slew limit (run
+T3's routed long wires came out up to 3.2% over at FF), then ``repair_timing`` for setup and for
+hold with a 10 ps hold margin, in one session with the SS and FF corners. Clock nets are left as
+``cts.tcl`` built them. With the top's ``clk_link`` registers balanced, ``at_mean_arrival
+clk_link`` has its reference pin, and the session times the PHY, fabric and link scan ports as
+sign-off does; runs T2 and T3 left them out. Before legalization, buffers that repair puts over a partition move to
+the strip beside its nearer edge, since the legaliser moves a cell at most 100 rows (27 um) and a
+partition is 124.2 um tall, and every cell west of the first partition joins the west region's
+group: repair put hold buffers of ``scan_in[18:17]`` west of the core's edge and hold buffers of
+P0's ring inputs in the row halo before P0, and the legaliser found no place for seven of them
+(DPL-0036).
 
 Routing
 -------
@@ -230,79 +312,55 @@ GDS.
 Results
 -------
 
-Run T2b (``runs/t2_top_route.rst``) placed and routed the top on the working tree over commit
-0cd1370, with views written from the routed partition ``build/h_route/6_final.odb``. Figures are
-from ``flow/d2d_top/final.tcl`` on extracted parasitics, in ``func``, with 5% derates and the SDC's
-uncertainty; placement figures use placement parasitics and ideal clocks. The partition's timing
-is its Liberty view, so flat timing is not covered here.
+Run T4 (``runs/t4_top_route/``) placed and routed the top with the flow of this document on R6's
+routed partition, with views written by ``abstract.tcl`` from R6's ``6_final.odb`` and the RTL of
+the working tree with the link-clock monitor (``d2d_clk_mon``). Figures are from
+``flow/d2d_top/final.tcl`` on extracted parasitics, in ``func``, with 5% derates and the SDC's
+uncertainty. The partition's timing is its Liberty view, so flat timing is not covered here.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Die
-     - 1,005.912 x 141.750 um
-   * - Top's own cells, port buffers, placement repair, taps
-     - 11,409, 6,815, 389, 7,972
+   * - Scan flops, chains 17 and 18
+     - 2,684 (4 on ``clk_link``); 1,340 and 1,344 flops
    * - Clock cells
-     - 8 spine buffers, 13 taps, 100 delay cells, 375 tree buffers
+     - 8 spine buffers, 2 return buffers, 14 taps, 86 delay cells
    * - Hold buffers
-     - 89
-   * - Worst setup slack at placement, SS
-     - +24.5 ps (fabric inputs)
+     - 3,062
    * - Global route overflow
      - 0
    * - Detailed route violations, wire, vias
-     - 0, 208,500 um, 196,897
-   * - ``rst_n`` to P5, SS
-     - 664 ps against 861.0 ps, +184.2 ps
-   * - ``clk_ring`` paths, setup SS, hold SS and FF
-     - +5,431.2 ps, +15.2 ps, +1.6 ps
-   * - ``clk_link`` port paths, setup SS and FF
-     - -429.9 ps, -189.2 ps
-   * - ``clk_link`` port paths, hold SS and FF
-     - -391.7 ps, -313.9 ps
+     - 0, 240,464 um, 237,076
    * - ``clk_link`` at the partition pins, SS late
-     - 409.7 to 466.7 ps (56.9 ps apart); 603.8 to 660.8 ps at the partitions' registers
-   * - ``clk_ring`` at the partition pins, SS late
-     - 396.8 to 444.8 ps; 507.8 to 555.8 ps at the partitions' registers
-   * - ``clk_ring`` at the top's 2,667 registers, SS
-     - 473.0 ps earliest (early derate), 629.7 ps latest and 601.4 ps mean (late derate)
-   * - Static drop, VDD and VSS (TT, 19.5 mW a partition, default activity)
-     - 1.31%, 1.42%
+     - 354.1 to 374.2 ps (20.1 ps apart); FF 209.9 to 275.1 ps
+   * - ``clk_link`` at the top's 7 registers, SS and FF, late mean
+     - 538.9 ps (target: pins' mean 361.2 ps plus 175.6 ps of the partition's tree); 375.2 ps
+   * - ``clk_ring`` at the top's 2,682 registers, SS
+     - 349.5 ps earliest (early derate), 495.2 ps latest, 463.0 ps mean (late derate)
+   * - Setup slack, SS: ``clk_link``, ``rst_n``
+     - +27.6 ps, +338.2 ps; TNS 0
+   * - Hold slack, SS and FF: ``clk_link``; ``clk_ring``
+     - +8.9 ps and +8.9 ps; +23.8 ps and +0.3 ps
    * - Slew violations
-     - 3, at the inputs of long-wire repeaters (375.2 ps against 320 ps)
+     - 15, up to 372.9 ps against 320 ps, on error-log scan and logic nets
 
-The spines' nets were routed partly off M6: the ``clk_link`` spine's first three segments have
-111, 85 and 155 um on M2 beside 138, 161 and 94 um on M6, and the ``clk_ring`` spine runs mostly on
-M4 (``final_spines.csv``), although global routing kept clock nets to M5-M7.
+The ``clk_link`` spine's nets are now on M6 over their whole length (``final_spines.csv``).
+Extraction gives them the minimum width's resistance all the same: ``clk_link_spine_0_out`` reads
+3,247 ohm over 251.6 um.
 
 Open items
 ----------
 
-- The top has no register on ``clk_link``, so every PHY, fabric and link scan budget counts from
-  the ``clk_link`` pin, while the partitions' registers are clocked 604 to 661 ps later. The PHY
-  and fabric ports miss by up to 429.9 ps (setup) and 391.7 ps (hold) at SS. A top register on
-  ``clk_link`` balanced to the partitions' registers would give ``at_mean_arrival`` its reference
-  (architecture, Clocks and test: the spine also taps the top's west region). The only such
-  register that the rules allow is a ``clk_link`` reset synchronizer at the top, which would have
-  to serve a function (for example a pipelined ``rst_n`` to the partitions); that changes the
-  reset behaviour with ``clk_link`` stopped and needs the specification and the benches first.
-- Insertion misses the 595 ps target: ``clk_link`` reaches the partitions' registers at up to
-  660.8 ps and ``clk_ring`` the top's registers at up to 629.7 ps at SS. The spine takes about
-  415 ps to its last tap on placement parasitics, and 479.6 ps from the edge at the pin to
-  P5's clock pin on extracted parasitics at SS (sign-off's shift report), against DR-7's 300 ps; its wide nets were routed partly on M2.
-- Skew: the partitions' ``clk_link`` pins are 56.9 ps apart after extraction (11.1 ps at
-  placement), against the architecture's 30 ps, and the top's ``clk_ring`` registers spread over
-  156.7 ps from the earliest early arrival to the latest late one, most of it between gated and free branches, against 100 ps.
-- Three long-wire repeaters miss the slew limit after routing.
-- The ``clk_link`` spine's rule (four times the width on M4 to M7) breaks M4.W.3 and M5.W.3
-  (a width that is an even multiple of the minimum) beside the spine buffers: 20 markers in
-  sign-off's drc. M4 and M5 need an odd multiple or the default width.
-- The top's own scan chains are not stitched, so sign-off's structure check finds
-  ``scan_in[18:17]`` unread and ``scan_out[18:17]`` constant.
-- The partition's GDS did not exist at the time of T2b, so ``d2d_chan`` is an empty cell in the
-  top's GDS (``TOP_CHAN_GDS``).
+- The spine reaches the partition pins at up to 374.2 ps at SS against DR-7's 300 ps; with the
+  partition's latest internal arrival (196.0 ps) insertion is 570.2 ps, under 595 ps. The rule's
+  width does not lower the extracted resistance, so the spine stays wire-bound.
+- At FF the partition pins spread over 65.2 ps, since the near partitions' delay cells speed up
+  more than the far ones' spine wire; the 30 ps target holds at SS (20.1 ps).
+- Shift mode: the partitions' ``scan_out`` paths (chains 0 to 16, leaving P5 and returning west)
+  miss their 4 ns budget by up to 365.1 ps at SS (17 endpoints).
+- 15 pins over the slew limit at SS, on long error-log nets after routing.
 - The views are written in ``func`` only; ``shift`` views are not made yet.
+- The top's chains are not flushed by a bench.
 - The top has no supply pins; they are needed for the hand-off abstract and LVS.

@@ -18,12 +18,10 @@ $(eval $(call backend_stage,5_3_detail_route,5_2_global_route,detail_route))
 $(eval $(call backend_stage,6_1_fill,5_3_detail_route,fill))
 $(eval $(call backend_stage,6_final,6_1_fill,final))
 
-# the last misses repaired on the routed layout, nets over the slew limit after its new route routed
-# again, then extracted and reported again; final_fix.tcl sources final.tcl, whose hash reaches it
-# through 6_final's stamp
+# the last misses mended on the routed layout without routing, then extracted and reported again;
+# final_fix.tcl sources final.tcl, whose hash reaches it through 6_final's stamp
 $(eval $(call backend_stage,6_2_fix,6_final,fix))
-$(eval $(call backend_stage,6_2_reroute,6_2_fix,reroute))
-$(eval $(call backend_stage,6_3_final,6_2_reroute,final_fix))
+$(eval $(call backend_stage,6_3_final,6_2_fix,final_fix))
 
 # GDS: the platform's KLayout technology with this run's LEFs, whose paths count from the DEF's
 # folder; fakeregfile_64x64 has no layout and stays an empty cell

@@ -5,144 +5,131 @@ load_routed_stage 6_final $corners
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_final.spef
 }
-set_routing_layers -signal M2-M6 -clock M4-M6
 
-set start_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+# The last hold misses on the extracted layout, mended without routing. Run R7 left one port path,
+# fab_rx_ready into u_rx_check/out_count_q[1], 0.9 ps short of hold at FF in sign-off and 0.15 ps
+# over it here. A new cell needs the detailed router, and its incremental runs on this layout
+# stopped with DRT-1231 on untouched scan pins in R6 and R7; a full new route left a net of 94
+# pins 68 ps over the slew limit. So a buffer on the path becomes the hold buffer of the same
+# width, whose pins hold the router's access points: the wires stay as they are.
+set hold_margin 5.0    ;# ps; sign-off read this path 1.0 ps worse than this session
+set setup_margin 10.0  ;# ps of setup slack that a swap must leave on its own paths
+set slew_limit 320.0   ;# ps, Liberty's max_transition of the cells
+set slew_margin 0      ;# percent; in R6 sign-off read the same slews as this extraction, to 0.1 ps
+# buffers and the delay buffers of the same width (asap7sc7p5t_28_L LEF: BUFx2 and HB2xp67 are
+# 0.27 um, BUFx3 and HB3xp67 0.324 um); the platform's dont-use list bars HB* from the repair
+# commands only
+set hold_twins {BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx3_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set swap_rounds 20
+
+# slew and capacitance must already pass: this stage cannot route
+set_max_transition [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_2_fix_electrical.rpt
+set channel [open $report_dir/6_2_fix_electrical.rpt]
+set violators [regexp -all -line {\(VIOLATED\)} [read $channel]]
+close $channel
+if {$violators} {
+  error "$violators slew or capacitance misses on 6_final ($report_dir/6_2_fix_electrical.rpt): they need a new route"
 }
 
-# the last misses on extracted parasitics. In run R6 the routed layout left 12 pins of
-# d2d_lane_steer up to 4.6 ps over Liberty's 320 ps slew at FF; in run R7 one port path,
-# fab_rx_ready into u_rx_check, missed hold at FF by 0.9 ps.
-remove_fillers
-set slew_margin 5  ;# percent, for the difference between this extraction and sign-off's
-set cap_margin 5
-set hold_margin 5.0  ;# ps; closing notes, asap7: hold inside a block read 4 to 6 ps worse flat
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-set changed_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [[$inst getMaster] getName]} {
-    incr changed_cells
-  }
-}
-puts "cells added or resized by repair $changed_cells"
-# with nothing to mend, the routed layout stands as it is: no placement, no new route
-set route_again [expr {$changed_cells > 0}]
-set rerouted 0
-
-if {$route_again} {
-  # only new and resized cells move
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # new cells keep two sites from their neighbours: in the first trials a cell that abutted an
-  # unchanged scan flop left its SE pin without an access point (DRT-1231)
-  set new_cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} {
-      lappend new_cells [$inst getName]
-    }
-  }
-  set padding_sites 2
-  if {[llength $new_cells]} {
-    set_placement_padding -instances [get_cells $new_cells] -left $padding_sites -right $padding_sites
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # An incremental detailed route on this layout did not converge: in R6 and R7 it stopped on
-  # DRT-1231 at untouched scan pins, and after the retry stayed at 25 to 112 violations. So every
-  # signal wire is taken off and the layout is routed again from a new global route with the
-  # settings of global_route.tcl; R7's full detailed route from its global route ended clean.
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
+# every access point that the router used on the old master lies on the same pin of the new one
+proc pins_hold_access {inst master} {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} {
+      return 0
+    }
+    set points [$iterm getPrefAccessPoints]
+    if {![llength $points]} {
+      return 0
+    }
+    foreach point $points {
+      lassign [$point getPoint] x y
+      set inside 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq [$point getLayer] && $x >= [$box xMin] && $x <= [$box xMax]
+              && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set inside 1
+          }
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
     }
   }
-  set layer_adjustment 0.25  ;# as in global_route.tcl
-  set_global_routing_layer_adjustment M2-M6 $layer_adjustment
-  global_route -congestion_report_file $report_dir/6_2_congestion.rpt
-  # the router can stop with DRT-1231 on a pin of a cell that nothing touched (closing notes of
-  # the sign-off tool, ECOs); the nets of the pins that it names lose their wires and the router
-  # starts again
-  set route_attempts 4
-  for {set attempt 1} {1} {incr attempt} {
-    set attempt_log $report_dir/6_2_route_attempt_$attempt.log
-    if {![catch {tee -file $attempt_log [list detailed_route -verbose 1 -output_drc $report_dir/6_2_route_drc.rpt]} message]} {
+  return 1
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set swapped {}
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  puts "swap round $round: [llength $ends] endpoints under $hold_margin ps of hold slack"
+  if {![llength $ends]} {
+    break
+  }
+  # one swap a round: the paths found before a swap point into the timing graph that it changes
+  set candidates {}
+  foreach end $ends {
+    set names {}
+    foreach pin [[$end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst ne "NULL" && $sta_inst ne [sta::top_instance]} {
+        lappend names [get_full_name $sta_inst]
+      }
+    }
+    lappend candidates $names
+  }
+  set progress 0
+  foreach names $candidates {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      if {![dict exists $hold_twins $old]} {
+        continue
+      }
+      set new_master [$db findMaster [dict get $hold_twins $old]]
+      if {[$new_master getWidth] != [[$inst getMaster] getWidth] || ![pins_hold_access $inst $new_master]} {
+        continue
+      }
+      set hold_before [sta::worst_slack -min]
+      $inst swapMaster $new_master
+      if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_before} {
+        $inst swapMaster [$db findMaster $old]
+        continue
+      }
+      dict set swapped [$inst getName] [list $old [dict get $hold_twins $old]]
+      incr progress
       break
     }
-    if {$attempt == $route_attempts || ![string match *DRT-1231* $message] || ![file exists $attempt_log]} {
-      error "detailed route failed on attempt $attempt: $message"
-    }
-    set channel [open $attempt_log]
-    set text [read $channel]
-    close $channel
-    set cleared 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set split [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, which is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-        incr rerouted
-      }
-    }
-    puts "detailed route attempt $attempt stopped on DRT-1231; $cleared nets lose their wires"
-    if {!$cleared} {
-      error "detailed route stopped on DRT-1231 and no named net had a wire left to remove"
+    if {$progress} {
+      break
     }
   }
+  if {!$progress} {
+    break
+  }
 }
+set hold_left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]]
 
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-
-set added 0
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] in $filler_cells} {
-    continue
-  }
-  if {![dict exists $start_cells $name]} {
-    incr added
-  } elseif {[dict get $start_cells $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-set markers 0
-if {[file exists $report_dir/6_2_route_drc.rpt]} {
-  set channel [open $report_dir/6_2_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
 set channel [open $report_dir/6_2_fix.rpt w]
 puts $channel "stage 6_2_fix"
-puts $channel "cells added $added, resized $resized, nets routed again $rerouted"
-puts $channel "router violations $markers"
+puts $channel "cells swapped [dict size $swapped], none added, no wire changed"
+dict for {name masters} $swapped {
+  puts $channel "  $name [lindex $masters 0] -> [lindex $masters 1]"
+}
+puts $channel "endpoints under $hold_margin ps of hold slack after the swaps $hold_left"
+puts $channel [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $channel
 puts [exec cat $report_dir/6_2_fix.rpt]
 report_resources 6_2_fix

@@ -37,8 +37,11 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# once the partition has its clock tree, its latency is part of every arc; the source latency never is
-set clock_tree [expr {[llength [get_cells -quiet -hierarchical cts*]] > 0}]
+# once the partition has its clock tree, its latency is part of every arc; the source latency never is.
+# The tree builder names its buffers clkbuf_*; run T3's views looked for cts* alone, found no tree in
+# the routed partition and wrote every arc with an ideal clock (phy_tx_lane[59]'s clock to output
+# 90.2 ps at SS, inside 155.3 to 196.0 ps of tree)
+set clock_tree [expr {[llength [get_cells -quiet -hierarchical {cts* clkbuf*}]] > 0}]
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }

@@ -1,11 +1,15 @@
 source $::env(TOP_FLOW)/setup.tcl
-read_db $top_dir/placed.odb
+read_db $top_dir/scan.odb
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 # the platform's dont-use list, and DFFHQx4 and DFFLQx4, which have no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L}
-# closing notes, asap7: the platform's clock wire (51 ohm/um) is far above the upper layers that the trees use
-set_wire_rc -clock -layer M6
+# closing notes, asap7: the platform's clock wire (51 ohm/um) is far above the upper layers that the trees
+# use. Run T3's extraction of clk_link_spine_0_out (251.9 um, 245.6 of it on M6 under the spine's rule)
+# gave 3,295 ohm and 25.5 fF, so the spine's estimate takes 13.1 ohm and 0.101 fF a micron
+set clock_wire_resistance 0.0131
+set clock_wire_capacitance 0.101
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -114,10 +118,10 @@ proc arrival {pin} {
   return [expr {$latest * 1e12}]
 }
 
-# mean arrival over the register clock pins behind a tap, in ps
+# mean arrival over the top's register clock pins of one clock, in ps
 proc mean_arrival {clock} {
   set times {}
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[[[$pin instance] cell] name] eq "d2d_chan"} continue
     set time [arrival $pin]
     if {$time > 0} { lappend times $time }
@@ -126,8 +130,8 @@ proc mean_arrival {clock} {
 }
 
 # delay-matching: buffers in front of each earlier tap, as many as one buffer's measured gain says,
-# then one at a time while that brings the tap nearer the latest; entries are {tap lambda} pairs,
-# the lambda giving the arrival that the tap stands for
+# then one at a time while that brings the tap nearer the latest; the lambda of an entry gives the
+# arrival that its tap stands for
 proc add_delay {tap_inst} {
   set input [[$tap_inst findITerm A] getNet]
   lassign [$tap_inst getLocation] x y
@@ -147,16 +151,41 @@ proc remove_delay {tap_inst} {
   odb::dbNet_destroy $output
 }
 
+# whether the cell in front of a tap is one of its delay cells
+proc has_delay {tap_inst} {
+  foreach iterm [[[$tap_inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match [$tap_inst getName]_delay_* [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# entries are {tap lambda follow}; a follower (the top's own registers) never sets the target
 proc match_taps {entries} {
   set target 0
   foreach entry $entries {
-    set target [expr {max($target, [apply [lindex $entry 1]])}]
+    lassign $entry tap measure follow
+    if {!$follow} { set target [expr {max($target, [apply $measure])}] }
   }
   set count 0
   foreach entry $entries {
     lassign $entry tap measure
     set tap_inst [$::block findInst $tap]
     set early [expr {$target - [apply $measure]}]
+    # too late: delay cells come off while that brings the tap nearer
+    while {$early < 0 && [has_delay $tap_inst]} {
+      remove_delay $tap_inst
+      incr count -1
+      estimate_parasitics -placement
+      set later [expr {$target - [apply $measure]}]
+      if {abs($later) >= abs($early)} {
+        add_delay $tap_inst
+        incr count
+        estimate_parasitics -placement
+        break
+      }
+      set early $later
+    }
+    if {$early <= 0} continue
     add_delay $tap_inst
     estimate_parasitics -placement
     set later [expr {$target - [apply $measure]}]
@@ -174,7 +203,7 @@ proc match_taps {entries} {
     }
     estimate_parasitics -placement
     set early [expr {$target - [apply $measure]}]
-    while {$early < -$gain / 2 && $count > 0} {
+    while {$early < -$gain / 2 && [has_delay $tap_inst]} {
       remove_delay $tap_inst
       incr count -1
       estimate_parasitics -placement
@@ -202,7 +231,16 @@ proc pin_x {iterm} {
   return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
-# clk_link reaches the partitions only
+# clk_link: the partitions, and a root for the top's own clk_link registers, if any, in the west region
+set link_net [$block findNet clk_link]
+set link_top_root NULL
+foreach iterm [$link_net getITerms] {
+  if {[[$iterm getInst] getMaster] ne $chan_master && [$iterm getIoType] eq "INPUT"} {
+    if {$link_top_root eq "NULL"} { set link_top_root [odb::dbNet_create $block clk_link_top] }
+    $iterm disconnect
+    $iterm connect $link_top_root
+  }
+}
 set loads {}
 foreach inst $partitions {
   lappend loads [list [$inst findITerm clk_link] [pin_x [$inst findITerm clk_link]]]
@@ -226,65 +264,120 @@ lassign [build_spine clk_ring $ring_spine_y $loads] ring_buffers ring_taps
 set top_tap clk_ring_tap_top
 add_buffer $tap_cell $top_tap [expr {[ord::dbu_to_microns [$west_box xMax]] / 2}] $tap_y \
   [[[$block findInst clk_ring_spine_0] findITerm Y] getNet] $top_root
+set link_top_tap ""
+# the top's clk_link tap takes its clock from the spine this far east and back west through a return
+# spine of BUFx16f at the spine's pitch, so that its path holds spine wire as the partitions' do and
+# follows them from SS to FF, where wire speeds up less than cells. Run T4's clock-tree trials at
+# 495 um: the PHY and fabric inputs' hold at FF -23.1 ps, against -73.6 ps with the tap on the first
+# segment and delay cells alone; at 745 um the path alone came 57 ps past its SS target
+set link_return_x 495.0
+if {$link_top_root ne "NULL"} {
+  set link_top_tap clk_link_tap_top
+  set top_tap_x [expr {[ord::dbu_to_microns [$west_box xMax]] / 4}]
+  set segment_index [expr {int(($link_return_x - [ord::dbu_to_microns [$core xMin]] - 1.0) / $spine_pitch)}]
+  set input [[[$block findInst clk_link_spine_$segment_index] findITerm Y] getNet]
+  set x $link_return_x
+  set index 0
+  while {$x > $top_tap_x + $spine_pitch / 2} {
+    set output [odb::dbNet_create $block clk_link_return_${index}_out]
+    add_buffer $spine_cell clk_link_return_$index $x $tap_y $input $output
+    set input $output
+    set x [expr {$x - $spine_pitch}]
+    incr index
+  }
+  add_buffer $tap_cell $link_top_tap $top_tap_x $tap_y $input $link_top_root
+}
 set_propagated_clock [all_clocks]
 
-# the spine's nets at four times width on the layers it may take (architecture, Clocks and test), twice spaced
-create_ndr -name spine -width {M4:M7 *4} -spacing {M4:M7 *2}
+# the spine's nets wide on the layers it runs on, twice spaced (architecture, Clocks and test: four
+# times). The kit's width table allows 1, 5, 9 and more times the minimum on M4 to M7, and the deck's
+# W.3 rules bar even multiples, so four times is five; M4 and M5 keep the minimum, since they only
+# reach the buffers' pins, where a wide M4 or M5 broke W.3 in run T2
+set spine_width_factor 5
+create_ndr -name spine -width "M6:M7 *$spine_width_factor" -spacing {M6:M7 *2}
+# the top tap's return spine too: without the rule its nets were routed on M4 and M5 and the top's
+# clk_link registers came 80 ps later than their target at SS after extraction (run T4's first route)
 foreach net [$block getNets] {
-  if {[string match clk_link_spine_* [$net getName]]} { assign_ndr -ndr spine -net [$net getName] }
+  if {[string match clk_link_spine_* [$net getName]] || [string match clk_link_return_* [$net getName]]} {
+    assign_ndr -ndr spine -net [$net getName]
+  }
 }
 
 # the top's registers on the tree builder, below their root; a gated net gets a tree only when it is
 # listed (closing notes), so each clock gate's output is
 set tree_nets clk_ring_top
+if {$link_top_root ne "NULL"} { lappend tree_nets clk_link_top }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+source $::env(TOP_FLOW)/clock_pins.tcl
+set clock_nets_before [clock_pin_nets]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -balance_levels \
   -apply_ndr none
+# the tree builder puts the clock gates on a tree of their own (CTS-0011, "for macros") and, on run
+# T3's placement, left one of the 32 out of its clusters, whatever the cluster size (4, 8 or 32):
+# such a pin joins the leaf of the nearest gate or register that shared its net before the tree
+rejoin_clock_pins $clock_nets_before
 join_west
 detailed_placement
 estimate_parasitics -placement
 
-# the partition's own clk_ring tree, from its view's clock-tree arc (rising edge)
+# the partition's own tree for a clock: the mean of its view's earliest and latest clock-tree arcs
+# (rising edge), which stands for the mean of its registers' arrival
 proc internal_latency {clock} {
   set file [open $::chan_views/d2d_chan_$::corner.lib]
   set text [read $file]
   close $file
-  set pattern [format {pin\("%s"\) \{.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock]
-  if {![regexp $pattern $text -> latency]} {
-    utl::error FLW 22 "the partition's view gives $clock no clock-tree arc"
+  set sum 0.0
+  foreach side {min max} {
+    set pattern [format {pin\("%s"\) \{.*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock $side]
+    if {![regexp $pattern $text -> latency]} {
+      utl::error FLW 22 "the partition's view gives $clock no $side clock-tree arc"
+    }
+    set sum [expr {$sum + $latency}]
   }
-  return $latency
+  return [expr {$sum / 2}]
 }
 
-# every partition tap drives the same pin through the same wire, so taps are compared at their inputs;
-# the top's tree stands at its registers' mean, less one tap's own delay and the partition's own tree,
-# so that the top's registers are balanced to the partitions' registers
-set entries {}
-foreach tap $link_taps {
-  lappend entries [list $tap [list {} "arrival \[get_pins $tap/A\]"]]
+# every partition tap drives the same pin through the same wire, so taps are compared at their inputs.
+# The top's own registers of a clock stand at their mean, less one tap's own delay and the partition's
+# own tree, so that they are balanced to the partitions' registers (architecture, Clocks and test) and
+# the port budgets count from one mean
+proc tap_entries {clock taps top_tap} {
+  set entries {}
+  foreach tap $taps {
+    lappend entries [list $tap [list {} "arrival \[get_pins $tap/A\]"] 0]
+  }
+  if {$top_tap ne ""} {
+    set tap_delay [expr {[arrival [get_pins "[[lindex $::partitions 0] getName]/$clock"]] - [arrival [get_pins [lindex $taps 0]/A]]}]
+    set internal [internal_latency $clock]
+    lappend entries [list $top_tap [list {} "expr {\[mean_arrival $clock\] - $tap_delay - $internal}"] 1]
+  }
+  return $entries
 }
-set link_delays [match_taps $entries]
-set tap_delay [expr {[arrival [get_pins "[[lindex $partitions 0] getName]/clk_ring"]] - [arrival [get_pins [lindex $ring_taps 0]/A]]}]
-set entries {}
-foreach tap $ring_taps {
-  lappend entries [list $tap [list {} "arrival \[get_pins $tap/A\]"]]
-}
-set ring_internal [internal_latency clk_ring]
-lappend entries [list $top_tap [list {} "expr {\[mean_arrival clk_ring\] - $tap_delay - $ring_internal}"]]
-set ring_delays [match_taps $entries]
-utl::info FLW 20 "clk_link: $link_buffers spine buffers, [llength $link_taps] taps, $link_delays delay buffers"
-utl::info FLW 21 "clk_ring: $ring_buffers spine buffers, [llength $ring_taps] taps and the top's root, $ring_delays delay buffers"
+set link_delays [match_taps [tap_entries clk_link $link_taps $link_top_tap]]
+set ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap]]
+# legalizing the stacked delay cells lengthens their wires (run T4's first try: the top's registers
+# 36 ps late on clk_link and 20 ps on clk_ring), so the taps are matched once more after it
+join_west
+detailed_placement
+estimate_parasitics -placement
+incr link_delays [match_taps [tap_entries clk_link $link_taps $link_top_tap]]
+incr ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap]]
+set link_summary "clk_link: $link_buffers spine buffers, [llength $link_taps] taps[expr {$link_top_tap ne "" ? " and the top's root" : ""}], $link_delays delay buffers"
+set ring_summary "clk_ring: $ring_buffers spine buffers, [llength $ring_taps] taps and the top's root, $ring_delays delay buffers"
+utl::info FLW 20 $link_summary
+utl::info FLW 21 $ring_summary
 
 set_propagated_clock [all_clocks]
 join_west
 detailed_placement
 global_connect
 check_placement -verbose
+check_clock_pins
 write_stage cts
 
 # insertion at each partition pin and at the top's registers, on placement parasitics
@@ -292,8 +385,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set report [open $top_dir/reports/cts.txt w]
-puts $report "clk_link: $link_buffers spine buffers, [llength $link_taps] taps, $link_delays delay buffers"
-puts $report "clk_ring: $ring_buffers spine buffers, [llength $ring_taps] taps and the top's root, $ring_delays delay buffers"
+puts $report $link_summary
+puts $report $ring_summary
 puts $report "rising-edge arrival at $corner, placement parasitics, late derate, in ps"
 foreach clock {clk_link clk_ring} taps [list $link_taps $ring_taps] {
   set pins {}
@@ -307,7 +400,14 @@ foreach clock {clk_link clk_ring} taps [list $link_taps $ring_taps] {
   puts $report [format "  %-9s partition pins %s, spread %.1f" $clock [join [lmap time $pins {format %.1f $time}] " "] \
     [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
 }
-puts $report [format "  clk_ring  the top's registers, mean %.1f" [mean_arrival clk_ring]]
+foreach clock {clk_link clk_ring} {
+  if {[llength [all_registers -clock [get_clocks $clock] -clock_pins]] == 0} continue
+  set internal [internal_latency $clock]
+  set pins [lmap inst $partitions {arrival [get_pins "[$inst getName]/$clock"]}]
+  puts $report [format "  %-9s the top's registers, mean %.1f; partition pins' mean %.1f and the partition's own tree %.1f: %.1f" \
+    $clock [mean_arrival $clock] [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] $internal \
+    [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $internal}]]
+}
 close $report
 report_clock_skew -setup > $top_dir/reports/cts_skew.txt
 report_clock_latency >> $top_dir/reports/cts_skew.txt

@@ -56,6 +56,19 @@ foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $chan_master} { lappend partitions [$inst getName] }
 }
 set partitions [lsort -dictionary $partitions]
+# the partition's own tree at a corner: its view's earliest and latest clock-tree arcs (rising edge)
+proc internal_tree {clock view} {
+  set file [open $::chan_views/d2d_chan_$view.lib]
+  set text [read $file]
+  close $file
+  set times {}
+  foreach side {min max} {
+    set pattern [format {pin\("%s"\) \{.*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock $side]
+    if {![regexp $pattern $text -> latency]} { set latency 0 }
+    lappend times $latency
+  }
+  return $times
+}
 sta::worst_slack_cmd max
 set report [open $reports/final_clocks.txt w]
 puts $report "rising-edge clock arrival in ps, extracted parasitics, early and late derates"
@@ -67,22 +80,27 @@ foreach view $corners {
       lappend line [expr {[llength $times] ? [format "%.1f" [tcl::mathfunc::max {*}$times]] : "none"}]
     }
     puts $report [format "%s %-9s partition pins, late: %s" $view $clock [join $line " "]]
+    lassign [internal_tree $clock $view] early late
+    puts $report [format "%s %-9s inside the partition (its view): %.1f to %.1f" $view $clock $early $late]
   }
-  set low 1e9
-  set high 0
-  set sum 0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[[[$pin instance] cell] name] eq "d2d_chan"} continue
-    set times [arrivals $pin $view]
-    if {![llength $times]} continue
-    set low [expr {min($low, [tcl::mathfunc::min {*}$times])}]
-    set high [expr {max($high, [tcl::mathfunc::max {*}$times])}]
-    set sum [expr {$sum + [tcl::mathfunc::max {*}$times]}]
-    incr count
+  foreach clock {clk_link clk_ring} {
+    set low 1e9
+    set high 0
+    set sum 0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[[[$pin instance] cell] name] eq "d2d_chan"} continue
+      set times [arrivals $pin $view]
+      if {![llength $times]} continue
+      set low [expr {min($low, [tcl::mathfunc::min {*}$times])}]
+      set high [expr {max($high, [tcl::mathfunc::max {*}$times])}]
+      set sum [expr {$sum + [tcl::mathfunc::max {*}$times]}]
+      incr count
+    }
+    if {!$count} continue
+    puts $report [format "%s %-9s the top's %d registers: earliest %.1f, latest %.1f, mean late %.1f" \
+      $view $clock $count $low $high [expr {$sum / $count}]]
   }
-  puts $report [format "%s clk_ring  the top's %d registers: earliest %.1f, latest %.1f, mean late %.1f" \
-    $view $count $low $high [expr {$sum / max($count, 1)}]]
 }
 close $report
 report_clock_skew -setup > $reports/final_skew.txt

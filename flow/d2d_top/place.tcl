@@ -8,6 +8,30 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASA
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set chan_master [[ord::get_db] findMaster d2d_chan]
+
+# the top's own chains (architecture, Clocks and test): each plain flop takes the scan flop of its
+# drive strength before placement, so that placement sees its size; only QN is kept, so chains
+# invert. The reset synchronizers' DFFASRHQNx1 and the clock gates stay out; scan.tcl stitches
+set scan_twin {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_twin $master_name]} continue
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend connections [[$iterm getMTerm] getName] [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twin $master_name]] $name]
+  foreach {pin net} $connections { [$twin findITerm $pin] connect $net }
+  incr swapped
+}
+utl::info FLW 11 "$swapped flops swapped for their scan twins"
 set partitions {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $chan_master} { lappend partitions $inst }

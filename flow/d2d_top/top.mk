@@ -11,7 +11,8 @@ TOP_SDC ?= $(CURDIR)/constraints/d2d_top.sdc
 # the feed points that sign-off reads; pdn.tcl checks them against the straps
 TOP_SIGNOFF ?= $(CURDIR)/signoff/d2d_top.toml
 # the top's own rtl; the partition enters as its liberty cell
-TOP_RTL ?= $(addprefix $(CURDIR)/rtl/,d2d_top.v d2d_ring_node.v d2d_repair_mgr.v d2d_err_log.v d2d_reset_sync.v d2d_clock_gate.v)
+TOP_RTL ?= $(addprefix $(CURDIR)/rtl/,d2d_top.v d2d_ring_node.v d2d_repair_mgr.v d2d_err_log.v d2d_reset_sync.v d2d_clock_gate.v \
+  d2d_clk_mon.v d2d_sync.v)
 
 # slow, typical and fast views, one corner a session
 TOP_CORNERS := SS TT FF
@@ -66,11 +67,16 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui -exit -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl > $(TOP_DIR)/logs/image.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir.log
 
-.PHONY: cts-top repair-top route-top final-top
+.PHONY: scan-top cts-top repair-top route-top final-top
+
+scan-top: $(TOP_DIR)/scan.odb
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/placed.odb $(TOP_FLOW)/scan.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_DIR)/logs/scan.log
 
 cts-top: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(TOP_FLOW)/cts.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_pins.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_DIR)/logs/cts.log
 
 repair-top: $(TOP_DIR)/repaired.odb
