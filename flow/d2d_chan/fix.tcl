@@ -11,7 +11,9 @@ foreach corner $corners {
 # over it here. A new cell needs the detailed router, and its incremental runs on this layout
 # stopped with DRT-1231 on untouched scan pins in R6 and R7; a full new route left a net of 94
 # pins 68 ps over the slew limit. So a buffer on the path becomes the hold buffer of the same
-# width, whose pins hold the router's access points: the wires stay as they are.
+# width, where every point at which a wire meets its pins lies on the new cell's pins: the wires
+# stay as they are. In a first trial that checked only the router's access points, LVS found one
+# such swap open (u_tx_build/hold6818, whose wire met BUFx2's Y where HB2xp67 has none).
 set hold_margin 5.0    ;# ps; sign-off read this path 1.0 ps worse than this session
 set setup_margin 10.0  ;# ps of setup slack that a swap must leave on its own paths
 set slew_limit 320.0   ;# ps, Liberty's max_transition of the cells
@@ -32,27 +34,63 @@ if {$violators} {
   error "$violators slew or capacitance misses on 6_final ($report_dir/6_2_fix_electrical.rpt): they need a new route"
 }
 
-# every access point that the router used on the old master lies on the same pin of the new one
-proc pins_hold_access {inst master} {
+# the M1 points where the routed wires meet a cell's pins, read from the layout's DEF: vias from M1,
+# the ends of M1 segments and the centres of M1 patches, in the master's coordinates
+proc pin_contacts {inst net} {
+  set script {/^NETS / {nets = 1} nets && index($0, ENVIRON["NET_LINE"]) == 1 {found = 1} found {print} found && /;/ {exit}}
+  set text [exec env "NET_LINE=    - [$net getName] " awk $script $::build_dir/6_final.def]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] origin_x origin_y
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set points {}
+  foreach line [split $text \n] {
+    set found {}
+    if {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) VIA12} $line -> x y]} {
+      lappend found $x $y
+    } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) \( (\S+) (\S+) \)} $line -> x y x2 y2]} {
+      lappend found $x $y [expr {$x2 eq "*" ? $x : $x2}] [expr {$y2 eq "*" ? $y : $y2}]
+    } elseif {[regexp {(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> x y a b c d]} {
+      lappend found [expr {$x + ($a + $c) / 2}] [expr {$y + ($b + $d) / 2}]
+    }
+    foreach {x y} $found {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      switch $orient {
+        R0 { lappend points [list [expr {$x - $origin_x}] [expr {$y - $origin_y}]] }
+        MX { lappend points [list [expr {$x - $origin_x}] [expr {$height - ($y - $origin_y)}]] }
+        default { return -code error "orientation $orient" }
+      }
+    }
+  }
+  return $points
+}
+
+# every point where a wire meets a signal pin of the old master lies on that pin of the new one
+proc pins_hold_wires {inst master} {
+  if {[$inst getOrient] ni {R0 MX}} {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set mterm [$master findMTerm $name]
+    set mterm [$master findMTerm [[$iterm getMTerm] getName]]
     if {$mterm eq "NULL"} {
       return 0
     }
-    set points [$iterm getPrefAccessPoints]
+    set points [pin_contacts $inst $net]
     if {![llength $points]} {
       return 0
     }
     foreach point $points {
-      lassign [$point getPoint] x y
+      lassign $point x y
       set inside 0
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] eq [$point getLayer] && $x >= [$box xMin] && $x <= [$box xMax]
+          if {[[$box getTechLayer] getName] eq "M1" && $x >= [$box xMin] && $x <= [$box xMax]
               && $y >= [$box yMin] && $y <= [$box yMax]} {
             set inside 1
           }
@@ -99,7 +137,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
         continue
       }
       set new_master [$db findMaster [dict get $hold_twins $old]]
-      if {[$new_master getWidth] != [[$inst getMaster] getWidth] || ![pins_hold_access $inst $new_master]} {
+      if {[$new_master getWidth] != [[$inst getMaster] getWidth] || ![pins_hold_wires $inst $new_master]} {
         continue
       }
       set hold_before [sta::worst_slack -min]
