@@ -146,9 +146,12 @@ Exceptions
 ``clk_link`` and ``clk_ring`` are asynchronous. Every crossing ends on a ``d2d_sync`` first
 stage or on a value that a handshake holds stable, so in ``d2d_chan`` each direction has
 ``set_max_delay -ignore_clock_latency`` of one ``clk_link`` period (888.8 ps in ``func``) and
-``set_false_path -hold``. The top's own logic is all in ``clk_ring`` and every crossing lies inside
-a partition, so the top's SDC has no crossing exception: there it would match no path. ``rst_n`` reaches only the ``d2d_reset_sync`` flops, which assert at
-once and release on their own clock: it has the same bound and no hold check.
+``set_false_path -hold``. At the top, the only crossings outside the partitions are the link
+clock monitor's Gray count from ``clk_link`` into its ``d2d_sync`` flops in ``clk_ring``; the
+top's SDC bounds ``clk_link`` to ``clk_ring`` by one ``clk_link`` period and drops the hold check,
+and has no exception from ``clk_ring`` to ``clk_link``, where it would match no path. ``rst_n``
+reaches only the ``d2d_reset_sync`` flops, which assert at once and release on their own clock:
+it has the same bound and no hold check.
 
 In ``func``, ``scan_en`` is 0, so no SI pin captures and nothing outside reads ``scan_out``. The
 scan ports keep their delays and their hold check, and lose only their setup check

@@ -81,15 +81,19 @@ for the clock tree and the power grid's sign-off.
      - A spine from the south-west pin along the south strip with delay-matched taps; spine at
        most 300 ps and partition tree at most 250 ps.
      - the project's flat insertion and skew measurement, from the first clock tree on
-     - open: the spine is built (runs T2, T3) but reaches the partitions' pins at 376.6 to
-       432.9 ps at SS, so insertion is about 680 ps; the flat measurement has not run
+     - open: in run T4 the spine, now five times wide on M6 only, reaches the partitions' pins
+       at 354.1 to 374.2 ps at SS (20.1 ps apart) against 300 ps, and the partitions' registers
+       follow up to 196.0 ps later, so insertion is about 570 ps against 595 ps; the flat
+       measurement has not run
    * - DR-8
      - IR drop counted per level allows 6% end to end.
      - high
      - 1% inside a partition and 2% at the top, locked; the top's mesh goes to M8 and M9.
      - sign-off ``ir`` at both levels with stated feed points
-     - open: the top passes with 39 stated landing columns (run T2, 1.31% and 1.42% at TT on
-       estimated partition power); the partition fails with 1.64% against 1% (run R6)
+     - open: the partition passes with 0.511% on VDD and 0.647% on VSS once the macro row has M5
+       straps every 1.08 um (run R7); the top passed with 39 stated landing columns on
+       estimated partition power (run T2, 1.31% and 1.42% at TT); the sum over both levels has
+       not been measured on one partition layout
    * - DR-9
      - The lane band holds about 5,800 of 8,000 flops and would be about 70% dense while the
        flit band sits near 35%.

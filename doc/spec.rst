@@ -8,7 +8,7 @@ around bad bonds with one spare bond in every group of 19.
 
 The block (``d2d_top``) holds ``NUM_CH`` copies of one hardened channel partition (``d2d_chan``)
 and a small amount of shared logic: the register ring's node, the repair manager and the error
-log. ``NUM_CH`` is 8. Ports, registers and ring frames are in the interface specification
+log. ``NUM_CH`` is 6. Ports, registers and ring frames are in the interface specification
 (Edisto-D2D interface, all sections). This document gives the behaviour behind them.
 
 Data flow

@@ -111,6 +111,26 @@ The sign-off figures of a routed run are in its record and in ``runs/signoff.csv
      - 0
      - as T2
      - not recorded
+   * - R7
+     - ``d2d_chan``
+     - GDS, full sign-off run (denser macro straps, hold swaps)
+     - +18.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 58,487
+     - 8,345.7 (sign-off, cells)
+   * - T4
+     - ``d2d_top``
+     - GDS on R6's views and GDS, scan, balanced ``clk_link`` registers
+     - +27.6
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - not recorded
+     - not recorded
 
 R1: first placement of the partition
 ------------------------------------
@@ -297,6 +317,80 @@ is about 680 ps against 595 ps (``clock_arrival.txt``). Static drop at TT on the
 signoff/d2d_top.toml --only logic,layout,timing`` was started on this layout; its result is not in
 this record.
 
+R7: the partition with denser macro straps, routed and signed off
+-----------------------------------------------------------------
+
+Command ``make route-chan`` with 8 threads, on R6's synthesis and the flow of commit 013d754:
+M5 straps every 1.08 um over the replay macros (``pdn.tcl``), a 20% slew margin at the
+global-route repair (``global_route.tcl``) and the fix stage that swaps buffers on hold paths
+(``fix.tcl``). Placement gave 54,678 cells and +42.5 ps; the clock tree put ``clk_link`` at
+201.7 to 267.8 ps with 66.1 ps of skew (SS, late derate, the macros' read clocks included,
+``r7_chan_route/clock_tree.txt`` for the final layout). Global routing ended with no overflow
+(+14.9 ps, loop 140.7 ps, ``r7_chan_route/global_route_usage.txt``), and the macros' surroundings
+are 62 to 75% used on average (``r7_chan_route/macro_congestion.txt``), as in R6. The detailed
+router took 39 minutes at 19.5 GB and ended with no violation.
+
+On the flow's extraction of ``6_final``, setup is +18.5 ps at SS and the loop keeps 149.4 ps.
+``signoff run --only electrical,ir,timing`` on ``6_final`` passed slew and IR (0.51% on VDD,
+0.65% on VSS) and failed hold at FF by 0.9 ps on one port path, ``fab_rx_ready`` into
+``u_rx_check/out_count_q[1]``. Two earlier forms of the fix stage were tried on this layout and
+left out. With an incremental detailed route after the repair (one slew buffer and seven hold
+buffers), the router stopped with DRT-1231 on ``u_tx_build/wr_data[153]/SI``, a pin that nothing
+touched, and after the retry stayed at 25 violations. With every signal wire taken off and the
+layout routed again, the router ended clean in 34 minutes, but one net of ``d2d_bond_mon`` (a
+BUFx10 driving 94 pins, ``u_bond_mon/net3199``) came out at 388 ps of slew at FF against 320 ps,
+with the same capacitance as before. An incremental route of that one net stopped on DRT-1231 at
+``u_rx_check/out1_q[98]/SE``. The stage that stands swaps a buffer on each hold path for the delay
+buffer of the same width whose pins hold the router's access points, and changes no wire: two
+BUFx2 became HB2xp67 (``input3218`` and ``u_tx_build/hold6818``), and hold at FF went to +4.4 ps
+(``r7_chan_route/fix.txt``, ``r7_chan_route/slack_and_hold.txt``). The final layout has 58,487
+cells (``r7_chan_route/6_3_final.png``).
+
+``signoff run signoff/d2d_chan.toml --record -j 6`` on this layout (``make route-chan`` of commit
+a04b0ed, with ``signoff/pending`` holding no partition row) ended SIGNOFF PASS with 28 checks
+passed (``r7_chan_route/signoff_summary.txt``; figures in ``runs/signoff.csv``): setup +18.5 ps
+and hold +4.4 ps in both modes at every corner, slew and capacitance within Liberty's limits, IR
+drop 0.511% on VDD (at ``u_replay_buf/u_ram3``) and 0.647% on VSS against 1%, LVS, DRC, routing,
+equivalence, the RTL comparison, gate-level simulation, crossings, coverage (95.0% of lines,
+94.0% of branches) and mutants (27 of 30, 18 of 20). The RTL comparison rests 22 of its 30,991
+compare points on 20,000 random cycles rather than a proof, as the run's note says. Antenna is
+not applicable (the technology LEF has no antenna rules).
+
+T4: the top with scan, balanced ``clk_link`` registers and the spine on M6
+--------------------------------------------------------------------------
+
+Command ``make TOP_DIR=$PWD/build/h_top2/t4 TOP_CHAN_VIEWS=$PWD/build/h_top2/views
+TOP_CHAN_ODB=$PWD/build/r6_keep/6_final.odb TOP_CHAN_GDS=$PWD/build/r6_keep/6_final.gds final-top``
+with 4 threads, on R6's partition (copies of its database and GDS), the top RTL of commit
+61d26bc and the top flow of commit 013d754 less its last SDC edit (two ``clk_ring`` to
+``clk_link`` exceptions that matched no path were removed after the run). The views were written
+again: ``abstract.tcl`` now finds the partition's tree cells (``clkbuf_*``), so every arc carries
+the partition's clock tree (``phy_tx_lane[59]`` clock to output 279.9 ps at SS, against 90.2 ps
+in T3's views). The clock-tree stage found all 2,733 clock pins connected; in T3 the tree builder
+had dropped one error-log clock gate's CLK from its clusters, and the stage now rejoins such a pin
+to its nearest former neighbour's leaf and checks every clock pin (``clock_pins.tcl``). The
+``clk_link`` spine ran on M6 over its whole length at five times the minimum width and reached
+the partition pins at 354.1 to 374.2 ps at SS (20.1 ps apart); T3's router had moved 85 to 249 um
+of it onto M2. The top's ``clk_link`` registers (the link clock monitor) hang on their own tap,
+returned from the spine at 495 um, and arrive at 538.9 ps against the partitions' mean of
+536.8 ps (``t4_top_route/clock_arrival.txt``). The top's chains 17 and 18 are stitched, with a
+lockup latch where chain 18 passes from ``clk_link`` to ``clk_ring`` flops. The router ended with
+no violation (240,464 um, 34 minutes). On extracted parasitics setup is +27.6 ps at SS with TNS 0,
+and hold +8.9 ps (``clk_link``) and +0.3 ps (``clk_ring``) at FF after 3,062 hold buffers
+(``t4_top_route/final_slack.txt``).
+
+``signoff run signoff/d2d_top.toml --only logic,layout,timing`` on T4
+(``t4_top_route/signoff_summary.txt``, an excerpt taken while ir, clocks, constrained, sdc and
+exceptions still ran) passed size, placement, grid, parasitics, corners, macros, power and
+routing, and structure, equiv and rtl save for their pending rows, which are removed. Func setup
+and hold pass at every corner: the link ports' budgets now count from the balanced registers. Open:
+in shift the partitions' ``scan_out`` paths miss the top's ``scan_out`` budget by up to 365.1 ps at
+SS; 15 pins are up to 372.9 ps over the slew limit; the monitor's Gray count crosses into
+``clk_ring`` from three flops that synthesis renamed (``_19732_`` to ``_19734_``), which its
+crossing row does not name. The spine is still 54 to 74 ps over its 300 ps plan: extraction counts
+it at the minimum width's resistance (3,247 ohm over 251.6 um), so its width does not shorten it.
+Insertion is about 570 ps against 595 ps.
+
 Revision B ECO
 --------------
 
@@ -305,6 +399,16 @@ flops and 13 repair buffers added, none moved, two removed; sign-off's ``equiv``
 ``rtl`` pass on the global-routed result. The replay loop then misses by 83.0 ps and the worst
 path by 120.7 ps on global-route estimates, through revision A's ``next_read`` carry chain and
 the ``accept_hold`` path into ``u_tx_build/ready_q``. The detailed route stopped with DRT-1231.
+
+On commit 54df95f the patch forms the skip from registers alone, off ``next_read``'s carry chain,
+with one gate for each late net of revision A, and its cells are placed at their neighbours' mean
+(doc/eco.rst). The same global-route run on R6 then added 134 cells, moved none and removed three;
+the loop kept +59.5 ps and the worst path +43.1 ps on global-route estimates, and sign-off's
+``equiv``, ``frozen`` and ``rtl`` passed.
+
+``make eco-chan-b`` on R7 (commit a04b0ed's ``6_3_final``), with the detailed route that takes off
+every signal wire and routes the layout again from a new global route (commit d3d50dd), was
+running when this record was written.
 
 Function runs
 -------------
@@ -330,3 +434,18 @@ segment (108). A trial of the hard-fail run with bond 36 of channel 3 (group 1, 
 stuck at 1 failed all four training attempts, after which the link went down every 360
 ``clk_ring`` cycles without starting; the same position in group 2 trained. That case is not yet
 explained, and the run now uses position 11.
+
+On commit 61d26bc (the link clock monitor and a stronger top bench), ``signoff run
+signoff/d2d_top.toml --only design,bench,coverage,mutants -j 2`` passed design and bench (16 of
+16, 16.8 s of CPU over the 12 runs), coverage 98.4% of lines and 98.0% of branches, and mutants
+26 of 30 and 15 of 20; that run failed only on its pending row, which is removed. Newly caught are
+the map choice's failure flag, the START's ``heard`` flag and the charge mask. The survivors are
+single bond counters (mutants 0, 26, 97, 101, 106), lane 17 of group 5 in channel 2, which carries
+bits that every bench payload holds at 0 (9), the monitor's count bit 2 stuck at 0, which zero-delay
+simulation cannot tell from a working count and the unit bench ``tb/d2d_top_clk_mon_tb.sv``
+catches (15), an event's timing (96) and ``resp_sent`` in one ring segment (108). The bond 36
+case is a bench fault: the package's ``payload()`` holds bits 71:70 at 1 in every payload, and
+bond 36 under map 18 carries exactly those bits, so a stuck-at-1 there broke only NAK and START
+flits and never started a training until the reverse direction failed as well. The run now holds
+bond 36 at 0. ``payload()`` also holds bits 0 to 24, 64 to 81, 94, 95, 128 to 138 and 192 to 195
+constant; that weakness of the bench is open.

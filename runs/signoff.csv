@@ -3,16 +3,16 @@ d2d_chan,bench_goodput_permille,1000
 d2d_chan,bench_nak_replay_cycles,11
 d2d_chan,bench_rx_latency_cycles,4
 d2d_chan,bench_tx_latency_cycles,6
-d2d_chan,cell_area_um2,8350.93
+d2d_chan,cell_area_um2,8345.72
 d2d_chan,core_area_um2,17898.9
 d2d_chan,die_area_um2,18483.9
 d2d_chan,excepted_endpoints,734
 d2d_chan,exceptions,10
-d2d_chan,hold_slack_ns,0.000814
+d2d_chan,hold_slack_ns,0.004424
 d2d_chan,max_delays_ns,10.8888
 d2d_chan,period_ns,0.8888
-d2d_chan,power_mw,64.4404
-d2d_chan,setup_slack_ns,0.005362
+d2d_chan,power_mw,64.47
+d2d_chan,setup_slack_ns,0.018509
 d2d_chan,synth_cells,55445
 d2d_chan,timed_endpoints,41628
-d2d_chan,wire_length_um,378408
+d2d_chan,wire_length_um,378452

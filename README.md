@@ -9,44 +9,49 @@ and steers around a bad bond with one spare per group of 19. The block (`d2d_top
 
 ![routed partition](doc/images/d2d_chan_routed.png)
 
-The picture is the routed partition `d2d_chan` (run R6 in runs/README.rst): M4 to M6 over the four
+The picture is the routed partition `d2d_chan` (run R7 in runs/README.rst): M4 to M6 over the four
 replay macros, the lane band north of them and the flit band south.
 
 ## State
 
-The design is not signed off. The partition is routed to GDS on the current RTL and signed off
-but for two checks; the top is routed on the partition's views and GDS and misses its link
-ports' budgets; revision B's ECO is proved equal to its RTL but misses timing and is not routed. Figures
-come from the runs named in runs/README.rst: R6 is `make route-chan` and `signoff run
-signoff/d2d_chan.toml` on commit be14bec, T3 is the top's flow on commit ec36d54's scripts with
-R6's views, the ECO row is `eco/rev_b.tcl` of commit 8ca929e on R6, B
-is `signoff run --only design,bench,coverage,mutants` on commit 240f7ee (partition) and e1da2a7
-(top).
+The partition `d2d_chan` is signed off: `signoff run signoff/d2d_chan.toml` ends SIGNOFF PASS with
+28 checks passed on run R7. The top `d2d_top` is routed on a
+partition's views with scan, the balanced link clock and its own checks, and is not signed off: in
+shift its `scan_out` ports miss their budget, 15 pins are over the slew limit, and three crossings
+of the link clock monitor are not listed (run T4, on R6's partition). Revision B's ECO closes
+timing at global route on R6 (doc/eco.rst); its full route on R7 is recorded in runs/README.rst,
+Revision B ECO. Figures come from the runs named in runs/README.rst: R7 is `make
+route-chan` and `signoff run signoff/d2d_chan.toml --record` on commit a04b0ed, T4 is the top's
+flow of commit 013d754 on R6's views, the ECO rows are `eco/rev_b.tcl` of commit 54df95f and
+later, and B is `signoff run --only design,bench,coverage,mutants` on commit 240f7ee (partition)
+and 61d26bc (top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| goodput, error-free workload | 1000 permille | 1000 | B, R6 sign-off |
-| transmit accept to bond pins | 7 cycles | 6 | B, R6 |
-| bond pins to fabric | 7 cycles | 4 | B, R6 |
-| NAK to first replayed flit | 12 cycles | 11 | B, R6 |
-| partition setup and hold, SS and FF, both modes | 0 ps | +5.4 ps setup, +0.8 ps hold (sign-off) | R6 |
-| read-pointer loop slack, revision A | 120 ps | 138.6 ps extracted | R6 |
-| partition slew, capacitance | Liberty | 12 pins up to 4.6 ps over 320 ps at FF (open) | R6 |
-| partition static IR drop | 1% | 1.641% VDD, 1.392% VSS (open) | R6 |
-| partition DRC, LVS, routing, equivalence, gate-level simulation | sign-off | pass | R6 |
+| goodput, error-free workload | 1000 permille | 1000 | B, R7 sign-off |
+| transmit accept to bond pins | 7 cycles | 6 | B, R7 |
+| bond pins to fabric | 7 cycles | 4 | B, R7 |
+| NAK to first replayed flit | 12 cycles | 11 | B, R7 |
+| partition setup and hold, SS and FF, both modes | 0 ps | +18.5 ps setup, +4.4 ps hold (sign-off) | R7 |
+| read-pointer loop slack, revision A | 120 ps | 149.4 ps extracted | R7 |
+| partition slew, capacitance | Liberty | pass | R7 |
+| partition static IR drop | 1% | 0.511% VDD, 0.647% VSS | R7 |
+| partition DRC, LVS, routing, equivalence, gate-level simulation | sign-off | pass | R7 |
 | coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | B |
-| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 27, 18 | B, R6 |
-| coverage, `d2d_top` | 90% lines and branches | 98.2%, 97.8% | B |
-| mutants, `d2d_top` | 26 of 30, 14 of 20 | 23 (open), 15 | B |
-| partition cells | 25,000 (estimate) | 55,449 at synthesis, 58,554 routed | R6 |
-| partition utilization, outline | 50%, about 1.2:1 | 52% routed with macros; 148.8 x 124.2 um die (1.20:1) | R6 |
-| partition clock insertion, skew | 250 ps (architecture), 100 ps | 186.2 to 249.6 ps with 38.9 ps of port driver, 63.5 ps skew | R6 |
-| SLVT share, partition | 25% of cells | 0 of 54,695 at placement | R6 |
+| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 27, 18 | B, R7 |
+| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0% | B |
+| mutants, `d2d_top` | 26 of 30, 14 of 20 | 26, 15 | B |
+| partition cells | 25,000 (estimate) | 55,445 at synthesis, 58,487 routed | R7 |
+| partition utilization, outline | 50%, about 1.2:1 | 8,345.7 um2 of cells in a 17,899 um2 core (sign-off); 148.8 x 124.2 um die (1.20:1) | R7 |
+| partition clock insertion, skew | 250 ps (architecture), 100 ps | 201.7 to 267.8 ps after the tree, macros' read clocks included, 66.1 ps skew | R7 |
+| SLVT share, partition | 25% of cells | 0 | R7 |
 | top cells | 12,000 (estimate) | 11,409 logic at synthesis, 6,815 port buffers | T2 |
-| top link-port budgets | 310 and 440 ps | up to -350.9 ps setup (open) | T3 |
-| insertion delay, skew, block-wide | 595 ps, 100 ps | about 680 ps, partition pins 56 ps apart (open) | T3 |
+| top link-port budgets, `func` | 310 and 440 ps | pass at every corner | T4 |
+| top `scan_out` budget, `shift` | 4,000 ps | up to -365.1 ps at SS (open) | T4 |
+| insertion delay, skew, block-wide | 595 ps, 100 ps | about 570 ps; partition pins 20.1 ps apart at SS, 65 ps at FF (flat check not run) | T4 |
+| `clk_link` spine | 300 ps (architecture) | 354.1 to 374.2 ps at SS (open) | T4 |
 | top static IR drop | 2% | 1.30% VDD, 1.42% VSS at TT on estimated partition power | T3 |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 130 added, 0 moved on R6; loop -83 ps on global-route estimates (open) | ECO (doc/eco.rst) |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, none moved; loop +59.5 ps, worst path +43.1 ps at global route on R6 | ECO (doc/eco.rst) |
 
 `NUM_CH` is 6. The partition came out at about 2.2 times its 25,000-cell estimate (the bond
 monitor alone has about 30,000 cells: 152 PRBS checkers, 152 12-bit error counters and the
@@ -58,31 +63,22 @@ to change the count.
 
 Each sign-off miss is a row of `signoff/pending`.
 
-- Partition IR drop: 1.64% against 1%, at the replay macros. The grid over the macro row must
-  be made denser and the partition placed and routed again.
-- Partition slew: the scripted fix stage `6_2_fix` repairs the twelve pins on the routed layout,
-  but its incremental detailed route has not yet come out clean (DRT-1231 on an untouched scan
-  enable pin, then 112 violations left; runs/README.rst, R6).
-- Top port budgets: the top has no `clk_link` register, so the link ports' budgets count from the
-  clock pin while the partitions' registers are clocked 604 to 661 ps later (T2). The
-  architecture's balance of the top's own registers to the partitions' arrival needs a
-  `clk_link` register at the top, which the specification does not have yet.
-- Top clock: the `clk_link` spine takes 480 ps to the far partition against the 300 ps planned,
-  so insertion reaches 661 ps against 595 ps; its four-times width on M4 and M5 leaves 20 DRC
-  markers at the spine buffers.
-- Top: its own scan chains are not stitched and three long wires were over the slew limit in T2.
-  T3 routed it on R6's views and GDS; its sign-off run is not recorded yet.
-- Revision B: `eco/rev_b.tcl` adds 130 cells and moves none on R6's revision A, and sign-off's
-  `equiv`, `frozen` and `rtl` pass, but the loop into `raddr_in` then misses by 83 ps and the worst
-  path by 121 ps on global-route estimates, and its detailed route stopped on DRT-1231. It still
-  finds some nets by synthesis names. No revision B layout is routed or signed off.
-- Top mutants: 23 of 30 caught against 26. The survivors are single counters of one bond and
-  rare training cases (runs/README.rst, Function runs).
-- A hard-fail training with bond 36 of channel 3 (group 1, position 17) stuck at 1 failed all four
-  attempts in a trial top bench, after which the link kept going down without starting; the same
-  position in group 2 trained. Not yet explained.
-- The project's flat timing and IR-sum checks fail until both levels are signed off on the same
-  partition layout (doc/checks.rst).
+- Top, `shift`: the partitions' `scan_out` paths miss the top's `scan_out` budget by up to
+  365.1 ps at SS (T4).
+- Top slew: 15 pins up to 372.9 ps against 320 ps, on the error log's scan and output nets (T4).
+- Top crossings: synthesis names three of the link clock monitor's four Gray-count flops
+  `_19732_` to `_19734_`, so the crossing row that names `u_clk_mon.gray_q` does not take them.
+- Top clock: the `clk_link` spine reaches the partitions' pins at 354.1 to 374.2 ps against the
+  300 ps of the architecture; extraction counts its wide wire at the minimum width's resistance.
+  Insertion is about 570 ps against 595 ps, not yet measured flat.
+- Top DRC has not run on T4, and T4 ran on R6's partition, not R7's. A top run on R7's views was
+  started and stopped to give the revision B route the memory; it is not recorded.
+- Revision B: no revision B layout is signed off. Its detailed route now takes off every signal
+  wire and routes the layout again, since incremental routes stopped on DRT-1231 on this design.
+- The project's flat timing and IR-sum checks have not run on one partition layout at both
+  levels (doc/checks.rst).
+- The bench's `payload()` holds about 80 bits of every flit constant, which hides faults on the
+  bonds that carry them (one surviving top mutant).
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
   reproduce M-6, which a bench run covers (specification, Protocol model check).
 
