@@ -37,10 +37,11 @@ $(chan_build)/gds/klayout.lyt: $(chan_platform)/KLayout/asap7.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(@D)/klayout_tech.lef $(chan_lefs) --reference-dir $(chan_build)
 
-$(chan_build)/6_3_final.gds: $(chan_build)/6_3_final.odb $(chan_build)/gds/klayout.lyt
-	GDS_ALLOW_EMPTY=$(chan_gds_empty) klayout -zz -rd design_name=d2d_chan -rd in_def=$(chan_build)/6_3_final.def \
+# the partition's 6_3_final and revision B's 6_final (eco/eco.mk) alike
+$(chan_build)/%.gds: $(chan_build)/%.odb $(chan_build)/gds/klayout.lyt
+	GDS_ALLOW_EMPTY=$(chan_gds_empty) klayout -zz -rd design_name=d2d_chan -rd in_def=$(chan_build)/$*.def \
 		-rd in_files="$(chan_cell_gds)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(chan_build)/gds/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(logs)/6_gds.log
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(logs)/$*_gds.log
 
 # a small picture of the routed partition for the run record
 $(chan_build)/reports/6_3_final.png: $(chan_build)/6_3_final.gds $(chan_flow)/route_image.py
