@@ -186,26 +186,33 @@ faults of earlier patches: ``read_q[1]``, whose D input revision A computes apar
 ``rd_addr[1]``, and ``resp_data_q[0]``, whose read term revision B's synthesis also gates with
 ``serve_q[2]`` for codes that are not one-hot.
 
+Routed on R7
+------------
+
+``make eco-chan-b`` ran end to end on run R7's revision A (``build/d2d_chan/6_3_final.odb`` of
+commit a04b0ed's flow), with the detailed route that takes off every signal wire and routes the
+layout again from a new global route, since incremental routes stopped on DRT-1231 on this
+design (runs R6 and R7), and with the GDS rule of commit aa8e430. The script found every
+synthesis net on R7. It added 134 cells, moved none and removed three (``u_retry/_808_``,
+``u_ring_seg/_5527_``, ``u_ring_seg/_5527__5761``); 592 fillers under the new cells were removed
+and 111 added. The router ended with no violation. On the script's own extraction at SS the replay
+loop keeps +18.6 ps (149.4 ps before) and the worst setup path is -25.7 ps (18.5 ps before).
+
+``signoff run signoff/d2d_chan_b.toml -j 10`` on that layout ended SIGNOFF FAIL with 27 checks passed
+(``runs/eco_r7/signoff_summary.txt``). It passes ``equiv``,
+``frozen``, ``lvs``, ``drc``, ``routing``, ``ir``, ``crossings``, ``gatesim``, ``bench`` and the
+timing checks but two. ``slack`` fails setup at SS in ``func`` by 54.4 ps on one endpoint,
+``u_rx_check/payload_q[252]`` to ``u_tx_build/ready_q``, through revision A's NAK check and the
+patch's ``accept_hold``. ``electrical`` fails on 12 pins up to 328.8 ps against 320 ps at FF, all
+on ``u_bond_mon/net3199`` (a BUFx10 driving 94 pins), the same net that a full new route of
+revision A left at 388 ps (run R7). Both are rows of ``signoff/pending``. The run also failed
+``record``, since ``runs/signoff.csv`` had no row for revision B; a run with ``--record`` writes it.
+
 Open
 ----
 
-- The ECO'd database is not detailed routed. An earlier run of the script with
-  ``ECO_DETAIL_ROUTE=1`` and ``ECO_THREADS=4`` stopped (exit 1) at 40% of the router's first pass,
-  after 9 minutes at 19.4 GB, with DRT-1231: pin ``u_bond_mon/g_bond[39].count_q[2]/SE`` has no
-  access point. Its scan enable net (``net5857``) is not one that the script reroutes, and the
-  fix stage's first route attempt on R6 stopped on the same pin. The script now routes again after
-  DRT-1231 with that net's wires removed, and the new cells keep two free sites beside them, but
-  neither has been tried in a detailed route. No routed
-  revision B database, SPEF or GDS exists, and ``routing``, ``drc``, ``lvs``, the timing checks
-  and the full sign-off run have not run on revision B.
-- The slacks above come from the script's one-corner session at SS on global-route estimates, not
-  from sign-off. Hold was not looked at.
-- The script has not run on ``build/d2d_chan/6_3_final.odb``, its new default start. The synthesis
-  nets in ``eco/rev_b.tcl`` hold for revision A's synthesis of commit be14bec only, and the script
-  stops where the fix stage has renamed one of them. The simulation that found them is not part
-  of the repository.
-- ``make eco-chan-b`` has not been run end to end; its steps were run by hand as given above.
-  ``make eco-chan-b eco_detail_route=0`` stops after the global route, as above.
+- Setup: the path into ``u_tx_build/ready_q`` misses by 54.4 ps on the routed revision B. On
+  global-route estimates it kept +43.1 ps on R6; the full new route lengthened it.
+- Slew: the full new route leaves ``u_bond_mon/net3199`` over the limit at FF. A route that keeps
+  revision A's wires needs the incremental detailed route, which stops with DRT-1231 here.
 - ``ack_skip_en_q`` adds one flop to the ``clk_ring`` chain, which changes that chain's inversion.
-- Revision B's bench and ``crossings``, ``structure`` and ``gatesim`` have not run on this
-  revision A.

@@ -19,8 +19,8 @@ The partition `d2d_chan` is signed off: `signoff run signoff/d2d_chan.toml` ends
 partition's views with scan, the balanced link clock and its own checks, and is not signed off: in
 shift its `scan_out` ports miss their budget, 15 pins are over the slew limit, and three crossings
 of the link clock monitor are not listed (run T4, on R6's partition). Revision B's ECO closes
-timing at global route on R6 (doc/eco.rst); its full route on R7 is recorded in runs/README.rst,
-Revision B ECO. Figures come from the runs named in runs/README.rst: R7 is `make
+timing at global route on R6, and on R7 it is routed to GDS with equivalence, frozen cells, LVS
+and DRC passing, but misses setup by 54.4 ps on one path and slew on one net (doc/eco.rst). Figures come from the runs named in runs/README.rst: R7 is `make
 route-chan` and `signoff run signoff/d2d_chan.toml --record` on commit a04b0ed, T4 is the top's
 flow of commit 013d754 on R6's views, the ECO rows are `eco/rev_b.tcl` of commit 54df95f and
 later, and B is `signoff run --only design,bench,coverage,mutants` on commit 240f7ee (partition)
@@ -51,7 +51,7 @@ and 61d26bc (top).
 | insertion delay, skew, block-wide | 595 ps, 100 ps | about 570 ps; partition pins 20.1 ps apart at SS, 65 ps at FF (flat check not run) | T4 |
 | `clk_link` spine | 300 ps (architecture) | 354.1 to 374.2 ps at SS (open) | T4 |
 | top static IR drop | 2% | 1.30% VDD, 1.42% VSS at TT on estimated partition power | T3 |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, none moved; loop +59.5 ps, worst path +43.1 ps at global route on R6 | ECO (doc/eco.rst) |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, none moved; at global route on R6 loop +59.5 ps, worst path +43.1 ps; routed on R7: loop +18.6 ps, setup -54.4 ps on one path, 12 pins up to 328.8 ps slew (open) | ECO (doc/eco.rst) |
 
 `NUM_CH` is 6. The partition came out at about 2.2 times its 25,000-cell estimate (the bond
 monitor alone has about 30,000 cells: 152 PRBS checkers, 152 12-bit error counters and the
@@ -73,8 +73,10 @@ Each sign-off miss is a row of `signoff/pending`.
   Insertion is about 570 ps against 595 ps, not yet measured flat.
 - Top DRC has not run on T4, and T4 ran on R6's partition, not R7's. A top run on R7's views was
   started and stopped to give the revision B route the memory; it is not recorded.
-- Revision B: no revision B layout is signed off. Its detailed route now takes off every signal
-  wire and routes the layout again, since incremental routes stopped on DRT-1231 on this design.
+- Revision B: routed on R7 it misses setup by 54.4 ps on one endpoint (into `u_tx_build/ready_q`)
+  and slew at FF on 12 pins of one 94-pin net. Its detailed route takes off every signal wire and
+  routes the layout again, since incremental routes stopped on DRT-1231 on this design; the full
+  new route lengthened those two.
 - The project's flat timing and IR-sum checks have not run on one partition layout at both
   levels (doc/checks.rst).
 - The bench's `payload()` holds about 80 bits of every flit constant, which hides faults on the
