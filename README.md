@@ -15,16 +15,16 @@ replay macros, the lane band north of them and the flit band south.
 ## State
 
 The partition `d2d_chan` is signed off: `signoff run signoff/d2d_chan.toml` ends SIGNOFF PASS with
-28 checks passed on run R7. The top `d2d_top` is routed on a
-partition's views with scan, the balanced link clock and its own checks, and is not signed off: in
+28 checks passed on run R7. The top `d2d_top` is routed on a partition's views with scan, the balanced link clock and its own checks, and is not signed off: in
 shift its `scan_out` ports miss their budget, 15 pins are over the slew limit, and three crossings
 of the link clock monitor are not listed (run T4, on R6's partition). Revision B's ECO closes
 timing at global route on R6, and on R7 it is routed to GDS with equivalence, frozen cells, LVS
-and DRC passing, but misses setup by 54.4 ps on one path and slew on one net (doc/eco.rst). Figures come from the runs named in runs/README.rst: R7 is `make
-route-chan` and `signoff run signoff/d2d_chan.toml --record` on commit a04b0ed, T4 is the top's
+and DRC passing, but misses setup by 54.4 ps on one path and slew on one net (doc/eco.rst).
+Figures come from the runs named in runs/README.rst: R7 is `make route-chan` and `signoff run signoff/d2d_chan.toml --record` on commit a04b0ed, T4 is the top's
 flow of commit 013d754 on R6's views, the ECO rows are `eco/rev_b.tcl` of commit 54df95f and
 later, and B is `signoff run --only design,bench,coverage,mutants` on commit 240f7ee (partition)
-and 61d26bc (top).
+and 61d26bc (top). `make ci` passed on a fresh clone of commit a04b0ed; later commits change
+documents, run records, `signoff/pending` and the GDS rule that `make eco-chan-b` uses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,8 +77,8 @@ Each sign-off miss is a row of `signoff/pending`.
   and slew at FF on 12 pins of one 94-pin net. Its detailed route takes off every signal wire and
   routes the layout again, since incremental routes stopped on DRT-1231 on this design; the full
   new route lengthened those two.
-- The project's flat timing and IR-sum checks have not run on one partition layout at both
-  levels (doc/checks.rst).
+- The project's flat timing and IR-sum checks and the scan flush have not run on one partition
+  layout at both levels (doc/checks.rst). RTL freeze is not declared.
 - The bench's `payload()` holds about 80 bits of every flit constant, which hides faults on the
   bonds that carry them (one surviving top mutant).
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
