@@ -205,8 +205,10 @@ timing checks but two. ``slack`` fails setup at SS in ``func`` by 54.4 ps on one
 ``u_rx_check/payload_q[252]`` to ``u_tx_build/ready_q``, through revision A's NAK check and the
 patch's ``accept_hold``. ``electrical`` fails on 12 pins up to 328.8 ps against 320 ps at FF, all
 on ``u_bond_mon/net3199`` (a BUFx10 driving 94 pins), the same net that a full new route of
-revision A left at 388 ps (run R7). Both are rows of ``signoff/pending``. The run also failed
-``record``, since ``runs/signoff.csv`` had no row for revision B; a run with ``--record`` writes it.
+revision A left at 388 ps (run R7). Both are rows of ``signoff/pending``. That run also failed
+``record``, since ``runs/signoff.csv`` had no row for revision B; the same run with ``--record``
+then ended SIGNOFF OPEN with 27 checks passed and ``slack`` and ``electrical`` open under their
+rows, and wrote revision B's figures.
 
 Open
 ----

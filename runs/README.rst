@@ -409,7 +409,7 @@ the loop kept +59.5 ps and the worst path +43.1 ps on global-route estimates, an
 ``make eco-chan-b`` on R7 (commit a04b0ed's ``6_3_final``), with the detailed route that takes off
 every signal wire and routes the layout again from a new global route (commit d3d50dd), added 134
 cells, moved none, and routed with no violation (doc/eco.rst, Routed on R7). ``signoff run
-signoff/d2d_chan_b.toml`` on it ended SIGNOFF FAIL with 27 checks passed: equiv, frozen, LVS, DRC, routing and IR pass; setup
+signoff/d2d_chan_b.toml --record`` on it ended SIGNOFF OPEN with 27 checks passed: equiv, frozen, LVS, DRC, routing and IR pass; setup
 misses by 54.4 ps at SS on one endpoint (``u_rx_check/payload_q[252]`` to ``u_tx_build/ready_q``)
 and 12 pins of ``u_bond_mon/net3199`` are up to 328.8 ps against 320 ps at FF
 (``eco_r7/signoff_summary.txt``).
