@@ -47,3 +47,7 @@ max = 7
 [[goal]]                         # received NAK to the first replayed flit at the pins: at most 12 cycles
 figure = "bench_nak_replay_cycles"
 max = 12
+
+[[goal]]                         # outline at RTL freeze: 50% utilization with the replay macros, about 1.2:1 (148.8 x 124.2 um)
+figure = "die_area_um2"
+max = 18500

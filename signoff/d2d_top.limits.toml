@@ -77,3 +77,7 @@ max = 7
 [[goal]]                         # received NAK to the first replayed flit at the pins: at most 12 cycles
 figure = "bench_nak_replay_cycles"
 max = 12
+
+[[goal]]                         # outline at RTL freeze: six partition outlines, channels of at most 12 um, the west region and the south strip (1,005.9 x 141.75 um)
+figure = "die_area_um2"
+max = 143000
