@@ -9,12 +9,12 @@ and steers around a bad bond with one spare per group of 19. The block (`d2d_top
 
 ![routed partition](doc/images/d2d_chan_routed.png)
 
-The picture is the routed partition `d2d_chan` (run R7 in runs/README.rst): M4 to M6 over the four
+The picture is the routed partition `d2d_chan` (run R7 in runs/r7_chan_route.rst): M4 to M6 over the four
 replay macros, the lane band north of them and the flit band south.
 
 ## State
 
-Figures come from these runs (records in runs/README.rst):
+Figures come from these runs (records in runs/):
 
 - R7, the partition: `make route-chan` on commit a04b0ed, then `signoff run signoff/d2d_chan.toml --record`: SIGNOFF PASS, 28 checks.
 - Revision B: `make eco-chan-b` on commit 6bf0120 (on R7), then `signoff run signoff/d2d_chan_b.toml --record`: SIGNOFF PASS, 29 checks.
