@@ -104,8 +104,12 @@ place-chan: $(chan_build)/4_place.odb $(chan_build)/reports/4_place.png
 # revision B: the patch on a copy of the RTL, through the same flow
 rev_b_rtl := build/rev_b/rtl
 
+# every RTL file of the block, so that the copy also serves the top with revision B's partition
+# (eco/d2d_top_b.json)
+top_files := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
 $(stamps)/rev_b_rtl: FORCE
-	$(call hash_inputs,$(chan_files) eco/rev_b.patch)
+	$(call hash_inputs,$(top_files) eco/rev_b.patch)
 
 $(rev_b_rtl)/d2d_chan.v: build/d2d_chan_b/stamps/rev_b_rtl
 	rm -rf build/rev_b
@@ -139,7 +143,7 @@ ci:
 # every level from a clean checkout to GDS, revision B's ECO included, then sign-off of each
 # configuration and the project's own checks; hours long, so it runs outside CI. Every step runs
 # even when one before it fails, and the target fails if any did.
-signoff_steps := route-chan top-final eco signoff-chan signoff-top signoff-chan-b checks
+signoff_steps := route-chan top-final eco top-b signoff-chan signoff-top signoff-chan-b signoff-top-b checks checks-b handoff
 
 signoff:
 	@failed=""; for step in $(signoff_steps); do \
@@ -157,21 +161,40 @@ signoff-step-top-final:
 signoff-step-eco:
 	$(MAKE) eco-chan-b
 
+# the top with revision B's partition: its views from the ECO's database, and the top's GDS with
+# that partition merged; the top's database stays revision A's (signoff/d2d_top_b.toml)
+signoff-step-top-b:
+	$(MAKE) eco/d2d_top_b.json abstract-chan-b final-top-b
+
 signoff-step-signoff-chan:
 	signoff run signoff/d2d_chan.toml --record
 
 signoff-step-signoff-top:
-	signoff run signoff/d2d_top.toml
+	signoff run signoff/d2d_top.toml --record
 
 signoff-step-signoff-chan-b:
-	signoff run signoff/d2d_chan_b.toml
+	signoff run signoff/d2d_chan_b.toml --record
+
+signoff-step-signoff-top-b:
+	signoff run signoff/d2d_top_b.toml --record
 
 signoff-step-checks:
 	$(MAKE) checks
+
+signoff-step-checks-b:
+	$(MAKE) checks-b
+
+signoff-step-handoff:
+	$(MAKE) handoff
+
+# generated: the top's design description with revision B's RTL (eco/top_b_design.py)
+eco/d2d_top_b.json: design.json eco/top_b_design.py
+	$(PYTHON) eco/top_b_design.py
 
 include flow/d2d_top/top.mk
 -include flow/d2d_chan/backend.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include handoff/handoff.mk
 
 FORCE:

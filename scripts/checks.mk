@@ -6,7 +6,7 @@ checks_iverilog := iverilog -g2012
 # the kit's models print one line for each edge-sensitive ifnone path, which Icarus leaves out
 checks_quiet := sed '/sorry: ifnone with an edge-sensitive path is not supported/d'
 
-.PHONY: checks check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures
+.PHONY: checks checks-b check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures
 
 checks:
 	@failed=""; \
@@ -15,6 +15,22 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS"
+
+# the same checks on revision B: its RTL, the ECO's routed partition and revision B's sign-off
+# runs of the partition and of the top; the outline is frozen by the ECO, so the floorplan
+# figures are revision A's
+checks_b_vars := checks_build=build/checks_b four_state_rtl_dir=build/rev_b/rtl \
+  scan_database=build/d2d_chan_eco/6_final.odb scan_chan_database=build/d2d_chan_eco/6_final.odb \
+  flat_chan_signoff=build/signoff/d2d_chan_b flat_top_signoff=build/signoff/d2d_top_b \
+  ir_chan_report=build/signoff/d2d_chan_b/report.json ir_top_report=build/signoff/d2d_top_b/report.json
+
+checks-b:
+	@failed=""; \
+	for target in check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures; do \
+	  $(MAKE) --no-print-directory $(checks_b_vars) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL (revision B):$$failed"; exit 1; fi; \
+	echo "CHECKS PASS (revision B)"
 
 $(checks_cells): scripts/cell_models.tcl
 	@mkdir -p $(@D)

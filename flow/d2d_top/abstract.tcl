@@ -29,8 +29,15 @@ set ::env(MODE) func
 read_sdc $::env(TOP_CHAN_SDC)
 source $platform_dir/setRC.tcl
 
-# a routed partition brings its parasitics beside it, a placed one is estimated
+# a routed partition brings its parasitics beside it, or names them (revision B's ECO extracts
+# 6_routed.spef before its SLVT swaps, which keep every wire); a placed one is estimated
 set spef [file rootname $::env(TOP_CHAN_ODB)].spef
+if {[info exists ::env(TOP_CHAN_SPEF)] && $::env(TOP_CHAN_SPEF) ne ""} {
+  set spef $::env(TOP_CHAN_SPEF)
+  if {![file readable $spef]} {
+    utl::error FLW 23 "the partition's parasitics $spef do not exist"
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
 } else {

@@ -16,8 +16,9 @@ TOP_RTL ?= $(addprefix $(CURDIR)/rtl/,d2d_top.v d2d_ring_node.v d2d_repair_mgr.v
 
 # slow, typical and fast views, one corner a session
 TOP_CORNERS := SS TT FF
-# architecture, DR-8: 1.3 W/mm2 (replay macros and flop clock pins) over a partition, until its own run's power
-TOP_CHAN_MW ?= 19.5
+# each partition's power in the flow's own IR analysis: its own run's, 64.47 mW in run R7's sign-off
+# (the architecture's 1.3 W/mm2 of DR-8 gave 19.5 mW)
+TOP_CHAN_MW ?= 64.47
 # pinned, so that runs repeat
 TOP_THREADS := 4
 # the stock list with DFFHQx4 and DFFLQx4 added, which have no scan twin; the platform overwrites a value from the environment
@@ -38,6 +39,25 @@ $(TOP_CHAN_VIEWS)/d2d_chan.lef: $(TOP_CHAN_ODB) $(TOP_FLOW)/abstract.tcl
 $(TOP_CHAN_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_ODB) $(TOP_CHAN_SDC) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D) $(TOP_DIR)/logs
 	$(TOP_ENV) TOP_VIEW=$* TOP_VIEW_DIR=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_$*.log
+
+# revision B's partition views, written as revision A's are, from the ECO's database and the
+# parasitics extracted before its SLVT swaps (eco/eco.mk); the top's database stays revision A's
+TOP_CHAN_B_DIR ?= $(CURDIR)/build/d2d_chan_eco
+TOP_CHAN_B_VIEWS ?= $(TOP_CHAN_B_DIR)/views
+TOP_CHAN_B_ODB ?= $(TOP_CHAN_B_DIR)/6_final.odb
+TOP_CHAN_B_SPEF ?= $(TOP_CHAN_B_DIR)/6_routed.spef
+
+.PHONY: abstract-chan-b
+abstract-chan-b: $(TOP_CHAN_B_VIEWS)/d2d_chan.lef $(foreach corner,$(TOP_CORNERS),$(TOP_CHAN_B_VIEWS)/d2d_chan_$(corner).lib)
+
+$(TOP_CHAN_B_VIEWS)/d2d_chan.lef: $(TOP_CHAN_B_ODB) $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(@D) $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_CHAN_ODB=$(TOP_CHAN_B_ODB) TOP_VIEW=lef TOP_VIEW_DIR=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_b_lef.log
+
+$(TOP_CHAN_B_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_B_ODB) $(TOP_CHAN_B_SPEF) $(TOP_CHAN_SDC) $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(@D) $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_CHAN_ODB=$(TOP_CHAN_B_ODB) TOP_CHAN_SPEF=$(TOP_CHAN_B_SPEF) TOP_VIEW=$* TOP_VIEW_DIR=$(@D) \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_b_$*.log
 
 synth-top: $(TOP_DIR)/synth.v
 
@@ -142,7 +162,15 @@ placed-slack:
 TOP_CHAN_B_GDS ?= $(CURDIR)/build/d2d_chan_eco/6_final.gds
 
 .PHONY: final-top-b
-final-top-b: $(TOP_DIR)/final_b.gds
+final-top-b: $(TOP_DIR)/final_b.gds $(TOP_DIR)/final_b.odb $(TOP_DIR)/final_b.v
+
+# revision B's top database and netlist are revision A's, copied under their own names so that
+# sign-off's [frozen] compares them with revision A's final layout (signoff/d2d_top_b.toml)
+$(TOP_DIR)/final_b.odb: $(TOP_DIR)/final.odb
+	cp $< $@
+
+$(TOP_DIR)/final_b.v: $(TOP_DIR)/final.odb
+	cp $(TOP_DIR)/final.v $@
 
 $(TOP_DIR)/final_b.gds: $(TOP_DIR)/final.gds $(TOP_CHAN_B_GDS)
 	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=d2d_top -rd in_def=$(TOP_DIR)/final.def \

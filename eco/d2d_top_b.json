@@ -1,0 +1,100 @@
+{
+  "top": "d2d_top",
+  "files": [
+    "build/rev_b/rtl/d2d_sync.v",
+    "build/rev_b/rtl/d2d_reset_sync.v",
+    "build/rev_b/rtl/d2d_clock_gate.v",
+    "build/rev_b/rtl/d2d_crc16.v",
+    "build/rev_b/rtl/d2d_prbs_gen.v",
+    "build/rev_b/rtl/d2d_prbs_chk.v",
+    "build/rev_b/rtl/d2d_lane_steer.v",
+    "build/rev_b/rtl/d2d_lane_restore.v",
+    "build/rev_b/rtl/d2d_bond_mon.v",
+    "build/rev_b/rtl/d2d_replay_buf.v",
+    "build/rev_b/rtl/d2d_retry.v",
+    "build/rev_b/rtl/d2d_tx_build.v",
+    "build/rev_b/rtl/d2d_rx_check.v",
+    "build/rev_b/rtl/d2d_link_ctrl.v",
+    "build/rev_b/rtl/d2d_ring_seg.v",
+    "build/rev_b/rtl/d2d_chan.v",
+    "build/rev_b/rtl/d2d_ring_node.v",
+    "build/rev_b/rtl/d2d_repair_mgr.v",
+    "build/rev_b/rtl/d2d_err_log.v",
+    "build/rev_b/rtl/d2d_clk_mon.v",
+    "build/rev_b/rtl/d2d_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_link",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "d2d_top_tb",
+    "files": [
+      "tb/d2d_tb_pkg.sv",
+      "tb/d2d_peer.sv",
+      "tb/d2d_chan_env.sv",
+      "tb/d2d_vector_check.sv",
+      "tb/d2d_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/crc16_vectors.hex",
+      "tests/cases/steer_vectors.hex",
+      "tests/cases/prbs7_seeds.hex",
+      "tests/cases/charge_vectors.hex"
+    ],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=regs",
+      "+test=errlog",
+      "+test=autorepair",
+      "+test=reset",
+      "+test=errors",
+      "+test=stalls",
+      "+test=ackskip",
+      "+test=peer_reset",
+      "+test=hardfail",
+      "+test=spare",
+      "+test=reset_sweep"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/d2d_ref.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "d2d_chan"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/d2d_top/config.mk",
+    "sdc": [
+      "constraints/d2d_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_goodput_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
