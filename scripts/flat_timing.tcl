@@ -144,11 +144,14 @@ foreach kind {max min} check {setup hold} {
   }
 }
 
-# insertion delay and skew over every register of the block, at SS in func, late arrivals (the
-# SDC's 5% late derate) of each clock's rising edge at the register clock pins
-set insertion_limit 595.0  ;# ps, specification targets
-set skew_limit 100.0       ;# ps, specification targets
-if {$corner eq "SS" && $::MODE eq "func"} {
+# insertion delay and skew over every register of the block, in func at each corner, late arrivals
+# (the SDC's derates) of each clock's rising edge at the register clock pins; the insertion limit is
+# read at SS, the skew limit at SS and FF. The partitions' clock pins are compared at the first cell
+# input inside each partition on the pin's net, which sits behind the same wire in every partition.
+set insertion_limit 595.0  ;# ps, specification targets, at SS
+set skew_limit 100.0       ;# ps, specification targets, at SS and FF
+set pin_spread_limit 30.0  ;# ps, specification targets: the partitions' clock pins, at SS and FF
+if {$::MODE eq "func"} {
   set channel [open $stem.clock.txt w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -177,15 +180,76 @@ if {$corner eq "SS" && $::MODE eq "func"} {
       continue
     }
     set skew [expr {$latest - $earliest}]
-    set line [format "%s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps; latest %s, earliest %s" \
-      $name $count $earliest $latest $skew $latest_pin $earliest_pin]
+    set line [format "%s: %d registers at %s, insertion %.1f to %.1f ps, skew %.1f ps; latest %s, earliest %s" \
+      $name $count $corner $earliest $latest $skew $latest_pin $earliest_pin]
     puts $line
     puts $channel $line
-    if {$latest > $insertion_limit} {
+    if {$corner eq "SS" && $latest > $insertion_limit} {
       miss [format "%s insertion delay %.1f ps at %s, over %.0f ps" $name $latest $latest_pin $insertion_limit]
     }
     if {$skew > $skew_limit} {
-      miss [format "%s skew %.1f ps, over %.0f ps" $name $skew $skew_limit]
+      miss [format "%s skew %.1f ps at %s, over %.0f ps" $name $skew $corner $skew_limit]
+    }
+    # The top's sign-off counts the port budgets from the mean of the top's own registers (signoff's
+    # sdc.tcl leaves the partitions' instances out), this session from the mean of every register;
+    # both means are reported, midway between early and late arrival as sdc.tcl takes them
+    set top_sum 0.0
+    set top_count 0
+    set all_sum 0.0
+    set all_count 0
+    foreach pin $pins {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        continue
+      }
+      set middle [expr {($early + $late) / 2}]
+      set all_sum [expr {$all_sum + $middle}]
+      incr all_count
+      if {![string match gen_chan* [get_full_name $pin]]} {
+        set top_sum [expr {$top_sum + $middle}]
+        incr top_count
+      }
+    }
+    if {$top_count > 0 && $all_count > 0} {
+      set line [format "%s: port reference at %s, the top's %d registers' mean %.1f ps, all %d registers' mean %.1f ps" \
+        $name $corner $top_count [expr {$top_sum / $top_count}] $all_count [expr {$all_sum / $all_count}]]
+      puts $line
+      puts $channel $line
+    }
+
+    # the partitions' clock pins
+    set pin_arrivals {}
+    foreach partition $partitions {
+      set partition_name [get_full_name $partition]
+      set net [get_nets -quiet $partition_name/$name]
+      set first ""
+      if {[llength $net] == 1} {
+        foreach leaf [get_pins -quiet -of_objects $net] {
+          if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} {
+            continue
+          }
+          set arrival [get_property $leaf arrival_max_rise]
+          if {[string is double -strict $arrival] && ($first eq "" || $arrival < $first)} {
+            set first $arrival
+          }
+        }
+      }
+      if {$first eq ""} {
+        miss "$name: no arrival at the first cell inside $partition_name"
+        continue
+      }
+      lappend pin_arrivals $first
+    }
+    if {[llength $pin_arrivals] == [llength $partitions]} {
+      set spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
+      set line [format "%s: partition clock pins at %s %s ps (first cell inside), spread %.1f ps" \
+        $name $corner [join [lmap time $pin_arrivals {format %.1f $time}] " "] $spread]
+      puts $line
+      puts $channel $line
+      if {$spread > $pin_spread_limit} {
+        miss [format "%s partition clock pins %.1f ps apart at %s, over %.0f ps" $name $spread $corner $pin_spread_limit]
+      }
     }
   }
   close $channel
