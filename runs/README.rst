@@ -87,8 +87,13 @@ figures of the routed runs are in ``runs/signoff.csv``.
    * - T8
      - ``make TOP_DIR=$PWD/build/t8_top ... final-top`` from T7's clock tree; ``signoff run signoff/d2d_top.toml -D top_build=build/t8_top --record -j 8``
      - ad8443f
-     - SIGNOFF PASS, 28 checks; setup +24.3 ps, hold +5.5 ps
+     - SIGNOFF PASS, 28 checks, with each partition's power at 0 W (its ``[[macro]]`` gave no GDS); with its own run's 64.47 mW ``ir`` fails, 4.59% and 4.88% against 2%
      - `t8_top_route.rst <t8_top_route.rst>`__, `t8_top_route/ <t8_top_route/>`__
+   * - T9
+     - ``make TOP_DIR=$PWD/build/t9_top ... final-top`` from T8's scan database, the new clock distribution
+     - working tree after 4ea0eda (``cts.tcl`` before T10's changes)
+     - routed; ``clk_link`` pins within 3.7 ps at SS, but at 389.7 ps; the top's gated ``clk_ring`` registers 60 to 75 ps after the ungated; no sign-off run
+     - `t9_top_route.rst <t9_top_route.rst>`__, `t9_top_route/ <t9_top_route/>`__
    * - ECO on R6, first patch
      - ``eco/rev_b.tcl`` on R6's ``6_final.odb``
      - 8ca929e

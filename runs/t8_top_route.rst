@@ -52,8 +52,16 @@ at FF (-17.2 ps) (doc/checks.rst).
 Fix that followed
 -----------------
 
-None yet: the flat check's three misses stand in ``signoff/pending`` (``flat_timing``). They come
-from the partitions' clock pins spreading 84 ps at FF.
+The flat check's three misses stood in ``signoff/pending`` (``flat_timing``). They come from the
+partitions' clock pins spreading 84 ps at FF; runs T9 and T10 rebuilt the distribution.
+
+This run's ``ir`` counted each partition at 0 W: the partition's ``[[macro]]`` entry named no GDS,
+so sign-off did not take it for a hardened block with a power of its own. With the GDS named
+(commit b77263d) the same database reads 4.59% on VDD and 4.88% on VSS against 2%
+(``signoff run signoff/d2d_top.toml -D top_build=build/t8_top --only levels,power,ir``), so T8
+is not signed off on IR. The flat check of commit 25f6cca on this run also fails the partitions'
+clock pins: 41.2 ps apart on ``clk_link`` and 84.8 ps on ``clk_ring`` at SS, and ``clk_link``'s
+skew is 112.6 ps at FF (``flat_clock_check_ss.txt``, ``flat_clock_check_ff.txt``).
 
 Figures
 -------

@@ -36,8 +36,13 @@ proc join_west {} {
 
 # both clocks: a spine east along the south strip (architecture, Clocks and test; design review DR-7)
 set spine_cell [$db findMaster BUFx16f_ASAP7_75t_L]
-# architecture, Clocks and test: a BUFx16f about every 250 um
-set spine_pitch 250.0
+# the trunk's longest segment: run T8's spine took 358.9 to 400.0 ps to the pins with a BUFx16f
+# every 250 um; trunk_pitch is judged on the placed top's clock tree (runs record)
+set trunk_pitch [expr {[info exists ::env(TOP_TRUNK_PITCH)] ? $::env(TOP_TRUNK_PITCH) : 175.0}]
+# one BUFx16f at the centre for the first stage of every path (build_distribution)
+set shared_first [expr {[info exists ::env(TOP_SHARED_FIRST)] ? $::env(TOP_SHARED_FIRST) : 1}]
+# the largest difference between a path's stage and its nominal length, about one BUFx16f's width
+set path_tolerance 3.0
 # each partition's clock pin hangs on a tap of its own, as strong as the spine, which also drives a
 # placed partition's view, whose clk_link pin carries every register's clock pin (4.2 pF)
 set tap_cell [$db findMaster BUFx16f_ASAP7_75t_L]
@@ -67,41 +72,106 @@ proc add_buffer {master name x y input output} {
   return $inst
 }
 
-# spine buffers from the west edge eastward, the last one short of the farthest load, and a tap under
-# each load, fed from the segment that passes under it; loads are {iterm x} pairs
-proc build_spine {clock y loads} {
+# a chain of BUFx16f, one at each x of points on row y, each driving the wire to the next; returns
+# the last buffer's output net
+proc build_chain {name points y input} {
+  set index 0
+  foreach x $points {
+    set output [odb::dbNet_create $::block ${name}_${index}_out]
+    add_buffer $::spine_cell ${name}_$index $x $y $input $output
+    set input $output
+    incr index
+  }
+  return $input
+}
+
+# The distribution of one clock (design review, DR-7): an untapped trunk from the clock pin east to
+# the centre of the partitions' clock pins, then one path of its own to each partition. Each path
+# has the same stages in the same order: a BUFx16f at the centre, wire of one partition pitch p to
+# a BUFx16f, wire of p to the path's tap (a BUFx16f), wire of p/2 to the pin. With pin_tap a
+# fourth BUFx16f under the pin drives it. Run T9 had that tap on clk_link (12.0 fF of pin in the
+# partition's view, 7 ps sooner at SS on placement parasitics) and not on clk_ring (4.3 fF): after
+# extraction the tap's stage took 67 ps from the second buffer's output where clk_ring's last wire
+# took 23 ps and its tap 34, and clk_link's pins came 388 ps against clk_ring's 366. Where the pins lie at
+# +-p/2, +-3p/2 and +-5p/2 from the centre, the path to the pin at +-5p/2 runs outward all the way,
+# the one to +-3p/2 turns back on its last stage and the one to +-p/2 on its second. Every pin is
+# then reached through the same cells driving the same wire, so the pins' arrivals track one
+# another from SS to FF, where delay cells that match taps speed up more than wire does (run T8: the
+# pins 41 ps apart at SS and 84 ps at FF). Returns the net at the centre and the tap names.
+proc build_distribution {clock y loads pin_tap} {
   set port_net [$::block findNet $clock]
   $port_net setSigType CLOCK
-  set last_x 0
-  foreach load $loads {
-    set last_x [expr {max($last_x, [lindex $load 1])}]
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set count [llength $xs]
+  if {$count < 2 || $count % 2} {
+    utl::error FLW 24 "$clock: the distribution needs an even number of partitions, not $count"
   }
-  set segments {}
-  set input $port_net
-  set x [expr {[ord::dbu_to_microns [$::core xMin]] + 1.0}]
-  while {$x < $last_x} {
-    set name ${clock}_spine_[llength $segments]
-    set output [odb::dbNet_create $::block ${name}_out]
-    add_buffer $::spine_cell $name $x $y $input $output
-    lappend segments [list $x $output]
-    set input $output
-    set x [expr {$x + $::spine_pitch}]
+  set pitch [expr {([lindex $xs end] - [lindex $xs 0]) / ($count - 1)}]
+  set centre [expr {([lindex $xs end] + [lindex $xs 0]) / 2}]
+  # the trunk: equal segments of at most trunk_pitch from the pin's edge to the centre
+  set x0 [expr {[ord::dbu_to_microns [$::core xMin]] + 1.0}]
+  set segments [expr {int(ceil(($centre - $x0) / $::trunk_pitch))}]
+  set points {}
+  for {set k 0} {$k < $segments} {incr k} {
+    lappend points [expr {$x0 + $k * ($centre - $x0) / $segments}]
+  }
+  set centre_net [build_chain ${clock}_spine_trunk $points $y $port_net]
+  # with shared_first, one BUFx16f at the centre drives the first stage of every path: a net of one
+  # pitch east and one west, with the three paths' second buffers side by side at each end; the
+  # two ends see the same wire and the same load, and the paths lose one stage
+  set path_input $centre_net
+  if {$::shared_first} {
+    set path_input [odb::dbNet_create $::block ${clock}_spine_centre_out]
+    add_buffer $::spine_cell ${clock}_spine_centre $centre $y $centre_net $path_input
   }
   set taps {}
+  set lengths {}
   foreach load $loads {
     lassign $load iterm x
-    set segment [lindex $segments 0 1]
-    foreach candidate $segments {
-      if {[lindex $candidate 0] <= $x} { set segment [lindex $candidate 1] }
+    set index [llength $taps]
+    set side [expr {$x >= $centre ? 1 : -1}]
+    set first [expr {$centre + $side * $pitch}]
+    set second [expr {abs($x - $centre) > $pitch ? $centre + 2 * $side * $pitch : $centre}]
+    set path [list [expr {abs($first - $centre)}] [expr {abs($second - $first)}] [expr {abs($x - $second)}]]
+    foreach length $path nominal [list $pitch $pitch [expr {$pitch / 2}]] {
+      if {abs($length - $nominal) > $::path_tolerance} {
+        utl::error FLW 25 [format "%s: the path to the pin at %.1f um has a stage of %.1f um, not %.1f" $clock $x $length $nominal]
+      }
     }
-    set name ${clock}_tap_[llength $taps]
-    set output [odb::dbNet_create $::block ${name}_out]
+    lappend lengths [format "%.1f+%.1f+%.1f" {*}$path]
+    set name ${clock}_tap_$index
     $iterm disconnect
+    set chain [expr {$::shared_first ? [list $first] : [list $centre $first]}]
+    if {$pin_tap} {
+      set net [build_chain ${clock}_spine_tree_$index [concat $chain [list $second]] $y $path_input]
+      set output [odb::dbNet_create $::block ${name}_out]
+      add_buffer $::tap_cell $name [expr {$x - [ord::dbu_to_microns [$::tap_cell getWidth]] / 2}] $::tap_y $net $output
+    } else {
+      set net [build_chain ${clock}_spine_tree_$index $chain $y $path_input]
+      set output [odb::dbNet_create $::block ${clock}_spine_tree_${index}_tap_out]
+      add_buffer $::tap_cell $name $second $y $net $output
+    }
     $iterm connect $output
-    add_buffer $::tap_cell $name [expr {$x - [ord::dbu_to_microns [$::tap_cell getWidth]] / 2}] $::tap_y $segment $output
     lappend taps $name
   }
-  return [list [llength $segments] $taps]
+  utl::info FLW 26 [format "%s: trunk of %d BUFx16f to %.1f um, partition pitch %.1f um, path stages %s um" \
+    $clock $segments $centre $pitch [join $lengths ", "]]
+  return [list $centre_net $centre $pitch $segments $taps $points]
+}
+
+# the path of the top's own registers of a clock: from a net of the trunk (its x given) west in
+# BUFx16f stages of one pitch to a tap in the west region; the tree builder then builds their tree
+# below it, and delay cells in front of that tap alone take up the rest (match_taps)
+proc build_top_path {clock y start_net start_x pitch tap_x tap_y root} {
+  set points [list $start_x]
+  set x $start_x
+  while {$x - $pitch > $tap_x} {
+    set x [expr {$x - $pitch}]
+    lappend points $x
+  }
+  set net [build_chain ${clock}_spine_top $points $y $start_net]
+  add_buffer $::tap_cell ${clock}_tap_top $tap_x $tap_y $net $root
+  return ${clock}_tap_top
 }
 
 # latest arrival of the clock's rising edge at a pin, in ps
@@ -129,7 +199,7 @@ proc mean_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# delay-matching: buffers in front of each earlier tap, as many as one buffer's measured gain says,
+# delay-matching: buffers in front of the top's tap, as many as one buffer's measured gain says,
 # then one at a time while that brings the tap nearer the latest; the lambda of an entry gives the
 # arrival that its tap stands for
 proc add_delay {tap_inst} {
@@ -159,7 +229,8 @@ proc has_delay {tap_inst} {
   return 0
 }
 
-# entries are {tap lambda follow}; a follower (the top's own registers) never sets the target
+# entries are {tap lambda follow}; a follower (the top's own registers) never sets the target, and
+# only a follower gets delay cells
 proc match_taps {entries} {
   set target 0
   foreach entry $entries {
@@ -168,7 +239,9 @@ proc match_taps {entries} {
   }
   set count 0
   foreach entry $entries {
-    lassign $entry tap measure
+    lassign $entry tap measure follow
+    # the partitions' taps are matched by their paths' structure and get no delay cell
+    if {!$follow} continue
     set tap_inst [$::block findInst $tap]
     set early [expr {$target - [apply $measure]}]
     # too late: delay cells come off while that brings the tap nearer
@@ -245,7 +318,7 @@ set loads {}
 foreach inst $partitions {
   lappend loads [list [$inst findITerm clk_link] [pin_x [$inst findITerm clk_link]]]
 }
-lassign [build_spine clk_link $spine_y $loads] link_buffers link_taps
+lassign [build_distribution clk_link $spine_y $loads 0] link_centre_net link_centre link_pitch link_buffers link_taps link_trunk
 
 # clk_ring: the partitions, and a root for the top's own tree in the west region
 set ring_net [$block findNet clk_ring]
@@ -260,32 +333,21 @@ set loads {}
 foreach inst $partitions {
   lappend loads [list [$inst findITerm clk_ring] [pin_x [$inst findITerm clk_ring]]]
 }
-lassign [build_spine clk_ring $ring_spine_y $loads] ring_buffers ring_taps
-set top_tap clk_ring_tap_top
-add_buffer $tap_cell $top_tap [expr {[ord::dbu_to_microns [$west_box xMax]] / 2}] $tap_y \
-  [[[$block findInst clk_ring_spine_0] findITerm Y] getNet] $top_root
+lassign [build_distribution clk_ring $ring_spine_y $loads 0] ring_centre_net ring_centre ring_pitch ring_buffers ring_taps ring_trunk
+# the top's roots where runs T4 to T8 had them in the west region. The top's clk_ring tree (2,682
+# registers behind their clock gates) took about 200 ps at SS below its tap, against 75.0 to 95.9 ps
+# inside a partition (its view), so that path leaves the trunk after its second buffer
+# (ring_top_branch) rather than at the centre, where run T9's first trial put the top's registers
+# 604.6 ps on average against the partitions' 454.0 to 475.9. The top's seven clk_link registers
+# (the link clock monitor) have a small tree, and their path leaves at the centre
+set ring_top_branch 1
+set branch_net [[[$block findInst clk_ring_spine_trunk_$ring_top_branch] findITerm Y] getNet]
+set top_tap [build_top_path clk_ring $ring_spine_y $branch_net [lindex $ring_trunk $ring_top_branch] $ring_pitch \
+  [expr {[ord::dbu_to_microns [$west_box xMax]] / 2}] $tap_y $top_root]
 set link_top_tap ""
-# the top's clk_link tap takes its clock from the spine this far east and back west through a return
-# spine of BUFx16f at the spine's pitch, so that its path holds spine wire as the partitions' do and
-# follows them from SS to FF, where wire speeds up less than cells. Run T4's clock-tree trials at
-# 495 um: the PHY and fabric inputs' hold at FF -23.1 ps, against -73.6 ps with the tap on the first
-# segment and delay cells alone; at 745 um the path alone came 57 ps past its SS target
-set link_return_x 495.0
 if {$link_top_root ne "NULL"} {
-  set link_top_tap clk_link_tap_top
-  set top_tap_x [expr {[ord::dbu_to_microns [$west_box xMax]] / 4}]
-  set segment_index [expr {int(($link_return_x - [ord::dbu_to_microns [$core xMin]] - 1.0) / $spine_pitch)}]
-  set input [[[$block findInst clk_link_spine_$segment_index] findITerm Y] getNet]
-  set x $link_return_x
-  set index 0
-  while {$x > $top_tap_x + $spine_pitch / 2} {
-    set output [odb::dbNet_create $block clk_link_return_${index}_out]
-    add_buffer $spine_cell clk_link_return_$index $x $tap_y $input $output
-    set input $output
-    set x [expr {$x - $spine_pitch}]
-    incr index
-  }
-  add_buffer $tap_cell $link_top_tap $top_tap_x $tap_y $input $link_top_root
+  set link_top_tap [build_top_path clk_link $spine_y $link_centre_net $link_centre $link_pitch \
+    [expr {[ord::dbu_to_microns [$west_box xMax]] / 4}] $tap_y $link_top_root]
 }
 set_propagated_clock [all_clocks]
 
@@ -295,10 +357,11 @@ set_propagated_clock [all_clocks]
 # reach the buffers' pins, where a wide M4 or M5 broke W.3 in run T2
 set spine_width_factor 5
 create_ndr -name spine -width "M6:M7 *$spine_width_factor" -spacing {M6:M7 *2}
-# the top tap's return spine too: without the rule its nets were routed on M4 and M5 and the top's
-# clk_link registers came 80 ps later than their target at SS after extraction (run T4's first route)
+# every trunk and path net of both clocks, the top's paths among them: without the rule run T4's
+# return spine was routed on M4 and M5 and the top's clk_link registers came 80 ps late at SS after
+# extraction (run T4's first route)
 foreach net [$block getNets] {
-  if {[string match clk_link_spine_* [$net getName]] || [string match clk_link_return_* [$net getName]]} {
+  if {[string match clk_*_spine_*_out [$net getName]]} {
     assign_ndr -ndr spine -net [$net getName]
   }
 }
@@ -321,6 +384,30 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
 # T3's placement, left one of the 32 out of its clusters, whatever the cluster size (4, 8 or 32):
 # such a pin joins the leaf of the nearest gate or register that shared its net before the tree
 rejoin_clock_pins $clock_nets_before
+
+# The tree builder hangs each clock gate on a leaf of the top's tree, so the gated registers come a
+# gate and a subtree later than the ungated ones: in run T9's extraction at SS the error log's 2,208
+# gated clk_ring registers sat at 528.8 to 563.0 ps and the ring node's 474 ungated ones at 467.8 to
+# 488.7. Each gate's clock pin moves icg_lift_levels buffers up its branch, about 30 ps a level in
+# that extraction, and never above the tap's own net.
+set icg_lift_levels 2
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $icg_lift_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr lifted
+  }
+}
+utl::info FLW 27 "$lifted clock gates moved up to $icg_lift_levels levels of the top's tree"
 join_west
 detailed_placement
 estimate_parasitics -placement
@@ -346,7 +433,7 @@ proc internal_latency {clock} {
 # The top's own registers of a clock stand at their mean, less one tap's own delay and the partition's
 # own tree, so that they are balanced to the partitions' registers (architecture, Clocks and test) and
 # the port budgets count from one mean
-proc tap_entries {clock taps top_tap} {
+proc tap_entries {clock taps top_tap {lead 0.0}} {
   set entries {}
   foreach tap $taps {
     lappend entries [list $tap [list {} "arrival \[get_pins $tap/A\]"] 0]
@@ -354,19 +441,24 @@ proc tap_entries {clock taps top_tap} {
   if {$top_tap ne ""} {
     set tap_delay [expr {[arrival [get_pins "[[lindex $::partitions 0] getName]/$clock"]] - [arrival [get_pins [lindex $taps 0]/A]]}]
     set internal [internal_latency $clock]
-    lappend entries [list $top_tap [list {} "expr {\[mean_arrival $clock\] - $tap_delay - $internal}"] 1]
+    lappend entries [list $top_tap [list {} "expr {\[mean_arrival $clock\] - $tap_delay - $internal - $lead}"] 1]
   }
   return $entries
 }
+# The top's clk_ring path is mostly cells (the tree builder's tree and delay cells) and the
+# partitions' mostly wire, so from SS to FF the top's registers gain on the partitions': in run T9's
+# second clock-tree trial, matched at SS to 7 ps, they sat 53 ps early at FF (mean 274.5 against
+# about 328 ps). They are matched 25 ps late at SS, which splits that drift between the corners.
+set ring_top_lead 25.0
 set link_delays [match_taps [tap_entries clk_link $link_taps $link_top_tap]]
-set ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap]]
+set ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap $ring_top_lead]]
 # legalizing the stacked delay cells lengthens their wires (run T4's first try: the top's registers
 # 36 ps late on clk_link and 20 ps on clk_ring), so the taps are matched once more after it
 join_west
 detailed_placement
 estimate_parasitics -placement
 incr link_delays [match_taps [tap_entries clk_link $link_taps $link_top_tap]]
-incr ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap]]
+incr ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap $ring_top_lead]]
 set link_summary "clk_link: $link_buffers spine buffers, [llength $link_taps] taps[expr {$link_top_tap ne "" ? " and the top's root" : ""}], $link_delays delay buffers"
 set ring_summary "clk_ring: $ring_buffers spine buffers, [llength $ring_taps] taps and the top's root, $ring_delays delay buffers"
 utl::info FLW 20 $link_summary

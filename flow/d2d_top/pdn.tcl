@@ -49,21 +49,33 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 5.4 \
   -offset [expr {$band_low - $halo - $spine_clearance - $m6_pair + $m6_width / 2 - $core_low}] -number_of_straps 1
 
-# m7 over everything: over the partitions it meets their m6 supply pins
+# The grid carries each partition's own run's power (64.47 mW, run R7's sign-off) from the landings
+# to the partitions' m6 pins. Runs T4 to T8 sized it for the architecture's 19.5 mW, and sign-off
+# had timed the partitions at 0 W, since their [[macro]] entry gave no GDS; with their power counted,
+# run T8's grid dropped 4.59% on VDD and 4.88% on VSS at P0's centre against 2%. The flow's own
+# analysis (ir.tcl, 4.30% and 4.68% there) of variants of run T8's grid at that power: m7 at half
+# the pitch 3.69%; m8 at its widest (2.0 um, the PDN's limit) every 5.4 um with m7 at 5.4 um 2.45%;
+# m7 every 3.6 um and m9 4.0 um wide 1.80%; m7 every 2.7 um and m9 5.0 um wide 1.50% and 1.46%.
+
+# m7 over everything: over the partitions it meets their m6 supply pins; 0.544 um is the widest
+# of the kit's width table, and 2.7 um the pitch after the PDN's minimum (3.09 um) at 1.0 um spacing
+# with the spacing at 0.5 um
 set m7_width 0.544
-set m7_spacing 1.0
-set m7_pitch 10.8
+set m7_spacing 0.5
+set m7_pitch 2.7
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
 
-# m8 pairs every 10.8 um
-set m8_width 1.6
-set m8_spacing 2.4
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 10.8 -offset 2.0
+# m8 pairs at the PDN's widest, every 5.4 um
+set m8_width 2.0
+set m8_spacing 0.7
+set m8_pitch 5.4
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
 
-# m9 pairs under each column of the chip grid's landings, every 25 um (signoff/d2d_top.toml, [power] sources)
+# m9 pairs under each column of the chip grid's landings, every 25 um (signoff/d2d_top.toml, [power]
+# sources); the landings of the two rails lie 8 um apart, which width and spacing add up to
 set landing_pitch 25.0
-set m9_width 1.6
-set m9_spacing 6.4
+set m9_width 5.0
+set m9_spacing 3.0
 set m9_offset [expr {$landing_pitch - ($m9_spacing + $m9_width) / 2 - [ord::dbu_to_microns [$core xMin]]}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $landing_pitch -offset $m9_offset \
   -starts_with POWER

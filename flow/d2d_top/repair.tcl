@@ -50,7 +50,15 @@ set_min_delay $ring_hold_extra -to [get_pins -hierarchical {gen_chan*/ring_in_vl
 # and left repair's work as it was)
 set phy_hold_extra 25.0
 set_output_delay {*}[at_mean_arrival clk_link] -min [expr {-$phy_hold_extra}] [get_ports phy_tx_lane*]
-repair_timing -hold -hold_margin $hold_margin
+# With every partition's clock pin now reached as late as the far one's (the distribution of
+# cts.tcl), the PHY and fabric inputs of all six partitions, not of the far ones alone, lose hold at
+# FF against the registers' mean (run T9's clock tree: 3,396 endpoints, -19.5 ps at worst on
+# placement estimates). The resizer's default cap of 20% of the design's instances stopped run T9's
+# first repair at 5,454 buffers with 33.6 ps still missing (RSZ-0060), and 45% stopped run T10's at
+# 12,262 with 6.3 ps missing (T9 had needed 8,103); the cap is raised so that hold is repaired
+# where it is lost, on the top's nets into the partitions
+set hold_buffer_percent 70
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_top_cells
 foreach net $held { $net setDoNotTouch 0 }
 write_stage repaired

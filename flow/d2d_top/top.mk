@@ -9,7 +9,7 @@ TOP_CHAN_ODB ?= $(TOP_CHAN_DIR)/4_place.odb
 TOP_CHAN_SDC ?= $(CURDIR)/constraints/d2d_chan.sdc
 TOP_SDC ?= $(CURDIR)/constraints/d2d_top.sdc
 # the feed points that sign-off reads; pdn.tcl checks them against the straps
-TOP_SIGNOFF ?= $(CURDIR)/signoff/d2d_top.toml
+TOP_SIGNOFF ?= $(CURDIR)/signoff/d2d_top.common.toml
 # the top's own rtl; the partition enters as its liberty cell
 TOP_RTL ?= $(addprefix $(CURDIR)/rtl/,d2d_top.v d2d_ring_node.v d2d_repair_mgr.v d2d_err_log.v d2d_reset_sync.v d2d_clock_gate.v \
   d2d_clk_mon.v d2d_sync.v)
