@@ -212,8 +212,9 @@ for the clock tree and the power grid's sign-off.
        nothing.
      - medium
      - ``W``, ``U`` and ``R`` are 7 bits.
-     - bench run ``test=ackskip`` fills the window in part; 64 outstanding flits are not
-       asserted yet
+     - bench run ``test=replay`` (case ``window_replay``): with acknowledgements held the window
+       fills to 64 unacknowledged flits, a NAK of the oldest brings all 64 back in order, seq and
+       payload compared
      - open
    * - S-12
      - Smaller gaps: the loss promise at the fabric port, the assumed PHY latency, requests

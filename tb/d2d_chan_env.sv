@@ -157,6 +157,15 @@ module d2d_chan_env
   logic [303:0] stored_raw;
   logic [39:0]  rx_map_seen;
 
+  // DATA flits at the transmit pins while fab_ctl.capture is 1, in order: seq, payload, new or replayed
+  localparam int CAPTURE = 256;
+  logic [6:0]   cap_seq [CAPTURE];
+  logic [255:0] cap_data [CAPTURE];
+  logic         cap_new [CAPTURE];
+  int           cap_cycle [CAPTURE];
+  int           cap_count;
+  logic         capture_q;
+
   // revision B skips acknowledged flits only while ack_skip_en is 1
   task automatic skipped(input string text);
     if (!fab_ctl.skip_allowed)
@@ -283,6 +292,9 @@ module d2d_chan_env
 
     cycle++;
     st.cycle = cycle;
+    if (fab_ctl.capture && !capture_q)
+      cap_count = 0;
+    capture_q = fab_ctl.capture;
 
     // reset of the base die; bond flops clear on the first two edges, which may come after rst_n rose
     if (rst_n)
@@ -347,6 +359,17 @@ module d2d_chan_env
     seq = flit[264:258];
     if (good && !rst_n && reset_run >= 3)
       error($sformatf("a CRC-good flit on phy_tx_lane in reset: %h", flit));
+    // in reset every generator is held at its seed, (j mod 127) + 1, and every bond carries its bits
+    // (specification, Clocks, resets and modes; Bond monitor)
+    if (!rst_n && reset_run >= 3) begin
+      for (int j = 0; j < 152; j++) begin
+        if (phy_tx_lane[2 * j +: 2] != prbs_bits(prbs_seed(j))) begin
+          error($sformatf("bond %0d carries %b in reset; its generator held at seed %0d gives %b", j,
+                          phy_tx_lane[2 * j +: 2], prbs_seed(j), prbs_bits(prbs_seed(j))));
+          break;
+        end
+      end
+    end
     // a start after a map change reads through maps of 18
     if (!good && rst_n && cycle > reset_cycle + 2) begin
       flit_default = restore(phy_tx_lane, DEFAULT_MAPS);
@@ -394,6 +417,13 @@ module d2d_chan_env
         end
         KIND_DATA: begin
           in_run = 1'b1;
+          if (fab_ctl.capture && cap_count < CAPTURE) begin
+            cap_seq[cap_count] = seq;
+            cap_data[cap_count] = flit[255:0];
+            cap_new[cap_count] = seq == w_pins;
+            cap_cycle[cap_count] = cycle;
+            cap_count++;
+          end
           if (seq == w_pins) begin
             if (replay_seen && last_replay != w_pins - 7'd1)
               skipped($sformatf("the replay ended at seq %0d, before %0d", last_replay, w_pins - 7'd1));
@@ -407,15 +437,15 @@ module d2d_chan_env
                   accept_head++;
                 // the peer's next delivery is the first payload numbered after the restart
                 if (restart_pending) begin
-                  st.expect_dropped += flit[255:224] - u_index_at_restart;
+                  st.expect_dropped += payload_index(flit[255:0]) - u_index_at_restart;
                   restart_pending = 1'b0;
                   if (!(peer_jump && peer_jump_any)) begin
                     peer_jump = 1'b1;
                     peer_jump_any = 1'b0;
-                    peer_jump_to = flit[255:224];
+                    peer_jump_to = payload_index(flit[255:0]);
                   end
                 end
-                epoch_base = flit[255:224];
+                epoch_base = payload_index(flit[255:0]);
                 resync = 1'b0;
               end
               if (accept_head == accept_tail) begin
@@ -541,7 +571,7 @@ module d2d_chan_env
       end
     end
     if (rst_n && rx_good && rx_flit[257:256] == KIND_DATA)
-      arrival[rx_flit[255:224] % QUEUE] = cycle;
+      arrival[payload_index(rx_flit[255:0]) % QUEUE] = cycle;
 
     // starts of the peer that reach the base die
     if (rst_n && rx_good && rx_flit[257:256] == KIND_CTRL && rx_flit[255:248] == OP_START) begin
@@ -630,20 +660,21 @@ module d2d_chan_env
     if (!fab_rx_ready)
       rx_ready_low = cycle;
     if (rst_n && fab_rx_valid && (!rx_valid_q || rx_ready_q)) begin
-      latency = cycle - arrival[fab_rx_data[255:224] % QUEUE];
-      if (rx_ready_low < arrival[fab_rx_data[255:224] % QUEUE] - 8 && latency >= 0) begin
+      index = payload_index(fab_rx_data);
+      latency = cycle - arrival[index % QUEUE];
+      if (rx_ready_low < arrival[index % QUEUE] - 8 && latency >= 0) begin
         if (latency > 255)
           latency = 255;
         if (latency > st.max_rx_latency)
           st.max_rx_latency = 8'(latency);
         if (latency > RX_LATENCY_LIMIT)
           error($sformatf("receive latency %0d cycles for payload %0d (limit %0d)", latency,
-                          fab_rx_data[255:224], RX_LATENCY_LIMIT));
+                          index, RX_LATENCY_LIMIT));
       end
     end
     if (rst_n && fab_rx_valid && fab_rx_ready) begin
       p = fab_rx_data;
-      index = p[255:224];
+      index = payload_index(p);
       st.rx_delivered++;
       if (fab_ctl.measure)
         st.measure_rx++;
@@ -677,7 +708,7 @@ module d2d_chan_env
 
     // payloads delivered at the peer
     if (deliver_valid) begin
-      index = deliver_data[255:224];
+      index = payload_index(deliver_data);
       st.peer_delivered++;
       if (fab_ctl.measure)
         st.measure_tx++;
@@ -698,6 +729,8 @@ module d2d_chan_env
     st.peer_next = peer_next;
     st.rx_next = rx_next;
     st.next_seq = w_pins;
+    st.oldest_seq = u_model;
+    st.captured = 16'(cap_count);
     st.in_run = in_run;
     status <= st;
   end
@@ -800,6 +833,8 @@ module d2d_chan_env
     rst_low_q = 1'b0;
     stored = 1'b0;
     stall_phase = 0;
+    cap_count = 0;
+    capture_q = 1'b0;
     fab_tx_valid = 1'b0;
     fab_tx_data = '0;
     fab_rx_ready = 1'b1;

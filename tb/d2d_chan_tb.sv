@@ -500,7 +500,7 @@ module d2d_chan_tb;
     check(find_event(EVENT_RETRAIN, 0) < 0, "a RETRAIN event in a run of isolated errors");
   endtask
 
-  // replay timer, and a corrupted replay recovered by the repeated NAK
+  // replay timer, a corrupted replay recovered by the repeated NAK, and a full window replayed (S-11)
   task automatic test_replay();
     logic [15:0] value;
     int replays;
@@ -548,6 +548,90 @@ module d2d_chan_tb;
                                                 peer.naks_sent - naks));
     drain(2000);
     ring_write(0, REPLAY_TIMEOUT, 16'd256);
+    window_replay();
+  endtask
+
+  // review row S-11: with acknowledgements held, the window fills to 64 unacknowledged flits; a NAK of the
+  // oldest must bring all 64 back in order, each with the payload it first carried
+  localparam int WINDOW = 64;
+
+  task automatic window_replay();
+    logic [6:0]  oldest;
+    int unsigned first_index;
+    int          waited;
+    int          quiet;
+    int          sent;
+    int          mismatches;
+    int          replays;
+    logic [6:0]  seq;
+    logic [255:0] data;
+    ring_write(0, REPLAY_TIMEOUT, 16'hFFFF);
+    stream(1'b0);
+    waited = 0;
+    while (env.next_seq != env.oldest_seq && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    check(env.next_seq == env.oldest_seq, $sformatf("S-11: %0d flits still unacknowledged before the window test",
+                                                    seq_dist(env.next_seq, env.oldest_seq)));
+    peer_ctl.ack_hold = 1'b1;
+    cycles(4);
+    fab_ctl.tx_enable = 1'b1;
+    // full once no new DATA has left for 64 cycles
+    waited = 0;
+    quiet = 0;
+    sent = env.next_seq;
+    while (quiet < 64 && waited < 2000) begin
+      cycles(1);
+      waited++;
+      quiet = env.next_seq == 7'(sent) ? quiet + 1 : 0;
+      sent = env.next_seq;
+    end
+    oldest = env.oldest_seq;
+    $display("S-11: %0d flits unacknowledged at the pins (oldest seq %0d, next seq %0d) after %0d cycles",
+             seq_dist(env.next_seq, oldest), oldest, env.next_seq, waited);
+    check(seq_dist(env.next_seq, oldest) == WINDOW,
+          $sformatf("S-11: the window filled to %0d unacknowledged flits, expected %0d", seq_dist(env.next_seq, oldest),
+                    WINDOW));
+    first_index = u_env.seq_index[oldest];
+    replays = env.dut_replayed;
+    fab_ctl.capture = 1'b1;
+    cycles(1);
+    peer_ctl.nak_seq = oldest;
+    peer_ctl.nak_req++;
+    cycles(NAK_LATENCY_LIMIT + 3 * WINDOW);
+    fab_ctl.capture = 1'b0;
+    cycles(1);
+    mismatches = 0;
+    for (int k = 0; k < WINDOW; k++) begin
+      seq = oldest + 7'(k);
+      data = payload(0, 0, first_index + k);
+      if (k >= int'(env.captured) || u_env.cap_seq[k] != seq || u_env.cap_data[k] != data || u_env.cap_new[k])
+        mismatches++;
+    end
+    check(env.captured == 16'(WINDOW) && mismatches == 0,
+          $sformatf("S-11: after the NAK of seq %0d, %0d DATA flits left and %0d of the %0d compared differ",
+                    oldest, env.captured, mismatches, WINDOW));
+    if (env.captured != 16'(WINDOW) || mismatches != 0) begin
+      for (int k = 0; k < WINDOW || k < int'(env.captured); k++) begin
+        if (k < int'(env.captured))
+          $display("S-11 flit %0d: seq %0d %s payload %0d (%h) at cycle %0d; expected seq %0d payload %0d%s", k,
+                   u_env.cap_seq[k], u_env.cap_new[k] ? "new" : "replayed", payload_index(u_env.cap_data[k]),
+                   u_env.cap_data[k][255:192], u_env.cap_cycle[k], 7'(oldest + 7'(k)), first_index + k,
+                   k >= WINDOW ? " (none expected)" :
+                   (u_env.cap_seq[k] == 7'(oldest + 7'(k)) && u_env.cap_data[k] == payload(0, 0, first_index + k) &&
+                    !u_env.cap_new[k]) ? "" : " MISMATCH");
+        else
+          $display("S-11 flit %0d: none; expected seq %0d payload %0d", k, 7'(oldest + 7'(k)), first_index + k);
+      end
+    end
+    check(env.dut_replayed - replays == WINDOW, $sformatf("S-11: the monitor counted %0d replayed flits, expected %0d",
+                                                          env.dut_replayed - replays, WINDOW));
+    peer_ctl.ack_hold = 1'b0;
+    ring_write(0, REPLAY_TIMEOUT, 16'd256);
+    stream(1'b1);
+    cycles(300);
+    drain(2000);
   endtask
 
   // back-pressure on both fabrics
@@ -583,7 +667,7 @@ module d2d_chan_tb;
           "a fab_rx_ready stall started a training");
   endtask
 
-  // a stuck bond each way: RETRAIN_NAKS leads to a training that maps it
+  // a stuck bond each way: RETRAIN_NAKS leads to a training that maps it; then a second bond of the receive side
   task automatic test_hardfail();
     int slot;
     int first;
@@ -621,14 +705,32 @@ module d2d_chan_tb;
     cycles(600);
     drain(3000);
     expect_maps("after both trainings");
+
+    // a third training, for a stuck bond at position 12 of group 6, keeps the map of group 1
+    first = event_count;
+    stream(1'b1);
+    inject_tx.stuck_bond = 8'd126;
+    expect_event(EVENT_RETRAIN, first, 12'd0, 12'hF80, 1'b1, 16'd8, 2000, slot);
+    expect_event(EVENT_DONE, first, {1'b0, 3'd6, 3'd0, 5'd12}, 12'hFFF, 1'b0, 16'd0, 2000, slot);
+    wait_run(2000);
+    ring_expect(0, RX_MAP0 + 16'd6, 16'd12, "RX_MAP6 after the stuck bond 126");
+    ring_expect(0, RX_MAP0 + 16'd1, 16'd4, "RX_MAP1 after a training for group 6");
+    check(peer.tx_map[34:30] == 5'd12, $sformatf("the peer steers group 6 with map %0d, expected 12",
+                                                 peer.tx_map[34:30]));
+    cycles(300);
+    drain(3000);
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
     inject_tx.stuck_en = 1'b0;
     inject_rx.stuck_en = 1'b0;
   endtask
 
-  // repair of an intermittent bond under traffic, a rejected request, corrupted MAP and MAPPED flits
+  // repair of an intermittent bond under traffic, a rejected request, corrupted MAP and MAPPED flits, and a
+  // repair of the transmit side by the peer
   task automatic test_repair();
     int slot;
     int first;
+    int trainings;
+    int waited;
     logic [15:0] value;
     ring_write(0, ERR_THRESHOLD, 16'd10);
     stream(1'b1);
@@ -681,6 +783,28 @@ module d2d_chan_tb;
     expect_maps("after corrupted MAP and MAPPED flits");
     check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
     ring_write(0, ERR_THRESHOLD, 16'd16);
+
+    // the peer repairs its receive map of group 7 with bond 1, so the base die steers flit bits 253:252 onto
+    // bond 133 and the spare is bond 134
+    first = event_count;
+    trainings = peer.trainings;
+    peer_ctl.repair_group = 3'd7;
+    peer_ctl.repair_bond = 5'd1;
+    peer_ctl.repair_req++;
+    waited = 0;
+    while (peer.trainings == trainings && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    check(peer.trainings == trainings + 1, "the peer's repair of group 7 did not complete");
+    wait_run(2000);
+    expect_event(EVENT_DONE, first, {1'b1, 3'd7, 3'd0, 5'd1}, 12'hFFF, 1'b0, 16'd0, 200, slot);
+    ring_expect(0, TX_MAP0 + 16'd7, 16'd1, "TX_MAP7 after the peer's repair with bond 1");
+    stream(1'b1);
+    cycles(600);
+    drain(3000);
+    expect_maps("after the peer's repair of group 7");
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
   endtask
 
   // rst_n mid-traffic, with clk_link stopped, and ring words sent during reset
@@ -974,9 +1098,10 @@ module d2d_chan_tb;
     check(env.corrupted == 0, $sformatf("M-6: %0d corrupted payloads delivered", env.corrupted));
   endtask
 
-  // a bad spare raises BOND_THRESHOLD with the unused flag
+  // a bad spare raises BOND_THRESHOLD with the unused flag, at position 18 and at position 0 of a group
   task automatic test_spare();
     int slot;
+    int first;
     logic [15:0] value;
     stream(1'b1);
     cycles(100);
@@ -997,6 +1122,27 @@ module d2d_chan_tb;
     ring_write(0, CNT_CLEAR, 16'd1);
     cycles(20);
     ring_expect(0, BOND_ERR0 + 16'd56, 16'd0, "BOND_ERR56 after CNT_CLEAR with the spare working");
+
+    // the spare at position 0 of a group, bond 19 once RX_MAP1 is 0: only the unused bond counts PRBS errors
+    first = event_count;
+    ring_write(0, REPAIR_REQ, 16'h8000 | (16'd1 << 5) | 16'd0);
+    expect_event(EVENT_DONE, first, {1'b0, 3'd1, 3'd0, 5'd0}, 12'hFFF, 1'b0, 16'd0, 2000, slot);
+    wait_run(2000);
+    ring_expect(0, RX_MAP0 + 16'd1, 16'd0, "RX_MAP1 after the request for bond 0");
+    ring_write(0, CNT_CLEAR, 16'd1);
+    first = event_count;
+    inject_tx.stuck_en = 1'b1;
+    inject_tx.stuck_bond = 8'd19;
+    inject_tx.stuck_value = 2'b00;
+    expect_event(EVENT_THRESHOLD, first, {4'd1, 8'd19}, 12'hFFF, 1'b0, 16'd0, 100, slot);
+    cycles(200);
+    ring_read(0, BOND_ERR0 + 16'd19, value);
+    check(value > 16'd16, $sformatf("BOND_ERR19 reads %0d with the spare of group 1 stuck", value));
+    for (int k = 1; k < 19; k++)
+      ring_expect(0, BOND_ERR0 + 16'(19 + k), 16'd0, $sformatf("BOND_ERR%0d beside the stuck spare 19", 19 + k));
+    ring_expect(0, BOND_ERR0 + 16'd18, 16'd0, "BOND_ERR18, the lane bond below the stuck spare 19");
+    inject_tx.stuck_en = 1'b0;
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
     drain(2000);
   endtask
 
@@ -1040,6 +1186,7 @@ module d2d_chan_tb;
     defaults();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
     power_on();
     case (test)
       "workload": test_workload();

@@ -71,6 +71,8 @@ module d2d_peer
   int           naks_same;
   logic [6:0]   held_ack;
   logic         holding;
+  logic [7:0]   nak_req_seen;
+  logic         nak_forced;
 
   int           linkdown_timer;
 
@@ -317,7 +319,7 @@ module d2d_peer
       st.delivered++;
       if (!payload_ok(delivered, FROM_DUT, channel)) begin
         $display("MISMATCH peer %0d: corrupted payload delivered, index %0d data %h", channel,
-                 delivered[255:224], delivered);
+                 payload_index(delivered), delivered);
         st.errors++;
       end
     end
@@ -346,6 +348,8 @@ module d2d_peer
       restore_phase = RESTORE_CHECK;
       linkdown_timer = 0;
       holding = 1'b0;
+      nak_req_seen = ctl.nak_req;
+      nak_forced = 1'b0;
       resumed_attempt = 8'hFF;
       repair_seen = ctl.repair_req;
       tx_req_seen = inject_tx.flip_req;
@@ -568,6 +572,11 @@ module d2d_peer
         held_ack = e;
       holding = ctl.ack_hold;
 
+      if (ctl.nak_req != nak_req_seen) begin
+        nak_req_seen = ctl.nak_req;
+        nak_forced = state == RUN;
+      end
+
       // transmit choice
       out_is_flit = 1'b1;
       out_replay = 1'b0;
@@ -600,6 +609,10 @@ module d2d_peer
           if (resume_now) begin
             out_flit = make_flit(KIND_CTRL, 0, e, ctrl_payload(OP_RESUME, resumed_attempt, 8'd0, '0));
             resume_now = 1'b0;
+          end else if (nak_forced) begin
+            out_flit = make_flit(KIND_NAK, ctl.nak_seq, e, '0);
+            nak_forced = 1'b0;
+            st.naks_sent++;
           end else if (nak_due && !ctl.suppress_nak) begin
             out_flit = make_flit(KIND_NAK, e, e, '0);
             nak_due = 1'b0;
@@ -713,6 +726,8 @@ module d2d_peer
     linkdown_timer = 0;
     holding = 1'b0;
     held_ack = 0;
+    nak_req_seen = 0;
+    nak_forced = 1'b0;
     tx_req_seen = 0;
     rx_req_seen = 0;
     tx_flips_left = 0;

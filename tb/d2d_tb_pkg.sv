@@ -59,6 +59,9 @@ package d2d_tb_pkg;
     logic [2:0]  repair_group;
     logic [4:0]  repair_bond;
     logic [3:0]  start_flips;
+    // each change sends one NAK of nak_seq in RUN, ahead of the peer's own NAK
+    logic [7:0]  nak_req;
+    logic [6:0]  nak_seq;
   } peer_ctl_t;
 
   typedef struct packed {
@@ -93,6 +96,8 @@ package d2d_tb_pkg;
     logic [1:0]  rx_mode;
     logic        measure;
     logic        skip_allowed;
+    // DATA flits at phy_tx_lane are recorded while capture is 1
+    logic        capture;
   } fab_ctl_t;
 
   typedef struct packed {
@@ -123,6 +128,8 @@ package d2d_tb_pkg;
     logic [15:0] replay_skips;
     logic [15:0] late_acks;
     logic [6:0]  next_seq;
+    logic [6:0]  oldest_seq;
+    logic [15:0] captured;
     logic [15:0] wrap_restarts;
     logic [31:0] expect_dropped;
     logic [15:0] uncharged;
@@ -296,25 +303,84 @@ package d2d_tb_pkg;
     return {8'd0, bonds};
   endfunction
 
-  // payload tag: index, channel and direction, then a hash of them
+  // Payloads come from a generator seeded by +seed=N (DEFAULT_SEED without it), so that every one of the 256
+  // payload bits changes from flit to flit and a run repeats exactly for its seed. The tag {index, channel,
+  // direction, 16-bit check} goes through a keyed four-round Feistel permutation into bits 255:192, which
+  // payload_index() inverts; bits 191:0 are keyed hashes of the tag.
+  localparam int unsigned DEFAULT_SEED = 1;
+  int unsigned payload_seed = DEFAULT_SEED;
+  bit          payload_seed_read = 1'b0;
+
+  function automatic int unsigned tb_seed();
+    if (!payload_seed_read) begin
+      if (!$value$plusargs("seed=%d", payload_seed))
+        payload_seed = DEFAULT_SEED;
+      payload_seed_read = 1'b1;
+    end
+    return payload_seed;
+  endfunction
+
+  // splitmix64's finalizer: every output bit depends on every input bit
+  function automatic logic [63:0] mix64(input logic [63:0] x);
+    logic [63:0] z;
+    z = (x ^ (x >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic logic [63:0] seed_key(input int round);
+    return mix64({24'd0, tb_seed(), 8'(round)} ^ 64'h9E3779B97F4A7C15);
+  endfunction
+
+  function automatic logic [31:0] feistel_round(input logic [31:0] half, input int round);
+    logic [63:0] z;
+    z = mix64({32'd0, half} ^ seed_key(round));
+    return z[31:0];
+  endfunction
+
+  localparam int FEISTEL_ROUNDS = 4;
+
+  function automatic logic [63:0] payload_tag(input int direction, input int channel, input int unsigned index);
+    return {index, 8'(channel), 8'(direction), 16'(tb_seed()) ^ 16'h5EED};
+  endfunction
+
   function automatic logic [255:0] payload(input int direction, input int channel, input int unsigned index);
     logic [255:0] p;
-    logic [63:0] x;
-    x = {index, 8'(channel), 8'(direction), 16'h5EED} ^ 64'h9E3779B97F4A7C15;
-    for (int i = 0; i < 4; i++) begin
-      x = x ^ (x << 13);
-      x = x ^ (x >> 7);
-      x = x ^ (x << 17);
-      p[64 * i +: 64] = x;
+    logic [63:0]  tag;
+    logic [31:0]  l;
+    logic [31:0]  r;
+    logic [31:0]  t;
+    tag = payload_tag(direction, channel, index);
+    l = tag[63:32];
+    r = tag[31:0];
+    for (int k = 0; k < FEISTEL_ROUNDS; k++) begin
+      t = r;
+      r = l ^ feistel_round(r, k);
+      l = t;
     end
-    p[255:224] = index;
-    p[223:216] = 8'(channel);
-    p[215:208] = 8'(direction);
+    p[255:192] = {l, r};
+    for (int k = 0; k < 3; k++)
+      p[64 * k +: 64] = mix64(tag ^ seed_key(FEISTEL_ROUNDS + k));
     return p;
   endfunction
 
+  // the index that payload() put into p; a payload that no index makes fails payload_ok()
+  function automatic int unsigned payload_index(input logic [255:0] p);
+    logic [31:0] l;
+    logic [31:0] r;
+    logic [31:0] t;
+    l = p[255:224];
+    r = p[223:192];
+    for (int k = FEISTEL_ROUNDS - 1; k >= 0; k--) begin
+      t = l;
+      l = r ^ feistel_round(l, k);
+      r = t;
+    end
+    return l;
+  endfunction
+
   function automatic logic payload_ok(input logic [255:0] p, input int direction, input int channel);
-    return p == payload(direction, channel, p[255:224]);
+    return p == payload(direction, channel, payload_index(p));
   endfunction
 
   function automatic int seq_dist(input logic [6:0] a, input logic [6:0] b);

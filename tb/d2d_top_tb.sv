@@ -567,7 +567,7 @@ module d2d_top_tb;
     $display("FIGURE nak_replay_cycles %0d", nak_latency);
   endtask
 
-  // the top's registers, and every partition reached by its hop
+  // the top's registers, every partition reached by its hop, and reads that meet passing frames
   task automatic test_regs();
     logic [15:0] value;
     logic [15:0] words [5];
@@ -651,9 +651,48 @@ module d2d_top_tb;
           $sformatf("an EVENT from outside the block left as %04h %04h %04h, expected hop %0d",
                     event_w0[passed_start], event_w1[passed_start], event_w2[passed_start], 2 + NUM_CH));
     ring_expect(0, LOG_COUNT, 16'd0, "LOG_COUNT after an EVENT from outside the block");
+    reads_among_events();
     stream(1'b1);
     cycles(400);
     drain(1500);
+  endtask
+
+  // a READ of each partition's NAK_INTERVAL followed by EVENT frames from outside the block, so that the
+  // partition's RESP waits for a frame boundary while frames pass (specification, Register ring); four offsets
+  // put the RESP's readiness at each word of a passing frame
+  localparam int PASSING_EVENTS = 6;
+
+  task automatic reads_among_events();
+    int first_event;
+    int waited;
+    int passed;
+    for (int c = 0; c < NUM_CH; c++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        first_event = event_count;
+        resp_seen = 1'b0;
+        ring_send({2'(RING_READ), 1'b0, 5'd0, 8'(c + 1)}, NAK_INTERVAL, 16'd0);
+        repeat (offset) @(posedge clk_ring);
+        for (int k = 0; k < PASSING_EVENTS; k++)
+          ring_send({2'(RING_EVENT), 1'b0, 5'd0, 8'd2}, 16'h5100 + 16'(16 * c + 4 * offset + k), 16'(k));
+        waited = 0;
+        while ((!resp_seen || event_count < first_event + PASSING_EVENTS) && waited < RING_TIMEOUT) begin
+          @(posedge clk_ring);
+          waited++;
+        end
+        check(resp_seen && resp_w1 == NAK_INTERVAL && resp_w2 == 16'(50 + c) && !resp_w0[12],
+              $sformatf("channel %0d NAK_INTERVAL read among %0d passing EVENT frames, offset %0d: RESP %0d (%04h %04h %04h), expected data %0d",
+                        c, PASSING_EVENTS, offset, resp_seen, resp_w0, resp_w1, resp_w2, 50 + c));
+        passed = 0;
+        for (int i = first_event; i < event_count && i < EVENT_SLOTS; i++)
+          if (event_w0[i] == {2'd3, 1'b0, 5'd0, 8'(2 + NUM_CH)} && event_w1[i] == 16'h5100 + 16'(16 * c + 4 * offset + passed) &&
+              event_w2[i] == 16'(passed))
+            passed++;
+        check(passed == PASSING_EVENTS && event_count == first_event + PASSING_EVENTS,
+              $sformatf("channel %0d offset %0d: %0d of %0d EVENT frames from outside the block came out in order, %0d events in all",
+                        c, offset, passed, PASSING_EVENTS, event_count - first_event));
+        resp_seen = 1'b0;
+      end
+    end
   endtask
 
   // one channel's spares stay flooded for more cycles than a bond counter holds (12 bits)
@@ -847,8 +886,10 @@ module d2d_top_tb;
 
   // LINK_CLK around two stops and restarts of clk_link, each read timed by the clk_ring edge at which its W2 word
   // reaches the node, so that it returns active as it was after the edge before: 1 after edge 6 and 0 after edge 7
-  // of a stop, 0 after edge 2 and 1 after edge 3 of a restart (specification, Top units)
+  // of a stop, 0 after edge 2 and 1 after edge 3 of a restart; then with clk_link at 2 to 15 times clk_ring
+  // (specification, Top units)
   task automatic test_link_clock();
+    real period_saved;
     step_link_clock(1'b1);
     repeat (4) @(posedge clk_ring);
     ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK read at clk_ring edge 7 after clk_link stopped");
@@ -862,6 +903,20 @@ module d2d_top_tb;
     step_link_clock(1'b0);
     @(posedge clk_ring);
     ring_expect(0, LINK_CLK, 16'd1, "LINK_CLK read at clk_ring edge 4 after clk_link restarted");
+    // with 2 to 15 clk_link cycles in a clk_ring cycle the count moves by as many between samples, never a whole
+    // 16-count turn, so LINK_CLK stays 1; a count that came back after fewer than 16 edges would read as stopped at
+    // some ratio (specification, Top units). The whole turn at 16 is the clock monitor's unit bench's: at this
+    // bench's 1 ps resolution 0.625 ns is not exact, and the count slips by one every few dozen samples
+    period_saved = period_ns;
+    for (int ratio = 2; ratio < 16; ratio++) begin
+      period_ns = RING_PERIOD_NS / ratio;
+      repeat (8) @(posedge clk_ring);
+      for (int k = 0; k < 2; k++)
+        ring_expect(0, LINK_CLK, 16'd1, $sformatf("LINK_CLK read %0d with clk_link at %0.4f ns, %0d times clk_ring", k,
+                                                   period_ns, ratio));
+    end
+    period_ns = period_saved;
+    repeat (8) @(posedge clk_ring);
   endtask
 
   // rst_n mid-traffic and with clk_link stopped; the log and every port start clean
@@ -1251,8 +1306,8 @@ module d2d_top_tb;
     endcase
   endfunction
 
-  // bond 36 carries flit bits 71:70, which are 1 in every payload that d2d_tb_pkg's payload() makes, so stuck at 1
-  // it would fail only flits with a zero payload there (IDLE, NAK, CTRL) and never start a hard-fail training
+  // bond 36 carries flit bits 71:70, which IDLE, NAK and CTRL flits leave at 0: stuck at 0 it fails only the DATA
+  // flits whose payload differs there, three in four, so one channel's training starts from a stuck-at-0 bond
   function automatic logic [1:0] stuck_rx_value(input int c);
     return c == 3 ? 2'b00 : 2'b11;
   endfunction
@@ -1578,6 +1633,78 @@ module d2d_top_tb;
     ring_expect(RETRY_CH + 1, REPAIR_STATUS, 16'(STATUS_DONE), $sformatf("channel %0d REPAIR_STATUS", RETRY_CH));
     ring_expect(0, SPARE_USED, 16'(1 << RETRY_CH), "SPARE_USED after a rejected and a retried request");
     drain(2000);
+    spare_positions();
+  endtask
+
+  // each channel moves one group's spare off position 18 by a request, so that the flooded counters sit at other
+  // positions than the errlog run's: the counter counts the flooded spare's errors and stops at 4095, its neighbours
+  // count nothing, and after CNT_CLEAR a working spare counts nothing (specification, Bond monitor)
+  localparam int POSITION_FLIPS = 4400;
+
+  function automatic int moved_group(input int c);
+    case (c)
+      0: return 0;
+      1: return 4;
+      2: return 6;
+      3: return 3;
+      4: return 2;
+      default: return 6;
+    endcase
+  endfunction
+
+  function automatic int moved_position(input int c);
+    case (c)
+      0: return 9;
+      1: return 17;
+      2: return 14;
+      3: return 4;
+      4: return 1;
+      default: return 13;
+    endcase
+  endfunction
+
+  task automatic spare_positions();
+    int first;
+    int slot;
+    int bond;
+    first = event_count;
+    stream(1'b1);
+    for (int c = 0; c < NUM_CH; c++)
+      ring_write(c + 1, REPAIR_REQ, {1'b1, 7'd0, 3'(moved_group(c)), 5'(moved_position(c))});
+    for (int c = 0; c < NUM_CH; c++) begin
+      wait_channel_event(EVENT_DONE, c, first, 2000, slot);
+      if (slot >= 0)
+        check(event_w1[slot][11:0] == {1'b0, 3'(moved_group(c)), 3'd0, 5'(moved_position(c))},
+              $sformatf("channel %0d REPAIR_DONE detail %03h, expected group %0d map %0d", c, event_w1[slot][11:0],
+                        moved_group(c), moved_position(c)));
+    end
+    wait_run(3000);
+    for (int c = 0; c < NUM_CH; c++) begin
+      ring_expect(c + 1, RX_MAP0 + 16'(moved_group(c)), 16'(moved_position(c)),
+                  $sformatf("channel %0d RX_MAP%0d after its request", c, moved_group(c)));
+      ring_write(c + 1, CNT_CLEAR, 16'd1);
+      bond = 19 * moved_group(c) + moved_position(c);
+      flip(c, 1'b1, MATCH_ANY, bond_bit(bond, 0) | bond_bit(bond, 1), POSITION_FLIPS, 0);
+    end
+    cycles(POSITION_FLIPS + 100);
+    for (int c = 0; c < NUM_CH; c++) begin
+      bond = 19 * moved_group(c) + moved_position(c);
+      ring_expect(c + 1, BOND_ERR0 + 16'(bond), 16'hFFF,
+                  $sformatf("channel %0d BOND_ERR%0d, spare at position %0d, after %0d flooded cycles", c, bond,
+                            moved_position(c), POSITION_FLIPS));
+      ring_expect(c + 1, BOND_ERR0 + 16'(bond - 1), 16'd0,
+                  $sformatf("channel %0d BOND_ERR%0d below the flooded spare %0d", c, bond - 1, bond));
+      ring_expect(c + 1, BOND_ERR0 + 16'(bond + 1), 16'd0,
+                  $sformatf("channel %0d BOND_ERR%0d above the flooded spare %0d", c, bond + 1, bond));
+      ring_write(c + 1, CNT_CLEAR, 16'd1);
+    end
+    cycles(200);
+    for (int c = 0; c < NUM_CH; c++) begin
+      bond = 19 * moved_group(c) + moved_position(c);
+      ring_expect(c + 1, BOND_ERR0 + 16'(bond), 16'd0,
+                  $sformatf("channel %0d BOND_ERR%0d, a working spare, after CNT_CLEAR", c, bond));
+    end
+    drain(2000);
   endtask
 
   // reset pulses at the minimum length across a partition register write
@@ -1611,6 +1738,7 @@ module d2d_top_tb;
     defaults();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
     power_on();
     case (test)
       "workload": test_workload();

@@ -87,8 +87,26 @@ module d2d_vector_check
       if (result != charge_vectors[i][807:648])
         fail($sformatf("charge vector %0d: %h, the model gives %h", i, result, charge_vectors[i][807:648]));
     end
+    // every payload bit takes both values within 64 payloads of each direction, and each index comes back
+    for (int d = 0; d < 2; d++) begin
+      logic [255:0] ones;
+      logic [255:0] zeros;
+      logic [255:0] p;
+      ones = '1;
+      zeros = '0;
+      for (int unsigned i = 0; i < 64; i++) begin
+        p = payload(d, 0, i);
+        ones &= p;
+        zeros |= p;
+        if (payload_index(p) != i || !payload_ok(p, d, 0))
+          fail($sformatf("payload %0d of direction %0d decodes as %0d: %h", i, d, payload_index(p), p));
+      end
+      if (ones != '0 || zeros != '1)
+        fail($sformatf("direction %0d: payload bits %h are the same in the first 64 payloads (seed %0d)", d,
+                       ones | ~zeros, tb_seed()));
+    end
     if (errors == 0)
-      $display("vectors: 64 CRC, 48 steering, 16 PRBS cycles and 32 charging samples agree with the model");
+      $display("vectors: 64 CRC, 48 steering, 16 PRBS cycles and 32 charging samples agree with the model; all 256 payload bits vary");
   end
 
 endmodule
