@@ -135,7 +135,7 @@ proc build_distribution {clock y loads pin_tap} {
     set path [list [expr {abs($first - $centre)}] [expr {abs($second - $first)}] [expr {abs($x - $second)}]]
     foreach length $path nominal [list $pitch $pitch [expr {$pitch / 2}]] {
       if {abs($length - $nominal) > $::path_tolerance} {
-        utl::error FLW 25 [format "%s: the path to the pin at %.1f um has a stage of %.1f um, not %.1f" $clock $x $length $nominal]
+        utl::error FLW 28 [format "%s: the path to the pin at %.1f um has a stage of %.1f um, not %.1f" $clock $x $length $nominal]
       }
     }
     lappend lengths [format "%.1f+%.1f+%.1f" {*}$path]
@@ -197,6 +197,22 @@ proc mean_arrival {clock} {
     if {$time > 0} { lappend times $time }
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The top's own path of a clock, from its first buffer to the registers, with the clock wires of its
+# local part estimated on local_layer's RC: the spine's RC read run T11's clk_ring path from
+# clk_ring_spine_top_0 to the top tap's input 63 ps faster than its extraction (189.0 against
+# 251.9 ps) and the tree below the tap 29 ps faster (124.0 against 152.7 ps), where M4's RC read
+# them within 5 and 10 ps (257.0 and 142.4 ps); the spine's part stays on the spine's RC
+proc split_mean_arrival {clock local_layer} {
+  set start_pin [get_pins ${clock}_spine_top_0/A]
+  set start [arrival $start_pin]
+  set_wire_rc -clock -layer $local_layer
+  estimate_parasitics -placement
+  set local [expr {[mean_arrival $clock] - [arrival $start_pin]}]
+  set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+  estimate_parasitics -placement
+  return [expr {$start + $local}]
 }
 
 # delay-matching: buffers in front of the top's tap, as many as one buffer's measured gain says,
@@ -388,9 +404,10 @@ rejoin_clock_pins $clock_nets_before
 # The tree builder hangs each clock gate on a leaf of the top's tree, so the gated registers come a
 # gate and a subtree later than the ungated ones: in run T9's extraction at SS the error log's 2,208
 # gated clk_ring registers sat at 528.8 to 563.0 ps and the ring node's 474 ungated ones at 467.8 to
-# 488.7. Each gate's clock pin moves icg_lift_levels buffers up its branch, about 30 ps a level in
-# that extraction, and never above the tap's own net.
-set icg_lift_levels 2
+# 488.7. Each gate's clock pin moves icg_lift_levels buffers up its branch, and never above the
+# tap's own net. Two levels (run T10) left the gated registers at 516.4 to 535 ps and the ungated at
+# 470.6 to 489.4 after extraction, so three.
+set icg_lift_levels 3
 set lifted 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
@@ -433,7 +450,7 @@ proc internal_latency {clock} {
 # The top's own registers of a clock stand at their mean, less one tap's own delay and the partition's
 # own tree, so that they are balanced to the partitions' registers (architecture, Clocks and test) and
 # the port budgets count from one mean
-proc tap_entries {clock taps top_tap {lead 0.0}} {
+proc tap_entries {clock taps top_tap {lead 0.0} {local_layer ""}} {
   set entries {}
   foreach tap $taps {
     lappend entries [list $tap [list {} "arrival \[get_pins $tap/A\]"] 0]
@@ -441,24 +458,31 @@ proc tap_entries {clock taps top_tap {lead 0.0}} {
   if {$top_tap ne ""} {
     set tap_delay [expr {[arrival [get_pins "[[lindex $::partitions 0] getName]/$clock"]] - [arrival [get_pins [lindex $taps 0]/A]]}]
     set internal [internal_latency $clock]
-    lappend entries [list $top_tap [list {} "expr {\[mean_arrival $clock\] - $tap_delay - $internal - $lead}"] 1]
+    set mean [expr {$local_layer eq "" ? "mean_arrival $clock" : "split_mean_arrival $clock $local_layer"}]
+    lappend entries [list $top_tap [list {} "expr {\[$mean\] - $tap_delay - $internal - $lead}"] 1]
   }
   return $entries
 }
 # The top's clk_ring path is mostly cells (the tree builder's tree and delay cells) and the
 # partitions' mostly wire, so from SS to FF the top's registers gain on the partitions': in run T9's
 # second clock-tree trial, matched at SS to 7 ps, they sat 53 ps early at FF (mean 274.5 against
-# about 328 ps). They are matched 25 ps late at SS, which splits that drift between the corners.
+# about 328 ps). The top's local tree is also later after extraction than on placement parasitics:
+# matched 25 ps late at SS in run T10, its registers came 60 ps late at SS and level at FF after
+# extraction (mean 524.6 against about 464 ps, and 327.2 against 327.6). Run T11, matched 10 ps
+# late on the spine's RC alone, came 85 ps late at SS and 31 ps at FF after extraction: the local
+# part is now estimated on M4's RC (split_mean_arrival), and the top's registers are matched 25 ps
+# late at SS, so that the 54 ps they gain from SS to FF fall on both sides.
 set ring_top_lead 25.0
+set ring_local_layer M4
 set link_delays [match_taps [tap_entries clk_link $link_taps $link_top_tap]]
-set ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap $ring_top_lead]]
+set ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap $ring_top_lead $ring_local_layer]]
 # legalizing the stacked delay cells lengthens their wires (run T4's first try: the top's registers
 # 36 ps late on clk_link and 20 ps on clk_ring), so the taps are matched once more after it
 join_west
 detailed_placement
 estimate_parasitics -placement
 incr link_delays [match_taps [tap_entries clk_link $link_taps $link_top_tap]]
-incr ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap $ring_top_lead]]
+incr ring_delays [match_taps [tap_entries clk_ring $ring_taps $top_tap $ring_top_lead $ring_local_layer]]
 set link_summary "clk_link: $link_buffers spine buffers, [llength $link_taps] taps[expr {$link_top_tap ne "" ? " and the top's root" : ""}], $link_delays delay buffers"
 set ring_summary "clk_ring: $ring_buffers spine buffers, [llength $ring_taps] taps and the top's root, $ring_delays delay buffers"
 utl::info FLW 20 $link_summary
@@ -500,6 +524,8 @@ foreach clock {clk_link clk_ring} {
     $clock [mean_arrival $clock] [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] $internal \
     [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $internal}]]
 }
+puts $report [format "  clk_ring  the top's registers with the local part on %s's RC, mean %.1f (matched %.1f ps late)" \
+  $ring_local_layer [split_mean_arrival clk_ring $ring_local_layer] $ring_top_lead]
 close $report
 report_clock_skew -setup > $top_dir/reports/cts_skew.txt
 report_clock_latency >> $top_dir/reports/cts_skew.txt

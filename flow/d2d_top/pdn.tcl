@@ -55,14 +55,16 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 # run T8's grid dropped 4.59% on VDD and 4.88% on VSS at P0's centre against 2%. The flow's own
 # analysis (ir.tcl, 4.30% and 4.68% there) of variants of run T8's grid at that power: m7 at half
 # the pitch 3.69%; m8 at its widest (2.0 um, the PDN's limit) every 5.4 um with m7 at 5.4 um 2.45%;
-# m7 every 3.6 um and m9 4.0 um wide 1.80%; m7 every 2.7 um and m9 5.0 um wide 1.50% and 1.46%.
+# m7 every 3.6 um and m9 4.0 um wide 1.80%; m7 every 2.7 um and m9 5.0 um wide 1.50% and 1.46%;
+# the same with m7 every 2.7 um over the partitions alone 1.43% and 1.35%.
 
-# m7 over everything: over the partitions it meets their m6 supply pins; 0.544 um is the widest
-# of the kit's width table, and 2.7 um the pitch after the PDN's minimum (3.09 um) at 1.0 um spacing
-# with the spacing at 0.5 um
+# m7 over everything every 10.8 um; over the partitions the macro grid below adds pairs every 2.7
+# um, which meet their m6 supply pins. Run T10 had m7 every 2.7 um over the south strip too, and
+# the clock spine under it came 7 ps slower for each 172 um trunk segment than in run T9, with m7
+# every 10.8 um (flow/d2d_top/clock_stages.tcl)
 set m7_width 0.544
-set m7_spacing 0.5
-set m7_pitch 2.7
+set m7_spacing 1.0
+set m7_pitch 10.8
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
 
 # m8 pairs at the PDN's widest, every 5.4 um
@@ -87,8 +89,17 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m8
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m6_m8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-define_pdn_grid -name partition -macro -cells d2d_chan -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+# m7 pairs every 2.7 um over each partition, 0.544 um wide (the widest of the kit's width table) and
+# 0.5 um apart (the PDN's minimum pitch is 3.09 um at 1.0 um). The grid goes over the partition's
+# edge; with a halo on the north side the top grid's m7 stops short of the 2 um strip above the
+# partitions, and the PDN cannot repair that channel (PDN-0179)
+set partition_m7_pitch 2.7
+set partition_m7_spacing 0.5
+define_pdn_grid -name partition -macro -cells d2d_chan -voltage_domains CORE -halo [list $halo $halo $halo 0] \
+  -grid_over_boundary
+add_pdn_stripe -grid partition -layer M7 -width $m7_width -spacing $partition_m7_spacing -pitch $partition_m7_pitch -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $cut_pitch_m6_m8
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch $cut_pitch_m6_m8
 
 pdngen
 

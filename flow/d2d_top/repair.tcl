@@ -58,7 +58,12 @@ set_output_delay {*}[at_mean_arrival clk_link] -min [expr {-$phy_hold_extra}] [g
 # 12,262 with 6.3 ps missing (T9 had needed 8,103); the cap is raised so that hold is repaired
 # where it is lost, on the top's nets into the partitions
 set hold_buffer_percent 70
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold buffers on the fabric's control inputs took setup past zero after extraction, where this
+# session's estimate left it positive: in run T10's sign-off fab_tx_valid[0] into P0 missed setup
+# at SS by 10.7 ps through two hold buffers, while its hold at FF kept 22.6 ps. Hold repair keeps
+# this much setup slack on the estimate.
+set hold_setup_margin 20.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 legalize_top_cells
 foreach net $held { $net setDoNotTouch 0 }
 write_stage repaired

@@ -125,8 +125,20 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb $(TOP_FLOW)/final.tcl
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
 
+# the partitions' GDS for the merge, with the kit's cells left empty, since the merge reads the kit's
+# GDS too and would give each of their shapes twice (flow/d2d_top/strip_kit_cells.py)
+TOP_CHAN_MERGE_GDS = $(if $(wildcard $(TOP_CHAN_GDS)),$(TOP_DIR)/chan_merge.gds)
+
+$(TOP_DIR)/chan_merge.gds: $(TOP_CHAN_GDS) $(TOP_FLOW)/strip_kit_cells.py
+	klayout -zz -rd in_gds=$(TOP_CHAN_GDS) -rd kit_gds=$(TOP_CELL_GDS) -rd out_gds=$@ -r $(TOP_FLOW)/strip_kit_cells.py \
+	  > $(TOP_DIR)/logs/chan_merge.log
+
+$(TOP_DIR)/chan_b_merge.gds: $(TOP_CHAN_B_GDS) $(TOP_FLOW)/strip_kit_cells.py
+	klayout -zz -rd in_gds=$(TOP_CHAN_B_GDS) -rd kit_gds=$(TOP_CELL_GDS) -rd out_gds=$@ -r $(TOP_FLOW)/strip_kit_cells.py \
+	  > $(TOP_DIR)/logs/chan_b_merge.log
+
 # the kit's layer file with the LEFs written in, relative to the DEF's folder (closing notes)
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(wildcard $(TOP_CHAN_GDS))
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_CHAN_MERGE_GDS)
 	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_DIR)/klayout_tech.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_DIR)/klayout_tech.lef \
@@ -134,7 +146,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(wildcard $(TOP_CHAN_GDS))
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	  --reference-dir $(TOP_DIR) --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
 	GDS_ALLOW_EMPTY="$(TOP_EMPTY_CELLS)" klayout -zz -rd design_name=d2d_top -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files="$(TOP_CELL_GDS) $(wildcard $(TOP_CHAN_GDS))" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(TOP_CELL_GDS) $(TOP_CHAN_MERGE_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log
 
 $(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.odb $(TOP_FLOW)/image.tcl
@@ -172,7 +184,7 @@ $(TOP_DIR)/final_b.odb: $(TOP_DIR)/final.odb
 $(TOP_DIR)/final_b.v: $(TOP_DIR)/final.odb
 	cp $(TOP_DIR)/final.v $@
 
-$(TOP_DIR)/final_b.gds: $(TOP_DIR)/final.gds $(TOP_CHAN_B_GDS)
+$(TOP_DIR)/final_b.gds: $(TOP_DIR)/final.gds $(TOP_DIR)/chan_b_merge.gds
 	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=d2d_top -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files="$(TOP_CELL_GDS) $(TOP_CHAN_B_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(TOP_CELL_GDS) $(TOP_DIR)/chan_b_merge.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds_b.log
