@@ -94,6 +94,21 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - working tree after 4ea0eda (``cts.tcl`` before T10's changes)
      - routed; ``clk_link`` pins within 3.7 ps at SS, but at 389.7 ps; the top's gated ``clk_ring`` registers 60 to 75 ps after the ungated; no sign-off run
      - `t9_top_route.rst <t9_top_route.rst>`__, `t9_top_route/ <t9_top_route/>`__
+   * - T10
+     - ``make TOP_DIR=$PWD/build/t10_top ... final-top`` from the grid on; ``signoff run signoff/d2d_top.toml -D top_build=build/t10_top --record -j 4 --out build/signoff/d2d_top_t10``
+     - eb9f926
+     - SIGNOFF FAIL on setup at SS (-10.7 ps, ``fab_tx_valid[0]``); ``ir`` passes; flat: insertion 613.1 ps, pins within 9.2 ps, skews pass
+     - `t10_top_route.rst <t10_top_route.rst>`__, `t10_top_route/ <t10_top_route/>`__
+   * - T11
+     - ``make TOP_DIR=$PWD/build/t11_top ... final-top`` from the grid on
+     - working tree before 7f2d363
+     - routed; the top's ``clk_ring`` registers 85 ps late at SS; no sign-off run
+     - `t11_top_route.rst <t11_top_route.rst>`__, `t11_top_route/ <t11_top_route/>`__
+   * - T12
+     - ``make TOP_DIR=$PWD/build/t12_top ... final-top`` from T11's clock tree
+     - working tree before 7f2d363
+     - routed; setup +8.0 ps at SS and hold +6.3 ps at FF on the flow's extraction; no sign-off run
+     - `t12_top_route.rst <t12_top_route.rst>`__, `t12_top_route/ <t12_top_route/>`__
    * - ECO on R6, first patch
      - ``eco/rev_b.tcl`` on R6's ``6_final.odb``
      - 8ca929e

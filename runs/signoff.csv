@@ -11,7 +11,7 @@ d2d_chan,exceptions,10
 d2d_chan,hold_slack_ns,0.004424
 d2d_chan,max_delays_ns,10.8888
 d2d_chan,period_ns,0.8888
-d2d_chan,power_mw,64.47
+d2d_chan,power_mw,70.9019
 d2d_chan,setup_slack_ns,0.018509
 d2d_chan,synth_cells,55445
 d2d_chan,timed_endpoints,41628
@@ -28,7 +28,7 @@ d2d_chan_b,exceptions,10
 d2d_chan_b,hold_slack_ns,0.003821
 d2d_chan_b,max_delays_ns,10.8888
 d2d_chan_b,period_ns,0.8888
-d2d_chan_b,power_mw,64.4933
+d2d_chan_b,power_mw,70.9297
 d2d_chan_b,setup_slack_ns,0.026483
 d2d_chan_b,synth_cells,55633
 d2d_chan_b,timed_endpoints,41640
