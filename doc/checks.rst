@@ -250,11 +250,20 @@ partition whose SPEF did not attach leaves all its drivers bare.
 
 The worst setup and hold slack is taken over every path through a pin of a ``d2d_chan`` instance:
 partition to partition, top logic or ports into a partition, and partition to top logic or
-ports. At SS in ``func``, the late arrival of each clock's rising edge (with the 5% late derate)
-is read at the clock pin of every register of the block, in every partition and at the top.
-Insertion delay is the latest arrival, and skew the latest less the earliest, for each clock.
-Reports go to ``checks_build/flat``: ``CORNER_MODE.setup.txt``, ``.hold.txt``,
-``.annotation.txt`` and, at SS in ``func``, ``SS_func.clock.txt``.
+ports. In ``func`` at each corner, the late arrival of each clock's rising edge (with the 5% late
+derate) is read at the clock pin of every register of the block, in every partition and at the
+top. Insertion delay is the latest arrival and must stay within 595 ps at SS; skew is the latest
+less the earliest and must stay within 100 ps at SS and at FF, for each clock. The partitions'
+clock pins are read at the first cell input inside each partition on the pin's net, which sits
+behind the same wire in every partition, and must lie within 30 ps of one another at each corner.
+``shift`` runs the same trees, so ``func`` stands for both. The check also reports, for each
+clock, the mean arrival of the top's own registers, from which the top's sign-off counts the port
+budgets (signoff's ``sdc.tcl`` leaves the partitions' instances out), and the mean over every
+register, from which this session counts them; each is midway between early and late, as
+``sdc.tcl`` takes it. The pin spread was seen to fail on run T8 (41.2 ps on ``clk_link`` and 84.8
+ps on ``clk_ring`` at SS, ``runs/t8_top_route/flat_clock_check_ss.txt``). Reports go to
+``checks_build/flat``: ``CORNER_MODE.setup.txt``, ``.hold.txt``, ``.annotation.txt`` and, in
+``func``, ``CORNER_func.clock.txt``.
 
 The inputs default to ``signoff``'s own outputs of each level's run (``flat_chan_signoff``,
 ``flat_top_signoff``). While they do not exist the check fails, naming the missing files.

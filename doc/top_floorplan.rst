@@ -128,19 +128,31 @@ Signals stay on M7 and below, so M8 and M9 carry supply only.
      - 0.288 um, 5.4 um
      - join M5 to M7; the south strip's middle stays free for the clock spines
    * - M7
-     - pairs over the whole strip
-     - 0.544 um, 10.8 um
+     - pairs over the whole strip; over each partition, pairs of the partition's macro grid between them
+     - 0.544 um, 10.8 um; over the partitions 0.544 um, 2.7 um (0.5 um apart)
      - cross the partitions' M6 pins
    * - M8
      - pairs
-     - 1.6 um, 10.8 um
+     - 2.0 um, 5.4 um (0.7 um apart)
      - join M7 to M9
    * - M9
      - pairs under each column of landings
-     - 1.6 um, 25 um
+     - 5.0 um, 25 um (3.0 um apart, so that the pair's centres are the landings' 8 um apart)
      - take the feed points
 
 Vias from M6 upwards use a cut pitch of 0.078 um (V6 and V7 spacing), and from M8 to M9 0.114 um.
+
+The grid carries each partition's own run's power, 64.47 mW in run R7's sign-off. Runs T4 to T8
+sized it for the architecture's 19.5 mW a partition, and sign-off counted the partitions at 0 W
+while their ``[[macro]]`` entry named no GDS. With the GDS named, run T8's grid drops 4.59% on
+VDD and 4.88% on VSS at P0's centre against the top's 2%. The flow's own analysis
+(``flow/d2d_top/ir.tcl``, 4.30% and 4.68% on T8's grid at that power) chose the sizes above on
+T8's placement: M7 at half the pitch gave 3.69%, M8 at its widest every 5.4 um with M7 every
+5.4 um 2.45%, and M7 every 2.7 um with M9 5.0 um wide 1.50% and 1.46%. Dense M7 over the south
+strip slowed the clock spine under it by 7 ps for each 172 um segment (run T10), so the dense M7
+stands over the partitions alone, as the partitions' macro grid, for 1.43% and 1.35%. The macro
+grid has no halo on its north side: with one, the core grid's M7 stops short of the 2 um strip
+above the partitions and the PDN cannot repair that channel (PDN-0179).
 
 The feed points in ``signoff/d2d_top.toml`` (``[power] sources``) stand for the chip grid's
 landings over the block, which the requirements do not give. Each landing is a 16 um pad. Each
@@ -211,49 +223,66 @@ with one flop's clock on a new undriven net stopped there as it should.
 Clock trees
 -----------
 
-``flow/d2d_top/cts.tcl`` builds both clocks as spines east along the south strip (architecture,
-Clocks and test; design review DR-7). Each spine is a chain of ``BUFx16f_ASAP7_75t_L`` 250 um
-apart, from 1 um east of the core's west edge to the last one short of the farthest load, in the
-eight-row band that placement keeps free around the ``clk_link`` pin's height (``clk_link`` on
-the pin's row, ``clk_ring`` three rows lower). Each partition clock pin hangs on a tap of its own,
-one ``BUFx16f_ASAP7_75t_L`` in the first row above the band, fed from the spine segment that
-passes under the pin. Each clock also has a tap in the west region for the top's own registers:
-``clk_ring_tap_top``, fed from the spine's first segment, and, when the top has ``clk_link``
-registers (the link-clock monitor's Gray count and its reset synchronizer, and chain 18's lockup
-latch), ``clk_link_tap_top``. ``clock_tree_synthesis`` builds a tree below each top tap, with the
-output of each of the error log's 32 clock gates listed as a root of its own (a gated net gets a
-tree only when listed).
+``flow/d2d_top/cts.tcl`` builds each clock's distribution from its pin at the south-west corner
+to the six partitions' clock pins by structure, so that every pin is reached through the same
+cells driving the same wire and the pins track one another from SS to FF (design review DR-7 and
+R3-1 to R3-9). The pins lie on the partitions' south edges at a pitch p of 160.7 um, at
++-p/2, +-3p/2 and +-5p/2 from their centre (516.8 um for ``clk_link``).
 
-``clk_link_tap_top`` takes its clock from the spine at 495 um (``link_return_x``) and back west
-through ``clk_link_return_0`` and ``_1``, two ``BUFx16f_ASAP7_75t_L`` at the spine's pitch. The
-spine's delay is mostly wire, which speeds up less from SS to FF than the ``BUFx2_ASAP7_75t_L``
-delay cells do, so a top tap matched at SS with delay cells alone comes early at FF. In the
-clock-tree trials of run T4 (placement parasitics), the PHY and fabric inputs' hold at FF was
--73.6 ps with the tap on the first segment and 22 delay cells, -57.5 ps with one return buffer at
-245 um, and -23.1 ps with the return from 495 um; from 745 um the path alone came 57 ps past its
-SS target. A spine of 125 um pitch reached the partition pins 45 ps later at SS than one of
-250 um.
+.. list-table::
+   :header-rows: 1
 
-The ``clk_link`` spine's nets carry a non-default rule of five times the minimum width and twice
-the spacing on M6 and M7. The architecture asks for four times, but the kit's width table allows
-only 1, 5, 9 and more times the minimum on M4 to M7, and the deck's W.3 rules bar a width that is
-an even multiple. Runs T2 and T3 used four times on M4 to M7, a width that the table does not hold: the detailed
-router moved 85 to 249 um of the spine's middle segments onto M2, where the rule
-sets nothing, although global routing had kept them to M6; those segments took 107 ps each at SS
-and the spine reached the partition pins at 376.6 to 432.9 ps, and the wide M4 and M5 pads at the
-buffers' pins broke M4.W.3 and M5.W.3 (20 markers in T2). M4 and M5 now keep the minimum width. With five times, run T4's ``clk_link`` spine stayed on M6 over its whole length.
+   * - Stage
+     - Cells
+     - Wire
+   * - trunk
+     - three ``BUFx16f_ASAP7_75t_L``, untapped
+     - 172 um each, from 1 um east of the core's edge to the centre
+   * - centre
+     - one ``BUFx16f_ASAP7_75t_L``
+     - one net of p east and p west, three loads at each end
+   * - first path stage
+     - one ``BUFx16f_ASAP7_75t_L`` for each partition, side by side
+     - p, outward to 2p, or back to the centre for the pins at +-p/2
+   * - tap
+     - one ``BUFx16f_ASAP7_75t_L`` for each partition
+     - p/2 to the pin, outward or back
+   * - the top's own registers
+     - for ``clk_link`` a path of ``BUFx16f_ASAP7_75t_L`` west from the centre at the pitch p, for
+       ``clk_ring`` one from the trunk's second buffer; a tap in the west region, ``BUFx2_ASAP7_75t_L``
+       delay cells in front of it, and the tree builder's tree below it
+     - as placed
 
-Taps are delay-matched to the latest one. ``BUFx2_ASAP7_75t_L`` delay cells go in front of each
-earlier tap, as many as the first one's measured gain says, then one at a time while that brings
-the tap nearer. Every partition tap drives the same pin through the same wire, so partition taps
-are compared at their inputs. The top's own registers of each clock are compared at their mean
-arrival, less one partition tap's own delay and the partition's own tree, so that they are
-balanced to the partitions' registers and the port budgets count from one mean (architecture,
-Clocks and test). The partition's own tree is the mean of its view's ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs: 155.3 and 196.0 ps for ``clk_link``, 75.2 and 97.2 ps for
-``clk_ring`` at SS (run R6). The matching estimates clock wires at 13.1 ohm and 0.101 fF a
-micron, which run T3's extraction gave for ``clk_link_spine_0_out`` (3,295 ohm and 25.5 fF over
-251.9 um).
+A path whose pin lies nearer than 5p/2 turns back on a later stage, so each path holds 5p/2 of
+wire and the same three buffers; the stage stops (FLW-0028) when a stage's length differs from its
+nominal by more than 3 um. Every trunk and path net, the top's paths among them, carries a
+non-default rule of five times the minimum width and twice the spacing on M6 and M7. The
+extraction gives the same resistance at five times the width as at the minimum (run T8:
+``clk_link_spine_2_out`` 13.1 ohm/um at five times, ``clk_ring_spine_1_out`` 13.8 ohm/um at one),
+and 0.104 against 0.176 fF/um with the doubled spacing, so the rule buys capacitance, not
+resistance.
+
+The trunk's pitch, the repeater and the paths were chosen in clock-tree trials on run T8's scan
+database (placement parasitics, SS; run T9's record): with segments of 129, 172 and 258 um the
+pins came at 377.7, 376.3 and 378 ps; ``BUFx24_ASAP7_75t_L`` and ``CKINVDCx20_ASAP7_75t_L`` in
+place of ``BUFx16f_ASAP7_75t_L`` gave 416 and 477 ps; one centre buffer for every path's first
+stage, in place of one each, gave 369.0 ps. After extraction in run T9, a fourth
+``BUFx16f_ASAP7_75t_L`` under each ``clk_link`` pin took 99.3 ps from the path's second buffer
+to the pin, where ``clk_ring``'s tap driving the pin over p/2 took 76.8 ps, so neither clock has
+one.
+
+The top's registers are balanced to the partitions' registers (architecture, Clocks and test), so
+that the port budgets count from one mean. Delay cells in front of the top's tap are matched so
+that the top's registers' mean arrival equals the partitions' pins plus the partition's own tree,
+the mean of its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (157.8 and 196.6
+ps for ``clk_link``, 75.0 and 95.9 ps for ``clk_ring`` at SS). The top's ``clk_ring`` path is
+mostly cells and its local tree is later after extraction than on placement parasitics, so it is
+matched ``ring_top_lead`` (10 ps) late at SS (run T10: matched 25 ps late, it came 60 ps late at
+SS and level at FF after extraction). The tree builder hangs the error log's 32 clock gates on
+leaves of the top's tree, so each gate's clock pin moves three buffers up its branch (run T9:
+the 2,208 gated registers 60 to 75 ps after the 474 ungated ones; run T10, two levels: 27 to 46
+ps). The matching estimates clock wires at 13.1 ohm and 0.101 fF a micron, which run T3's
+extraction gave for the spine.
 
 The tree builder puts the clock gates on a tree of their own (CTS-0011, "for macros"). On run
 T3's placement it left ``u_err_log.gen_entry[10].u_gate.u_icg/CLK`` out of its clusters, with

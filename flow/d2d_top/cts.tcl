@@ -43,8 +43,8 @@ set trunk_pitch [expr {[info exists ::env(TOP_TRUNK_PITCH)] ? $::env(TOP_TRUNK_P
 set shared_first [expr {[info exists ::env(TOP_SHARED_FIRST)] ? $::env(TOP_SHARED_FIRST) : 1}]
 # the largest difference between a path's stage and its nominal length, about one BUFx16f's width
 set path_tolerance 3.0
-# each partition's clock pin hangs on a tap of its own, as strong as the spine, which also drives a
-# placed partition's view, whose clk_link pin carries every register's clock pin (4.2 pF)
+# each path ends on a tap as strong as the spine's buffers; a routed partition's view takes 12.0 fF
+# at its clk_link pin, a placed one's every register's clock pin (4.2 pF)
 set tap_cell [$db findMaster BUFx16f_ASAP7_75t_L]
 # the weakest buffer that the dont-use list leaves; each adds about 15 ps at SS
 set delay_cell [$db findMaster BUFx2_ASAP7_75t_L]

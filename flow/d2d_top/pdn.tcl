@@ -56,7 +56,8 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 # analysis (ir.tcl, 4.30% and 4.68% there) of variants of run T8's grid at that power: m7 at half
 # the pitch 3.69%; m8 at its widest (2.0 um, the PDN's limit) every 5.4 um with m7 at 5.4 um 2.45%;
 # m7 every 3.6 um and m9 4.0 um wide 1.80%; m7 every 2.7 um and m9 5.0 um wide 1.50% and 1.46%;
-# the same with m7 every 2.7 um over the partitions alone 1.43% and 1.35%.
+# the same with m7 every 2.7 um over the partitions alone 1.43% and 1.35%; with m9 at the deck's
+# 2.0 um in two sets of pairs 1.62% and 1.55%.
 
 # m7 over everything every 10.8 um; over the partitions the macro grid below adds pairs every 2.7
 # um, which meet their m6 supply pins. Run T10 had m7 every 2.7 um over the south strip too, and
@@ -74,13 +75,17 @@ set m8_pitch 5.4
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
 
 # m9 pairs under each column of the chip grid's landings, every 25 um (signoff/d2d_top.toml, [power]
-# sources); the landings of the two rails lie 8 um apart, which width and spacing add up to
+# sources); the landings of the two rails lie 8 um apart, which width and spacing add up to. The
+# deck's M9.W.5 allows at most 2.0 um (run T10's sign-off: 77 markers on 5.0 um straps), so a
+# second set of pairs runs midway between the landing columns
 set landing_pitch 25.0
-set m9_width 5.0
-set m9_spacing 3.0
+set m9_width 2.0
+set m9_spacing 6.0
 set m9_offset [expr {$landing_pitch - ($m9_spacing + $m9_width) / 2 - [ord::dbu_to_microns [$core xMin]]}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $landing_pitch -offset $m9_offset \
   -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $landing_pitch \
+  -offset [expr {$m9_offset + $landing_pitch / 2}] -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
