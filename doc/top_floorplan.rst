@@ -136,8 +136,8 @@ Signals stay on M7 and below, so M8 and M9 carry supply only.
      - 2.0 um, 5.4 um (0.7 um apart)
      - join M7 to M9
    * - M9
-     - pairs under each column of landings
-     - 5.0 um, 25 um (3.0 um apart, so that the pair's centres are the landings' 8 um apart)
+     - pairs under each column of landings, and pairs midway between the columns
+     - 2.0 um, 25 um each set (6.0 um apart, so that a pair's straps lie under the landings 8 um apart)
      - take the feed points
 
 Vias from M6 upwards use a cut pitch of 0.078 um (V6 and V7 spacing), and from M8 to M9 0.114 um.
@@ -150,7 +150,9 @@ VDD and 4.88% on VSS at P0's centre against the top's 2%. The flow's own analysi
 T8's placement: M7 at half the pitch gave 3.69%, M8 at its widest every 5.4 um with M7 every
 5.4 um 2.45%, and M7 every 2.7 um with M9 5.0 um wide 1.50% and 1.46%. Dense M7 over the south
 strip slowed the clock spine under it by 7 ps for each 172 um segment (run T10), so the dense M7
-stands over the partitions alone, as the partitions' macro grid, for 1.43% and 1.35%. The macro
+stands over the partitions alone, as the partitions' macro grid, for 1.43% and 1.35%. The deck
+allows M9 2.0 um at most (M9.W.5, 77 markers in run T10's sign-off), and two sets of 2.0 um pairs
+give 1.62% and 1.55%. The macro
 grid has no halo on its north side: with one, the core grid's M7 stops short of the 2 um strip
 above the partitions and the PDN cannot repair that channel (PDN-0179).
 
