@@ -443,3 +443,40 @@ Open items
   gatesim runs random starts and all ones on the netlists.
 - Insertion delay and skew count registers only, not the replay macros' clock pins.
 - ``make checks`` is not part of CI; ``make signoff`` runs it after the levels.
+
+Run record on run T14
+---------------------
+
+The checks ran on the routed partition of run R7 and its revision B, and on the routed top of
+run T14 (``build/d2d_top``, commit 0cd02a8), with the inputs that ``make checks`` and ``make
+checks-b`` name by default: sign-off's folders of R7 and revision B (commit 60a2179) and of T14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Revision B
+   * - ``check-four-state``
+     - PASS
+     - PASS (``four_state_rtl_dir=build/rev_b/rtl``)
+   * - ``check-scan-flush``
+     - PASS
+     - PASS (the ECO's database)
+   * - ``check-scan-flush-top``
+     - PASS (19 chains through the six partitions)
+     - PASS (revision B's partition netlist)
+   * - ``check-flat-timing``
+     - FAIL: ``clk_link`` insertion 605.1 ps at SS; setup -14.2 ps at SS in ``func``
+       (``fab_rx_ready`` into ``u_rx_check/out_read_q``); SS ``shift``, FF ``func`` and FF ``shift``
+       pass
+     - FAIL: insertion 603.9 ps; setup -14.1 ps at SS in ``func``; the other three pass
+   * - ``check-ir-sum``
+     - PASS: 2.328% on VDD, 2.548% on VSS
+     - PASS: 2.333%, 2.546%
+   * - ``check-floorplan-figures``
+     - PASS
+     - the outline is frozen by the ECO; revision A's figures stand
+
+The flat check's clock lines, and the two port-reference means, are in
+``runs/t14_top_route/flat_check.txt`` and ``flat_check_b.txt``.

@@ -5,7 +5,8 @@ The plan was reviewed before any RTL by readers who had no part in it and got on
 requirements and the plan. Each row gives the failing case they worked through, its severity,
 the fix now in the specification, and the test or run that shows the fix holds. A second reading
 of the plan added rows R2-1 to R2-4, and a reading of the specification itself added the rows
-from S-1 on.
+from S-1 on. A reading of the top's rebuilt clock distribution against the requirements, after run
+T9 and before the runs that followed, added rows R3-1 to R3-9.
 
 A row holds when the named bench runs pass under ``signoff run --only design,bench`` at the
 commit named in the README's figures, or when the named flow run shows it; "not built" rows wait
@@ -78,25 +79,25 @@ for the clock tree and the power grid's sign-off.
      - A binary clock trunk from the strip's centre takes 296 to 421 ps, so insertion reaches
        576 to 701 ps against 595 ps.
      - high
-     - A spine from the south-west pin along the south strip with delay-matched taps; spine at
-       most 300 ps and partition tree at most 250 ps.
+     - A trunk from the south-west pin to the centre of the partitions' pins and one path of the
+       same stages and wire to each partition (Top floorplan, Clock trees); no delay cells but in
+       front of the top's own roots.
      - the project's flat insertion and skew measurement, from the first clock tree on
-     - open: ``make check-flat-timing`` on run T8 with R7 reads ``clk_link`` insertion 539.3 to
-       609.0 ps over 58,195 registers (69.8 ps of skew) against 595 ps, and ``clk_ring`` skew
-       166.3 ps against 100 ps (doc/checks.rst, Run record on the routed levels). The spine
-       reaches the partitions' pins at 358.9 to 400.0 ps at SS (41.1 ps apart) against 300 ps and
-       30 ps; at FF the pins spread 84.0 ps, since the delay cells that match the near taps scale
-       with the corner and the spine's wire does not (run T8, runs/t8_top_route/clock_arrival.txt).
-       Sign-off of the top passes (run T8)
+     - open on insertion alone: ``make check-flat-timing`` on run T14 with R7 reads ``clk_link``
+       at 569.7 to 605.1 ps at SS against 595 ps; skew 35.4 ps at SS and 36.7 ps at FF for
+       ``clk_link``, 64.4 and 58.9 ps for ``clk_ring``; the partitions' pins within 5.9 ps
+       (``clk_link``) and 18.3 ps (``clk_ring``) at SS and 6.5 and 17.3 ps at FF (runs T8: 41.1 and
+       84.0 ps; T14 record)
    * - DR-8
      - IR drop counted per level allows 6% end to end.
      - high
-     - 1% inside a partition and 2% at the top, locked; the top's mesh goes to M8 and M9.
+     - 1% inside a partition and 2% at the top, locked; the top's mesh goes to M8 and M9, and each
+       partition draws its own run's power at the top.
      - sign-off ``ir`` at both levels with stated feed points
-     - holds: the partition passes with 0.511% on VDD and 0.647% on VSS once the macro row has M5
-       straps every 1.08 um (run R7); the top passes sign-off's ``ir`` with 0.338% and 0.339% at
-       its 117 stated feed points (run T8); ``make check-ir-sum`` adds them to 0.849% and 0.986%
-       against 3%
+     - holds: the partition 0.530% on VDD and 0.717% on VSS at 70.90 mW (R7 on commit 60a2179);
+       the top, each partition at that power, 1.798% on VDD and 1.832% on VSS (run T14); ``make check-ir-sum`` adds them to 2.328% and 2.548%
+       against 3%. Runs T4 to T8 counted the partitions at 0 W at the top, where T8's grid drops
+       4.59% and 4.88% with their power
    * - DR-9
      - The lane band holds about 5,800 of 8,000 flops and would be about 70% dense while the
        flit band sits near 35%.
@@ -215,7 +216,7 @@ for the clock tree and the power grid's sign-off.
      - bench run ``test=replay`` (case ``window_replay``): with acknowledgements held the window
        fills to 64 unacknowledged flits, a NAK of the oldest brings all 64 back in order, seq and
        payload compared
-     - open
+     - holds: the run passes in R7's sign-off on commit 60a2179 (``bench``, 16 of 16)
    * - S-12
      - Smaller gaps: the loss promise at the fabric port, the assumed PHY latency, requests
        naming bond 19 to 31, and the log dropping the unused-bond flag.
@@ -245,4 +246,74 @@ for the clock tree and the power grid's sign-off.
      - bench run ``test=peer_reset``: three link downs of the base die while the peer, which heard
        the first, is cut off; the peer's STARTs that echo the first do not end the third (with a
        one-bit match they do). The message model runs reach one link down only.
+     - holds
+   * - R3-1
+     - Each path now carries as much wire as the far partition's did: about 917 um at 13.1 ohm/um,
+       so the pins extract near 395 ps and the partition's latest register at about 604 ps
+       against 595 ps.
+     - high
+     - No tap under the pins; dense M7 kept off the south strip, where it slowed each 172 um
+       trunk segment by 7 ps (run T10); the partition's reset synchronizers are not moved.
+     - the flat check's insertion, SS
+     - open: ``clk_link`` reaches its latest register, the reset synchronizer of P4, at 605.1 ps at SS (603.9 ps with revision B), flat check of run T14; the partitions' pins at 377.7 to 383.7 ps
+   * - R3-2
+     - The architecture's split of 300 ps for the spine and 250 ps for the partition's tree no
+       longer holds.
+     - medium
+     - The split is restated in Top floorplan, Clock trees: the distribution takes what the
+       structure gives (about 380 ps at SS), the partition's tree 192 to 221 ps.
+     - runs T10 and T13, flat check
+     - holds: run T14's flat check reads the pins at 377.7 to 383.7 ps at SS and the registers at 569.7 to 605.1 ps
+   * - R3-3
+     - The top's ``clk_ring`` skew is set by its own gated tree: gated registers 60 to 75 ps
+       after the ungated ones (run T9).
+     - high
+     - The clock gates move three levels up their branch; the top's path is matched with its
+       local part on M4's RC.
+     - ``flow/d2d_top/clock_groups.tcl``; the flat check's ``clk_ring`` skew at SS and FF
+     - holds: run T14's flat check reads ``clk_ring`` skew 64.4 ps at SS and 58.9 ps at FF (run T10 90.5 ps, run T8 166.3 ps)
+   * - R3-4
+     - The top's sign-off counts the port budgets from the top's seven ``clk_link`` registers, the
+       flat session from all registers, and the matching is done at SS only.
+     - high
+     - The flat check reports both means at each corner; the flat boundary setup and hold judge
+       the ports against all registers.
+     - flat check, ``port reference`` lines
+     - open: the two means lie 7.0 ps apart at SS and 18.7 ps at FF (``clk_link``, run T14); flat hold passes at FF (+6.3 ps), flat setup misses by 14.2 ps at SS on ``fab_rx_ready`` into ``u_rx_check/out_read_q``
+   * - R3-5
+     - The new pin-spread check had not been seen to fail, and reads the rising edge in ``func``
+       only.
+     - medium
+     - Seen to fail on run T8 (41.2 ps and 84.8 ps at SS); ``shift`` runs the same tree, so
+       ``func`` stands for both.
+     - ``runs/t8_top_route/flat_clock_check_ss.txt``
+     - holds
+   * - R3-6
+     - The duty cycle at the registers is not checked: the fall came 20.6 ps after the rise at the
+       pins on placement parasitics.
+     - low
+     - Sign-off's ``slack`` check includes pulse width.
+     - sign-off of the top, ``slack`` (``min_pulse_width.rpt``)
+     - holds: sign-off's pulse-width items pass on run T14
+   * - R3-7
+     - The two clocks' spines run side by side for up to 900 um, 0.81 um apart; no crosstalk
+       analysis exists in the flow.
+     - medium
+     - None in this revision: the flow has no signal-integrity analysis. The coupling between the
+       two spines is read from the SPEF.
+     - coupling between the clocks' nets in run T14's sign-off SPEF (``clk_link_spine*`` to ``clk_ring_spine*``)
+     - open: 8.2 fF in all, 7.7 fF of it on ``clk_link_spine_tree_5_tap_out`` beside ``clk_ring``'s last stage to P5 (5.7 fF to ground)
+   * - R3-8
+     - Revision B at the top needs its own views and its own flat check.
+     - medium
+     - ``signoff/d2d_top_b.toml`` with revision B's views; ``make checks-b``.
+     - sign-off of ``d2d_top_b``, ``make checks-b``
+     - holds: ``signoff run signoff/d2d_top_b.toml --record`` on T14 fails only as revision A does (slack, electrical; ``frozen``, ``levels``, ``ir`` pass), and ``make checks-b`` runs every check on revision B (flat timing fails as revision A's)
+   * - R3-9
+     - An odd partition count stops the distribution; the path lengths are checked before
+       legalization; a comment gave the pin load as 4.2 pF.
+     - low
+     - The architecture's count is six (FLW-0024 stops on another); the routed lengths are in
+       ``final_spines.csv``; the comment gives 12.0 fF.
+     - run T13's ``final_spines.csv``
      - holds

@@ -109,6 +109,16 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - working tree before 7f2d363
      - routed; setup +8.0 ps at SS and hold +6.3 ps at FF on the flow's extraction; no sign-off run
      - `t12_top_route.rst <t12_top_route.rst>`__, `t12_top_route/ <t12_top_route/>`__
+   * - T13
+     - ``make TOP_DIR=$PWD/build/t13_top ... cts-top final-top`` from T11's placement
+     - 7f2d363
+     - routed; the top's ``clk_ring`` registers 29 ps after the partitions' at SS, level at FF; M9 5.0 um wide breaks the deck; no sign-off run
+     - `t13_top_route.rst <t13_top_route.rst>`__, `t13_top_route/ <t13_top_route/>`__
+   * - T14
+     - ``make TOP_DIR=$PWD/build/t14_top ... final-top``, copied to ``build/d2d_top``; ``signoff run signoff/d2d_top.toml --record``, ``signoff run signoff/d2d_top_b.toml --record``; flat checks of both
+     - 0cd02a8
+     - SIGNOFF FAIL at both configurations on hold (-2.8 ps, one endpoint) and slew (+1.1 ps, four pins), 27 and 28 checks pass, DRC, LVS and IR (1.80%/1.83%) among them; flat: insertion 605.1 ps, ``fab_rx_ready`` setup -14.2 ps, skews and pins pass
+     - `t14_top_route.rst <t14_top_route.rst>`__, `t14_top_route/ <t14_top_route/>`__
    * - ECO on R6, first patch
      - ``eco/rev_b.tcl`` on R6's ``6_final.odb``
      - 8ca929e

@@ -1,5 +1,8 @@
 source $::env(TOP_FLOW)/setup.tcl
-read_db $top_dir/routed.odb
+# the routed database, or the ECO's (eco.tcl) when TOP_FINAL_INPUT names it
+set final_input routed
+if {[info exists ::env(TOP_FINAL_INPUT)]} { set final_input $::env(TOP_FINAL_INPUT) }
+read_db $top_dir/$final_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl

@@ -16,9 +16,10 @@ TOP_RTL ?= $(addprefix $(CURDIR)/rtl/,d2d_top.v d2d_ring_node.v d2d_repair_mgr.v
 
 # slow, typical and fast views, one corner a session
 TOP_CORNERS := SS TT FF
-# each partition's power in the flow's own IR analysis: its own run's, 64.47 mW in run R7's sign-off
-# (the architecture's 1.3 W/mm2 of DR-8 gave 19.5 mW)
-TOP_CHAN_MW ?= 64.47
+# each partition's power in the flow's own IR analysis: its own run's, 70.90 mW in run R7's sign-off
+# on commit 60a2179, whose bench draws every payload bit at random (64.47 mW before it; the
+# architecture's 1.3 W/mm2 of DR-8 gave 19.5 mW)
+TOP_CHAN_MW ?= 70.90
 # pinned, so that runs repeat
 TOP_THREADS := 4
 # the stock list with DFFHQx4 and DFFLQx4 added, which have no scan twin; the platform overwrites a value from the environment
@@ -136,6 +137,19 @@ $(TOP_DIR)/chan_merge.gds: $(TOP_CHAN_GDS) $(TOP_FLOW)/strip_kit_cells.py
 $(TOP_DIR)/chan_b_merge.gds: $(TOP_CHAN_B_GDS) $(TOP_FLOW)/strip_kit_cells.py
 	klayout -zz -rd in_gds=$(TOP_CHAN_B_GDS) -rd kit_gds=$(TOP_CELL_GDS) -rd out_gds=$@ -r $(TOP_FLOW)/strip_kit_cells.py \
 	  > $(TOP_DIR)/logs/chan_b_merge.log
+
+# the last violations that sign-off reports on the routed top, mended on the routed database
+# (flow/d2d_top/eco.tcl), then the final stage again from the ECO's database; TOP_ECO_SIGNOFF is
+# the folder of the sign-off run that found them
+TOP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_top $(CURDIR)/build/signoff/d2d_top_b
+
+.PHONY: eco-top
+eco-top:
+	$(TOP_ENV) TOP_CORNER=FF TOP_ECO_SIGNOFF="$(TOP_ECO_SIGNOFF)" $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco.log
+	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" TOP_FINAL_INPUT=eco $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
+	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
+	rm -f $(TOP_DIR)/final.gds $(TOP_DIR)/final_b.gds $(TOP_DIR)/final_b.odb $(TOP_DIR)/final_b.v
+	$(MAKE) -o $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.png final-top-b
 
 # the kit's layer file with the LEFs written in, relative to the DEF's folder (closing notes)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_CHAN_MERGE_GDS)

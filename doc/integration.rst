@@ -1,0 +1,468 @@
+Integration guide
+=================
+
+This page says what the chip's integration receives from Edisto-D2D and how to connect it. Every
+figure names the run and commit it comes from; the runs are recorded in the Runs document. Where
+a figure was not measured, the page says so.
+
+.. list-table:: Runs behind this page
+   :header-rows: 1
+
+   * - Run
+     - Command and commit
+     - Result
+   * - R7, the partition ``d2d_chan``, revision A
+     - ``make route-chan`` on commit a04b0ed; ``signoff run signoff/d2d_chan.toml --record``
+     - SIGNOFF PASS, 28 checks
+   * - Revision B of the partition
+     - ``make eco-chan-b`` on commit 6bf0120 (on R7); ``signoff run signoff/d2d_chan_b.toml --record``
+     - SIGNOFF PASS, 29 checks
+   * - T8, the block ``d2d_top`` with six R7 partitions
+     - ``make final-top`` on commit ad8443f (from T7's clock tree);
+       ``signoff run signoff/d2d_top.toml -D top_build=build/t8_top --record``
+     - SIGNOFF PASS, 28 checks
+   * - Flat check of T8 with R7
+     - ``make check-flat-timing`` (Project checks, Run record on the routed levels)
+     - fails: insertion, ``clk_ring`` skew, hold at FF into the last partition
+
+What the integration receives
+-----------------------------
+
+``make handoff`` writes one folder for each level and revision under ``build/handoff``
+(``d2d_chan``, ``d2d_chan_b``, ``d2d_top``, ``d2d_top_b``), from the routed databases that ``make
+signoff`` leaves (``handoff/handoff.mk``, ``handoff/handoff.py``). Each folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Source
+   * - routed database and GDS; the block's GDS with its six partitions merged
+     - ``build/d2d_chan/6_3_final``, ``build/d2d_chan_eco/6_final``, ``build/d2d_top/final`` and
+       ``final_b``
+   * - LEF abstract of the level; in the block's folders also the partition's LEF as the block reads it
+     - ``write_abstract_lef``; ``build/d2d_chan/views``, ``build/d2d_chan_eco/views``
+   * - Liberty at SS, TT and FF, each written in a session of its own; the partition's are the views
+       that the block was timed on
+     - ``flow/d2d_top/abstract.tcl``, ``handoff/liberty.tcl``
+   * - final Verilog netlist, SPEF at each corner, SDC of each mode
+     - the flow's netlist, sign-off's extraction, ``write_sdc`` per mode
+   * - ``manifest.txt``: each file's size and SHA-256, the sign-off run that read it, the commit
+     - ``handoff/handoff.py``
+
+Each Liberty file says in a comment at the head of its library group that the replay macros'
+timing is typical-only, so every figure resting on it is an estimate (Timing on the typical-only
+SRAM model, below). Revision B's block database is revision A's (the ECO leaves the partition's
+outline, pins and clock tree as they were, which sign-off's ``[frozen]`` check of
+``signoff/d2d_top_b.toml`` confirms); its GDS and views are revision B's. The block's database has
+no supply pins (the pin table below): the chip grid lands on its M9 straps (Power).
+
+Pins
+----
+
+The block is a strip of 1,005.912 x 141.750 um; the partition measures 148.824 x 124.200 um. The
+tables are read from the routed databases by ``doc/gen/pin_table.tcl``, which writes one row for
+each run of pins that repeats one name pattern. North and south edges run west to east, west and
+east edges north to south; positions are pin centres in um. Revision B's database gives the same
+rows as revision A's (``doc/gen/regenerate.sh`` compares the two tables), as its sign-off
+``frozen`` check requires (ports, pins, pin order and outline kept).
+
+Block ``d2d_top``, run T8:
+
+.. include:: gen/pins_d2d_top.inc
+
+Partition ``d2d_chan``, run R7:
+
+.. include:: gen/pins_d2d_chan.inc
+
+Each PHY and fabric pin of the block lies on the same x as the partition pin on its net, so its
+wire runs straight across the strip (Top floorplan, Pins). Partition c's PHY pins start at
+x = 41.820 + 160.704c um, its pitch at the top. Ports of the block concatenate the partitions'
+ports with channel 0 in the lowest bits (Edisto-D2D interface, Ports of ``d2d_top``).
+
+The port budgets are the locked limits, counted from the block's mean register arrival
+(``at_mean_arrival`` in the SDC; Constraints, Top budgets). Ports are assumed to be driven by
+``BUFx2_ASAP7_75t_L`` and loaded with 5 fF (PHY outputs) or 10 fF (all other outputs).
+
+.. list-table:: Port budgets of the block (locked limits)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, ``-max``
+     - ``-min``
+   * - ``phy_rx_lane``, ``phy_tx_lane``
+     - ``clk_link``
+     - 310 ps
+     - 0 ps
+   * - ``fab_*``
+     - ``clk_link``
+     - 440 ps
+     - 0 ps
+   * - ``ring_*``
+     - ``clk_ring``
+     - 4,000 ps
+     - 0 ps
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_link``
+     - 4,000 ps
+     - 0 ps
+   * - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - ``clk_ring``
+     - 4,000 ps
+     - 0 ps
+
+Run T8 meets them at every corner in both modes: setup +24.3 ps (SS, ``fab_tx_valid[5]`` into
+the last partition) and hold +5.5 ps (FF, inside the error log), ``scan_out`` in ``shift``
+included (sign-off of T8).
+
+Clocks
+------
+
+``clk_link`` enters the block on the west edge at y 6.492 um, the middle of the south strip
+(M4), at the south-west corner. ``clk_ring``, ``rst_n``, ``scan_en`` and ``test_mode`` are on
+the west edge at y 18.828 to 13.932 um. Inside the block each clock runs an untapped trunk east
+to the centre of the partitions' clock pins and then one path of the same cells and wire to each
+partition (Top floorplan, Clock trees). Each partition takes ``clk_link`` at the centre of its
+south edge (x 74.412 um in the partition).
+
+Fabric neighbours balance their clocks against the block's register arrival, since every port
+budget counts from it. The figures below are run T14's, on sign-off's extraction
+(``make check-flat-timing`` on T14 with R7, ``runs/t14_top_route/flat_check.txt``), with the
+SDC's 5% derates.
+
+.. list-table:: ``clk_link`` and ``clk_ring`` arrival, rising edge, from the block's clock pins
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk_link`` at the six partitions (first cell inside each), late
+     - 377.7 to 383.7 ps (5.9 ps apart)
+     - 281.3 to 287.7 ps (6.5 ps apart)
+   * - ``clk_link`` insertion over all 58,195 registers, late
+     - 569.7 to 605.1 ps
+     - 390.7 to 427.4 ps
+   * - ``clk_link`` skew over the same registers
+     - 35.4 ps
+     - 36.7 ps
+   * - mean of the block's own seven ``clk_link`` registers, the top sign-off's port reference
+     - 539.7 ps
+     - 365.9 ps
+   * - mean of all ``clk_link`` registers, midway between early and late
+     - 546.7 ps
+     - 384.6 ps
+   * - ``clk_ring`` at the six partitions, late
+     - 361.0 to 379.3 ps (18.3 ps apart)
+     - 262.9 to 280.2 ps (17.3 ps apart)
+   * - ``clk_ring`` insertion and skew over its 4,332 registers
+     - 445.8 to 510.2 ps, 64.4 ps
+     - 289.6 to 348.5 ps, 58.9 ps
+   * - limits: insertion (SS), skew, the partitions' pins
+     - 595 ps, 100 ps, 30 ps
+     - 100 ps, 30 ps
+
+The block misses its insertion limit by 10.1 ps at SS, at the reset synchronizer of P4: 383.7 ps
+to the partition's pin and 221.4 ps inside it. With revision B's partition the flat check reads
+603.9 ps. Every other clock figure above is within its limit at both corners.
+
+The partition alone, for reference: ``clk_link`` reaches its registers at 189.1 to 250.6 ps at SS
+(61.5 ps of skew) and 136.0 to 186.7 ps at TT (50.7 ps) from its pin, on the flow's extraction of
+run R7 (``build/d2d_chan/reports/6_3_final_clock_tree.rpt``, ``6_3_final_TT_clock_tree.rpt``); the
+flow writes no FF clock-tree report.
+
+The two clocks are asynchronous. ``clk_link`` is 888.8 ps (1.125 GHz) in ``func`` and 10 ns in
+``shift``; ``clk_ring`` is 10 ns in both (Edisto-D2D specification, Clocks, resets and modes).
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous; it is the block's only reset pin, so both clock domains
+reset together. Each level synchronizes it into each clock domain with a ``d2d_reset_sync`` (two
+``DFFASRHQNx1_ASAP7_75t_L``, ``rtl/d2d_reset_sync.v``): assertion is asynchronous, release comes
+two edges of the domain's clock after ``rst_n`` rises. At the block, ``u_reset_ring`` serves the
+ring node, the repair manager and the error log, and ``u_reset_link`` only the link clock
+monitor's count (``rtl/d2d_top.v``); each partition has its own pair.
+
+- Minimum ``rst_n`` low time: 40 ns, four ``clk_ring`` periods, with both clocks running
+  (specification, Clocks, resets and modes). ``make check-four-state`` holds ``rst_n`` low for
+  exactly 40 ns and finds no X or Z on the outputs it samples from then on, at both levels, in RTL
+  simulation (Project checks, Four-state simulation and Run record on the routed levels).
+- The SDC bounds ``rst_n`` to the synchronizers at one link period, 888.8 ps, with
+  ``set_max_delay -ignore_clock_latency``, and drops its hold check (Constraints, Exceptions).
+- In ``shift`` the reset is held inactive while the chains shift (sign-off crossing rows of both
+  levels).
+
+.. list-table:: Ports during and after reset (specification, Clocks, resets and modes; Edisto-D2D interface)
+   :header-rows: 1
+
+   * - Port
+     - While the domain's reset is asserted
+     - After release
+   * - ``fab_tx_ready``, ``fab_rx_valid``
+     - low at once, also with ``clk_link`` stopped (gated by the synchronizer's output)
+     - ``fab_tx_ready`` stays low until the link reaches RUN (its next state requires ``run``,
+       ``rtl/d2d_tx_build.v``); ``fab_rx_valid`` rises with the first delivered payload
+   * - ``phy_tx_lane``
+     - PRBS on every bond, from the generators' reset state; never a flit
+     - CTRL START flits in every slot until the other end answers (Link start)
+   * - ``ring_out_vld``; ``ring_in_*``
+     - ``ring_out_vld`` low; incoming ring words are dropped
+     - the first ring access may be sent in the first ``clk_ring`` cycle after the ring domain's
+       release and is answered normally
+   * - clock gates (``ICGx1``)
+     - every enable forced on, so gated registers see their reset
+     - enables follow their load conditions
+   * - registers
+     - all reset synchronously from the synchronized reset; link-domain registers clear on the
+       first two ``clk_link`` edges after the clock restarts if it was stopped
+     - registers at their reset values (Edisto-D2D interface, Registers of ``d2d_chan`` and
+       ``d2d_top``)
+
+Scan
+----
+
+Both modes set ``scan_en`` and ``test_mode`` together: 0 and 0 in ``func``, 1 and 1 in ``shift``,
+where both clock pins run at 100 MHz (specification, Clocks, resets and modes). ``test_mode``
+keeps every gated clock running. ``scan_en`` drives every SE pin. The reset synchronizers'
+``DFFASRHQNx1`` and the clock gates are on no chain.
+
+Inside each partition the ``clk_link`` flops are cut into sixteen slices from north to south, one
+chain a slice, each running west to east; the ``clk_ring`` flops form chain 16. A
+``DLLx1_ASAP7_75t_L`` lockup latch (``scan_lockup_0`` to ``scan_lockup_16``), clocked by the
+chain's clock, drives each ``scan_out`` (Partition floorplan, Scan). At the block the chains enter
+the last partition and leave from the first: ``scan_in[c]`` reaches ``gen_chan[5]``, each
+partition's ``scan_out[c]`` drives the next one west, and ``gen_chan[0]`` drives ``scan_out[c]``
+(``rtl/d2d_top.v``, since commit 9e5689c). Chains 17 and 18 are the block's own flops,
+stitched by ``flow/d2d_top/scan.tcl``: the flops of each clock are grouped by the net on their
+clock pin, the groups taken from south to north, each group in bands of 0.54 um from south to
+north, each band west to east and back (Top floorplan, Scan).
+
+.. list-table:: Chains, from the traces of ``make check-scan-flush`` (R7) and ``make check-scan-flush-top`` (T8)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Partition R7 (``build/checks_r7/scan/chains.txt``)
+     - Block T8 (``build/checks_t8/scan_top/chains.txt``)
+   * - 0, 1, 3, 4, 5, 7, 8, 9, 11, 15
+     - ``clk_link``
+     - 605 flops each, inverted at ``scan_out``
+     - 3,630 flops each (6 x 605), upright
+   * - 2, 6, 10, 12, 14
+     - ``clk_link``
+     - 604 flops each, upright
+     - 3,624 flops each, upright
+   * - 13
+     - ``clk_link``
+     - 606 flops, upright
+     - 3,636 flops, upright
+   * - 16
+     - ``clk_ring``
+     - 272 flops, upright
+     - 1,632 flops, upright
+   * - 17
+     - ``clk_ring``
+     - none
+     - 1,340 flops of the error log, upright; no lockup latch
+   * - 18
+     - ``clk_link``, then ``clk_ring``
+     - none
+     - 4 ``clk_link`` flops of the link clock monitor, lockup latch ``scan_lockup_18``
+       (``DLLx1`` on ``clk_link``), then 1,340 ``clk_ring`` flops; upright
+   * - all
+     -
+     - 9,948 flops on 17 chains, none left out
+     - 62,372 flops on 19 chains, 2,684 of them the block's; none left out
+
+The T8 flush shifted 64 bits through each of the 19 chains (1,216 bits over 3,700 cycles) with no
+miss (``build/checks_t8/scan_top/flush.log``). Revision B adds three flops to the chains:
+``u_ring_seg/ack_skip_en_q`` to the ``clk_ring`` chain and its synchronizer pair to a ``clk_link``
+chain (``build/d2d_chan_eco/reports/6_routed_eco.rpt``). The trace of both layouts:
+
+.. include:: gen/scan_d2d_chan_b.inc
+
+Chain 16 of revision B holds 273 flops and inverts, chain 13 holds 608. The block's chains with
+revision B's partitions were not traced or flushed; a test program written for revision A's
+chains does not fit them.
+
+Scan budgets at the partition are 5,700 ps in and 4,500 ps out, since the lockup latch at each
+exit opens at the falling edge (Constraints, Partition budgets); at the block they are 4,000 ps.
+
+Register ring and revisions
+---------------------------
+
+The register ring runs in ``clk_ring``: one 16-bit word a cycle with a valid bit, three words a
+frame (Edisto-D2D interface, Ring frames). The block's ring ports are both on the west edge. The
+block's node is stop 0 and partition c is stop c+1; a request for partition c is sent with hop
+c+1, one for the block's own registers with hop 0. Each origin keeps one request outstanding.
+Events leave on ``ring_out`` and the block's own are also written into its 32-entry error log.
+
+Two revisions of the partition exist. They differ in one register bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision A (run R7)
+     - Revision B
+   * - ``RING_CTRL`` (0x020, ring domain), bit 0 ``ack_skip_en``
+     - reserved: reads 0, writes ignored
+     - read and write, reset 0. With 1, an acknowledgement that moves ``U`` past the read pointer
+       ``R`` during a replay moves ``R`` to ``U``, so acknowledged flits are not sent again
+       (specification, Go-back-N: transmitter). With 0 the partition behaves as revision A
+
+``ack_skip_en`` crosses into ``clk_link`` through a two-flop synchronizer
+(``u_ring_seg/u_ack_skip_sync``); its sign-off crossing row rests on software setting it while
+the link is idle, so it is written only then.
+
+.. list-table:: Choosing a revision
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - partition sign-off
+     - PASS, 28 checks: setup +18.5 ps, hold +4.4 ps (R7)
+     - PASS, 29 checks: setup +26.5 ps, hold +3.8 ps (commit 6bf0120)
+   * - pins, outline, clock tree, placement of revision A's cells
+     - as routed in R7
+     - the same (sign-off's ``frozen``: 134 cells added, 3 removed, 22 resized, none moved)
+   * - SLVT share (``scripts/slvt_share.tcl``)
+     - 0.002%, 1 of 54,678 placed cells (R7's placement)
+     - 0.09%, 55 of 58,618
+   * - replay read-pointer loop slack at SS (into ``raddr_in``)
+     - 149.4 ps on extraction (R7), against the 120 ps that revision A must keep
+     - +49.1 ps at ``raddr_in`` and +32.4 ps at ``ren_in`` in sign-off's tables (see below)
+   * - block-level timing
+     - run T8 signs off with six revision A partitions
+     - not run: the block has not been timed on revision B's views; ``make final-top-b`` only
+       writes the block's GDS with revision B's partitions (README, Open)
+
+Revision A is the one with a signed-off block. Revision B needs the block's timing on its own
+views before it replaces revision A in the chip.
+
+Power
+-----
+
+The partition's supply pins are 23 ``VDD`` and 23 ``VSS`` shapes on M6 (pin table above); its grid
+has M5 straps of 0.12 um and M6 straps of 0.288 um every 5.4 um, and M5 straps every 1.08 um over
+the replay macros since run R7 (Partition floorplan, Power grid and taps; Runs, R7). The block's
+grid runs to M9: M7 pairs 0.544 um every 10.8 um, and over each partition every 2.7 um; M8 pairs
+2.0 um every 5.4 um; M9 pairs 2.0 um under each column of landings every 25 um and midway between
+them; signals stay on M7 and below (Top floorplan, Power grid).
+
+The chip grid's landings over the block are not given by the requirements; the block assumes
+them (``signoff/d2d_top.common.toml``, ``[power] sources``): 16 um landings, each rail's 50 um
+apart, in two rows at y 46 and 96 um, the rails alternating every 25 um along x, in the 39
+columns from x 25 to 975 um. Each landing feeds its rail's M9 strap at three points 6 um apart
+(y 40, 46, 52 um or 90, 96, 102 um), so sign-off feeds each rail at 117 points. ``VDD`` straps
+lie at x = 21 + 25n um and ``VSS`` straps 8 um east of them (n = 0 to 38); a column's ``VDD``
+landing sits in one row and its ``VSS`` landing in the other (Top floorplan, Power grid). The
+chip grid must land on those straps.
+
+.. list-table:: Static IR drop (DR-8: 1% inside a partition, 2% at the block, 3% end to end)
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - partition, run R7, 70.90 mW
+     - its 23 + 23 M6 pin shapes, ideal
+     - 0.530%, 3.71 mV
+     - 0.717%, 5.02 mV
+     - sign-off of R7 on commit 60a2179, check ``ir``
+   * - partition, revision B, 70.93 mW
+     - the same
+     - 0.534%
+     - 0.714%
+     - sign-off of revision B on commit 60a2179, check ``ir``
+   * - block, run T14, each partition at its own run's power
+     - the 117 + 117 points above, ideal
+     - 1.798%, 12.6 mV at P2
+     - 1.832%, 12.8 mV at P0
+     - sign-off of T14, check ``ir``
+   * - block with revision B's partitions
+     - the same
+     - 1.80%
+     - 1.83%
+     - sign-off of ``d2d_top_b`` on T14, check ``ir``
+   * - sum, R7 and T14; revision B
+     -
+     - 2.328%; 2.333%
+     - 2.548%; 2.546%
+     - ``make check-ir-sum``, ``make checks-b`` (Project checks)
+
+Until commit b77263d the block's sign-off counted each partition at 0 W, since the partition's
+``[[macro]]`` entry named no GDS and sign-off did not take it for a hardened block; run T8's
+0.338% and 0.339% were the drop of the block's own 3.63 mW. With the GDS named, sign-off counts
+each partition with its own run's power (the partition's ``power`` check, 70.90 mW on the new
+benches), and run T8's grid read 4.59% and 4.88%.
+
+The replay macros (``fakeregfile_64x64``) have a typical view only; the partition's sign-off
+assumes 3 mW per macro (``signoff/d2d_chan.limits.toml``,
+``macro_mw``). Its power check lists 6.19 mW for each macro in its instance table
+(``build/signoff/d2d_chan/power/instances.tsv``) and 36.75 mW of macro power in all, which equals
+four times 6.19 mW plus four times 3 mW; the report does not break the figure down. The
+partition's worst ``VDD`` drop lies at ``u_replay_buf/u_ram3``.
+
+Timing on the typical-only SRAM model
+-------------------------------------
+
+``fakeregfile_64x64`` has a typical Liberty view only. Both SDC files apply it at every corner with
+a 10% derate on its cell delays, 0.90 early and 1.10 late (Constraints, Clocks and modes). Every
+figure below rests on that view and is an estimate until a view of the macro at SS and FF exists.
+
+.. include:: gen/macro_slack.inc
+
+In run R7 the partition's worst hold slack at FF, +4.4 ps, is at a macro pin
+(``u_replay_buf/u_ram2/wdata_in[34]``), so the partition's hold margin itself rests on the
+typical view. Revision B's loop into ``ren_in`` and ``raddr_in`` keeps +32.4 ps and +49.1 ps at SS,
+close to its worst setup slack of +26.5 ps.
+
+Known limitations
+-----------------
+
+From the specification (Edisto-D2D specification, Known limitations):
+
+- The start numbers tell four starts apart only while the two ends' ``LINKDOWN_CYCLES`` differ by
+  less than a factor of three.
+- The PRBS generators are held at their seeds while the link logic is in reset, so a reset of one
+  end that lasts longer than ``ERR_THRESHOLD`` cycles can raise BOND_THRESHOLD events with the
+  unused-bond flag at the other end; the repair manager logs them and never acts on them.
+- The link has no credit flow control: once the receive skid is full at full input rate, every
+  further ``fab_rx_ready`` stall costs one NAK and a replay.
+- A restart or link down returns every map to 18, so repairs made before it are lost until a
+  hard-fail training or the repair manager finds the bad bonds again.
+- Link start carries no training: a bond stuck at the value opposite to a bit of every START flit
+  under the default maps keeps the link from starting; hard failures in both directions at once end
+  in repeated link starts.
+- A CRC-16 lets about one in 65,536 corrupted flits through; training requires 16 consecutive good
+  MAPPED flits before data resumes.
+
+Open at the block level (README, Open; design review):
+
+- ``clk_link`` insertion reaches 605.1 ps at SS against 595 ps (run T14, flat check).
+- The flat check finds ``fab_rx_ready`` into each partition's ``u_rx_check/out_read_q`` 7.0 to
+  14.2 ps short of setup at SS; the top's sign-off, timed on the partitions' views, passes it.
+- The top's sign-off misses hold on ``scan_in[17]`` into the error log by 2.8 ps at FF and slew on
+  four ``SE`` pins of the error log by 1.1 ps at FF; the ECO stage that would mend them stops in
+  the router (Runs, T14).
+- The block has no supply pins; ``make handoff`` writes its LEF abstract and Liberty views.
+
+How the tables were made
+------------------------
+
+``sh doc/gen/regenerate.sh`` writes every included table and picture of this page and of the
+congestion page from the databases and reports named above, on the working tree of commit 4ea0eda
+with the scripts in ``doc/gen/``. The pin tables come from ``doc/gen/pin_table.tcl``, which stops
+when a signal pin has no shape or does not touch the die's edge (seen to fail on a copy of R7's
+database with ``phy_tx_lane[0]`` moved 5 um inside the north edge: ``PIN TABLE FAIL:
+phy_tx_lane[0] at (1.212, 119.158) touches no edge``). The slack table comes from
+``doc/gen/macro_slack.py`` on sign-off's ``timing/func/SS`` and ``FF`` tables of R7 and
+revision B. The scan table comes from ``doc/gen/scan_table.py`` on the traces that
+``scripts/scan_chains.tcl`` writes for ``build/d2d_chan/6_3_final.odb`` and
+``build/d2d_chan_eco/6_final.odb``. Each generator stops with status 1 on a missing or malformed
+input (each seen once: a missing sign-off folder, a missing map, a DEF without replay macros).

@@ -1,0 +1,173 @@
+# The last violations that sign-off reports on the routed top, mended on the routed database: a
+# BUFx2 in front of each hold endpoint, a buffer for the pins of each net over the slew limit. The list comes from sign-off's own reports of the run (TOP_ECO_SIGNOFF, the folder of
+# 'signoff run'), so the fix targets what sign-off read; every other cell stays where it is.
+source $::env(TOP_FLOW)/setup.tcl
+read_db $top_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+# one or more sign-off folders (revision A's and revision B's runs share the top's database)
+set signoff_dirs $::env(TOP_ECO_SIGNOFF)
+
+# failing hold endpoints of every mode and corner (sta.tsv, 'slack min hold' rows below zero) and
+# pins over the slew limit (max_slew.rpt, VIOLATED rows)
+set hold_pins {}
+set slew_pins {}
+foreach tsv [concat {*}[lmap dir $signoff_dirs {glob -nocomplain $dir/timing/*/*/sta.tsv}]] {
+  set channel [open $tsv]
+  foreach line [split [read $channel] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq "min" && [lindex $fields 4] < 0} {
+      set pin [lindex $fields 5]
+      if {$pin ni $hold_pins} { lappend hold_pins $pin }
+    }
+  }
+  close $channel
+}
+foreach report [concat {*}[lmap dir $signoff_dirs {glob -nocomplain $dir/timing/*/*/max_slew.rpt}]] {
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin] && $pin ni $slew_pins} {
+      lappend slew_pins $pin
+    }
+  }
+  close $channel
+}
+foreach dir $signoff_dirs {
+  if {[llength [glob -nocomplain $dir/timing/*/*/sta.tsv]] == 0} {
+    utl::error FLW 50 "no sign-off timing tables under $dir"
+  }
+}
+utl::info FLW 51 "[llength $hold_pins] hold endpoints, [llength $slew_pins] pins over the slew limit"
+if {[llength $hold_pins] == 0 && [llength $slew_pins] == 0} {
+  write_db $top_dir/eco.odb
+  exit
+}
+
+# every placed cell is held while the new ones are legalized; fillers and decaps give way only
+# around the new cells (below), since filling the whole block again left an untouched flop's SE pin
+# without an access point (DRT-1231)
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_cells $inst
+  }
+}
+global_route -start_incremental
+
+# one BUFx2 in front of each hold endpoint, beside it
+set hold_cell BUFx2_ASAP7_75t_L
+set touched {}
+set index 0
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  lappend touched [get_full_name $net]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  lappend touched eco_hold_net_$index
+  incr index
+}
+
+# the pins of a net over the slew limit get a buffer of their own, placed three quarters of the way
+# from the net's driver to them, so that each side carries part of the wire (midway, the router
+# found no access point on an untouched flop's SE pin beside the buffer, DRT-1231) (run T14: four SE pins of the error
+# log at 321.1 ps at FF on a net that a BUFx24 already drives)
+set slew_cell BUFx12f_ASAP7_75t_L
+set by_net [dict create]
+foreach name $slew_pins {
+  dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+}
+set resized {}
+set index 0
+dict for {net_name names} $by_net {
+  set net [get_nets $net_name]
+  set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {($driver_x + 3 * $sum_x / [llength $names]) / 4}]
+  set y [expr {($driver_y + 3 * $sum_y / [llength $names]) / 4}]
+  lappend touched $net_name
+  insert_buffer -buffer_cell $slew_cell -net $net -load_pins [get_pins $names] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  lappend touched eco_slew_net_$index
+  lappend resized eco_slew_$index
+  incr index
+}
+# fillers and decaps within filler_clearance of a new cell are removed, so that it finds a place
+set filler_clearance [ord::microns_to_dbu 4.0]
+set new_cells [lmap cell [get_cells eco_*] {sta::sta_to_db_inst $cell}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach cell $new_cells {
+    lassign [$cell getLocation] cell_x cell_y
+    if {abs($x - $cell_x) < $filler_clearance && abs($y - $cell_y) < $filler_clearance} {
+      set held_cells [lsearch -all -inline -not -exact $held_cells $inst]
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+utl::info FLW 58 "$removed fillers and decaps removed around [llength $new_cells] new cells"
+# off the partitions and into the west region's group where they fall there (legalize.tcl)
+source $::env(TOP_FLOW)/legalize.tcl
+legalize_top_cells
+detailed_placement
+foreach inst $held_cells { $inst setPlacementStatus PLACED }
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+# the router can stop with DRT-1231 on a pin that nothing touched (the partition's ECO, eco/rev_b.tcl,
+# met it too); the nets of the pins that it names lose their wires and the router starts again
+set route_iterations 64
+set route_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  set attempt_log $top_dir/logs/eco_route_attempt_$attempt.log
+  if {![catch {tee -file $attempt_log [list detailed_route -droute_end_iter $route_iterations \
+      -output_drc $top_dir/reports/eco_drc.rpt -verbose 1]} message]} {
+    break
+  }
+  if {$attempt == $route_attempts || ![string match *DRT-1231* $message]} {
+    utl::error FLW 54 "ECO detailed route failed on attempt $attempt: $message"
+  }
+  set channel [open $attempt_log]
+  set text [read $channel]
+  close $channel
+  set cleared 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set sta_pin [get_pins -quiet [string map {\\ {}} $pin]]
+    if {[llength $sta_pin] == 0} {
+      utl::error FLW 55 "DRT-1231 names $pin, which is not in the database"
+    }
+    set net [[sta::sta_to_db_pin $sta_pin] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 56 "ECO detailed route attempt $attempt stopped on DRT-1231; $cleared nets lose their wires"
+  if {!$cleared} {
+    utl::error FLW 57 "DRT-1231 and no named net had a wire left to remove"
+  }
+}
+utl::info FLW 53 "ECO: [llength $hold_pins] hold buffers ([join $hold_pins {, }]), [llength $resized] slew buffers for [join $slew_pins {, }]"
+write_db $top_dir/eco.odb

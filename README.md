@@ -14,58 +14,60 @@ replay macros, the lane band north of them and the flit band south.
 
 ## State
 
-Figures come from these runs (records in runs/):
+Release 1.0 has not been made: the release run (`make signoff` and `make handoff` from a fresh
+clone, then `signoff run --release` on each configuration) has not been run, and the block-wide
+clock insertion is still open. Figures come from these runs (records in runs/):
 
-- R7, the partition: `make route-chan` on commit a04b0ed, then `signoff run signoff/d2d_chan.toml --record`: SIGNOFF PASS, 28 checks.
-- Revision B: `make eco-chan-b` on commit 6bf0120 (on R7), then `signoff run signoff/d2d_chan_b.toml --record`: SIGNOFF PASS, 29 checks.
-- T7, the top on R7's views: `make TOP_DIR=$PWD/build/t7_top TOP_CHAN_ODB=... abstract-chan final-top` on commit 9e5689c, then `signoff run signoff/d2d_top.toml --record`: open on PHY output hold at FF and one pin's capacitance.
-- T8, the top from T7's clock tree with the PHY outputs' hold repaired: `make TOP_DIR=$PWD/build/t8_top ... final-top` on commit ad8443f, then `signoff run signoff/d2d_top.toml -D top_build=build/t8_top --record`: SIGNOFF PASS, 28 checks.
-- B: `signoff run --only design,bench,coverage,mutants` on commit 240f7ee (partition) and 61d26bc (top).
-
-The partition, revision B and the top (run T8) are signed off. The top passes every check of
-`signoff run signoff/d2d_top.toml`, DRC and LVS among them. The project's flat check still finds
-the link clock's insertion 14.0 ps over 595 ps, the ring clock's skew over 100 ps, and inputs into
-the last partition 17.2 ps short of hold at FF, where it counts the port budgets from the mean of
-all registers; each comes from the partitions' clock pins spreading 84 ps at FF. The RTL is frozen
-at commit 9e5689c (below).
-`make ci` passed on a fresh clone of commit c9d6210 (11 steps, about 33 minutes); later commits
-change documents, run records, `signoff/pending` and the top's repair and route stages, which CI
-does not run.
+- R7, the partition: `make route-chan` on commit a04b0ed; sign-off again on commit 60a2179 (the
+  new benches): `signoff run signoff/d2d_chan.toml --record`, SIGNOFF PASS, 28 checks.
+- Revision B: `make eco-chan-b` on commit 6bf0120 (on R7); `signoff run signoff/d2d_chan_b.toml
+  --record` on commit 60a2179, SIGNOFF PASS, 29 checks.
+- T14, the top on R7's views: `make TOP_DIR=$PWD/build/t14_top ... final-top` on commit
+  0cd02a8 (from T11's synthesis, floorplan and pins), copied to `build/d2d_top`; then
+  `signoff run signoff/d2d_top.toml --record`: SIGNOFF FAIL, 27 checks pass, slack and electrical fail (below).
+- T14 with revision B's partition: `make final-top-b`, then `signoff run signoff/d2d_top_b.toml
+  --record`: SIGNOFF FAIL, 28 checks pass (`frozen` and `levels` among them), slack and electrical fail as revision A's.
+- `make handoff` wrote the four folders from these databases in 283 s.
+- Flat timing of T14 with R7 and with revision B: `make check-flat-timing` and the same with
+  revision B's sign-off folders (`make checks-b`): insertion and `fab_rx_ready` setup fail, skew, the partitions' pins and flat hold pass at SS and FF; `make check-ir-sum`, the top's and the partition's scan flush, four-state and the floorplan figures pass for both revisions.
+- CI: `make ci` passed on a fresh clone of commit 688323b, 12 steps in 773 s (the bench, coverage
+  and mutants of both levels, the partition's flow to scan stitching with its checks, and early
+  sign-off of both levels). The commit of this README is checked by CI as well (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| goodput, error-free workload | 1000 permille | 1000 | B, R7, revision B sign-off |
-| transmit accept to bond pins | 7 cycles | 6 | B, R7 |
-| bond pins to fabric | 7 cycles | 4 | B, R7 |
-| NAK to first replayed flit | 12 cycles | 11 | B, R7 |
+| goodput, error-free workload | 1000 permille | 1000 | R7, revision B, T14 sign-off |
+| transmit accept to bond pins | 7 cycles | 6 | R7 |
+| bond pins to fabric | 7 cycles | 4 | R7 |
+| NAK to first replayed flit | 12 cycles | 11 | R7 |
 | partition setup and hold, SS and FF, both modes | 0 ps | +18.5 ps setup, +4.4 ps hold (sign-off) | R7 |
 | read-pointer loop slack, revision A | 120 ps | 149.4 ps extracted | R7 |
-| partition slew, capacitance | Liberty | pass | R7 |
-| partition static IR drop | 1% | 0.511% VDD, 0.647% VSS | R7 |
-| partition DRC, LVS, routing, equivalence, gate-level simulation | sign-off | pass | R7 |
-| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | B |
-| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 27, 18 | B, R7 |
-| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0% | B |
-| mutants, `d2d_top` | 26 of 30, 14 of 20 | 26, 15 | B |
+| partition static IR drop | 1% | 0.530% VDD, 0.717% VSS at 70.90 mW | R7 (60a2179) |
+| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass | R7 |
+| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | R7 (60a2179) |
+| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 30, 20 | R7 (60a2179) |
+| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0% | CI on 688323b |
+| mutants, `d2d_top` | 26 of 30, 14 of 20 | 30, 19 | CI on 688323b |
 | partition cells | 25,000 (estimate) | 55,445 at synthesis, 54,678 placed, 58,487 routed | R7 |
-| partition utilization, outline | 50%, about 1.2:1 | 49.5% placed (`scripts/check_floorplan.tcl`); 148.8 x 124.2 um die (1.198:1) | R7 |
-| partition clock insertion, skew | 250 ps (architecture), 100 ps | 189.1 to 250.6 ps, 61.5 ps skew (SS, final layout) | R7 |
-| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.002% (1 of 54,678 placed, R7); revision B 0.09% (55 of 58,618) | R7, revision B |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 22 resized; setup +26.5 ps, hold +3.8 ps (sign-off) | revision B |
-| top cells | 12,000 (estimate) | 11,505 logic at synthesis; placed with 6,815 port buffers, 232 repair cells and 7,972 taps | T7, T8 |
-| top setup and hold, SS and FF, both modes, port budgets | 0 ps | +24.3 ps setup, +5.5 ps hold (sign-off) | T8 |
-| top `scan_out` budget, `shift` | 4,000 ps | pass at every corner | T7, T8 |
-| top slew, capacitance | Liberty | pass | T8 |
-| insertion delay, skew, block-wide | 595 ps, 100 ps | `clk_link` 539.3 to 609.0 ps (69.8 ps skew); `clk_ring` skew 166.3 ps (open) | T8, flat |
-| `clk_link` spine, partition pins | 300 ps, within 30 ps (architecture) | 358.9 to 400.0 ps at SS, 41.1 ps apart (open) | T8 |
-| top static IR drop | 2% | 0.338% VDD, 0.339% VSS (sign-off, fed at the 117 points of `signoff/d2d_top.toml`) | T8 |
-| IR drop, partition and top added | 3% | 0.849% VDD, 0.986% VSS (`make check-ir-sum`) | R7, T8 |
-| top DRC, LVS | sign-off | pass | T7, T8 |
+| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1); 49.5% placed | R7 |
+| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.002% (R7); revision B 0.09% | R7, revision B |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 22 resized; setup +26.5 ps, hold +3.8 ps (sign-off) | revision B (60a2179) |
+| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | T14 |
+| top cells | 12,000 (estimate) | 11,505 logic at synthesis; placed and routed with 34,225 cells, 14,849 of them hold buffers, and 7,972 taps | T14 |
+| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +11.3 ps; hold -2.8 ps on one endpoint (open) | T14 |
+| top static IR drop, each partition at its own run's power | 2% | 1.798% VDD, 1.832% VSS (each partition at 70.90 mW); revision B 1.798%, 1.832% | T14 |
+| IR drop, partition and top added | 3% | 2.328% VDD, 2.548% VSS; revision B 2.333%, 2.546% (`make check-ir-sum`) | R7, T14 |
+| top DRC, LVS, routing | sign-off | pass | T14 |
+| top slew, capacitance | Liberty | capacitance passes; slew 321.1 ps against 320 ps at FF on four pins (open) | T14 |
+| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 569.7 to 605.1 ps (open); revision B 603.9 ps | T14, flat |
+| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 35.4 ps SS, 36.7 ps FF / 64.4 ps SS, 58.9 ps FF | T14, flat |
+| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 5.9 ps SS, 6.5 ps FF; `clk_ring` 18.3 ps SS, 17.3 ps FF | T14, flat |
+| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | hold +42.7 ps SS, +6.3 ps FF; setup -14.2 ps at SS in `func` (open), +162.9 ps at FF | T14, flat |
 
 `NUM_CH` is 6. The partition came out at about 2.2 times its 25,000-cell estimate (the bond
 monitor alone has about 30,000 cells: 152 PRBS checkers, 152 12-bit error counters and the
-charging logic), so six partitions of about 58,500 routed cells and the top's 26,500 give about
-378,000 cells, the nearest that 6 to 8 channels come to 212,000. No function was cut or padded
+charging logic), so six partitions of about 58,500 routed cells and the top's 34,225 (run T14)
+give about 385,000 cells, the nearest that 6 to 8 channels come to 212,000. No function was cut or padded
 to change the count.
 
 ## Placement
@@ -86,8 +88,10 @@ macro's pin channel is 28.3 um. The channels between partitions at the top are 1
 routed revision B. Pictures: the placed partition (doc/images/d2d_chan_placed.png), its macro row
 with global-route congestion over 80% (runs/r3_chan_place/4_macro_row.png), the routed run's
 global-route usage around the macros (runs/r7_chan_route/5_2_congestion.png), and the placed and
-routed top (runs/t7_top_route/placed.png, runs/t8_top_route/final.png). Worst paths: runs/r3_chan_place,
-runs/r7_chan_route/worst_setup.txt, runs/t7_top_route and runs/t8_top_route.
+routed top (runs/t7_top_route/placed.png, runs/t14_top_route/final.png). Worst paths: runs/r3_chan_place,
+runs/r7_chan_route/worst_setup.txt, runs/t14_top_route (`worst_setup_ss.txt`, `worst_hold_ff.txt`,
+`flat_worst_setup_ss.txt`), and the clock arrivals of run T14 in `clock_arrival.txt` and
+`flat_check.txt` there.
 
 ## RTL freeze
 
@@ -98,21 +102,30 @@ commit message. Revision B's RTL is `eco/rev_b.patch` on that RTL.
 
 ## Open
 
-No level misses sign-off. The project's own check that fails is a row of `signoff/pending`.
+The top is not signed off, and release 1.0 has not been made.
 
-- Flat (`make check-flat-timing` on T8 with R7): `clk_link` insertion reaches 609.0 ps at P5's
-  reset synchronizer against 595 ps; `clk_ring` skew is 166.3 ps against 100 ps, the top's ring
-  registers arriving from 417.9 ps and P5's up to 584.2 ps; at FF, `phy_rx_lane` and
-  `fab_tx_data` inputs into P5 miss hold by up to 17.2 ps. The flat analysis counts the port
-  budgets from the mean of all 58,195 `clk_link` registers, where sign-off counts them from the
-  top's own seven, so the far partition's late clock shows there. The partitions' clock pins
-  spread 41.1 ps at SS and 84.0 ps at FF, since the delay cells that match the near taps to the
-  far one scale with the corner and the spine's wire does not.
-- The bench's `payload()` holds about 80 bits of every flit constant, which hides faults on the
-  bonds that carry them (one surviving top mutant).
+- Sign-off of `d2d_top` and `d2d_top_b` on run T14 fails on two items, each a row of
+  `signoff/pending`: hold at TT and FF misses by 2.8 ps on one endpoint (`scan_in[17]` into
+  `u_err_log.gen_entry[0].entry_q[18]/SI`), and slew at FF reaches 321.1 ps against 320 ps on four
+  `SE` pins of the error log. The ECO stage that would mend both on the routed database
+  (`flow/d2d_top/eco.tcl`, `make eco-top`) stops in the router with DRT-1231 on an untouched flop's
+  `SE` pin (runs/t14_top_route.rst).
+- Flat timing (`make check-flat-timing`, `make checks-b`) fails on `clk_link` insertion, 605.1 ps at
+  SS against 595 ps (603.9 ps with revision B), at P4's reset synchronizer: 383.7 ps to the
+  partition's pin, which about 917 um of wire from the block's corner takes at the extraction's
+  13.1 ohm/um, and 221.4 ps inside the partition. The partition's tree was not rebuilt.
+- Flat timing also finds `fab_rx_ready` into every partition's `u_rx_check/out_read_q` 7.0 to
+  14.2 ps short of setup at SS: the partition closes its inputs against the top's budget plus 60 ps,
+  and the top's port buffer and the hold buffers that FF hold asks for take 79 ps. The top's
+  sign-off, on the partitions' views, passes these paths.
+- The two clocks' last stages to P5 run side by side: 7.7 fF of coupling on
+  `clk_link_spine_tree_5_tap_out` (5.7 fF to ground); the flow has no crosstalk analysis.
+- The top mutant 96 survives (19 of 20 control mutants caught, 14 needed): it delays a waiting bond
+  event by a few cycles, which the specification leaves free.
+- Revision B's extraction writes 46 names of `u_ring_seg/u_ack_skip_sync` that do not read back
+  into its database, so those nets carry no parasitics in revision B's views.
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
   reproduce M-6, which a bench run covers (specification, Protocol model check).
-- The top has not been timed on revision B's views; `make final-top-b` puts revision B's partition into the top's GDS.
 
 ## Layout of the repository
 
@@ -132,24 +145,23 @@ No level misses sign-off. The project's own check that fails is a row of `signof
 
 ## Commands
 
-The test command, which CI runs: `make ci`. It runs the model's self-check, `signoff run
---only lock,design,bench,mutants` at both levels (the top's mutant miss is a row of
-`signoff/pending`, so that run ends OPEN), the partition's flow through global placement with its
-checks, and `signoff run --early` at both levels.
+The test command, which CI runs: `make ci`. It runs the model's self-check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
+with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
 | Command | Result |
 |---|---|
 | `make bench` | both benches under sign-off |
 | `make model` | the Rumur model checks (needs the Debian package `rumur`; outside CI) |
 | `make place-chan` | the partition from synthesis to detailed placement in `build/d2d_chan` |
-| `make place-chan-b` | the same for revision B |
-| `make place-top` | the top through placement in `build/d2d_top` |
 | `make route-chan` | the partition through clock tree, routing, the fix stage, extraction and GDS |
-| `make final-top` | the top through clock spines, routing, extraction and GDS |
-| `make eco-chan-b` | revision B as an ECO on revision A's routed partition: `build/d2d_chan_eco/6_final.odb` and `.gds` |
-| `make final-top-b` | the top's GDS with revision B's partition (`final_b.gds`); the top's routed database is revision A's, which the ECO leaves as it was |
-| `make checks` | the project's own checks (doc/checks.rst) |
-| `make signoff` | every level from a clean checkout to GDS, the ECO, `signoff run` of each configuration and the project's checks (hours; outside CI) |
+| `make final-top` | the top through its clock distribution, routing, extraction and GDS |
+| `make eco-chan-b` | revision B as an ECO on revision A's routed partition (`build/d2d_chan_eco/6_final`) |
+| `make abstract-chan-b` | revision B's partition views for the top (`build/d2d_chan_eco/views`) |
+| `make final-top-b` | the top with revision B's partition: `final_b.gds`, and the top's database and netlist as `final_b` |
+| `make checks`, `make checks-b` | the project's own checks (doc/checks.rst) on revision A and on revision B |
+| `make handoff` | one folder per level and revision under `build/handoff` with database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
+| `make signoff` | every level from a clean checkout to GDS, the ECO, `signoff run --record` of `d2d_chan`, `d2d_top`, `d2d_chan_b` and `d2d_top_b`, both checks and the hand-off (hours; outside CI) |
 
 `build/` is a link to a folder outside the checkout and is never committed.
 
