@@ -32,7 +32,8 @@ clock insertion is still open. Figures come from these runs (records in runs/):
   revision B's sign-off folders (`make checks-b`): insertion and `fab_rx_ready` setup fail, skew, the partitions' pins and flat hold pass at SS and FF; `make check-ir-sum`, the top's and the partition's scan flush, four-state and the floorplan figures pass for both revisions.
 - CI: `make ci` passed on a fresh clone of commit 688323b, 12 steps in 773 s (the bench, coverage
   and mutants of both levels, the partition's flow to scan stitching with its checks, and early
-  sign-off of both levels). The commit of this README is checked by CI as well (below).
+  sign-off of both levels); it passed again on a fresh clone of commit 1972889, 12 steps in 778 s.
+  The commit after it changes only this line.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
