@@ -140,6 +140,7 @@ check_placement -verbose
 # met it too); the nets of the pins that it names lose their wires and the router starts again
 set route_iterations 64
 set route_attempts 4
+set access_reach [ord::microns_to_dbu 3.0]
 for {set attempt 1} {1} {incr attempt} {
   set attempt_log $top_dir/logs/eco_route_attempt_$attempt.log
   if {![catch {tee -file $attempt_log [list detailed_route -droute_end_iter $route_iterations \
@@ -158,10 +159,21 @@ for {set attempt 1} {1} {incr attempt} {
     if {[llength $sta_pin] == 0} {
       utl::error FLW 55 "DRT-1231 names $pin, which is not in the database"
     }
-    set net [[sta::sta_to_db_pin $sta_pin] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+    # the named pin's own net and every signal net with a pin on a cell within access_reach of its
+    # cell lose their wires, since the wires already there can leave the pin no access point
+    set pin_inst [[sta::sta_to_db_pin $sta_pin] getInst]
+    lassign [$pin_inst getLocation] pin_x pin_y
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {abs($x - $pin_x) > $access_reach || abs($y - $pin_y) > $access_reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
     }
   }
   utl::info FLW 56 "ECO detailed route attempt $attempt stopped on DRT-1231; $cleared nets lose their wires"
