@@ -464,7 +464,7 @@ checks-b`` name by default: sign-off's folders of R7 and revision B (commit 60a2
      - PASS
      - PASS (the ECO's database)
    * - ``check-scan-flush-top``
-     - PASS (19 chains through the six partitions)
+     - PASS (19 chains through the six partitions), on T14 and on its ECO's database
      - PASS (revision B's partition netlist)
    * - ``check-flat-timing``
      - FAIL: ``clk_link`` insertion 605.1 ps at SS; setup -14.2 ps at SS in ``func``

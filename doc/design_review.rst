@@ -308,7 +308,7 @@ for the clock tree and the power grid's sign-off.
      - medium
      - ``signoff/d2d_top_b.toml`` with revision B's views; ``make checks-b``.
      - sign-off of ``d2d_top_b``, ``make checks-b``
-     - holds: ``signoff run signoff/d2d_top_b.toml --record`` on T14 fails only as revision A does (slack, electrical; ``frozen``, ``levels``, ``ir`` pass), and ``make checks-b`` runs every check on revision B (flat timing fails as revision A's)
+     - holds: ``signoff run signoff/d2d_top_b.toml --record`` on T14's ECO database ends SIGNOFF PASS with 30 checks (``frozen``, ``levels`` and ``ir`` among them), and ``make checks-b`` runs every check on revision B (flat timing fails as revision A's)
    * - R3-9
      - An odd partition count stops the distribution; the path lengths are checked before
        legalization; a comment gave the pin load as 4.2 pF.

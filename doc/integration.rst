@@ -447,9 +447,9 @@ Open at the block level (README, Open; design review):
 - ``clk_link`` insertion reaches 605.1 ps at SS against 595 ps (run T14, flat check).
 - The flat check finds ``fab_rx_ready`` into each partition's ``u_rx_check/out_read_q`` 7.0 to
   14.2 ps short of setup at SS; the top's sign-off, timed on the partitions' views, passes it.
-- The top's sign-off misses hold on ``scan_in[17]`` into the error log by 2.8 ps at FF and slew on
-  four ``SE`` pins of the error log by 1.1 ps at FF; the ECO stage that would mend them stops in
-  the router (Runs, T14).
+- Run T14's sign-off missed hold on ``scan_in[17]`` by 2.8 ps and slew on four ``SE`` pins by
+  1.1 ps at FF; the ECO stage (``make eco-top``) mended both, and the ECO's database passes
+  sign-off at both revisions (Runs, T14).
 - The block has no supply pins; ``make handoff`` writes its LEF abstract and Liberty views.
 
 How the tables were made

@@ -119,6 +119,11 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 0cd02a8
      - SIGNOFF FAIL at both configurations on hold (-2.8 ps, one endpoint) and slew (+1.1 ps, four pins), 27 and 28 checks pass, DRC, LVS and IR (1.80%/1.83%) among them; flat: insertion 605.1 ps, ``fab_rx_ready`` setup -14.2 ps, skews and pins pass
      - `t14_top_route.rst <t14_top_route.rst>`__, `t14_top_route/ <t14_top_route/>`__
+   * - T14, ECO
+     - ``make TOP_DIR=$PWD/build/t14e_top ... eco-top`` on a copy of T14, then ``signoff run signoff/d2d_top.toml -D top_build=build/t14e_top --record`` and the same for ``d2d_top_b``
+     - 1c80962
+     - SIGNOFF PASS at both configurations (29 and 30 checks): one hold buffer, one slew buffer, 273 nets routed again
+     - `t14_top_route.rst <t14_top_route.rst>`__
    * - ECO on R6, first patch
      - ``eco/rev_b.tcl`` on R6's ``6_final.odb``
      - 8ca929e

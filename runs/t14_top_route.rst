@@ -52,12 +52,18 @@ error log by 1.1 ps.
 Fix that followed
 -----------------
 
-None landed. An ECO stage on the routed database (``flow/d2d_top/eco.tcl``, ``make eco-top``)
+The ECO stage on the routed database (``flow/d2d_top/eco.tcl``, ``make eco-top``)
 reads sign-off's own tables of both runs, puts a BUFx2 in front of the hold endpoint and a
 BUFx12f in front of the four SE pins, and routes incrementally. In ``build/t14e_top`` (a copy of
 the signed database) the detailed router stopped each time with ``[ERROR DRT-1231] Pin
 u_err_log.gen_entry\[3\].entry_q\[36\]$_SDFF_PP0_/SE does not have access point``, on a flop
 that the ECO does not touch: with all fillers placed again, with fillers removed only within 4 um
 of the new cells, and with the slew buffer midway and three quarters of the way to its loads;
-clearing that pin's net's wires and routing again stopped on the same pin. The two sign-off misses
-and the flat check's two misses stand in ``signoff/pending``.
+clearing that pin's net's wires and routing again stopped on the same pin. The fourth variant
+(commit 1c80962) clears the wires of every signal net with a pin on a cell within 3 um of the named
+pin, 273 nets here; the router then routed with no violation (``make eco-top`` in
+``build/t14e_top``, 21 minutes). Sign-off of the ECO's database, ``signoff run
+signoff/d2d_top.toml -D top_build=build/t14e_top --record`` and the same for
+``signoff/d2d_top_b.toml``, ends SIGNOFF PASS with 29 and 30 checks passed
+(``signoff_summary_eco.txt``, ``signoff_summary_eco_b.txt``). The flat check's two misses stand
+in ``signoff/pending``.

@@ -16,7 +16,7 @@ replay macros, the lane band north of them and the flit band south.
 
 Release 1.0 has not been made: the release run (`make signoff` and `make handoff` from a fresh
 clone, then `signoff run --release` on each configuration) has not been run, and the block-wide
-clock insertion is still open. Figures come from these runs (records in runs/):
+clock insertion and a flat setup miss are still open. Figures come from these runs (records in runs/):
 
 - R7, the partition: `make route-chan` on commit a04b0ed; sign-off again on commit 60a2179 (the
   new benches): `signoff run signoff/d2d_chan.toml --record`, SIGNOFF PASS, 28 checks.
@@ -24,16 +24,20 @@ clock insertion is still open. Figures come from these runs (records in runs/):
   --record` on commit 60a2179, SIGNOFF PASS, 29 checks.
 - T14, the top on R7's views: `make TOP_DIR=$PWD/build/t14_top ... final-top` on commit
   0cd02a8 (from T11's synthesis, floorplan and pins), copied to `build/d2d_top`; then
-  `signoff run signoff/d2d_top.toml --record`: SIGNOFF FAIL, 27 checks pass, slack and electrical fail (below).
+  `signoff run signoff/d2d_top.toml --record`: SIGNOFF FAIL on hold (-2.8 ps, one endpoint) and
+  slew (+1.1 ps, four pins). `make eco-top` on a copy of T14 (`build/t14e_top`, commit 1c80962) mends
+  both on the routed database; `signoff run signoff/d2d_top.toml -D top_build=build/t14e_top
+  --record`: SIGNOFF PASS, 29 checks. `build/d2d_top` holds the ECO's database.
 - T14 with revision B's partition: `make final-top-b`, then `signoff run signoff/d2d_top_b.toml
-  --record`: SIGNOFF FAIL, 28 checks pass (`frozen` and `levels` among them), slack and electrical fail as revision A's.
-- `make handoff` wrote the four folders from these databases in 283 s.
+  --record` on the ECO's database: SIGNOFF PASS, 30 checks (`frozen` and `levels` among them).
+- `make handoff` wrote the four folders from these databases, the ECO's among them, in 281 s.
 - Flat timing of T14 with R7 and with revision B: `make check-flat-timing` and the same with
   revision B's sign-off folders (`make checks-b`): insertion and `fab_rx_ready` setup fail, skew, the partitions' pins and flat hold pass at SS and FF; `make check-ir-sum`, the top's and the partition's scan flush, four-state and the floorplan figures pass for both revisions.
 - CI: `make ci` passed on a fresh clone of commit 688323b, 12 steps in 773 s (the bench, coverage
   and mutants of both levels, the partition's flow to scan stitching with its checks, and early
   sign-off of both levels); it passed again on a fresh clone of commit 1972889, 12 steps in 778 s.
-  The commit after it changes only this line.
+  The later commits change the top's ECO stage, documents, run records and `signoff/pending` (its
+  two `d2d_top*` rows removed), which CI's steps do not run or do not fail on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,11 +59,11 @@ clock insertion is still open. Figures come from these runs (records in runs/):
 | revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 22 resized; setup +26.5 ps, hold +3.8 ps (sign-off) | revision B (60a2179) |
 | top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | T14 |
 | top cells | 12,000 (estimate) | 11,505 logic at synthesis; placed and routed with 34,225 cells, 14,849 of them hold buffers, and 7,972 taps | T14 |
-| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +11.3 ps; hold -2.8 ps on one endpoint (open) | T14 |
+| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +11.3 ps, hold +5.7 ps; revision B +12.0 ps and +4.1 ps (sign-off) | T14, ECO |
 | top static IR drop, each partition at its own run's power | 2% | 1.798% VDD, 1.832% VSS (each partition at 70.90 mW); revision B 1.798%, 1.832% | T14 |
 | IR drop, partition and top added | 3% | 2.328% VDD, 2.548% VSS; revision B 2.333%, 2.546% (`make check-ir-sum`) | R7, T14 |
 | top DRC, LVS, routing | sign-off | pass | T14 |
-| top slew, capacitance | Liberty | capacitance passes; slew 321.1 ps against 320 ps at FF on four pins (open) | T14 |
+| top slew, capacitance | Liberty | pass | T14, ECO |
 | `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 569.7 to 605.1 ps (open); revision B 603.9 ps | T14, flat |
 | skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 35.4 ps SS, 36.7 ps FF / 64.4 ps SS, 58.9 ps FF | T14, flat |
 | partitions' clock pins | within 30 ps at SS and FF | `clk_link` 5.9 ps SS, 6.5 ps FF; `clk_ring` 18.3 ps SS, 17.3 ps FF | T14, flat |
@@ -103,14 +107,10 @@ commit message. Revision B's RTL is `eco/rev_b.patch` on that RTL.
 
 ## Open
 
-The top is not signed off, and release 1.0 has not been made.
+Every configuration's sign-off passes (`d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b`, each
+from its own run above, not from one `make signoff`), and release 1.0 has not been made. The
+project's flat check fails, a row of `signoff/pending` for each revision:
 
-- Sign-off of `d2d_top` and `d2d_top_b` on run T14 fails on two items, each a row of
-  `signoff/pending`: hold at TT and FF misses by 2.8 ps on one endpoint (`scan_in[17]` into
-  `u_err_log.gen_entry[0].entry_q[18]/SI`), and slew at FF reaches 321.1 ps against 320 ps on four
-  `SE` pins of the error log. The ECO stage that would mend both on the routed database
-  (`flow/d2d_top/eco.tcl`, `make eco-top`) stops in the router with DRT-1231 on an untouched flop's
-  `SE` pin (runs/t14_top_route.rst).
 - Flat timing (`make check-flat-timing`, `make checks-b`) fails on `clk_link` insertion, 605.1 ps at
   SS against 595 ps (603.9 ps with revision B), at P4's reset synchronizer: 383.7 ps to the
   partition's pin, which about 917 um of wire from the block's corner takes at the extraction's
