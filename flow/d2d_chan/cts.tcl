@@ -35,6 +35,49 @@ set cluster_diameter 30
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 
+# The tree builder splits clk_link into a branch for its four clock gates (CTS-0011, "for macros")
+# and one for the registers, puts a buffer (clkbuf_regs_0_clk_link) ahead of the register branch,
+# and a delay buffer (delaybuf_1_clk_link) ahead of the gates' branch to match it. Run R7's latest
+# registers were on the register branch, 250.6 ps after the pin at SS (u_reset_link/u_first), so
+# the pair of stages (26 to 30 ps each) only adds insertion. Both branches are driven from the
+# pin's net directly, and the two buffers and their nets go.
+proc bypass_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach pin [$out_net getITerms] {
+    if {[$pin getIoType] eq "INPUT"} {
+      lappend loads $pin
+    }
+  }
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $in_net
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return "$name ([llength $loads] loads) bypassed onto [$in_net getName]"
+}
+set block [ord::get_db_block]
+set bypassed {}
+foreach head [$block getInsts] {
+  if {[string match clkbuf_regs_0_* [$head getName]]} {
+    set pin_net [[$head findITerm A] getNet]
+    foreach sibling [$pin_net getITerms] {
+      set other [$sibling getInst]
+      if {[$sibling getIoType] eq "INPUT" && [string match delaybuf_* [$other getName]]} {
+        lappend bypassed [bypass_buffer $other]
+      }
+    }
+    lappend bypassed [bypass_buffer $head]
+  }
+}
+if {![llength $bypassed]} {
+  utl::warn FLW 31 "no register-branch head buffer (clkbuf_regs_0_*) found to bypass"
+}
+puts [join $bypassed \n]
+
 # nets of the tree that drive register clock pins, reached from a net through clock buffers; the
 # ICGs end a branch, since their output is a tree of its own
 proc leaf_nets {net} {

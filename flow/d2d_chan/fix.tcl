@@ -16,6 +16,13 @@ foreach corner $corners {
 # such swap open (u_tx_build/hold6818, whose wire met BUFx2's Y where HB2xp67 has none).
 set hold_margin 5.0    ;# ps; sign-off read this path 1.0 ps worse than this session
 set setup_margin 10.0  ;# ps of setup slack that a swap must leave on its own paths
+# R7's one swap was the input buffer of fab_rx_ready (input3218, four loads), which also feeds
+# u_rx_check/out_read_q: in the flat check of T14 that path missed setup at SS by 14.2 ps, though
+# the partition alone kept 55.8 ps. The top's port and hold buffers took 49 ps more than the port
+# budget allows for, and the partition's views carry no on-chip variation (write_timing_model sets
+# the derates aside), about 21 ps on this path. So a swap on a path from an input port must leave
+# that path this much setup slack, and the buffer nearest the failing endpoint is tried first.
+set port_setup_margin 75.0  ;# ps
 set slew_limit 320.0   ;# ps, Liberty's max_transition of the cells
 set slew_margin 0      ;# percent; in R6 sign-off read the same slews as this extraction, to 0.1 ps
 # buffers and the delay buffers of the same width (asap7sc7p5t_28_L LEF: BUFx2 and HB2xp67 are
@@ -104,6 +111,15 @@ proc pins_hold_wires {inst master} {
   return 1
 }
 
+# the worst setup slack of the paths from input ports through a cell's output
+proc port_setup_slack {name} {
+  set ends [find_timing_paths -from [all_inputs] -through [get_pins $name/Y] -path_delay max]
+  if {![llength $ends]} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped {}
@@ -123,7 +139,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
         lappend names [get_full_name $sta_inst]
       }
     }
-    lappend candidates $names
+    lappend candidates [lreverse $names]
   }
   set progress 0
   foreach names $candidates {
@@ -142,7 +158,8 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       }
       set hold_before [sta::worst_slack -min]
       $inst swapMaster $new_master
-      if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_before} {
+      if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_before
+          || [port_setup_slack $name] < $port_setup_margin} {
         $inst swapMaster [$db findMaster $old]
         continue
       }
