@@ -143,7 +143,7 @@ ci:
 # every level from a clean checkout to GDS, revision B's ECO included, then sign-off of each
 # configuration and the project's own checks; hours long, so it runs outside CI. Every step runs
 # even when one before it fails, and the target fails if any did.
-signoff_steps := route-chan top-final eco top-b top-eco signoff-chan signoff-top signoff-chan-b signoff-top-b checks checks-b handoff
+signoff_steps := route-chan signoff-chan top-final eco top-b top-eco signoff-top signoff-chan-b signoff-top-b checks checks-b handoff
 
 signoff:
 	@failed=""; for step in $(signoff_steps); do \
@@ -167,14 +167,16 @@ signoff-step-top-b:
 	$(MAKE) eco/d2d_top_b.json abstract-chan-b final-top-b
 
 # the top's last misses, mended on its routed database (flow/d2d_top/eco.tcl) from sign-off's own
-# timing tables of both revisions, read in runs of the timing checks alone; the ECO then writes the
-# final database, GDS and revision B's copies again
+# timing tables of both revisions, read in runs of the timing checks alone, and from the flat timing
+# window of the partitions' inputs (the partition's sign-off, which runs first, gives its side); the
+# ECO then writes the final database, GDS and revision B's copies again
 top_eco_probe := $(CURDIR)/build/signoff/d2d_top_eco_probe $(CURDIR)/build/signoff/d2d_top_b_eco_probe
 
 signoff-step-top-eco:
 	signoff run signoff/d2d_top.toml --only slack,electrical --out build/signoff/d2d_top_eco_probe
 	signoff run signoff/d2d_top_b.toml --only slack,electrical --out build/signoff/d2d_top_b_eco_probe
-	$(MAKE) TOP_ECO_SIGNOFF="$(top_eco_probe)" eco-top
+	$(MAKE) top-flat-window
+	$(MAKE) TOP_ECO_SIGNOFF="$(top_eco_probe)" TOP_ECO_FLAT="$(CURDIR)/build/d2d_top/flat_window/SS.tsv $(CURDIR)/build/d2d_top/flat_window/FF.tsv" eco-top
 
 signoff-step-signoff-chan:
 	signoff run signoff/d2d_chan.toml --record

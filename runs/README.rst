@@ -124,6 +124,11 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 1c80962
      - SIGNOFF PASS at both configurations (29 and 30 checks): one hold buffer, one slew buffer, 273 nets routed again
      - `t14_top_route.rst <t14_top_route.rst>`__
+   * - R8
+     - ``make route-chan`` on R7's placement, 8 threads; ``signoff run signoff/d2d_chan.toml --record -j 5``
+     - 9c3d200
+     - SIGNOFF PASS, 28 checks; setup +30.0 ps, hold +1.3 ps; the tree's latest register 233.6 ps after the pin (R7 250.6 ps)
+     - `r8_chan_route.rst <r8_chan_route.rst>`__, `r8_chan_route/ <r8_chan_route/>`__
    * - ECO on R6, first patch
      - ``eco/rev_b.tcl`` on R6's ``6_final.odb``
      - 8ca929e
@@ -144,6 +149,11 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 6bf0120
      - SIGNOFF PASS, 29 checks; setup +26.5 ps, hold +3.8 ps
      - `eco_r7_final.rst <eco_r7_final.rst>`__, `eco_r7_final/ <eco_r7_final/>`__, `eco_r7_guides/ <eco_r7_guides/>`__
+   * - ECO on R8
+     - ``make eco-chan-b``; ``signoff run signoff/d2d_chan_b.toml --record -j 5``
+     - 9c3d200
+     - SIGNOFF PASS, 29 checks; setup +33.2 ps, hold +1.4 ps; 134 cells added, none moved
+     - `eco_r8.rst <eco_r8.rst>`__, `eco_r8/ <eco_r8/>`__
    * - B2
      - ``signoff run signoff/d2d_chan.toml --only design,bench,coverage,mutants``
      - e388999 (``rtl/d2d_ring_seg.v`` of the commit after it)

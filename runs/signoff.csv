@@ -3,36 +3,36 @@ d2d_chan,bench_goodput_permille,1000
 d2d_chan,bench_nak_replay_cycles,11
 d2d_chan,bench_rx_latency_cycles,4
 d2d_chan,bench_tx_latency_cycles,6
-d2d_chan,cell_area_um2,8345.72
+d2d_chan,cell_area_um2,8331.32
 d2d_chan,core_area_um2,17898.9
 d2d_chan,die_area_um2,18483.9
 d2d_chan,excepted_endpoints,734
 d2d_chan,exceptions,10
-d2d_chan,hold_slack_ns,0.004424
+d2d_chan,hold_slack_ns,0.001324
 d2d_chan,max_delays_ns,10.8888
 d2d_chan,period_ns,0.8888
-d2d_chan,power_mw,70.9019
-d2d_chan,setup_slack_ns,0.018509
+d2d_chan,power_mw,70.815
+d2d_chan,setup_slack_ns,0.030011
 d2d_chan,synth_cells,55445
 d2d_chan,timed_endpoints,41628
-d2d_chan,wire_length_um,378452
+d2d_chan,wire_length_um,378221
 d2d_chan_b,bench_goodput_permille,1000
 d2d_chan_b,bench_nak_replay_cycles,11
 d2d_chan_b,bench_rx_latency_cycles,4
 d2d_chan_b,bench_tx_latency_cycles,6
-d2d_chan_b,cell_area_um2,8361.22
+d2d_chan_b,cell_area_um2,8346.82
 d2d_chan_b,core_area_um2,17898.9
 d2d_chan_b,die_area_um2,18483.9
 d2d_chan_b,excepted_endpoints,738
 d2d_chan_b,exceptions,10
-d2d_chan_b,hold_slack_ns,0.003821
+d2d_chan_b,hold_slack_ns,0.001398
 d2d_chan_b,max_delays_ns,10.8888
 d2d_chan_b,period_ns,0.8888
-d2d_chan_b,power_mw,70.9297
-d2d_chan_b,setup_slack_ns,0.026483
+d2d_chan_b,power_mw,70.841
+d2d_chan_b,setup_slack_ns,0.033197
 d2d_chan_b,synth_cells,55633
 d2d_chan_b,timed_endpoints,41640
-d2d_chan_b,wire_length_um,379649
+d2d_chan_b,wire_length_um,379331
 d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4

@@ -40,7 +40,9 @@ foreach dir $signoff_dirs {
   }
 }
 utl::info FLW 51 "[llength $hold_pins] hold endpoints, [llength $slew_pins] pins over the slew limit"
-if {[llength $hold_pins] == 0 && [llength $slew_pins] == 0} {
+
+set flat_tables [expr {[info exists ::env(TOP_ECO_FLAT)] ? $::env(TOP_ECO_FLAT) : {}}]
+if {[llength $hold_pins] == 0 && [llength $slew_pins] == 0 && [llength $flat_tables] == 0} {
   write_db $top_dir/eco.odb
   exit
 }
@@ -57,9 +59,77 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Flat setup misses across a partition's input (the flat check reads both levels' netlists and
+# extraction; the top's own sign-off times the partitions on their views, which carry no on-chip
+# variation). Where the flat layout misses setup at SS through a partition input and the same pin
+# keeps hold at FF, the top's hold buffers nearest the pin go, one for each 17 ps of the miss, as
+# far as FF hold allows: run T15's flat check missed setup by 2.7 ps from fab_tx_valid[0] into
+# P0's skid clock gate while that pin kept 18.4 ps of hold at FF. TOP_ECO_FLAT names the tables of
+# flow/d2d_top/flat_window.tcl at SS and at FF.
+set flat_setup_gain 17.0   ;# ps at SS for each BUFx2 hold buffer removed (T14: 18.5 to 21.8 ps)
+set flat_hold_cost 12.0    ;# ps at FF for each one (T14: 9.1 to 11.0 ps)
+set flat_hold_margin 5.0   ;# ps of flat hold at FF that a removal must leave
+set flat_removals {}
+if {[llength $flat_tables]} {
+  set window [dict create]
+  foreach table $flat_tables {
+    set channel [open $table]
+    foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+      lassign [split $line \t] pin corner setup hold
+      dict set window $pin $corner [list $setup $hold]
+    }
+    close $channel
+  }
+  dict for {pin corners} $window {
+    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
+      utl::error FLW 59 "the flat window tables give $pin at one corner only"
+    }
+    set setup [lindex [dict get $corners SS] 0]
+    set hold [lindex [dict get $corners FF] 1]
+    if {$setup eq "none" || $hold eq "none" || $setup >= 0} continue
+    set wanted [expr {int(ceil(-$setup / $flat_setup_gain))}]
+    set allowed [expr {int(floor(($hold - $flat_hold_margin) / $flat_hold_cost))}]
+    set count [expr {min($wanted, $allowed)}]
+    utl::info FLW 60 [format "flat: %s setup %.1f ps at SS, hold %.1f ps at FF: %d hold buffers wanted, %d allowed" \
+      $pin $setup $hold $wanted $allowed]
+    # back from the pin along its chain of single-fanout buffers (the port's own buffer among them),
+    # removing the hold buffers (BUFx2 named hold*), nearest the pin first
+    set sink [get_pins $pin]
+    while {$count > 0} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} break
+      set out_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+      set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1 || [llength [$out_net getBTerms]] != 0} break
+      set inst [sta::sta_to_db_inst $cell]
+      if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
+        # not a hold buffer: go on from its input
+        set sink [get_pins [get_full_name $cell]/A]
+        continue
+      }
+      set in_net [[$inst findITerm A] getNet]
+      set load [lindex $loads 0]
+      $load disconnect
+      $load connect $in_net
+      set held_name [$inst getName]
+      set held_cells [lsearch -all -inline -not -exact $held_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      lappend touched_flat [$in_net getName]
+      lappend flat_removals "$held_name (before $pin)"
+      # the load that the buffer drove (the walk's current pin) now hangs on the buffer's input net,
+      # and the walk goes on from there
+      incr count -1
+    }
+  }
+  utl::info FLW 61 "flat: [llength $flat_removals] hold buffers removed: [join $flat_removals {, }]"
+}
+
 # one BUFx2 in front of each hold endpoint, beside it
 set hold_cell BUFx2_ASAP7_75t_L
-set touched {}
+set touched [expr {[info exists touched_flat] ? $touched_flat : {}}]
 set index 0
 foreach name $hold_pins {
   set pin [get_pins $name]
@@ -181,5 +251,5 @@ for {set attempt 1} {1} {incr attempt} {
     utl::error FLW 57 "DRT-1231 and no named net had a wire left to remove"
   }
 }
-utl::info FLW 53 "ECO: [llength $hold_pins] hold buffers ([join $hold_pins {, }]), [llength $resized] slew buffers for [join $slew_pins {, }]"
+utl::info FLW 53 "ECO: [llength $hold_pins] hold buffers ([join $hold_pins {, }]), [llength $resized] slew buffers for [join $slew_pins {, }], [llength $flat_removals] hold buffers removed for flat setup"
 write_db $top_dir/eco.odb

@@ -47,6 +47,9 @@ TOP_CHAN_B_DIR ?= $(CURDIR)/build/d2d_chan_eco
 TOP_CHAN_B_VIEWS ?= $(TOP_CHAN_B_DIR)/views
 TOP_CHAN_B_ODB ?= $(TOP_CHAN_B_DIR)/6_final.odb
 TOP_CHAN_B_SPEF ?= $(TOP_CHAN_B_DIR)/6_routed.spef
+# set before the merge rule that lists it as a prerequisite, which make expands as it reads the rule:
+# set below it, the merge never followed a new revision B GDS (run T15's first merge took R7's)
+TOP_CHAN_B_GDS ?= $(TOP_CHAN_B_DIR)/6_final.gds
 
 .PHONY: abstract-chan-b
 abstract-chan-b: $(TOP_CHAN_B_VIEWS)/d2d_chan.lef $(foreach corner,$(TOP_CORNERS),$(TOP_CHAN_B_VIEWS)/d2d_chan_$(corner).lib)
@@ -143,9 +146,29 @@ $(TOP_DIR)/chan_b_merge.gds: $(TOP_CHAN_B_GDS) $(TOP_FLOW)/strip_kit_cells.py
 # the folder of the sign-off run that found them
 TOP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_top $(CURDIR)/build/signoff/d2d_top_b
 
+# the flat timing window of the partitions' inputs for the ECO (flow/d2d_top/flat_window.tcl), from
+# sign-off folders of the top (its timing-only run before the ECO) and of the partition: the slow
+# corner's table lists the pins, the fast corner's gives their hold; TOP_ECO_FLAT names both
+TOP_FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_top_eco_probe
+TOP_FLAT_CHAN_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_chan
+TOP_FLAT_DIR ?= $(TOP_DIR)/flat_window
+TOP_FLAT_SETUP_PS ?= 10
+TOP_ECO_FLAT ?=
+TOP_FLAT_ENV = TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_FLAT_TOP_SIGNOFF)/layout/final.v \
+  CHAN_NETLIST=$(TOP_FLAT_CHAN_SIGNOFF)/layout/final.v FLAT_WINDOW_SETUP_PS=$(TOP_FLAT_SETUP_PS)
+
+.PHONY: top-flat-window
+top-flat-window:
+	mkdir -p $(TOP_FLAT_DIR)
+	$(TOP_FLAT_ENV) FLAT_CORNER=SS TOP_SPEF=$(TOP_FLAT_TOP_SIGNOFF)/parasitics/SS.spef CHAN_SPEF=$(TOP_FLAT_CHAN_SIGNOFF)/parasitics/SS.spef \
+	  FLAT_WINDOW_OUT=$(TOP_FLAT_DIR)/SS.tsv sta -no_init -exit $(TOP_FLOW)/flat_window.tcl > $(TOP_FLAT_DIR)/SS.log 2>&1
+	$(TOP_FLAT_ENV) FLAT_CORNER=FF TOP_SPEF=$(TOP_FLAT_TOP_SIGNOFF)/parasitics/FF.spef CHAN_SPEF=$(TOP_FLAT_CHAN_SIGNOFF)/parasitics/FF.spef \
+	  FLAT_WINDOW_PINS=$(TOP_FLAT_DIR)/SS.tsv FLAT_WINDOW_OUT=$(TOP_FLAT_DIR)/FF.tsv sta -no_init -exit $(TOP_FLOW)/flat_window.tcl \
+	  > $(TOP_FLAT_DIR)/FF.log 2>&1
+
 .PHONY: eco-top
 eco-top:
-	$(TOP_ENV) TOP_CORNER=FF TOP_ECO_SIGNOFF="$(TOP_ECO_SIGNOFF)" $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco.log
+	$(TOP_ENV) TOP_CORNER=FF TOP_ECO_SIGNOFF="$(TOP_ECO_SIGNOFF)" TOP_ECO_FLAT="$(TOP_ECO_FLAT)" $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco.log
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" TOP_FINAL_INPUT=eco $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
 	rm -f $(TOP_DIR)/final.gds $(TOP_DIR)/final_b.gds $(TOP_DIR)/final_b.odb $(TOP_DIR)/final_b.v
@@ -184,8 +207,7 @@ placed-slack:
 
 # revision B at the top: the ECO leaves the partition's outline, pins and clock tree as they were
 # and the top frozen (signoff/d2d_chan_b.toml, [frozen]), so the top's routed layout stands and its
-# GDS takes revision B's partition in place of revision A's
-TOP_CHAN_B_GDS ?= $(CURDIR)/build/d2d_chan_eco/6_final.gds
+# GDS takes revision B's partition in place of revision A's (TOP_CHAN_B_GDS, set above)
 
 .PHONY: final-top-b
 final-top-b: $(TOP_DIR)/final_b.gds $(TOP_DIR)/final_b.odb $(TOP_DIR)/final_b.v
