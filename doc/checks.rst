@@ -444,12 +444,14 @@ Open items
 - Insertion delay and skew count registers only, not the replay macros' clock pins.
 - ``make checks`` is not part of CI; ``make signoff`` runs it after the levels.
 
-Run record on run T14
+Run record on run T15
 ---------------------
 
-The checks ran on the routed partition of run R7 and its revision B, and on the routed top of
-run T14 (``build/d2d_top``, commit 0cd02a8), with the inputs that ``make checks`` and ``make
-checks-b`` name by default: sign-off's folders of R7 and revision B (commit 60a2179) and of T14.
+The checks ran on the routed partition of run R8 and its revision B, and on the routed top of
+run T15 after its ECO (``build/d2d_top``; flow of commits 9c3d200 and 77942cb), with the inputs
+that ``make checks`` and ``make checks-b`` name by default: sign-off's folders of R8, revision B
+on R8 and T15. ``make checks`` and ``make checks-b`` ran side by side in 37 minutes and ended
+CHECKS PASS.
 
 .. list-table::
    :header-rows: 1
@@ -464,19 +466,22 @@ checks-b`` name by default: sign-off's folders of R7 and revision B (commit 60a2
      - PASS
      - PASS (the ECO's database)
    * - ``check-scan-flush-top``
-     - PASS (19 chains through the six partitions), on T14 and on its ECO's database
+     - PASS (the six partitions in the top's chains)
      - PASS (revision B's partition netlist)
    * - ``check-flat-timing``
-     - FAIL: ``clk_link`` insertion 605.1 ps at SS; setup -14.2 ps at SS in ``func``
-       (``fab_rx_ready`` into ``u_rx_check/out_read_q``); SS ``shift``, FF ``func`` and FF ``shift``
-       pass
-     - FAIL: insertion 603.9 ps; setup -14.1 ps at SS in ``func``; the other three pass
+     - PASS: ``clk_link`` insertion 547.7 to 587.4 ps at SS, skew 39.7 ps (SS) and 38.7 ps (FF);
+       the partitions' pins within 11.3 ps and 10.9 ps; boundary setup +0.9 ps at SS, hold
+       +6.6 ps at FF in ``func`` and +7.3 ps in ``shift``
+     - PASS: insertion 587.0 ps; boundary setup +1.4 ps at SS, hold +5.2 ps at FF in ``func``
    * - ``check-ir-sum``
-     - PASS: 2.328% on VDD, 2.548% on VSS
-     - PASS: 2.333%, 2.546%
+     - PASS: 2.331% on VDD, 2.540% on VSS
+     - PASS: 2.330%, 2.541%
    * - ``check-floorplan-figures``
      - PASS
-     - the outline is frozen by the ECO; revision A's figures stand
+     - PASS (the outline is frozen by the ECO; revision A's figures stand)
+
+The record of run T14 (Runs, T14), where flat timing failed on insertion (605.1 ps) and on
+``fab_rx_ready`` setup (-14.2 ps), is in the run's own record.
 
 The flat check's clock lines, and the two port-reference means, are in
 ``runs/t14_top_route/flat_check.txt`` and ``flat_check_b.txt``.

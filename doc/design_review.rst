@@ -6,7 +6,8 @@ requirements and the plan. Each row gives the failing case they worked through, 
 the fix now in the specification, and the test or run that shows the fix holds. A second reading
 of the plan added rows R2-1 to R2-4, and a reading of the specification itself added the rows
 from S-1 on. A reading of the top's rebuilt clock distribution against the requirements, after run
-T9 and before the runs that followed, added rows R3-1 to R3-9.
+T9 and before the runs that followed, added rows R3-1 to R3-9. Rows R4-1 to R4-4 come from
+runs R8 and T15.
 
 A row holds when the named bench runs pass under ``signoff run --only design,bench`` at the
 commit named in the README's figures, or when the named flow run shows it; "not built" rows wait
@@ -83,27 +84,29 @@ for the clock tree and the power grid's sign-off.
        same stages and wire to each partition (Top floorplan, Clock trees); no delay cells but in
        front of the top's own roots.
      - the project's flat insertion and skew measurement, from the first clock tree on
-     - open on insertion alone: ``make check-flat-timing`` on run T14 with R7 reads ``clk_link``
-       at 569.7 to 605.1 ps at SS against 595 ps; skew 35.4 ps at SS and 36.7 ps at FF for
-       ``clk_link``, 64.4 and 58.9 ps for ``clk_ring``; the partitions' pins within 5.9 ps
-       (``clk_link``) and 18.3 ps (``clk_ring``) at SS and 6.5 and 17.3 ps at FF (runs T8: 41.1 and
-       84.0 ps; T14 record)
+     - holds since run T15: ``make check-flat-timing`` on T15 with R8 reads ``clk_link`` at
+       547.7 to 587.4 ps at SS against 595 ps (T14 with R7: 605.1 ps); skew 39.7 ps at SS and
+       38.7 ps at FF for ``clk_link``, 59.3 and 63.6 ps for ``clk_ring``; the partitions' pins
+       within 11.3 ps (``clk_link``) and 18.3 ps (``clk_ring``) at SS and 10.9 and 17.4 ps at FF
+       (run T8: 41.1 and 84.0 ps). The 580 ps planned is missed by 7.4 ps
    * - DR-8
      - IR drop counted per level allows 6% end to end.
      - high
      - 1% inside a partition and 2% at the top, locked; the top's mesh goes to M8 and M9, and each
        partition draws its own run's power at the top.
      - sign-off ``ir`` at both levels with stated feed points
-     - holds: the partition 0.530% on VDD and 0.717% on VSS at 70.90 mW (R7 on commit 60a2179);
-       the top, each partition at that power, 1.798% on VDD and 1.832% on VSS (run T14); ``make check-ir-sum`` adds them to 2.328% and 2.548%
-       against 3%. Runs T4 to T8 counted the partitions at 0 W at the top, where T8's grid drops
+     - holds: the partition 0.535% on VDD and 0.710% on VSS at 70.815 mW (R8); the top, each
+       partition at its own run's power, 1.796% on VDD and 1.830% on VSS (run T15); ``make
+       check-ir-sum`` adds them to 2.331% and 2.540% against 3%. Runs T4 to T8 counted the partitions at 0 W at the top, where T8's grid drops
        4.59% and 4.88% with their power
    * - DR-9
      - The lane band holds about 5,800 of 8,000 flops and would be about 70% dense while the
        flit band sits near 35%.
      - medium
      - Bands of about 44, 28 and 23 um for about 54% and 50% density.
-     - run R1: per-band utilization 51.3%, 43.0% and 49.6%, no global-route overflow
+     - run R1: per-band utilization 51.3%, 43.0% and 49.6%, no global-route overflow; on the
+       placement that R7 and R8 share, 48.9%, 40.2% and 45.3% (``scripts/check_floorplan.tcl``),
+       and ``make check-floorplan-figures`` passes
      - holds
    * - R2-1
      - A bond stuck during traffic fails every replay of the same flit, so no good replay ever
@@ -255,7 +258,7 @@ for the clock tree and the power grid's sign-off.
      - No tap under the pins; dense M7 kept off the south strip, where it slowed each 172 um
        trunk segment by 7 ps (run T10); the partition's reset synchronizers are not moved.
      - the flat check's insertion, SS
-     - open: ``clk_link`` reaches its latest register, the reset synchronizer of P4, at 605.1 ps at SS (603.9 ps with revision B), flat check of run T14; the partitions' pins at 377.7 to 383.7 ps
+     - holds since run T15: with R8's partition tree (row R4-3) ``clk_link`` reaches its latest register, P5's reset synchronizer, at 587.4 ps at SS, the pins at 372.5 to 383.8 ps (flat check); run T14 read 605.1 ps
    * - R3-2
      - The architecture's split of 300 ps for the spine and 250 ps for the partition's tree no
        longer holds.
@@ -279,7 +282,7 @@ for the clock tree and the power grid's sign-off.
      - The flat check reports both means at each corner; the flat boundary setup and hold judge
        the ports against all registers.
      - flat check, ``port reference`` lines
-     - open: the two means lie 7.0 ps apart at SS and 18.7 ps at FF (``clk_link``, run T14); flat hold passes at FF (+6.3 ps), flat setup misses by 14.2 ps at SS on ``fab_rx_ready`` into ``u_rx_check/out_read_q``
+     - holds since run T15: the two means lie 6.6 ps apart at SS and 17.2 ps at FF (``clk_link``); flat setup +0.9 ps at SS and flat hold +6.6 ps at FF pass at the boundary (run T14 missed setup by 14.2 ps on ``fab_rx_ready``)
    * - R3-5
      - The new pin-spread check had not been seen to fail, and reads the rising edge in ``func``
        only.
@@ -317,3 +320,42 @@ for the clock tree and the power grid's sign-off.
        ``final_spines.csv``; the comment gives 12.0 fF.
      - run T13's ``final_spines.csv``
      - holds
+   * - R4-1
+     - The partition's timing views carry no on-chip variation: ``write_timing_model`` sets the
+       derates aside, so the top's sign-off reads each input check of a partition about 5% of the
+       partition's own data and clock paths easier than the flat layout does (run T14:
+       ``fab_rx_ready`` +11.3 ps at the top, -14.2 ps flat).
+     - high
+     - The flat check judges the boundary; the top's ECO stage reads the flat window of the
+       partitions' inputs (``flow/d2d_top/flat_window.tcl``) and trades the top's hold buffers for
+       setup where FF hold allows. The views themselves stay nominal, and the integration guide
+       says so.
+     - flat check of run T15, SS and FF, both modes
+     - holds for the flat check (T15: boundary setup +0.9 ps at SS, hold +6.6 ps at FF);
+       open for the views, which integration times as they are
+   * - R4-2
+     - The partition's fix stage swapped a shared input buffer for a delay cell to mend 0.9 ps of
+       hold on one endpoint, and slowed every load of that input: ``fab_rx_ready`` into
+       ``u_rx_check/out_read_q`` lost 94 ps (run R7).
+     - medium
+     - The fix stage tries the buffer nearest the failing endpoint first and refuses a swap that
+       leaves a path from an input port under 75 ps of setup.
+     - run R8's fix stage; the flat check's ``fab_rx_ready`` setup
+     - holds: R8's fix stage swaps three buffers, not that one; the slow view's setup arc from
+       ``fab_rx_ready`` falls from 79.8 to 19.0 ps
+   * - R4-3
+     - The tree builder heads the partition's register branch with a buffer and matches it with a
+       delay buffer on the clock gates' branch, one stage more than either needs.
+     - medium
+     - ``flow/d2d_chan/cts.tcl`` drives both branches from the pin's net.
+     - run R8's clock tree; the flat check's insertion at SS
+     - holds: the partition's latest register 233.6 ps after the pin in R8 (R7 250.6 ps); the
+       block's ``clk_link`` insertion 587.4 ps at SS in run T15 (T14 605.1 ps)
+   * - R4-4
+     - Revision B's GDS at the top merged whatever partition GDS the build folder held: make read
+       the merge rule's prerequisite before the variable that names it was set.
+     - medium
+     - ``flow/d2d_top/top.mk`` sets ``TOP_CHAN_B_GDS`` above the rule.
+     - run T15: the merge rebuilt from the ECO's GDS of R8
+     - holds
+

@@ -11,7 +11,20 @@ a figure was not measured, the page says so.
    * - Run
      - Command and commit
      - Result
-   * - R7, the partition ``d2d_chan``, revision A
+   * - R8, the partition ``d2d_chan``, revision A (the current one)
+     - ``make route-chan`` on commit 9c3d200; ``signoff run signoff/d2d_chan.toml --record``
+     - SIGNOFF PASS, 28 checks
+   * - Revision B of the partition on R8 (the current one)
+     - ``make eco-chan-b`` on commit 9c3d200; ``signoff run signoff/d2d_chan_b.toml --record``
+     - SIGNOFF PASS, 29 checks
+   * - T15, the block ``d2d_top`` with six R8 partitions (the current one)
+     - ``make final-top`` on commit 9c3d200 from T14's placement, ``make eco-top`` on commit
+       77942cb; ``signoff run signoff/d2d_top.toml --record`` and the same for ``d2d_top_b``
+     - SIGNOFF PASS, 29 and 30 checks
+   * - Flat check of T15 with R8 and with revision B
+     - ``make checks``, ``make checks-b``
+     - pass: insertion, skew, the partitions' pins, boundary setup and hold at SS and FF
+   * - R7, the partition ``d2d_chan``, revision A (earlier figures below name it)
      - ``make route-chan`` on commit a04b0ed; ``signoff run signoff/d2d_chan.toml --record``
      - SIGNOFF PASS, 28 checks
    * - Revision B of the partition
@@ -43,7 +56,11 @@ signoff`` leaves (``handoff/handoff.mk``, ``handoff/handoff.py``). Each folder h
    * - LEF abstract of the level; in the block's folders also the partition's LEF as the block reads it
      - ``write_abstract_lef``; ``build/d2d_chan/views``, ``build/d2d_chan_eco/views``
    * - Liberty at SS, TT and FF, each written in a session of its own; the partition's are the views
-       that the block was timed on
+       that the block was timed on. They carry no on-chip variation: ``write_timing_model`` sets
+       the SDC's derates aside, so an input check of the partition reads about 5% of the
+       partition's own data and clock paths easier than the flat layout (about 12 ps on
+       ``fab_tx_valid``, run T15); the block's boundary is judged flat (``make
+       check-flat-timing``)
      - ``flow/d2d_top/abstract.tcl``, ``handoff/liberty.tcl``
    * - final Verilog netlist, SPEF at each corner, SDC of each mode
      - the flow's netlist, sign-off's extraction, ``write_sdc`` per mode
@@ -127,8 +144,8 @@ partition (Top floorplan, Clock trees). Each partition takes ``clk_link`` at the
 south edge (x 74.412 um in the partition).
 
 Fabric neighbours balance their clocks against the block's register arrival, since every port
-budget counts from it. The figures below are run T14's, on sign-off's extraction
-(``make check-flat-timing`` on T14 with R7, ``runs/t14_top_route/flat_check.txt``), with the
+budget counts from it. The figures below are run T15's, on sign-off's extraction
+(``make check-flat-timing`` on T15 with R8, ``runs/t15_top_route/flat_check.txt``), with the
 SDC's 5% derates.
 
 .. list-table:: ``clk_link`` and ``clk_ring`` arrival, rising edge, from the block's clock pins
@@ -138,38 +155,41 @@ SDC's 5% derates.
      - SS
      - FF
    * - ``clk_link`` at the six partitions (first cell inside each), late
-     - 377.7 to 383.7 ps (5.9 ps apart)
-     - 281.3 to 287.7 ps (6.5 ps apart)
+     - 372.5 to 383.8 ps (11.3 ps apart)
+     - 277.1 to 288.0 ps (10.9 ps apart)
    * - ``clk_link`` insertion over all 58,195 registers, late
-     - 569.7 to 605.1 ps
-     - 390.7 to 427.4 ps
+     - 547.7 to 587.4 ps
+     - 378.3 to 417.0 ps
    * - ``clk_link`` skew over the same registers
-     - 35.4 ps
-     - 36.7 ps
+     - 39.7 ps
+     - 38.7 ps
    * - mean of the block's own seven ``clk_link`` registers, the top sign-off's port reference
-     - 539.7 ps
-     - 365.9 ps
-   * - mean of all ``clk_link`` registers, midway between early and late
-     - 546.7 ps
-     - 384.6 ps
+     - 521.5 ps
+     - 355.6 ps
+   * - mean of all ``clk_link`` registers
+     - 528.1 ps
+     - 372.8 ps
    * - ``clk_ring`` at the six partitions, late
-     - 361.0 to 379.3 ps (18.3 ps apart)
-     - 262.9 to 280.2 ps (17.3 ps apart)
+     - 361.8 to 380.1 ps (18.3 ps apart)
+     - 263.4 to 280.8 ps (17.4 ps apart)
    * - ``clk_ring`` insertion and skew over its 4,332 registers
-     - 445.8 to 510.2 ps, 64.4 ps
-     - 289.6 to 348.5 ps, 58.9 ps
+     - 444.7 to 503.9 ps, 59.3 ps
+     - 286.4 to 350.0 ps, 63.6 ps
    * - limits: insertion (SS), skew, the partitions' pins
      - 595 ps, 100 ps, 30 ps
      - 100 ps, 30 ps
 
-The block misses its insertion limit by 10.1 ps at SS, at the reset synchronizer of P4: 383.7 ps
-to the partition's pin and 221.4 ps inside it. With revision B's partition the flat check reads
-603.9 ps. Every other clock figure above is within its limit at both corners.
+Every clock figure above is within its limit at both corners. The latest ``clk_link`` register
+is P5's reset synchronizer, 587.4 ps at SS, 7.6 ps inside the limit and 7.4 ps above the 580 ps
+that the plan kept for later ECOs. With revision B's partition the flat check reads 546.4 to
+587.0 ps at SS.
 
-The partition alone, for reference: ``clk_link`` reaches its registers at 189.1 to 250.6 ps at SS
-(61.5 ps of skew) and 136.0 to 186.7 ps at TT (50.7 ps) from its pin, on the flow's extraction of
-run R7 (``build/d2d_chan/reports/6_3_final_clock_tree.rpt``, ``6_3_final_TT_clock_tree.rpt``); the
-flow writes no FF clock-tree report.
+The partition alone, for reference: ``clk_link`` reaches its registers at 174.8 to 233.6 ps at SS
+(58.8 ps of skew) and 125.5 to 174.0 ps at TT (48.4 ps) from its pin, on the flow's extraction of
+run R8 with the SDC's BUFx2 driving the pin (40.0 ps of it at SS to the first cells;
+``runs/r8_chan_route/clock_tree.txt``, ``build/d2d_chan/reports/6_3_final_TT_clock_tree.rpt``); the
+flow writes no FF clock-tree report. The slow view gives the partition's tree as 142.5 to
+179.9 ps, the arc that a block reading the view adds to its clock pin.
 
 The two clocks are asynchronous. ``clk_link`` is 888.8 ps (1.125 GHz) in ``func`` and 10 ns in
 ``shift``; ``clk_ring`` is 10 ns in both (Edisto-D2D specification, Clocks, resets and modes).
@@ -304,7 +324,7 @@ Two revisions of the partition exist. They differ in one register bit:
    :header-rows: 1
 
    * - Register
-     - Revision A (run R7)
+     - Revision A (run R8)
      - Revision B
    * - ``RING_CTRL`` (0x020, ring domain), bit 0 ``ack_skip_en``
      - reserved: reads 0, writes ignored
@@ -323,24 +343,26 @@ the link is idle, so it is written only then.
      - Revision A
      - Revision B
    * - partition sign-off
-     - PASS, 28 checks: setup +18.5 ps, hold +4.4 ps (R7)
-     - PASS, 29 checks: setup +26.5 ps, hold +3.8 ps (commit 6bf0120)
+     - PASS, 28 checks: setup +30.0 ps, hold +1.3 ps (R8)
+     - PASS, 29 checks: setup +33.2 ps, hold +1.4 ps (the ECO on R8)
    * - pins, outline, clock tree, placement of revision A's cells
-     - as routed in R7
-     - the same (sign-off's ``frozen``: 134 cells added, 3 removed, 22 resized, none moved)
+     - as routed in R8
+     - the same (sign-off's ``frozen``): 134 cells added, 3 removed, none moved, 45 swapped to SLVT
+       of the same footprint
    * - SLVT share (``scripts/slvt_share.tcl``)
-     - 0.002%, 1 of 54,678 placed cells (R7's placement)
-     - 0.09%, 55 of 58,618
+     - 0.002%, 1 of 54,678 placed cells (the placement that R7 and R8 share)
+     - not measured on R8's ECO; on R7's it was 0.09%, 55 of 58,618
    * - replay read-pointer loop slack at SS (into ``raddr_in``)
-     - 149.4 ps on extraction (R7), against the 120 ps that revision A must keep
-     - +49.1 ps at ``raddr_in`` and +32.4 ps at ``ren_in`` in sign-off's tables (see below)
+     - 147.9 ps on the flow's extraction (R8), against the 120 ps that revision A must keep
+     - 18.4 ps on the flow's extraction after the ECO's route, before its SLVT swaps; sign-off's
+       setup passes at +33.2 ps overall
    * - block-level timing
-     - run T8 signs off with six revision A partitions
-     - not run: the block has not been timed on revision B's views; ``make final-top-b`` only
-       writes the block's GDS with revision B's partitions (README, Open)
+     - run T15 signs off with six revision A partitions (``d2d_top``, 29 checks)
+     - run T15 signs off with six revision B partitions (``d2d_top_b``, 30 checks, ``frozen``
+       against revision A's block database among them)
 
-Revision A is the one with a signed-off block. Revision B needs the block's timing on its own
-views before it replaces revision A in the chip.
+Both revisions have a signed-off block on the same block database (run T15); the choice is
+whether acknowledgements may end a replay early (``ack_skip_en``).
 
 Power
 -----
@@ -369,30 +391,30 @@ chip grid must land on those straps.
      - ``VDD``
      - ``VSS``
      - Source
-   * - partition, run R7, 70.90 mW
+   * - partition, run R8, 70.815 mW
      - its 23 + 23 M6 pin shapes, ideal
-     - 0.530%, 3.71 mV
-     - 0.717%, 5.02 mV
-     - sign-off of R7 on commit 60a2179, check ``ir``
-   * - partition, revision B, 70.93 mW
+     - 0.535%, 3.74 mV
+     - 0.710%, 4.97 mV
+     - sign-off of R8, check ``ir``
+   * - partition, revision B on R8, 70.841 mW
      - the same
-     - 0.534%
-     - 0.714%
-     - sign-off of revision B on commit 60a2179, check ``ir``
-   * - block, run T14, each partition at its own run's power
+     - 0.533%
+     - 0.710%
+     - sign-off of revision B on R8, check ``ir``
+   * - block, run T15, each partition at its own run's power
      - the 117 + 117 points above, ideal
-     - 1.798%, 12.6 mV at P2
-     - 1.832%, 12.8 mV at P0
-     - sign-off of T14, check ``ir``
+     - 1.796%, 12.6 mV at P2
+     - 1.830%, 12.8 mV at P0
+     - sign-off of T15, check ``ir``
    * - block with revision B's partitions
      - the same
-     - 1.80%
-     - 1.83%
-     - sign-off of ``d2d_top_b`` on T14, check ``ir``
-   * - sum, R7 and T14; revision B
+     - 1.797%
+     - 1.831%
+     - sign-off of ``d2d_top_b`` on T15, check ``ir``
+   * - sum, R8 and T15; revision B
      -
-     - 2.328%; 2.333%
-     - 2.548%; 2.546%
+     - 2.331%; 2.330%
+     - 2.540%; 2.541%
      - ``make check-ir-sum``, ``make checks-b`` (Project checks)
 
 Until commit b77263d the block's sign-off counted each partition at 0 W, since the partition's
@@ -444,12 +466,12 @@ From the specification (Edisto-D2D specification, Known limitations):
 
 Open at the block level (README, Open; design review):
 
-- ``clk_link`` insertion reaches 605.1 ps at SS against 595 ps (run T14, flat check).
-- The flat check finds ``fab_rx_ready`` into each partition's ``u_rx_check/out_read_q`` 7.0 to
-  14.2 ps short of setup at SS; the top's sign-off, timed on the partitions' views, passes it.
-- Run T14's sign-off missed hold on ``scan_in[17]`` by 2.8 ps and slew on four ``SE`` pins by
-  1.1 ps at FF; the ECO stage (``make eco-top``) mended both, and the ECO's database passes
-  sign-off at both revisions (Runs, T14).
+- ``clk_link`` insertion is 587.4 ps at SS (run T15, flat check): within 595 ps, 7.4 ps above the
+  580 ps planned.
+- The flat boundary window on ``fab_tx_valid`` is narrow: +0.9 ps of setup at SS into P1's skid
+  clock gate and +6.6 ps of hold at FF (run T15). Timed on the partitions' views, the block's
+  sign-off reads about 12 ps more setup there, since the views carry no on-chip variation.
+- Release 1.0 has not been made: ``make signoff`` has not run end to end from a fresh clone.
 - The block has no supply pins; ``make handoff`` writes its LEF abstract and Liberty views.
 
 How the tables were made

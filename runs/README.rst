@@ -124,6 +124,11 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 1c80962
      - SIGNOFF PASS at both configurations (29 and 30 checks): one hold buffer, one slew buffer, 273 nets routed again
      - `t14_top_route.rst <t14_top_route.rst>`__
+   * - T15
+     - ``make TOP_DIR=$PWD/build/t15_top ... abstract-chan final-top`` from T14's placement on R8's views; probe sign-off and flat window; ``make ... eco-top`` with both; copied to ``build/d2d_top``; ``signoff run`` of ``d2d_top`` and ``d2d_top_b`` with ``--record``; ``make checks``, ``make checks-b``
+     - 9c3d200 (top), 77942cb (ECO)
+     - SIGNOFF PASS at both configurations (29 and 30 checks); setup +12.7 ps, hold +6.4 ps; flat: insertion 587.4 ps at SS, boundary setup +0.9 ps, hold +6.6 ps at FF; both check sets pass
+     - `t15_top_route.rst <t15_top_route.rst>`__, `t15_top_route/ <t15_top_route/>`__
    * - R8
      - ``make route-chan`` on R7's placement, 8 threads; ``signoff run signoff/d2d_chan.toml --record -j 5``
      - 9c3d200

@@ -37,33 +37,33 @@ d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4
 d2d_top,bench_tx_latency_cycles,6
-d2d_top,cell_area_um2,3594.93
+d2d_top,cell_area_um2,3684.69
 d2d_top,core_area_um2,141350
 d2d_top,die_area_um2,142588
 d2d_top,excepted_endpoints,98
 d2d_top,exceptions,8
-d2d_top,hold_slack_ns,0.005695
+d2d_top,hold_slack_ns,0.006407
 d2d_top,max_delays_ns,10.8888
 d2d_top,period_ns,0.8888
-d2d_top,power_mw,436.464
-d2d_top,setup_slack_ns,0.011314
+d2d_top,power_mw,436.324
+d2d_top,setup_slack_ns,0.012718
 d2d_top,synth_cells,11505
 d2d_top,timed_endpoints,24569
-d2d_top,wire_length_um,277831
+d2d_top,wire_length_um,277853
 d2d_top_b,bench_goodput_permille,1000
 d2d_top_b,bench_nak_replay_cycles,11
 d2d_top_b,bench_rx_latency_cycles,4
 d2d_top_b,bench_tx_latency_cycles,6
-d2d_top_b,cell_area_um2,3594.93
+d2d_top_b,cell_area_um2,3684.69
 d2d_top_b,core_area_um2,141350
 d2d_top_b,die_area_um2,142588
 d2d_top_b,excepted_endpoints,98
 d2d_top_b,exceptions,8
-d2d_top_b,hold_slack_ns,0.004127
+d2d_top_b,hold_slack_ns,0.005269
 d2d_top_b,max_delays_ns,10.8888
 d2d_top_b,period_ns,0.8888
-d2d_top_b,power_mw,436.631
-d2d_top_b,setup_slack_ns,0.012023
+d2d_top_b,power_mw,436.48
+d2d_top_b,setup_slack_ns,0.01293
 d2d_top_b,synth_cells,11505
 d2d_top_b,timed_endpoints,24569
-d2d_top_b,wire_length_um,277831
+d2d_top_b,wire_length_um,277853

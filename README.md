@@ -9,69 +9,66 @@ and steers around a bad bond with one spare per group of 19. The block (`d2d_top
 
 ![routed partition](doc/images/d2d_chan_routed.png)
 
-The picture is the routed partition `d2d_chan` (run R7 in runs/r7_chan_route.rst): M4 to M6 over the four
+The picture is the routed partition `d2d_chan` (run R8 in runs/r8_chan_route.rst): M4 to M6 over the four
 replay macros, the lane band north of them and the flit band south.
 
 ## State
 
-Release 1.0 has not been made: the release run (`make signoff` and `make handoff` from a fresh
-clone, then `signoff run --release` on each configuration) has not been run, and the block-wide
-clock insertion and a flat setup miss are still open. Figures come from these runs (records in runs/):
+Closed: every configuration signs off (`d2d_chan`, `d2d_chan_b`, `d2d_top`, `d2d_top_b`: SIGNOFF
+PASS) and the project's checks pass for both revisions, the flat check of the block's clock
+insertion, skew and boundary timing among them; `signoff/pending` is empty. Open: release 1.0 has
+not been made, since `make signoff` has not run end to end from a fresh clone (the configurations
+pass from the runs below, each on its own command, not from one `make signoff`); the list under
+Open. Figures come from these runs (records in runs/):
 
-- R7, the partition: `make route-chan` on commit a04b0ed; sign-off again on commit 60a2179 (the
-  new benches): `signoff run signoff/d2d_chan.toml --record`, SIGNOFF PASS, 28 checks.
-- Revision B: `make eco-chan-b` on commit 6bf0120 (on R7); `signoff run signoff/d2d_chan_b.toml
-  --record` on commit 60a2179, SIGNOFF PASS, 29 checks.
-- T14, the top on R7's views: `make TOP_DIR=$PWD/build/t14_top ... final-top` on commit
-  0cd02a8 (from T11's synthesis, floorplan and pins), copied to `build/d2d_top`; then
-  `signoff run signoff/d2d_top.toml --record`: SIGNOFF FAIL on hold (-2.8 ps, one endpoint) and
-  slew (+1.1 ps, four pins). `make eco-top` on a copy of T14 (`build/t14e_top`, commit 1c80962) mends
-  both on the routed database; `signoff run signoff/d2d_top.toml -D top_build=build/t14e_top
-  --record`: SIGNOFF PASS, 29 checks. `build/d2d_top` holds the ECO's database.
-- T14 with revision B's partition: `make final-top-b`, then `signoff run signoff/d2d_top_b.toml
-  --record` on the ECO's database: SIGNOFF PASS, 30 checks (`frozen` and `levels` among them).
-- `make handoff` wrote the four folders from these databases, the ECO's among them, in 281 s.
-- Flat timing of T14 with R7 and with revision B: `make check-flat-timing` and the same with
-  revision B's sign-off folders (`make checks-b`): insertion and `fab_rx_ready` setup fail, skew, the partitions' pins and flat hold pass at SS and FF; `make check-ir-sum`, the top's and the partition's scan flush, four-state and the floorplan figures pass for both revisions.
-- CI: `make ci` passed on a fresh clone of commit 688323b, 12 steps in 773 s (the bench, coverage
-  and mutants of both levels, the partition's flow to scan stitching with its checks, and early
-  sign-off of both levels); it passed again on a fresh clone of commit 1972889, 12 steps in 778 s.
-  The later commits change the top's ECO stage, documents, run records and `signoff/pending` (its
-  two `d2d_top*` rows removed), which CI's steps do not run or do not fail on.
+- R8, the partition: `make route-chan` on R7's placement with the flow of commit 9c3d200, then
+  `signoff run signoff/d2d_chan.toml --record`: SIGNOFF PASS, 28 checks.
+- Revision B: `make eco-chan-b` on R8 (commit 9c3d200), then `signoff run
+  signoff/d2d_chan_b.toml --record`: SIGNOFF PASS, 29 checks.
+- T15, the top on R8's views: `make TOP_DIR=$PWD/build/t15_top ... abstract-chan final-top` from
+  T14's placement (commit 9c3d200); a timing-only sign-off and the flat window
+  (`flow/d2d_top/flat_window.tcl`) before `make ... eco-top` (commit 77942cb); copied to
+  `build/d2d_top`. `signoff run signoff/d2d_top.toml --record`: SIGNOFF PASS, 29 checks;
+  `signoff run signoff/d2d_top_b.toml --record` on the same database with revision B's partition:
+  SIGNOFF PASS, 30 checks (`frozen` and `levels` among them).
+- `make checks` and `make checks-b` on those runs: CHECKS PASS for both revisions (four-state, scan
+  flush of the partition and of the top, flat timing at SS and FF in both modes, the IR sum, the
+  floorplan figures). `make handoff` wrote the four folders from them in 339 s.
+- CI: `make ci` passed on a fresh clone of commit 688323b, 12 steps in 773 s, and of commit
+  1972889 in 778 s. CI on this commit: see the last line of this list once it has run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| goodput, error-free workload | 1000 permille | 1000 | R7, revision B, T14 sign-off |
-| transmit accept to bond pins | 7 cycles | 6 | R7 |
-| bond pins to fabric | 7 cycles | 4 | R7 |
-| NAK to first replayed flit | 12 cycles | 11 | R7 |
-| partition setup and hold, SS and FF, both modes | 0 ps | +18.5 ps setup, +4.4 ps hold (sign-off) | R7 |
-| read-pointer loop slack, revision A | 120 ps | 149.4 ps extracted | R7 |
-| partition static IR drop | 1% | 0.530% VDD, 0.717% VSS at 70.90 mW | R7 (60a2179) |
-| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass | R7 |
-| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | R7 (60a2179) |
-| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 30, 20 | R7 (60a2179) |
-| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0% | CI on 688323b |
-| mutants, `d2d_top` | 26 of 30, 14 of 20 | 30, 19 | CI on 688323b |
-| partition cells | 25,000 (estimate) | 55,445 at synthesis, 54,678 placed, 58,487 routed | R7 |
-| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1); 49.5% placed | R7 |
-| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.002% (R7); revision B 0.09% | R7, revision B |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 22 resized; setup +26.5 ps, hold +3.8 ps (sign-off) | revision B (60a2179) |
-| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | T14 |
-| top cells | 12,000 (estimate) | 11,505 logic at synthesis; placed and routed with 34,225 cells, 14,849 of them hold buffers, and 7,972 taps | T14 |
-| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +11.3 ps, hold +5.7 ps; revision B +12.0 ps and +4.1 ps (sign-off) | T14, ECO |
-| top static IR drop, each partition at its own run's power | 2% | 1.798% VDD, 1.832% VSS (each partition at 70.90 mW); revision B 1.798%, 1.832% | T14 |
-| IR drop, partition and top added | 3% | 2.328% VDD, 2.548% VSS; revision B 2.333%, 2.546% (`make check-ir-sum`) | R7, T14 |
-| top DRC, LVS, routing | sign-off | pass | T14 |
-| top slew, capacitance | Liberty | pass | T14, ECO |
-| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 569.7 to 605.1 ps (open); revision B 603.9 ps | T14, flat |
-| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 35.4 ps SS, 36.7 ps FF / 64.4 ps SS, 58.9 ps FF | T14, flat |
-| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 5.9 ps SS, 6.5 ps FF; `clk_ring` 18.3 ps SS, 17.3 ps FF | T14, flat |
-| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | hold +42.7 ps SS, +6.3 ps FF; setup -14.2 ps at SS in `func` (open), +162.9 ps at FF | T14, flat |
+| goodput, error-free workload | 1000 permille | 1000 | R8, revision B, T15 sign-off |
+| transmit accept to bond pins | 7 cycles | 6 | R8 |
+| bond pins to fabric | 7 cycles | 4 | R8 |
+| NAK to first replayed flit | 12 cycles | 11 | R8 |
+| partition setup and hold, SS and FF, both modes | 0 ps | +30.0 ps setup, +1.3 ps hold (sign-off) | R8 |
+| read-pointer loop slack, revision A | 120 ps | 147.9 ps extracted | R8 |
+| partition static IR drop | 1% | 0.535% VDD, 0.710% VSS at 70.815 mW | R8 |
+| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass | R8 |
+| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | R8 |
+| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 30, 20 | R8 |
+| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0%; revision B 98.4%, 98.0% | T15 sign-off |
+| mutants, `d2d_top` | 26 of 30, 14 of 20 | 30, 19; revision B 29, 19 | T15 sign-off |
+| partition cells | 25,000 (estimate) | 55,445 at synthesis, 54,678 placed, 58,295 routed | R8 |
+| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1); 49.5% placed | R8 |
+| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.002% (R7's placement, which R8 keeps); revision B adds 45 SLVT cells | R7, revision B on R8 |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 45 swapped to SLVT; setup +33.2 ps, hold +1.4 ps (sign-off) | revision B on R8 |
+| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | T15 |
+| top cells | 12,000 (estimate) | 11,505 logic at synthesis; routed with 35,465 cells, 16,082 of them hold buffers, and 7,972 taps | T15 |
+| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +12.7 ps, hold +6.4 ps; revision B +12.9 ps and +5.3 ps (sign-off) | T15 |
+| top static IR drop, each partition at its own run's power | 2% | 1.796% VDD, 1.830% VSS; revision B 1.797%, 1.831% | T15 |
+| IR drop, partition and top added | 3% | 2.331% VDD, 2.540% VSS; revision B 2.330%, 2.541% (`make check-ir-sum`) | R8, T15 |
+| top DRC, LVS, routing, slew, capacitance | sign-off | pass | T15 |
+| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 547.7 to 587.4 ps; revision B 546.4 to 587.0 ps; at FF 378.3 to 417.0 ps | T15, flat |
+| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 39.7 ps SS, 38.7 ps FF / 59.3 ps SS, 63.6 ps FF | T15, flat |
+| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 11.3 ps SS, 10.9 ps FF; `clk_ring` 18.3 ps SS, 17.4 ps FF | T15, flat |
+| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +0.9 ps at SS in `func` (revision B +1.4 ps), +167.0 ps at FF; hold +42.6 ps SS, +6.6 ps FF in `func`, +7.3 ps FF in `shift` | T15, flat |
 
 `NUM_CH` is 6. The partition came out at about 2.2 times its 25,000-cell estimate (the bond
 monitor alone has about 30,000 cells: 152 PRBS checkers, 152 12-bit error counters and the
-charging logic), so six partitions of about 58,500 routed cells and the top's 34,225 (run T14)
+charging logic), so six partitions of about 58,300 routed cells and the top's 35,465 (run T15)
 give about 385,000 cells, the nearest that 6 to 8 channels come to 212,000. No function was cut or padded
 to change the count.
 
@@ -85,17 +82,19 @@ uncertainty (`make placed-slack`, `scripts/placed_slack.tcl`; runs/t7_top_route/
 | `d2d_chan` | 54,678 | +42.5 ps | +375.7 ps | R7 |
 | `d2d_top` | 11,505 logic, 6,815 port buffers, 232 repair, 7,972 taps, 6 partitions | +82.3 ps | +574.3 ps | T7 |
 
-The partition's bands at placement (`scripts/check_floorplan.tcl` on R7's `4_place.odb`): lane
-band 48.9%, macro row 40.2%, flit band 45.3%, the ECO region near `d2d_retry` 33.8%; each replay
-macro's pin channel is 28.3 um. The channels between partitions at the top are 11.88 um
-(`make check-floorplan-figures`). The replay loop keeps 156.8 ps at placement in revision A
-(R7); revision B's loop kept +59.5 ps at global route on R6 and keeps +26.5 ps or more on the
-routed revision B. Pictures: the placed partition (doc/images/d2d_chan_placed.png), its macro row
-with global-route congestion over 80% (runs/r3_chan_place/4_macro_row.png), the routed run's
-global-route usage around the macros (runs/r7_chan_route/5_2_congestion.png), and the placed and
-routed top (runs/t7_top_route/placed.png, runs/t14_top_route/final.png). Worst paths: runs/r3_chan_place,
-runs/r7_chan_route/worst_setup.txt, runs/t14_top_route (`worst_setup_ss.txt`, `worst_hold_ff.txt`,
-`flat_worst_setup_ss.txt`), and the clock arrivals of run T14 in `clock_arrival.txt` and
+The partition's bands at placement (`scripts/check_floorplan.tcl` on R7's `4_place.odb`, which
+R8 keeps): lane band 48.9%, macro row 40.2%, flit band 45.3%, the ECO region near `d2d_retry`
+33.8%; each replay macro's pin channel is 28.3 um. The channels between partitions at the top are
+11.88 um (`make check-floorplan-figures`). The replay loop keeps 156.8 ps at placement in
+revision A (R7); revision B's loop kept +59.5 ps at global route on R6 and 18.4 ps after the ECO's
+route on R8, before its SLVT swaps. Pictures: the placed partition
+(doc/images/d2d_chan_placed.png), its macro row with global-route congestion over 80%
+(runs/r3_chan_place/4_macro_row.png), the routed run's global-route usage around the macros
+(runs/r8_chan_route/5_2_congestion.png), the routed partition with R8's clock tree
+(runs/r8_chan_route/6_3_final.png), and the placed and routed top (runs/t7_top_route/placed.png,
+runs/t15_top_route/final.png, T15's routed layout before its ECO). Worst paths: runs/r3_chan_place,
+runs/r7_chan_route/worst_setup.txt, runs/t15_top_route (`worst_setup_ss.txt`, `worst_hold_ff.txt`,
+`flat_worst_setup_ss.txt`), and the clock arrivals of run T15 in `clock_arrival.txt` and
 `flat_check.txt` there.
 
 ## RTL freeze
@@ -107,22 +106,27 @@ commit message. Revision B's RTL is `eco/rev_b.patch` on that RTL.
 
 ## Open
 
-Every configuration's sign-off passes (`d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b`, each
-from its own run above, not from one `make signoff`), and release 1.0 has not been made. The
-project's flat check fails, a row of `signoff/pending` for each revision:
+Release 1.0 has not been made: `make signoff` and `make handoff` have not run end to end from a
+fresh clone, so `signoff run --release` has not been run on the four configurations. Each
+configuration passes sign-off from its own run above. Seen and not closed:
 
-- Flat timing (`make check-flat-timing`, `make checks-b`) fails on `clk_link` insertion, 605.1 ps at
-  SS against 595 ps (603.9 ps with revision B), at P4's reset synchronizer: 383.7 ps to the
-  partition's pin, which about 917 um of wire from the block's corner takes at the extraction's
-  13.1 ohm/um, and 221.4 ps inside the partition. The partition's tree was not rebuilt.
-- Flat timing also finds `fab_rx_ready` into every partition's `u_rx_check/out_read_q` 7.0 to
-  14.2 ps short of setup at SS: the partition closes its inputs against the top's budget plus 60 ps,
-  and the top's port buffer and the hold buffers that FF hold asks for take 79 ps. The top's
-  sign-off, on the partitions' views, passes these paths.
+- The block's `clk_link` insertion meets 595 ps with 7.6 ps to spare (587.4 ps at SS, run T15),
+  7.4 ps above the 580 ps planned for the ECO and later runs.
+- The flat boundary window on `fab_tx_valid` is narrow: +0.9 ps of setup at SS into P1's skid
+  clock gate and +6.6 ps of hold at FF, after the top's ECO removed one hold buffer from P0's input.
+  The clock gates' clock leaves the partition's tree about 120 ps before the registers', so the
+  input's setup is taken early while its hold is set by the registers.
+- The partition's timing views carry no on-chip variation: `write_timing_model` sets the derates
+  aside, so the top's sign-off reads partition input checks about 12 ps easier than the flat
+  layout does on `fab_tx_valid` (review row R4-1). The flat check judges the boundary; the views
+  are handed over as they are (doc/integration.rst).
 - The two clocks' last stages to P5 run side by side: 7.7 fF of coupling on
-  `clk_link_spine_tree_5_tap_out` (5.7 fF to ground); the flow has no crosstalk analysis.
+  `clk_link_spine_tree_5_tap_out` in T14's extraction (5.7 fF to ground), not read again on T15;
+  the flow has no crosstalk analysis.
 - The top mutant 96 survives (19 of 20 control mutants caught, 14 needed): it delays a waiting bond
-  event by a few cycles, which the specification leaves free.
+  event by a few cycles, which the specification leaves free. In `d2d_top_b`'s sign-off mutant 12
+  also survives (29 of 30 caught, 26 needed): bit 4 of `next_read` stuck at 0 in revision B's
+  `rx_ack > next_read` (`rtl/d2d_retry.v` as patched); no test for it was written in this round.
 - Revision B's extraction writes 46 names of `u_ring_seg/u_ack_skip_sync` that do not read back
   into its database, so those nets carry no parasitics in revision B's views.
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
