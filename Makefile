@@ -140,23 +140,23 @@ early-top: $(chan_build)/4_2_scan.odb
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, revision B's ECO included, then sign-off of each
-# configuration and the project's own checks; hours long, so it runs outside CI. Every step runs
-# even when one before it fails, and the target fails if any did.
-signoff_steps := route-chan signoff-chan top-final eco top-b top-eco signoff-top signoff-chan-b signoff-top-b checks checks-b handoff
+# every level from a clean checkout to GDS, revision B's ECO and the top's included, then sign-off
+# of each configuration, the project's own checks and the hand-off; hours long, so it runs outside
+# CI. scripts/signoff_all.sh runs the steps below, side by side where none reads another's files;
+# every step runs even when one before it fails, and the target fails if any did.
+signoff_jobs := 5
 
 signoff:
-	@failed=""; for step in $(signoff_steps); do \
-	  $(MAKE) --no-print-directory signoff-step-$$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+	MAKE="$(MAKE)" bash scripts/signoff_all.sh
+
+# the routed partition as the top's flow reads it (views, and the GDS for the merge)
+top_chan_final := TOP_CHAN_ODB=$(CURDIR)/$(chan_build)/6_3_final.odb TOP_CHAN_GDS=$(CURDIR)/$(chan_build)/6_3_final.gds
 
 signoff-step-route-chan:
 	$(MAKE) route-chan
 
 signoff-step-top-final:
-	$(MAKE) TOP_CHAN_ODB=$(CURDIR)/$(chan_build)/6_3_final.odb TOP_CHAN_GDS=$(CURDIR)/$(chan_build)/6_3_final.gds \
-	  abstract-chan final-top
+	$(MAKE) $(top_chan_final) abstract-chan final-top
 
 signoff-step-eco:
 	$(MAKE) eco-chan-b
@@ -164,7 +164,7 @@ signoff-step-eco:
 # the top with revision B's partition: its views from the ECO's database, and the top's GDS with
 # that partition merged; the top's database stays revision A's (signoff/d2d_top_b.toml)
 signoff-step-top-b:
-	$(MAKE) eco/d2d_top_b.json abstract-chan-b final-top-b
+	$(MAKE) $(top_chan_final) eco/d2d_top_b.json abstract-chan-b final-top-b
 
 # the top's last misses, mended on its routed database (flow/d2d_top/eco.tcl) from sign-off's own
 # timing tables of both revisions, read in runs of the timing checks alone, and from the flat timing
@@ -173,22 +173,23 @@ signoff-step-top-b:
 top_eco_probe := $(CURDIR)/build/signoff/d2d_top_eco_probe $(CURDIR)/build/signoff/d2d_top_b_eco_probe
 
 signoff-step-top-eco:
-	signoff run signoff/d2d_top.toml --only slack,electrical --out build/signoff/d2d_top_eco_probe
-	signoff run signoff/d2d_top_b.toml --only slack,electrical --out build/signoff/d2d_top_b_eco_probe
+	signoff run signoff/d2d_top.toml --only slack,electrical --out build/signoff/d2d_top_eco_probe -j $(signoff_jobs)
+	signoff run signoff/d2d_top_b.toml --only slack,electrical --out build/signoff/d2d_top_b_eco_probe -j $(signoff_jobs)
 	$(MAKE) top-flat-window
-	$(MAKE) TOP_ECO_SIGNOFF="$(top_eco_probe)" TOP_ECO_FLAT="$(CURDIR)/build/d2d_top/flat_window/SS.tsv $(CURDIR)/build/d2d_top/flat_window/FF.tsv" eco-top
+	$(MAKE) $(top_chan_final) TOP_ECO_SIGNOFF="$(top_eco_probe)" \
+	  TOP_ECO_FLAT="$(CURDIR)/build/d2d_top/flat_window/SS.tsv $(CURDIR)/build/d2d_top/flat_window/FF.tsv" eco-top
 
 signoff-step-signoff-chan:
-	signoff run signoff/d2d_chan.toml --record
+	signoff run signoff/d2d_chan.toml --record -j $(signoff_jobs)
 
 signoff-step-signoff-top:
-	signoff run signoff/d2d_top.toml --record
+	signoff run signoff/d2d_top.toml --record -j $(signoff_jobs)
 
 signoff-step-signoff-chan-b:
-	signoff run signoff/d2d_chan_b.toml --record
+	signoff run signoff/d2d_chan_b.toml --record -j $(signoff_jobs)
 
 signoff-step-signoff-top-b:
-	signoff run signoff/d2d_top_b.toml --record
+	signoff run signoff/d2d_top_b.toml --record -j $(signoff_jobs)
 
 signoff-step-checks:
 	$(MAKE) checks

@@ -41,24 +41,6 @@ foreach dir $signoff_dirs {
 }
 utl::info FLW 51 "[llength $hold_pins] hold endpoints, [llength $slew_pins] pins over the slew limit"
 
-set flat_tables [expr {[info exists ::env(TOP_ECO_FLAT)] ? $::env(TOP_ECO_FLAT) : {}}]
-if {[llength $hold_pins] == 0 && [llength $slew_pins] == 0 && [llength $flat_tables] == 0} {
-  write_db $top_dir/eco.odb
-  exit
-}
-
-# every placed cell is held while the new ones are legalized; fillers and decaps give way only
-# around the new cells (below), since filling the whole block again left an untouched flop's SE pin
-# without an access point (DRT-1231)
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held_cells $inst
-  }
-}
-global_route -start_incremental
-
 # Flat setup misses across a partition's input (the flat check reads both levels' netlists and
 # extraction; the top's own sign-off times the partitions on their views, which carry no on-chip
 # variation). Where the flat layout misses setup at SS through a partition input and the same pin
@@ -69,10 +51,14 @@ global_route -start_incremental
 set flat_setup_gain 17.0   ;# ps at SS for each BUFx2 hold buffer removed (T14: 18.5 to 21.8 ps)
 set flat_hold_cost 12.0    ;# ps at FF for each one (T14: 9.1 to 11.0 ps)
 set flat_hold_margin 5.0   ;# ps of flat hold at FF that a removal must leave
-set flat_removals {}
+set flat_tables [expr {[info exists ::env(TOP_ECO_FLAT)] ? $::env(TOP_ECO_FLAT) : {}}]
+set flat_fixes {}
 if {[llength $flat_tables]} {
   set window [dict create]
   foreach table $flat_tables {
+    if {![file readable $table]} {
+      utl::error FLW 62 "the flat window table $table does not exist"
+    }
     set channel [open $table]
     foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
       lassign [split $line \t] pin corner setup hold
@@ -92,40 +78,65 @@ if {[llength $flat_tables]} {
     set count [expr {min($wanted, $allowed)}]
     utl::info FLW 60 [format "flat: %s setup %.1f ps at SS, hold %.1f ps at FF: %d hold buffers wanted, %d allowed" \
       $pin $setup $hold $wanted $allowed]
-    # back from the pin along its chain of single-fanout buffers (the port's own buffer among them),
-    # removing the hold buffers (BUFx2 named hold*), nearest the pin first
-    set sink [get_pins $pin]
-    while {$count > 0} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
-      if {[llength $driver] != 1} break
-      set cell [get_cells -of_objects $driver]
-      if {![string match BUF* [get_property $cell ref_name]]} break
-      set out_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
-      set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1 || [llength [$out_net getBTerms]] != 0} break
-      set inst [sta::sta_to_db_inst $cell]
-      if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
-        # not a hold buffer: go on from its input
-        set sink [get_pins [get_full_name $cell]/A]
-        continue
-      }
-      set in_net [[$inst findITerm A] getNet]
-      set load [lindex $loads 0]
-      $load disconnect
-      $load connect $in_net
-      set held_name [$inst getName]
-      set held_cells [lsearch -all -inline -not -exact $held_cells $inst]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      lappend touched_flat [$in_net getName]
-      lappend flat_removals "$held_name (before $pin)"
-      # the load that the buffer drove (the walk's current pin) now hangs on the buffer's input net,
-      # and the walk goes on from there
-      incr count -1
+    if {$count > 0} {
+      lappend flat_fixes [list $pin $count]
     }
   }
-  utl::info FLW 61 "flat: [llength $flat_removals] hold buffers removed: [join $flat_removals {, }]"
 }
+if {[llength $hold_pins] == 0 && [llength $slew_pins] == 0 && [llength $flat_fixes] == 0} {
+  write_db $top_dir/eco.odb
+  exit
+}
+
+# every placed cell is held while the new ones are legalized; fillers and decaps give way only
+# around the new cells (below), since filling the whole block again left an untouched flop's SE pin
+# without an access point (DRT-1231)
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_cells $inst
+  }
+}
+global_route -start_incremental
+
+# the hold buffers that the flat window lets go (above)
+set flat_removals {}
+foreach fix $flat_fixes {
+  lassign $fix pin count
+  # back from the pin along its chain of single-fanout buffers (the port's own buffer among them),
+  # removing the hold buffers (BUFx2 named hold*), nearest the pin first
+  set sink [get_pins $pin]
+  while {$count > 0} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set out_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$out_net getBTerms]] != 0} break
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
+      # not a hold buffer: go on from its input
+      set sink [get_pins [get_full_name $cell]/A]
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $in_net
+    set held_name [$inst getName]
+    set held_cells [lsearch -all -inline -not -exact $held_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    lappend touched_flat [$in_net getName]
+    lappend flat_removals "$held_name (before $pin)"
+    # the load that the buffer drove (the walk's current pin) now hangs on the buffer's input net,
+    # and the walk goes on from there
+    incr count -1
+  }
+}
+utl::info FLW 61 "flat: [llength $flat_removals] hold buffers removed: [join $flat_removals {, }]"
 
 # one BUFx2 in front of each hold endpoint, beside it
 set hold_cell BUFx2_ASAP7_75t_L

@@ -34,8 +34,10 @@ Open. Figures come from these runs (records in runs/):
 - `make checks` and `make checks-b` on those runs: CHECKS PASS for both revisions (four-state, scan
   flush of the partition and of the top, flat timing at SS and FF in both modes, the IR sum, the
   floorplan figures). `make handoff` wrote the four folders from them in 339 s.
-- CI: `make ci` passed on a fresh clone of commit 688323b, 12 steps in 773 s, and of commit
-  1972889 in 778 s. CI on this commit: see the last line of this list once it has run.
+- CI: `make ci` passed on a fresh clone of commit feeab1d, 12 steps in 875 s (earlier on 688323b
+  in 773 s and 1972889 in 778 s). Later commits change `make signoff` (`scripts/signoff_all.sh`,
+  the Makefile's sign-off steps), the top's ECO stage and documents, which CI's steps do not
+  run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -166,7 +168,8 @@ with its checks, and `signoff run --early` at both levels, side by side within 1
 | `make final-top-b` | the top with revision B's partition: `final_b.gds`, and the top's database and netlist as `final_b` |
 | `make checks`, `make checks-b` | the project's own checks (doc/checks.rst) on revision A and on revision B |
 | `make handoff` | one folder per level and revision under `build/handoff` with database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
-| `make signoff` | every level from a clean checkout to GDS, the ECO, `signoff run --record` of `d2d_chan`, `d2d_top`, `d2d_chan_b` and `d2d_top_b`, both checks and the hand-off (hours; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of `d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b`, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (about 4.5 hours by the step times of runs R8 to T15, not yet run end to end; outside CI) |
+| `make top-flat-window`, `make eco-top` | the flat timing window of the partitions' inputs, and the top's ECO on its routed database |
 
 `build/` is a link to a folder outside the checkout and is never committed.
 
