@@ -3,8 +3,9 @@ Congestion beside the replay macros
 
 This page measures routing congestion in the partition ``d2d_chan`` where its four replay macros
 stand: in the pin channels west of each macro and over the macros, at global and detailed route.
-It covers revision A's final run R7 (``make route-chan`` on commit a04b0ed) and revision B's ECO
-on it (``make eco-chan-b`` on commit 6bf0120), both signed off (Runs, R7 and Revision B ECO). The
+It covers revision A's run R7 (``make route-chan`` on commit a04b0ed) and revision B's ECO
+on it (``make eco-chan-b`` on commit 6bf0120), both signed off (Runs, R7 and Revision B ECO); the
+final run R8 keeps R7's placement and is summarized from its own reports under Run R8. The
 tables come from the routed databases and DEFs through the scripts in ``doc/gen/``
 (``sh doc/gen/regenerate.sh``, run on the working tree of commit 4ea0eda); each generated table
 names its generator in its first line.
@@ -183,6 +184,23 @@ violations; DRC passes on 258 rules, run on 39 of the die's 195 windows
 In the detailed route the pin channels' M3 tracks are 24.7% to 48.1% occupied and their M2 tracks
 11.7% to 23.5%; beside the pins (the last 2.28 um) M3 reaches 40.2% to 47.0% and M5 36.3% to 39.6%
 in channels 0 to 2 (fourth table of Figures).
+
+Run R8
+------
+
+Run R8 keeps R7's placement and rebuilds the clock tree with one stage fewer on each branch of
+``clk_link`` (Runs, R8), so the signal nets and the macro row are R7's and only the routes
+differ. This section quotes the flow's own reports of R8; the tables of Figures were not generated
+again and stay R7's. The global router ended with no overflow and the whole die 28.60% used
+(R7: 28.62%), M2 44.03%, M3 46.14%, M4 20.52%, M5 12.45%, M6 8.49%
+(``runs/r8_chan_route/global_route_usage.txt``). Within 10 um of each macro the map reads 71.1%,
+74.8%, 70.8% and 62.0% on average (R7: 71.1%, 74.8%, 70.8% and 61.9%;
+``runs/r8_chan_route/macro_congestion.txt``), with no gcell of the die over 100%
+(``runs/r8_chan_route/5_2_congestion.png``). The detailed router left 18,188 violations after its
+first pass and 2,120, 1,194, 42, 4 and 4 after the next five; its seventh pass ended with none,
+after 25 min 21 s at 8 threads and 19.7 GB at its peak. Sign-off of R8 passes routing and DRC as
+R7's did. Revision B's ECO on R8 routed the whole layout again as on R7, with no violation left
+(Runs, Revision B ECO on R8).
 
 Revision B's ECO
 ----------------

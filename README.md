@@ -34,10 +34,8 @@ Open. Figures come from these runs (records in runs/):
 - `make checks` and `make checks-b` on those runs: CHECKS PASS for both revisions (four-state, scan
   flush of the partition and of the top, flat timing at SS and FF in both modes, the IR sum, the
   floorplan figures). `make handoff` wrote the four folders from them in 339 s.
-- CI: `make ci` passed on a fresh clone of commit feeab1d, 12 steps in 875 s (earlier on 688323b
-  in 773 s and 1972889 in 778 s). Later commits change `make signoff` (`scripts/signoff_all.sh`,
-  the Makefile's sign-off steps), the top's ECO stage and documents, which CI's steps do not
-  run.
+- CI: `make ci` passed on a fresh clone of commit a7599c4, 12 steps in 881 s, and before it on
+  feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). Later commits change documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
