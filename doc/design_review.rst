@@ -264,7 +264,8 @@ for the clock tree and the power grid's sign-off.
        longer holds.
      - medium
      - The split is restated in Top floorplan, Clock trees: the distribution takes what the
-       structure gives (about 380 ps at SS), the partition's tree 192 to 221 ps.
+       structure gives (about 380 ps at SS), the partition's tree 192 to 221 ps (R7; in the flat check of
+       T15 on R8 the registers lie at 547.7 to 587.4 ps and the pins at 372.5 to 383.8 ps).
      - runs T10 and T13, flat check
      - holds: run T14's flat check reads the pins at 377.7 to 383.7 ps at SS and the registers at 569.7 to 605.1 ps
    * - R3-3

@@ -276,8 +276,9 @@ one.
 The top's registers are balanced to the partitions' registers (architecture, Clocks and test), so
 that the port budgets count from one mean. Delay cells in front of the top's tap are matched so
 that the top's registers' mean arrival equals the partitions' pins plus the partition's own tree,
-the mean of its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (157.8 and 196.6
-ps for ``clk_link``, 75.0 and 95.9 ps for ``clk_ring`` at SS). The top's ``clk_ring`` path is
+the mean of its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (R8: 142.5 and
+179.9 ps for ``clk_link``, 75.2 and 97.3 ps for ``clk_ring`` at SS; R7's were 157.8 and 196.6 ps
+and 75.0 and 95.9 ps). The top's ``clk_ring`` path is
 mostly cells and its local tree is later after extraction than on placement parasitics, so it is
 matched ``ring_top_lead`` (10 ps) late at SS (run T10: matched 25 ps late, it came 60 ps late at
 SS and level at FF after extraction). The tree builder hangs the error log's 32 clock gates on
