@@ -305,8 +305,8 @@ for the clock tree and the power grid's sign-off.
      - medium
      - None in this revision: the flow has no signal-integrity analysis. The coupling between the
        two spines is read from the SPEF.
-     - coupling between the clocks' nets in run T14's sign-off SPEF (``clk_link_spine*`` to ``clk_ring_spine*``)
-     - open: 8.2 fF in all, 7.7 fF of it on ``clk_link_spine_tree_5_tap_out`` beside ``clk_ring``'s last stage to P5 (5.7 fF to ground)
+     - coupling between the clocks' nets in the sign-off SPEF of runs T14 and T15 (``clk_link_spine*`` to ``clk_ring_spine*``)
+     - open: 8.2 fF in all, 7.7 fF of it on ``clk_link_spine_tree_5_tap_out`` beside ``clk_ring``'s last stage to P5 (5.7 fF to ground), in T14's and in T15's extraction (``doc/gen/clock_coupling.py``, which stops on a SPEF without the spine nets, as on the partition's)
    * - R3-8
      - Revision B at the top needs its own views and its own flat check.
      - medium

@@ -121,8 +121,10 @@ configuration passes sign-off from its own run above. Seen and not closed:
   layout does on `fab_tx_valid` (review row R4-1). The flat check judges the boundary; the views
   are handed over as they are (doc/integration.rst).
 - The two clocks' last stages to P5 run side by side: 7.7 fF of coupling on
-  `clk_link_spine_tree_5_tap_out` in T14's extraction (5.7 fF to ground), not read again on T15;
-  the flow has no crosstalk analysis.
+  `clk_link_spine_tree_5_tap_out` (5.7 fF to ground), 8.2 fF between the two spines in all, in
+  T15's sign-off extraction as in T14's (`python3 doc/gen/clock_coupling.py
+  build/signoff/d2d_top/parasitics/SS.spef`, runs/t15_top_route/clock_coupling.txt); the flow has
+  no crosstalk analysis.
 - The top mutant 96 survives (19 of 20 control mutants caught, 14 needed): it delays a waiting bond
   event by a few cycles, which the specification leaves free. In `d2d_top_b`'s sign-off mutant 12
   also survives (29 of 30 caught, 26 needed): bit 4 of `next_read` stuck at 0 in revision B's
