@@ -34,9 +34,9 @@ Open. Figures come from these runs (records in runs/):
 - `make checks` and `make checks-b` on those runs: CHECKS PASS for both revisions (four-state, scan
   flush of the partition and of the top, flat timing at SS and FF in both modes, the IR sum, the
   floorplan figures). `make handoff` wrote the four folders from them in 339 s.
-- CI: `make ci` passed on a fresh clone of commit a7599c4, 12 steps in 881 s, and before it on
-  feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). Later commits change documents and add a
-  document generator (`doc/gen/clock_coupling.py`), which CI does not run.
+- CI: `make ci` passed on a fresh clone of commit 8ff12f3, 12 steps in 846 s, and before it on
+  a7599c4 (881 s), feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). The commit after
+  8ff12f3 changes this line only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
