@@ -84,11 +84,11 @@ east edges north to south; positions are pin centres in um. Revision B's databas
 rows as revision A's (``doc/gen/regenerate.sh`` compares the two tables), as its sign-off
 ``frozen`` check requires (ports, pins, pin order and outline kept).
 
-Block ``d2d_top``, run T8:
+Block ``d2d_top``, run T15:
 
 .. include:: gen/pins_d2d_top.inc
 
-Partition ``d2d_chan``, run R7:
+Partition ``d2d_chan``, run R8:
 
 .. include:: gen/pins_d2d_chan.inc
 
@@ -439,10 +439,11 @@ figure below rests on that view and is an estimate until a view of the macro at 
 
 .. include:: gen/macro_slack.inc
 
-In run R7 the partition's worst hold slack at FF, +4.4 ps, is at a macro pin
-(``u_replay_buf/u_ram2/wdata_in[34]``), so the partition's hold margin itself rests on the
-typical view. Revision B's loop into ``ren_in`` and ``raddr_in`` keeps +32.4 ps and +49.1 ps at SS,
-close to its worst setup slack of +26.5 ps.
+In run R8 the partition's worst hold slack at FF, +1.3 ps, is not at a macro pin but at
+``u_rx_check/out_count_q[1]`` from ``fab_rx_ready`` (sign-off's ``timing/func/FF/sta.tsv``); the
+macro pins' worst is +7.7 ps (``u_replay_buf/u_ram0/waddr_in[0]``), which rests on the typical
+view. Revision B on R8 keeps +59.8 ps into ``raddr_in`` and +111.0 ps into ``ren_in`` at SS,
+against its worst setup slack of +33.2 ps.
 
 Known limitations
 -----------------
@@ -478,13 +479,14 @@ How the tables were made
 ------------------------
 
 ``sh doc/gen/regenerate.sh`` writes every included table and picture of this page and of the
-congestion page from the databases and reports named above, on the working tree of commit 4ea0eda
-with the scripts in ``doc/gen/``. The pin tables come from ``doc/gen/pin_table.tcl``, which stops
-when a signal pin has no shape or does not touch the die's edge (seen to fail on a copy of R7's
-database with ``phy_tx_lane[0]`` moved 5 um inside the north edge: ``PIN TABLE FAIL:
-phy_tx_lane[0] at (1.212, 119.158) touches no edge``). The slack table comes from
-``doc/gen/macro_slack.py`` on sign-off's ``timing/func/SS`` and ``FF`` tables of R7 and
-revision B. The scan table comes from ``doc/gen/scan_table.py`` on the traces that
+congestion page from the databases and reports named above (R8, revision B on R8 and T15), on the
+working tree of commit 0314790 with the changes to ``doc/gen/regenerate.sh``,
+``channel_summary.py`` and ``scan_table.py`` of the commit that added this sentence. The pin tables come from
+``doc/gen/pin_table.tcl``, which stops when a signal pin has no shape or does not touch the die's
+edge (seen to fail on a copy of R7's database with ``phy_tx_lane[0]`` moved 5 um inside the
+north edge: ``PIN TABLE FAIL: phy_tx_lane[0] at (1.212, 119.158) touches no edge``). The slack
+table comes from ``doc/gen/macro_slack.py`` on sign-off's ``timing/func/SS`` and ``FF`` tables
+of R8 and revision B on R8. The scan table comes from ``doc/gen/scan_table.py`` on the traces that
 ``scripts/scan_chains.tcl`` writes for ``build/d2d_chan/6_3_final.odb`` and
 ``build/d2d_chan_eco/6_final.odb``. Each generator stops with status 1 on a missing or malformed
 input (each seen once: a missing sign-off folder, a missing map, a DEF without replay macros).

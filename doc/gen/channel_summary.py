@@ -1,7 +1,8 @@
-"""Tables of global-route usage and detailed-route wire beside the replay macros, for run R7 and
+"""Tables of global-route usage and detailed-route wire beside the replay macros, for revision A's run and
 revision B, as an reStructuredText fragment that the congestion document includes.
 
-Usage: channel_summary.py OUT_INC HEADER STORED_R7 STORED_B FRESH_R7 FRESH_B WIRES_R7 WIRES_B
+Usage: CHAN_RUN=R8 channel_summary.py OUT_INC HEADER STORED_A STORED_B FRESH_A FRESH_B WIRES_A WIRES_B
+CHAN_RUN names revision A's run in the tables' titles; it must be set.
 
 STORED_* and FRESH_* are folders that doc/gen/channel_usage.tcl wrote (usage_LAYER.csv and
 regions.txt), from the global route each database holds and from a new global route of each
@@ -13,12 +14,14 @@ channel west of each macro over the macro row's height, its last PIN_EDGE_UM bes
 pins, the macro itself, the rows within BAND_UM north and south of the macro row, the revision B
 region (block property eco_region), the box around revision B's cells in the pin channel that
 holds most of them (a tenth left out on each side in x and in y), and the whole die. A gcell belongs to a region when its centre
-does. A region's figure is the mean of its gcells' map values, as the flow's
-5_2_macro_congestion.rpt takes it; "full" counts gcells at FULL_PCT or more.
+does. A region's figure is the mean of its gcells' map values; the flow's 5_2_macro_congestion.rpt
+counts instead every gcell that touches a macro's box grown by BAND_UM, so its figures differ by
+up to about half a point. "full" counts gcells at FULL_PCT or more.
 The script stops (exit 1) when a map or a region is missing or a region holds no gcell.
 """
 
 import csv
+import os
 import json
 import sys
 
@@ -113,9 +116,16 @@ def list_table(out, title, header, rows, widths):
     out.append("")
 
 
+RUN = ""
+
+
 def main():
     if len(sys.argv) != 9:
-        fail("usage: channel_summary.py OUT_INC HEADER STORED_R7 STORED_B FRESH_R7 FRESH_B WIRES_R7 WIRES_B")
+        fail("usage: CHAN_RUN=RUN channel_summary.py OUT_INC HEADER STORED_A STORED_B FRESH_A FRESH_B WIRES_A WIRES_B")
+    global RUN
+    RUN = os.environ.get("CHAN_RUN", "")
+    if not RUN:
+        fail("CHAN_RUN is not set: it names revision A's run in the tables' titles")
     out_path, header, stored_r7, stored_b, fresh_r7, fresh_b, wires_r7, wires_b = sys.argv[1:9]
     regions, _ = read_regions(stored_r7)
     with open(wires_b) as handle:
@@ -151,7 +161,7 @@ def main():
     for name, _ in regions:
         row = tables["stored_r7"][name]
         rows.append([name, row["gcells"]] + [f"{row[l]:.1f}" for l in LAYERS] + [row["full"]])
-    list_table(out, "Run R7: global-route usage per layer, mean of the map's gcells (%), from the global route that 6_3_final.odb holds",
+    list_table(out, f"Run {RUN}: global-route usage per layer, mean of the map's gcells (%), from the global route that 6_3_final.odb holds",
                columns, rows, widths)
 
     rows = []
@@ -159,7 +169,7 @@ def main():
         a = tables["fresh_r7"][name]
         b = tables["fresh_b"][name]
         rows.append([name, a["gcells"]] + [f"{a[l]:.1f} / {b[l]:.1f}" for l in LAYERS] + [f"{a['full']} / {b['full']}"])
-    list_table(out, "A new global route of each final placement: run R7 / revision B (%)", columns, rows, widths)
+    list_table(out, f"A new global route of each final placement: run {RUN} / revision B (%)", columns, rows, widths)
 
     changed = {}
     for pair in (("stored_r7", "stored_b"), ("fresh_r7", "fresh_b")):
@@ -172,7 +182,7 @@ def main():
         base = "stored_r7" if key == "stored_b" else "fresh_r7"
         rows.append([label, f"{count:,} of {total:,}", f"{up:+.1f}", f"{down:+.1f}"] +
                     [f"{tables[key]['whole die'][l] - tables[base]['whole die'][l]:+.2f}" for l in LAYERS])
-    list_table(out, "Revision B against run R7, all layers per gcell and whole-die means per layer (points)",
+    list_table(out, f"Revision B against run {RUN}, all layers per gcell and whole-die means per layer (points)",
                ["Map", "gcells changed", "largest rise", "largest fall"] + [("all layers" if l == "All" else l) for l in LAYERS],
                rows, [16, 14, 8, 8] + [8] * len(LAYERS))
 
@@ -186,7 +196,7 @@ def main():
         b = wb["regions"][name]["occupancy_pct"]
         rows.append([name, f"{wr7['regions'][name]['nets']} / {wb['regions'][name]['nets']}"] +
                     [f"{a[l]:.1f} / {b[l]:.1f}" for l in wire_layers])
-    list_table(out, "Detailed route: nets with wire in the region and track occupancy per layer (%), run R7 / revision B",
+    list_table(out, f"Detailed route: nets with wire in the region and track occupancy per layer (%), run {RUN} / revision B",
                ["Region", "nets"] + wire_layers, rows, [16, 12] + [10] * len(wire_layers))
 
     kinds = ["macro", "lane", "lane+bond", "bond", "clock", "other"]
@@ -197,7 +207,7 @@ def main():
         a = wr7["regions"][name]["wire_by_kind_um"]
         b = wb["regions"][name]["wire_by_kind_um"]
         rows.append([name] + [f"{a.get(k, 0.0):,.0f} / {b.get(k, 0.0):,.0f}" for k in kinds])
-    list_table(out, "Detailed route: wire in the channels by kind of net (um), run R7 / revision B",
+    list_table(out, f"Detailed route: wire in the channels by kind of net (um), run {RUN} / revision B",
                ["Region"] + kinds, rows, [14] + [12] * len(kinds))
 
     eco = wb.get("eco")
@@ -212,7 +222,7 @@ def main():
         out.append(" ".join(lines))
         out.append("")
     totals = " ".join(f"{l} {wr7['die_wire_um'][l]:,.0f} / {wb['die_wire_um'][l]:,.0f} um;" for l in wire_layers)
-    out.append(f"Detailed-route wire over the whole die, run R7 / revision B: {totals}")
+    out.append(f"Detailed-route wire over the whole die, run {RUN} / revision B: {totals}")
     out.append("")
     with open(out_path, "w") as handle:
         handle.write("\n".join(out))
