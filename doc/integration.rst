@@ -27,16 +27,13 @@ a figure was not measured, the page says so.
    * - R7, the partition ``d2d_chan``, revision A (earlier figures below name it)
      - ``make route-chan`` on commit a04b0ed; ``signoff run signoff/d2d_chan.toml --record``
      - SIGNOFF PASS, 28 checks
-   * - Revision B of the partition
+   * - Revision B of the partition on R7
      - ``make eco-chan-b`` on commit 6bf0120 (on R7); ``signoff run signoff/d2d_chan_b.toml --record``
      - SIGNOFF PASS, 29 checks
    * - T8, the block ``d2d_top`` with six R7 partitions
      - ``make final-top`` on commit ad8443f (from T7's clock tree);
        ``signoff run signoff/d2d_top.toml -D top_build=build/t8_top --record``
      - SIGNOFF PASS, 28 checks
-   * - Flat check of T8 with R7
-     - ``make check-flat-timing`` (Project checks, Run record on the routed levels)
-     - fails: insertion, ``clk_ring`` skew, hold at FF into the last partition
 
 What the integration receives
 -----------------------------
@@ -129,9 +126,11 @@ The port budgets are the locked limits, counted from the block's mean register a
      - 4,000 ps
      - 0 ps
 
-Run T8 meets them at every corner in both modes: setup +24.3 ps (SS, ``fab_tx_valid[5]`` into
-the last partition) and hold +5.5 ps (FF, inside the error log), ``scan_out`` in ``shift``
-included (sign-off of T8).
+Run T15 meets them at every corner in both modes: setup +12.7 ps (SS, ``fab_tx_valid[1]`` into
+P1) and hold +6.4 ps (FF, ``fab_tx_valid[5]`` into the last partition), ``scan_out`` in ``shift``
+included (sign-off of T15, ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` in
+``build/signoff/d2d_top``). With revision B's partitions the same two paths read
+setup +12.9 ps and hold +5.3 ps (sign-off of ``d2d_top_b`` on T15).
 
 Clocks
 ------
@@ -258,13 +257,13 @@ stitched by ``flow/d2d_top/scan.tcl``: the flops of each clock are grouped by th
 clock pin, the groups taken from south to north, each group in bands of 0.54 um from south to
 north, each band west to east and back (Top floorplan, Scan).
 
-.. list-table:: Chains, from the traces of ``make check-scan-flush`` (R7) and ``make check-scan-flush-top`` (T8)
+.. list-table:: Chains, from the traces of ``make check-scan-flush`` (R8) and ``make check-scan-flush-top`` (T15) in ``make checks``
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Partition R7 (``build/checks_r7/scan/chains.txt``)
-     - Block T8 (``build/checks_t8/scan_top/chains.txt``)
+     - Partition R8 (``build/checks/scan/chains.txt``)
+     - Block T15 (``build/checks/scan_top/chains.txt``)
    * - 0, 1, 3, 4, 5, 7, 8, 9, 11, 15
      - ``clk_link``
      - 605 flops each, inverted at ``scan_out``
@@ -295,16 +294,20 @@ north, each band west to east and back (Top floorplan, Scan).
      - 9,948 flops on 17 chains, none left out
      - 62,372 flops on 19 chains, 2,684 of them the block's; none left out
 
-The T8 flush shifted 64 bits through each of the 19 chains (1,216 bits over 3,700 cycles) with no
-miss (``build/checks_t8/scan_top/flush.log``). Revision B adds three flops to the chains:
-``u_ring_seg/ack_skip_en_q`` to the ``clk_ring`` chain and its synchronizer pair to a ``clk_link``
-chain (``build/d2d_chan_eco/reports/6_routed_eco.rpt``). The trace of both layouts:
+The T15 flush (``make check-scan-flush-top`` in ``make checks``) shifted 64 bits through each of
+the 19 chains (1,216 bits over 3,700 cycles) with no miss (``build/checks/scan_top/flush.log``).
+Revision B adds three flops to the chains: ``u_ring_seg/ack_skip_en_q`` to the ``clk_ring`` chain
+and its synchronizer pair to a ``clk_link`` chain (``build/d2d_chan_eco/reports/6_routed_eco.rpt``).
+The trace of both layouts:
 
 .. include:: gen/scan_d2d_chan_b.inc
 
 Chain 16 of revision B holds 273 flops and inverts, chain 13 holds 608. The block's chains with
-revision B's partitions were not traced or flushed; a test program written for revision A's
-chains does not fit them.
+revision B's partitions, traced on T15 by ``make checks-b``, hold 62,390 flops: chain 13 holds
+3,648 (6 x 608) and chain 16 1,638 (6 x 273, upright at ``scan_out``), the other 17 chains as with
+revision A; the flush shifted 1,216 bits over 3,712 cycles with no miss
+(``build/checks_b/scan_top/chains.txt`` and ``flush.log``). A test program written for revision
+A's chains does not fit them.
 
 Scan budgets at the partition are 5,700 ps in and 4,500 ps out, since the lockup latch at each
 exit opens at the falling edge (Constraints, Partition budgets); at the block they are 4,000 ps.
@@ -419,9 +422,11 @@ chip grid must land on those straps.
 
 Until commit b77263d the block's sign-off counted each partition at 0 W, since the partition's
 ``[[macro]]`` entry named no GDS and sign-off did not take it for a hardened block; run T8's
-0.338% and 0.339% were the drop of the block's own 3.63 mW. With the GDS named, sign-off counts
-each partition with its own run's power (the partition's ``power`` check, 70.90 mW on the new
-benches), and run T8's grid read 4.59% and 4.88%.
+0.338% and 0.339% were the drop of the block's own 3.63 mW (T15 was not signed off at 0 W per
+partition, so it has no such figure). With the GDS named, sign-off counts each partition with
+its own run's power: T15 counts each at R8's 70.815 mW (the partition's ``power`` check), 424.9 mW
+of the block's 436.3 mW (sign-off of T15, check ``power``), and its grid reads 1.796% and 1.830%
+(table above).
 
 The replay macros (``fakeregfile_64x64``) have a typical view only; the partition's sign-off
 assumes 3 mW per macro (``signoff/d2d_chan.limits.toml``,
