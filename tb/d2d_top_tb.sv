@@ -325,6 +325,65 @@ module d2d_top_tb;
     end
   end
 
+  // DATA flits at the pins while rewind_check_on is set, in runs with every map at 18, no replay timeout and no
+  // training: new flits leave in seq order, and the transmitter goes back only for a valid NAK of the peer, to the
+  // NAK's seq, once for each NAK; the replay then sends s, s+1, ... up to W - 1, and revision B with ack_skip_en set
+  // moves R only forward, to an acknowledgement past it (specification, Go-back-N: transmitter). A DATA seq that is
+  // not ahead of the one before it is a rewind, and a rewind that no NAK asked for sends flits twice for one NAK
+  logic         rewind_check_on;
+  int           nak_open [NUM_CH][128];
+  logic [6:0]   last_data_seq [NUM_CH];
+  logic         data_seen [NUM_CH];
+  int           nak_rewinds [NUM_CH];
+  int           bad_rewinds [NUM_CH];
+  localparam int REWINDS_SHOWN = 4;
+
+  task automatic rewind_check(input logic on);
+    for (int c = 0; c < NUM_CH; c++) begin
+      nak_open[c] = '{default: 0};
+      last_data_seq[c] = '0;
+      data_seen[c] = 1'b0;
+      if (on) begin
+        nak_rewinds[c] = 0;
+        bad_rewinds[c] = 0;
+      end
+    end
+    rewind_check_on = on;
+  endtask
+
+  initial
+    rewind_check(1'b0);
+
+  always @(negedge clk_link) begin
+    logic [287:0] out_flit;
+    logic [287:0] in_flit;
+    logic [6:0]   seq;
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (rewind_check_on && rst_n) begin
+        out_flit = restore(phy_tx_lane[304 * c +: 304], DEFAULT_MAPS);
+        in_flit = restore(phy_rx_lane[304 * c +: 304], DEFAULT_MAPS);
+        if (crc_good(in_flit) && in_flit[257:256] == KIND_NAK)
+          nak_open[c][in_flit[264:258]]++;
+        seq = out_flit[264:258];
+        if (crc_good(out_flit) && out_flit[257:256] == KIND_DATA) begin
+          if (data_seen[c] && (seq == last_data_seq[c] || seq_dist(seq, last_data_seq[c]) > 64)) begin
+            if (nak_open[c][seq] > 0) begin
+              nak_open[c][seq]--;
+              nak_rewinds[c]++;
+            end else begin
+              if (bad_rewinds[c] < REWINDS_SHOWN)
+                $display("channel %0d sent DATA seq %0d after seq %0d, with no NAK of seq %0d left to answer", c, seq,
+                         last_data_seq[c], seq);
+              bad_rewinds[c]++;
+            end
+          end
+          last_data_seq[c] = seq;
+          data_seen[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   task automatic check(input logic condition, input string text);
     if (!condition) begin
       $display("MISMATCH %0t: %s", $time, text);
@@ -703,6 +762,15 @@ module d2d_top_tb;
     return LOG_ENTRIES / NUM_CH + (channel < LOG_ENTRIES % NUM_CH ? 1 : 0);
   endfunction
 
+  // pending events leave one at a time, lowest bond first (specification, Bond monitor): the bond monitor reads the
+  // counter of the lowest pending event into its output stage, an idle ring segment takes that event at once, which
+  // frees the stage, and the next pending event is read into it while the first still crosses to clk_ring, a handshake
+  // through two-flop synchronizers both ways that lasts several clk_ring cycles, over 30 clk_link cycles. A channel's
+  // flooded spares fail in the same cycles and count one error a cycle together, so the counter values of its first
+  // two events differ by the cycles between their reads: 3 in the monitor's pipeline (a counter is read in two
+  // steps), at most this many with margin, and the flood outlasts both reads
+  localparam int EVENT_READ_CYCLES = 8;
+
   // events of every channel fill the log until it loses some
   task automatic test_errlog();
     logic [15:0] words [5];
@@ -715,6 +783,7 @@ module d2d_top_tb;
     logic [31:0] last_stamp;
     int channel;
     int next_group [NUM_CH];
+    int first_count [NUM_CH];
     stream(1'b1);
     cycles(100);
     spare_count_on = 1'b1;
@@ -746,6 +815,14 @@ module d2d_top_tb;
               event_w2[i] >= 16'd16 && int'(event_w2[i]) <= spare_errors[channel][group],
               $sformatf("event %0d of channel %0d: %04h %04h, expected BOND_THRESHOLD of spare %0d with 16 to %0d", i,
                         channel, event_w1[i], event_w2[i], 19 * group + 18, spare_errors[channel][group & 7]));
+        if (group == 0)
+          first_count[channel] = int'(event_w2[i]);
+        if (group == 1)
+          check(int'(event_w2[i]) <= first_count[channel] + EVENT_READ_CYCLES &&
+                int'(event_w2[i]) + EVENT_READ_CYCLES < spare_errors[channel][1],
+                $sformatf("channel %0d: first two BOND_THRESHOLD events with %0d and %0d, spare %0d counted %0d in all; expected reads %0d cycles apart at most, in the flood",
+                          channel, first_count[channel], event_w2[i], 19 * 1 + 18, spare_errors[channel][1],
+                          EVENT_READ_CYCLES));
         next_group[channel]++;
       end
     end
@@ -1140,6 +1217,11 @@ module d2d_top_tb;
     drain(3000);
   endtask
 
+  // flits failed on their way to each peer after the late acknowledgements, each far enough after the one before that
+  // its NAK and replay are over
+  localparam int REWIND_NAKS = 4;
+  localparam int REWIND_GAP = 60;
+
   // the late acknowledgement on every channel at once
   task automatic test_ackskip();
     logic [15:0] value;
@@ -1182,10 +1264,25 @@ module d2d_top_tb;
       else
         check(env[c].resent_acked > 0, $sformatf("channel %0d revision A resent no acknowledged flit", c));
       ring_write(c + 1, REPLAY_TIMEOUT, 16'd256);
+    end
+    drain(2000);
+    // NAKs of the peer with ack_skip_en still set, on a link that is otherwise clean and acknowledges every flit
+    // within the timeout: each NAK rewinds the transmitter once, and its replay runs forward
+    rewind_check(1'b1);
+    stream(1'b1);
+    cycles(50);
+    for (int c = 0; c < NUM_CH; c++)
+      flip(c, 1'b0, MATCH_DATA_NEW, bond_bit(60 + 7 * c, 0), REWIND_NAKS, REWIND_GAP);
+    cycles(REWIND_NAKS * REWIND_GAP + 100);
+    drain(2000);
+    rewind_check(1'b0);
+    for (int c = 0; c < NUM_CH; c++) begin
+      check(bad_rewinds[c] == 0 && nak_rewinds[c] >= REWIND_NAKS,
+            $sformatf("channel %0d went back %0d times for a NAK and %0d times without one; %0d flits failed",
+                      c, nak_rewinds[c], bad_rewinds[c], REWIND_NAKS));
       ring_write(c + 1, RING_CTRL, 16'd0);
       fab_ctl[c].skip_allowed = 1'b0;
     end
-    drain(2000);
   endtask
 
   task automatic test_peer_reset();
