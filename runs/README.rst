@@ -179,3 +179,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 61d26bc
      - passed but for its pending row; coverage 98.4% / 98.0%, mutants 26 of 30 and 15 of 20
      - `b_top.rst <b_top.rst>`__
+   * - B, top survivors
+     - ``signoff run signoff/d2d_top.toml --only design,bench`` and ``--only mutants``, the same for ``d2d_top_b``, 2 jobs
+     - 0314790 with ``tb/d2d_top_tb.sv`` of cfc2cc0
+     - bench passes at both revisions; mutants 50 caught, 2 equivalent, none surviving, at both (top mutant 96, ``d2d_top_b`` mutants 12 and 97 caught)
+     - `b_top_survivors.rst <b_top_survivors.rst>`__, `b_top_survivors/ <b_top_survivors/>`__
