@@ -172,9 +172,15 @@ signoff-step-top-b:
 # ECO then writes the final database, GDS and revision B's copies again
 top_eco_probe := $(CURDIR)/build/signoff/d2d_top_eco_probe $(CURDIR)/build/signoff/d2d_top_b_eco_probe
 
+# A probe's SIGNOFF FAIL (exit 1) lists the misses that the ECO is there to mend, so it stops
+# nothing; any other exit (2, a configuration that can't be read, or a crash) stops the step, and
+# eco.tcl stops when a probe left no timing tables (FLW-0050)
+top_eco_probe_run = signoff run $(1) --only slack,electrical --out $(2) -j $(signoff_jobs); rc=$$?; \
+	if [ $$rc -gt 1 ]; then echo "probe of $(1) ended with exit $$rc"; exit $$rc; fi
+
 signoff-step-top-eco:
-	signoff run signoff/d2d_top.toml --only slack,electrical --out build/signoff/d2d_top_eco_probe -j $(signoff_jobs)
-	signoff run signoff/d2d_top_b.toml --only slack,electrical --out build/signoff/d2d_top_b_eco_probe -j $(signoff_jobs)
+	$(call top_eco_probe_run,signoff/d2d_top.toml,build/signoff/d2d_top_eco_probe)
+	$(call top_eco_probe_run,signoff/d2d_top_b.toml,build/signoff/d2d_top_b_eco_probe)
 	$(MAKE) top-flat-window
 	$(MAKE) $(top_chan_final) TOP_ECO_SIGNOFF="$(top_eco_probe)" \
 	  TOP_ECO_FLAT="$(CURDIR)/build/d2d_top/flat_window/SS.tsv $(CURDIR)/build/d2d_top/flat_window/FF.tsv" eco-top
