@@ -184,3 +184,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 0314790 with ``tb/d2d_top_tb.sv`` of cfc2cc0
      - bench passes at both revisions; mutants 50 caught, 2 equivalent, none surviving, at both (top mutant 96, ``d2d_top_b`` mutants 12 and 97 caught)
      - `b_top_survivors.rst <b_top_survivors.rst>`__, `b_top_survivors/ <b_top_survivors/>`__
+   * - Release 1.0
+     - a fresh clone, ``make signoff`` (stopped at ``top-eco``), then ``make signoff`` again on the fix; ``signoff run --release`` on the four configurations
+     - 0314790 fast-forwarded to cfc2cc0, then 8118bd2
+     - every step passed; SIGNOFF PASS at all four with ``--record`` and with ``--release``; CHECKS PASS at both revisions; hand-off written; layouts equal R8's, revision B on R8's and T15's
+     - `release_1_0.rst <release_1_0.rst>`__, `release_1_0/ <release_1_0/>`__

@@ -14,58 +14,58 @@ replay macros, the lane band north of them and the flit band south.
 
 ## State
 
-Closed: every configuration signs off (`d2d_chan`, `d2d_chan_b`, `d2d_top`, `d2d_top_b`: SIGNOFF
-PASS) and the project's checks pass for both revisions, the flat check of the block's clock
-insertion, skew and boundary timing among them; `signoff/pending` is empty. Open: release 1.0 has
-not been made, since `make signoff` has not run end to end from a fresh clone (the configurations
-pass from the runs below, each on its own command, not from one `make signoff`); the list under
-Open. Figures come from these runs (records in runs/):
+Release 1.0 is commit 8118bd2. From a fresh clone (of 0314790, fast-forwarded before any step that
+reads the changed files to cfc2cc0, which adds top bench checks) with an empty build folder, `make signoff`
+built every level from RTL to GDS, revision B's ECO and the top's ECO, and ran `signoff run
+--record` of `d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b` (each SIGNOFF PASS), `make checks`
+and `make checks-b` (CHECKS PASS) and `make handoff`; `signoff run --release` then passed on each
+of the four (record: runs/release_1_0.rst). The first `make signoff` stopped at the top's ECO step
+on a fault of that step (its probe's expected SIGNOFF FAIL was taken as an error), fixed in
+8118bd2; the second `make signoff`, on 8118bd2 in the same clone and build folder, reused the four
+flows' results, whose inputs had not changed, and ran every sign-off, the top's ECO, the checks and
+the hand-off again. `signoff/pending` is empty. What stays open is listed under Open.
 
-- R8, the partition: `make route-chan` on R7's placement with the flow of commit 9c3d200, then
-  `signoff run signoff/d2d_chan.toml --record`: SIGNOFF PASS, 28 checks.
-- Revision B: `make eco-chan-b` on R8 (commit 9c3d200), then `signoff run
-  signoff/d2d_chan_b.toml --record`: SIGNOFF PASS, 29 checks.
-- T15, the top on R8's views: `make TOP_DIR=$PWD/build/t15_top ... abstract-chan final-top` from
-  T14's placement (commit 9c3d200); a timing-only sign-off and the flat window
-  (`flow/d2d_top/flat_window.tcl`) before `make ... eco-top` (commit 77942cb); copied to
-  `build/d2d_top`. `signoff run signoff/d2d_top.toml --record`: SIGNOFF PASS, 29 checks;
-  `signoff run signoff/d2d_top_b.toml --record` on the same database with revision B's partition:
-  SIGNOFF PASS, 30 checks (`frozen` and `levels` among them).
-- `make checks` and `make checks-b` on those runs: CHECKS PASS for both revisions (four-state, scan
-  flush of the partition and of the top, flat timing at SS and FF in both modes, the IR sum, the
-  floorplan figures). `make handoff` wrote the four folders from them in 339 s.
+Every figure below comes from that run (03:12 to 07:53 UTC on 2026-12-26, 4 h 41 min from the
+clone to the last `--release` run), and equals the figure of the run it
+reproduces: R8 for the partition (`make route-chan`, commit 9c3d200), revision B's ECO on R8, and
+T15 for the top (records in runs/). The release run rebuilt the top from synthesis; its placement
+database has the sha256 of T15's (T15 kept T14's placement of the same flow), and every level's
+routed DEF equals the earlier run's (runs/release_1_0/same_as_earlier_runs.txt).
+
 - CI: `make ci` passed on a fresh clone of commit 8ff12f3, 12 steps in 846 s, and before it on
-  a7599c4 (881 s), feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). The commit after
-  8ff12f3 changes this line only.
+  a7599c4 (881 s), feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). Commits after 8ff12f3
+  change, beyond documents and records, the top bench (cfc2cc0), the Makefile's
+  `signoff-step-top-eco` (8118bd2) and two record scripts (`scripts/release_provenance.py`,
+  `scripts/gds_same.py`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| goodput, error-free workload | 1000 permille | 1000 | R8, revision B, T15 sign-off |
-| transmit accept to bond pins | 7 cycles | 6 | R8 |
-| bond pins to fabric | 7 cycles | 4 | R8 |
-| NAK to first replayed flit | 12 cycles | 11 | R8 |
-| partition setup and hold, SS and FF, both modes | 0 ps | +30.0 ps setup, +1.3 ps hold (sign-off) | R8 |
-| read-pointer loop slack, revision A | 120 ps | 147.9 ps extracted | R8 |
-| partition static IR drop | 1% | 0.535% VDD, 0.710% VSS at 70.815 mW | R8 |
-| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass | R8 |
-| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | R8 |
-| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 30, 20 | R8 |
-| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0%; revision B 98.4%, 98.0% | T15 sign-off |
-| mutants, `d2d_top` | 26 of 30, 14 of 20 | 30, 19; revision B 29, 19 | T15 sign-off |
-| partition cells | 25,000 (estimate) | 55,445 at synthesis, 54,678 placed, 58,295 routed | R8 |
-| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1); 49.5% placed | R8 |
-| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.002% (R7's placement, which R8 keeps); revision B adds 45 SLVT cells | R7, revision B on R8 |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 45 swapped to SLVT; setup +33.2 ps, hold +1.4 ps (sign-off) | revision B on R8 |
-| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | T15 |
-| top cells | 12,000 (estimate) | 11,505 logic at synthesis; routed with 35,465 cells, 16,082 of them hold buffers, and 7,972 taps | T15 |
-| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +12.7 ps, hold +6.4 ps; revision B +12.9 ps and +5.3 ps (sign-off) | T15 |
-| top static IR drop, each partition at its own run's power | 2% | 1.796% VDD, 1.830% VSS; revision B 1.797%, 1.831% | T15 |
-| IR drop, partition and top added | 3% | 2.331% VDD, 2.540% VSS; revision B 2.330%, 2.541% (`make check-ir-sum`) | R8, T15 |
-| top DRC, LVS, routing, slew, capacitance | sign-off | pass | T15 |
-| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 547.7 to 587.4 ps; revision B 546.4 to 587.0 ps; at FF 378.3 to 417.0 ps | T15, flat |
-| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 39.7 ps SS, 38.7 ps FF / 59.3 ps SS, 63.6 ps FF | T15, flat |
-| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 11.3 ps SS, 10.9 ps FF; `clk_ring` 18.3 ps SS, 17.4 ps FF | T15, flat |
-| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +0.9 ps at SS in `func` (revision B +1.4 ps), +167.0 ps at FF; hold +42.6 ps SS, +6.6 ps FF in `func`, +7.3 ps FF in `shift` | T15, flat |
+| goodput, error-free workload | 1000 permille | 1000 | release 1.0, all four sign-offs |
+| transmit accept to bond pins | 7 cycles | 6 | release 1.0 (R8) |
+| bond pins to fabric | 7 cycles | 4 | release 1.0 (R8) |
+| NAK to first replayed flit | 12 cycles | 11 | release 1.0 (R8) |
+| partition setup and hold, SS and FF, both modes | 0 ps | +30.0 ps setup, +1.3 ps hold (sign-off) | release 1.0 (R8) |
+| read-pointer loop slack, revision A | 120 ps | 147.9 ps extracted | release 1.0 (R8) |
+| partition static IR drop | 1% | 0.535% VDD, 0.710% VSS at 70.815 mW | release 1.0 (R8) |
+| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass | release 1.0 (R8) |
+| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | release 1.0 (R8) |
+| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 30, 20 | release 1.0 (R8) |
+| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0%; revision B 98.4%, 98.0% | release 1.0 |
+| mutants, `d2d_top` | 26 of 30, 14 of 20 | 30, 20; revision B 30, 20 | release 1.0 (T15: 30, 19; revision B 29, 19) |
+| partition cells | 25,000 (estimate) | 55,445 at synthesis, 54,678 placed, 58,295 routed | release 1.0 (R8) |
+| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1); 49.5% placed | release 1.0 (R8) |
+| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.04% routed (23 of 58,295 cells), 0.002% placed; revision B 0.12% (68 of 58,426) | release 1.0 (runs/release_1_0/slvt_share.txt) |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 45 swapped to SLVT; setup +33.2 ps, hold +1.4 ps (sign-off) | release 1.0 (ECO on R8) |
+| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | release 1.0 (T15) |
+| top cells | 12,000 (estimate) | 11,505 logic at synthesis; routed with 35,465 cells, 16,082 of them hold buffers, and 7,972 taps | release 1.0 (T15) |
+| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +12.7 ps, hold +6.4 ps; revision B +12.9 ps and +5.3 ps (sign-off) | release 1.0 (T15) |
+| top static IR drop, each partition at its own run's power | 2% | 1.796% VDD, 1.830% VSS; revision B 1.797%, 1.831% | release 1.0 (T15) |
+| IR drop, partition and top added | 3% | 2.331% VDD, 2.540% VSS; revision B 2.330%, 2.541% (`make check-ir-sum`) | release 1.0 (R8, T15) |
+| top DRC, LVS, routing, slew, capacitance | sign-off | pass | release 1.0 (T15) |
+| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 547.7 to 587.4 ps; revision B 546.4 to 587.0 ps; at FF 378.3 to 417.0 ps | release 1.0, `make checks` (T15) |
+| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 39.7 ps SS, 38.7 ps FF / 59.3 ps SS, 63.6 ps FF | release 1.0, `make checks` (T15) |
+| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 11.3 ps SS, 10.9 ps FF; `clk_ring` 18.3 ps SS, 17.4 ps FF | release 1.0, `make checks` (T15) |
+| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +0.9 ps at SS in `func` (revision B +1.4 ps), +167.0 ps at FF; hold +42.6 ps SS, +6.6 ps FF in `func`, +7.3 ps FF in `shift` | release 1.0, `make checks` (T15) |
 
 `NUM_CH` is 6. The partition came out at about 2.2 times its 25,000-cell estimate (the bond
 monitor alone has about 30,000 cells: 152 PRBS checkers, 152 12-bit error counters and the
@@ -107,11 +107,16 @@ commit message. Revision B's RTL is `eco/rev_b.patch` on that RTL.
 
 ## Open
 
-Release 1.0 has not been made: `make signoff` and `make handoff` have not run end to end from a
-fresh clone, so `signoff run --release` has not been run on the four configurations. Each
-configuration passes sign-off from its own run above. Seen and not closed:
+Every configuration is signed off and released; these are seen and not closed:
 
-- The block's `clk_link` insertion meets 595 ps with 7.6 ps to spare (587.4 ps at SS, run T15),
+- Release 1.0 rests on two invocations of `make signoff` in one fresh clone, the second reusing the
+  first's built levels (State); one `make signoff` from an empty build folder on 8118bd2 or later
+  has not been run. The release run's layouts equal R8's, the ECO's and T15's byte for byte (DEF,
+  and GDS with the write dates set aside: runs/release_1_0/same_as_earlier_runs.txt).
+- `make signoff`'s own sign-off runs ran in a clone with no locked limits beside it, so their `lock`
+  check had nothing to compare (N/A); the `--release` runs compared the lock and passed it.
+
+- The block's `clk_link` insertion meets 595 ps with 7.6 ps to spare (587.4 ps at SS, release 1.0),
   7.4 ps above the 580 ps planned for the ECO and later runs.
 - The flat boundary window on `fab_tx_valid` is narrow: +0.9 ps of setup at SS into P1's skid
   clock gate and +6.6 ps of hold at FF, after the top's ECO removed one hold buffer from P0's input.
@@ -126,10 +131,10 @@ configuration passes sign-off from its own run above. Seen and not closed:
   T15's sign-off extraction as in T14's (`python3 doc/gen/clock_coupling.py
   build/signoff/d2d_top/parasitics/SS.spef`, runs/t15_top_route/clock_coupling.txt); the flow has
   no crosstalk analysis.
-- The top mutant 96 survives (19 of 20 control mutants caught, 14 needed): it delays a waiting bond
-  event by a few cycles, which the specification leaves free. In `d2d_top_b`'s sign-off mutant 12
-  also survives (29 of 30 caught, 26 needed): bit 4 of `next_read` stuck at 0 in revision B's
-  `rx_ack > next_read` (`rtl/d2d_retry.v` as patched); no test for it was written in this round.
+- The top bench checks rewinds only in `ackskip`'s second phase: timeout and training rewinds are
+  not checked, and `ackskip` counts no duplicates (runs/b_top_survivors.rst). The bench's runs take
+  25 to 27 s together on a loaded machine against the 25 s its design entry states (signoff's bar
+  is 40 s).
 - Revision B's extraction writes 46 names of `u_ring_seg/u_ack_skip_sync` that do not read back
   into its database, so those nets carry no parasitics in revision B's views.
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
@@ -169,7 +174,7 @@ with its checks, and `signoff run --early` at both levels, side by side within 1
 | `make final-top-b` | the top with revision B's partition: `final_b.gds`, and the top's database and netlist as `final_b` |
 | `make checks`, `make checks-b` | the project's own checks (doc/checks.rst) on revision A and on revision B |
 | `make handoff` | one folder per level and revision under `build/handoff` with database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
-| `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of `d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b`, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (about 4.5 hours by the step times of runs R8 to T15, not yet run end to end; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of `d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b`, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (release 1.0: 2:23 to the top's ECO, then 2:11 for the rest with the levels built; outside CI) |
 | `make top-flat-window`, `make eco-top` | the flat timing window of the partitions' inputs, and the top's ECO on its routed database |
 
 `build/` is a link to a folder outside the checkout and is never committed.
