@@ -11,6 +11,12 @@ a figure was not measured, the page says so.
    * - Run
      - Command and commit
      - Result
+   * - Release 1.0, the four folders of ``build/handoff``
+     - a fresh clone, ``make signoff`` (on 8118bd2 after a fix to its top-ECO step), then
+       ``signoff run --release`` of each configuration (Runs, Release 1.0)
+     - SIGNOFF PASS at all four, with ``--release``; its layouts equal R8's, revision B on R8's and
+       T15's (DEF, and GDS with the write dates set aside), so the figures below that name those
+       runs hold for the release
    * - R8, the partition ``d2d_chan``, revision A (the current one)
      - ``make route-chan`` on commit 9c3d200; ``signoff run signoff/d2d_chan.toml --record``
      - SIGNOFF PASS, 28 checks
@@ -477,7 +483,6 @@ Open at the block level (README, Open; design review):
 - The flat boundary window on ``fab_tx_valid`` is narrow: +0.9 ps of setup at SS into P1's skid
   clock gate and +6.6 ps of hold at FF (run T15). Timed on the partitions' views, the block's
   sign-off reads about 12 ps more setup there, since the views carry no on-chip variation.
-- Release 1.0 has not been made: ``make signoff`` has not run end to end from a fresh clone.
 - The block has no supply pins; ``make handoff`` writes its LEF abstract and Liberty views.
 
 How the tables were made
