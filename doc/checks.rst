@@ -485,3 +485,21 @@ The record of run T14 (Runs, T14), where flat timing failed on insertion (605.1 
 
 The flat check's clock lines, and the two port-reference means, are in
 ``runs/t14_top_route/flat_check.txt`` and ``flat_check_b.txt``.
+
+Run record on release 1.0
+-------------------------
+
+``make signoff`` ran ``make checks`` and ``make checks-b`` side by side on commit 8118bd2 in a fresh
+clone (Runs, Release 1.0): 2,050 s and 2,044 s, both CHECKS PASS. Every figure of the table above
+came out the same, since the release run's layouts equal R8's, revision B on R8's and T15's;
+excerpt in ``runs/release_1_0/checks.txt``.
+
+Two scripts serve the release record and are not part of ``make checks``:
+
+- ``scripts/release_provenance.py`` compares every source input that a sign-off report lists
+  (outside ``build/``) with a checkout, by sha256. Seen to fail once: with a line added to
+  ``tb/d2d_chan_tb.sv`` in a copy of the checkout it printed ``DIFFERS tb/d2d_chan_tb.sv`` and
+  ``PROVENANCE FAIL: 1``.
+- ``scripts/gds_same.py`` compares two GDS record by record with the write dates of BGNLIB and
+  BGNSTR set aside. Seen to fail once on two different layouts (the release run's revision A and
+  revision B partitions: ``GDS DIFF``) and once on a GDS cut after 1,000 bytes (``GDS ERROR``).
