@@ -45,7 +45,7 @@ record by record with the write dates set aside (``scripts/gds_same.py``;
 ``release_1_0/same_as_earlier_runs.txt``); all of the partition's reports under
 ``build/d2d_chan/reports`` but the run-time and memory reports are byte for byte R8's. The top,
 rebuilt here from synthesis, has T14's placement (the ``placed.odb`` of T15, which kept it, has the
-same sha256) and T15's clock tree; the top's ECO removed the same hold buffer (``hold13863``) and
+same md5) and T15's clock tree; the top's ECO removed the same hold buffer (``hold13863``) and
 added the same two buffers as T15's.
 
 Wall time from the clone to the last ``--release`` run: 03:12:43 to 07:53:22 UTC, 4 h 41 min;

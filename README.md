@@ -29,14 +29,13 @@ Every figure below comes from that run (03:12 to 07:53 UTC on 2026-12-26, 4 h 41
 clone to the last `--release` run), and equals the figure of the run it
 reproduces: R8 for the partition (`make route-chan`, commit 9c3d200), revision B's ECO on R8, and
 T15 for the top (records in runs/). The release run rebuilt the top from synthesis; its placement
-database has the sha256 of T15's (T15 kept T14's placement of the same flow), and every level's
+database is byte for byte T15's (md5; T15 kept T14's placement of the same flow), and every level's
 routed DEF equals the earlier run's (runs/release_1_0/same_as_earlier_runs.txt).
 
-- CI: `make ci` passed on a fresh clone of commit 8ff12f3, 12 steps in 846 s, and before it on
-  a7599c4 (881 s), feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). Commits after 8ff12f3
-  change, beyond documents and records, the top bench (cfc2cc0), the Makefile's
-  `signoff-step-top-eco` (8118bd2) and two record scripts (`scripts/release_provenance.py`,
-  `scripts/gds_same.py`).
+- CI: `.ci/run` (`make ci`) passed on a fresh clone of commit 5b1019b with an empty HOME, 12 steps,
+  14 min 23 s with the package installation, and before it on 8ff12f3 (846 s), a7599c4 (881 s),
+  feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). The commits after 5b1019b change
+  documents only (the integration guide, the project checks page) and this line.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
