@@ -19,9 +19,10 @@ Tool lines
           fail pending/*: nothing fails under the pending row d2d_chan_b:electrical: remove the row
   OPEN  slack        41 of 42 items passed, 249 s
 
-``eco_r7_final/vt_swaps.txt``::
+``eco_r7_final/vt_swaps.txt`` (paths shortened to roles: ``<build folder>`` stands for the build
+folder's absolute path)::
 
-  input 6_routed, SPEF /var/cache/edisto-d2d/build/d2d_chan_eco/6_routed.spef, corners SS FF
+  input 6_routed, SPEF <build folder>/d2d_chan_eco/6_routed.spef, corners SS FF
   setup at SS: -60.9 ps before, 26.5 ps after (margin 15.0 ps)
   hold at FF: 3.8 ps before, 3.8 ps after (floor 3.8 ps)
   cells swapped to SLVT 31

@@ -19,10 +19,11 @@ Tool lines
 
 ``t5_top_route/signoff_summary.txt``, whole::
 
+  # paths shortened to roles: <build folder> stands for the build folder's absolute path
   signoff run signoff/d2d_top.toml -D top_build=build/t5_keep --only parasitics,electrical,slack,crossings,clocks,routing -j 4 --out build/t5_keep/so
   (build/t5_keep is a copy of run T5's build/d2d_top)
   OPEN  crossings    7 of 8 items passed, 98 s
-          fail unlisted/func: 3 crossings with no [[crossing]] entry: _19732_ (clk_link) to u_clk_mon.gen_sync[1].u_sync.meta_q (clk_ring), _19733_ (clk_link) to u_clk_mon.gen_sync[2].u_sync.meta_q (clk_ring), _19734_ (clk_link) to u_clk_mon.gen_sync[3].u_sync.meta_q (clk_ring). Mend the design, or list them (drafts in /var/cache/edisto-d2d/build/t5_keep/so/crossings/unlisted.toml)
+          fail unlisted/func: 3 crossings with no [[crossing]] entry: _19732_ (clk_link) to u_clk_mon.gen_sync[1].u_sync.meta_q (clk_ring), _19733_ (clk_link) to u_clk_mon.gen_sync[2].u_sync.meta_q (clk_ring), _19734_ (clk_link) to u_clk_mon.gen_sync[3].u_sync.meta_q (clk_ring). Mend the design, or list them (drafts in <build folder>/t5_keep/so/crossings/unlisted.toml)
   PASS  parasitics   3 of 3 items passed, 122 s
   OPEN  electrical   9 of 13 items passed, 122 s
           fail slew/func/SS: 1 pins over; worst u_err_log.gen_entry[22].entry_q[39]$_SDFF_PP0_/SI 0.3231 ns (at most 0.32) [open: 15 pins up to 372.9 ps slew against 320 ps at SS after routing, on nets of the error log's scan and output paths (run T4)]
