@@ -3,9 +3,10 @@ Partition floorplan
 
 The channel partition ``d2d_chan`` is floorplanned by the Tcl stages in ``flow/d2d_chan/``, one
 stage a file, after ORFS synthesis (``make synth-chan``, ``make floorplan-chan``,
-``make place-chan``). Every size below is computed by the stage from the netlist it reads, so
-the figures change with the RTL. The figures given here are those of the run recorded at the end
-of this page.
+``make place-chan``). Every size below is computed by the stage from the netlist it reads, so the
+figures change with the RTL. The figures of the sections below are those of the placement recorded
+under Run record (commit 045ba07). Release 1.0 holds run R8, which keeps run R7's placement; where its figures
+differ they are given under Release 1.0 (run R8).
 
 Outline
 -------
@@ -112,8 +113,10 @@ Power grid and taps
 -------------------
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) repeat every
-5.4 um, and the supply pins are on M6. The M5 straps cross the macros, which block only M1 to
-M4, and drop onto their M4 supply pins through V4. ``TAPCELL_ASAP7_75t_L`` taps repeat every
+5.4 um, and the supply pins are on M6: 23 ``VDD`` and 23 ``VSS`` shapes in run R8 (integration
+guide, Power). The M5 straps cross the macros, which block only M1 to M4, and drop onto their M4
+supply pins through V4. Since run R7 the M5 straps repeat every 1.08 um over the replay macros
+(``pdn.tcl``; ``runs/r7_chan_route.rst``). ``TAPCELL_ASAP7_75t_L`` taps repeat every
 25 um in every row, inside the 30 um that sign-off allows.
 
 Scan
@@ -133,7 +136,9 @@ Clocking
 ``clk_link`` enters at the centre of the south edge, so the farthest flop lies about
 73 + 122 = 195 um away by Manhattan distance. The partition's tree has 250 ps at SS with the
 late derate (architecture, Clocks and test). The macros' clock pins hang on the register tree.
-The tree is not built by these stages.
+The tree is not built by these stages but by ``make route-chan``: in run R8 ``clk_link`` reaches
+the registers at 174.8 to 233.6 ps at SS from the pin, on the flow's extraction
+(``runs/r8_chan_route.rst``).
 
 Run record
 ----------
@@ -187,11 +192,70 @@ An earlier run without timing-driven global placement, on the RTL of 8203a50, le
 repair; with it, -46 ps, and -12 ps after a second repair on the legal placement. The RTL's
 registered training choice (e388999) then removed those paths.
 
+Release 1.0 (run R8)
+--------------------
+
+Release 1.0 holds run R8 (``runs/r8_chan_route.rst``): ``make route-chan`` on commit 9c3d200, on
+run R7's placement, whose stages up to ``4_place`` kept their hashes. The release run built the
+partition again from synthesis on commit 8118bd2, and its layout equals R8's
+(``runs/release_1_0.rst``). Figures from the README's targets table unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run R8 (release 1.0)
+     - Run record (above)
+   * - cells at synthesis, placed, routed
+     - 55,445; 54,678; 58,295
+     - 55,559; 54,781; not routed
+   * - die
+     - 148.824 x 124.200 um, 18,484 um2, 1.198:1 (Project checks, Run record on the routed
+       levels)
+     - 148.878 x 124.200 um
+   * - lane band, macro row, flit band at placement
+     - 48.9%, 40.2%, 45.3% (``scripts/check_floorplan.tcl`` on R7's ``4_place.odb``)
+     - 49.5%, 40.2%, 45.9%
+   * - revision B region near ``d2d_retry``
+     - 33.8% full
+     - 29.7% full
+   * - replay macro pin channel
+     - 28.3 um
+     - 28.3 um
+   * - replay loop into ``raddr_in``, against 120 ps
+     - 156.8 ps at placement (R7); 147.9 ps on the flow's extraction (R8)
+     - 122.6 ps at placement; 100.7 ps on global-route parasitics
+   * - scan chains
+     - 9,948 flops on 17 chains: 604 to 606 in chains 0 to 15, 272 in chain 16 (integration
+       guide, Scan)
+     - 9,945 flops: 603 to 606, and 272
+   * - SLVT cells
+     - 1 of 54,678 placed (0.002%); 23 of 58,295 routed (0.04%)
+     - none
+   * - sign-off
+     - SIGNOFF PASS: setup +30.0 ps, hold +1.3 ps, 70.815 mW; static IR drop 0.535% on VDD,
+       0.710% on VSS against 1%
+     - not routed
+
+Built again from an empty build folder on a second machine (``make signoff`` on commit 9402ae1,
+the same flow; ``runs/release_1_0.rst``, Built again from an empty build folder), the partition
+signed off with setup +28.7 ps, hold +0.8 ps and 70.811 mW. Its global route reported R8's
+470,416 um of wire; after it the layouts differ, since the fix stage swapped ``input3781`` where
+R8 swapped ``input3784``. Revision B's ECO on that layout failed sign-off on slew at FF: 6 pins
+over 320 ps, worst ``u_tx_build/_5930_/A2`` at 321.1 ps, where revision A's same pin reads
+307.9 ps. Release 1.0 is signed off only as it was first routed.
+
 Open items
 ----------
 
-- The replay loop is 100.7 ps with global-route parasitics, below revision A's 120 ps. Its last
-  70 ps are the two buffers that carry each address bit to the four macros, 110 um apart.
-- The outline is 146.7 x 122.0 um, against the architecture's first cut of 114 x 95 um, because
-  the partition has 55,559 cells (first cut 25,000), ``d2d_bond_mon`` alone 24,949.
-- The clock tree, the macros' hold buffers and routing are not built by these stages.
+- Release 1.0 is signed off only as it was first routed: the rebuild on a second machine (above)
+  gave another partition layout, and revision B's ECO on it failed slew at FF (321.1 ps against
+  320 ps). The rebuild was not repeated on this machine. Release 1.1 (planned, not built) will
+  replace release 1.0.
+- The die is 148.8 x 124.2 um against the architecture's first cut of 114 x 95 um, because the
+  partition has 55,445 cells at synthesis (first cut 25,000); the bond monitor alone has about
+  30,000 (README, State).
+
+Two open items of the placement under Run record are closed by run R8: the replay loop, 100.7 ps
+there on global-route parasitics, keeps 147.9 ps, and ``make route-chan`` builds the clock tree,
+the macros' hold buffers and the routing.

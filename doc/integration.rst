@@ -16,7 +16,9 @@ a figure was not measured, the page says so.
        ``signoff run --release`` of each configuration (Runs, Release 1.0)
      - SIGNOFF PASS at all four, with ``--release``; its layouts equal R8's, revision B on R8's and
        T15's (DEF, and GDS with the write dates set aside), so the figures below that name those
-       runs hold for the release
+       runs hold for the release. Release 1.0 is signed off only as it was first routed: built
+       again from an empty build folder on a second machine (commit 9402ae1, the same flow), only
+       ``d2d_chan`` signed off (Runs, Release 1.0, Built again from an empty build folder)
    * - R8, the partition ``d2d_chan``, revision A (the current one)
      - ``make route-chan`` on commit 9c3d200; ``signoff run signoff/d2d_chan.toml --record``
      - SIGNOFF PASS, 28 checks
@@ -46,7 +48,18 @@ What the integration receives
 
 ``make handoff`` writes one folder for each level and revision under ``build/handoff``
 (``d2d_chan``, ``d2d_chan_b``, ``d2d_top``, ``d2d_top_b``), from the routed databases that ``make
-signoff`` leaves (``handoff/handoff.mk``, ``handoff/handoff.py``). Each folder holds:
+signoff`` leaves (``handoff/handoff.mk``, ``handoff/handoff.py``).
+
+The folders handed over are release 1.0 as it was first routed, on commit 8118bd2: each
+``manifest.txt`` names that commit and a sign-off verdict of PASS (Runs, Release 1.0). Release 1.0
+is signed off only as it was first routed. ``make signoff`` from an empty build folder on commit
+9402ae1, the same flow, on a second machine of the project's kind, signed off ``d2d_chan`` alone
+(Known limitations, below); its hand-off step passed all the same. The hand-off of release 1.0
+writes a folder whatever the sign-off run's verdict and copies that verdict into ``manifest.txt``,
+so a folder is signed off only when its manifest's ``sign-off run`` line says ``verdict PASS``.
+Release 1.1, planned and not yet built, will replace release 1.0.
+
+Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +496,27 @@ Open at the block level (README, Open; design review):
 - The flat boundary window on ``fab_tx_valid`` is narrow: +0.9 ps of setup at SS into P1's skid
   clock gate and +6.6 ps of hold at FF (run T15). Timed on the partitions' views, the block's
   sign-off reads about 12 ps more setup there, since the views carry no on-chip variation.
-- The block has no supply pins; ``make handoff`` writes its LEF abstract and Liberty views.
+- The block has no supply pins at release 1.0; ``make handoff`` writes its LEF abstract and
+  Liberty views. Supply pins are planned for release 1.1.
+- The partition's views carry no on-chip variation (What the integration receives); views with
+  on-chip variation are planned for release 1.1.
+
+Open for the release (Runs, Release 1.0):
+
+- Release 1.0 is signed off only as it was first routed, on the machine that built it. Built again
+  from an empty build folder on a second machine (``make signoff`` on commit 9402ae1, the same
+  flow; Runs, Release 1.0, Built again from an empty build folder), only ``d2d_chan`` signed off:
+  ``d2d_chan_b`` failed on slew at FF (6 pins over 320 ps, worst ``u_tx_build/_5930_/A2`` at
+  321.1 ps), ``d2d_top`` and ``d2d_top_b`` on one M6 spacing violation between ``_05892_`` and
+  ``clk_ring_spine_top_0_out`` at (19.495, 61.232) um left by the top's ECO, and ``make checks``
+  on flat setup at SS in ``func`` (-1.0 ps; revision B -0.4 ps) into
+  ``gen_chan[3].u_chan/u_tx_build/u_skid_gate1/u_icg/ENA``. In that rebuild ``clk_ring`` skew
+  read 90.5 ps at SS and 95.5 ps at FF against 100 ps (release 1.0: 59.3 and 63.6 ps), and
+  ``clk_link`` insertion 590.8 ps at SS (release 1.0: 587.4 ps). The figures of this page are
+  those of release 1.0's layouts (R8, revision B on R8, T15); the rebuild was made on the second
+  machine only and is reported with its excerpts.
+- ``make handoff`` passed in that rebuild with three sign-offs failed: release 1.0's hand-off
+  writes every folder it can and stops on no verdict. Read each manifest's verdict line.
 
 How the tables were made
 ------------------------

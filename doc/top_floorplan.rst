@@ -25,10 +25,14 @@ arc on an ideal clock: ``phy_tx_lane[59]``'s clock to output was 90.2 ps at SS, 
 Strip
 -----
 
-The partition's abstract measures 148.878 x 124.2 um, against 114 x 95 um in the architecture's
-first cut. Partitions sit on a grid of 0.432 um in x (the least common multiple of the 0.054 um
-site and the 0.048 um M5 pitch) and 2.16 um in y (the 0.27 um row and the 0.048 um M4 pitch), so
-their rows continue the top's rows and their pins land on the top's tracks.
+The table was computed on the partition abstract of run T2, 148.878 x 124.2 um
+(``runs/t2_top_route.rst``), against 114 x 95 um in the architecture's first cut. From run R7 on the
+partition measures 148.824 x 124.200 um (Project checks, Run record on the routed levels); the die
+stays 1,005.912 x 141.750 um in run T15 (integration guide, Pins), and the channels between
+partitions are 11.88 um (README, Placement; ``make check-floorplan-figures``). Partitions sit on a
+grid of 0.432 um in x (the least common multiple of the 0.054 um site and the 0.048 um M5 pitch) and
+2.16 um in y (the 0.27 um row and the 0.048 um M4 pitch), so their rows continue the top's rows and
+their pins land on the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +146,18 @@ Signals stay on M7 and below, so M8 and M9 carry supply only.
 
 Vias from M6 upwards use a cut pitch of 0.078 um (V6 and V7 spacing), and from M8 to M9 0.114 um.
 
-The grid carries each partition's own run's power, 64.47 mW in run R7's sign-off. Runs T4 to T8
-sized it for the architecture's 19.5 mW a partition, and sign-off counted the partitions at 0 W
-while their ``[[macro]]`` entry named no GDS. With the GDS named, run T8's grid drops 4.59% on
-VDD and 4.88% on VSS at P0's centre against the top's 2%. The flow's own analysis
-(``flow/d2d_top/ir.tcl``, 4.30% and 4.68% on T8's grid at that power) chose the sizes above on
-T8's placement: M7 at half the pitch gave 3.69%, M8 at its widest every 5.4 um with M7 every
-5.4 um 2.45%, and M7 every 2.7 um with M9 5.0 um wide 1.50% and 1.46%. Dense M7 over the south
-strip slowed the clock spine under it by 7 ps for each 172 um segment (run T10), so the dense M7
-stands over the partitions alone, as the partitions' macro grid, for 1.43% and 1.35%. The deck
-allows M9 2.0 um at most (M9.W.5, 77 markers in run T10's sign-off), and two sets of 2.0 um pairs
-give 1.62% and 1.55%. The macro
-grid has no halo on its north side: with one, the core grid's M7 stops short of the 2 um strip
-above the partitions and the PDN cannot repair that channel (PDN-0179).
+The grid carries each partition's own run's power: 70.815 mW in run R8's sign-off (R7's: 64.47 mW).
+Runs T4 to T8 sized it for the architecture's 19.5 mW a partition, and sign-off counted the
+partitions at 0 W while their ``[[macro]]`` entry named no GDS. With the GDS named, run T8's grid
+drops 4.59% on VDD and 4.88% on VSS at P0's centre against the top's 2%. The flow's own analysis
+(``flow/d2d_top/ir.tcl``, 4.30% and 4.68% on T8's grid at that power) chose the sizes above on T8's
+placement: M7 at half the pitch gave 3.69%, M8 at its widest every 5.4 um with M7 every 5.4 um
+2.45%, and M7 every 2.7 um with M9 5.0 um wide 1.50% and 1.46%. Dense M7 over the south strip slowed
+the clock spine under it by 7 ps for each 172 um segment (run T10), so the dense M7 stands over the
+partitions alone, as the partitions' macro grid, for 1.43% and 1.35%. The deck allows M9 2.0 um at
+most (M9.W.5, 77 markers in run T10's sign-off), and two sets of 2.0 um pairs give 1.62% and 1.55%.
+The macro grid has no halo on its north side: with one, the core grid's M7 stops short of the 2 um
+strip above the partitions and the PDN cannot repair that channel (PDN-0179).
 
 The feed points in ``signoff/d2d_top.toml`` (``[power] sources``) stand for the chip grid's
 landings over the block, which the requirements do not give. Each landing is a 16 um pad. Each
@@ -264,6 +267,11 @@ extraction gives the same resistance at five times the width as at the minimum (
 and 0.104 against 0.176 fF/um with the doubled spacing, so the rule buys capacitance, not
 resistance.
 
+The architecture's split of 300 ps for the distribution and 250 ps for the partition's tree no
+longer holds (design review DR-7 and R3-2). The distribution takes what this structure gives:
+372.5 to 383.8 ps at the partitions' pins at SS in run T15's flat check, with the block's
+``clk_link`` registers at 547.7 to 587.4 ps against the 595 ps limit.
+
 The trunk's pitch, the repeater and the paths were chosen in clock-tree trials on run T8's scan
 database (placement parasitics, SS; run T9's record): with segments of 129, 172 and 258 um the
 pins came at 377.7, 376.3 and 378 ps; ``BUFx24_ASAP7_75t_L`` and ``CKINVDCx20_ASAP7_75t_L`` in
@@ -312,7 +320,9 @@ of 14 repeaters along the south strip, alternately ``BUFx24_ASAP7_75t_L`` and
 With eight channels (run T1) P7's pin lay 1.27 mm from the port and arrived at 902.5 ps, 50.2 ps
 late. With six channels P5's pin is 0.92 mm from the port. The chain then arrives at 669.7 ps
 against 861.0 ps (the bound less the partition view's 27.8 ps setup arc), on placement
-parasitics at SS, and +184.2 ps remains on extracted parasitics (Results). The RTL and the bound are unchanged, and no exception is added.
+parasitics at SS, and +184.2 ps remained on extracted parasitics in run T2b; in run T15 the flow's
+final timing gives the ``set_max_delay`` paths, ``rst_n``'s among them, +389.66 ps at SS (Results).
+The RTL and the bound are unchanged, and no exception is added.
 
 Repair
 ------
@@ -344,11 +354,83 @@ GDS.
 Results
 -------
 
-Run T4 (``runs/t4_top_route/``) placed and routed the top with the flow of this document on R6's
-routed partition, with views written by ``abstract.tcl`` from R6's ``6_final.odb`` and the RTL of
-the working tree with the link-clock monitor (``d2d_clk_mon``). Figures are from
-``flow/d2d_top/final.tcl`` on extracted parasitics, in ``func``, with 5% derates and the SDC's
-uncertainty. The partition's timing is its Liberty view, so flat timing is not covered here.
+Release 1.0 holds run T15 (``runs/t15_top_route.rst``): the flow of this document on R8's routed
+partition, with the top's ECO of commit 77942cb. The release run rebuilt the top from synthesis on
+commit 8118bd2, and its layout equals T15's; its sign-off and ``make checks`` gave T15's figures
+again (``runs/release_1_0.rst``; Project checks, Run record on release 1.0). The figures below are
+T15's, on sign-off's extraction with the SDC's 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Die; partition
+     - 1,005.912 x 141.750 um; 148.824 x 124.200 um
+     - integration guide, Pins
+   * - Routed cells
+     - 35,465 besides 7,972 taps, 16,082 of them hold buffers (T14: 34,225 and 14,849)
+     - ``runs/t15_top_route.rst``
+   * - Scan flops, chains 17 and 18
+     - 2,684 of the block's 62,372 (4 on ``clk_link``); 1,340 and 1,344 flops. The 19 chains
+       flushed: 1,216 bits over 3,700 cycles, no miss
+     - ``make checks`` (integration guide, Scan)
+   * - Clock cells, each clock
+     - 3 spine buffers, 6 taps and the top's root; 5 delay buffers on ``clk_link``, 3 on
+       ``clk_ring``
+     - ``runs/t15_top_route/cts.txt``
+   * - Global route
+     - no overflow; 325,544 um; M2 to M7 used 1.07% (M7) to 16.59% (M4)
+     - ``runs/t15_top_route/global_route_usage.txt``
+   * - ``clk_link`` at the partitions' pins (first cell inside), late
+     - SS 372.5 to 383.8 ps (11.3 ps apart); FF 277.1 to 288.0 ps (10.9 ps apart)
+     - ``make checks``, flat check
+   * - ``clk_link`` insertion and skew over 58,195 registers
+     - SS 547.7 to 587.4 ps, 39.7 ps; FF 378.3 to 417.0 ps, 38.7 ps
+     - ``make checks``, flat check
+   * - ``clk_link`` at the top's 7 registers, mean (the top sign-off's port reference)
+     - 521.5 ps at SS, 355.6 ps at FF; all registers' mean 528.1 and 372.8 ps
+     - ``runs/t15_top_route/flat_check.txt``
+   * - ``clk_ring`` at the partitions' pins, late
+     - SS 361.8 to 380.1 ps (18.3 ps apart); FF 263.4 to 280.8 ps (17.4 ps apart)
+     - ``make checks``, flat check
+   * - ``clk_ring`` insertion and skew over 4,332 registers
+     - SS 444.7 to 503.9 ps, 59.3 ps; FF 286.4 to 350.0 ps, 63.6 ps
+     - ``make checks``, flat check
+   * - ``clk_ring`` at the top's 2,682 registers, mean
+     - 445.1 ps at SS, 296.8 ps at FF
+     - ``runs/t15_top_route/flat_check.txt``
+   * - Setup and hold, SS and FF, both modes, port budgets included
+     - setup +12.7 ps (SS, ``fab_tx_valid[1]`` into P1), hold +6.4 ps (FF, ``fab_tx_valid[5]``
+       into P5); revision B +12.9 ps and +5.3 ps
+     - sign-off of T15 (integration guide, Pins)
+   * - ``set_max_delay`` paths (``rst_n`` and the clock crossings), SS
+     - +389.66 ps
+     - the flow's final timing, ``runs/t15_top_route/final_slack.txt``
+   * - Flat boundary across the partitions' pins
+     - setup +0.9 ps at SS in ``func`` (P1's skid clock gate), +577.8 ps in ``shift``; hold
+       +6.6 ps at FF in ``func``, +7.3 ps in ``shift``
+     - ``make checks``, flat check
+   * - Slew and capacitance
+     - pass after the ECO; before it, 26 pins over at FF (worst ``load_slew7086/A`` 338.9 ps)
+     - sign-off of T15; ``runs/t15_top_route/probe_summary.txt``
+   * - Routing, DRC, LVS
+     - pass
+     - sign-off of T15 (29 checks), release 1.0 (30 checks with ``--release``)
+   * - Power; static IR drop, each partition at its own run's power
+     - 436.3 mW, 424.9 mW of it the six partitions; 1.796% on VDD, 1.830% on VSS against 2%
+     - sign-off of T15 (integration guide, Power)
+
+Earlier: run T4
+~~~~~~~~~~~~~~~
+
+This subsection is history; the figures above replace it. Run T4 (``runs/t4_top_route/``) placed
+and routed the top with the flow of this document on R6's routed partition, with views written by
+``abstract.tcl`` from R6's ``6_final.odb`` and the RTL of the working tree with the link-clock
+monitor (``d2d_clk_mon``). Figures are from ``flow/d2d_top/final.tcl`` on extracted parasitics, in
+``func``, with 5% derates and the SDC's uncertainty. The partition's timing was its Liberty view,
+so flat timing was not covered.
 
 .. list-table::
    :header-rows: 1
@@ -378,21 +460,50 @@ uncertainty. The partition's timing is its Liberty view, so flat timing is not c
    * - Slew violations
      - 15, up to 372.9 ps against 320 ps, on error-log scan and logic nets
 
-The ``clk_link`` spine's nets are now on M6 over their whole length (``final_spines.csv``).
-Extraction gives them the minimum width's resistance all the same: ``clk_link_spine_0_out`` reads
+In T4 the ``clk_link`` spine's nets were on M6 over their whole length (``final_spines.csv``);
+extraction gave them the minimum width's resistance all the same: ``clk_link_spine_0_out`` read
 3,247 ohm over 251.6 um.
+
+T4's open items and where they stand at release 1.0:
+
+- The spine reached the partition pins at up to 374.2 ps at SS against DR-7's 300 ps. The split of
+  300 ps and 250 ps no longer holds (design review R3-2; Clock trees): T15's pins lie at 372.5 to
+  383.8 ps at SS and the block's ``clk_link`` registers within 595 ps.
+- At FF the partition pins spread over 65.2 ps; in T15 they spread 10.9 ps.
+- The partitions' ``scan_out`` paths in ``shift`` missed their 4 ns budget by up to 365.1 ps at
+  SS. The chains enter the last partition and leave from the first since commit 9e5689c, and T15's
+  sign-off meets the port budgets in ``shift`` (integration guide, Pins and Scan).
+- 15 pins were over the slew limit at SS; after the top's ECO, T15's sign-off finds none.
+- The views were written in ``func`` only; they still are (Open items).
+- The top's chains were not flushed by a bench; ``make checks`` flushes all 19 (Project checks,
+  Scan flush at the top).
+- The top had no supply pins; it still has none (Open items).
 
 Open items
 ----------
 
-- The spine reaches the partition pins at up to 374.2 ps at SS against DR-7's 300 ps; with the
-  partition's latest internal arrival (196.0 ps) insertion is 570.2 ps, under 595 ps. The rule's
-  width does not lower the extracted resistance, so the spine stays wire-bound.
-- At FF the partition pins spread over 65.2 ps, since the near partitions' delay cells speed up
-  more than the far ones' spine wire; the 30 ps target holds at SS (20.1 ps).
-- Shift mode: the partitions' ``scan_out`` paths (chains 0 to 16, leaving P5 and returning west)
-  miss their 4 ns budget by up to 365.1 ps at SS (17 endpoints).
-- 15 pins over the slew limit at SS, on long error-log nets after routing.
-- The views are written in ``func`` only; ``shift`` views are not made yet.
-- The top's chains are not flushed by a bench.
-- The top has no supply pins; they are needed for the hand-off abstract and LVS.
+- The block has no supply pins at release 1.0; the chip grid lands on its M9 straps (integration
+  guide, Power). The hand-off's LEF abstract and the chip's LVS need them. Supply pins are planned
+  for release 1.1.
+- Release 1.0 is signed off only as it was first routed. Built again from an empty build folder on
+  a second machine (``make signoff`` on commit 9402ae1, the same flow; ``runs/release_1_0.rst``,
+  Built again from an empty build folder), the top failed sign-off's ``routing`` check on one M6
+  spacing violation between ``_05892_`` and ``clk_ring_spine_top_0_out`` at (19.495, 61.232) um,
+  left by the top's ECO, whose detailed route had reported 0 violations. In that rebuild the top's
+  2,682 ``clk_ring`` registers came at a mean of 412.4 ps at SS against T15's 445.1 ps, and
+  ``clk_ring`` skew read 90.5 ps at SS and 95.5 ps at FF against 100 ps (T15: 59.3 and 63.6 ps);
+  ``clk_link`` insertion read 590.8 ps at SS (T15: 587.4 ps), and flat setup at SS in ``func``
+  -1.0 ps into ``gen_chan[3].u_chan/u_tx_build/u_skid_gate1/u_icg/ENA``. The rebuild was not
+  repeated on this machine, and neither the violation nor the earlier ``clk_ring`` registers were
+  diagnosed.
+- ``clk_link`` insertion is 587.4 ps at SS (T15): 7.6 ps inside 595 ps, 7.4 ps above the 580 ps
+  planned.
+- The flat window on ``fab_tx_valid`` is narrow: +0.9 ps of setup at SS into P1's skid clock gate
+  and +6.6 ps of hold at FF. The top's sign-off, on the partition's views, reads about 12 ps more
+  setup there (design review R4-1).
+- The partition's views are written in ``func`` only (``abstract.tcl`` reads the SDC with
+  ``MODE`` ``func``) and carry no on-chip variation; the flat check judges the boundary in both
+  modes. Views with on-chip variation are planned for release 1.1.
+- The two clocks' last stages to P5 run side by side: 7.7 fF of coupling on
+  ``clk_link_spine_tree_5_tap_out``, 8.2 fF between the two spines in all, in T15's sign-off
+  extraction (design review R3-7). The flow has no crosstalk analysis.
