@@ -149,3 +149,24 @@ check-floorplan-figures:
 	DATABASE=$(floorplan_chan_database) TOP_DATABASE=$(floorplan_top_database) \
 	  openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl 2>&1 | tee $(checks_build)/floorplan_figures.log
 	grep -q '^FLOORPLAN FIGURES PASS' $(checks_build)/floorplan_figures.log
+
+# where the top's hold buffers sit and why (scripts/hold_buffers.tcl, doc/hold_buffers.rst): first
+# on the placement estimates that flow/d2d_top/repair.tcl times on, then on sign-off's extraction,
+# each delayed pin's hold at FF split against the first; rerun it with other views or databases
+hold_database ?= build/d2d_top/final.odb
+hold_views ?= build/d2d_chan/views
+hold_spef ?= build/signoff/d2d_top/parasitics/FF.spef
+hold_mode ?= func
+hold_dir := $(checks_build)/hold_buffers
+hold_threads := 2  # two of the machine's 15 cores, which flow runs share; both sessions take about 35 s
+hold_run = MODE=$(hold_mode) DATABASE=$(hold_database) VIEWS=$(hold_views) \
+  openroad -no_init -no_splash -threads $(hold_threads) -exit scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(hold_dir)
+	SPEF= OUT=$(hold_dir)/estimate.txt $(hold_run) > $(hold_dir)/estimate.log 2>&1; grep '^HOLD BUFFERS' $(hold_dir)/estimate.log
+	grep -q '^HOLD BUFFERS DONE' $(hold_dir)/estimate.log
+	SPEF=$(hold_spef) COMPARE=$(hold_dir)/estimate.txt.tsv OUT=$(hold_dir)/hold_buffers.txt $(hold_run) \
+	  > $(hold_dir)/hold_buffers.log 2>&1; grep '^HOLD BUFFERS' $(hold_dir)/hold_buffers.log
+	grep -q '^HOLD BUFFERS DONE' $(hold_dir)/hold_buffers.log
