@@ -37,9 +37,18 @@ $(TOP_CHAN_VIEWS)/d2d_chan.lef: $(TOP_CHAN_ODB) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D) $(TOP_DIR)/logs
 	$(TOP_ENV) TOP_VIEW=lef TOP_VIEW_DIR=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_lef.log
 
-$(TOP_CHAN_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_ODB) $(TOP_CHAN_SDC) $(TOP_FLOW)/abstract.tcl
-	mkdir -p $(@D) $(TOP_DIR)/logs
-	$(TOP_ENV) TOP_VIEW=$* TOP_VIEW_DIR=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_$*.log
+# write_timing_model's view goes to written/, with the partition's own variation at each input pin
+# beside it (view_variation.tcl sources abstract.tcl); the view that the top reads is that one with
+# its input setup and hold checks raised by it (view_variation.py; architecture, Release 1.1, Views
+# that carry on-chip variation)
+VIEW_VARIATION_DEPS = $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/view_variation.tcl $(TOP_FLOW)/view_variation.py
+
+$(TOP_CHAN_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_ODB) $(TOP_CHAN_SDC) $(VIEW_VARIATION_DEPS)
+	mkdir -p $(@D)/written $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_VIEW=$* TOP_VIEW_DIR=$(@D)/written VIEW_VARIATION_OUT=$(@D)/written/d2d_chan_$*.variation.tsv \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/view_variation.tcl > $(TOP_DIR)/logs/abstract_$*.log
+	$(PYTHON) $(TOP_FLOW)/view_variation.py $(@D)/written/d2d_chan_$*.lib $(@D)/written/d2d_chan_$*.variation.tsv $@ \
+	  >> $(TOP_DIR)/logs/abstract_$*.log
 
 # revision B's partition views, written as revision A's are, from the ECO's database and the
 # parasitics extracted before its SLVT swaps (eco/eco.mk); the top's database stays revision A's
@@ -58,10 +67,13 @@ $(TOP_CHAN_B_VIEWS)/d2d_chan.lef: $(TOP_CHAN_B_ODB) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D) $(TOP_DIR)/logs
 	$(TOP_ENV) TOP_CHAN_ODB=$(TOP_CHAN_B_ODB) TOP_VIEW=lef TOP_VIEW_DIR=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_b_lef.log
 
-$(TOP_CHAN_B_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_B_ODB) $(TOP_CHAN_B_SPEF) $(TOP_CHAN_SDC) $(TOP_FLOW)/abstract.tcl
-	mkdir -p $(@D) $(TOP_DIR)/logs
-	$(TOP_ENV) TOP_CHAN_ODB=$(TOP_CHAN_B_ODB) TOP_CHAN_SPEF=$(TOP_CHAN_B_SPEF) TOP_VIEW=$* TOP_VIEW_DIR=$(@D) \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_b_$*.log
+$(TOP_CHAN_B_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_B_ODB) $(TOP_CHAN_B_SPEF) $(TOP_CHAN_SDC) $(VIEW_VARIATION_DEPS)
+	mkdir -p $(@D)/written $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_CHAN_ODB=$(TOP_CHAN_B_ODB) TOP_CHAN_SPEF=$(TOP_CHAN_B_SPEF) TOP_VIEW=$* TOP_VIEW_DIR=$(@D)/written \
+	  VIEW_VARIATION_OUT=$(@D)/written/d2d_chan_$*.variation.tsv $(TOP_OPENROAD) $(TOP_FLOW)/view_variation.tcl \
+	  > $(TOP_DIR)/logs/abstract_b_$*.log
+	$(PYTHON) $(TOP_FLOW)/view_variation.py $(@D)/written/d2d_chan_$*.lib $(@D)/written/d2d_chan_$*.variation.tsv $@ \
+	  >> $(TOP_DIR)/logs/abstract_b_$*.log
 
 synth-top: $(TOP_DIR)/synth.v
 
