@@ -6,11 +6,12 @@ checks_iverilog := iverilog -g2012
 # the kit's models print one line for each edge-sensitive ifnone path, which Icarus leaves out
 checks_quiet := sed '/sorry: ifnone with an edge-sensitive path is not supported/d'
 
-.PHONY: checks checks-b check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures
+.PHONY: checks checks-b check-guard-bands check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures \
+  check-view-vs-flat
 
 checks:
 	@failed=""; \
-	for target in check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures; do \
+	for target in check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-guard-bands check-ir-sum check-floorplan-figures; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -26,7 +27,7 @@ checks_b_vars := checks_build=build/checks_b four_state_rtl_dir=build/rev_b/rtl 
 
 checks-b:
 	@failed=""; \
-	for target in check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-ir-sum check-floorplan-figures; do \
+	for target in check-four-state check-scan-flush check-scan-flush-top check-flat-timing check-guard-bands check-ir-sum check-floorplan-figures; do \
 	  $(MAKE) --no-print-directory $(checks_b_vars) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL (revision B):$$failed"; exit 1; fi; \
@@ -133,6 +134,33 @@ check-flat-timing:
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi
 
+# the partitions' views against the flat layout at every partition boundary pin, in func: setup at SS,
+# hold at FF (design review DR-10). scripts/view_vs_flat.tcl tables each pin's slack on the top's
+# database with the views and on the flat block (it sources scripts/flat_timing.tcl, with the flat
+# check's inputs above); scripts/view_vs_flat.py fails a pin whose views read more than 1 ps easier.
+# Seen to fail on release 1.0's views, written without the partition's variation (fab_tx_valid).
+view_flat_views ?= build/d2d_chan/views
+view_flat_top_database ?= build/d2d_top/final.odb
+view_flat_dir ?= $(checks_build)/view_vs_flat
+view_flat_timeout := 3600  # s, as flat_timeout: six partitions' parasitics in one session
+view_flat_env = MODE=func TOP_SDC=constraints/d2d_top.sdc TOP_NETLIST=$(flat_top_netlist) CHAN_NETLIST=$(flat_chan_netlist) \
+  FLAT_PARASITICS=1 REPORT_DIR=$(view_flat_dir)/flat VIEW_VS_FLAT_TOP_ODB=$(view_flat_top_database) VIEW_VS_FLAT_VIEWS=$(view_flat_views)
+
+# the views' and the flat session of a corner side by side, two at a time
+check-view-vs-flat:
+	@mkdir -p $(view_flat_dir)/flat
+	rm -f $(view_flat_dir)/*.tsv
+	for corner in SS FF; do \
+	  $(view_flat_env) FLAT_CORNER=$$corner TOP_SPEF=$(flat_top_parasitics)/$$corner.spef CHAN_SPEF=$(flat_chan_parasitics)/$$corner.spef \
+	    VIEW_VS_FLAT_SIDE=views VIEW_VS_FLAT_OUT=$(view_flat_dir)/views_$$corner.tsv timeout $(view_flat_timeout) \
+	    openroad -no_init -no_splash -exit scripts/view_vs_flat.tcl > $(view_flat_dir)/views_$$corner.log 2>&1 & \
+	  $(view_flat_env) FLAT_CORNER=$$corner TOP_SPEF=$(flat_top_parasitics)/$$corner.spef CHAN_SPEF=$(flat_chan_parasitics)/$$corner.spef \
+	    VIEW_VS_FLAT_SIDE=flat VIEW_VS_FLAT_OUT=$(view_flat_dir)/flat_$$corner.tsv timeout $(view_flat_timeout) \
+	    sta -no_init -exit scripts/view_vs_flat.tcl > $(view_flat_dir)/flat_$$corner.log 2>&1; \
+	  wait; \
+	done
+	$(PYTHON) scripts/view_vs_flat.py $(view_flat_dir) | tee $(view_flat_dir)/compare.log
+
 # the partition's and the top's worst static drop, added per rail
 ir_chan_report ?= build/signoff/d2d_chan/report.json
 ir_top_report ?= build/signoff/d2d_top/report.json
@@ -170,3 +198,12 @@ hold-buffers:
 	SPEF=$(hold_spef) COMPARE=$(hold_dir)/estimate.txt.tsv OUT=$(hold_dir)/hold_buffers.txt $(hold_run) \
 	  > $(hold_dir)/hold_buffers.log 2>&1; grep '^HOLD BUFFERS' $(hold_dir)/hold_buffers.log
 	grep -q '^HOLD BUFFERS DONE' $(hold_dir)/hold_buffers.log
+
+# guard bands inside the limits (scripts/guard_bands.toml): slew and capacitance shares, each
+# level's sign-off slack and routing, the flat window, insertion and clk_ring skew, from the two
+# levels' sign-off reports and the flat check's logs above, which must have run first. A band
+# missed and not listed there fails the check; so does a figure that cannot be read (seen to fail
+# on release 1.0's reports: eight bands missed, and on a flat log without its boundary hold line)
+check-guard-bands:
+	$(PYTHON) scripts/guard_bands.py --signoff $(flat_chan_signoff) --signoff $(flat_top_signoff) --flat-dir $(flat_dir) \
+	  | tee $(checks_build)/guard_bands.txt
