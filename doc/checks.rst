@@ -503,3 +503,195 @@ Two scripts serve the release record and are not part of ``make checks``:
 - ``scripts/gds_same.py`` compares two GDS record by record with the write dates of BGNLIB and
   BGNSTR set aside. Seen to fail once on two different layouts (the release run's revision A and
   revision B partitions: ``GDS DIFF``) and once on a GDS cut after 1,000 bytes (``GDS ERROR``).
+
+Views against the flat layout
+-----------------------------
+
+The architecture (Release 1.1, Views that carry on-chip variation) and design review DR-10 and
+DR-11 ask two things: views whose input checks carry the partition's own variation, and a check
+that the views never read easier than the flat layout.
+
+The correction
+~~~~~~~~~~~~~~
+
+``write_timing_model`` sets derates aside. The top's SDC derates every cell's delay by 5%, the
+view's delay arcs among them, so those stay as written. A check arc takes no derate at the top.
+``flow/d2d_top/view_variation.tcl`` sources ``flow/d2d_top/abstract.tcl`` (same database,
+parasitics, SDC with the driving cell made void, propagated clocks, source latency 0), then times
+every data input of the partition alone twice: with the derates and without. For each pin, check
+(setup, hold), related clock and data edge it writes::
+
+  delta = worst slack without derates - worst slack with derates   (ps)
+
+The derates are read from ``constraints/d2d_top.sdc`` (``variation_derate`` 0.05 on cells and
+nets, ``typical_only_derate`` 0.10 on ``fakeregfile_64x64``); the session stops if
+``constraints/d2d_chan.sdc`` sets other values. ``flow/d2d_top/view_variation.py`` adds delta to
+every value of the pin's ``rise_constraint`` (rising data) or ``fall_constraint`` (falling data) of
+its setup or hold arc; a negative delta is kept at 0. It stops on a check arc without a figure.
+
+Both checks are corrected at every corner, TT included, each from its own corner's session: the
+top's sign-off reads setup and hold at SS, TT and FF, and the top's SDC derates every corner
+alike. The abstract rules of ``flow/d2d_top/top.mk`` (revision A and B) write the writer's view to
+``views/written/`` with the table ``d2d_chan_CORNER.variation.tsv`` beside it, and the corrected
+view in the place the top reads. One corner takes about 8 min with 4 threads (two timing passes
+of 599 inputs, 183 s and 206 s at SS).
+
+Figures on release 1.0's partition (``build/d2d_chan/6_3_final.odb`` and its SPEF), commit
+02b5b34 plus the correction (2,352 constraint tables a view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, check, edge
+     - SS: with / without derates, delta
+     - FF: with / without derates, delta
+   * - ``fab_tx_valid`` setup, rise (into ``u_tx_build/u_skid_gate1/u_icg/ENA``)
+     - 219.7 / 228.0 ps, +8.2 ps
+     - 289.1 / 294.0 ps, +4.8 ps
+   * - ``fab_tx_valid`` hold, rise (into ``u_tx_build/skid_count_q[0]``)
+     - -72.0 / -57.8 ps, +14.2 ps
+     - -60.2 / -51.7 ps, +8.5 ps
+   * - ``fab_rx_ready`` setup, rise (largest setup delta)
+     - 326.3 / 342.8 ps, +16.5 ps
+     - 358.8 / 368.7 ps, +9.9 ps
+   * - ``fab_rx_ready`` hold, fall (largest hold delta at FF)
+     -
+     - -84.6 / -76.1 ps, +8.6 ps
+   * - ``phy_rx_lane[0]`` hold, rise
+     -
+     - -68.7 / -60.7 ps, +8.0 ps
+   * - ``fab_tx_data[0]`` hold, rise
+     -
+     - -73.1 / -66.8 ps, +6.4 ps
+   * - ``ring_in_vld`` hold, rise
+     -
+     - -14.1 / -9.4 ps, +4.6 ps
+   * - ``rst_n`` setup (recovery into ``u_reset_link/u_first``)
+     - 872.5 / 873.9 ps, +1.5 ps
+     - 877.8 / 878.6 ps, +0.8 ps
+
+Over all inputs, delta on ``clk_link`` arcs is +1.5 to +16.5 ps for setup and +10.4 to +14.2 ps
+for hold at SS, +0.8 to +9.9 ps for setup and +6.1 to +8.6 ps for hold at FF.
+
+The check
+~~~~~~~~~
+
+``make check-view-vs-flat`` (``scripts/checks.mk``; not part of ``make checks``) runs
+``scripts/view_vs_flat.tcl`` twice at SS and at FF, in ``func``: on the top's database
+(``view_flat_top_database``, default ``build/d2d_top/final.odb``) with the views of
+``view_flat_views`` (default ``build/d2d_chan/views``) and the top's sign-off parasitics, and on the
+flat block (it sources ``scripts/flat_timing.tcl`` with the flat check's inputs). Each session
+writes every partition pin's worst setup and hold slack: a leaf pin of the view at the top; flat,
+the least slack of the leaf pins across the boundary (an input's loads inside the partition, an
+output's loads in the top). ``scripts/view_vs_flat.py`` compares setup at SS and hold at FF and
+prints a FAIL line for each pin whose views read more than 1 ps easier (``MARGIN_PS``, from the
+architecture's section above), or where the flat layout times a check and the views none; it
+leaves out the clock pins. Exit 1 on any FAIL.
+
+Run with the scripts of commit 8df8a84 on release 1.0's top (T15's ``final.odb``, sign-off
+netlists and parasitics of ``build/signoff/d2d_top`` and ``build/signoff/d2d_chan``): the six
+sessions (views before and after, flat, at SS and FF) ran by hand with the target's commands and
+variables, 1.5 min for a views session and about 10 min for a flat one; ``make
+check-view-vs-flat`` itself has not run end to end. The bad input is release 1.0's views,
+written without the variation; the check fails on it, on ``fab_tx_valid`` among others::
+
+  FAIL gen_chan[1].u_chan/fab_tx_valid setup SS: views 12.7 ps, flat 0.9 ps, views easier by 11.8 ps (margin 1.0 ps)
+  FAIL gen_chan[5].u_chan/fab_tx_valid setup SS: views 18.3 ps, flat 9.0 ps, views easier by 9.3 ps (margin 1.0 ps)
+  VIEW VS FLAT FAIL: 10497 pin checks read easier on the views than flat
+
+With the corrected views it still fails::
+
+  FAIL gen_chan[1].u_chan/fab_tx_valid setup SS: views 4.5 ps, flat 0.9 ps, views easier by 3.6 ps (margin 1.0 ps)
+  FAIL gen_chan[5].u_chan/fab_tx_valid setup SS: views 10.1 ps, flat 9.0 ps, views easier by 1.1 ps (margin 1.0 ps)
+  VIEW VS FLAT FAIL: 9808 pin checks read easier on the views than flat
+
+Views minus flat by pin class, least / median / most, ps (6,954 pins with setup at SS, 7,152 with
+hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup SS, release 1.0 views
+     - Setup SS, corrected
+     - Hold FF, release 1.0 views
+     - Hold FF, corrected
+   * - ``phy_rx_lane`` (1,824)
+     - +13.1 / +16.1 / +18.1
+     - +1.3 / +3.4 / +4.8
+     - -2.1 / -1.1 / +0.5
+     - -9.5 / -8.9 / -7.8
+   * - ``fab_tx_data`` (1,536)
+     - +9.6 / +12.1 / +14.9
+     - -0.7 / +1.4 / +3.4
+     - -1.3 / -0.1 / +1.5
+     - -7.6 / -6.8 / -5.6
+   * - ``fab_tx_valid`` (6)
+     - +9.3 / +11.0 / +12.4
+     - +1.1 / +2.8 / +4.1
+     - -1.5 / -1.1 / -0.2
+     - -9.8 / -9.5 / -8.5
+   * - ``fab_rx_ready`` (6)
+     - +18.8 / +20.5 / +21.5
+     - +2.3 / +4.0 / +5.0
+     - -1.1 / -0.7 / +0.3
+     - -9.2 / -8.8 / -7.8
+   * - ``ring_in_*`` (102)
+     - -28.0 / -1.1 / +21.9
+     - -35.7 / -8.6 / +13.7
+     - +5.7 / +9.4 / +21.2
+     - +1.4 / +4.8 / +16.5
+   * - ``rst_n`` (6)
+     - +92.2 / +93.1 / +98.2
+     - +90.7 / +91.6 / +96.7
+     -
+     -
+   * - ``scan_in`` (102)
+     -
+     -
+     - -76.3 / -21.3 / -7.8
+     - -84.3 / -29.3 / -15.8
+   * - ``phy_tx_lane`` (1,824)
+     - +0.5 / +2.4 / +5.0
+     - as before
+     - +15.4 / +16.8 / +17.8
+     - as before
+   * - ``fab_rx_data`` (1,536)
+     - +1.3 / +2.6 / +5.1
+     - as before
+     - +59.5 / +111.5 / +135.9
+     - as before
+
+The correction takes 8 to 16 ps off the inputs' setup excess at SS and makes every ``clk_link``
+input's hold at FF 6 to 10 ps harder than flat. What remains is not the partition's variation:
+
+- Port reference. Both sessions count the port budgets from ``at_mean_arrival``; on the views
+  it sees the top's 7 ``clk_link`` registers (mean 521.5 ps at SS, 355.6 ps at FF), flat all
+  58,195 (528.1 ps, 372.8 ps; ``flat_SS.log``, ``flat_FF.log``). On ``fab_tx_valid[1]`` at SS the
+  launch reference reads 557.7 ps on the views and 568.6 ps flat: 10.9 ps of the 11.8 ps. The
+  outputs' hold at FF (``phy_tx_lane`` +16.8 ps median) is the same 17.2 ps offset. The check
+  compares each session's own reference; a comparison at one reference is not yet written.
+- Slews. The check arcs are scalar, written at 0 ps input slew and 0 ps clock slew at the
+  partition's pins. Flat on ``fab_tx_valid[1]`` at SS the input buffer ``input3475`` sees 15.8 ps
+  and takes 43.1 ps (37.6 ps alone, derated); the capture clock reaches ``u_icg/CLK`` 50.8 ps
+  after the partition pin (38.6 ps alone, derated). The two nearly cancel on this pin.
+- ``rst_n`` (+91 to +98 ps): the top's ``set_max_delay -ignore_clock_latency`` from ``rst_n``
+  ends on the view's recovery arc, which holds the partition's clock latency.
+- Outputs: their delay arcs are left as written by design (DR-10); ``fab_rx_data`` hold at FF
+  reads 59.5 to 135.9 ps easier on the views, not explained here.
+
+Not covered: ``shift``; setup at FF, hold at SS and TT (corrected, not compared); revision B's
+views (their rule is changed, not run); the TT view was written by ``make`` into
+``build/h_views/views_make`` and not compared.
+
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the corrected FF view, hold at the top gets harder by the FF deltas above: 6.1 to 8.6 ps on
+every ``clk_link`` input (``phy_rx_lane``, ``fab_tx_data``, ``fab_tx_valid``, ``fab_rx_ready``,
+``scan_in[15:0]``), 4.3 to 5.5 ps on the ``clk_ring`` inputs; at SS 10.4 to 14.2 ps. On the views
+``fab_tx_valid[5]`` goes from +6.4 ps to -1.9 ps of hold at FF (flat +6.6 ps is unchanged),
+so repair will add hold buffers on the fabric and PHY inputs, and the flat setup window of
+``fab_tx_valid`` (+0.9 ps at SS) cannot take one. The window must be widened first, at its cause
+(architecture, Release 1.1, Margins for rebuilds and later ECOs). Repair was not run on the
+corrected views.
