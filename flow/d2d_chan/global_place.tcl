@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-load_stage 3_pdn
+load_stage 3_2_spares
 
 # partitions route M1-M6 (specification targets); the clock above M4, as the platform sets
 set_routing_layers -signal M2-M6 -clock M4-M6
