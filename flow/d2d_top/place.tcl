@@ -1,5 +1,5 @@
 source $::env(TOP_FLOW)/setup.tcl
-read_db $top_dir/pdn.odb
+read_db $top_dir/spares.odb
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 # the platform's dont-use list, and DFFHQx4 and DFFLQx4, which have no scan twin
@@ -21,6 +21,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $scan_twin $master_name]} continue
+  # spare flops (spares.tcl) stay plain flops, out of the chains
+  if {[string match spare_* [$inst getName]]} continue
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {

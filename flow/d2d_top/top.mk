@@ -99,9 +99,13 @@ $(TOP_DIR)/io.odb: $(TOP_DIR)/floorplan.odb $(TOP_FLOW)/io.tcl
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/io.odb $(TOP_FLOW)/pdn.tcl $(TOP_SIGNOFF)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_DIR)/logs/pdn.log
 
+# spare cells for metal-only ECOs, FIXED before placement (architecture, Release 1.1)
+$(TOP_DIR)/spares.odb: $(TOP_DIR)/pdn.odb $(TOP_FLOW)/spares.tcl $(CURDIR)/flow/spares_common.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/spares.tcl > $(TOP_DIR)/logs/spares.log
+
 place-top: $(TOP_DIR)/placed.odb
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/ir.tcl $(TOP_CHAN_VIEWS)/d2d_chan_TT.lib
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/spares.odb $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/ir.tcl $(TOP_CHAN_VIEWS)/d2d_chan_TT.lib
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_DIR)/logs/place.log
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui -exit -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl > $(TOP_DIR)/logs/image.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir.log
