@@ -1,8 +1,12 @@
 # hand-off: from the routed databases that make signoff leaves, one folder per level and revision
 # under handoff_dir, each with the routed database and GDS, LEF abstracts, Liberty views at SS, TT
 # and FF, the final netlist, sign-off's SPEF at each corner, the SDC of each mode and manifest.txt
-# (handoff/handoff.py). A missing input fails its folder; every folder is tried, and the target
-# fails if any did.
+# (handoff/handoff.py). A missing input fails its folder, and so do a sign-off verdict other than
+# PASS (report.json of the level's run under handoff_signoff), a supply pin that cannot be made a
+# pg_pin (handoff/liberty_supplies.py) and a difference between the pins of the level's LEF, Liberty
+# and netlist (handoff/pin_check.py); every folder is tried, and the target fails if any did. All it
+# writes goes under handoff_dir: NAME.partial while a folder is built, NAME once it is whole, the
+# sessions' logs in logs/NAME.
 handoff_dir ?= build/handoff
 # revision B's partition views, written by flow/d2d_top/abstract.tcl into a folder chosen elsewhere:
 # the top's flow's TOP_CHAN_B_VIEWS where it names one

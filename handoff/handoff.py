@@ -4,7 +4,14 @@ The folder holds the routed database and its GDS, the level's LEF abstract, its 
 SS, TT and FF, the final Verilog netlist, sign-off's SPEF at each corner, the SDC of each mode and
 manifest.txt; a top folder holds the partition's LEF and Liberty views as the top reads them too.
 It is built beside its place as NAME.partial and takes the place only once every file is written,
-so a failed run leaves no folder that looks whole. A missing input stops it before anything runs.
+so a failed run leaves no folder that looks whole. A missing input stops it before anything runs,
+and so does a sign-off run whose verdict (report.json, "verdict") is not PASS.
+
+Before the folder takes its place, the supply pins of each Liberty view become pg_pin groups with
+the corner's voltage_map (handoff/liberty_supplies.py, supply names from the LEF), OpenSTA reads
+every view back (handoff/liberty_read.tcl), and the pins of the LEF, the Liberty views and the
+netlist are compared (handoff/pin_check.py); a difference stops the folder, which stays NAME.partial
+with failure.txt in it.
 
 usage: handoff.py --level chan|top --name FOLDER --revision A|B --odb DB --gds GDS --verilog V
                   --signoff DIR --views DIR --sdc SDC --out DIR [--partition-gds GDS] [...]
@@ -20,10 +27,20 @@ import subprocess
 import sys
 import time
 
+import liberty_supplies
+import pin_check
+import views
+
 # the top's views, one corner a session (flow/d2d_top/top.mk, TOP_CORNERS), and sign-off's extraction
 CORNERS = ("SS", "TT", "FF")
 # the modes of signoff/d2d_chan.toml and signoff/d2d_top.toml
 MODES = ("func", "shift")
+# the sign-off verdict that a level needs to be handed off: signoff's report.json says PASS, FAIL or
+# PARTIAL (an --early run), and only PASS is a signed-off level
+SIGNED_OFF = "PASS"
+# the cell libraries whose voltages a corner's views take (handoff/libraries.tcl reads LVT and SLVT
+# of these groups): asap7 lib/NLDM, every group of LVT and SLVT at the corner
+CELL_LIB_FLAVOURS = ("LVT", "SLVT")
 # the partition's cell, which the top instantiates; the replay macro (architecture, Fixed names)
 CHAN = "d2d_chan"
 MACRO = "fakeregfile_64x64"
@@ -109,15 +126,46 @@ def replay_note(args):
             "figure resting on them is an estimate")
 
 
-def mark_liberty(source, target, note):
-    """The Liberty with the note as a comment at the top of its library group."""
+def mark_liberty(source, note):
+    """The Liberty's text with the note as a comment at the top of its library group."""
     with open(source) as f:
         text = f.read()
     group = re.search(r"library\s*\(\s*\"?[\w.]+\"?\s*\)\s*\{", text)
     if not group:
         raise Failure(f"{source}: no library group to mark")
+    return text[:group.end()] + f"\n  /* {note} */" + text[group.end():]
+
+
+def cell_libraries(args, corner):
+    """The asap7 cell libraries of CORNER whose voltages the views take: each group of LVT and SLVT."""
+    folder = os.path.join(args.flow_home, "platforms/asap7/lib/NLDM")
+    libs = sorted(os.path.join(folder, name) for name in os.listdir(folder)
+                  if re.fullmatch(rf"asap7sc7p5t_[A-Z]+_({'|'.join(CELL_LIB_FLAVOURS)})_{corner}_nldm_\d+\.lib(\.gz)?", name))
+    if not libs:
+        raise Failure(f"no asap7 cell library of corner {corner} in {folder}")
+    return libs
+
+
+def hand_liberty(args, source, target, cell, lef, corner, note, voltages):
+    """SOURCE, marked with the note, with the supply pins that LEF names as pg_pin groups at the
+    corner's voltages (handoff/liberty_supplies.py), written to TARGET. Returns what was done."""
+    if corner not in voltages:
+        try:
+            voltages[corner] = liberty_supplies.corner_voltages(cell_libraries(args, corner))
+        except liberty_supplies.SupplyError as error:
+            raise Failure(f"corner {corner}: {error}")
+    power, ground, origin = voltages[corner]
+    try:
+        supplies = views.lef_supplies(lef, cell)
+        text, done = liberty_supplies.supplies_to_pg_pins(mark_liberty(source, note), target, cell, supplies,
+                                                          power, ground)
+    except (liberty_supplies.SupplyError, views.ViewError) as error:
+        raise Failure(f"supply pins of {source}: {error}")
     with open(target, "w") as f:
-        f.write(text[:group.end()] + f"\n  /* {note} */" + text[group.end():])
+        f.write(text)
+    named = f"this folder's {os.path.basename(lef)}" if os.path.dirname(lef) == os.path.dirname(target) else lef
+    return (f"supplies {os.path.basename(target)}: from {named} ({', '.join(f'{n} USE {u}' for n, u in sorted(supplies.items())) or 'none'}); "
+            + "; ".join(done) + f"; voltages at {corner}: {origin}")
 
 
 def openroad(args, script, output, log, **env):
@@ -185,6 +233,69 @@ def check_gds(args, gds):
     return line
 
 
+def read_back(args, folder):
+    """OpenSTA's reader (openroad's read_liberty) on every Liberty view of FOLDER, one session; the
+    pins it reads must be the LEF's signal pins, bit by bit and with their directions, and no supply.
+    Returns the manifest's line."""
+    triples = []
+    expected = {}
+    for name in sorted(os.listdir(folder)):
+        m = re.fullmatch(r"(\w+)_(SS|TT|FF)\.lib", name)
+        if not m:
+            continue
+        cell = m.group(1)
+        path = os.path.join(folder, name)
+        triples += [path, f"{cell}_{m.group(2)}", cell]
+        try:
+            signals, supplies = views.lef_ports(os.path.join(folder, f"{cell}.lef"), cell)
+        except views.ViewError as error:
+            raise Failure(str(error))
+        pins = {}
+        for port, (direction, width, lo, hi) in signals.items():
+            pins[port] = direction
+            if lo is not None:
+                pins.update({f"{port}[{i}]": direction for i in range(lo, hi + 1)})
+        expected[path] = (pins, supplies)
+    log = os.path.join(args.logs, "liberty_read.log")
+    report = os.path.join(args.logs, "liberty_read.txt")
+    lines = openroad(args, "liberty_read.tcl", report, log, HANDOFF_LIBS=" ".join(triples))
+    warnings = [line for line in lines if line.startswith("[WARNING")]
+    read = {}
+    with open(report) as f:
+        for line in f:
+            path, pin, direction = line.split()
+            read.setdefault(path, {})[pin] = direction
+    differences = []
+    for path, (pins, supplies) in expected.items():
+        got = read.get(path, {})
+        for pin in sorted(set(pins) | set(got)):
+            if pins.get(pin) != got.get(pin):
+                lef_side = f"USE {supplies[pin]}" if pin in supplies else pins.get(pin, "absent")
+                differences.append(f"{os.path.basename(path)}: {pin} {got.get(pin, 'absent')} as OpenSTA reads it, "
+                                   f"{lef_side} in the LEF")
+    if differences:
+        raise Failure(f"OpenSTA reads other pins than the LEF has ({log}, {report}):\n  " + "\n  ".join(differences[:20]))
+    return (f"OpenSTA's read_liberty (openroad, handoff/liberty_read.tcl) read {len(expected)} Liberty views: no error, "
+            f"{len(warnings)} warnings{': ' + warnings[0] if warnings else ''}; the pins it reads are the LEF's signal "
+            f"pins with their directions, no supply among them ({sum(len(p) for p, _ in expected.values())} in all)")
+
+
+def check_pins(args, folder):
+    """handoff/pin_check.py on the level's LEF, Liberty views and netlist, and on a top folder's
+    partition views (LEF and Liberty); a difference stops the folder. Returns the manifest's lines."""
+    runs = [(args.cell, True)] + ([(CHAN, False)] if args.level == "top" else [])
+    lines = []
+    for cell, netlist in runs:
+        libs = [os.path.join(folder, f"{cell}_{c}.lib") for c in CORNERS]
+        differences, summary = pin_check.compare(cell, os.path.join(folder, f"{cell}.lef"), libs,
+                                                 os.path.join(folder, f"{cell}.v") if netlist else None)
+        if differences:
+            raise Failure(f"pin check of {cell}: {len(differences)} difference{'' if len(differences) == 1 else 's'} between LEF, Liberty"
+                          f"{' and netlist' if netlist else ''} (handoff/pin_check.py):\n  " + "\n  ".join(differences[:20]))
+        lines.append(f"pin check {cell}: PASS, {summary} (handoff/pin_check.py)")
+    return lines
+
+
 def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
@@ -199,6 +310,13 @@ def build(args):
     note = replay_note(args)
     with open(os.path.join(args.signoff, "report.json")) as f:
         report = json.load(f)
+    verdict = report.get("verdict")
+    if verdict != SIGNED_OFF:
+        failed = [f"{name} ({check.get('status')})" for name, check in sorted(report.get("checks", {}).items())
+                  if isinstance(check, dict) and check.get("status") not in ("pass", "n/a", None)]
+        raise Failure(f"sign-off run {args.signoff}: report.json has verdict {verdict!r}, not {SIGNED_OFF!r}; "
+                      f"checks not passed: {', '.join(failed) or 'none listed'}. A level that failed sign-off is "
+                      "not handed off: no folder written")
     signed = {digest: path for path, digest in report.get("inputs", {}).items()}
     # every sign-off run beside it, its own first: which of them read a handed file
     root = os.path.dirname(os.path.normpath(args.signoff))
@@ -222,6 +340,7 @@ def build(args):
 
     out = os.path.abspath(args.out)
     partial = out + ".partial"
+    args.partial = partial
     shutil.rmtree(partial, ignore_errors=True)
     os.makedirs(partial)
     os.makedirs(args.logs, exist_ok=True)
@@ -246,12 +365,16 @@ def build(args):
              f", the extraction of sign-off run {args.signoff}")
 
     # the partition's views as handed over: the partition folder's, and the ones a top folder's top reads
+    # their supply pins as pg_pin groups, named by the LEF handed with them
+    handed_lef = os.path.join(args.views, CHAN + ".lef")
+    voltages = {}
+    supply_lines = []
     for corner in CORNERS:
         lib = os.path.join(args.views, f"{CHAN}_{corner}.lib")
-        mark_liberty(lib, os.path.join(partial, f"{CHAN}_{corner}.lib"), note)
-        source[f"{CHAN}_{corner}.lib"] = (f"{lib} (sha256 {sha256(lib)}) with the replay macro's note added"
-                                          + signed_note(lib))
-    handed_lef = os.path.join(args.views, CHAN + ".lef")
+        supply_lines.append(hand_liberty(args, lib, os.path.join(partial, f"{CHAN}_{corner}.lib"), CHAN, handed_lef,
+                                         corner, note, voltages))
+        source[f"{CHAN}_{corner}.lib"] = (f"{lib} (sha256 {sha256(lib)}) with the replay macro's note added and its "
+                                          "supply pins as pg_pin groups (handoff/liberty_supplies.py)" + signed_note(lib))
     if args.level == "top":
         copy(handed_lef, f"{CHAN}.lef", signed_note(handed_lef))
 
@@ -288,10 +411,15 @@ def build(args):
                      HANDOFF_SPEF=os.path.join(partial, f"{cell}_{corner}.spef"),
                      HANDOFF_CHAN_LIB=os.path.join(partial, f"{CHAN}_{corner}.lib"))
             expect(raw, rf"cell\s*\(\s*\"?{cell}\"?\s*\)", f"cell ({cell})")
-            mark_liberty(raw, os.path.join(partial, f"{cell}_{corner}.lib"), note)
+            supply_lines.append(hand_liberty(args, raw, os.path.join(partial, f"{cell}_{corner}.lib"), cell, lef,
+                                             corner, note, voltages))
             source[f"{cell}_{corner}.lib"] = (f"write_timing_model in func mode on {args.odb} with {cell}_{corner}.spef "
                                               f"and {CHAN}_{corner}.lib (handoff/liberty.tcl), the replay macro's "
-                                              "note added")
+                                              "note added, its supply pins as pg_pin groups (handoff/liberty_supplies.py)")
+
+    # every Liberty view read back by OpenSTA, then the pins of each level's LEF, Liberty and netlist
+    read_line = read_back(args, partial)
+    pin_lines = check_pins(args, partial)
 
     spefs = {c: sha256(os.path.join(partial, f"{cell}_{c}.spef")) for c in CORNERS}
     head = git("rev-parse", "HEAD")
@@ -310,6 +438,9 @@ def build(args):
         f"parasitics: {len(unfound)} names of the SS SPEF not found when read into this database "
         f"(STA-1648, STA-1650){': ' + unfound[0] if unfound else ''}",
         f"GDS: {gds_line}",
+        *supply_lines,
+        read_line,
+        *pin_lines,
         "Liberty views: func mode, source latency 0, the driving cell of the SDC left out (flow/d2d_top/abstract.tcl)",
     ]
     if args.level == "top" and args.revision == "B":
@@ -336,6 +467,12 @@ def main():
     try:
         build(args)
     except Failure as failure:
+        partial = getattr(args, "partial", None)
+        if partial and os.path.isdir(partial):
+            with open(os.path.join(partial, "failure.txt"), "w") as f:
+                f.write(f"handoff {args.name}: not handed off, this folder is incomplete\n{failure}\n")
+            print(f"handoff: {args.name}: {args.out}.partial left as it stood, with failure.txt; {args.out} not written",
+                  file=sys.stderr)
         for line in str(failure).splitlines():
             print(f"handoff: {args.name}: {line}", file=sys.stderr)
         sys.exit(1)
