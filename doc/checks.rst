@@ -695,3 +695,138 @@ so repair will add hold buffers on the fabric and PHY inputs, and the flat setup
 ``fab_tx_valid`` (+0.9 ps at SS) cannot take one. The window must be widened first, at its cause
 (architecture, Release 1.1, Margins for rebuilds and later ECOs). Repair was not run on the
 corrected views.
+
+Hand-off checks
+---------------
+
+``make handoff`` (``handoff/handoff.mk``, ``handoff/handoff.py``) checks each folder before the
+folder takes its place. A failed check stops that folder: ``handoff.py`` exits 1, and ``make
+handoff`` tries the other folders, lists the failed ones and exits 1. A folder that fails before
+its first file is never begun; one that fails later stays ``NAME.partial`` with ``failure.txt``,
+and ``NAME`` is not written. Everything goes under ``handoff_dir``: the folders, ``NAME.partial``
+and the sessions' logs in ``logs/NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Fails when
+   * - sign-off verdict (``handoff.py``)
+     - ``verdict`` of ``report.json`` in the level's sign-off run (``handoff_signoff``/NAME)
+     - it is not ``PASS``. Checked before any file is written
+   * - supply pins (``handoff/liberty_supplies.py``)
+     - each Liberty view against the LEF macro of the same cell: its pins with ``USE POWER`` or
+       ``USE GROUND``, and the view's ``nom_voltage`` against the corner's cell libraries
+     - a supply pin holds timing or an arc names it; the view's ``nom_voltage`` is another
+       corner's; the LEF has more than one power pin; a ``pg_pin`` has another ``pg_type`` than
+       the LEF's ``USE``
+   * - read-back (``handoff/liberty_read.tcl``)
+     - every Liberty view of the folder read by OpenSTA's ``read_liberty`` in openroad: the pins
+       it reads, bit by bit with their directions, against the LEF's signal pins
+     - OpenSTA reports an error, or reads a pin that is not a signal pin of the LEF, or misses one
+   * - pins (``handoff/pin_check.py``)
+     - the level's LEF, its Liberty views at SS, TT and FF, and its netlist: signal pin names,
+       directions, bus widths and lowest and highest bit; each supply ``USE POWER`` or ``USE
+       GROUND`` in the LEF, a ``pg_pin`` of ``pg_type`` ``primary_power`` or ``primary_ground``
+       in every view, and absent from the netlist or an ``inout`` port of one bit (the form of
+       OpenROAD's ``write_verilog -include_pwr_gnd``). A top folder's partition LEF against the
+       partition's views as well, without a netlist
+     - any difference; each is printed with the pin and what each file says
+
+The supply post-processor runs on every Liberty view of a folder: the partition's views with the
+partition's handed LEF, the top's views with the top's LEF that the folder holds. It reads the
+supply names from the LEF, never from a list of its own. A plain supply pin becomes
+``pg_pin (NAME) { pg_type : primary_power; voltage_name : "NAME"; }`` (``primary_ground`` for
+``USE GROUND``) in its place; a supply that the view lacks gets the group before the cell's
+first pin. The library group gets ``voltage_map (NAME, V)`` for each supply. The power voltage
+is the ``nom_voltage`` of the corner's LVT and SLVT cell libraries of asap7's ``lib/NLDM``
+(0.63 V at SS, 0.7 V at TT, 0.77 V at FF), which must equal their ``voltage_map`` for the voltage
+name of their ``primary_power`` pins. The ground voltage is their ``voltage_map`` for the
+``primary_ground`` pins' name (0 V). All ten libraries of a corner must agree. The manifest has
+one ``supplies`` line per view (what was done, and from which LEF), the read-back line and one
+``pin check`` line per cell.
+
+On release 1.0's databases, the partition's views list ``VDD`` and ``VSS`` as input pins of
+0 fF, as ``write_timing_model`` writes the M6 supply pins; the post-processor makes them
+``pg_pin`` groups. The top's database has no supply pins, so its views list none, but its LEF
+does: ``write_abstract_lef`` writes the shapes of the top's ``VDD`` and ``VSS`` nets as pins with
+``USE POWER`` and ``USE GROUND``. The post-processor adds the two ``pg_pin`` groups to the top's
+views.
+
+Run on release 1.0's databases and sign-off runs (``build/signoff``, each ``verdict`` PASS) with
+the hand-off files of commit c08d5fc: ``make handoff handoff_dir=build/h_handoff/out``. The
+folders were written on the working trees of commits 02b5b34 (``d2d_chan``), 3bcee97
+(``d2d_chan_b``, ``d2d_top``) and 4bdba07 (``d2d_top_b``), as their manifests say. Four folders in
+339 s, ``make handoff: every folder written``. Each partition view: ``VDD`` and ``VSS`` input pins made ``pg_pin`` groups;
+each top view: both groups added. OpenSTA read the 3 views of a partition folder and the 6 of a
+top folder with no error and no warning. Pin check: 19 signal ports (1,197 bits) of ``d2d_chan``
+and 19 (6,821 bits) of ``d2d_top``, and the supplies ``VDD`` and ``VSS``, alike in LEF, views and
+netlist, at both revisions. Against the hand-off of the same databases in ``build/handoff``
+(written on commit 77942cb), the Liberty views differ only in the supply groups and the
+``voltage_map`` lines: the top's timing models, written with the partition's rewritten views, are
+unchanged. The SDC of ``d2d_chan_b`` differ in the ``-min`` input delay of ``fab_tx_valid`` and
+``fab_rx_ready`` (-40 ps against 0 ps): ``constraints/d2d_chan.sdc`` held a change not yet
+committed when that folder was written. Every other file is byte for byte the same; so were the
+SDC in the run before, on 02b5b34's working tree, with this code but for the manifest's wording. The post-processor and the pin check also pass on the
+partition's view at SS corrected for on-chip variation (``flow/d2d_top/view_variation.tcl``).
+
+Each check was seen to fail on a bad input under ``build/h_handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input and command
+     - Failing lines
+   * - a copy of ``build/signoff/d2d_chan/report.json`` with ``verdict`` set to ``FAIL``
+       (``signoff_bad/d2d_chan``, the SPEF beside it as links):
+       ``make handoff-d2d_chan handoff_signoff=build/h_handoff/signoff_bad handoff_dir=build/h_handoff/bad_verdict``
+     - ``handoff: d2d_chan: sign-off run build/h_handoff/signoff_bad/d2d_chan: report.json has
+       verdict 'FAIL', not 'PASS'; ... no folder written``; make exits 2, no folder
+   * - the partition's view as ``write_timing_model`` wrote it, a supply as a signal input:
+       ``python3 handoff/pin_check.py --cell d2d_chan --lef build/h_handoff/out/d2d_chan/d2d_chan.lef
+       --liberty build/d2d_chan/views/d2d_chan_SS.lib --verilog build/h_handoff/out/d2d_chan/d2d_chan.v``
+     - ``pin check d2d_chan: VDD: USE POWER in d2d_chan.lef, a signal pin (input) in
+       d2d_chan_SS.lib``, the same for ``VSS`` (``USE GROUND``), ``PIN CHECK FAIL: 2
+       differences``; exit 1
+   * - the top's view as written (``logs/d2d_top/d2d_top_SS.lib``), with the top's LEF and netlist
+     - ``VDD: USE POWER in d2d_top.lef, no pg_pin in d2d_top_SS.lib``, the same for ``VSS``
+   * - the partition's netlist without ``test_mode`` in its header and declarations
+       (``bad/d2d_chan_no_test_mode.v``), through ``handoff/handoff.py`` with the arguments of
+       ``make handoff-d2d_chan``, ``--verilog`` that netlist, ``--out build/h_handoff/bad_netlist/d2d_chan``
+     - ``pin check of d2d_chan: 1 difference between LEF, Liberty and netlist``, ``test_mode: input
+       in d2d_chan.lef, input in d2d_chan_SS.lib, input in d2d_chan_TT.lib, input in
+       d2d_chan_FF.lib, absent in d2d_chan.v``; exit 1, ``d2d_chan.partial`` left with
+       ``failure.txt``
+   * - the partition's netlist with ``input VDD`` (``bad/pwr_input.v``), ``pin_check.py`` as above
+     - ``VDD: USE POWER in d2d_chan.lef, input port in pwr_input.v (a power port is inout or
+       absent)``; the same netlist with ``inout VDD`` passes, and so does the netlist that
+       ``write_verilog -include_pwr_gnd`` writes of ``build/d2d_chan/6_3_final.odb``
+   * - read-back of a folder holding the partition's LEF and its view as written
+       (``bad/readback``), ``read_back`` of ``handoff/handoff.py`` called from Python
+     - ``d2d_chan_SS.lib: VDD input as OpenSTA reads it, USE POWER in the LEF``, the same for
+       ``VSS``
+   * - the partition's SS view post-processed with the FF cell libraries:
+       ``python3 handoff/liberty_supplies.py --cell d2d_chan --lef build/h_handoff/out/d2d_chan/d2d_chan.lef
+       --source build/d2d_chan/views/d2d_chan_SS.lib --target build/h_handoff/bad/ss_at_ff.lib
+       --cell-libs $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_FF_nldm_2*``
+     - ``nom_voltage 0.63 V, the corner's cell libraries 0.77 V: the view was written at another
+       corner``; exit 1, nothing written
+
+Open on the hand-off checks:
+
+- The pg_pins are read from the text. OpenSTA's ``report_lib_cell`` lists them (``VSS ground``,
+  ``VDD power``) but stops on signal 11 on the partition's cell, with the view as written too,
+  in openroad 26Q2 and OpenSTA 3.1.0; the read-back relies on the signal pins instead.
+- Signal pins carry no ``related_power_pin`` or ``related_ground_pin``.
+- One power pin per level: a second supply needs its own voltage, which the cell libraries do not
+  give.
+- The top's supply pins of release 1.1 (M9 straps as block pins) are not built yet. When
+  ``write_timing_model`` lists them as inputs, the post-processor turns them into ``pg_pin``
+  groups, as it does on the partition; this was not run on such a database.
+- A folder that fails leaves an earlier whole ``NAME`` of an earlier run in place; its manifest
+  names the ``report.json`` it was made from by SHA-256.
+- The pin check runs after the SDC sessions, so a netlist difference is found after about 60 s on
+  the partition.
+- ``make handoff`` reads the constraints and the scripts from the working tree; the manifest
+  counts the tracked files that differ from HEAD, but does not name them.

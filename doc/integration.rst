@@ -77,11 +77,17 @@ Each folder holds:
        partition's own data and clock paths easier than the flat layout (about 12 ps on
        ``fab_tx_valid``, run T15); the block's boundary is judged flat (``make
        check-flat-timing``)
-     - ``flow/d2d_top/abstract.tcl``, ``handoff/liberty.tcl``
+     - ``flow/d2d_top/abstract.tcl``, ``handoff/liberty.tcl``; supply pins (the LEF's ``USE
+       POWER`` and ``USE GROUND`` pins, ``VDD`` and ``VSS``) as ``pg_pin`` groups with the
+       corner's ``voltage_map`` (0.63 V at SS, 0.7 V at TT, 0.77 V at FF; ground 0 V), by
+       ``handoff/liberty_supplies.py``
    * - final Verilog netlist, SPEF at each corner, SDC of each mode
      - the flow's netlist, sign-off's extraction, ``write_sdc`` per mode
-   * - ``manifest.txt``: each file's size and SHA-256, the sign-off run that read it, the commit
-     - ``handoff/handoff.py``
+   * - ``manifest.txt``: each file's size and SHA-256, the sign-off run that read it and its
+       verdict (only PASS is handed off), the commit, the supply pins rewritten, OpenSTA's
+       read-back of the Liberty views and the pin check of LEF, Liberty and netlist (Project
+       checks, Hand-off checks)
+     - ``handoff/handoff.py``, ``handoff/pin_check.py``
 
 Each Liberty file says in a comment at the head of its library group that the replay macros'
 timing is typical-only, so every figure resting on it is an estimate (Timing on the typical-only
