@@ -325,62 +325,299 @@ module d2d_top_tb;
     end
   end
 
-  // DATA flits at the pins while rewind_check_on is set, in runs with every map at 18, no replay timeout and no
-  // training: new flits leave in seq order, and the transmitter goes back only for a valid NAK of the peer, to the
-  // NAK's seq, once for each NAK; the replay then sends s, s+1, ... up to W - 1, and revision B with ack_skip_en set
-  // moves R only forward, to an acknowledgement past it (specification, Go-back-N: transmitter). A DATA seq that is
-  // not ahead of the one before it is a rewind, and a rewind that no NAK asked for sends flits twice for one NAK
-  logic         rewind_check_on;
-  int           nak_open [NUM_CH][128];
-  logic [6:0]   last_data_seq [NUM_CH];
-  logic         data_seen [NUM_CH];
-  int           nak_rewinds [NUM_CH];
-  int           bad_rewinds [NUM_CH];
+  // Transmitter rewinds at the pins, in every run (specification, Go-back-N: transmitter; Link start; Training and
+  // map change). The monitor keeps W, the next new seq, from the DATA flits on phy_tx_lane, and U, the oldest
+  // unacknowledged seq, from the ack and NAK fields of CRC-good flits on phy_rx_lane outside START, and reads each
+  // direction through the maps that the peer restores and steers with, as the channel environment does. A DATA flit
+  // whose seq is not ahead of the DATA flit before it is a rewind, and each rewind needs a cause of its own:
+  // - NAK: a NAK of the peer with that seq, valid for U and W, that reached phy_rx_lane at most NAK_LATENCY_LIMIT
+  //   cycles before (the NAK to replay limit) and has explained no rewind yet: one rewind per NAK;
+  // - training: the first flit in RUN after a training opens one rewind to U, as it stood ACK_RACE_CYCLES before
+  //   or since, that leaves within TRAIN_REPLAY_CYCLES and after TRAIN_AHEAD new flits at most, the payloads
+  //   accepted before the training. With flits outstanding on the pins (U != W) that rewind must come, since flits
+  //   in flight when the training began were lost; with U = W on the pins it may come, for a flit numbered before
+  //   the training that leaves after it;
+  // - replay timer: the rewind goes to U as it stood ACK_RACE_CYCLES before or since, at least REPLAY_TIMEOUT
+  //   cycles (as the bench programs it, the lower value while it changes) after the last change of U or valid NAK
+  //   below W on phy_rx_lane, and at least REPLAY_TIMEOUT - REWIND_SPREAD cycles after the rewind before it, since
+  //   every replay start restarts the counter. Acknowledgements of the last ACK_RACE_CYCLES may reach the timer
+  //   after it fired, so they do not count as progress.
+  // A START of the block or its reset clears W, U and every cause (specification, Link start). Each rewind without a
+  // cause is a mismatch, and the counts of each kind feed the runs' own checks (ackskip).
+  // An acknowledgement or NAK on phy_rx_lane reaches the transmitter's read pointer within the NAK to replay limit
+  // (specification, Pipeline and latency)
+  localparam int ACK_RACE_CYCLES = NAK_LATENCY_LIMIT;
+  // the two skid entries (T1) and the numbering register (T2) may hold payloads accepted before a replay starts,
+  // which leave ahead of it (specification, Go-back-N: transmitter; Pipeline and latency)
+  localparam int TRAIN_AHEAD = 3;
+  localparam int TRAIN_REPLAY_CYCLES = NAK_LATENCY_LIMIT;
+  // the counter fires REPLAY_TIMEOUT + 1 cycles after a replay start, but the first replayed flit of one replay may
+  // wait up to TRAIN_AHEAD cycles for accepted payloads and that of the next none, so two timer rewinds may leave
+  // the pins REPLAY_TIMEOUT - 2 cycles apart (ackskip measures 38 cycles at 40); one cycle more is kept as margin
+  localparam int REWIND_SPREAD = TRAIN_AHEAD + 1;
+  localparam int RW_HISTORY = 16;
   localparam int REWINDS_SHOWN = 4;
 
+  logic [6:0]   rw_w [NUM_CH];
+  logic [6:0]   rw_u [NUM_CH];
+  logic [6:0]   rw_last [NUM_CH];
+  logic         rw_seen [NUM_CH];
+  logic         rw_in_start [NUM_CH];
+  logic         rw_map_held [NUM_CH];
+  int           rw_nak_at [NUM_CH][128];
+  int           rw_event_at [NUM_CH][RW_HISTORY];
+  int           rw_events [NUM_CH];
+  int           rw_clear_at [NUM_CH];
+  logic [6:0]   rw_u_at [NUM_CH][RW_HISTORY];
+  int           rw_prev_rewind [NUM_CH];
+  logic         rw_training [NUM_CH];
+  logic         rw_train_due [NUM_CH];
+  logic         rw_train_needed [NUM_CH];
+  int           rw_train_exit [NUM_CH];
+  logic [6:0]   rw_train_u [NUM_CH];
+  int           rw_train_new [NUM_CH];
+  int           rw_cycle;
+  logic         rw_trace;
+  int           replay_timeout [NUM_CH];
+  // counts of the run, and of the phase that rewind_check() opened
+  int           run_rewinds [NUM_CH][4];
+  int           phase_rewinds [NUM_CH][4];
+  int           acked_resent [NUM_CH];
+  localparam int RW_NAK = 0;
+  localparam int RW_TRAINING = 1;
+  localparam int RW_TIMEOUT = 2;
+  localparam int RW_BAD = 3;
+
+  logic         rw_phase_on;
+
   task automatic rewind_check(input logic on);
-    for (int c = 0; c < NUM_CH; c++) begin
-      nak_open[c] = '{default: 0};
-      last_data_seq[c] = '0;
-      data_seen[c] = 1'b0;
-      if (on) begin
-        nak_rewinds[c] = 0;
-        bad_rewinds[c] = 0;
-      end
-    end
-    rewind_check_on = on;
+    if (on)
+      for (int c = 0; c < NUM_CH; c++)
+        for (int k = 0; k < 4; k++)
+          phase_rewinds[c][k] = 0;
+    rw_phase_on = on;
   endtask
 
-  initial
-    rewind_check(1'b0);
+  task automatic rw_clear(input int c);
+    rw_w[c] = '0;
+    rw_u[c] = '0;
+    rw_seen[c] = 1'b0;
+    rw_nak_at[c] = '{default: -1000000};
+    rw_events[c] = 0;
+    rw_clear_at[c] = rw_cycle;
+    rw_u_at[c] = '{default: '0};
+    rw_prev_rewind[c] = rw_cycle;
+    rw_training[c] = 1'b0;
+    rw_train_due[c] = 1'b0;
+  endtask
 
-  always @(negedge clk_link) begin
-    logic [287:0] out_flit;
-    logic [287:0] in_flit;
-    logic [6:0]   seq;
+  initial begin
+    rw_cycle = 0;
+    rw_phase_on = 1'b0;
+    rw_trace = $test$plusargs("rewind_trace");
     for (int c = 0; c < NUM_CH; c++) begin
-      if (rewind_check_on && rst_n) begin
-        out_flit = restore(phy_tx_lane[304 * c +: 304], DEFAULT_MAPS);
-        in_flit = restore(phy_rx_lane[304 * c +: 304], DEFAULT_MAPS);
-        if (crc_good(in_flit) && in_flit[257:256] == KIND_NAK)
-          nak_open[c][in_flit[264:258]]++;
-        seq = out_flit[264:258];
-        if (crc_good(out_flit) && out_flit[257:256] == KIND_DATA) begin
-          if (data_seen[c] && (seq == last_data_seq[c] || seq_dist(seq, last_data_seq[c]) > 64)) begin
-            if (nak_open[c][seq] > 0) begin
-              nak_open[c][seq]--;
-              nak_rewinds[c]++;
-            end else begin
-              if (bad_rewinds[c] < REWINDS_SHOWN)
-                $display("channel %0d sent DATA seq %0d after seq %0d, with no NAK of seq %0d left to answer", c, seq,
-                         last_data_seq[c], seq);
-              bad_rewinds[c]++;
-            end
+      rw_clear(c);
+      rw_last[c] = '0;
+      rw_in_start[c] = 1'b1;
+      rw_map_held[c] = 1'b0;
+      replay_timeout[c] = 256;
+      acked_resent[c] = 0;
+      for (int k = 0; k < 4; k++) begin
+        run_rewinds[c][k] = 0;
+        phase_rewinds[c][k] = 0;
+      end
+    end
+  end
+
+  function automatic logic seq_within(input logic [6:0] seq, input logic [6:0] low, input logic [6:0] high);
+    return seq_dist(seq, low) <= seq_dist(high, low);
+  endfunction
+
+  // the last timer restart on phy_rx_lane that came at least ACK_RACE_CYCLES before cycle t, else the last clear
+  function automatic int rw_progress_before(input int c, input int t);
+    for (int k = rw_events[c] - 1; k >= 0 && k >= rw_events[c] - RW_HISTORY; k--)
+      if (rw_event_at[c][k % RW_HISTORY] <= t - ACK_RACE_CYCLES)
+        return rw_event_at[c][k % RW_HISTORY];
+    return rw_clear_at[c];
+  endfunction
+
+  task automatic rw_progress(input int c);
+    rw_event_at[c][rw_events[c] % RW_HISTORY] = rw_cycle;
+    rw_events[c]++;
+  endtask
+
+  task automatic rw_count(input int c, input int kind, input logic [6:0] seq, input string why);
+    run_rewinds[c][kind]++;
+    if (rw_phase_on)
+      phase_rewinds[c][kind]++;
+    if (rw_trace)
+      $display("rewind %0d channel %0d: seq %0d after %0d, W %0d U %0d: %s", rw_cycle, c, seq, rw_last[c], rw_w[c],
+               rw_u[c], why);
+    if (kind == RW_BAD) begin
+      tb_errors++;
+      if (run_rewinds[c][RW_BAD] <= REWINDS_SHOWN)
+        $display("MISMATCH %0t: channel %0d sent DATA seq %0d after seq %0d (W %0d, U %0d): %s", $time, c, seq,
+                 rw_last[c], rw_w[c], rw_u[c], why);
+    end
+  endtask
+
+  always @(posedge clk_link) begin
+    logic [287:0] tx;
+    logic [287:0] rx;
+    logic [6:0]   seq;
+    logic [6:0]   ack;
+    logic [6:0]   u_race;
+    int           progress;
+    logic         restarted;
+    logic [39:0]  tx_map;
+    logic         tx_good;
+    rw_cycle++;
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (peer_rst[c])
+        rw_map_held[c] = 1'b1;
+      if (!rst_n) begin
+        rw_clear(c);
+        rw_in_start[c] = 1'b1;
+        continue;
+      end
+      // receive pins: acknowledgements in every CRC-good flit but a START, outside START; then a NAK
+      rx = restore(phy_rx_lane[304 * c +: 304], peer[c].lane_map);
+      if (crc_good(rx) && !rw_in_start[c] && !(rx[257:256] == KIND_CTRL && rx[255:248] == OP_START)) begin
+        ack = rx[271:265];
+        restarted = 1'b0;
+        if (ack != rw_u[c] && seq_dist(ack, rw_u[c]) <= seq_dist(rw_w[c], rw_u[c])) begin
+          rw_u[c] = ack;
+          restarted = 1'b1;
+        end
+        seq = rx[264:258];
+        // a NAK of W itself is valid only if the block numbered flits not yet on the pins: it may explain a
+        // rewind, but only a NAK below W surely restarted the timer
+        if (rx[257:256] == KIND_NAK && seq_dist(seq, rw_u[c]) <= seq_dist(rw_w[c], rw_u[c])) begin
+          rw_nak_at[c][seq] = rw_cycle;
+          if (seq != rw_w[c]) begin
+            rw_u[c] = seq;
+            restarted = 1'b1;
           end
-          last_data_seq[c] = seq;
-          data_seen[c] = 1'b1;
+        end
+        if (restarted)
+          rw_progress(c);
+      end
+      // transmit pins, through the maps the peer restores with; a START leaves through maps of 18
+      tx_map = rw_map_held[c] ? DEFAULT_MAPS : peer[c].rx_map;
+      tx = restore(phy_tx_lane[304 * c +: 304], tx_map);
+      tx_good = crc_good(tx);
+      if (!tx_good && tx_map != DEFAULT_MAPS) begin
+        tx = restore(phy_tx_lane[304 * c +: 304], DEFAULT_MAPS);
+        tx_good = crc_good(tx);
+      end
+      seq = tx[264:258];
+      if (tx_good) begin
+        if (tx[257:256] == KIND_CTRL && tx[255:248] == OP_START && !tx[240 + FLAG_REPLY]) begin
+          rw_clear(c);
+          rw_in_start[c] = 1'b1;
+          if (!peer_rst[c])
+            rw_map_held[c] = 1'b0;
+        end else begin
+          rw_in_start[c] = 1'b0;
+          if (tx[257:256] == KIND_CTRL && (tx[255:248] == OP_TRAIN_REQ || tx[255:248] == OP_MAP ||
+                                           tx[255:248] == OP_MAPPED)) begin
+            rw_training[c] = 1'b1;
+            rw_train_due[c] = 1'b0;
+          end else if (rw_training[c] && (tx[257:256] != KIND_CTRL || tx[255:248] == OP_RESUME)) begin
+            // the first flit of RUN after a training
+            rw_training[c] = 1'b0;
+            rw_train_due[c] = 1'b1;
+            rw_train_needed[c] = rw_u[c] != rw_w[c];
+            rw_train_exit[c] = rw_cycle;
+            rw_train_u[c] = rw_u_at[c][(rw_cycle + RW_HISTORY - ACK_RACE_CYCLES) % RW_HISTORY];
+            rw_train_new[c] = 0;
+          end
+        end
+        if (tx[257:256] == KIND_DATA) begin
+          if (rw_seen[c] && (seq == rw_last[c] || seq_dist(seq, rw_last[c]) > 64)) begin
+            u_race = rw_u_at[c][(rw_cycle + RW_HISTORY - ACK_RACE_CYCLES) % RW_HISTORY];
+            progress = rw_progress_before(c, rw_cycle);
+            if (rw_train_due[c] && seq_within(seq, rw_train_u[c], rw_u[c])) begin
+              rw_count(c, RW_TRAINING, seq, $sformatf("return from training %0d cycles before, after %0d new flits, U %0d",
+                                                      rw_cycle - rw_train_exit[c], rw_train_new[c], rw_train_u[c]));
+              rw_train_due[c] = 1'b0;
+            end else if (rw_cycle - rw_nak_at[c][seq] <= NAK_LATENCY_LIMIT) begin
+              rw_count(c, RW_NAK, seq, $sformatf("NAK %0d cycles before", rw_cycle - rw_nak_at[c][seq]));
+              rw_nak_at[c][seq] = -1000000;
+            end else if (seq_within(seq, u_race, rw_u[c]) && rw_cycle - progress >= replay_timeout[c] &&
+                         rw_cycle - rw_prev_rewind[c] >= replay_timeout[c] - REWIND_SPREAD) begin
+              rw_count(c, RW_TIMEOUT, seq, $sformatf("timeout, %0d cycles after progress, %0d after the last rewind",
+                                                     rw_cycle - progress, rw_cycle - rw_prev_rewind[c]));
+            end else begin
+              rw_count(c, RW_BAD, seq, $sformatf(
+                  "no NAK of it within %0d cycles; U %0d cycles ago was %0d, the last progress %0d cycles ago, the last rewind %0d cycles ago, REPLAY_TIMEOUT %0d%s",
+                  NAK_LATENCY_LIMIT, ACK_RACE_CYCLES, u_race, rw_cycle - progress, rw_cycle - rw_prev_rewind[c],
+                  replay_timeout[c], rw_train_due[c] ? $sformatf(", a training left U at %0d", rw_train_u[c]) : ""));
+            end
+            rw_prev_rewind[c] = rw_cycle;
+          end
+          if (seq_dist(seq, rw_w[c]) < 64) begin
+            // a new flit; one ahead of W follows flits the monitor could not read
+            rw_w[c] = seq + 7'd1;
+            if (rw_train_due[c])
+              rw_train_new[c]++;
+          end else if (seq_dist(rw_u[c], seq) >= 1 && seq_dist(rw_u[c], seq) <= 64) begin
+            acked_resent[c]++;
+          end
+          rw_last[c] = seq;
+          rw_seen[c] = 1'b1;
         end
       end
+      if (rw_train_due[c] && (rw_train_new[c] > TRAIN_AHEAD || rw_cycle - rw_train_exit[c] > TRAIN_REPLAY_CYCLES)) begin
+        check(!rw_train_needed[c], $sformatf("channel %0d: no replay from U %0d within %0d cycles of its return to RUN from a training, after %0d new flits (W %0d)",
+                              c, rw_train_u[c], rw_cycle - rw_train_exit[c], rw_train_new[c], rw_w[c]));
+        rw_train_due[c] = 1'b0;
+      end
+      rw_u_at[c][rw_cycle % RW_HISTORY] = rw_u[c];
+    end
+  end
+
+  // Payloads delivered twice at a receiving fabric: on fab_rx_data, and at the peer's delivery of the block's
+  // payloads. Each side's payload indices grow by one a payload, across restarts too, since a restart drops
+  // unacknowledged flits and never sends them again; so an index at or below one delivered before on that side is a
+  // duplicate, which the receiver must have discarded (specification, Go-back-N: receiver; Link start). finish_run
+  // requires none in every run
+  int           fab_dups [NUM_CH][2];
+  int unsigned  fab_last [NUM_CH][2];
+  logic         fab_any [NUM_CH][2];
+  localparam int FAB_BLOCK = 0;
+  localparam int FAB_PEER = 1;
+
+  initial
+    for (int c = 0; c < NUM_CH; c++)
+      for (int d = 0; d < 2; d++) begin
+        fab_dups[c][d] = 0;
+        fab_any[c][d] = 1'b0;
+      end
+
+  task automatic delivered(input int c, input int side, input logic [255:0] p);
+    int unsigned index;
+    index = payload_index(p);
+    // a corrupted payload is the environment's mismatch, not a duplicate
+    if (!payload_ok(p, side == FAB_BLOCK ? 1 : 0, c))
+      return;
+    if (fab_any[c][side] && index <= fab_last[c][side]) begin
+      fab_dups[c][side]++;
+      if (fab_dups[c][side] <= REWINDS_SHOWN)
+        $display("MISMATCH %0t: channel %0d: %s delivered payload %0d again, after payload %0d", $time, c,
+                 side == FAB_BLOCK ? "fab_rx_data" : "the peer", index, fab_last[c][side]);
+    end else begin
+      fab_last[c][side] = index;
+      fab_any[c][side] = 1'b1;
+    end
+  endtask
+
+  for (genvar c = 0; c < NUM_CH; c++) begin : gen_delivered
+    always @(posedge clk_link) begin
+      if (rst_n && fab_rx_valid[c] && fab_rx_ready[c])
+        delivered(c, FAB_BLOCK, fab_rx_data[256 * c +: 256]);
+      if (gen_channel[c].u_env.deliver_valid)
+        delivered(c, FAB_PEER, gen_channel[c].u_env.deliver_data);
     end
   end
 
@@ -564,6 +801,14 @@ module d2d_top_tb;
              env[c].tx_accepted, env[c].peer_delivered, peer[c].src_count, env[c].rx_delivered);
       $display(" latency tx %0d rx %0d nak %0d; nak checks %0d", env[c].max_tx_latency, env[c].max_rx_latency,
                env[c].max_nak_latency, env[c].nak_checks);
+    end
+    for (int c = 0; c < NUM_CH; c++) begin
+      $display("run %s channel %0d: rewinds for a NAK %0d, after a training %0d, on a timeout %0d, without a cause %0d; payloads delivered twice: fab_rx %0d, peer %0d",
+               test, c, run_rewinds[c][RW_NAK], run_rewinds[c][RW_TRAINING], run_rewinds[c][RW_TIMEOUT],
+               run_rewinds[c][RW_BAD], fab_dups[c][FAB_BLOCK], fab_dups[c][FAB_PEER]);
+      check(fab_dups[c][FAB_BLOCK] == 0 && fab_dups[c][FAB_PEER] == 0,
+            $sformatf("channel %0d: %0d payloads delivered twice on fab_rx_data and %0d at the peer", c,
+                      fab_dups[c][FAB_BLOCK], fab_dups[c][FAB_PEER]));
     end
     errors = tb_errors + ring_errors + vector_errors + monitors;
     if (errors != 0)
@@ -1217,55 +1462,114 @@ module d2d_top_tb;
     drain(3000);
   endtask
 
-  // flits failed on their way to each peer after the late acknowledgements, each far enough after the one before that
-  // its NAK and replay are over
-  localparam int REWIND_NAKS = 4;
-  localparam int REWIND_GAP = 60;
+  // the late acknowledgement on every channel at once: with REPLAY_TIMEOUT at 40 and the peer's acknowledgements
+  // held, the timer replays from U every 41 cycles (a replay of some 40 flits outlasts the period), until the given
+  // number of flits were replayed and the acknowledgement arrives in the middle of a replay. No flit fails, so the
+  // timer causes every rewind, at least the given number of times. Returns, per channel, the flits replayed, those
+  // of them that U had passed on phy_rx_lane when they left, and the channel environment's count of those, which
+  // leaves out the flits read before the acknowledgement came
+  localparam int LATE_TIMEOUT = 40;
+  localparam int LATE_REPLAYS = 10;
 
-  // the late acknowledgement on every channel at once
-  task automatic test_ackskip();
-    logic [15:0] value;
-    logic revision_b;
+  task automatic late_ack(input logic skip, input logic revision_b, input int replays, input int timeouts,
+                          output int replayed [NUM_CH],
+                          output int resent [NUM_CH], output int env_resent [NUM_CH]);
     logic waiting;
-    int replayed [NUM_CH];
-    ring_write(1, RING_CTRL, 16'd1);
-    ring_read(1, RING_CTRL, value);
-    revision_b = value[0];
-    $display("RING_CTRL of channel 0 reads %0d after writing 1: revision %s", value, revision_b ? "B" : "A");
+    int replayed_start [NUM_CH];
+    int resent_start [NUM_CH];
+    int env_start [NUM_CH];
+    rewind_check(1'b1);
+    // every channel starts in the same cycle and gets its acknowledgement after as many replayed flits
     for (int c = 0; c < NUM_CH; c++) begin
-      ring_write(c + 1, RING_CTRL, 16'd1);
-      ring_write(c + 1, REPLAY_TIMEOUT, 16'd40);
-    end
-    // every channel starts in the same cycle and gets its acknowledgement ten replayed flits later
-    for (int c = 0; c < NUM_CH; c++) begin
-      fab_ctl[c].skip_allowed = revision_b;
+      fab_ctl[c].skip_allowed = revision_b && skip;
       peer_ctl[c].ack_hold = 1'b1;
       fab_ctl[c].tx_enable = 1'b1;
-      replayed[c] = int'(env[c].dut_replayed);
+      replayed_start[c] = int'(env[c].dut_replayed);
+      resent_start[c] = acked_resent[c];
+      env_start[c] = int'(env[c].resent_acked);
     end
     waiting = 1'b1;
     while (waiting) begin
       cycles(1);
       waiting = 1'b0;
       for (int c = 0; c < NUM_CH; c++) begin
-        if (int'(env[c].dut_replayed) >= replayed[c] + 10)
+        if (int'(env[c].dut_replayed) >= replayed_start[c] + replays)
           peer_ctl[c].ack_hold = 1'b0;
         if (peer_ctl[c].ack_hold)
           waiting = 1'b1;
       end
     end
     cycles(200);
+    rewind_check(1'b0);
     for (int c = 0; c < NUM_CH; c++) begin
-      $display("channel %0d: %0d replayed flits, %0d of them acknowledged before", c, env[c].dut_replayed,
-               env[c].resent_acked);
-      if (revision_b)
-        check(env[c].resent_acked == 0, $sformatf("channel %0d revision B resent %0d acknowledged flits", c,
-                                                  env[c].resent_acked));
-      else
-        check(env[c].resent_acked > 0, $sformatf("channel %0d revision A resent no acknowledged flit", c));
+      replayed[c] = int'(env[c].dut_replayed) - replayed_start[c];
+      resent[c] = acked_resent[c] - resent_start[c];
+      env_resent[c] = int'(env[c].resent_acked) - env_start[c];
+      check(phase_rewinds[c][RW_TIMEOUT] >= timeouts && phase_rewinds[c][RW_NAK] == 0 &&
+            phase_rewinds[c][RW_TRAINING] == 0 && phase_rewinds[c][RW_BAD] == 0,
+            $sformatf("channel %0d with acknowledgements held and REPLAY_TIMEOUT %0d went back %0d times on timeouts, %0d for a NAK, %0d after a training and %0d without a cause; expected %0d or more timeouts alone",
+                      c, LATE_TIMEOUT, phase_rewinds[c][RW_TIMEOUT], phase_rewinds[c][RW_NAK],
+                      phase_rewinds[c][RW_TRAINING], phase_rewinds[c][RW_BAD], timeouts));
+    end
+    drain(2000);
+  endtask
+
+  // flits failed on their way to each peer after the late acknowledgements, each far enough after the one before that
+  // its NAK and replay are over
+  localparam int REWIND_NAKS = 4;
+  localparam int REWIND_GAP = 60;
+
+  // Acknowledged flits sent again: the late acknowledgement first with ack_skip_en = 0, held until the second timer
+  // replay is ten flits in, so that two timer rewinds show their spacing; then with ack_skip_en set, ten flits into
+  // the first. With the bit clear, and in revision A always, R advances by one per replayed flit, so the replay goes
+  // on through flits that the acknowledgement covered. With it set, revision B moves R to the acknowledgement, and
+  // only flits read before the acknowledgement reached the transmitter leave again: one a cycle at most, over
+  // ACK_RACE_CYCLES, since an acknowledgement moves R as fast as a NAK does (specification, Go-back-N: transmitter;
+  // Pipeline and latency). So revision B must send fewer acknowledged flits again with the bit set than without it,
+  // and ACK_RACE_CYCLES at most. The peer's fabric, and fab_rx, get no payload twice in any phase (finish_run).
+  task automatic test_ackskip();
+    logic [15:0] value;
+    logic revision_b;
+    int replayed [NUM_CH];
+    int resent [NUM_CH];
+    int env_resent [NUM_CH];
+    int resent_clear [NUM_CH];
+    ring_write(1, RING_CTRL, 16'd1);
+    ring_read(1, RING_CTRL, value);
+    revision_b = value[0];
+    $display("RING_CTRL of channel 0 reads %0d after writing 1: revision %s", value, revision_b ? "B" : "A");
+    ring_write(1, RING_CTRL, 16'd0);
+    for (int c = 0; c < NUM_CH; c++) begin
+      // the lower value holds from before the write
+      replay_timeout[c] = LATE_TIMEOUT;
+      ring_write(c + 1, REPLAY_TIMEOUT, 16'(LATE_TIMEOUT));
+    end
+    late_ack(1'b0, revision_b, LATE_TIMEOUT + 1 + LATE_REPLAYS, 2, replayed, resent_clear, env_resent);
+    for (int c = 0; c < NUM_CH; c++) begin
+      $display("channel %0d, ack_skip_en 0: %0d replayed flits, %0d of them sent after U passed them", c,
+               replayed[c], resent_clear[c]);
+      check(resent_clear[c] > 0, $sformatf("channel %0d with ack_skip_en = 0 sent no acknowledged flit again", c));
+    end
+    for (int c = 0; c < NUM_CH; c++)
+      ring_write(c + 1, RING_CTRL, 16'd1);
+    late_ack(1'b1, revision_b, LATE_REPLAYS, 1, replayed, resent, env_resent);
+    for (int c = 0; c < NUM_CH; c++) begin
+      $display("channel %0d: %0d replayed flits, %0d of them acknowledged before", c, replayed[c], env_resent[c]);
+      $display("channel %0d, ack_skip_en 1: %0d replayed flits, %0d of them sent after U passed them", c,
+               replayed[c], resent[c]);
+      if (revision_b) begin
+        check(env_resent[c] == 0, $sformatf("channel %0d revision B resent %0d acknowledged flits", c, env_resent[c]));
+        check(resent[c] < resent_clear[c] && resent[c] <= ACK_RACE_CYCLES,
+              $sformatf("channel %0d revision B sent %0d acknowledged flits again with ack_skip_en = 1 and %0d with 0, expected fewer and %0d at most",
+                        c, resent[c], resent_clear[c], ACK_RACE_CYCLES));
+      end else begin
+        check(env_resent[c] > 0, $sformatf("channel %0d revision A resent no acknowledged flit", c));
+      end
       ring_write(c + 1, REPLAY_TIMEOUT, 16'd256);
     end
     drain(2000);
+    for (int c = 0; c < NUM_CH; c++)
+      replay_timeout[c] = 256;
     // NAKs of the peer with ack_skip_en still set, on a link that is otherwise clean and acknowledges every flit
     // within the timeout: each NAK rewinds the transmitter once, and its replay runs forward
     rewind_check(1'b1);
@@ -1277,9 +1581,11 @@ module d2d_top_tb;
     drain(2000);
     rewind_check(1'b0);
     for (int c = 0; c < NUM_CH; c++) begin
-      check(bad_rewinds[c] == 0 && nak_rewinds[c] >= REWIND_NAKS,
+      check(phase_rewinds[c][RW_NAK] >= REWIND_NAKS && phase_rewinds[c][RW_TIMEOUT] == 0 &&
+            phase_rewinds[c][RW_TRAINING] == 0 && phase_rewinds[c][RW_BAD] == 0,
             $sformatf("channel %0d went back %0d times for a NAK and %0d times without one; %0d flits failed",
-                      c, nak_rewinds[c], bad_rewinds[c], REWIND_NAKS));
+                      c, phase_rewinds[c][RW_NAK], phase_rewinds[c][RW_TIMEOUT] + phase_rewinds[c][RW_TRAINING] +
+                      phase_rewinds[c][RW_BAD], REWIND_NAKS));
       ring_write(c + 1, RING_CTRL, 16'd0);
       fab_ctl[c].skip_allowed = 1'b0;
     end
