@@ -66,6 +66,15 @@ set fabric_inputs [get_ports {fab_tx_data* fab_tx_valid fab_rx_ready}]
 set fabric_outputs [get_ports {fab_tx_ready fab_rx_data* fab_rx_valid}]
 set_input_delay {*}$link_outside -max $fabric_budget $fabric_inputs
 set_input_delay {*}$link_outside -min 0.0 $fabric_inputs
+# fab_tx_valid and fab_rx_ready each fan out inside to a path that sets their setup (the skid
+# clock gates' ENA, u_rx_check/out_read_q) and to registers that set their hold. A hold buffer at
+# the top sits ahead of that fork and delays both: release 1.0's top put one on fab_tx_valid and
+# six on fab_rx_ready, and left fab_tx_valid +0.9 ps of flat setup at SS. Their hold is mended here,
+# behind the fork, by this much more than the top's data path gives at FF (run T15: fab_tx_valid
+# held -0.2 ps and fab_rx_ready -26.7 ps at FF without the top's hold buffers), so that the top
+# needs none and the flat window keeps 10 ps on both sides (architecture, Release 1.1, Margins)
+set control_hold_guard 40.0
+set_input_delay {*}$link_outside -min [expr {-$control_hold_guard}] [get_ports {fab_tx_valid fab_rx_ready}]
 set_output_delay {*}$link_outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$link_outside -min 0.0 $fabric_outputs
 

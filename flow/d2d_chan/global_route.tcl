@@ -23,7 +23,20 @@ report_slacks 5_2_global_route_before $corners
 set slew_margin 20  ;# percent below Liberty's limits
 set cap_margin 10
 set setup_margin 15.0
+# hold at FF: sign-off must keep +2 ps (architecture, Release 1.1, Margins). Release 1.0's worst,
+# +1.3 ps (+0.8 ps in its rebuild from an empty build folder), was fab_rx_ready, now mended inside
+# with the SDC's control_hold_guard; its internal paths kept 4.3 ps in the flow's extraction (R8,
+# u_link_ctrl/good_map_q[8] to u_lane_restore/raw_q[50]). A margin of 15 ps here added 2,016 hold
+# buffers at this stage on R8's placement (60,342 cells against 58,326), so it stays at 10 ps
 set hold_margin 10.0
+# Timing repair resizes and buffers against Liberty's limits, not the margin above, and hold buffers
+# add load: R8's extraction read u_lane_steer's nets at 306.9 ps and u_tx_build/net1513 (a BUFx10
+# with 74 loads, placed by placement's repair) at 289 to 308 ps at FF, 96% of the 320 ps limit, and
+# revision B's ECO took that net over it. So slew and capacitance are repaired once more after
+# timing repair, with a wider slew margin: extraction read high-fanout nets up to 20% above this
+# stage's estimate (R6: 12.7%; R8: about 20%), and sign-off wants 95% of the limit at every corner
+set final_slew_margin 25  ;# percent below Liberty's limits: 240 ps, and 20% above that is 288 ps
+set final_cap_margin 15   ;# percent: sign-off's 95% with the margin of slew's estimate error
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 tighten_replay_loop
@@ -32,6 +45,7 @@ set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 release_replay_loop
 detailed_placement
 check_placement -verbose
