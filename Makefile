@@ -153,14 +153,21 @@ signoff:
 # the routed partition as the top's flow reads it (views, and the GDS for the merge)
 top_chan_final := TOP_CHAN_ODB=$(CURDIR)/$(chan_build)/6_3_final.odb TOP_CHAN_GDS=$(CURDIR)/$(chan_build)/6_3_final.gds
 
+# sign-off's routing check of one configuration in a folder of its own (a run empties its folder):
+# every routed stage that a sign-off reads, ECOs included, passes it before its step passes
+# (architecture, Release 1.1, Margins)
+routing_check = signoff run $(1) --only routing --out build/signoff_routing/$(2) -j $(signoff_jobs)
+
 signoff-step-route-chan:
 	$(MAKE) route-chan
+	$(call routing_check,signoff/d2d_chan.toml,d2d_chan)
 
 signoff-step-top-final:
 	$(MAKE) $(top_chan_final) abstract-chan final-top
 
 signoff-step-eco:
 	$(MAKE) eco-chan-b
+	$(call routing_check,signoff/d2d_chan_b.toml,d2d_chan_b)
 
 # the top with revision B's partition: its views from the ECO's database, and the top's GDS with
 # that partition merged; the top's database stays revision A's (signoff/d2d_top_b.toml)
@@ -185,6 +192,22 @@ signoff-step-top-eco:
 	$(MAKE) top-flat-window
 	$(MAKE) $(top_chan_final) TOP_ECO_SIGNOFF="$(top_eco_probe)" \
 	  TOP_ECO_FLAT="$(CURDIR)/build/d2d_top/flat_window/SS.tsv $(CURDIR)/build/d2d_top/flat_window/FF.tsv" eco-top
+	$(MAKE) top-routing-clean
+
+# the top's routed layout under sign-off's routing check; the nets of its markers are routed again
+# (flow/d2d_top/route_fix.tcl) up to top_route_fix_rounds times. revision B's top shares the database
+top_route_fix_rounds := 2
+top_routing_dir := build/signoff_routing/d2d_top
+.PHONY: top-routing-clean
+top-routing-clean:
+	@for round in $$(seq 0 $(top_route_fix_rounds)); do \
+	  $(call routing_check,signoff/d2d_top.toml,d2d_top); rc=$$?; \
+	  if [ $$rc -eq 0 ]; then echo "top-routing-clean: routing clean after $$round rounds of fixes"; exit 0; fi; \
+	  if [ $$rc -gt 1 ]; then echo "top-routing-clean: the check ended with exit $$rc"; exit $$rc; fi; \
+	  if [ $$round -eq $(top_route_fix_rounds) ]; then echo "top-routing-clean: markers left after $$round rounds"; exit 1; fi; \
+	  cp $(top_routing_dir)/routing/violations.txt build/d2d_top/route_fix_$$round.txt || exit 1; \
+	  $(MAKE) $(top_chan_final) TOP_ROUTE_FIX_VIOLATIONS=$(CURDIR)/build/d2d_top/route_fix_$$round.txt top-route-fix || exit 1; \
+	done
 
 signoff-step-signoff-chan:
 	signoff run signoff/d2d_chan.toml --record -j $(signoff_jobs)

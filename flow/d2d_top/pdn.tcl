@@ -26,8 +26,11 @@ set cut_pitch_m8_m9 0.114
 # the partitions' row halo (floorplan.tcl), kept by the grid too
 set halo 2.0
 
-# rails, and the stock m5 straps that join them
-define_pdn_grid -name top -voltage_domains CORE
+# rails, and the stock m5 straps that join them. The m9 straps are the block's VDD and VSS pins, so
+# that the chip's grid joins the block on them and the chip's LVS names them (architecture, Release
+# 1.1, Supply pins); the feed points below stay where the chip grid's landings are
+set supply_pin_layers {M9}
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

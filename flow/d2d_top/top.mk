@@ -182,9 +182,21 @@ top-flat-window:
 	  FLAT_WINDOW_PINS=$(TOP_FLAT_DIR)/SS.tsv FLAT_WINDOW_OUT=$(TOP_FLAT_DIR)/FF.tsv sta -no_init -exit $(TOP_FLOW)/flat_window.tcl \
 	  > $(TOP_FLAT_DIR)/FF.log 2>&1
 
-.PHONY: eco-top
+.PHONY: eco-top top-eco-final top-route-fix
 eco-top:
 	$(TOP_ENV) TOP_CORNER=FF TOP_ECO_SIGNOFF="$(TOP_ECO_SIGNOFF)" TOP_ECO_FLAT="$(TOP_ECO_FLAT)" $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_DIR)/logs/eco.log
+	$(MAKE) top-eco-final
+
+# the nets of sign-off's routing markers routed again on the ECO's database (route_fix.tcl), then the
+# final stage again; TOP_ROUTE_FIX_VIOLATIONS is the check's routing/violations.txt
+TOP_ROUTE_FIX_VIOLATIONS ?=
+top-route-fix:
+	$(TOP_ENV) TOP_CORNER=SS TOP_ROUTE_FIX_VIOLATIONS=$(TOP_ROUTE_FIX_VIOLATIONS) $(TOP_OPENROAD) $(TOP_FLOW)/route_fix.tcl \
+	  > $(TOP_DIR)/logs/route_fix.log
+	$(MAKE) top-eco-final
+
+# the final stage, GDS and revision B's copies from the ECO's database
+top-eco-final:
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" TOP_FINAL_INPUT=eco $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
 	rm -f $(TOP_DIR)/final.gds $(TOP_DIR)/final_b.gds $(TOP_DIR)/final_b.odb $(TOP_DIR)/final_b.v
