@@ -7,7 +7,9 @@ the fix now in the specification, and the test or run that shows the fix holds. 
 of the plan added rows R2-1 to R2-4, and a reading of the specification itself added the rows
 from S-1 on. A reading of the top's rebuilt clock distribution against the requirements, after run
 T9 and before the runs that followed, added rows R3-1 to R3-9. Rows R4-1 to R4-4 come from
-runs R8 and T15.
+runs R8 and T15. A reading of the plan for release 1.1 (specification and architecture, Release
+1.1) by reading only, for ways in which it would fail or break a target that release 1.0 meets,
+added rows DR-10 to DR-14.
 
 A row holds when the named bench runs pass under ``signoff run --only design,bench`` at the
 commit named in the README's figures, or when the named flow run shows it; "not built" rows wait
@@ -359,4 +361,70 @@ for the clock tree and the power grid's sign-off.
      - ``flow/d2d_top/top.mk`` sets ``TOP_CHAN_B_GDS`` above the rule.
      - run T15: the merge rebuilt from the ECO's GDS of R8
      - holds
-
+   * - DR-10
+     - A partition output arc written with the 5% derate into the view would be derated again at
+       the top, whose SDC derates every cell's delay, the view's among them (``phy_tx_lane[59]``:
+       279.9 ps would read 308.6 ps); and ``write_timing_model`` sets derates aside.
+     - high
+     - The views' delay arcs stay as written; only each input pin's setup and hold check arcs gain
+       the partition's own variation after the writer (``flow/d2d_top/view_variation.tcl`` and
+       ``view_variation.py``, commit 26573a4).
+     - ``make check-view-vs-flat`` (``scripts/view_vs_flat.py``): at every boundary pin in
+       ``func``, setup at SS and hold at FF, the views may read at most 1 ps easier than the flat
+       layout
+     - open: on release 1.0's databases the check fails as it should on the views as written
+       (``fab_tx_valid[1]`` 11.8 ps easier, 10,497 pin checks) and still fails on the corrected
+       views (3.6 ps, 9,808 pin checks): most of what is left is the ports' reference, the top's 7
+       ``clk_link`` registers on the views against all 58,195 flat (project checks page, Views
+       against the flat layout)
+   * - DR-11
+     - A flat 5% on the views' hold checks adds about 6 ps to ``fab_tx_valid[5]``'s hold at FF,
+       and hold repair would then put a BUFx2 (18.6 ps at SS) on an input with +0.9 ps of flat
+       setup.
+     - high
+     - Each input pin's checks gain that pin's own difference with and without the derates, not a
+       flat 5% (DR-10's correction). The flat window is widened first, at its cause: a hold buffer
+       at the top sits ahead of the fork inside the partition between ``fab_tx_valid``'s setup
+       path (the skid clock gates' ENA) and its hold paths (registers), so the partition mends the
+       hold of ``fab_tx_valid`` and ``fab_rx_ready`` behind that fork (``constraints/d2d_chan.sdc``,
+       ``control_hold_guard``, 40 ps) and the top needs no buffer there. Copies of each clock gate
+       for 32 or 16 registers, tried first on R8's placement, took the gates' clock 42 to 65 ps
+       later but the enable's fan-out to the copies took it back: the worst copy kept 26 to 33 ps
+       at global route against 30.9 ps.
+     - flat check of both revisions: at least +10 ps of setup at SS and of hold at FF at every
+       partition input (``make check-guard-bands``)
+     - open: not yet run on a rebuilt partition and top
+   * - DR-12
+     - A spare flop in the top's south strip has no clock leaf there: its only clock nets are the
+       matched spine and taps, 165 to 210 ps before the block's registers, so hanging it there would
+       set block skew near 212 ps and unmatch a tap.
+     - medium
+     - The top's spare flops lie only in the west region; the south and north strips get
+       combinational clusters (``flow/d2d_top/spares.tcl``, doc/spares.rst).
+     - the flat clock check of release 1.1 with every spare flop's clock pin tied off;
+       ``scripts/spare_cells.tcl``
+     - open: the spare check passes on a test placement and clock tree of the top (spare flop
+       clock pins at most 5.86 um from a register on a leaf); the flat clock check with spares
+       is not yet run
+   * - DR-13
+     - Once ``VDD`` and ``VSS`` are block pins, ``write_timing_model`` lists them as plain inputs in
+       the hand-off Liberty, against the LEF's ``USE POWER`` and ``USE GROUND`` and the netlist; the
+       partition's hand-off Liberty already did so for its M6 pins.
+     - medium
+     - The hand-off Liberty of both levels gives the supplies as ``pg_pin`` groups
+       (``handoff/liberty_supplies.py``), and ``make handoff`` compares each level's pins across
+       LEF, Liberty and netlist (``handoff/pin_check.py``).
+     - ``make handoff``, seen to fail on a Liberty with a supply as a signal input
+     - holds on release 1.0's databases (commit c08d5fc; project checks page, Hand-off checks); the
+       top's own M9 supply pins are not yet through it
+   * - DR-14
+     - Spare cells, the partition's new hold guard and the top's supply pins change revision A's
+       layout, so revision B's frozen base and its ECO figures (134 cells added, 0 moved, setup
+       +33.2 ps) lapse.
+     - high
+     - Release 1.1 is a new base: revision A is rebuilt, revision B's ECO runs again on it with the
+       same limits, and both revisions are signed off against their new starts; release 1.0 stays
+       buildable from commit 8118bd2.
+     - ``make signoff`` of release 1.1 from an empty build folder: all four configurations SIGNOFF
+       PASS, revision B's ECO within 150 cells added and 400 moved
+     - open: not run
