@@ -189,3 +189,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 0314790 fast-forwarded to cfc2cc0, then 8118bd2
      - every step passed; SIGNOFF PASS at all four with ``--record`` and with ``--release``; CHECKS PASS at both revisions; hand-off written; layouts equal R8's, revision B on R8's and T15's
      - `release_1_0.rst <release_1_0.rst>`__, `release_1_0/ <release_1_0/>`__
+   * - B, top rewinds
+     - ``signoff run signoff/d2d_top.toml --only design,bench`` and ``--only mutants``, the same for ``d2d_top_b``, 3 jobs; the bench on copies of the RTL with bad inputs
+     - 988405a
+     - bench passes at both revisions, 26.6 s and 27.1 s; every rewind has a cause (352 a revision); mutants 50 caught, 2 equivalent, none surviving, at both; each new check fails on its bad input
+     - `b_top_rewinds.rst <b_top_rewinds.rst>`__, `b_top_rewinds/ <b_top_rewinds/>`__
