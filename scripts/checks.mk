@@ -138,7 +138,10 @@ check-flat-timing:
 # hold at FF (design review DR-10). scripts/view_vs_flat.tcl tables each pin's slack on the top's
 # database with the views and on the flat block (it sources scripts/flat_timing.tcl, with the flat
 # check's inputs above); scripts/view_vs_flat.py fails a pin whose views read more than 1 ps easier.
-# Seen to fail on release 1.0's views, written without the partition's variation (fab_tx_valid).
+# Both sessions count the port budgets from the register that the SDC's at_mean_arrival picks on the
+# views, the top's sign-off's reference, and the comparison fails if their tables name different ones.
+# Seen to fail on release 1.0's views as written (13,085 pin checks), on the corrected views (10,399),
+# and on a flat table that names another reference pin.
 view_flat_views ?= build/d2d_chan/views
 view_flat_top_database ?= build/d2d_top/final.odb
 view_flat_dir ?= $(checks_build)/view_vs_flat
@@ -146,7 +149,8 @@ view_flat_timeout := 3600  # s, as flat_timeout: six partitions' parasitics in o
 view_flat_env = MODE=func TOP_SDC=constraints/d2d_top.sdc TOP_NETLIST=$(flat_top_netlist) CHAN_NETLIST=$(flat_chan_netlist) \
   FLAT_PARASITICS=1 REPORT_DIR=$(view_flat_dir)/flat VIEW_VS_FLAT_TOP_ODB=$(view_flat_top_database) VIEW_VS_FLAT_VIEWS=$(view_flat_views)
 
-# the views' and the flat session of a corner side by side, two at a time
+# the views' sessions of both corners first, then the flat ones, two at a time: a flat session counts
+# the port budgets from the reference pin that the views session of its corner names in its table
 check-view-vs-flat:
 	@mkdir -p $(view_flat_dir)/flat
 	rm -f $(view_flat_dir)/*.tsv
@@ -154,11 +158,14 @@ check-view-vs-flat:
 	  $(view_flat_env) FLAT_CORNER=$$corner TOP_SPEF=$(flat_top_parasitics)/$$corner.spef CHAN_SPEF=$(flat_chan_parasitics)/$$corner.spef \
 	    VIEW_VS_FLAT_SIDE=views VIEW_VS_FLAT_OUT=$(view_flat_dir)/views_$$corner.tsv timeout $(view_flat_timeout) \
 	    openroad -no_init -no_splash -exit scripts/view_vs_flat.tcl > $(view_flat_dir)/views_$$corner.log 2>&1 & \
+	done; \
+	wait
+	for corner in SS FF; do \
 	  $(view_flat_env) FLAT_CORNER=$$corner TOP_SPEF=$(flat_top_parasitics)/$$corner.spef CHAN_SPEF=$(flat_chan_parasitics)/$$corner.spef \
-	    VIEW_VS_FLAT_SIDE=flat VIEW_VS_FLAT_OUT=$(view_flat_dir)/flat_$$corner.tsv timeout $(view_flat_timeout) \
-	    sta -no_init -exit scripts/view_vs_flat.tcl > $(view_flat_dir)/flat_$$corner.log 2>&1; \
-	  wait; \
-	done
+	    VIEW_VS_FLAT_SIDE=flat VIEW_VS_FLAT_OUT=$(view_flat_dir)/flat_$$corner.tsv VIEW_VS_FLAT_REFERENCE=$(view_flat_dir)/views_$$corner.tsv \
+	    timeout $(view_flat_timeout) sta -no_init -exit scripts/view_vs_flat.tcl > $(view_flat_dir)/flat_$$corner.log 2>&1 & \
+	done; \
+	wait
 	$(PYTHON) scripts/view_vs_flat.py $(view_flat_dir) | tee $(view_flat_dir)/compare.log
 
 # the partition's and the top's worst static drop, added per rail

@@ -9,8 +9,15 @@ the flat slack by more than MARGIN_PS, or where the flat layout times a check at
 time none: the top's sign-off on the views would then pass what the flat layout does not (design
 review DR-10). One FAIL line per pin and check; exit 1 on any, and on a table that is missing or empty.
 A pin that the views time and the flat layout does not is no miss (the views are then the harder).
+
+Both tables of a corner must count the port budgets from the same register clock pin for each clock
+(their '# reference' lines): else the two sessions time the ports from different references and the
+difference is the comparison's, not the views' (exit 1). The difference of that pin's clock arrival
+between the sessions is printed: it is in every port's slack and is the views' own (the top's clock
+tree read with the views' clock pin loads). A summary per pin class follows the figures.
 """
 import os
+import re
 import sys
 
 # architecture, Release 1.1, Views that carry on-chip variation: at every boundary pin, in func, the
@@ -26,11 +33,17 @@ SHOWN = 10
 
 
 def read_table(path):
+    """({pin: {column: text}}, {clock: (reference pin, early ps, late ps)}) of one session's table."""
     if not os.path.exists(path):
         sys.exit(f"VIEW VS FLAT FAIL: {path} does not exist")
     rows = {}
+    references = {}
     header = None
     for line in open(path):
+        if line.startswith("# reference\t"):
+            _, clock, pin, early, late = line.rstrip("\n").split("\t")
+            references[clock] = (pin, float(early), float(late))
+            continue
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
@@ -40,7 +53,28 @@ def read_table(path):
         rows[fields[0]] = dict(zip(header, fields))
     if not rows:
         sys.exit(f"VIEW VS FLAT FAIL: {path} lists no pin")
-    return rows
+    if not references:
+        sys.exit(f"VIEW VS FLAT FAIL: {path} names no port reference")
+    return rows, references
+
+
+def pin_class(pin):
+    """The port's name without its partition and bit: gen_chan[1].u_chan/fab_tx_data[7] -> fab_tx_data."""
+    return re.sub(r"\[\d+\]$", "", pin.rsplit("/", 1)[-1])
+
+
+def same_reference(corner, on_views, on_flat):
+    """Exit 1 unless both sessions count the port budgets from one pin per clock; print its arrivals."""
+    if set(on_views) != set(on_flat):
+        sys.exit(f"VIEW VS FLAT FAIL: {corner}: the views reference {sorted(on_views)}, flat {sorted(on_flat)}")
+    for clock in sorted(on_views):
+        view_pin, view_early, view_late = on_views[clock]
+        flat_pin, flat_early, flat_late = on_flat[clock]
+        if view_pin != flat_pin:
+            sys.exit(f"VIEW VS FLAT FAIL: {corner}: {clock}'s port budgets count from {view_pin} on the views "
+                     f"and from {flat_pin} flat: the sessions do not compare like with like")
+        print(f"reference {clock} {corner}: {view_pin}, arrival early / late views {view_early:.1f} / "
+              f"{view_late:.1f} ps, flat {flat_early:.1f} / {flat_late:.1f} ps")
 
 
 def number(text):
@@ -52,9 +86,11 @@ def main():
         sys.exit(__doc__)
     folder = sys.argv[1]
     failures = []
+    classes = {}  # (check, corner, class) -> [pins compared, misses, (worst excess, pin), [excesses]]
     for check, corner, column in CHECKS:
-        views = read_table(os.path.join(folder, f"views_{corner}.tsv"))
-        flat = read_table(os.path.join(folder, f"flat_{corner}.tsv"))
+        views, views_reference = read_table(os.path.join(folder, f"views_{corner}.tsv"))
+        flat, flat_reference = read_table(os.path.join(folder, f"flat_{corner}.tsv"))
+        same_reference(corner, views_reference, flat_reference)
         if set(views) != set(flat):
             only = sorted(set(views) ^ set(flat))
             sys.exit(f"VIEW VS FLAT FAIL: the {corner} tables list different pins, {len(only)} apart, e.g. {only[:3]}")
@@ -67,10 +103,19 @@ def main():
             if on_flat is None:
                 continue
             if on_views is None:
+                tally = classes.setdefault((check, corner, pin_class(pin)), [0, 0, (float("inf"), pin), []])
+                tally[0] += 1
+                tally[1] += 1
+                tally[2] = (float("inf"), pin)
                 failures.append(f"FAIL {pin} {check} {corner}: flat {on_flat:.1f} ps, no check on the views")
                 continue
             excess = on_views - on_flat
             compared.append((excess, pin, on_views, on_flat))
+            tally = classes.setdefault((check, corner, pin_class(pin)), [0, 0, (excess, pin), []])
+            tally[0] += 1
+            tally[1] += excess > MARGIN_PS
+            tally[2] = max(tally[2], (excess, pin))
+            tally[3].append(excess)
             if excess > MARGIN_PS:
                 failures.append(f"FAIL {pin} {check} {corner}: views {on_views:.1f} ps, flat {on_flat:.1f} ps, "
                                 f"views easier by {excess:.1f} ps (margin {MARGIN_PS:.1f} ps)")
@@ -80,6 +125,12 @@ def main():
               f"easier on the views; views minus flat from {compared[-1][0]:+.1f} to {compared[0][0]:+.1f} ps")
         for excess, pin, on_views, on_flat in compared[:SHOWN]:
             print(f"  {pin} {check} {corner}: views {on_views:.1f} ps, flat {on_flat:.1f} ps, {excess:+.1f} ps")
+    print("by pin class: pins, pins failing, views minus flat least / median / most (ps), the most at")
+    for (check, corner, name), (count, misses, (excess, pin), excesses) in sorted(classes.items()):
+        excesses.sort()
+        spread = (f"{excesses[0]:+.1f} / {excesses[len(excesses) // 2]:+.1f} / {excesses[-1]:+.1f} ps"
+                  if excesses else "no pin timed on the views")
+        print(f"  class {check} {corner} {name}: {count} pins, {misses} failing, {spread}, the most at {pin}")
     for line in failures:
         print(line)
     if failures:

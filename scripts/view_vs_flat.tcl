@@ -9,7 +9,20 @@
 #
 # Environment: VIEW_VS_FLAT_SIDE, FLAT_CORNER (SS or FF), VIEW_VS_FLAT_OUT (the TSV written here),
 # TOP_SDC, TOP_SPEF; views: VIEW_VS_FLAT_TOP_ODB, VIEW_VS_FLAT_VIEWS (the views' folder); flat: the
-# variables of scripts/flat_timing.tcl (TOP_NETLIST, CHAN_NETLIST, CHAN_SPEF, REPORT_DIR, FLAT_PARASITICS).
+# variables of scripts/flat_timing.tcl (TOP_NETLIST, CHAN_NETLIST, CHAN_SPEF, REPORT_DIR, FLAT_PARASITICS)
+# and VIEW_VS_FLAT_REFERENCE, the views session's TSV of the same corner, which names its reference pins.
+#
+# One port reference for both sessions. The SDC counts every port budget from the register clock pin
+# that at_mean_arrival (signoff's sdc.tcl) picks nearest the mean arrival of the clock's registers. On
+# the views the partitions are macros, which sdc.tcl leaves out, so it means the top's own registers
+# (clk_link: 7 of them, mean 521.5 ps at SS on release 1.0); flat it means all of them (58,195, mean
+# 528.1 ps) and picks a register inside a partition. The two sessions then time each port from a
+# different clock pin, and the difference (10.9 ps of fab_tx_valid[1]'s 11.8 ps at SS, 17.2 ps on
+# every output's hold at FF) is the comparison's, not the views'. The top's sign-off reads the views,
+# so its pin is the one the budgets mean: the views session writes the pin that at_mean_arrival chose
+# for each clock into its table's head, and the flat session counts the same SDC's budgets from that
+# same pin (at_mean_arrival answers with it there). Each table also gives that pin's clock arrival, so
+# that what the top's clock tree reads differently with the views at the reference is seen apart.
 #
 # A pin's slack is the worst slack of the paths through it, in ps, setup (max) and hold (min). On the
 # views a boundary pin is a leaf pin of the partition's cell and the timer gives it. Flat it is a
@@ -58,6 +71,43 @@ if {$side eq "views"} {
   set partitions [get_cells -filter "ref_name == d2d_chan" *]
 } elseif {$side eq "flat"} {
   sta::set_thread_count $view_vs_flat_threads
+  # the views session's reference pins, one per clock: '# reference CLOCK PIN ...' in its table's head
+  set reference_table $::env(VIEW_VS_FLAT_REFERENCE)
+  if {![file readable $reference_table]} {
+    stop "$reference_table does not exist: the views session of $corner runs first and names the port reference"
+  }
+  set channel [open $reference_table]
+  foreach line [split [read $channel] \n] {
+    if {[string match "# reference\t*" $line]} {
+      lassign [split $line \t] - clock pin
+      set ::view_vs_flat_reference($clock) $pin
+    }
+  }
+  close $channel
+  if {[array size ::view_vs_flat_reference] == 0} {
+    stop "$reference_table names no reference pin"
+  }
+  # sdc.tcl defines at_mean_arrival each time it is sourced; once it has been, at_mean_arrival gives
+  # the views session's pin for its clock, in the words sdc.tcl gives (-clock CLOCK -reference_pin PIN)
+  proc view_vs_flat_same_reference {clock} {
+    if {![info exists ::view_vs_flat_reference($clock)]} {
+      error "view_vs_flat: the views session named no reference pin for $clock"
+    }
+    set pin [get_pins -quiet $::view_vs_flat_reference($clock)]
+    if {[llength $pin] != 1} {
+      error "view_vs_flat: the reference pin $::view_vs_flat_reference($clock) of $clock is not in the flat netlist"
+    }
+    set ::clock_arrival::chosen($clock,[get_full_name $pin]) $pin
+    return [list -clock $clock -reference_pin $pin]
+  }
+  proc view_vs_flat_after_source {command code result operation} {
+    if {[info procs ::at_mean_arrival] ne "" && [info body ::at_mean_arrival] ne [info body view_vs_flat_same_reference]} {
+      rename ::at_mean_arrival {}
+      proc ::at_mean_arrival {clock} [info body view_vs_flat_same_reference]
+      puts "view_vs_flat: at_mean_arrival takes the views session's reference pins after [lindex $command 1]"
+    }
+  }
+  trace add execution source leave view_vs_flat_after_source
   # flat_timing.tcl ends with exit 1 where the flat check misses; its figures stand all the same, so
   # the session goes on and takes its pins' slack. A session that read no design stops below.
   rename exit flat_timing_exit
@@ -69,6 +119,7 @@ if {$side eq "views"} {
   }
   rename exit {}
   rename flat_timing_exit exit
+  trace remove execution source leave view_vs_flat_after_source
   if {![info exists partitions] || [llength $partitions] == 0} {
     stop "scripts/flat_timing.tcl read no partition"
   }
@@ -115,8 +166,33 @@ proc worst_of {pins kind} {
   return $worst
 }
 
+# the port reference of each clock as the SDC took it, with that clock pin's rising arrival, early and
+# late, in this session: '# reference CLOCK PIN EARLY_PS LATE_PS'
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    if {[dict exists $references $clock]} {
+      stop "the SDC took two reference pins for $clock"
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict set references $clock [list [get_full_name $pin] $early $late]
+  }
+}
+if {[dict size $references] == 0} {
+  stop "the SDC took no reference pin (at_mean_arrival was not used, or the clocks are ideal)"
+}
+
 set channel [open $out_file w]
 puts $channel "# scripts/view_vs_flat.tcl: side $side, corner $corner, mode func"
+dict for {clock figures} $references {
+  lassign $figures pin early late
+  puts $channel [format "# reference\t%s\t%s\t%.3f\t%.3f" $clock $pin $early $late]
+  puts [format "view_vs_flat: %s counts its port budgets from %s, arrival %.1f / %.1f ps (early / late)" \
+    $clock $pin $early $late]
+}
 puts $channel "pin\tdirection\tsetup_ps\thold_ps"
 set rows 0
 foreach partition $partitions {
