@@ -577,112 +577,204 @@ The check
 ~~~~~~~~~
 
 ``make check-view-vs-flat`` (``scripts/checks.mk``; not part of ``make checks``) runs
-``scripts/view_vs_flat.tcl`` twice at SS and at FF, in ``func``: on the top's database
+``scripts/view_vs_flat.tcl`` in ``func`` at SS and at FF: first on the top's database
 (``view_flat_top_database``, default ``build/d2d_top/final.odb``) with the views of
-``view_flat_views`` (default ``build/d2d_chan/views``) and the top's sign-off parasitics, and on the
-flat block (it sources ``scripts/flat_timing.tcl`` with the flat check's inputs). Each session
-writes every partition pin's worst setup and hold slack: a leaf pin of the view at the top; flat,
-the least slack of the leaf pins across the boundary (an input's loads inside the partition, an
-output's loads in the top). ``scripts/view_vs_flat.py`` compares setup at SS and hold at FF and
-prints a FAIL line for each pin whose views read more than 1 ps easier (``MARGIN_PS``, from the
-architecture's section above), or where the flat layout times a check and the views none; it
-leaves out the clock pins. Exit 1 on any FAIL.
+``view_flat_views`` (default ``build/d2d_chan/views``) and the top's sign-off parasitics, both
+corners at once; then on the flat block, both corners at once (it sources
+``scripts/flat_timing.tcl`` with the flat check's inputs). Each session writes every partition
+pin's worst setup and hold slack: a leaf pin of the view at the top; flat, the least slack of the
+leaf pins across the boundary (an input's loads inside the partition, an output's loads in the
+top). ``scripts/view_vs_flat.py`` compares setup at SS and hold at FF and prints a FAIL line for
+each pin whose views read more than 1 ps easier (``MARGIN_PS``, from the architecture's section
+above), or where the flat layout times a check and the views none; it leaves out the clock pins,
+which carry no data check. It then prints each pin class's count failing and views minus flat
+(least / median / most). Exit 1 on any FAIL.
 
-Run with the scripts of commit 8df8a84 on release 1.0's top (T15's ``final.odb``, sign-off
-netlists and parasitics of ``build/signoff/d2d_top`` and ``build/signoff/d2d_chan``): the six
-sessions (views before and after, flat, at SS and FF) ran by hand with the target's commands and
-variables, 1.5 min for a views session and about 10 min for a flat one; ``make
-check-view-vs-flat`` itself has not run end to end. The bad input is release 1.0's views,
-written without the variation; the check fails on it, on ``fab_tx_valid`` among others::
+One port reference. ``constraints/d2d_top.sdc`` counts every port budget from the register clock
+pin that ``at_mean_arrival`` (sign-off's ``sdc.tcl``) picks nearest the mean arrival of the
+clock's registers. ``sdc.tcl`` leaves macros out, so on the views it means the top's own
+registers (7 on ``clk_link``, mean 521.5 ps at SS and 355.6 ps at FF); flat it means all 58,195
+(528.1 ps, 372.8 ps) and picks a register inside a partition. Until commit 3c12b8d each session
+used its own, and that difference was the comparison's: 10.9 ps of ``fab_tx_valid[1]``'s 11.8 ps
+at SS, 17.2 ps on every port's hold at FF. The top's sign-off reads the views, so its pin is the
+one the budgets mean there. The views session writes the pin it took for each clock into its
+table's head (``# reference``) with that pin's arrival; the flat session reads that table
+(``VIEW_VS_FLAT_REFERENCE``) and its ``at_mean_arrival`` answers with the same pin. The
+comparison fails if the two tables name different pins. On release 1.0 both sessions take
+``u_reset_link.u_first/CLK`` for ``clk_link`` and read its arrival alike to 0.1 ps (early / late
+485.5 / 557.7 ps at SS, 331.4 / 380.1 ps at FF). Nothing else in the comparison differs: both
+sessions read the same SDC, libraries, top parasitics, driving cells and loads.
 
-  FAIL gen_chan[1].u_chan/fab_tx_valid setup SS: views 12.7 ps, flat 0.9 ps, views easier by 11.8 ps (margin 1.0 ps)
-  FAIL gen_chan[5].u_chan/fab_tx_valid setup SS: views 18.3 ps, flat 9.0 ps, views easier by 9.3 ps (margin 1.0 ps)
-  VIEW VS FLAT FAIL: 10497 pin checks read easier on the views than flat
+Run on commit 3c12b8d with ``make check-view-vs-flat`` on copies of release 1.0's files in a
+build folder (the top's ``final.odb`` of run T15; the sign-off netlists and SS and FF parasitics
+of ``d2d_top`` and ``d2d_chan``), once with release 1.0's views as written, the bad input, and
+once with the corrected views of the section above (``view_flat_views``). Each run took 3 min
+51 s: about 20 s for the two views sessions, 3.5 min for the two flat ones. Both fail::
 
-With the corrected views it still fails::
+  views as written:  VIEW VS FLAT FAIL: 13085 pin checks read easier on the views than flat
+  corrected views:   VIEW VS FLAT FAIL: 10399 pin checks read easier on the views than flat
 
-  FAIL gen_chan[1].u_chan/fab_tx_valid setup SS: views 4.5 ps, flat 0.9 ps, views easier by 3.6 ps (margin 1.0 ps)
-  FAIL gen_chan[5].u_chan/fab_tx_valid setup SS: views 10.1 ps, flat 9.0 ps, views easier by 1.1 ps (margin 1.0 ps)
-  VIEW VS FLAT FAIL: 9808 pin checks read easier on the views than flat
+The check also fails on a copy of the corrected run's tables whose ``flat_SS.tsv`` names another
+``clk_link`` reference pin (``clk_link's port budgets count from u_reset_link.u_first/CLK on the
+views and from gen_chan[2].u_chan/u_tx_build/skid1_q[35]$_DFF_P_/CLK flat``), and a flat session
+stops when the views session's table is missing.
 
-Views minus flat by pin class, least / median / most, ps (6,954 pins with setup at SS, 7,152 with
-hold at FF):
+Setup at SS, pin checks failing, and views minus flat in ps (the old comparison: the tables of
+commit 8df8a84 on the same files and corrected views, its most only):
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - Setup SS, release 1.0 views
-     - Setup SS, corrected
-     - Hold FF, release 1.0 views
-     - Hold FF, corrected
+     - 8df8a84, corrected: failing, most
+     - 3c12b8d, as written: failing, least / median / most
+     - 3c12b8d, corrected: failing, least / median / most
    * - ``phy_rx_lane`` (1,824)
-     - +13.1 / +16.1 / +18.1
-     - +1.3 / +3.4 / +4.8
-     - -2.1 / -1.1 / +0.5
-     - -9.5 / -8.9 / -7.8
+     - 1,824, +4.8
+     - 1,824, +2.2 / +5.2 / +7.2
+     - 0, -9.6 / -7.4 / -6.1
    * - ``fab_tx_data`` (1,536)
-     - +9.6 / +12.1 / +14.9
-     - -0.7 / +1.4 / +3.4
-     - -1.3 / -0.1 / +1.5
-     - -7.6 / -6.8 / -5.6
+     - 938, +3.4
+     - 850, -1.3 / +1.2 / +4.0
+     - 0, -11.6 / -9.5 / -7.5
    * - ``fab_tx_valid`` (6)
-     - +9.3 / +11.0 / +12.4
-     - +1.1 / +2.8 / +4.1
-     - -1.5 / -1.1 / -0.2
-     - -9.8 / -9.5 / -8.5
+     - 6, +4.1
+     - 1, -1.6 / +0.3 / +1.5
+     - 0, -9.8 / -7.9 / -6.8
    * - ``fab_rx_ready`` (6)
-     - +18.8 / +20.5 / +21.5
-     - +2.3 / +4.0 / +5.0
-     - -1.1 / -0.7 / +0.3
-     - -9.2 / -8.8 / -7.8
-   * - ``ring_in_*`` (102)
-     - -28.0 / -1.1 / +21.9
-     - -35.7 / -8.6 / +13.7
-     - +5.7 / +9.4 / +21.2
-     - +1.4 / +4.8 / +16.5
+     - 6, +5.0
+     - 6, +7.9 / +10.0 / +10.6
+     - 0, -8.6 / -6.5 / -5.9
+   * - ``ring_in_dat``, ``ring_in_vld`` (102)
+     - 36, +13.7
+     - 40, -28.0 / -1.1 / +21.9
+     - 36, -35.7 / -8.5 / +13.7
    * - ``rst_n`` (6)
-     - +92.2 / +93.1 / +98.2
-     - +90.7 / +91.6 / +96.7
-     -
-     -
-   * - ``scan_in`` (102)
-     -
-     -
-     - -76.3 / -21.3 / -7.8
-     - -84.3 / -29.3 / -15.8
+     - 6, +96.7
+     - 6, +92.2 / +93.1 / +98.2
+     - 6, +90.7 / +91.6 / +96.7
    * - ``phy_tx_lane`` (1,824)
-     - +0.5 / +2.4 / +5.0
-     - as before
-     - +15.4 / +16.8 / +17.8
-     - as before
+     - 1,815, +5.0
+     - 1,824, +11.4 / +13.3 / +15.9
+     - as written
    * - ``fab_rx_data`` (1,536)
-     - +1.3 / +2.6 / +5.1
-     - as before
-     - +59.5 / +111.5 / +135.9
-     - as before
+     - 1,536, +5.1
+     - 1,536, +12.2 / +13.6 / +16.0
+     - as written
+   * - ``fab_rx_valid``, ``fab_tx_ready`` (12)
+     - 12, +5.0
+     - 12, +12.4 / +13.8 / +15.9
+     - as written
+   * - ``ring_out_dat``, ``ring_out_vld`` (102)
+     - 53, +17.8
+     - 54, -28.0 / +11.7 / +21.9
+     - 53, -35.7 / +2.2 / +17.8
 
-The correction takes 8 to 16 ps off the inputs' setup excess at SS and makes every ``clk_link``
-input's hold at FF 6 to 10 ps harder than flat. What remains is not the partition's variation:
+Hold at FF, the same columns:
 
-- Port reference. Both sessions count the port budgets from ``at_mean_arrival``; on the views
-  it sees the top's 7 ``clk_link`` registers (mean 521.5 ps at SS, 355.6 ps at FF), flat all
-  58,195 (528.1 ps, 372.8 ps; ``flat_SS.log``, ``flat_FF.log``). On ``fab_tx_valid[1]`` at SS the
-  launch reference reads 557.7 ps on the views and 568.6 ps flat: 10.9 ps of the 11.8 ps. The
-  outputs' hold at FF (``phy_tx_lane`` +16.8 ps median) is the same 17.2 ps offset. The check
-  compares each session's own reference; a comparison at one reference is not yet written.
-- Slews. The check arcs are scalar, written at 0 ps input slew and 0 ps clock slew at the
-  partition's pins. Flat on ``fab_tx_valid[1]`` at SS the input buffer ``input3475`` sees 15.8 ps
-  and takes 43.1 ps (37.6 ps alone, derated); the capture clock reaches ``u_icg/CLK`` 50.8 ps
-  after the partition pin (38.6 ps alone, derated). The two nearly cancel on this pin.
-- ``rst_n`` (+91 to +98 ps): the top's ``set_max_delay -ignore_clock_latency`` from ``rst_n``
-  ends on the view's recovery arc, which holds the partition's clock latency.
-- Outputs: their delay arcs are left as written by design (DR-10); ``fab_rx_data`` hold at FF
-  reads 59.5 to 135.9 ps easier on the views, not explained here.
+.. list-table::
+   :header-rows: 1
 
-Not covered: ``shift``; setup at FF, hold at SS and TT (corrected, not compared); revision B's
-views (their rule is changed, not run); the TT view was written by ``make`` into
-``build/h_views/views_make`` and not compared.
+   * - Pins
+     - 8df8a84, corrected: failing, most
+     - 3c12b8d, as written: failing, least / median / most
+     - 3c12b8d, corrected: failing, least / median / most
+   * - ``phy_rx_lane`` (1,824)
+     - 0, -7.8
+     - 1,824, +11.7 / +12.8 / +14.4
+     - 1,824, +4.3 / +4.9 / +6.1
+   * - ``fab_tx_data`` (1,536)
+     - 0, -5.6
+     - 1,536, +12.6 / +13.7 / +15.4
+     - 1,536, +6.3 / +7.1 / +8.2
+   * - ``fab_tx_valid`` (6)
+     - 0, -8.5
+     - 6, +12.4 / +12.8 / +13.7
+     - 6, +4.0 / +4.5 / +5.4
+   * - ``fab_rx_ready`` (6)
+     - 0, -7.8
+     - 6, +12.8 / +13.3 / +14.2
+     - 6, +4.7 / +5.2 / +6.1
+   * - ``ring_in_dat``, ``ring_in_vld`` (102)
+     - 102, +16.5
+     - 102, +5.7 / +9.4 / +21.2
+     - 102, +1.4 / +4.8 / +16.5
+   * - ``scan_in`` (102)
+     - 0, -15.8
+     - 0, -62.4 / -21.3 / -7.8
+     - 0, -70.4 / -29.3 / -15.8
+   * - ``phy_tx_lane`` (1,824)
+     - 1,824, +17.8
+     - 1,824, +1.5 / +3.0 / +3.9
+     - as written
+   * - ``fab_rx_data`` (1,536)
+     - 1,536, +135.9
+     - 1,536, +45.6 / +97.6 / +122.0
+     - as written
+   * - ``fab_rx_valid``, ``fab_tx_ready`` (12)
+     - 12, +34.6
+     - 12, +19.3 / +20.2 / +20.8
+     - as written
+   * - ``ring_out_dat``, ``ring_out_vld`` (102)
+     - 86, +16.5
+     - 86, -3.7 / +8.4 / +21.2
+     - 86, -3.7 / +3.8 / +16.5
+   * - ``scan_out`` (102)
+     - 16, +13.0
+     - 0, -33.2 / -18.7 / -0.9
+     - 0, -39.3 / -26.1 / -0.9
+
+The correction does its part: at one reference the corrected views pass setup at SS on every
+``clk_link`` input, where the views as written read ``fab_rx_ready`` 10.6 ps and ``phy_rx_lane``
+7.2 ps easier. ``fab_tx_valid[1]`` reads 12.7 ps as written, 4.5 ps corrected and 11.8 ps flat
+at SS. The old comparison's 17.2 ps offset had hidden the inputs' hold at FF, which reads 4.0 to
+8.2 ps easier on the corrected views. What remains is the views' own, in three causes:
+
+- Clock slew at the partition's clock pins. The writer times the inside from an ideal edge at
+  ``clk_link`` and ``clk_ring`` (``abstract.tcl`` makes ``set_driving_cell`` void on every
+  input and sets no transition): 0 ps. At the top the clock reaches ``clk_link`` at 74.1 to
+  107.3 ps at SS and 71.1 to 104.5 ps at FF, ``clk_ring`` at 39.6 to 85.7 ps and 36.3 to 82.5 ps.
+  The partition alone with ``abstract.tcl``'s settings clocks
+  ``u_lane_steer/phy_tx_lane[187]$_DFF_P_`` 173.2 ps after the pin with a 0 ps edge and
+  188.7 ps with ``gen_chan[5]``'s 107.3 ps at SS; flat it is clocked 188.9 ps after the views'
+  pin arrival. ``u_lane_restore/raw_q[298]`` at FF: 112.6 ps, 119.6 ps with 104.5 ps, flat
+  119.8 ps. So every register is clocked up to 15.5 ps (SS) and 7.0 ps (FF) later flat than the
+  views assume. That makes outputs' setup at SS 11.4 to 16.0 ps easier on the views
+  (``gen_chan[5]/phy_tx_lane[187]``: views 408.7 ps, flat 392.9 ps), inputs' hold at FF 4.0 to
+  8.2 ps easier (``gen_chan[5]/phy_rx_lane[298]``: views 18.0 ps, flat 12.0 ps) and inputs'
+  setup at SS 5.9 to 11.6 ps harder. On the ring the launching partition's ``clk_ring`` slew
+  counts against the capturing one's (``gen_chan[0]`` 79.3 ps into ``gen_chan[1]`` 40.9 ps at
+  SS: ``gen_chan[1]/ring_in_dat[13]`` +12.4 ps). The fix is a view written with the clock pins'
+  slew that the top delivers, a budget that the locked limits do not give yet; it is not an edit
+  of the check tables in ``view_variation.py``, since every arc of the clock moves.
+- Outputs' hold. The writer writes one clock-to-output arc per output and clock edge, from the
+  latest arrival at the output (``write_timing_model`` of OpenSTA), and the top's hold reads
+  that arc, derated early. ``gen_chan[0]/fab_rx_data[245]`` at FF: the arc reads 270.2 ps from
+  the pin; flat the earliest path, from ``u_rx_check/out0_q[245]``, takes 148.2 ps from the
+  first clock buffer. So ``fab_rx_data`` reads 45.6 to 122.0 ps easier, ``fab_rx_valid`` and
+  ``fab_tx_ready`` 19.3 to 20.8 ps, the ring 16.5 ps at most; ``phy_tx_lane`` 1.5 to 3.9 ps,
+  where the 7 ps of clock slew works the other way. One arc holds one delay, so no table edit
+  gives the earliest path for hold and the latest for setup; that needs a view with the early
+  arcs for the top's hold analysis.
+- ``rst_n`` (+90.7 to +96.7 ps at SS). The top's ``set_max_delay -ignore_clock_latency``
+  888.8 ps from ``rst_n`` ends on the view's ``rst_n`` arcs (``setup_rising``, -151.5 ps to
+  ``clk_link`` and -65.9 ps to ``clk_ring`` in the corrected SS view), from which the writer has taken the
+  partition's clock latency; flat the bound ignores it. ``gen_chan[0]``: views 873.1 ps, flat
+  776.4 ps (45.3 ps inside to ``u_reset_link/u_first/SETN``, recovery -14.4 ps). An arc of the
+  bound less the partition's own slack (``view_variation.tcl``'s table: 888.8 - 872.5 =
+  16.3 ps at SS) would read as flat under the top's bound, and 16.3 ps harder than a recovery
+  check would; it was not made here.
+
+The check arcs are also written at 0 ps data slew at the pin (``fab_tx_valid[1]``'s input buffer
+sees 15.8 ps flat); that term is inside the inputs' figures above, which the clock slew outweighs.
+No view fix was made in this run: ``flow/d2d_top/view_variation.tcl`` and ``.py`` are as in
+commit 26573a4.
+
+Open: the flat check (``make check-flat-timing``) and the guard bands count the budgets from all
+registers, the top's sign-off from the top's own. At the sign-off's reference, flat on release
+1.0: ``fab_tx_valid[1]`` setup +11.8 ps at SS (all registers: +0.9 ps), ``fab_tx_valid[5]``
+hold -7.3 ps at FF (all registers: +6.6 ps). Not covered: ``shift``; setup at FF, hold at SS and
+TT; revision B's views; the TT view.
 
 Hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -690,9 +782,9 @@ Hold repair at the top
 With the corrected FF view, hold at the top gets harder by the FF deltas above: 6.1 to 8.6 ps on
 every ``clk_link`` input (``phy_rx_lane``, ``fab_tx_data``, ``fab_tx_valid``, ``fab_rx_ready``,
 ``scan_in[15:0]``), 4.3 to 5.5 ps on the ``clk_ring`` inputs; at SS 10.4 to 14.2 ps. On the views
-``fab_tx_valid[5]`` goes from +6.4 ps to -1.9 ps of hold at FF (flat +6.6 ps is unchanged),
-so repair will add hold buffers on the fabric and PHY inputs, and the flat setup window of
-``fab_tx_valid`` (+0.9 ps at SS) cannot take one. The window must be widened first, at its cause
+``fab_tx_valid[5]`` goes from +6.4 ps to -1.9 ps of hold at FF; flat it reads -7.3 ps at the
+sign-off's reference. So repair will add hold buffers on the fabric and PHY inputs, and the flat
+setup window of ``fab_tx_valid`` cannot take one. The window must be widened first, at its cause
 (architecture, Release 1.1, Margins for rebuilds and later ECOs). Repair was not run on the
 corrected views.
 
