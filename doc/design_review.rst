@@ -372,11 +372,14 @@ for the clock tree and the power grid's sign-off.
      - ``make check-view-vs-flat`` (``scripts/view_vs_flat.py``): at every boundary pin in
        ``func``, setup at SS and hold at FF, the views may read at most 1 ps easier than the flat
        layout
-     - open: on release 1.0's databases the check fails as it should on the views as written
-       (``fab_tx_valid[1]`` 11.8 ps easier, 10,497 pin checks) and still fails on the corrected
-       views (3.6 ps, 9,808 pin checks): most of what is left is the ports' reference, the top's 7
-       ``clk_link`` registers on the views against all 58,195 flat (project checks page, Views
-       against the flat layout)
+     - open: on release 1.0's databases, with both sides timed from the port reference that
+       sign-off takes on the views (commit 3c12b8d), the check fails as it should on the views as
+       written (13,085 pin checks) and still on the corrected views (10,399). With the correction
+       every ``clk_link`` input passes setup at SS; what remains lies in the views: they are written
+       with a 0 ps clock edge where the top delivers 74 to 107 ps of slew at SS, each output has one
+       clock-to-output arc from its latest path, which the top's hold reads, and ``rst_n``'s
+       recovery arcs include the partition's clock latency (project checks page, Views against the
+       flat layout)
    * - DR-11
      - A flat 5% on the views' hold checks adds about 6 ps to ``fab_tx_valid[5]``'s hold at FF,
        and hold repair would then put a BUFx2 (18.6 ps at SS) on an input with +0.9 ps of flat
