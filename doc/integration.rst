@@ -411,6 +411,36 @@ lie at x = 21 + 25n um and ``VSS`` straps 8 um east of them (n = 0 to 38); a col
 landing sits in one row and its ``VSS`` landing in the other (Top floorplan, Power grid). The
 chip grid must land on those straps.
 
+Release 1.0 has no supply pins at the block. From commit d6b7bbf the block's ``VDD`` and ``VSS``
+are block pins on its M9 straps (``flow/d2d_top/pdn.tcl``, ``supply_pin_layers``); the table below
+is read from run T16's routed database and GDS (``make signoff`` on commit 61025ae with R9's
+partition, before the top's ECO; not yet released). The feed points above stay as they are.
+
+.. list-table:: Supply pins of ``d2d_top`` (run T16)
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer and shapes
+     - x of the shapes, um
+     - y, um
+     - GDS
+   * - ``VDD``
+     - ``USE POWER``, ``DIRECTION INOUT``
+     - M9, 79 straps 2.0 um wide
+     - 20.0 to 997.0, one every 12.5
+     - 0.531 to 141.240
+     - 79 shapes on 90/251 (M9 pin), text ``VDD`` on 90/2 (M9 label)
+   * - ``VSS``
+     - ``USE GROUND``, ``DIRECTION INOUT``
+     - M9, 79 straps 2.0 um wide
+     - 28.0 to 1005.0, one every 12.5
+     - 0.531 to 141.219
+     - 79 shapes on 90/251, text ``VSS`` on 90/2
+
+The database, the DEF and the LEF abstract carry the same shapes; the hand-off Liberty gives both
+as ``pg_pin`` groups (What the integration receives).
+
 .. list-table:: Static IR drop (DR-8: 1% inside a partition, 2% at the block, 3% end to end)
    :header-rows: 1
 

@@ -194,3 +194,18 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 988405a
      - bench passes at both revisions, 26.6 s and 27.1 s; every rewind has a cause (352 a revision); mutants 50 caught, 2 equivalent, none surviving, at both; each new check fails on its bad input
      - `b_top_rewinds.rst <b_top_rewinds.rst>`__, `b_top_rewinds/ <b_top_rewinds/>`__
+   * - Release 1.0, rebuilt
+     - ``make signoff`` from an empty build folder with the locked limits beside it, on a second machine of the project's kind (reported, not run here)
+     - 9402ae1
+     - exit 2 after 4 h 23 min: ``d2d_chan`` SIGNOFF PASS; ``d2d_chan_b`` FAIL (slew 321.1 ps at FF); ``d2d_top`` and ``d2d_top_b`` FAIL (one M6 spacing after the top's ECO); flat setup -1.0 ps; hand-off written anyway
+     - `release_1_0.rst <release_1_0.rst>`__ (Built again from an empty build folder), `release_1_0/rebuild_from_empty.txt <release_1_0/rebuild_from_empty.txt>`__
+   * - Route repeat
+     - ``flow/d2d_chan/detail_route.tcl`` on a copy of release 1.0's ``5_2_global_route.odb``, 8 threads; again with glibc's FMA and AVX2 paths off
+     - 9402ae1
+     - the first equals release 1.0's ``5_3_detail_route.odb`` byte for byte; the second killed by the out-of-memory killer in its third pass, equal counts until then
+     - `route_repeat.rst <route_repeat.rst>`__
+   * - R9
+     - ``make route-chan``, 8 threads, then ``make signoff`` (routing check, ``signoff run signoff/d2d_chan.toml --record -j 5``)
+     - working tree of 1819f44 (spare cells 4bdba07); ``make signoff`` from 61025ae
+     - SIGNOFF PASS with ``lock`` compared; setup +14.2 ps, hold +2.6 ps, slew 93.6% at FF; 59,241 routed cells with 576 spares and 96 ties
+     - `r9_chan_route.rst <r9_chan_route.rst>`__, `r9_chan_route/ <r9_chan_route/>`__

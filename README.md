@@ -14,28 +14,53 @@ replay macros, the lane band north of them and the flit band south.
 
 ## State
 
-Release 1.0 is commit 8118bd2. From a fresh clone (of 0314790, fast-forwarded before any step that
-reads the changed files to cfc2cc0, which adds top bench checks) with an empty build folder, `make signoff`
-built every level from RTL to GDS, revision B's ECO and the top's ECO, and ran `signoff run
---record` of `d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b` (each SIGNOFF PASS), `make checks`
-and `make checks-b` (CHECKS PASS) and `make handoff`; `signoff run --release` then passed on each
-of the four (record: runs/release_1_0.rst). The first `make signoff` stopped at the top's ECO step
-on a fault of that step (its probe's expected SIGNOFF FAIL was taken as an error), fixed in
-8118bd2; the second `make signoff`, on 8118bd2 in the same clone and build folder, reused the four
-flows' results, whose inputs had not changed, and ran every sign-off, the top's ECO, the checks and
-the hand-off again. `signoff/pending` is empty. What stays open is listed under Open.
+**Release 1.0 (commit 8118bd2) is signed off only as it was first routed.** On the machine that
+built it, `make signoff` in a fresh clone (of 0314790, fast-forwarded to cfc2cc0, then a second
+invocation on the fix 8118bd2 that reused the built levels) gave SIGNOFF PASS for `d2d_chan`,
+`d2d_chan_b`, `d2d_top` and `d2d_top_b`, CHECKS PASS at both revisions and the hand-off, and
+`signoff run --release` passed on all four (runs/release_1_0.rst). `make signoff` of commit
+9402ae1 (the same flow) from an empty build folder on a second machine of the project's kind did
+not pass (excerpts as reported: runs/release_1_0/rebuild_from_empty.txt):
 
-Every figure below comes from that run (03:12 to 07:53 UTC on 2026-12-26, 4 h 41 min from the
-clone to the last `--release` run), and equals the figure of the run it
-reproduces: R8 for the partition (`make route-chan`, commit 9c3d200), revision B's ECO on R8, and
-T15 for the top (records in runs/). The release run rebuilt the top from synthesis; its placement
-database is byte for byte T15's (md5; T15 kept T14's placement of the same flow), and every level's
-routed DEF equals the earlier run's (runs/release_1_0/same_as_earlier_runs.txt).
+- `d2d_chan` SIGNOFF PASS, 28 checks, `lock` compared; setup +28.7 ps, hold +0.8 ps. Its global
+  route equalled R8's (470,416 um); its detailed route did not.
+- `d2d_chan_b` SIGNOFF FAIL on `electrical`: slew at FF 321.1 ps against 320 ps on
+  `u_tx_build/_5930_/A2`.
+- `d2d_top` and `d2d_top_b` SIGNOFF FAIL on `routing`: one M6 spacing between `_05892_` and
+  `clk_ring_spine_top_0_out` after the top's ECO, whose router had counted 0 violations.
+- `make checks` and `make checks-b` FLAT TIMING FAIL at SS in `func`: `fab_tx_valid[3]` into its
+  skid clock gate -0.95 ps (revision B -0.4 ps); `clk_ring` skew 90.5 ps at SS and 95.5 ps at FF;
+  `clk_link` insertion 590.8 ps at SS.
+- `make handoff` wrote all four folders although three sign-offs had failed.
 
-- CI: `.ci/run` (`make ci`) passed on a fresh clone of commit 5b1019b with an empty HOME, 12 steps,
-  14 min 23 s with the package installation, and before it on 8ff12f3 (846 s), a7599c4 (881 s),
-  feeab1d (875 s), 688323b (773 s) and 1972889 (778 s). The commits after 5b1019b change
-  documents only (the integration guide, the project checks page) and this line.
+On this machine the partition's detailed route repeats byte for byte from one global-route
+database (runs/route_repeat.rst); what differs between two machines of one kind was not found.
+
+**Release 1.1 is being built and is not released.** It adds, on the frozen RTL: spare cells at both
+levels (doc/spares.rst), the block's `VDD` and `VSS` as pins on its M9 straps (doc/integration.rst,
+Power), partition views whose input checks carry the partition's own on-chip variation
+(`flow/d2d_top/view_variation.tcl`), a hand-off that stops on a verdict other than PASS and on pins
+that disagree across LEF, Liberty and netlist, with supplies as `pg_pin` groups, and guard bands
+inside the limits (`scripts/guard_bands.toml`, checked by `make check-guard-bands` in both check
+sets). `make signoff` now runs sign-off's routing check after the partition's route, revision B's
+ECO and the top's ECO, and routes the top's marked nets again. Its deciding runs so far:
+
+- R9, the partition with spare cells and the guard bands (`make route-chan` on the working tree
+  of 1819f44, then `make signoff` from commit 61025ae): SIGNOFF PASS with `lock` compared, setup
+  +14.2 ps, hold +2.6 ps, slew 93.6% of its limit at FF, 59,241 routed cells (runs/r9_chan_route.rst).
+- T16, the top on R9 with its M9 supply pins and spare cells, in the same `make signoff`: routed
+  and written to GDS (158 pin shapes on M9's pin layer, one label each for `VDD` and `VSS`); its
+  ECO, revision B's ECO on R9, the sign-offs of `d2d_chan_b`, `d2d_top` and `d2d_top_b`, the check
+  sets and the hand-off were still running when this README was written.
+
+The table below gives release 1.0's figures, from its run (03:12 to 07:53 UTC on 2026-12-26),
+which equal those of the runs it reproduced on the machine that built it: R8 for the partition
+(`make route-chan`, commit 9c3d200), revision B's ECO on R8, and T15 for the top (records in
+runs/). They stand for release 1.0 as first routed, not for a rebuild.
+
+- CI: `.ci/run` (`make ci`) passed on a fresh clone of commit 61025ae with an empty HOME, 12 steps,
+  35 min 31 s with the package installation on a machine loaded by a partition route, and before
+  it on 5b1019b (14 min 23 s), 8ff12f3 (846 s) and a7599c4 (881 s).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -106,38 +131,45 @@ commit message. Revision B's RTL is `eco/rev_b.patch` on that RTL.
 
 ## Open
 
-Every configuration is signed off and released; these are seen and not closed:
+Release 1.0 is signed off only as first routed; release 1.1 is not yet built in one `make signoff`
+from an empty build folder. Seen and not closed:
 
-- Release 1.0 rests on two invocations of `make signoff` in one fresh clone, the second reusing the
-  first's built levels (State); one `make signoff` from an empty build folder on 8118bd2 or later
-  has not been run. The release run's layouts equal R8's, the ECO's and T15's byte for byte (DEF,
-  and GDS with the write dates set aside: runs/release_1_0/same_as_earlier_runs.txt).
-- `make signoff`'s own sign-off runs ran in a clone with no locked limits beside it, so their `lock`
-  check had nothing to compare (N/A); the `--release` runs compared the lock and passed it.
-
-- The block's `clk_link` insertion meets 595 ps with 7.6 ps to spare (587.4 ps at SS, release 1.0),
-  7.4 ps above the 580 ps planned for the ECO and later runs.
-- The flat boundary window on `fab_tx_valid` is narrow: +0.9 ps of setup at SS into P1's skid
-  clock gate and +6.6 ps of hold at FF, after the top's ECO removed one hold buffer from P0's input.
-  The clock gates' clock leaves the partition's tree about 120 ps before the registers', so the
-  input's setup is taken early while its hold is set by the registers.
-- The partition's timing views carry no on-chip variation: `write_timing_model` sets the derates
-  aside, so the top's sign-off reads partition input checks about 12 ps easier than the flat
-  layout does on `fab_tx_valid` (review row R4-1). The flat check judges the boundary; the views
-  are handed over as they are (doc/integration.rst).
+- One `make signoff` from an empty build folder on the release 1.1 commit, in a clone beside the
+  locked limits, with every step passing in that invocation, then `signoff run --release` on all
+  four configurations: not run.
+- Guard bands on release 1.0's sign-off reports (`scripts/guard_bands.py`): eight missed, among
+  them hold +1.3 ps at the partition (R9: +2.6 ps), slew 95.9% at the partition (R9: 93.6%) and
+  99.4% at the top, the flat window (+0.9 ps setup, +6.6 ps hold) and insertion 587.4 ps against
+  the 580 ps band. R9 meets the partition's bands; the top's and the flat ones on R9 are not yet
+  measured.
+- R9's hold band is met by 0.6 ps on a PHY input (`phy_rx_lane[64]`); a hold margin for the PHY
+  and fabric data inputs alone at the partition's global route is prepared and not yet run.
+- `clk_link` insertion: 587.4 ps at SS at release 1.0 against the 580 ps band; the partition's
+  tree ends about 234 ps after its pin with 1,541 registers after 225 ps (R8), and the top's spine
+  reaches the partition pins at about 380 ps against the 300 ps planned (design review DR-7). No
+  attempt at it was run in release 1.1 yet.
+- `clk_ring` skew: the top's own `clk_ring` registers spread over 66 ps at SS in T16's extraction
+  (435.6 to 501.8 ps, the error log's gates), and the top's tree is matched to the partitions on
+  placement parasitics with a 25 ps lead, so a rebuild can shift it (release 1.0's rebuild: the
+  top's mean 33 ps earlier, skew 90.5 ps). A balance of the gates by levels on placement parasitics
+  moved none (their means within -22.7 to +10.9 ps of the clock's); not in the flow.
+- Views against the flat layout (design review DR-10): the check fails on release 1.0's corrected
+  views at 10,399 pin checks; what remains lies in the views (clock edge written at 0 ps slew,
+  one clock-to-output arc per output, `rst_n`'s recovery arcs). The flat check counts the port
+  budgets from all registers' mean, sign-off's views from the top's own registers: at sign-off's
+  reference release 1.0's flat hold on `fab_tx_valid[5]` reads -7.3 ps at FF.
 - The two clocks' last stages to P5 run side by side: 7.7 fF of coupling on
-  `clk_link_spine_tree_5_tap_out` (5.7 fF to ground), 8.2 fF between the two spines in all, in
-  T15's sign-off extraction as in T14's (`python3 doc/gen/clock_coupling.py
-  build/signoff/d2d_top/parasitics/SS.spef`, runs/t15_top_route/clock_coupling.txt); the flow has
-  no crosstalk analysis.
-- The top bench checks rewinds only in `ackskip`'s second phase: timeout and training rewinds are
-  not checked, and `ackskip` counts no duplicates (runs/b_top_survivors.rst). The bench's runs take
-  25 to 27 s together on a loaded machine against the 25 s its design entry states (signoff's bar
-  is 40 s).
+  `clk_link_spine_tree_5_tap_out` in T15's sign-off extraction (runs/t15_top_route/clock_coupling.txt);
+  the flow has no crosstalk analysis.
+- Bench weaknesses left after the rewind checks (runs/b_top_rewinds.rst): the timer's bounds are as
+  tight as the pipeline allows (a timer up to about 12 cycles early passes), no check requires a
+  rewind for every valid NAK, and two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
 - Revision B's extraction writes 46 names of `u_ring_seg/u_ack_skip_sync` that do not read back
   into its database, so those nets carry no parasitics in revision B's views.
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
   reproduce M-6, which a bench run covers (specification, Protocol model check).
+- The Makefile's stamp of stage `3_2_spares` does not hash `flow/spares_common.tcl`, so a change to
+  that file alone does not rerun the stage.
 
 ## Layout of the repository
 
@@ -175,6 +207,9 @@ with its checks, and `signoff run --early` at both levels, side by side within 1
 | `make handoff` | one folder per level and revision under `build/handoff` with database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
 | `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of `d2d_chan`, `d2d_chan_b`, `d2d_top` and `d2d_top_b`, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (release 1.0: 2:23 to the top's ECO, then 2:11 for the rest with the levels built; outside CI) |
 | `make top-flat-window`, `make eco-top` | the flat timing window of the partitions' inputs, and the top's ECO on its routed database |
+| `make check-guard-bands` | the guard bands of `scripts/guard_bands.toml` on both levels' sign-off reports and the flat check's logs (part of `make checks` and `make checks-b`) |
+| `make check-view-vs-flat` | the partitions' views against the flat layout at every boundary pin (design review DR-10) |
+| `make hold-buffers` | the top's hold buffers by class, partition and cause (doc/hold_buffers.rst) |
 
 `build/` is a link to a folder outside the checkout and is never committed.
 
