@@ -279,6 +279,30 @@ supply. The partition's drop from its pins and the top's drop to the partition p
 rail's sum must stay within 3%. A missing report, a missing ``ir`` check, a rail measured at one
 level only, or an item without a figure fails.
 
+Guard bands
+-----------
+
+``scripts/guard_bands.py`` holds each build a guard band inside the specification's limits, so that
+the noise between two builds of one commit cannot cross a limit (architecture, Release 1.1,
+Margins; release 1.0's rebuild from an empty build folder crossed four). The bands are named in
+``scripts/guard_bands.toml``: slew and capacitance at most 95% of their limits at every corner and
+mode of each level, each level's sign-off setup at least +5 ps and hold at least +2 ps, sign-off's
+routing check passed, the flat window at least +10 ps (boundary setup at SS and hold at FF in
+``func``), ``clk_link`` insertion at most 580 ps at SS and ``clk_ring`` skew at most 80 ps at SS
+and FF. It reads the electrical, slack and routing checks of both levels' ``report.json``
+(``flat_chan_signoff``, ``flat_top_signoff``) and the flat check's ``SS_func.log`` and
+``FF_func.log``, so ``check-guard-bands`` runs after ``check-flat-timing`` in both check sets. Each
+band prints MET, MISS, or LISTED where ``guard_bands.toml`` lists a miss with its best figure and
+cause (a band that three different, well-founded attempts missed). A miss not listed fails the
+check; so does a report or log without the figure (exit 2).
+
+Seen to fail on commit 8957ccc: on release 1.0's sign-off reports and flat logs it prints eight
+misses (``d2d_chan`` slew 95.9% at FF in both modes and hold +1.3 ps; ``d2d_top`` slew 99.4% at FF
+in both modes; flat setup +0.9 ps and hold +6.6 ps; insertion 587.4 ps) and ends ``GUARD BANDS
+FAIL: 8 of 35 bands missed and not listed``; on a copy of the FF flat log without its boundary
+hold line it ends ``GUARD BANDS FAIL: cannot read a figure: flat FF func log has no boundary hold
+line``.
+
 Floorplan figures
 -----------------
 
