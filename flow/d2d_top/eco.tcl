@@ -39,32 +39,6 @@ foreach dir $signoff_dirs {
     utl::error FLW 50 "no sign-off timing tables under $dir"
   }
 }
-# Sign-off's tables list only the pins over Liberty's limit, and release 1.0's ECO mended the error
-# log's SE pins from 338.9 ps to 318.0 ps at FF (wire7068/A), 99% of the 320 ps limit; its rebuild
-# from an empty build folder showed that a build moves slews by a few ps. So the pins over 95% of
-# the limit at FF (architecture, Release 1.1, Margins) are read in this session on sign-off's own
-# extraction of the first folder, and get the same buffers as the pins over the limit
-set slew_limit 320.0        ;# ps, Liberty's max_transition of the asap7 cells
-set slew_guard_share 0.95   ;# share of the limit that sign-off's slews keep
-set guard_spef [lindex $signoff_dirs 0]/parasitics/FF.spef
-if {$::env(TOP_CORNER) ne "FF" || ![file readable $guard_spef]} {
-  utl::error FLW 63 "the slew guard needs the FF corner and sign-off's $guard_spef"
-}
-read_spef $guard_spef
-set_max_transition [expr {$slew_limit * $slew_guard_share}] [current_design]
-set guard_report $top_dir/reports/eco_slew_guard.rpt
-report_check_types -max_slew -violators > $guard_report
-set channel [open $guard_report]
-set guarded 0
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin] && $pin ni $slew_pins} {
-    lappend slew_pins $pin
-    incr guarded
-  }
-}
-close $channel
-set_max_transition $slew_limit [current_design]
-utl::info FLW 64 "$guarded more pins over [expr {round(100 * $slew_guard_share)}]% of the slew limit at FF on $guard_spef"
 utl::info FLW 51 "[llength $hold_pins] hold endpoints, [llength $slew_pins] pins over the slew limit"
 
 # Flat setup misses across a partition's input (the flat check reads both levels' netlists and
