@@ -1,0 +1,71 @@
+T16: the top on R9 with M9 supply pins, spare cells and views with variation
+=============================================================================
+
+Commands: ``make signoff`` on commit 61025ae in the main build folder (R9's partition already
+routed), whose steps built the views, the top (``top-final``, 3,052 s), revision B's ECO on R9
+(``eco``, 4,152 s with its routing check), ``d2d_chan_b``'s sign-off (998 s) and revision B's top
+(``top-b``, 738 s). Its ``top-eco`` step failed (604 s, below); the steps after it were run again one
+by one from the same build folder with the ECO of commit 4ec99ec (``make signoff-step-top-eco``,
+2,007 s, then the sign-offs of ``d2d_top`` and ``d2d_top_b``, both check sets and the hand-off, as
+``scripts/signoff_all.sh`` orders them).
+
+What the run shows
+------------------
+
+- Supply pins: ``VDD`` and ``VSS`` are block pins on the 79 M9 straps of each rail in the database,
+  the DEF, the LEF (``USE POWER``, ``USE GROUND``, ``LAYER M9``) and the GDS (158 shapes on 90/251,
+  one text each on 90/2); the integration guide's Power section has the table.
+- Spare cells: 30 clusters, 420 cells with their ties (``t16_top_route/spares.txt``); the top's
+  scan chains hold 2,684 flops, as in T15 (no spare flop among them).
+- Hold buffers: hold repair inserted 19,291 (T15 16,083): the views' input hold checks now carry
+  the partition's variation, 6.1 to 8.6 ps harder at FF on the ``clk_link`` inputs, as the project
+  checks page foresaw.
+- The clock distribution matched as in T15 (``t16_top_route/cts.txt``): 5 delay buffers on
+  ``clk_link``'s top root, 4 on ``clk_ring``'s (T15: 3).
+
+The top's ECO, first try (commit d6b7bbf)
+-----------------------------------------
+
+The ECO buffered, besides the 24 pins that sign-off read over the slew limit, every pin over 95% of
+it on sign-off's FF extraction: 151 more pins, 106 new cells. Detailed placement then failed
+(DPL-0036, 74 slew buffers unplaced; ``t16_top_route/eco_first_try.txt``). Commit 4ec99ec took the
+95% buffers out again. The second try added one slew buffer (the error log's scan enable net,
+``load_slew7076``), removed three hold buffers ahead of ``fab_rx_ready`` of P1, P3 and P4 for the
+flat window, routed with 0 violations, and sign-off's routing check passed with no round of fixes
+(``top-routing-clean``).
+
+The flat window before the ECO
+------------------------------
+
+``flow/d2d_top/flat_window.tcl`` on the probe's extraction (``t16_top_route/flat_window_SS.tsv``,
+``flat_window_FF.tsv``):
+
+- ``fab_tx_valid``: setup at SS +2.9 ps (P1) to +13.5 ps (P2), hold at FF +29.1 to +40.0 ps. The
+  partition mends its hold behind the fork (no top hold buffer is left on it) and its own setup
+  into the skid gates rose from 30.9 ps (R8) to 40.2 ps (R9), yet the flat setup at P1 stays under
+  the 10 ps band; where the remaining 37 ps go between the partition's budget and the flat layout
+  was not traced.
+- ``fab_rx_ready``: setup at SS -5.8 ps (P1) to +5.2 ps, hold at FF +110.8 to +123.3 ps. The
+  partition's hold repair put two of the guard's hold buffers (``hold7775``, ``hold6045``) between
+  the port and its input buffer, ahead of the fork, so they delay ``u_rx_check/out_read_q``'s setup
+  path too; the top's three hold buffers that the ECO removed buy back about 17 ps each.
+
+Clocks
+------
+
+- ``clk_ring``: the top's 2,682 registers lie at 435.6 to 501.8 ps at SS on the flow's extraction,
+  spread by the error log's 32 gates: the means of their registers run from 440.7 ps
+  (``gen_entry[0]``) to 499.2 ps (``gen_entry[22]``) (``t16_top_route/gate_means_extracted_SS.txt``,
+  ``doc/gen/gate_means.tcl``), and the clock tree's estimate orders them alike (527.4 to 561.2 ps).
+  Two attempts to balance the gates on T16's clock tree, on placement parasitics, were not kept: one
+  level of the branch at a time moved no gate (their means lay within -22.7 to +10.9 ps of the
+  clock's, under half a level); BUFx2 delay cells ahead of the early gates lighten the branch nets
+  they leave, so the gates left on them come earlier (one pass with 19 cells: the delayed gates about 21 ps
+  later, the others about 15 ps earlier), and rounds around the median swung between 447.3 to 491.1 ps and
+  453.8 to 484.7 ps.
+- ``clk_link`` at SS: partition pins 374.6 to 384.6 ps, the partition's tree 139.8 to 183.3 ps by its
+  view, the top's registers 481.3 to 553.1 ps. Two variants of the partition's tree on R9's
+  placement, at the tree's stage, ended no earlier than the flow's settings (254.1 ps): BUFx16f at
+  the root and in the buffer list 257.3 ps, clusters of 40 registers within 40 um 258.4 ps.
+
+The sign-off and check results of this run are in the Runs table's row for T16.
