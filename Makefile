@@ -61,10 +61,10 @@ $(chan_build)/1_synth.odb: $(stamps)/1_synth
 	cp $(orfs_results)/1_2_yosys.v $(chan_build)/1_synth.v
 	cp $(orfs_results)/1_synth.odb $(chan_build)/1_synth.odb
 
-# stage(database, previous database, script)
+# stage(database, previous database, script, other inputs that its script sources)
 define stage
 $(stamps)/$(1): $(stamps)/$(2) FORCE
-	$$(call hash_inputs,$(stamps)/$(2) $(chan_flow)/$(3).tcl $(chan_flow)/common.tcl constraints/d2d_chan.sdc)
+	$$(call hash_inputs,$(stamps)/$(2) $(chan_flow)/$(3).tcl $(chan_flow)/common.tcl constraints/d2d_chan.sdc $(4))
 
 $(chan_build)/$(1).odb: $(stamps)/$(1) | $(chan_build)/$(2).odb
 	@mkdir -p $(logs)
@@ -77,7 +77,7 @@ $(eval $(call stage,2_3_pins,2_2_floorplan,pins))
 $(eval $(call stage,2_4_macros,2_3_pins,macros))
 $(eval $(call stage,3_1_taps,2_4_macros,taps))
 $(eval $(call stage,3_pdn,3_1_taps,pdn))
-$(eval $(call stage,3_2_spares,3_pdn,spares))
+$(eval $(call stage,3_2_spares,3_pdn,spares,flow/spares_common.tcl))
 $(eval $(call stage,4_1_global,3_2_spares,global_place))
 $(eval $(call stage,4_2_scan,4_1_global,scan_stitch))
 $(eval $(call stage,4_3_repair,4_2_scan,repair))

@@ -168,8 +168,6 @@ from an empty build folder. Seen and not closed:
   into its database, so those nets carry no parasitics in revision B's views.
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
   reproduce M-6, which a bench run covers (specification, Protocol model check).
-- The Makefile's stamp of stage `3_2_spares` does not hash `flow/spares_common.tcl`, so a change to
-  that file alone does not rerun the stage.
 
 ## Layout of the repository
 
