@@ -121,13 +121,16 @@ second row) and stops if it exceeds 15 um.
 
 The outline stays 148.824 x 124.200 um (core 146.664 x 122.040 um). Utilization, cells and
 macros over the core as ``floorplan.tcl`` sizes it: 50.41% with the spares (73.5 um2 of them),
-50.00% without.
+50.00% without. Routed, in run R9: sign-off's utilization 52.76% (standard cells, taps and macros
+over the core; cell area 8,430.67 um2, release 1.0's R8 8,331.32 um2), of which the spares and
+their ties take 73.48 um2, 0.41 points (Routed runs, below).
 
 .. figure:: images/d2d_chan_spares.png
 
    Cluster map of ``d2d_chan`` on ``4_place`` of the test run below: outline and core, the four
    replay macros (grey), the ECO region (yellow), each cluster (red: with flops) and a 15 um
-   circle around it (green).
+   circle around it (green). Run R9's routed partition gives the same map: the geometry that
+   ``scripts/spare_cells.tcl`` writes for it equals the test run's line for line.
 
 Top
 ---
@@ -172,7 +175,8 @@ cluster off:
 
    Cluster map of ``d2d_top`` on ``placed.odb`` of the test run below: outline, the six partitions
    (grey), the west region (yellow), keep-outs (pink) and the clusters (red: with flops; blue:
-   combinational).
+   combinational). Run T16's routed top gives the same map (its geometry equals the test run's
+   line for line).
 
 The two maps were drawn from the test run below by::
 
@@ -257,6 +261,96 @@ Figures of ``scripts/spare_cells.tcl``:
 The top's first plan put the west grid's top row at 126.1 um, above the registers, and its flops
 read 9.7 um; the grid now stops 10 um below the highest west pin.
 
+Routed runs: R9 and T16
+-----------------------
+
+Run R9 built the partition with the spares from synthesis, on the working tree of commit 1819f44
+(Runs, R9). Run T16 built the top on R9 with ``make signoff`` on commit 61025ae, its ECO from
+commit 4ec99ec (Runs, T16). Revision B on R9 is ``make eco-chan-b``, a step of that
+``make signoff``. None of the three is released. ``scripts/spare_cells.tcl`` of commit faad1a9 ran
+on the routed databases, one thread each::
+
+  DATABASE=build/d2d_chan/6_3_final.odb LEVEL=chan openroad -no_init -no_splash -threads 1 -exit scripts/spare_cells.tcl
+  DATABASE=build/d2d_top/final.odb LEVEL=top openroad -no_init -no_splash -threads 1 -exit scripts/spare_cells.tcl
+
+each with ``SPARE_MAP`` set to a file under ``build/h_pages/spares``. They took 9.9 s (749 MB) and
+3.5 s (422 MB). Excerpts: ``runs/r9_chan_route/spare_cells.txt`` and
+``runs/t16_top_route/spare_cells.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, run R9 (``6_3_final.odb``)
+     - Top, run T16 (``final.odb``, after its ECO)
+   * - spares and ties
+     - 576 and 96 in 48 clusters; 0.97% of the 59,241 standard cells (test run: 1.04% of the
+       55,349 cells of ``4_place``)
+     - 360 and 60 in 30 clusters; 0.92% of the 39,079 standard cells
+   * - largest distance of a standard cell to the nearest cluster
+     - 13.23 um (``u_tx_build/u_crc/_1834_``; limit 15 um), as in the test run
+     - not a rule at the top
+   * - a cluster beside the ECO region
+     - 0.75 um (``retrys``; limit 2.0 um)
+     -
+   * - spare flop clock pin to the nearest register on a clock leaf
+     - 6.75 um (``spare_chan00_dff_1`` from ``u_link_ctrl/phase_timer_q[11]`` on
+       ``clknet_leaf_288_clk_link_regs``; limit 10 um; test run 6.80 um at ``5_1_cts``)
+     - 5.86 um (``spare_west02_dff_0`` from ``u_err_log.gen_entry[2].entry_q[34]`` on
+       ``clknet_3_1_0_u_err_log.gen_entry[2].gated_clk``; test run 5.86 um at ``cts.odb``)
+   * - verdict
+     - SPARE CELLS PASS
+     - SPARE CELLS PASS
+
+Both verdicts include the structural checks of The check, below: every spare FIXED on a legal site
+within 5 um of its tie-low, every input tied, no output loaded, the ties driving spares only, no
+spare in a scan chain, dont_touch where it belongs. The cluster maps written for R9 and T16 equal
+the test run's line for line, so the two pictures above hold for both runs. On R9's routed
+database the check was seen to fail once more: ``SPARE_FAULT=untie`` printed the three misses of
+the test run (``spare_lane00_nand2_0/A`` not tied and two dont_touch misses) and
+``SPARE CELLS FAIL (3 misses)``, exit 1.
+
+The top's share falls below the architecture's about 1%: T16 routes 39,079 standard cells against
+the architecture's about 35,500, and its hold buffers grew by 3,208 over T15's (19,291 against
+16,083; Runs, T16).
+
+The partition's utilization with the spares, routed: sign-off's ``utilisation_pct`` of R9 reads
+52.76%, standard cells, taps and macros over the core (8,430.67 um2 of cells, 77.01 um2 of taps and
+endcaps, 936.32 um2 of macros, 17,898.87 um2 of core; ``build/signoff/d2d_chan/report.json`` and a
+sum over ``6_3_final.odb`` in ``runs/r9_chan_route/spare_cells.txt``). The spares and their ties
+take 73.48 um2 of it, 0.41 points. At
+placement the lane band, macro row and flit band read 49.6%, 41.5% and 46.6% (R8, release 1.0:
+48.9%, 40.2% and 45.3%; Runs, R9).
+
+Sign-off with the spares: R9 passed sign-off, with ``lock`` compared (Runs, R9); structure, equiv
+(9,952 of 9,952 registers proved equal), electrical, clocks and constrained ("0 register clock pins
+have no clock") passed with no entry for the spares in ``signoff/d2d_chan.toml``. Revision B on R9
+passed too, ``[frozen]`` with 0 changes of placement (``build/signoff/d2d_chan_b/report.json``).
+The top's sign-off of T16 was running when these runs were read and is not quoted here.
+
+Revision B on R9
+~~~~~~~~~~~~~~~~
+
+Revision B's ECO left every spare where it was: the same 672 cells and 96 tie nets, with the same
+masters, places, orientations and FIRM status, and every pin on the same tie net, in
+``build/d2d_chan_eco/6_final.odb`` as in R9's ``6_3_final.odb``. This was read from a dump of each
+database's ``spare_*`` cells and tie nets, compared line by line; the dump was seen to differ on a
+bad input, one spare flop moved one site (0.054 um) east in memory
+(``runs/r9_chan_route/spare_cells_rev_b.txt``, which holds the dump's Tcl).
+
+It did not keep their dont_touch. ``eco/rev_b.tcl`` sets dont_touch on the start cells for its
+``repair_timing`` and then clears it on every instance and net of the block, the spares, ties and
+tie nets among them. In R9's database 672 dump lines carry dont_touch (480 combinational spares,
+96 ties, 96 tie nets; the 96 flops are free by design); in revision B's, none.
+``scripts/spare_cells.tcl`` on revision B's ``6_final.odb`` prints 672 ``FAIL`` lines, each a
+dont_touch miss, and ``SPARE CELLS FAIL (672 misses)``, exit 1; its other figures equal R9's
+(13.23 um, 0.75 um, 6.75 um). No step after the ECO changed a spare: the 22 SLVT swaps of
+``eco/rev_b_vt.tcl`` left their masters as they were. A repair run later on revision B's database
+would be free to size or remove them.
+
+At the top, T16's ``cts.odb``, ``routed.odb`` and ``final.odb`` give identical dumps: the top's
+ECO left the spares as they were, dont_touch kept.
+
 The check
 ---------
 
@@ -324,7 +418,8 @@ None of ``signoff/*.toml`` needs an entry for the spares as they stand.
 - clocks and ``[frozen]`` ``clock_tree``: the spare flops are no sinks (same sink count after the
   tree), so the tree is as before. ``signoff/d2d_chan_b.toml`` keeps ``ports``, ``clock_tree``,
   ``placement``, ``pins``, ``pin_order`` and ``outline`` against revision A's start; revision B's
-  ECO adds cells and leaves the FIXED spares unused, so it needs no entry.
+  ECO adds cells and leaves the FIXED spares unused, so it needs no entry. Revision B on R9
+  passed it with 0 changes of placement (Routed runs, above).
   ``signoff/d2d_top_b.toml`` compares copies of one database and needs none.
 - A later metal-only ECO that uses spares needs an entry in its own configuration: ``[frozen]``
   with ``keep`` holding ``base_layers`` (same cells in the same places), and, where it also keeps
@@ -344,10 +439,13 @@ None of ``signoff/*.toml`` needs an entry for the spares as they stand.
 Open
 ----
 
-- The Makefile's stage stamp hashes the stage's own script and ``common.tcl``; a change to
-  ``flow/spares_common.tcl`` alone does not rerun ``3_2_spares``. ``top.mk`` lists it as a
-  prerequisite of ``spares.odb``.
-- Neither level was routed with the spares, and no full sign-off ran on them: the figures are of
-  placement and the clock tree.
-- The top's flop figure holds for run T15's register spread; a change that moves the top's logic
-  in the west region needs the check again.
+- Revision B's ECO clears dont_touch on the spares, their ties and tie nets (``eco/rev_b.tcl``),
+  so revision B's database fails ``scripts/spare_cells.tcl`` with 672 misses. The ECO script
+  would need to set it again on ``spare_*`` cells and their tie nets after its repair; this page
+  changes no flow file.
+- At the top the spares are 0.92% of the routed cells in T16, under the architecture's about 1%,
+  since the hold buffers grew; no cluster was added.
+- The top's sign-off of T16 was not read here.
+- The top's flop figure holds for T16's register spread (5.86 um, as at T15's); a change that moves
+  the top's logic in the west region needs the check again.
+- R9 and T16 are not released: release 1.1's build needs the check again on its own databases.
