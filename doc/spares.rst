@@ -326,7 +326,10 @@ Sign-off with the spares: R9 passed sign-off, with ``lock`` compared (Runs, R9);
 (9,952 of 9,952 registers proved equal), electrical, clocks and constrained ("0 register clock pins
 have no clock") passed with no entry for the spares in ``signoff/d2d_chan.toml``. Revision B on R9
 passed too, ``[frozen]`` with 0 changes of placement (``build/signoff/d2d_chan_b/report.json``).
-The top's sign-off of T16 was running when these runs were read and is not quoted here.
+The top's sign-off of T16 (``build/signoff/d2d_top/report.json``, written at 17:51 UTC on the
+same ``final.odb``, SHA-256 equal) passed too: structure, equiv (2,688 of 2,688 registers proved
+equal), clocks and constrained ("0 register clock pins have no clock") with no entry for the spares
+in ``signoff/d2d_top.toml``.
 
 Revision B on R9
 ~~~~~~~~~~~~~~~~
@@ -445,7 +448,6 @@ Open
   changes no flow file.
 - At the top the spares are 0.92% of the routed cells in T16, under the architecture's about 1%,
   since the hold buffers grew; no cluster was added.
-- The top's sign-off of T16 was not read here.
 - The top's flop figure holds for T16's register spread (5.86 um, as at T15's); a change that moves
   the top's logic in the west region needs the check again.
 - R9 and T16 are not released: release 1.1's build needs the check again on its own databases.
