@@ -435,6 +435,10 @@ legalize_new_cells
 # a start cell, nor a net with a start cell among its loads. Revision B's loop into raddr_in needs
 # only to close in one cycle, and its margin is the one that the whole partition gets here.
 set repair_margin 20.0  ;# ps lost from placement to global-route parasitics in run R3
+# what revision A holds as dont_touch (its spare cells and their tie nets, flow/spares_common.tcl)
+# stays so after the repair below, which needs the flags on every start cell for its own while
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] || [$inst getName] eq "rev_b_u_restart"} {
     $inst setDoNotTouch 1
@@ -460,6 +464,12 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 set new_cells {}
 foreach inst [$block getInsts] {
