@@ -396,7 +396,11 @@ for the clock tree and the power grid's sign-off.
        at global route against 30.9 ps.
      - flat check of both revisions: at least +10 ps of setup at SS and of hold at FF at every
        partition input (``make check-guard-bands``)
-     - open: not yet run on a rebuilt partition and top
+     - open: on R9 and T16 before the top's ECO (runs/t16_top_route.rst) no top hold buffer is
+       left on ``fab_tx_valid``, whose flat hold at FF rose to +29.1 ps and more, but its flat setup
+       at SS is +2.9 ps at P1; on ``fab_rx_ready`` the partition's repair put two of the guard's
+       hold buffers ahead of the fork, and its flat setup read -5.8 ps until the top's ECO took a
+       top hold buffer off each of three inputs
    * - DR-12
      - A spare flop in the top's south strip has no clock leaf there: its only clock nets are the
        matched spine and taps, 165 to 210 ps before the block's registers, so hanging it there would
@@ -406,9 +410,9 @@ for the clock tree and the power grid's sign-off.
        combinational clusters (``flow/d2d_top/spares.tcl``, doc/spares.rst).
      - the flat clock check of release 1.1 with every spare flop's clock pin tied off;
        ``scripts/spare_cells.tcl``
-     - open: the spare check passes on a test placement and clock tree of the top (spare flop
-       clock pins at most 5.86 um from a register on a leaf); the flat clock check with spares
-       is not yet run
+     - partly: on T16's routed top the spare check passes (spare flop clock pins at most 5.86 um
+       from a register on a leaf; doc/spares.rst) and sign-off passes with the spare flops tied
+       off; the flat clock check of T16 is in its run record
    * - DR-13
      - Once ``VDD`` and ``VSS`` are block pins, ``write_timing_model`` lists them as plain inputs in
        the hand-off Liberty, against the LEF's ``USE POWER`` and ``USE GROUND`` and the netlist; the
@@ -418,8 +422,8 @@ for the clock tree and the power grid's sign-off.
        (``handoff/liberty_supplies.py``), and ``make handoff`` compares each level's pins across
        LEF, Liberty and netlist (``handoff/pin_check.py``).
      - ``make handoff``, seen to fail on a Liberty with a supply as a signal input
-     - holds on release 1.0's databases (commit c08d5fc; project checks page, Hand-off checks); the
-       top's own M9 supply pins are not yet through it
+     - holds on release 1.0's databases (commit c08d5fc; project checks page, Hand-off checks);
+       T16's M9 supply pins go through it in the hand-off of its run (runs/t16_top_route.rst)
    * - DR-14
      - Spare cells, the partition's new hold guard and the top's supply pins change revision A's
        layout, so revision B's frozen base and its ECO figures (134 cells added, 0 moved, setup
@@ -430,4 +434,6 @@ for the clock tree and the power grid's sign-off.
        buildable from commit 8118bd2.
      - ``make signoff`` of release 1.1 from an empty build folder: all four configurations SIGNOFF
        PASS, revision B's ECO within 150 cells added and 400 moved
-     - open: not run
+     - open: revision B's ECO ran again on R9 within its limits (136 cells added, 0 moved) and
+       ``d2d_chan_b`` passed sign-off against R9 (``frozen`` included), and ``d2d_top_b`` against
+       T16; the one ``make signoff`` from an empty build folder is not run

@@ -209,3 +209,18 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - working tree of 1819f44 (spare cells 4bdba07); ``make signoff`` from 61025ae
      - SIGNOFF PASS with ``lock`` compared; setup +14.2 ps, hold +2.6 ps, slew 93.6% at FF; 59,241 routed cells with 576 spares and 96 ties
      - `r9_chan_route.rst <r9_chan_route.rst>`__, `r9_chan_route/ <r9_chan_route/>`__
+   * - B on R9
+     - ``make signoff``'s ``eco`` step (``make eco-chan-b``, 4 threads, then the routing check) and ``signoff run signoff/d2d_chan_b.toml --record -j 5``
+     - 61025ae
+     - 136 cells added, 0 moved, 22 swapped to SLVT; SIGNOFF PASS with ``lock`` and ``frozen`` against R9, setup +19.4 ps, hold +2.4 ps
+     - `t16_top_route.rst <t16_top_route.rst>`__, doc/congestion.rst
+   * - R10
+     - the partition's stage scripts from a copy of the flow with a 6 ps hold margin for the PHY and fabric data inputs, on R9's clock tree
+     - 1819f44 and that change (not kept)
+     - hold +4.7 ps before the fix stage; the fix stage stopped on 24 pins over the slew limit at FF (333.7 ps)
+     - `r10_chan_hold.rst <r10_chan_hold.rst>`__, `r10_chan_hold/ <r10_chan_hold/>`__
+   * - T16
+     - ``make signoff`` (``top-final``, ``top-b``; ``top-eco`` failed on d6b7bbf's slew guard), then ``make signoff-step-top-eco`` and the steps after it one by one on 4ec99ec
+     - 61025ae, then 4ec99ec
+     - ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS with ``lock`` compared (LVS with the M9 supply pins); setup +13.8 and +6.5 ps, hold +6.2 ps, slew 97.7% at FF; routing clean after the ECO; 19,291 hold buffers
+     - `t16_top_route.rst <t16_top_route.rst>`__, `t16_top_route/ <t16_top_route/>`__

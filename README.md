@@ -48,10 +48,16 @@ ECO and the top's ECO, and routes the top's marked nets again. Its deciding runs
 - R9, the partition with spare cells and the guard bands (`make route-chan` on the working tree
   of 1819f44, then `make signoff` from commit 61025ae): SIGNOFF PASS with `lock` compared, setup
   +14.2 ps, hold +2.6 ps, slew 93.6% of its limit at FF, 59,241 routed cells (runs/r9_chan_route.rst).
-- T16, the top on R9 with its M9 supply pins and spare cells, in the same `make signoff`: routed
-  and written to GDS (158 pin shapes on M9's pin layer, one label each for `VDD` and `VSS`); its
-  ECO, revision B's ECO on R9, the sign-offs of `d2d_chan_b`, `d2d_top` and `d2d_top_b`, the check
-  sets and the hand-off were still running when this README was written.
+- Revision B's ECO on R9, in the same `make signoff`: 136 cells added, 0 moved, 22 swapped to SLVT;
+  `d2d_chan_b` SIGNOFF PASS with `lock` compared and `frozen` against R9 (setup +19.4 ps, hold
+  +2.4 ps, slew 91.6% at FF).
+- T16, the top on R9 with its M9 supply pins and spare cells, in the same `make signoff` (its
+  `top-eco` step failed on a change of this session and was run again on 4ec99ec with the steps
+  after it; runs/t16_top_route.rst): `d2d_top` SIGNOFF PASS (29 checks, `lock` compared, LVS with
+  the supply pins) and `d2d_top_b` SIGNOFF PASS (30 checks); setup +13.8 ps and +6.5 ps, hold
+  +6.2 ps; slew at FF 312.5 ps, 97.7% of its limit, on the long-wire repeater `wire7067` (the top's
+  slew band is missed); sign-off's routing check clean after the top's ECO with no fix round;
+  19,291 hold buffers (T15 16,083). The figures of `runs/signoff.csv` are these four runs'.
 
 The table below gives release 1.0's figures, from its run (03:12 to 07:53 UTC on 2026-12-26),
 which equal those of the runs it reproduced on the machine that built it: R8 for the partition
@@ -137,22 +143,25 @@ from an empty build folder. Seen and not closed:
 - One `make signoff` from an empty build folder on the release 1.1 commit, in a clone beside the
   locked limits, with every step passing in that invocation, then `signoff run --release` on all
   four configurations: not run.
-- Guard bands on release 1.0's sign-off reports (`scripts/guard_bands.py`): eight missed, among
-  them hold +1.3 ps at the partition (R9: +2.6 ps), slew 95.9% at the partition (R9: 93.6%) and
-  99.4% at the top, the flat window (+0.9 ps setup, +6.6 ps hold) and insertion 587.4 ps against
-  the 580 ps band. R9 meets the partition's bands; the top's and the flat ones on R9 are not yet
-  measured.
-- R9's hold band is met by 0.6 ps on a PHY input (`phy_rx_lane[64]`); a hold margin for the PHY
-  and fabric data inputs alone at the partition's global route is prepared and not yet run.
+- Guard bands: on release 1.0's sign-off reports `scripts/guard_bands.py` finds eight missed. R9
+  and revision B on R9 meet the partition's (hold +2.6 and +2.4 ps against +2 ps, slew 93.6% and
+  91.6%), but R10 showed that the skid multiplexer's high-fanout nets cross the slew limit after a
+  small change beside them, so the partition's slew band is not yet one a rebuild keeps. T16 misses
+  the top's slew band (97.7% at FF on `wire7067`); the top ECO's buffers for pins over 95% failed
+  in detailed placement and were taken out (runs/t16_top_route.rst).
+- The flat window: before the top's ECO on T16, `fab_tx_valid` keeps +2.9 ps of setup at SS at P1
+  and `fab_rx_ready` read -5.8 ps (the partition's hold guard on it went ahead of its fork); two
+  attempts so far (clock-gate copies, the hold guard), runs/r9_chan_route.rst and
+  runs/t16_top_route.rst.
 - `clk_link` insertion: 587.4 ps at SS at release 1.0 against the 580 ps band; the partition's
   tree ends about 234 ps after its pin with 1,541 registers after 225 ps (R8), and the top's spine
-  reaches the partition pins at about 380 ps against the 300 ps planned (design review DR-7). No
-  attempt at it was run in release 1.1 yet.
+  reaches the partition pins at about 380 ps against the 300 ps planned (design review DR-7). Two
+  variants of the partition's tree on R9's placement ended no earlier (runs/t16_top_route.rst).
 - `clk_ring` skew: the top's own `clk_ring` registers spread over 66 ps at SS in T16's extraction
   (435.6 to 501.8 ps, the error log's gates), and the top's tree is matched to the partitions on
   placement parasitics with a 25 ps lead, so a rebuild can shift it (release 1.0's rebuild: the
-  top's mean 33 ps earlier, skew 90.5 ps). A balance of the gates by levels on placement parasitics
-  moved none (their means within -22.7 to +10.9 ps of the clock's); not in the flow.
+  top's mean 33 ps earlier, skew 90.5 ps). Two attempts to balance the error log's gates on
+  placement parasitics (by levels; by delay cells) were not kept (runs/t16_top_route.rst).
 - Views against the flat layout (design review DR-10): the check fails on release 1.0's corrected
   views at 10,399 pin checks; what remains lies in the views (clock edge written at 0 ps slew,
   one clock-to-output arc per output, `rst_n`'s recovery arcs). The flat check counts the port
