@@ -400,7 +400,9 @@ for the clock tree and the power grid's sign-off.
        left on ``fab_tx_valid``, whose flat hold at FF rose to +29.1 ps and more, but its flat setup
        at SS is +2.9 ps at P1; on ``fab_rx_ready`` the partition's repair put two of the guard's
        hold buffers ahead of the fork, and its flat setup read -5.8 ps until the top's ECO took a
-       top hold buffer off each of three inputs
+       top hold buffer off each of three inputs. After it, ``make checks`` reads flat setup
+       +2.1 ps at SS for revision A, and ``make checks-b`` misses by 5.6 ps for revision B
+       (runs/t16_top_route.rst)
    * - DR-12
      - A spare flop in the top's south strip has no clock leaf there: its only clock nets are the
        matched spine and taps, 165 to 210 ps before the block's registers, so hanging it there would

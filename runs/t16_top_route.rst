@@ -68,4 +68,28 @@ Clocks
   placement, at the tree's stage, ended no earlier than the flow's settings (254.1 ps): BUFx16f at
   the root and in the buffer list 257.3 ps, clusters of 40 registers within 40 um 258.4 ps.
 
-The sign-off and check results of this run are in the Runs table's row for T16.
+Sign-off, checks and hand-off
+-----------------------------
+
+- ``signoff run signoff/d2d_top.toml --record -j 5`` (2,934 s): SIGNOFF PASS, 29 checks, ``lock``
+  compared, LVS with the supply pins; setup +13.8 ps at SS (``fab_tx_valid[1]`` into P1), hold
+  +6.2 ps at FF; slew at FF 312.5 ps on ``wire7067/A``, 305.4 ps at SS on ``wire7008/A``.
+- ``signoff run signoff/d2d_top_b.toml --record -j 5`` (2,936 s): SIGNOFF PASS, 30 checks; setup
+  +6.5 ps, hold +6.2 ps, the same slews.
+- ``make checks`` (2,050 s): CHECKS FAIL on ``check-guard-bands`` alone (``t16_top_route/checks.txt``).
+  Flat timing passes at SS and FF in both modes: boundary setup +2.1 ps at SS and hold +28.9 ps at
+  FF in ``func``; ``clk_link`` insertion 548.7 to 592.1 ps at SS (skew 43.4 ps), ``clk_ring`` skew
+  78.4 ps at SS and 88.2 ps at FF. Seven bands missed: the top's slew (95.4% at SS, 97.7% at FF, in
+  both modes), flat setup +2.1 ps, insertion 592.1 ps, ``clk_ring`` skew 88.2 ps at FF. Scan flush
+  at both levels, four-state simulation, the IR sum and the floorplan figures pass.
+- ``make checks-b`` (2,060 s): CHECKS FAIL on ``check-flat-timing`` and ``check-guard-bands``
+  (``t16_top_route/checks_b.txt``): revision B's flat setup at SS in ``func`` misses by 5.6 ps at
+  P1's skid clock gate ``u_skid_gate0`` (``fab_tx_valid``) and by 4.5 ps into P0's
+  ``u_rx_check/out_read_q`` (``fab_rx_ready``), six endpoints in all
+  (``t16_top_route/flat_b_setup_misses.txt``); revision A's same endpoints keep +2.1 to +8.9 ps
+  (``t16_top_route/flat_setup_worst.txt``).
+- ``make handoff``: see the README for its result.
+
+The flat window is this build's limit miss: the top's sign-off reads the partitions on their views
+and passes, the flat layout of revision B does not. Where the 38 ps between the partition's own
+setup into the skid gate (+40.2 ps in R9) and the flat setup (+2.1 ps) go was not traced.

@@ -58,6 +58,11 @@ ECO and the top's ECO, and routes the top's marked nets again. Its deciding runs
   +6.2 ps; slew at FF 312.5 ps, 97.7% of its limit, on the long-wire repeater `wire7067` (the top's
   slew band is missed); sign-off's routing check clean after the top's ECO with no fix round;
   19,291 hold buffers (T15 16,083). The figures of `runs/signoff.csv` are these four runs'.
+- `make checks` on R9 and T16: CHECKS FAIL on the guard bands alone (flat timing passes: boundary
+  setup +2.1 ps at SS, hold +28.9 ps at FF; `clk_link` insertion 592.1 ps; `clk_ring` skew 78.4 ps
+  at SS and 88.2 ps at FF). `make checks-b`: CHECKS FAIL, and revision B's flat setup misses the
+  limit by 5.6 ps at P1's skid clock gate and by 4.5 ps into P0's `u_rx_check/out_read_q`.
+  This build is not a release candidate.
 
 The table below gives release 1.0's figures, from its run (03:12 to 07:53 UTC on 2026-12-26),
 which equal those of the runs it reproduced on the machine that built it: R8 for the partition
@@ -149,9 +154,12 @@ from an empty build folder. Seen and not closed:
   small change beside them, so the partition's slew band is not yet one a rebuild keeps. T16 misses
   the top's slew band (97.7% at FF on `wire7067`); the top ECO's buffers for pins over 95% failed
   in detailed placement and were taken out (runs/t16_top_route.rst).
-- The flat window: before the top's ECO on T16, `fab_tx_valid` keeps +2.9 ps of setup at SS at P1
-  and `fab_rx_ready` read -5.8 ps (the partition's hold guard on it went ahead of its fork); two
-  attempts so far (clock-gate copies, the hold guard), runs/r9_chan_route.rst and
+- The flat window is the open limit: revision B on R9 and T16 misses flat setup at SS by 5.6 ps
+  (P1's skid clock gate, `fab_tx_valid`) and 4.5 ps (`fab_rx_ready` into P0's `out_read_q`);
+  revision A keeps +2.1 ps against the 10 ps band. The partition's own setup into the skid gate is
+  +40.2 ps (R9); where the rest goes between the partition's budget and the flat layout was not
+  traced. Two attempts so far (clock-gate copies; the hold guard behind the fork, which worked for
+  `fab_tx_valid`'s hold and went ahead of the fork on `fab_rx_ready`): runs/r9_chan_route.rst,
   runs/t16_top_route.rst.
 - `clk_link` insertion: 587.4 ps at SS at release 1.0 against the 580 ps band; the partition's
   tree ends about 234 ps after its pin with 1,541 registers after 225 ps (R8), and the top's spine
