@@ -425,7 +425,8 @@ for the clock tree and the power grid's sign-off.
        LEF, Liberty and netlist (``handoff/pin_check.py``).
      - ``make handoff``, seen to fail on a Liberty with a supply as a signal input
      - holds on release 1.0's databases (commit c08d5fc; project checks page, Hand-off checks);
-       T16's M9 supply pins go through it in the hand-off of its run (runs/t16_top_route.rst)
+       T16's hand-off gives the top's M9 supply pins as ``pg_pin`` groups in its Liberty and its
+       pin check passes (runs/t16_top_route.rst)
    * - DR-14
      - Spare cells, the partition's new hold guard and the top's supply pins change revision A's
        layout, so revision B's frozen base and its ECO figures (134 cells added, 0 moved, setup

@@ -88,7 +88,9 @@ Sign-off, checks and hand-off
   ``u_rx_check/out_read_q`` (``fab_rx_ready``), six endpoints in all
   (``t16_top_route/flat_b_setup_misses.txt``); revision A's same endpoints keep +2.1 to +8.9 ps
   (``t16_top_route/flat_setup_worst.txt``).
-- ``make handoff``: see the README for its result.
+- ``make handoff`` (350 s): every folder written, each signed off. The top's LEF gives ``VDD`` and
+  ``VSS`` with ``USE POWER`` and ``USE GROUND``, its Liberty views give them as ``pg_pin`` groups,
+  and the pin check and OpenSTA's read-back of every view pass (``t16_top_route/handoff.txt``).
 
 The flat window is this build's limit miss: the top's sign-off reads the partitions on their views
 and passes, the flat layout of revision B does not. Where the 38 ps between the partition's own

@@ -62,7 +62,9 @@ ECO and the top's ECO, and routes the top's marked nets again. Its deciding runs
   setup +2.1 ps at SS, hold +28.9 ps at FF; `clk_link` insertion 592.1 ps; `clk_ring` skew 78.4 ps
   at SS and 88.2 ps at FF). `make checks-b`: CHECKS FAIL, and revision B's flat setup misses the
   limit by 5.6 ps at P1's skid clock gate and by 4.5 ps into P0's `u_rx_check/out_read_q`.
-  This build is not a release candidate.
+  `make handoff` wrote all four folders; the top's supplies are `pg_pin` groups in its Liberty
+  and `USE POWER`/`USE GROUND` on M9 in its LEF, and its pin check passes. This build is not a
+  release candidate.
 
 The table below gives release 1.0's figures, from its run (03:12 to 07:53 UTC on 2026-12-26),
 which equal those of the runs it reproduced on the machine that built it: R8 for the partition
