@@ -71,9 +71,10 @@ which equal those of the runs it reproduced on the machine that built it: R8 for
 (`make route-chan`, commit 9c3d200), revision B's ECO on R8, and T15 for the top (records in
 runs/). They stand for release 1.0 as first routed, not for a rebuild.
 
-- CI: `.ci/run` (`make ci`) passed on a fresh clone of commit 61025ae with an empty HOME, 12 steps,
-  35 min 31 s with the package installation on a machine loaded by a partition route, and before
-  it on 5b1019b (14 min 23 s), 8ff12f3 (846 s) and a7599c4 (881 s).
+- CI: `.ci/run` (`make ci`) passed on a fresh clone of commit b203fe7 with an empty HOME, 12 steps,
+  31 min 34 s with the package installation on a machine loaded by sign-off runs, and before it on
+  61025ae (35 min 31 s), 5b1019b (14 min 23 s) and 8ff12f3 (846 s). The commits after b203fe7
+  change documents, run records and `runs/signoff.csv` only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
