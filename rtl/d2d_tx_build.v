@@ -63,8 +63,8 @@ module d2d_tx_build (
   reg          skid_read_q;
   reg          ready_q;
   wire         push;
-  wire         push0;
-  wire         push1;
+  wire         load0;
+  wire         load1;
   wire         skid_gclk0;
   wire         skid_gclk1;
   wire [255:0] skid_head;
@@ -87,22 +87,26 @@ module d2d_tx_build (
   wire [15:0]  crc;
   wire [255:0] ctrl_payload;
 
-  // skid
+  // skid. The entry under the write pointer is free whenever ready_q is high (ready_q high means at
+  // most one entry is taken, and that one is under the read pointer), so it loads the fabric's data
+  // on every ready cycle, and fab_tx_valid decides only whether the pointer and the count move. The
+  // clock gates' enables are then registered state alone: fab_tx_valid reaches no clock gate, whose
+  // clock arrives at the root of its 256 registers' subtree, well before the registers' mean.
   assign push = fab_tx_valid & ready_q;
-  assign push0 = push & ~skid_write_q;
-  assign push1 = push & skid_write_q;
+  assign load0 = ready_q & ~skid_write_q;
+  assign load1 = ready_q & skid_write_q;
   assign skid_head = skid_read_q ? skid1_q : skid0_q;
 
   d2d_clock_gate u_skid_gate0 (
     .clk(clk),
-    .en(push0 | rst),
+    .en(load0 | rst),
     .test_en(test_mode),
     .gclk(skid_gclk0)
   );
 
   d2d_clock_gate u_skid_gate1 (
     .clk(clk),
-    .en(push1 | rst),
+    .en(load1 | rst),
     .test_en(test_mode),
     .gclk(skid_gclk1)
   );
