@@ -224,3 +224,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 61025ae, then 4ec99ec
      - ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS with ``lock`` compared (LVS with the M9 supply pins); setup +13.8 and +6.5 ps, hold +6.2 ps, slew 97.7% at FF; routing clean after the ECO; 19,291 hold buffers
      - `t16_top_route.rst <t16_top_route.rst>`__, `t16_top_route/ <t16_top_route/>`__
+   * - Release 1.1, builds so far
+     - R9, revision B on R9 and T16 (rows above), ``make checks`` and ``make checks-b`` on them
+     - working tree of 1819f44; 61025ae, then 4ec99ec
+     - ``d2d_chan``, ``d2d_chan_b``, ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS; CHECKS FAIL at both revisions (guard bands; revision B's flat setup -5.6 ps); not a release candidate
+     - `release_1_1.rst <release_1_1.rst>`__

@@ -172,6 +172,72 @@ because this run measured more: the top's mutants are 30 of 30 and 20 of 20 at b
 partition's SLVT share is now given for the routed layouts (0.04%, revision B 0.12%) beside the
 placed figure (0.002%). The README's Run column now names this run.
 
+Cell count
+----------
+
+``NUM_CH`` is 6. The partition came out at about 2.2 times its 25,000-cell estimate (the bond
+monitor alone has about 30,000 cells: 152 PRBS checkers, 152 12-bit error counters and the
+charging logic), so six partitions of about 58,300 routed cells and the top's 35,465 (run T15)
+give about 385,000 cells, the nearest that 6 to 8 channels come to 212,000. No function was cut or
+padded to change the count.
+
+Placement
+---------
+
+The release keeps R7's placement of the partition (R8 kept it) and T14's of the top (T15 kept it).
+Placed worst slack at SS on placement parasitics with ideal clocks, the derates and 27 ps of setup
+uncertainty (``make placed-slack``, ``scripts/placed_slack.tcl``;
+``t7_top_route/placed_slack.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells placed
+     - ``func``
+     - ``shift``
+     - Run
+   * - ``d2d_chan``
+     - 54,678
+     - +42.5 ps
+     - +375.7 ps
+     - R7
+   * - ``d2d_top``
+     - 11,505 logic, 6,815 port buffers, 232 repair, 7,972 taps, 6 partitions
+     - +82.3 ps
+     - +574.3 ps
+     - T7
+
+The partition's bands at placement (``scripts/check_floorplan.tcl`` on R7's ``4_place.odb``, which
+R8 keeps): lane band 48.9%, macro row 40.2%, flit band 45.3%, the ECO region near ``d2d_retry``
+33.8%; each replay macro's pin channel is 28.3 um. The channels between partitions at the top are
+11.88 um (``make check-floorplan-figures``). The replay loop keeps 156.8 ps at placement in
+revision A (R7); revision B's loop kept +59.5 ps at global route on R6 and 18.4 ps after the ECO's
+route on R8, before its SLVT swaps. Pictures: the placed partition
+(doc/images/d2d_chan_placed.png), its macro row with global-route congestion over 80%
+(``r3_chan_place/4_macro_row.png``), the routed run's global-route usage around the macros
+(``r8_chan_route/5_2_congestion.png``), the routed partition with R8's clock tree
+(``r8_chan_route/6_3_final.png``, also doc/images/d2d_chan_routed.png), and the placed and routed
+top (``t7_top_route/placed.png``, ``t15_top_route/final.png``, T15's routed layout before its ECO).
+Worst paths: ``r3_chan_place/``, ``r7_chan_route/worst_setup.txt``, ``t15_top_route/``
+(``worst_setup_ss.txt``, ``worst_hold_ff.txt``, ``flat_worst_setup_ss.txt``), and the clock
+arrivals of run T15 in ``clock_arrival.txt`` and ``flat_check.txt`` there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9e5689c, whose last change turned the order of the scan chains
+through the partitions at the top, from a sign-off report (run T6, ``output_setup/shift/SS``;
+t6_top_route.rst). From then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. Revision B's RTL is ``eco/rev_b.patch`` on that RTL.
+
+CI
+--
+
+``.ci/run`` (``make ci``) passed on a fresh clone of commit 8ff12f3 (846 s), before this run, and
+on a fresh clone of 5b1019b, the commit of this record (14 min 23 s). Later CI runs:
+release_1_1.rst.
+
 Built again from an empty build folder
 --------------------------------------
 
@@ -252,7 +318,9 @@ so it ran the flow of release 1.0. ``make signoff`` ended with five failed steps
 The partition's global route reports the same total wire as R8's. After it the layouts differ:
 the fix stage swapped another input buffer, and sign-off's wire length reads 3.7817e+05 um against
 3.7822e+05 um in this record (``signoff_record.txt``). The excerpts do not say why the detailed
-routes differ.
+routes differ. On the machine that built release 1.0 the partition's detailed route repeats byte
+for byte from one global-route database (route_repeat.rst); what differs between two machines of
+one kind was not found.
 
 ``make handoff`` passed although three sign-offs had failed. In the hand-off of 8118bd2 and
 9402ae1 the step fails only when a folder cannot be written (``handoff/handoff.mk``), and
