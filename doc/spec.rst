@@ -9,7 +9,8 @@ around bad bonds with one spare bond in every group of 19.
 The block (``d2d_top``) holds ``NUM_CH`` copies of one hardened channel partition (``d2d_chan``)
 and a small amount of shared logic: the register ring's node, the repair manager and the error
 log. ``NUM_CH`` is 6. Ports, registers and ring frames are in the interface specification
-(Edisto-D2D interface, all sections). This document gives the behaviour behind them.
+(Edisto-D2D interface, all sections). This document gives the behaviour behind them, and the
+targets, floorplan, clocking, power and margins of the implementation.
 
 Data flow
 ---------
@@ -645,6 +646,216 @@ downs of one end (row M-6, found by a larger scratch run). With the
 START's ``ack`` used again, ``link_msgs`` fails on M-5 after 338,449 states. The runs
 above cannot reach the M-6 alias, since one fault gives one link down; the bench run
 ``test=peer_reset`` covers it.
+
+Targets
+-------
+
+The block is built in ASAP7. The locked limits in ``signoff/`` carry these targets; the
+Constraints page turns the timing rows into SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - ``clk_link``
+     - 1.125 GHz (888.9 ps), set by the 2.25 Gb/s lane rate, at SS (0.63 V, 100 C); hold also
+       at FF
+   * - ``clk_ring``, scan shift
+     - 100 MHz; ``clk_ring`` is asynchronous to ``clk_link``
+   * - clock uncertainty
+     - setup 27 ps, hold 8 ps
+   * - on-chip variation
+     - 5% on cells and nets, early and late, in every timing check
+   * - port budgets at the top, in and out
+     - PHY 310 ps, fabric 440 ps, ring 4 ns; scan ports 4 ns in ``shift`` (Constraints, section
+       Top budgets)
+   * - port drivers and loads
+     - ``BUFx2_ASAP7_75t_L``; 5 fF at the PHY ports and 10 fF elsewhere, at both levels. These are
+       assumptions: no driver or load is given for the block
+   * - ``clk_link`` insertion
+     - at most 595 ps to any register at SS, with the late derate
+   * - clock skew
+     - within 100 ps across the block's registers, each clock, at SS and FF; the partitions'
+       clock pins within 30 ps of each other
+   * - threshold voltage
+     - LVT for logic, flops and clock buffers; SLVT only where timing repair puts it, at most 25%
+       of the cells, counted by the project's own script
+   * - partition
+     - 50% utilization with the macros counted; outline about 1.2:1, width to height
+   * - channels between partitions
+     - plain, at most 12 um
+   * - routing layers
+     - partitions M1 to M6; the top to M7
+   * - static IR drop
+     - 3% per rail end to end, shared out between the levels (Power)
+   * - replay macro power
+     - 3 mW each
+   * - revision B's ECO
+     - on revision A's routed partition, at most 150 cells added and at most 400 moved; new
+       flops join existing clock leaves and scan chains; macros, pins, the clock tree and the top
+       are not changed (Revision B ECO)
+
+Replay macro
+------------
+
+The replay buffer is built from ``fakeregfile_64x64`` of the ASAP7 platform: 64 words of 64 bits,
+separate ``rclk`` and ``wclk``, 8.36 x 28.0 um. All 208 signal pins lie on one 28 um edge on M4,
+its supply pins are on M4, and it obstructs M1 to M4. Its timing view is typical only (clock to
+read data 218 ps, setup and hold 50 ps), so its cell delays carry a 10% derate, early and late, at
+every corner. It has no GDS, so it is a black box in DRC and LVS and an empty cell in the GDS of
+both levels. Its behavioural model (``rtl/models/fakeregfile_64x64.v``) is the project's own,
+with the LEF's pins.
+
+Floorplan
+---------
+
+The first cut sized the partition at about 114 x 95 um for about 25,000 cells. The trial netlist
+has about 55,400 cells at synthesis, about 30,000 of them the bond monitor's, so the partition is
+148.8 x 124.2 um at 50% utilization. ``NUM_CH`` is 6, the count from 6 to 8 that brings the
+block nearest 212,000 placed cells: about 378,000 cells and 24 replay macros in a strip of
+1,005.9 x 141.75 um. The measured sizes are in the Partition floorplan and the Top floorplan.
+
+The partition is split from north to south into three bands:
+
+- the lane band, with the PHY pins on M5 along the north edge, each bond's input and output flops
+  within 10 um of its pins, the lane steering and restore and the bond monitor;
+- the macro row, one macro high, with the four replay macros across the partition. Each macro's
+  pin edge faces a channel of its own, which holds that macro's write and read registers. Flit
+  buses cross the row on M5 over the macros and in the channels;
+- the flit band, with the transmit builder, the receive checker and ``d2d_retry``, and the
+  fabric flops within 10 um of the south pins.
+
+The first plan drew ``d2d_retry`` directly south of the macros' address pins. Its loop is placed
+beside those pins instead, in a region whose density is held at or below 60%, so that revision
+B's 150 new cells fit without moving more than 400 (Partition floorplan, section Room for
+revision B).
+
+The top is a strip. From west to east it holds a region of about 40 um for the top's logic, then
+the partitions P0 to P5 in channel order with plain channels of at most 12 um between them. A
+south strip of about 12 um under the partitions carries the clock spines, ``rst_n``,
+``scan_en``, ``test_mode`` and the ring and scan returns on M4 and M6; fabric nets cross it on
+M5 and M7. Each channel's PHY pins lie on the north edge directly above its partition and its
+fabric pins on the south edge directly below. The top's signals route to M7, and only M7 signals
+pass over the partitions.
+
+Clock trees and scan
+--------------------
+
+``clk_link`` enters at the south-west corner. The top builds a spine east along the south strip
+from ``BUFx16f_ASAP7_75t_L`` buffers, with its wires on M6, wide (at least four times the minimum
+width) and twice spaced, and taps it to each partition's clock pin and to the top's west region.
+Every partition pin is reached through the same cells and the same length of wire, so the pins
+track one another from SS to FF (design review DR-7; Top floorplan, section Clock trees).
+``clk_ring`` enters on the west edge and reaches every partition the same way, balanced so that
+the ring and scan hops between neighbours hold. The top's own registers are balanced to the
+partitions' registers, so that the port budgets count from one mean arrival. The replay macros'
+clock pins hang on the partition's register tree, not on a tree of their own.
+
+The first plan split the 595 ps of insertion into at most 300 ps for the spine and at most 250 ps
+for the partition's tree, with 45 ps in hand. The routed top reached the partitions' pins at 359
+to 400 ps at SS (run T8), so the split no longer holds (design review R3-2): the distribution
+takes what its structure gives, and the limits of Targets apply to the block as a whole.
+
+Each partition has 16 ``clk_link`` chains (0 to 15) and one ``clk_ring`` chain (16), entering on
+the west edge and leaving on the east edge, with a lockup latch at each partition's exit. At the
+top the chains pass through every partition, and their returns run in the south strip. The top's
+own flops form chains of their own, 17 and 18. Clock gates are ``ICGx1`` with their test enable
+from ``test_mode``. The reset synchronizers stay out of the chains, and no chain ends on a
+synchronizer's first stage.
+
+Power
+-----
+
+The 3% of static IR drop per rail is end to end, and the levels' drops add: at most 1% inside a
+partition, from its supply pins, and 2% at the top, from the feed points to every cell and
+partition pin (design review DR-8). Both are locked limits.
+
+The partition's grid has M1 and M2 rails on the cell rows and M5 and M6 straps. Its supply pins
+are on M6, where the top's grid joins it. The top's grid goes up to M8 and M9 where 2% needs it,
+and signals stay on M7 and below. Each replay macro draws 3 mW. At the top each partition draws
+its own routed run's power. Before the partitions had routed runs, the top's grid was sized for a
+planning estimate of 19.5 mW a partition (runs T4 to T8).
+
+The block's ``VDD`` and ``VSS`` are pins on its M9 straps, in the database, the DEF, the LEF
+abstract (``USE POWER``, ``USE GROUND``, ``LAYER M9``) and the GDS (pin shapes and text on M9's
+pin and label layers), so that the chip's grid can join the block and the chip's LVS can name
+them. In the hand-off Liberty of both levels the supplies are ``pg_pin`` groups, not signal
+inputs. The chip grid's landings over the block are not given by the block's targets; the feed
+points of the top's drop analysis stand for them (Top floorplan, section Power grid).
+
+Partition views
+---------------
+
+The top times each partition through its Liberty views (Top floorplan, section Partition views).
+The top's SDC derates every cell's delay by 5%, the views' delay arcs among them, so those arcs
+stay as ``write_timing_model`` writes them. The views' setup and hold check arcs would miss the
+partition's own variation behind each input pin, so each input pin's checks gain the difference
+between the partition's own timing of that pin without and with the derates: setup at SS, hold at
+FF (design review DR-10 and DR-11). The top's sign-off on the views is then never easier than the
+flat layout: at every boundary pin, in ``func``, the slack read on the views exceeds the flat
+slack by at most 1 ps (Project checks, section Views against the flat layout).
+
+Spare cells
+-----------
+
+Each level carries spare cells for metal-only ECOs, about 1% of its routed cells. They form
+clusters of about twelve LVT cells: two-input NAND and NOR gates, inverters, a buffer, an AOI22,
+an OAI22 and two flops. Their inputs are tied through tie cells and their outputs drive nothing.
+They are placed and marked FIXED after the power grid and before placement, so that placement and
+repair flow around them, and they are kept out of the scan chains. Each spare flop's clock pin
+lies within 10 um of a clock leaf and is tied off until an ECO uses it.
+
+In the partition no standard cell is more than 15 um from a cluster: clusters lie over the lane
+band, in the macro channels, over the flit band and beside ``d2d_retry``. The partition keeps its
+outline and about 50% utilization. At the top, clusters with flops lie only in the west region,
+where the top's registers and their tree are. The south strip beside each partition gets
+combinational clusters only, because its only clock nets are the matched spines and taps, 165 to
+210 ps earlier than the block's registers. The placement is given in Spare cells.
+
+Margins
+-------
+
+A layout that passes only as it was first routed is not signed off. Release 1.0, built again from
+an empty build folder on a second machine of the same kind, gave the partition the same global
+route (470,416 um) and another detailed route. That difference alone took revision B's slew at FF
+to 321.1 ps against 320 ps and the flat setup window on ``fab_tx_valid`` to -1.0 ps, raised
+``clk_ring`` skew at SS from 59.3 to 90.5 ps, and left one M6 spacing violation in the top's ECO
+route beside ``clk_ring_spine_top_0_out`` (Top floorplan, section Open items). Every build
+therefore keeps these guard bands inside the limits, so that such noise cannot cross one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Guard band
+     - Limit
+   * - slew and capacitance, every corner and mode of each level
+     - at most 95% of the limit
+     - the Liberty limits
+   * - worst setup slack, each level's sign-off
+     - at least +5 ps
+     - 0 ps
+   * - worst hold slack, each level's sign-off
+     - at least +2 ps
+     - 0 ps
+   * - flat window at every partition input, both revisions, in ``func``
+     - at least +10 ps of setup at SS and +10 ps of hold at FF
+     - 0 ps
+   * - ``clk_link`` block insertion at SS
+     - at most 580 ps
+     - 595 ps, locked
+   * - ``clk_ring`` skew at SS and FF
+     - at most 80 ps
+     - 100 ps, locked
+   * - every routed stage, the ECOs' included
+     - clean under sign-off's routing check
+     - clean
+
+``scripts/guard_bands.toml`` holds these figures and ``make check-guard-bands`` checks them
+(Project checks, section Guard bands). At release 1.0, ``fab_tx_valid`` kept +0.9 ps of setup into
+each partition's skid clock gate, whose clock leaves the tree about 120 ps before the registers'
+clock. That window is widened at its cause, in the tree or in the gate's place in it.
 
 Known limitations
 -----------------
