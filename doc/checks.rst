@@ -283,13 +283,13 @@ Guard bands
 -----------
 
 ``scripts/guard_bands.py`` holds each build a guard band inside the specification's limits, so that
-the noise between two builds of one commit cannot cross a limit (architecture, Release 1.1,
+the noise between two builds of one commit cannot cross a limit (Edisto-D2D specification, section
 Margins; release 1.0's rebuild from an empty build folder crossed four). The bands are named in
 ``scripts/guard_bands.toml``: slew and capacitance at most 95% of their limits at every corner and
 mode of each level, each level's sign-off setup at least +5 ps and hold at least +2 ps, sign-off's
 routing check passed, the flat window at least +10 ps (boundary setup at SS and hold at FF in
-``func``), ``clk_link`` insertion at most 580 ps at SS and ``clk_ring`` skew at most 80 ps at SS
-and FF. It reads the electrical, slack and routing checks of both levels' ``report.json``
+``func``), ``clk_link`` insertion at most 580 ps at SS and ``clk_ring`` skew at most 80 ps at SS and
+FF. It reads the electrical, slack and routing checks of both levels' ``report.json``
 (``flat_chan_signoff``, ``flat_top_signoff``) and the flat check's ``SS_func.log`` and
 ``FF_func.log``, so ``check-guard-bands`` runs after ``check-flat-timing`` in both check sets. Each
 band prints MET, MISS, or LISTED where ``guard_bands.toml`` lists a miss with its best figure and
@@ -531,9 +531,9 @@ Two scripts serve the release record and are not part of ``make checks``:
 Views against the flat layout
 -----------------------------
 
-The architecture (Release 1.1, Views that carry on-chip variation) and design review DR-10 and
-DR-11 ask two things: views whose input checks carry the partition's own variation, and a check
-that the views never read easier than the flat layout.
+The Edisto-D2D specification, section Partition views, and design review DR-10 and DR-11 ask two
+things: views whose input checks carry the partition's own variation, and a check that the views
+never read easier than the flat layout.
 
 The correction
 ~~~~~~~~~~~~~~
@@ -605,13 +605,13 @@ The check
 (``view_flat_top_database``, default ``build/d2d_top/final.odb``) with the views of
 ``view_flat_views`` (default ``build/d2d_chan/views``) and the top's sign-off parasitics, both
 corners at once; then on the flat block, both corners at once (it sources
-``scripts/flat_timing.tcl`` with the flat check's inputs). Each session writes every partition
-pin's worst setup and hold slack: a leaf pin of the view at the top; flat, the least slack of the
-leaf pins across the boundary (an input's loads inside the partition, an output's loads in the
-top). ``scripts/view_vs_flat.py`` compares setup at SS and hold at FF and prints a FAIL line for
-each pin whose views read more than 1 ps easier (``MARGIN_PS``, from the architecture's section
-above), or where the flat layout times a check and the views none; it leaves out the clock pins,
-which carry no data check. It then prints each pin class's count failing and views minus flat
+``scripts/flat_timing.tcl`` with the flat check's inputs). Each session writes every partition pin's
+worst setup and hold slack: a leaf pin of the view at the top; flat, the least slack of the leaf
+pins across the boundary (an input's loads inside the partition, an output's loads in the top).
+``scripts/view_vs_flat.py`` compares setup at SS and hold at FF and prints a FAIL line for each pin
+whose views read more than 1 ps easier (``MARGIN_PS``, from the Edisto-D2D specification, section
+Partition views), or where the flat layout times a check and the views none; it leaves out the clock
+pins, which carry no data check. It then prints each pin class's count failing and views minus flat
 (least / median / most). Exit 1 on any FAIL.
 
 One port reference. ``constraints/d2d_top.sdc`` counts every port budget from the register clock
@@ -809,8 +809,7 @@ every ``clk_link`` input (``phy_rx_lane``, ``fab_tx_data``, ``fab_tx_valid``, ``
 ``fab_tx_valid[5]`` goes from +6.4 ps to -1.9 ps of hold at FF; flat it reads -7.3 ps at the
 sign-off's reference. So repair will add hold buffers on the fabric and PHY inputs, and the flat
 setup window of ``fab_tx_valid`` cannot take one. The window must be widened first, at its cause
-(architecture, Release 1.1, Margins for rebuilds and later ECOs). Repair was not run on the
-corrected views.
+(Edisto-D2D specification, section Margins). Repair was not run on the corrected views.
 
 Hand-off checks
 ---------------

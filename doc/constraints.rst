@@ -113,16 +113,16 @@ Partition budgets
 Derivation
 ~~~~~~~~~~
 
-A PHY or fabric signal passes the top's port buffer and a short top wire between the top pin
-and the partition pin. PHY pins lie directly above each partition and fabric pins directly below
-it, across the south strip of about 12 um (architecture, Floorplan). ``BUFx2_ASAP7_75t_L`` at SS
-driving 2.5 fF (12 um of wire at the platform's 0.173 fF/um and one input pin) takes 24.9 ps in
-OpenSTA, 26.1 ps with the 5% late derate. The wire's own delay is below 1 ps. The top's share is
+A PHY or fabric signal passes the top's port buffer and a short top wire between the top pin and the
+partition pin. PHY pins lie directly above each partition and fabric pins directly below it, across
+the south strip of about 12 um (Edisto-D2D specification, section Floorplan). ``BUFx2_ASAP7_75t_L``
+at SS driving 2.5 fF (12 um of wire at the platform's 0.173 fF/um and one input pin) takes 24.9 ps
+in OpenSTA, 26.1 ps with the 5% late derate. The wire's own delay is below 1 ps. The top's share is
 taken as 30 ps.
 
-The partition's registers may see ``clk_link`` up to 30 ps away from the block's mean arrival,
-since the partition pins are balanced within 30 ps of each other (architecture, Clocks and test).
-A partition budget is therefore the top budget plus 60 ps:
+The partition's registers may see ``clk_link`` up to 30 ps away from the block's mean arrival, since
+the partition pins are balanced within 30 ps of each other (Edisto-D2D specification, section
+Targets). A partition budget is therefore the top budget plus 60 ps:
 
 - PHY: 310 + 30 + 30 = 370 ps,
 - fabric: 440 + 30 + 30 = 500 ps.

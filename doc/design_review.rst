@@ -1,15 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before any RTL by readers who had no part in it and got only the
-requirements and the plan. Each row gives the failing case they worked through, its severity,
-the fix now in the specification, and the test or run that shows the fix holds. A second reading
-of the plan added rows R2-1 to R2-4, and a reading of the specification itself added the rows
-from S-1 on. A reading of the top's rebuilt clock distribution against the requirements, after run
-T9 and before the runs that followed, added rows R3-1 to R3-9. Rows R4-1 to R4-4 come from
-runs R8 and T15. A reading of the plan for release 1.1 (specification and architecture, Release
-1.1) by reading only, for ways in which it would fail or break a target that release 1.0 meets,
-added rows DR-10 to DR-14.
+The plan was reviewed before any RTL by readers who had no part in it and got only the block's
+targets and the plan. Each row gives the failing case they worked through, its severity, the fix now
+in the specification, and the test or run that shows the fix holds. A second reading of the plan
+added rows R2-1 to R2-4, and a reading of the specification itself added the rows from S-1 on. A
+reading of the top's rebuilt clock distribution against the targets (Edisto-D2D specification,
+section Targets), after run T9 and before the runs that followed, added rows R3-1 to R3-9. Rows R4-1
+to R4-4 come from runs R8 and T15. A reading of the plan for release 1.1 (Edisto-D2D specification,
+sections Power, Partition views, Spare cells and Margins) by reading only, for ways in which it
+would fail or break a target that release 1.0 meets, added rows DR-10 to DR-14.
 
 A row holds when the named bench runs pass under ``signoff run --only design,bench`` at the
 commit named in the README's figures, or when the named flow run shows it; "not built" rows wait
@@ -262,8 +262,8 @@ for the clock tree and the power grid's sign-off.
      - the flat check's insertion, SS
      - holds since run T15: with R8's partition tree (row R4-3) ``clk_link`` reaches its latest register, P5's reset synchronizer, at 587.4 ps at SS, the pins at 372.5 to 383.8 ps (flat check); run T14 read 605.1 ps
    * - R3-2
-     - The architecture's split of 300 ps for the spine and 250 ps for the partition's tree no
-       longer holds.
+     - The first plan's split of 300 ps for the spine and 250 ps for the partition's tree no
+       longer holds (Edisto-D2D specification, section Clock trees and scan).
      - medium
      - The split is restated in Top floorplan, Clock trees: the distribution takes what the
        structure gives (about 380 ps at SS), the partition's tree 192 to 221 ps (R7; in the flat check of
@@ -319,8 +319,8 @@ for the clock tree and the power grid's sign-off.
      - An odd partition count stops the distribution; the path lengths are checked before
        legalization; a comment gave the pin load as 4.2 pF.
      - low
-     - The architecture's count is six (FLW-0024 stops on another); the routed lengths are in
-       ``final_spines.csv``; the comment gives 12.0 fF.
+     - ``NUM_CH`` is six (Edisto-D2D specification, section Floorplan; FLW-0024 stops on another);
+       the routed lengths are in ``final_spines.csv``; the comment gives 12.0 fF.
      - run T13's ``final_spines.csv``
      - holds
    * - R4-1

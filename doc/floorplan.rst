@@ -38,11 +38,12 @@ Bands
 -----
 
 The core is split from north to south into the lane band, the macro row and the flit band
-(architecture, Floorplan). The macro row is exactly one macro high. The lane band holds the
-cells of ``d2d_lane_steer``, ``d2d_lane_restore`` and ``d2d_bond_mon`` (5,312.5 um2, 66% of the
-cell area); the flit band holds the rest. Both bands are sized to one density, with the free area
-of the macro row counted with the flit band, because the channels beside the macros hold the macros' write and read registers. The
-flit band is at least 10 um high, so the fabric flops lie within 10 um of the south pins.
+(Edisto-D2D specification, section Floorplan). The macro row is exactly one macro high. The lane
+band holds the cells of ``d2d_lane_steer``, ``d2d_lane_restore`` and ``d2d_bond_mon`` (5,312.5 um2,
+66% of the cell area); the flit band holds the rest. Both bands are sized to one density, with the
+free area of the macro row counted with the flit band, because the channels beside the macros hold
+the macros' write and read registers. The flit band is at least 10 um high, so the fabric flops lie
+within 10 um of the south pins.
 
 .. list-table::
    :header-rows: 1
@@ -102,12 +103,12 @@ Room for revision B
 A region around the mean position of the macros' ``raddr_in`` pins, inside the channel that holds
 that point and clear of the rows cut beside the macros, is held at 60% density by a partial
 placement blockage during global placement. The placer puts ``d2d_retry``'s loop there, beside the
-address pins, rather than south of the macro row as the architecture first drew it. The region's
-area is the area of ``d2d_retry``'s cells (60.1 um2) divided by 0.60, three times as wide as it is
-deep (17.3 x 5.8 um). The legalizer and ``check_placement`` treat a partial blockage as a full
-one, so it is lifted before detailed placement. The region stays in the database as the block
-property ``eco_region``, where the revision B patch (at most 150 cells) and
-``scripts/check_floorplan.tcl`` find it.
+address pins, rather than south of the macro row as the first plan drew it (Edisto-D2D
+specification, section Floorplan). The region's area is the area of ``d2d_retry``'s cells (60.1 um2)
+divided by 0.60, three times as wide as it is deep (17.3 x 5.8 um). The legalizer and
+``check_placement`` treat a partial blockage as a full one, so it is lifted before detailed
+placement. The region stays in the database as the block property ``eco_region``, where the revision
+B patch (at most 150 cells) and ``scripts/check_floorplan.tcl`` find it.
 
 Power grid and taps
 -------------------
@@ -133,11 +134,11 @@ first stage in its chain. A ``DLLx1`` lockup latch, clocked by the chain's clock
 Clocking
 --------
 
-``clk_link`` enters at the centre of the south edge, so the farthest flop lies about
-73 + 122 = 195 um away by Manhattan distance. The partition's tree has 250 ps at SS with the
-late derate (architecture, Clocks and test). The macros' clock pins hang on the register tree.
-The tree is not built by these stages but by ``make route-chan``: in run R8 ``clk_link`` reaches
-the registers at 174.8 to 233.6 ps at SS from the pin, on the flow's extraction
+``clk_link`` enters at the centre of the south edge, so the farthest flop lies about 73 + 122 = 195
+um away by Manhattan distance. The partition's tree has 250 ps at SS with the late derate in the
+first plan (Edisto-D2D specification, section Clock trees and scan). The macros' clock pins hang on
+the register tree. The tree is not built by these stages but by ``make route-chan``: in run R8
+``clk_link`` reaches the registers at 174.8 to 233.6 ps at SS from the pin, on the flow's extraction
 (``runs/r8_chan_route.rst``).
 
 Run record
@@ -252,9 +253,9 @@ Open items
   gave another partition layout, and revision B's ECO on it failed slew at FF (321.1 ps against
   320 ps). The rebuild was not repeated on this machine. Release 1.1 (planned, not built) will
   replace release 1.0.
-- The die is 148.8 x 124.2 um against the architecture's first cut of 114 x 95 um, because the
-  partition has 55,445 cells at synthesis (first cut 25,000); the bond monitor alone has about
-  30,000 (README, State).
+- The die is 148.8 x 124.2 um against the first cut of 114 x 95 um (Edisto-D2D specification,
+  section Floorplan), because the partition has 55,445 cells at synthesis (first cut 25,000); the
+  bond monitor alone has about 30,000 (README, State).
 
 Two open items of the placement under Run record are closed by run R8: the replay loop, 100.7 ps
 there on global-route parasitics, keeps 147.9 ps, and ``make route-chan`` builds the clock tree,

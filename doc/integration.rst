@@ -402,14 +402,14 @@ grid runs to M9: M7 pairs 0.544 um every 10.8 um, and over each partition every 
 2.0 um every 5.4 um; M9 pairs 2.0 um under each column of landings every 25 um and midway between
 them; signals stay on M7 and below (Top floorplan, Power grid).
 
-The chip grid's landings over the block are not given by the requirements; the block assumes
-them (``signoff/d2d_top.common.toml``, ``[power] sources``): 16 um landings, each rail's 50 um
-apart, in two rows at y 46 and 96 um, the rails alternating every 25 um along x, in the 39
-columns from x 25 to 975 um. Each landing feeds its rail's M9 strap at three points 6 um apart
-(y 40, 46, 52 um or 90, 96, 102 um), so sign-off feeds each rail at 117 points. ``VDD`` straps
-lie at x = 21 + 25n um and ``VSS`` straps 8 um east of them (n = 0 to 38); a column's ``VDD``
-landing sits in one row and its ``VSS`` landing in the other (Top floorplan, Power grid). The
-chip grid must land on those straps.
+The chip grid's landings over the block are not given by the block's targets (Edisto-D2D
+specification, section Power); the block assumes them (``signoff/d2d_top.common.toml``,
+``[power] sources``): 16 um landings, each rail's 50 um apart, in two rows at y 46 and 96 um, the
+rails alternating every 25 um along x, in the 39 columns from x 25 to 975 um. Each landing feeds its
+rail's M9 strap at three points 6 um apart (y 40, 46, 52 um or 90, 96, 102 um), so sign-off feeds
+each rail at 117 points. ``VDD`` straps lie at x = 21 + 25n um and ``VSS`` straps 8 um east of them
+(n = 0 to 38); a column's ``VDD`` landing sits in one row and its ``VSS`` landing in the other (Top
+floorplan, Power grid). The chip grid must land on those straps.
 
 Release 1.0 has no supply pins at the block. From commit d6b7bbf the block's ``VDD`` and ``VSS``
 are block pins on its M9 straps (``flow/d2d_top/pdn.tcl``, ``supply_pin_layers``); the table below

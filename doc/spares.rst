@@ -1,11 +1,11 @@
 Spare cells
 ===========
 
-Both levels carry spare cells for metal-only ECOs (architecture, Release 1.1, Spare cells): about
-1% of each level's routed cells, in clusters of twelve LVT cells with their tie cells. They are
-placed FIXED right after the power grid, so that global placement flows around them, and before
-repair, which leaves them as they are. A spare's inputs are tied and its outputs drive nothing
-until an ECO connects it.
+Both levels carry spare cells for metal-only ECOs (Edisto-D2D specification, section Spare cells):
+about 1% of each level's routed cells, in clusters of twelve LVT cells with their tie cells. They
+are placed FIXED right after the power grid, so that global placement flows around them, and before
+repair, which leaves them as they are. A spare's inputs are tied and its outputs drive nothing until
+an ECO connects it.
 
 - ``flow/spares_common.tcl``: the cluster's cells, their ties, the legal placement of a cluster on
   free sites of two adjacent rows, and the top's keep-outs. Both stages and the check source it.
@@ -89,9 +89,9 @@ Instances are named ``spare_<cluster>_<kind>_<n>``, ties ``spare_<cluster>_tielo
 Partition
 ---------
 
-48 clusters: 576 spares and 96 tie cells, 1.04% of the 55,349 cells of ``4_place`` (architecture:
-about 580 of about 58,300 routed cells). The stage places them at these targets, each on the
-nearest free sites:
+48 clusters: 576 spares and 96 tie cells, 1.04% of the 55,349 cells of ``4_place`` (Edisto-D2D
+specification, section Spare cells: about 1%, about 580 of run R8's 58,295 routed cells). The stage
+places them at these targets, each on the nearest free sites:
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,8 @@ their ties take 73.48 um2, 0.41 points (Routed runs, below).
 Top
 ---
 
-30 clusters: 360 spares and 60 tie cells (architecture: about 355 of about 35,500 routed cells).
+30 clusters: 360 spares and 60 tie cells (Edisto-D2D specification, section Spare cells: about 1%,
+about 355 of run T15's 35,465 routed cells).
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +162,9 @@ Top
        rows below the port buffers' edge
 
 Flops go only where the top's registers and their tree are. The south strip's only clock nets are
-the matched spines and taps, 165 to 210 ps earlier than the block's registers (architecture,
-Release 1.1), so its clusters have none. The keep-outs (``spares::top_keepouts``) hold every
-cluster off:
+the matched spines and taps, 165 to 210 ps earlier than the block's registers (Edisto-D2D
+specification, section Spare cells), so its clusters have none. The keep-outs
+(``spares::top_keepouts``) hold every cluster off:
 
 - the spines' band, 0.54 to 1005.37 x 5.13 to 9.99 um: ``clk_ring``'s spine three rows below
   ``clk_link``'s at 6.48 um and the taps 2.7 um above it (``cts.tcl``), with two rows of clearance;
@@ -310,9 +311,9 @@ database the check was seen to fail once more: ``SPARE_FAULT=untie`` printed the
 the test run (``spare_lane00_nand2_0/A`` not tied and two dont_touch misses) and
 ``SPARE CELLS FAIL (3 misses)``, exit 1.
 
-The top's share falls below the architecture's about 1%: T16 routes 39,079 standard cells against
-the architecture's about 35,500, and its hold buffers grew by 3,208 over T15's (19,291 against
-16,083; Runs, T16).
+The top's share falls below the planned 1% (Edisto-D2D specification, section Spare cells): T16
+routes 39,079 standard cells against the about 35,500 (T15's 35,465) that the clusters were counted
+for, and its hold buffers grew by 3,208 over T15's (19,291 against 16,083; Runs, T16).
 
 The partition's utilization with the spares, routed: sign-off's ``utilisation_pct`` of R9 reads
 52.76%, standard cells, taps and macros over the core (8,430.67 um2 of cells, 77.01 um2 of taps and
@@ -408,10 +409,10 @@ Read: ``signoff help logic`` (structure, ``[frozen]``, equiv), ``signoff help ti
 (electrical, clocks, constrained), ``signoff help closing`` (ECOs) and ``signoff help early``.
 None of ``signoff/*.toml`` needs an entry for the spares as they stand.
 
-- Closing notes, ECOs: "Spares: create them after global placement, inputs tied, and set
-  dont_touch. A dont_touch spare flop stops the tree builder (ODB-0370): leave flops free. signoff
-  needs no entry for either." The spares here are made before global placement, which the
-  architecture asks for; the rest is as the notes say.
+- Closing notes, ECOs: "Spares: create them after global placement, inputs tied, and set dont_touch.
+  A dont_touch spare flop stops the tree builder (ODB-0370): leave flops free. signoff needs no
+  entry for either." The spares here are made before global placement (Edisto-D2D specification,
+  section Spare cells); the rest is as the notes say.
 - structure: it lists latches, loops, constant outputs, unread inputs, undriven nets and nets
   with several drivers. Spare outputs are on no net, and every tie net has one driver. No entry.
 - equiv: it compares outputs, registers, clocks and resets with ``files.synth``. The spare flops
@@ -446,8 +447,8 @@ Open
   so revision B's database fails ``scripts/spare_cells.tcl`` with 672 misses. The ECO script
   would need to set it again on ``spare_*`` cells and their tie nets after its repair; this page
   changes no flow file.
-- At the top the spares are 0.92% of the routed cells in T16, under the architecture's about 1%,
-  since the hold buffers grew; no cluster was added.
+- At the top the spares are 0.92% of the routed cells in T16, under the planned 1% (Edisto-D2D
+  specification, section Spare cells), since the hold buffers grew; no cluster was added.
 - The top's flop figure holds for T16's register spread (5.86 um, as at T15's); a change that moves
   the top's logic in the west region needs the check again.
 - R9 and T16 are not released: release 1.1's build needs the check again on its own databases.

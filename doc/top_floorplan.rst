@@ -26,13 +26,13 @@ Strip
 -----
 
 The table was computed on the partition abstract of run T2, 148.878 x 124.2 um
-(``runs/t2_top_route.rst``), against 114 x 95 um in the architecture's first cut. From run R7 on the
-partition measures 148.824 x 124.200 um (Project checks, Run record on the routed levels); the die
-stays 1,005.912 x 141.750 um in run T15 (integration guide, Pins), and the channels between
-partitions are 11.88 um (README, Placement; ``make check-floorplan-figures``). Partitions sit on a
-grid of 0.432 um in x (the least common multiple of the 0.054 um site and the 0.048 um M5 pitch) and
-2.16 um in y (the 0.27 um row and the 0.048 um M4 pitch), so their rows continue the top's rows and
-their pins land on the top's tracks.
+(``runs/t2_top_route.rst``), against the first cut of 114 x 95 um (Edisto-D2D specification, section
+Floorplan). From run R7 on the partition measures 148.824 x 124.200 um (Project checks, Run record
+on the routed levels); the die stays 1,005.912 x 141.750 um in run T15 (integration guide, Pins),
+and the channels between partitions are 11.88 um (README, Placement;
+``make check-floorplan-figures``). Partitions sit on a grid of 0.432 um in x (the least common
+multiple of the 0.054 um site and the 0.048 um M5 pitch) and 2.16 um in y (the 0.27 um row and the
+0.048 um M4 pitch), so their rows continue the top's rows and their pins land on the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -48,16 +48,17 @@ their pins land on the top's tracks.
      - two rows; keeps the core grid's straps 0.4 um clear of the 0.144 um die-edge pins
    * - West region
      - 40.068 um
-     - architecture, Floorplan (about 40 um), snapped up to the x grid
+     - Edisto-D2D specification, section Floorplan (about 40 um), snapped up to the x grid
    * - Partition pitch
      - 160.704 um
-     - partition width plus at most 12 um (requirements), snapped down to the x grid
+     - partition width plus at most 12 um (Edisto-D2D specification, section Targets), snapped down
+       to the x grid
    * - Channel
      - 11.826 um
      - pitch less partition width
    * - South strip
      - 12.42 um (partitions at y 12.96 um)
-     - architecture, Floorplan (about 12 um), snapped up to the y grid
+     - Edisto-D2D specification, section Floorplan (about 12 um), snapped up to the y grid
    * - North strip
      - 4.05 um
      - the 2 um row halo, then seven rows for a channel's 608 PHY port buffers, which fill about
@@ -147,29 +148,30 @@ Signals stay on M7 and below, so M8 and M9 carry supply only.
 Vias from M6 upwards use a cut pitch of 0.078 um (V6 and V7 spacing), and from M8 to M9 0.114 um.
 
 The grid carries each partition's own run's power: 70.815 mW in run R8's sign-off (R7's: 64.47 mW).
-Runs T4 to T8 sized it for the architecture's 19.5 mW a partition, and sign-off counted the
-partitions at 0 W while their ``[[macro]]`` entry named no GDS. With the GDS named, run T8's grid
-drops 4.59% on VDD and 4.88% on VSS at P0's centre against the top's 2%. The flow's own analysis
-(``flow/d2d_top/ir.tcl``, 4.30% and 4.68% on T8's grid at that power) chose the sizes above on T8's
-placement: M7 at half the pitch gave 3.69%, M8 at its widest every 5.4 um with M7 every 5.4 um
-2.45%, and M7 every 2.7 um with M9 5.0 um wide 1.50% and 1.46%. Dense M7 over the south strip slowed
-the clock spine under it by 7 ps for each 172 um segment (run T10), so the dense M7 stands over the
-partitions alone, as the partitions' macro grid, for 1.43% and 1.35%. The deck allows M9 2.0 um at
-most (M9.W.5, 77 markers in run T10's sign-off), and two sets of 2.0 um pairs give 1.62% and 1.55%.
-The macro grid has no halo on its north side: with one, the core grid's M7 stops short of the 2 um
-strip above the partitions and the PDN cannot repair that channel (PDN-0179).
+Runs T4 to T8 sized it for the planning estimate of 19.5 mW a partition (Edisto-D2D specification,
+section Power), and sign-off counted the partitions at 0 W while their ``[[macro]]`` entry named no
+GDS. With the GDS named, run T8's grid drops 4.59% on VDD and 4.88% on VSS at P0's centre against
+the top's 2%. The flow's own analysis (``flow/d2d_top/ir.tcl``, 4.30% and 4.68% on T8's grid at that
+power) chose the sizes above on T8's placement: M7 at half the pitch gave 3.69%, M8 at its widest
+every 5.4 um with M7 every 5.4 um 2.45%, and M7 every 2.7 um with M9 5.0 um wide 1.50% and 1.46%.
+Dense M7 over the south strip slowed the clock spine under it by 7 ps for each 172 um segment (run
+T10), so the dense M7 stands over the partitions alone, as the partitions' macro grid, for 1.43% and
+1.35%. The deck allows M9 2.0 um at most (M9.W.5, 77 markers in run T10's sign-off), and two sets of
+2.0 um pairs give 1.62% and 1.55%. The macro grid has no halo on its north side: with one, the core
+grid's M7 stops short of the 2 um strip above the partitions and the PDN cannot repair that channel
+(PDN-0179).
 
-The feed points in ``signoff/d2d_top.toml`` (``[power] sources``) stand for the chip grid's
-landings over the block, which the requirements do not give. Each landing is a 16 um pad. Each
-rail's landings are 50 um apart in both directions, in two rows 50 um apart about the strip's
-centre line (y 46 and 96 um, the centre line of the 141.75 um strip being at 70.9 um). Along x the
-rails alternate every 25 um, so a landing column at x = 25 um + n x 25 um holds one rail's
-landing in one row and the other rail's in the other row. The 39 columns from x 25 to 975 um are
-the ones whose M9 pair lies wholly over the 1,005.9 um strip. A landing feeds its rail's M9 strap
-at three points 6 um apart (y 40, 46, 52 or 90, 96, 102 um), as the closing notes advise for a
-thin M9: one point per landing overstates the drop. VDD straps are at x = 21 um + n x 25 um and
-VSS straps 8 um east of them. ``pdn.tcl`` stops (FLW-0005) when a feed point lies on no strap of
-its net, and writes the points for its own drop analysis.
+The feed points in ``signoff/d2d_top.toml`` (``[power] sources``) stand for the chip grid's landings
+over the block, which the block's targets do not give (Edisto-D2D specification, section Power).
+Each landing is a 16 um pad. Each rail's landings are 50 um apart in both directions, in two rows 50
+um apart about the strip's centre line (y 46 and 96 um, the centre line of the 141.75 um strip being
+at 70.9 um). Along x the rails alternate every 25 um, so a landing column at x = 25 um + n x 25 um
+holds one rail's landing in one row and the other rail's in the other row. The 39 columns from x 25
+to 975 um are the ones whose M9 pair lies wholly over the 1,005.9 um strip. A landing feeds its
+rail's M9 strap at three points 6 um apart (y 40, 46, 52 or 90, 96, 102 um), as the closing notes
+advise for a thin M9: one point per landing overstates the drop. VDD straps are at x = 21 um + n x
+25 um and VSS straps 8 um east of them. ``pdn.tcl`` stops (FLW-0005) when a feed point lies on no
+strap of its net, and writes the points for its own drop analysis.
 
 The M5 straps of the north and south strips cover 359 of the 6,744 PHY and fabric pin columns,
 so those nets step aside at routing.
@@ -190,11 +192,11 @@ region.
 Scan
 ----
 
-The top's own flops form chains 17 and 18 (architecture, Clocks and test). ``place.tcl`` swaps
-each ``DFFHQNx1``, ``x2`` or ``x3`` for the ``SDFHx1``, ``x2`` or ``x3`` of its drive strength before
-placement, so that placement sees the scan flop's size; only ``QN`` is kept, so the chains invert.
-The reset synchronizers' ``DFFASRHQNx1`` and the clock gates stay out. ``flow/d2d_top/scan.tcl``
-(target ``scan-top``) stitches the placed flops:
+The top's own flops form chains 17 and 18 (Edisto-D2D specification, section Clock trees and scan).
+``place.tcl`` swaps each ``DFFHQNx1``, ``x2`` or ``x3`` for the ``SDFHx1``, ``x2`` or ``x3`` of its
+drive strength before placement, so that placement sees the scan flop's size; only ``QN`` is kept,
+so the chains invert. The reset synchronizers' ``DFFASRHQNx1`` and the clock gates stay out.
+``flow/d2d_top/scan.tcl`` (target ``scan-top``) stitches the placed flops:
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +269,11 @@ extraction gives the same resistance at five times the width as at the minimum (
 and 0.104 against 0.176 fF/um with the doubled spacing, so the rule buys capacitance, not
 resistance.
 
-The architecture's split of 300 ps for the distribution and 250 ps for the partition's tree no
-longer holds (design review DR-7 and R3-2). The distribution takes what this structure gives:
-372.5 to 383.8 ps at the partitions' pins at SS in run T15's flat check, with the block's
-``clk_link`` registers at 547.7 to 587.4 ps against the 595 ps limit.
+The first plan's split of 300 ps for the distribution and 250 ps for the partition's tree
+(Edisto-D2D specification, section Clock trees and scan) no longer holds (design review DR-7 and
+R3-2). The distribution takes what this structure gives: 372.5 to 383.8 ps at the partitions' pins
+at SS in run T15's flat check, with the block's ``clk_link`` registers at 547.7 to 587.4 ps against
+the 595 ps limit.
 
 The trunk's pitch, the repeater and the paths were chosen in clock-tree trials on run T8's scan
 database (placement parasitics, SS; run T9's record): with segments of 129, 172 and 258 um the
@@ -281,19 +284,18 @@ stage, in place of one each, gave 369.0 ps. After extraction in run T9, a fourth
 to the pin, where ``clk_ring``'s tap driving the pin over p/2 took 76.8 ps, so neither clock has
 one.
 
-The top's registers are balanced to the partitions' registers (architecture, Clocks and test), so
-that the port budgets count from one mean. Delay cells in front of the top's tap are matched so
-that the top's registers' mean arrival equals the partitions' pins plus the partition's own tree,
-the mean of its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (R8: 142.5 and
-179.9 ps for ``clk_link``, 75.2 and 97.3 ps for ``clk_ring`` at SS; R7's were 157.8 and 196.6 ps
-and 75.0 and 95.9 ps). The top's ``clk_ring`` path is
-mostly cells and its local tree is later after extraction than on placement parasitics, so it is
-matched ``ring_top_lead`` (10 ps) late at SS (run T10: matched 25 ps late, it came 60 ps late at
-SS and level at FF after extraction). The tree builder hangs the error log's 32 clock gates on
-leaves of the top's tree, so each gate's clock pin moves three buffers up its branch (run T9:
-the 2,208 gated registers 60 to 75 ps after the 474 ungated ones; run T10, two levels: 27 to 46
-ps). The matching estimates clock wires at 13.1 ohm and 0.101 fF a micron, which run T3's
-extraction gave for the spine.
+The top's registers are balanced to the partitions' registers (Edisto-D2D specification, section
+Clock trees and scan), so that the port budgets count from one mean. Delay cells in front of the
+top's tap are matched so that the top's registers' mean arrival equals the partitions' pins plus the
+partition's own tree, the mean of its view's ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs (R8: 142.5 and 179.9 ps for ``clk_link``, 75.2 and 97.3 ps for ``clk_ring`` at SS; R7's were
+157.8 and 196.6 ps and 75.0 and 95.9 ps). The top's ``clk_ring`` path is mostly cells and its local
+tree is later after extraction than on placement parasitics, so it is matched ``ring_top_lead`` (10
+ps) late at SS (run T10: matched 25 ps late, it came 60 ps late at SS and level at FF after
+extraction). The tree builder hangs the error log's 32 clock gates on leaves of the top's tree, so
+each gate's clock pin moves three buffers up its branch (run T9: the 2,208 gated registers 60 to 75
+ps after the 474 ungated ones; run T10, two levels: 27 to 46 ps). The matching estimates clock wires
+at 13.1 ohm and 0.101 fF a micron, which run T3's extraction gave for the spine.
 
 The tree builder puts the clock gates on a tree of their own (CTS-0011, "for macros"). On run
 T3's placement it left ``u_err_log.gen_entry[10].u_gate.u_icg/CLK`` out of its clusters, with
@@ -342,14 +344,15 @@ P0's ring inputs in the row halo before P0, and the legaliser found no place for
 Routing
 -------
 
-``flow/d2d_top/route.tcl`` routes signals on M2 to M7 and clocks on M5 to M7 (requirements: the
-top routes to M7), with the platform's 0.25 layer adjustment. Filler and decap cells are placed
-after global routing and before detailed routing. ``flow/d2d_top/final.tcl`` writes ``final.odb``,
-``final.def`` and ``final.v`` first, because extraction drops the router's patches, then extracts
-parasitics with the platform's rules into ``final.spef`` and reads it at each corner. The GDS is streamed by KLayout from ``final.def`` with the cell
-library's GDS and, once it exists, the partition's GDS (make variable ``TOP_CHAN_GDS``). Until
-then ``d2d_chan`` stays an empty cell in the top's GDS, like ``fakeregfile_64x64``, which has no
-GDS.
+``flow/d2d_top/route.tcl`` routes signals on M2 to M7 and clocks on M5 to M7 (Edisto-D2D
+specification, section Targets: the top routes to M7), with the platform's 0.25 layer adjustment.
+Filler and decap cells are placed after global routing and before detailed routing.
+``flow/d2d_top/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` first, because
+extraction drops the router's patches, then extracts parasitics with the platform's rules into
+``final.spef`` and reads it at each corner. The GDS is streamed by KLayout from ``final.def`` with
+the cell library's GDS and, once it exists, the partition's GDS (make variable ``TOP_CHAN_GDS``).
+Until then ``d2d_chan`` stays an empty cell in the top's GDS, like ``fakeregfile_64x64``, which has
+no GDS.
 
 Results
 -------

@@ -41,7 +41,8 @@ SIGNED_OFF = "PASS"
 # the cell libraries whose voltages a corner's views take (handoff/libraries.tcl reads LVT and SLVT
 # of these groups): asap7 lib/NLDM, every group of LVT and SLVT at the corner
 CELL_LIB_FLAVOURS = ("LVT", "SLVT")
-# the partition's cell, which the top instantiates; the replay macro (architecture, Fixed names)
+# the partition's cell, which the top instantiates; the replay macro (Edisto-D2D specification, section
+# Replay macro)
 CHAN = "d2d_chan"
 MACRO = "fakeregfile_64x64"
 CELLS = {"chan": "d2d_chan", "top": "d2d_top"}

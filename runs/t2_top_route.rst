@@ -42,8 +42,8 @@ file it stopped as it should::
 
   [ERROR FLW-0005] feed point M9 23.0 40.0 of VDD lies on none of its straps
 
-Static drop at placement (TT, 19.5 mW a partition, the architecture's estimate) was 1.30% on
-VDD and 1.42% on VSS.
+Static drop at placement (TT, 19.5 mW a partition, the planning estimate of the Edisto-D2D
+specification, section Power) was 1.30% on VDD and 1.42% on VSS.
 
 Reset
 -----

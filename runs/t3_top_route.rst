@@ -43,11 +43,11 @@ Diagnosis
 
 Timing on extracted parasitics (``final_slack.txt``) has the same cause as T2: ``clk_link`` paths
 miss by up to 350.9 ps at SS because the link ports count from the clock pin, while ``rst_n`` keeps
-+124.5 ps and ``clk_ring`` +21.5 ps setup and +3.4 ps hold at FF. The ``clk_link`` spine reaches
-the partitions' pins at 376.6 to 432.9 ps at SS (56 ps apart), and inside each partition the
-registers follow 186 to 250 ps later, so insertion is about 680 ps against 595 ps
-(``clock_arrival.txt``). Static drop at TT on the architecture's 19.5 mW per partition is 1.30%
-on VDD and 1.42% on VSS (``ir.txt``).
++124.5 ps and ``clk_ring`` +21.5 ps setup and +3.4 ps hold at FF. The ``clk_link`` spine reaches the
+partitions' pins at 376.6 to 432.9 ps at SS (56 ps apart), and inside each partition the registers
+follow 186 to 250 ps later, so insertion is about 680 ps against 595 ps (``clock_arrival.txt``).
+Static drop at TT on the planning estimate of 19.5 mW per partition (Edisto-D2D specification,
+section Power) is 1.30% on VDD and 1.42% on VSS (``ir.txt``).
 
 Fix that followed
 -----------------

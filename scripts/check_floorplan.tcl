@@ -161,7 +161,8 @@ foreach macro $macros {
 }
 
 # macros: one row between the bands, R0 so that the pins face west, each with a channel of its own
-set channel_minimum 10.0  ;# um, room for a macro's write and read registers (architecture, Floorplan)
+# each macro's channel holds its write and read registers (Edisto-D2D specification, section Floorplan)
+set channel_minimum 10.0  ;# um, room for them
 set keyed {}
 foreach macro $macros {
   lappend keyed [list [[$macro getBBox] xMin] $macro]
@@ -187,7 +188,8 @@ if {[llength $macros] != 4} {
   miss macros "[llength $macros] macros, not 4"
 }
 
-# pins: edge and layer by port (architecture, Ports), bonds west to east in order
+# pins: edge and layer by port (Edisto-D2D interface, section Ports of d2d_chan; partition floorplan,
+# section Pins), bonds west to east in order
 set pin_sides {
   {^phy_}                                        north M5
   {^(fab_|clk_link$|clk_ring$|rst_n$|scan_en$|test_mode$)} south M5
@@ -363,7 +365,8 @@ proc functional_flops {flop} {
   return [dict keys $found]
 }
 
-set chain_count 17  ;# 16 clk_link chains and 1 clk_ring chain (architecture, Clocks and test)
+# 16 clk_link chains and 1 clk_ring chain (Edisto-D2D specification, section Clock trees and scan)
+set chain_count 17
 set stitched {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wanted_clock [expr {$chain == 16 ? "clk_ring" : "clk_link"}]

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 file mkdir $out_dir
 write_verilog $out_dir/[$block getName].v
 
-# 16 clk_link chains and 1 clk_ring chain (architecture, Clocks and test)
+# 16 clk_link chains and 1 clk_ring chain (Edisto-D2D specification, section Clock trees and scan)
 set chain_count 17
 # a chain net reaches its next element through a few buffers or inverters; repair and the tree add them
 set depth_limit 50

@@ -7,7 +7,7 @@ file mkdir $out_dir
 write_verilog $out_dir/[$block getName].v
 
 # 16 clk_link and 1 clk_ring chains through every partition, and the top's own chains 17 and 18
-# (architecture, Clocks and test)
+# (Edisto-D2D specification, section Clock trees and scan)
 set partition_chains 17
 set chain_count 19
 # a chain net reaches its next element through a few buffers or inverters; repair and the tree add them

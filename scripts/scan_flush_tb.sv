@@ -2,7 +2,8 @@
 
 module scan_flush_tb;
 
-  // 16 clk_link chains and 1 clk_ring chain (architecture, Clocks and test)
+  // 16 clk_link chains and 1 clk_ring chain (Edisto-D2D specification, section Clock trees
+  // and scan)
   localparam int CHAINS = 17;
   // both clock pins at 100 MHz in shift (specification, Clocks, resets and modes)
   localparam real PERIOD = 10.0;

@@ -5,7 +5,7 @@ module scan_flush_top_tb;
   // the d2d_chan instances of the netlist, which the make target counts
   parameter int NUM_CH = 6;
   // 16 clk_link and 1 clk_ring chains through the partitions, and the top's chains 17 and 18
-  // (architecture, Clocks and test)
+  // (Edisto-D2D specification, section Clock trees and scan)
   localparam int CHAINS = 19;
   // both clock pins at 100 MHz in shift (specification, Clocks, resets and modes)
   localparam real PERIOD = 10.0;

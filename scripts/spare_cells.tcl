@@ -1,4 +1,4 @@
-# Spare cells of one level (architecture, Release 1.1, Spare cells), read from a database:
+# Spare cells of one level (Edisto-D2D specification, section Spare cells), read from a database:
 #   DATABASE=build/d2d_chan/4_place.odb LEVEL=chan openroad -no_init -no_splash -exit scripts/spare_cells.tcl
 #   DATABASE=build/d2d_top/placed.odb LEVEL=top openroad -no_init -no_splash -exit scripts/spare_cells.tcl
 # Prints the counts by kind, the cluster list and the distance figures, then a FAIL line for each
@@ -20,8 +20,9 @@ set level $::env(LEVEL)
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-set reach_limit 15.0      ;# um, architecture, Release 1.1: no standard cell further from a cluster (partition)
-set clock_limit 10.0      ;# um, architecture, Release 1.1: each spare flop's clock pin from a clock leaf
+# Edisto-D2D specification, section Spare cells
+set reach_limit 15.0      ;# um: no standard cell further from a cluster (partition)
+set clock_limit 10.0      ;# um: each spare flop's clock pin from a clock leaf
 set cluster_radius 5.0    ;# um from its cluster's tie-low; a cluster spans about 3 x 0.54 um
 set eco_beside 2.0        ;# um from the ECO region (macros.tcl, eco_region) to a cluster beside it
 set west_halo 2.0         ;# um, flow/d2d_top/place.tcl: the west region ends this far west of the first partition

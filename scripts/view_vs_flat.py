@@ -20,12 +20,13 @@ import os
 import re
 import sys
 
-# architecture, Release 1.1, Views that carry on-chip variation: at every boundary pin, in func, the
+# Edisto-D2D specification, section Partition views: at every boundary pin, in func, the
 # slack read on the views exceeds the flat slack by at most 1 ps
 MARGIN_PS = 1.0
 # (check, corner, column): DR-10's test, setup at the slow corner and hold at the fast one
 CHECKS = (("setup", "SS", "setup_ps"), ("hold", "FF", "hold_ps"))
-# the partition's clock pins (architecture, Fixed names): the views time no data check at them, and flat
+# the partition's clock pins (Edisto-D2D specification, section Clocks, resets and modes): the views time no
+# data check at them, and flat
 # their loads are the tree's buffers, whose slack is every register path's; no data path ends there
 CLOCK_PINS = ("clk_link", "clk_ring")
 # pins listed after the misses, the views' easiest reading against flat first, for the record

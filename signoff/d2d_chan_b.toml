@@ -25,7 +25,7 @@ except = [
 ]
 reason = "the three registers of revision B join existing clock leaves; revision A's tie of ack_skip_en and its buffer are swept, and the patch's gate takes the place of revision A's OR4 of accept_hold"
 
-[[goal]]                         # the ECO adds at most 150 cells (requirements, the ECO)
+[[goal]]                         # the ECO adds at most 150 cells (Edisto-D2D specification, section Targets)
 figure = "cells_added"
 max = 150
 

@@ -112,7 +112,8 @@ modes = ["func"]
 reason = "scan_en is 0 in func, so no SI pin captures; the SDC drops only the setup check of the scan inputs"
 
 [power]
-# Feed points stand for the chip grid's landings over the block, which the requirements do not give:
+# Feed points stand for the chip grid's landings over the block, which the block's targets do not give
+# (Edisto-D2D specification, section Power):
 # 16 um landings, each rail's 50 um apart, in two rows 50 um apart about the strip's centre line
 # (y 46 and 96 um, the 141.75 um strip's centre line being at 70.9 um), the rails alternating every
 # 25 um along x, in the 39 columns from x 25 to 975 um that lie over the 1,005.9 um strip. Each
