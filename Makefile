@@ -176,7 +176,8 @@ signoff-step-top-b:
 
 # the top's last misses, mended on its routed database (flow/d2d_top/eco.tcl) from sign-off's own
 # timing tables of both revisions, read in runs of the timing checks alone, and from the flat timing
-# window of the partitions' inputs (the partition's sign-off, which runs first, gives its side); the
+# window of the partitions' inputs at both revisions (the partitions' sign-offs, which run first, give
+# their side); the
 # ECO then writes the final database, GDS and revision B's copies again
 top_eco_probe := $(CURDIR)/build/signoff/d2d_top_eco_probe $(CURDIR)/build/signoff/d2d_top_b_eco_probe
 
@@ -190,8 +191,10 @@ signoff-step-top-eco:
 	$(call top_eco_probe_run,signoff/d2d_top.toml,build/signoff/d2d_top_eco_probe)
 	$(call top_eco_probe_run,signoff/d2d_top_b.toml,build/signoff/d2d_top_b_eco_probe)
 	$(MAKE) top-flat-window
+	$(MAKE) top-flat-window TOP_FLAT_TOP_SIGNOFF=$(CURDIR)/build/signoff/d2d_top_b_eco_probe \
+	  TOP_FLAT_CHAN_SIGNOFF=$(CURDIR)/build/signoff/d2d_chan_b TOP_FLAT_DIR=$(CURDIR)/build/d2d_top/flat_window_b
 	$(MAKE) $(top_chan_final) TOP_ECO_SIGNOFF="$(top_eco_probe)" \
-	  TOP_ECO_FLAT="$(CURDIR)/build/d2d_top/flat_window/SS.tsv $(CURDIR)/build/d2d_top/flat_window/FF.tsv" eco-top
+	  TOP_ECO_FLAT="$(foreach rev,flat_window flat_window_b,$(foreach corner,SS FF,$(CURDIR)/build/d2d_top/$(rev)/$(corner).tsv))" eco-top
 	$(MAKE) top-routing-clean
 
 # the top's routed layout under sign-off's routing check; the nets of its markers are routed again

@@ -232,6 +232,28 @@ equiv, frozen (134 cells added, 3 removed, 22 resized, none moved), LVS, DRC, ro
 electrical, crossings, bench, gatesim, coverage, mutants and the RTL comparison; setup +26.5 ps and
 hold +3.8 ps in both modes at every corner. Its figures are in ``runs/signoff.csv``.
 
+Untouched nets
+--------------
+
+``eco/rev_b.tcl`` takes every signal wire off revision A's layout and routes it again on revision
+A's guides, the incremental global route's guides for the changed nets. An incremental detailed route
+on revision A's wires did not converge in the partition's fix stage (runs R6 and R7: DRT-1231 on
+untouched scan pins, then 25 to 112 violations left). So revision B's boundary paths move although the
+patch does not touch them. Run T16's boundary trace (``make boundary-trace``, runs/t16_top_route.rst,
+Boundary trace) read, in the partition alone at SS, 37.8 ps against 30.5 ps of setup from
+``fab_tx_valid`` into ``u_skid_gate0`` and 48.2 ps against 40.2 ps from ``fab_rx_ready`` into
+``u_rx_check/out_read_q`` (revision A against revision B): 7.3 and 8.0 ps, from the input buffer's
+and the logic's delay on the new wires.
+
+This release takes the first of the two ways: revision A's flat window holds that variation. The
+top's ECO (``flow/d2d_top/eco.tcl``) reads the flat window of both revisions and counts each pin at
+the worse of the two, so the band of 10 ps (Edisto-D2D specification, section Margins) is kept at
+revision B as well; the flat check of ``make checks-b`` judges it. The second way, revision A's wires
+kept on the nets the patch leaves alone, needs the held-net routing that a metal-only ECO needs in
+any case (held nets made special, with their shapes as special wires, in a scratch session from the
+DEF; the changed nets routed and spliced back). That is the next job's method for the spare cells
+(doc/spares.rst), and it was not built for this release.
+
 Open
 ----
 

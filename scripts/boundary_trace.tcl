@@ -15,7 +15,11 @@ foreach flavour {LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
-foreach path [list $::env(CHAN_NETLIST) $::env(CHAN_SPEF)] {
+set inputs [list $::env(CHAN_NETLIST) $::env(CHAN_SPEF)]
+if {$level eq "flat"} {
+  lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF)
+}
+foreach path $inputs {
   if {![file readable $path]} {
     puts "BOUNDARY TRACE FAIL: $path does not exist"
     exit 1

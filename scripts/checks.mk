@@ -214,3 +214,30 @@ hold-buffers:
 check-guard-bands:
 	$(PYTHON) scripts/guard_bands.py --signoff $(flat_chan_signoff) --signoff $(flat_top_signoff) --flat-dir $(flat_dir) \
 	  | tee $(checks_build)/guard_bands.txt
+
+# The terms of chosen boundary checks, flat against the partition alone (scripts/boundary_trace.tcl
+# and scripts/boundary_trace.py), at SS and FF, for the record (runs/t16_top_route.rst, Boundary
+# trace). An endpoint of - stands for the worst endpoint through the input. Not part of the check
+# sets: it judges nothing, and fails only when it cannot read or add up a path.
+trace_chan_signoff ?= build/signoff/d2d_chan
+trace_top_signoff ?= build/signoff/d2d_top
+trace_dir ?= $(checks_build)/trace
+trace_flat_targets ?= gen_chan[1].u_chan/fab_tx_valid - gen_chan[0].u_chan/fab_rx_ready -
+trace_chan_targets ?= fab_tx_valid - fab_rx_ready -
+.PHONY: boundary-trace
+boundary-trace:
+	@mkdir -p $(trace_dir)
+	@for corner in SS FF; do \
+	  TRACE_LEVEL=flat TRACE_CORNER=$$corner TRACE_OUT=$(trace_dir)/flat_$$corner.txt \
+	    CHAN_NETLIST=$(trace_chan_signoff)/layout/final.v CHAN_SPEF=$(trace_chan_signoff)/parasitics/$$corner.spef \
+	    TOP_NETLIST=$(trace_top_signoff)/layout/final.v TOP_SPEF=$(trace_top_signoff)/parasitics/$$corner.spef \
+	    TRACE_TARGETS='$(trace_flat_targets)' sta -no_init -exit scripts/boundary_trace.tcl > $(trace_dir)/flat_$$corner.log 2>&1 \
+	    || { echo "BOUNDARY TRACE FAIL: flat $$corner (see $(trace_dir)/flat_$$corner.log)"; exit 1; }; \
+	  TRACE_LEVEL=chan TRACE_CORNER=$$corner TRACE_OUT=$(trace_dir)/chan_$$corner.txt \
+	    CHAN_NETLIST=$(trace_chan_signoff)/layout/final.v CHAN_SPEF=$(trace_chan_signoff)/parasitics/$$corner.spef \
+	    TRACE_TARGETS='$(trace_chan_targets)' sta -no_init -exit scripts/boundary_trace.tcl > $(trace_dir)/chan_$$corner.log 2>&1 \
+	    || { echo "BOUNDARY TRACE FAIL: partition $$corner (see $(trace_dir)/chan_$$corner.log)"; exit 1; }; \
+	done
+	$(PYTHON) scripts/boundary_trace.py $(foreach level,flat chan,$(foreach corner,SS FF,$(trace_dir)/$(level)_$(corner).txt)) \
+	  > $(trace_dir)/table.txt
+	@cat $(trace_dir)/table.txt

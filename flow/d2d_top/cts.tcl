@@ -425,6 +425,89 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 27 "$lifted clock gates moved up to $icg_lift_levels levels of the top's tree"
+
+# Gate fronts. In run T16's extraction at SS the error log's 32 gates, all on the top tap's net, gave
+# their registers means from 440.7 ps (gen_entry[0]) to 499.2 ps (gen_entry[22]): entries 0 to 3
+# about 33 ps before the gates' median and entries 16 to 23 about 20 ps after it, which set the
+# block's clk_ring skew (78.4 ps at SS, 88.2 ps at FF; runs/t16_top_route/gate_fronts.txt). The
+# estimate here (the local tree on M4's RC) orders the gates alike: over T16's 32 gates the flow's
+# extraction read 1.37 times the estimate's mean, less 269.8 ps, within 7.3 ps, and entries 0 to 3
+# were 14 to 16 ps early on the estimate (doc/gen/gate_front_fit.py). BUFx2 cells in front of 19
+# early gates lightened the tap's net and the other gates came about 15 ps earlier (T16's second
+# balance attempt), so only a gate
+# that comes early by half a stage or more, in the extraction's terms, gets a chain of BUFx2 beside
+# its clock pin, as many as its lag over one stage, rounded: a few gates' clock pins on the tap's net
+# give way to as many BUFx2 inputs, a load about the same. One stage moves a gate about 35 ps against
+# the others at SS: in T16's second attempt the delayed gates came about 21 ps later and the others
+# about 15 ps earlier after extraction, and on T16's placement here one BUFx2 in front of entries 0
+# to 3 each took them from 15 ps before the other gates' median to 20 ps after it on the estimate
+# (two, from 18 ps a stage and the lag rounded up, to 38 ps after it).
+set gate_front_cell [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_front_stage_ps 35.0   ;# what one BUFx2 in front of a gate's clock pin moves it against the others at SS (above)
+set gate_front_scale 1.37      ;# extraction's offset per ps of the estimate's (T16, 32 gates)
+set gate_front_max 2           ;# stages at most: 70 ps, over T16's largest lag in the extraction (35.2 ps)
+# the mean arrival of the registers below a gate, from its output through clock buffers
+proc gate_register_mean {gate} {
+  set sum 0.0
+  set count 0
+  set frontier [list [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+        } else {
+          set sum [expr {$sum + [arrival $pin]}]
+          incr count
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {$count == 0} {
+    utl::error FLW 63 "the clock gate [get_full_name $gate] drives no register"
+  }
+  return [expr {$sum / $count}]
+}
+set gate_front_layer M4         ;# the local tree's RC, as ring_local_layer below
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $gate_front_layer
+estimate_parasitics -placement
+set gate_means {}
+foreach cell [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L" *] {
+  lappend gate_means [list [sta::sta_to_db_inst $cell] [gate_register_mean $cell]]
+}
+set gate_offsets [lsort -real [lmap entry $gate_means {lindex $entry 1}]]
+set gate_median [lindex $gate_offsets [expr {[llength $gate_offsets] / 2}]]
+set gate_front_count 0
+set gate_front_lines {}
+set gate_index 0
+foreach entry $gate_means {
+  lassign $entry inst mean
+  # stages: the lag in the extraction's terms over one stage, rounded, so from half a stage on
+  set lag [expr {$gate_front_scale * ($gate_median - $mean)}]
+  set stages [expr {max(0, min($gate_front_max, int(round($lag / $gate_front_stage_ps))))}]
+  lappend gate_front_lines [format "%s: registers' mean %.1f ps on the estimate, %+.1f ps from the median, %d stages" \
+    [$inst getName] $mean [expr {$mean - $gate_median}] $stages]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set input [$clock_pin getNet]
+    set name clk_ring_gate_front_${gate_index}_$stage
+    set output [odb::dbNet_create $block ${name}_out]
+    $clock_pin disconnect
+    $clock_pin connect $output
+    add_buffer $gate_front_cell $name [expr {[ord::dbu_to_microns $x] - 0.5 * ($stage + 1)}] [ord::dbu_to_microns $y] $input $output
+    incr gate_front_count
+  }
+  incr gate_index
+}
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+estimate_parasitics -placement
+puts [join $gate_front_lines \n]
+utl::info FLW 64 "gate fronts: $gate_front_count BUFx2 in front of [llength $gate_means] clock gates, median $gate_median ps on the estimate"
 join_west
 detailed_placement
 estimate_parasitics -placement

@@ -41,16 +41,22 @@ foreach dir $signoff_dirs {
 }
 utl::info FLW 51 "[llength $hold_pins] hold endpoints, [llength $slew_pins] pins over the slew limit"
 
-# Flat setup misses across a partition's input (the flat check reads both levels' netlists and
-# extraction; the top's own sign-off times the partitions on their views, which carry no on-chip
-# variation). Where the flat layout misses setup at SS through a partition input and the same pin
-# keeps hold at FF, the top's hold buffers nearest the pin go, one for each 17 ps of the miss, as
-# far as FF hold allows: run T15's flat check missed setup by 2.7 ps from fab_tx_valid[0] into
-# P0's skid clock gate while that pin kept 18.4 ps of hold at FF. TOP_ECO_FLAT names the tables of
-# flow/d2d_top/flat_window.tcl at SS and at FF.
+# Flat setup short of the flat window's band across a partition's input (the flat check reads both
+# levels' netlists and extraction; the top's own sign-off times the partitions on their views).
+# Where the flat layout keeps less than flat_setup_target of setup at SS through a partition input
+# and the same pin keeps hold at FF, the top's hold buffers nearest the pin go, one for each 17 ps
+# short, as far as FF hold allows, flat and in the top's own sign-off: run T15's flat check missed
+# setup by 2.7 ps from fab_tx_valid[0] into P0's skid clock gate while that pin kept 18.4 ps of
+# hold at FF, and run T16's boundary trace (runs/t16_top_route/boundary_trace.txt) found two top hold
+# buffers (41 ps at SS) ahead of P0's fab_rx_ready where the flat layout kept 39.2 ps of hold at FF.
+# TOP_ECO_FLAT names the tables of flow/d2d_top/flat_window.tcl at SS and at FF, of revision A and
+# of revision B (whose ECO routes the partition again and moved these paths by 7 to 8 ps in T16):
+# each pin takes its worst setup and worst hold over the tables.
 set flat_setup_gain 17.0   ;# ps at SS for each BUFx2 hold buffer removed (T14: 18.5 to 21.8 ps)
 set flat_hold_cost 12.0    ;# ps at FF for each one (T14: 9.1 to 11.0 ps)
-set flat_hold_margin 5.0   ;# ps of flat hold at FF that a removal must leave
+set flat_setup_target 12.0 ;# ps at SS: the flat window's guard band (scripts/guard_bands.toml) and 2 ps
+set flat_hold_floor 12.0   ;# ps of flat hold at FF that a removal must leave: the same band and 2 ps
+set top_hold_floor 4.0     ;# ps of the top's own sign-off hold at the pin that a removal must leave: its band and 2 ps
 set flat_tables [expr {[info exists ::env(TOP_ECO_FLAT)] ? $::env(TOP_ECO_FLAT) : {}}]
 set flat_fixes {}
 if {[llength $flat_tables]} {
@@ -62,7 +68,36 @@ if {[llength $flat_tables]} {
     set channel [open $table]
     foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
       lassign [split $line \t] pin corner setup hold
+      if {[dict exists $window $pin $corner]} {
+        lassign [dict get $window $pin $corner] old_setup old_hold
+        foreach name {setup hold} {
+          set old [set old_$name]
+          set value [set $name]
+          if {$old eq "none"} {
+            continue
+          }
+          if {$value eq "none" || $old < $value} {
+            set $name $old
+          }
+        }
+      }
       dict set window $pin $corner [list $setup $hold]
+    }
+    close $channel
+  }
+  # the top's own hold at each partition pin, worst over the probes' modes and corners (sta.tsv)
+  set top_hold [dict create]
+  foreach tsv [concat {*}[lmap dir $signoff_dirs {glob -nocomplain $dir/timing/*/*/sta.tsv}]] {
+    set channel [open $tsv]
+    foreach line [split [read $channel] \n] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq "min"} {
+        set pin [lindex $fields 5]
+        set value [expr {[lindex $fields 4] * 1000.0}]
+        if {![dict exists $top_hold $pin] || [dict get $top_hold $pin] > $value} {
+          dict set top_hold $pin $value
+        }
+      }
     }
     close $channel
   }
@@ -72,12 +107,17 @@ if {[llength $flat_tables]} {
     }
     set setup [lindex [dict get $corners SS] 0]
     set hold [lindex [dict get $corners FF] 1]
-    if {$setup eq "none" || $hold eq "none" || $setup >= 0} continue
-    set wanted [expr {int(ceil(-$setup / $flat_setup_gain))}]
-    set allowed [expr {int(floor(($hold - $flat_hold_margin) / $flat_hold_cost))}]
+    if {$setup eq "none" || $hold eq "none" || $setup >= $flat_setup_target} continue
+    set wanted [expr {int(ceil(($flat_setup_target - $setup) / $flat_setup_gain))}]
+    set allowed [expr {int(floor(($hold - $flat_hold_floor) / $flat_hold_cost))}]
+    set own "none"
+    if {[dict exists $top_hold $pin]} {
+      set own [dict get $top_hold $pin]
+      set allowed [expr {min($allowed, int(floor(($own - $top_hold_floor) / $flat_hold_cost)))}]
+    }
     set count [expr {min($wanted, $allowed)}]
-    utl::info FLW 60 [format "flat: %s setup %.1f ps at SS, hold %.1f ps at FF: %d hold buffers wanted, %d allowed" \
-      $pin $setup $hold $wanted $allowed]
+    utl::info FLW 60 [format "flat: %s setup %.1f ps at SS, hold %.1f ps at FF, own hold %s ps: %d hold buffers wanted, %d allowed" \
+      $pin $setup $hold $own $wanted $allowed]
     if {$count > 0} {
       lappend flat_fixes [list $pin $count]
     }

@@ -32,6 +32,13 @@ set slew_margin 15
 # T4's first route: 37 ns of slew on one unbuffered net), so case analysis is lifted for it and held
 # again, as the SDC holds it in func, for timing repair
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Run T16's sign-off read 312.5 ps of slew at FF (97.7% of the limit) on wire7067/A, a BUFx24 at the
+# far end of one of the error log's scan enable nets, whose driver (another BUFx24) switched in 26 ps:
+# 92 pins, 90 of them SE pins, on a wire of 6.7 kohm in all in sign-off's extraction, so the slope is
+# the wire's and no driver size mends it. The flow alone (not the SDC that sign-off reads) limits
+# a net's fanout, so that repair splits such nets into shorter ones
+set max_fanout 24
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin

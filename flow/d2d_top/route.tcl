@@ -63,6 +63,8 @@ set cap_margin 20
 global_route -start_incremental
 # as in repair.tcl: repair_design leaves nets under case analysis alone
 unset_case_analysis [get_ports {scan_en test_mode}]
+# the fanout limit of repair.tcl, for nets that this repair splits again
+set_max_fanout 24 [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize_top_cells

@@ -168,7 +168,9 @@ TOP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_top $(CURDIR)/build/signoff/d2d_t
 TOP_FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_top_eco_probe
 TOP_FLAT_CHAN_SIGNOFF ?= $(CURDIR)/build/signoff/d2d_chan
 TOP_FLAT_DIR ?= $(TOP_DIR)/flat_window
-TOP_FLAT_SETUP_PS ?= 10
+# pins under this setup slack at SS are listed: above the ECO's target of 12 ps (eco.tcl), so that
+# every pin that the ECO may act on is in the table
+TOP_FLAT_SETUP_PS ?= 25
 TOP_ECO_FLAT ?=
 TOP_FLAT_ENV = TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_FLAT_TOP_SIGNOFF)/layout/final.v \
   CHAN_NETLIST=$(TOP_FLAT_CHAN_SIGNOFF)/layout/final.v FLAT_WINDOW_SETUP_PS=$(TOP_FLAT_SETUP_PS)
