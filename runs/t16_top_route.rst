@@ -68,6 +68,112 @@ Clocks
   placement, at the tree's stage, ended no earlier than the flow's settings (254.1 ps): BUFx16f at
   the root and in the buffer list 257.3 ps, clusters of 40 registers within 40 um 258.4 ps.
 
+Boundary trace
+--------------
+
+Where the flat window loses what the partition's own sign-off reads (commit c6171ab's
+``scripts/boundary_trace.tcl`` and ``scripts/boundary_trace.py``, the same as ``make boundary-trace``
+with the endpoints named below, on this run's four sign-off folders; table
+``t16_top_route/boundary_trace.txt``, three of the reports ``t16_top_route/boundary_paths/``). Each
+column is one path's terms in ps at SS, func; "partition" is the partition alone with
+``constraints/d2d_chan.sdc`` (fabric inputs at the top's 440 ps budget plus 60 ps, counted from the
+partition's own registers' mean), "flat" the block with both levels' netlists and extraction and
+``constraints/d2d_top.sdc`` (counted from the block's mean register, reached through the spine). The
+terms add up to the slack.
+
+.. list-table:: Revision B, setup at SS
+   :header-rows: 1
+
+   * - Term
+     - P1 ``fab_tx_valid`` to ``u_skid_gate0`` ENA, partition
+     - the same, flat
+     - P0 ``fab_rx_ready`` to ``u_rx_check/out_read_q``, partition
+     - the same, flat
+   * - reference arrival (late)
+     - 223.6
+     - 572.9
+     - 223.6
+     - 572.9
+   * - port budget
+     - 500.0
+     - 440.0
+     - 500.0
+     - 440.0
+   * - port driver, or the top's buffers and wire
+     - 1.9
+     - 24.4
+     - 3.2
+     - 22.6
+   * - the top's hold buffers
+     - 0
+     - 18.6 (one)
+     - 0
+     - 41.0 (two)
+   * - the partition's input buffer
+     - 49.0
+     - 50.8
+     - 60.2
+     - 60.2
+   * - the partition's hold buffers
+     - 0
+     - 0
+     - 86.7
+     - 87.8
+   * - logic
+     - 88.5
+     - 88.5
+     - 121.5
+     - 121.5
+   * - capture clock arrival (early)
+     - 80.6
+     - 376.7
+     - 195.9
+     - 501.9
+   * - uncertainty, library setup
+     - -27.0, -48.8
+     - -27.0, -48.8
+     - -27.0, -22.2
+     - -27.0, -22.2
+   * - slack
+     - 30.5
+     - -5.6
+     - 40.2
+     - -4.5
+
+Revision A's same paths read 37.8 and 48.2 ps in the partition and 2.1 and 3.7 ps flat: revision
+B's ECO, which routes the whole partition again on revision A's guides, took 7.3 and 8.0 ps in the
+input buffer and the logic (doc/eco.rst, Untouched nets).
+
+Where the 36 and 45 ps go between the partition and the flat layout (revision B):
+
+- The reference against the capture clock: 53.2 ps (skid gate) and 43.3 ps (``out_read_q``) more in
+  the flat layout. The partition's SDC counts its budget from its own registers' mean, 143.0 ps after
+  the skid gate's clock; the flat check counts it from the block's mean register
+  (``gen_chan[5]``'s ``skid0_q[26]``, reached through P5's tap), 196.2 ps after P1's gate. No
+  pessimism removal applies between a port's reference and a register's clock, so the 5% derates act
+  on the whole spine in both directions (about 35 ps over the 380 ps to the partitions' pins), and
+  P5's tap reaches its pin later than P0's and P1's.
+- The port budget: the partition's 60 ps more (30 ps for the top's buffer and wire, 30 ps for the
+  clock's arrival) pays back part of that.
+- The top's buffers and wire: 41.1 and 60.4 ps in place of 1.9 and 3.2 ps, of which 18.6 ps and
+  41.0 ps are the top's hold buffers ahead of the pin. The top's hold repair put them there on its
+  estimates; the flat layout held P0's ``fab_rx_ready`` at +39.2 ps at FF with them, about +19.5 ps
+  without.
+- The partition's input buffer and hold buffers: 1.8 and 1.1 ps more with the top's input slew.
+- On ``fab_rx_ready`` the partition itself carries 86.7 ps of hold buffers on the setup path: two
+  (``hold7775``, ``hold6045``, 40 ps) ahead of the input buffer and one (``hold6046``, 41 ps)
+  behind it, since every endpoint of that input needs hold (``control_hold_guard``, 40 ps); its
+  partition setup still reads 40.2 ps.
+
+So the skid gate's miss is the gate's clock, which arrives 143 ps before the partition's mean
+register (80.6 against 223.6 ps in the partition alone), on top of the reference term that every
+boundary path pays; and ``out_read_q``'s miss is the top's two hold
+buffers on top of that term. The build after this run takes the first out of the RTL (the skid
+clock gates' enables from registered state alone, design review row R5-1) and the second out in the
+top's ECO, which now keeps 12 ps of flat setup on the worse of both revisions' windows and removes
+the top's hold buffers ahead of a partition pin while flat hold at FF keeps 12 ps and the top's own
+hold 4 ps (``flow/d2d_top/eco.tcl``).
+
 Sign-off, checks and hand-off
 -----------------------------
 
