@@ -9,7 +9,8 @@ reading of the top's rebuilt clock distribution against the targets (Edisto-D2D 
 section Targets), after run T9 and before the runs that followed, added rows R3-1 to R3-9. Rows R4-1
 to R4-4 come from runs R8 and T15. A reading of the plan for release 1.1 (Edisto-D2D specification,
 sections Power, Partition views, Spare cells and Margins) by reading only, for ways in which it
-would fail or break a target that release 1.0 meets, added rows DR-10 to DR-14.
+would fail or break a target that release 1.0 meets, added rows DR-10 to DR-14. Rows R5-1 to R5-5
+come from run T16's flat report and boundary trace (runs/t16_top_route.rst, Boundary trace).
 
 A row holds when the named bench runs pass under ``signoff run --only design,bench`` at the
 commit named in the README's figures, or when the named flow run shows it; "not built" rows wait
@@ -440,3 +441,57 @@ for the clock tree and the power grid's sign-off.
      - open: revision B's ECO ran again on R9 within its limits (136 cells added, 0 moved) and
        ``d2d_chan_b`` passed sign-off against R9 (``frozen`` included), and ``d2d_top_b`` against
        T16; the one ``make signoff`` from an empty build folder is not run
+
+   * - R5-1
+     - ``fab_tx_valid`` drives the enable of the skid clock gates ``u_skid_gate0/1``, whose clock
+       arrives 143 ps before the partition's mean register (run T16, partition alone at SS), so the
+       port budget, counted from that mean, leaves the enable path short: revision B read -5.6 ps of
+       flat setup at SS into P1's gate. Copies of the gate gave the gain back in the enable's fan-out
+       (DR-11).
+     - high
+     - ``rtl/d2d_tx_build.v``: the entry under the skid's write pointer is free whenever
+       ``ready_q`` is high, so it loads the fabric's data on every ready cycle, and the gates'
+       enables are ``ready_q`` and the write pointer alone; ``fab_tx_valid`` moves only the pointer
+       and the count (commit cc7487f).
+     - ``signoff run --only design,bench`` of both levels (latencies: transmit 6, receive 4 cycles,
+       as before); the mutants of the build's sign-off; the flat check at SS, both revisions
+     - open
+   * - R5-2
+     - The top's hold repair put two BUFx2 (41.0 ps at SS) ahead of P0's ``fab_rx_ready``, where
+       the flat layout keeps +39.2 ps of hold at FF with them, and the top's ECO removed hold
+       buffers only where flat setup was below 0 ps on revision A's window: revision B read -4.5 ps
+       into ``u_rx_check/out_read_q``.
+     - high
+     - ``flow/d2d_top/eco.tcl`` keeps the band (12 ps at SS) on the worse of both revisions' flat
+       windows, and removes the top's hold buffers nearest the pin while flat hold at FF keeps
+       12 ps and the top's own sign-off hold 4 ps.
+     - the next top run's ``make checks`` and ``make checks-b`` (flat setup at SS, hold at FF)
+     - open
+   * - R5-3
+     - The error log's gates 0 to 3 give their registers a mean 33 ps before the gates' median
+       (run T16's extraction at SS), which sets ``clk_ring`` skew at 78.4 ps at SS and 88.2 ps at FF
+       against the 80 ps band.
+     - medium
+     - ``flow/d2d_top/cts.tcl`` puts BUFx2 in front of a gate whose registers come early by half a
+       stage or more on the estimate, scaled to the extraction (``doc/gen/gate_front_fit.py``).
+     - the next top run's flat check, ``clk_ring`` skew at SS and FF
+     - open
+   * - R5-4
+     - One of the error log's scan enable nets, 92 pins behind a BUFx24, reads 312.5 ps of slew at
+       FF (97.7% of the limit) at its far end, where its driver switches in 26 ps: the slope is the
+       wire's.
+     - medium
+     - The top's placement and route repairs limit a net's fanout to 24 (``flow/d2d_top/repair.tcl``,
+       ``route.tcl``).
+     - the next top run's sign-off, ``electrical`` at every corner
+     - open
+   * - R5-5
+     - ``clk_link`` insertion 592.1 ps at SS (run T16) against the 580 ps band: the spine reaches
+       the partitions' pins at about 380 ps and the partition's tree adds about 210 ps.
+     - medium
+     - Two partition-tree variants (BUFx16f at the root, clusters of 40) and three trunk pitches
+       (125, 175 and 260 um: the flow's 175 um is the fastest, ``runs/t17_top_route/spine_pitch.txt``)
+       gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
+       minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
+     - the flat check's insertion at SS
+     - listed in ``scripts/guard_bands.toml`` with its best figure; the 595 ps limit holds
