@@ -33,7 +33,7 @@ $(eco_build)/6_routed.spef: $(eco_build)/6_routed.odb eco/rev_b_extract.tcl
 	CHAN_BUILD=$(eco_build) ECO_INPUT=6_routed openroad -no_init -no_splash -exit eco/rev_b_extract.tcl \
 		> $(eco_build)/logs/6_routed_extract.log 2>&1 || { tail -20 $(eco_build)/logs/6_routed_extract.log; exit 1; }
 
-$(eco_build)/6_final.odb: $(eco_build)/6_routed.spef eco/rev_b_vt.tcl
+$(eco_build)/6_final.odb: $(eco_build)/6_routed.spef eco/rev_b_vt.tcl flow/d2d_chan/vt_swap.tcl
 	CHAN_BUILD=$(eco_build) ECO_INPUT=6_routed ECO_NAME=6_final openroad -no_init -no_splash -exit eco/rev_b_vt.tcl \
 		> $(eco_build)/logs/6_final_vt.log 2>&1 || { tail -20 $(eco_build)/logs/6_final_vt.log; exit 1; }
 endif

@@ -3,9 +3,10 @@
 # the Makefile's stage with backend_common.tcl among the hashed inputs, so that a change to the
 # back end's shared procs reruns its stages; a fourth argument runs openroad with an offscreen GUI,
 # whose heat map the congestion report reads
+# a stage's fifth argument lists further files whose content its stamp takes in
 define backend_stage
 $(stamps)/$(1): $(stamps)/$(2) FORCE
-	$$(call hash_inputs,$(stamps)/$(2) $(chan_flow)/$(3).tcl $(chan_flow)/common.tcl $(chan_flow)/backend_common.tcl constraints/d2d_chan.sdc)
+	$$(call hash_inputs,$(stamps)/$(2) $(chan_flow)/$(3).tcl $(chan_flow)/common.tcl $(chan_flow)/backend_common.tcl constraints/d2d_chan.sdc $(5))
 
 $(chan_build)/$(1).odb: $(stamps)/$(1) | $(chan_build)/$(2).odb
 	@mkdir -p $(logs)
@@ -20,7 +21,7 @@ $(eval $(call backend_stage,6_final,6_1_fill,final))
 
 # the last misses mended on the routed layout without routing, then extracted and reported again;
 # final_fix.tcl sources final.tcl, whose hash reaches it through 6_final's stamp
-$(eval $(call backend_stage,6_2_fix,6_final,fix))
+$(eval $(call backend_stage,6_2_fix,6_final,fix,,$(chan_flow)/vt_swap.tcl))
 $(eval $(call backend_stage,6_3_final,6_2_fix,final_fix))
 
 # GDS: the platform's KLayout technology with this run's LEFs, whose paths count from the DEF's

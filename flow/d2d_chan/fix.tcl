@@ -177,13 +177,34 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 }
 set hold_left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]]
 
+# Setup on the routed layout: run R11's flow and sign-off both read 3.2 ps at SS, on the reset's
+# fan-out from u_reset_link/u_second into u_lane_restore/raw_q[27], under the partition's band of
+# 5 ps (Edisto-D2D specification, section Margins). The cells on the failing paths become their SLVT
+# twins (vt_swap.tcl), as revision B's ECO does, until setup keeps setup_swap_target; a swap that
+# takes hold under the hold margin, or under the hold that the layout already had, goes back
+set setup_swap_target 10.0  ;# ps: the band of 5 ps and 5 ps for a rebuild's spread
+set setup_swap_rounds 40
+set database $db
+source [file dirname [info script]]/vt_swap.tcl
+lassign [swap_to_slvt $setup_swap_target [expr {min([sta::worst_slack -min], $hold_margin)}] $setup_swap_rounds] \
+  setup_before_swaps hold_before_swaps setup_after_swaps hold_after_swaps slvt_swapped slvt_refused
+
 set channel [open $report_dir/6_2_fix.rpt w]
 puts $channel "stage 6_2_fix"
-puts $channel "cells swapped [dict size $swapped], none added, no wire changed"
+puts $channel "cells swapped for hold [dict size $swapped], none added, no wire changed"
 dict for {name masters} $swapped {
   puts $channel "  $name [lindex $masters 0] -> [lindex $masters 1]"
 }
 puts $channel "endpoints under $hold_margin ps of hold slack after the swaps $hold_left"
+puts $channel [format "setup at SS %.1f ps before the SLVT swaps, %.1f ps after (target %.1f ps); cells swapped to SLVT %d" \
+  $setup_before_swaps $setup_after_swaps $setup_swap_target [dict size $slvt_swapped]]
+dict for {name masters} $slvt_swapped {
+  puts $channel "  $name [join $masters { -> }]"
+}
+puts $channel "cells left as they were [dict size $slvt_refused]"
+dict for {name reason} $slvt_refused {
+  puts $channel "  $name: $reason"
+}
 puts $channel [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $channel
 puts [exec cat $report_dir/6_2_fix.rpt]
