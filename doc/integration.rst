@@ -32,6 +32,9 @@ a figure was not measured, the page says so.
    * - Flat check of T15 with R8 and with revision B
      - ``make checks``, ``make checks-b``
      - pass: insertion, skew, the partitions' pins, boundary setup and hold at SS and FF
+   * - T16 on R9, the partitions' views against the flat layout
+     - ``make check-view-vs-flat`` on copies of the build's inputs, commit c6171ab
+     - FAIL: 10,322 pin checks read easier on the views (Partition views against the flat layout)
    * - R7, the partition ``d2d_chan``, revision A (earlier figures below name it)
      - ``make route-chan`` on commit a04b0ed; ``signoff run signoff/d2d_chan.toml --record``
      - SIGNOFF PASS, 28 checks
@@ -505,6 +508,156 @@ macro pins' worst is +7.7 ps (``u_replay_buf/u_ram0/waddr_in[0]``), which rests 
 view. Revision B on R8 keeps +59.8 ps into ``raddr_in`` and +111.0 ps into ``ren_in`` at SS,
 against its worst setup slack of +33.2 ps.
 
+Partition views against the flat layout
+---------------------------------------
+
+The block's sign-off times each partition on its Liberty views. ``flow/d2d_top/abstract.tcl``
+writes each corner in its own ``write_timing_model`` session, and ``flow/d2d_top/view_variation.tcl``
+raises each input pin's checks by the partition's own variation (Project checks, section Views
+against the flat layout). ``make check-view-vs-flat`` (``scripts/checks.mk``) compares the slack that
+the top reads on the views with the flat layout's slack at every partition boundary pin, in
+``func``: setup at SS, hold at FF. The flat layout is the top's sign-off netlist with each
+partition's netlist and parasitics, as ``scripts/flat_timing.tcl`` reads them. A pin fails where
+the views read more than 1 ps easier (Edisto-D2D specification, section Partition views).
+
+The run: T16's top on R9's partition, the views that the build of T16 wrote (release 1.1's, not
+released). Scripts and constraints as on commit c6171ab. The inputs were copies, in a build folder,
+of T16's ``build/d2d_top/final.odb``, of R9's ``build/d2d_chan/views``, and of sign-off's
+``layout/final.v`` and SS and FF ``parasitics`` of ``d2d_top`` and ``d2d_chan``::
+
+  make check-view-vs-flat checks_build=BUILD view_flat_views=R9_VIEWS \
+    view_flat_top_database=T16_FINAL_ODB flat_chan_signoff=T16_CHAN flat_top_signoff=T16_TOP
+
+It took 3 min 36 s: ``VIEW VS FLAT FAIL: 10322 pin checks read easier on the views than flat``
+(release 1.0's corrected views: 10,399, Project checks). Both sessions count the port budgets from
+``u_reset_link.u_first/CLK``. Excerpts are in ``runs/t16_top_route/view_vs_flat.txt`` and
+``view_vs_flat_classes.txt`` (Runs, T16).
+
+Views minus flat in ps, over every pin of the class (6 partitions). Failing means more than 1 ps
+easier on the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, pins
+     - Failing
+     - Median / 95th percentile / most
+     - Cause
+   * - setup SS, ``rst_n`` (6)
+     - 6
+     - +95.5 / +100.3 / +100.3
+     - the clock latency taken off a bounded arc; the data slew
+   * - setup SS, ``phy_tx_lane`` (1,824), ``fab_rx_data`` (1,536)
+     - 3,360
+     - +14.6 / +15.8 / +15.9; +15.0 / +15.9 / +16.0
+     - clock slew
+   * - setup SS, ``fab_rx_valid``, ``fab_tx_ready`` (12)
+     - 12
+     - +14.6 / +15.9 / +15.9; +14.5 / +15.8 / +15.8
+     - clock slew
+   * - setup SS, ``ring_out_dat`` (96), ``ring_out_vld`` (6)
+     - 17
+     - -21.1 / +17.0 / +17.8; -19.8 / +17.4 / +17.4
+     - clock slew (P5's ``clk_ring``)
+   * - setup SS, ``phy_rx_lane``, ``fab_tx_data``, ``fab_tx_valid``, ``fab_rx_ready``, ``ring_in_*``
+       (3,474)
+     - 0
+     - most -4.2 (all harder)
+     - clock slew, less the data slew
+   * - hold FF, ``fab_rx_data`` (1,536)
+     - 1,536
+     - +103.7 / +119.7 / +123.8
+     - one clock-to-output arc per output
+   * - hold FF, ``fab_rx_valid``, ``fab_tx_ready`` (12)
+     - 12
+     - +16.7 / +17.7 / +17.7; +18.4 / +19.4 / +19.4
+     - one clock-to-output arc per output
+   * - hold FF, ``phy_tx_lane`` (1,824)
+     - 1,824
+     - +2.6 / +3.5 / +3.9
+     - one arc per output, less the clock slew
+   * - hold FF, ``phy_rx_lane`` (1,824), ``fab_tx_data`` (1,536)
+     - 3,360
+     - +5.5 / +6.0 / +6.1; +7.7 / +8.3 / +8.4
+     - clock slew
+   * - hold FF, ``fab_tx_valid``, ``fab_rx_ready`` (12)
+     - 12
+     - +5.0 / +5.5 / +5.5; +4.6 / +5.8 / +5.8
+     - clock slew
+   * - hold FF, ``ring_in_*``, ``ring_out_*`` (204)
+     - 183
+     - medians +2.6 to +6.0, 95th percentiles +6.8 to +8.7, most +8.7
+     - clock slew at both ends of each hop
+   * - hold FF, ``scan_in``, ``scan_out`` (204)
+     - 0
+     - most -4.2 (all harder)
+     - the views read harder
+
+The causes, each read on one worst path in the views session and in the flat session:
+
+- Clock slew. The views are written with an ideal edge at ``clk_link`` and ``clk_ring``: 0 ps.
+  The top's tree reaches the partitions' ``clk_link`` at 82.0 to 113.4 ps at SS and 78.5 to
+  110.4 ps at FF, and ``clk_ring`` at 46.9 to 90.9 ps and 43.3 to 87.6 ps. Behind a slow edge the
+  partition's tree takes longer. Take P0's ``phy_tx_lane[200]`` at SS: on the views its arc reads
+  292.8 ps from the pin's 383.1 ps, so the output leaves at 675.9 ps. Flat, the first tree buffer
+  sees a 136.2 ps edge, the register is clocked at 575.2 ps, and the output leaves at 691.4 ps,
+  15.5 ps later. Inputs take the same error the other way round. P0's ``phy_rx_lane[153]`` holds
+  30.2 ps at FF on the views and 24.2 ps flat.
+- Data slew at the input pins. The check arcs are also written at 0 ps. The top's buffers give
+  ``phy_rx_lane`` up to 13.9 ps, the fabric and ring inputs up to 20.4 ps, and ``rst_n`` 72.8 ps
+  (SS). P0's ``phy_rx_lane[203]``'s first buffer takes 19.1 ps behind 0 ps and 22.5 ps behind
+  12.2 ps. On T16 this term hides under the clock slew, which makes the inputs' setup 4.2 ps or
+  more harder.
+- One clock-to-output arc per output. ``write_timing_model`` (OpenSTA) keeps only the latest path,
+  and the top's hold reads that arc derated early. P1's ``fab_rx_data[254]`` at FF: the arc reads
+  272.8 ps. Flat, the earliest path, from ``u_rx_check/out1_q[254]``, takes 148.1 ps from the
+  partition's first tree buffer. Hold reads 199.8 ps on the views and 76.0 ps flat.
+- ``rst_n``. Both SDCs bound it with ``set_max_delay -ignore_clock_latency`` 888.8 ps in place of
+  a recovery check. The writer takes the partition's clock latency off its arcs: -65.9 ps to
+  ``clk_ring`` and -146.3 ps to ``clk_link`` at SS. The top's bound then ignores the latency on its
+  own side only. P0 at SS reads 870.7 ps on the views. Flat it reads 770.4 ps: its input buffer
+  takes 46.6 ps behind a 72.9 ps edge, and the flop's recovery time is -14.7 ps.
+- Variation terms. Each check's delta is timed at 0 ps of clock slew, so it misses the derates'
+  share of the latency growth: 0.9 ps on ``phy_rx_lane``'s setup at SS.
+
+The view writing can correct all five:
+
+- tables over the clock pin's and the data pin's transition, from views written at several port
+  slews;
+- a second, early clock-to-output arc on each output;
+- ``rst_n``'s arc as the bound less the partition's derated slack;
+- the delta grown with the latency.
+
+That was tried in a scratch copy of ``flow/d2d_top`` and is not in the repository. On R9 it reads
+``VIEW VS FLAT FAIL: 6051``, the worst +2.3 ps of setup at SS (``fab_tx_valid``, ``fab_tx_data``)
+and +1.6 ps of hold at FF (``phy_tx_lane``), with ``rst_n`` at 0.0 ps
+(``runs/t16_top_route/view_vs_flat_fix.txt``). What remains is the clock's edge inside the
+partition. The view takes the top's pin slew, computed on its lumped pin capacitance, as an ideal
+ramp at the port. Flat, the top's wire goes on into the partition's: P0's first ``clk_link`` buffer
+sees 137.0 ps in the partition alone and 129.3 ps flat, and the registers are clocked 1.3 to
+1.8 ps later. No table of the view carries that.
+
+What the chip's timing should use at the block's boundary:
+
+- The flat netlists, each partition with its own parasitics. The top's netlist and SPEF, the
+  partition's netlist read once and its SPEF read at each instance (``read_spef -path``), and the
+  top's SDC, as ``scripts/flat_timing.tcl`` reads them (``make check-flat-timing``). T16 passes that
+  way at SS and FF in both modes (Runs, T16).
+- Only where the partitions must stay views, the views' slack less a margin per class. The margin
+  is the most seen on T16 with R9's views, rounded up:
+
+  - setup at SS: 101 ps on ``rst_n``, 16 ps on ``phy_tx_lane``, ``fab_rx_data``, ``fab_rx_valid``
+    and ``fab_tx_ready``, 18 ps on ``ring_out_*``;
+  - hold at FF: 124 ps on ``fab_rx_data``, 20 ps on ``fab_rx_valid`` and ``fab_tx_ready``, 4 ps
+    on ``phy_tx_lane``, 9 ps on the inputs and the ring.
+
+  These margins were measured on one layout, with the top's slews of T16. They are no bound for
+  another layout.
+
+Release 1.0's views, the ones handed over, carry no variation. On them the check failed at 13,085
+pin checks (Project checks, section Views against the flat layout). Not covered: ``shift``, setup
+at FF, hold at SS, TT, revision B's views.
+
 Known limitations
 -----------------
 
@@ -536,6 +689,9 @@ Open at the block level (README, Open; design review):
   Liberty views. Supply pins are planned for release 1.1.
 - The partition's views carry no on-chip variation (What the integration receives); views with
   on-chip variation are planned for release 1.1.
+- Release 1.1's views still read easier than the flat layout: 10,322 pin checks on T16 with R9,
+  up to 123.8 ps of hold at FF and 100.3 ps of setup at SS (Partition views against the flat
+  layout).
 
 Open for the release (Runs, Release 1.0):
 
