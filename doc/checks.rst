@@ -535,6 +535,46 @@ The Edisto-D2D specification, section Partition views, and design review DR-10 a
 things: views whose input checks carry the partition's own variation, and a check that the views
 never read easier than the flat layout.
 
+The writing
+~~~~~~~~~~~
+
+``flow/d2d_top/abstract.tcl`` writes each corner's view with ``write_timing_model`` (OpenSTA) on
+the partition alone: its database and parasitics, ``constraints/d2d_chan.sdc`` with the driving
+cell made void, propagated clocks, source latency 0. The writer times every arc at the ports'
+transitions and writes it as one value, and it writes one clock-to-output arc per output, from the
+latest path. The top delivers slow edges and reads the outputs' hold on those arcs (subsection The
+check, below), so the views are written as follows:
+
+- The writer runs 20 times per corner. The transition on ``clk_link`` and ``clk_ring`` takes 0,
+  50, 100 and 150 ps (``view_clock_slews``), the one on the data inputs 0, 10, 20, 40 and 80 ps
+  (``view_data_slews``). The axes run past the slews of run T16 on R9 at SS: up to 113.4 ps at
+  ``clk_link``, 90.9 ps at ``clk_ring``, 72.9 ps at P0's ``rst_n``. ``scan_in`` stays at 0 ps:
+  the top's scan wires reach 5,392.8 ps there (T16, SS), past any axis. The 20 views go to
+  ``views/written/slews/``.
+- At each clock slew, without derates as the writer times, ``abstract.tcl`` tables every
+  output's latest and earliest arrival from its paths
+  (``views/written/d2d_chan_CORNER.arrivals.tsv``).
+  ``scan_out`` has no max path in ``func``; its latest arrival is its driver's plus the wire that
+  its earliest path shows, within 0.000 ps of the path on every output that has both (R9).
+- ``flow/d2d_top/view_slews.py`` merges the 20 views into ``views/written/d2d_chan_CORNER.lib``.
+  Clock-to-output arcs become tables of the clock pin's ``input_net_transition`` and the load,
+  clock tree paths tables of the clock pin's transition, and check arcs tables of
+  ``related_pin_transition`` and ``constrained_pin_transition``. It stops when the views differ
+  beyond their numbers or a clock-to-output table moves with the data slew.
+- Each output gains a second clocked arc, its early one: the late table less the output's latest
+  minus earliest arrival at each clock slew, with ``sdf_cond : "early_clock_to_output"`` and
+  ``min_delay_flag : true``. OpenSTA takes the later arc for max and the earlier for min. It drops
+  a second arc of the same pin pair and timing type unless its ``sdf_cond`` differs, and ignored
+  ``min_delay_flag`` alone.
+
+This writing (``abstract.tcl``, ``view_slews.py``, ``view_variation.tcl`` and ``.py``,
+``flow/d2d_top/top.mk``) was run only in a scratch copy of ``flow/d2d_top``, on copies of R9's
+``6_3_final.odb`` and its SPEF extracted again with the kit's rules; from those copies the scripts
+as before write R9's views again, line for line, at SS and FF. No build has written its views this
+way yet: the first is the next ``make signoff``. Run T17's views were written the old way: once per
+corner at 0 ps on every port, one clock-to-output arc per output, ``rst_n``'s arc the writer's
+raised by its delta, and the variation timed at 0 ps only.
+
 The correction
 ~~~~~~~~~~~~~~
 
@@ -553,12 +593,31 @@ nets, ``typical_only_derate`` 0.10 on ``fakeregfile_64x64``); the session stops 
 every value of the pin's ``rise_constraint`` (rising data) or ``fall_constraint`` (falling data) of
 its setup or hold arc; a negative delta is kept at 0. It stops on a check arc without a figure.
 
+Delta is timed at 0 ps on the clock and the data pin, the first row and column of each check
+table. Each later row, a later clock slew, also gains ``variation_derate`` times the growth of the
+partition's clock latency over the first row, which the row's own values give (its setup arc lower,
+its hold arc higher): the derates make the capture clock early for setup and late for hold, so
+their difference grows with the latency, 0.9 ps on ``phy_rx_lane``'s setup at SS (T16 on R9).
+``view_variation.tcl`` writes the derate in the table's head (``# variation_derate``).
+
+``rst_n`` has no recovery check: both SDCs bound it with ``set_max_delay -ignore_clock_latency``
+(``crossing_bound``, 888.8 ps). The writer writes its arc as the inside's delay and check less the
+capture clock's latency inside, and the top's bound ignores the latency on its own side only (T16
+on R9: 93.6 to 100.3 ps easier at SS than flat). ``view_variation.tcl`` times ``rst_n``'s setup
+slack with the derates at each data slew of the view's axis and writes ``crossing_bound`` less that
+slack in the column ``arc_ps``; ``view_variation.py`` sets ``rst_n``'s setup tables to those
+figures on every row, in place of raising them.
+
 Both checks are corrected at every corner, TT included, each from its own corner's session: the
 top's sign-off reads setup and hold at SS, TT and FF, and the top's SDC derates every corner
-alike. The abstract rules of ``flow/d2d_top/top.mk`` (revision A and B) write the writer's view to
-``views/written/`` with the table ``d2d_chan_CORNER.variation.tsv`` beside it, and the corrected
-view in the place the top reads. One corner takes about 8 min with 4 threads (two timing passes
-of 599 inputs, 183 s and 206 s at SS).
+alike. The abstract rules of ``flow/d2d_top/top.mk`` (revision A and B) write the writer's views to
+``views/written/slews/``, ``view_slews.py``'s merge to ``views/written/`` with the tables
+``d2d_chan_CORNER.arrivals.tsv`` and ``d2d_chan_CORNER.variation.tsv`` beside it, and the
+corrected view in the place the top reads. With one view per corner, a corner took about 8 min with
+4 threads on release 1.0's partition (two timing passes of 599 inputs, 183 s and 206 s at SS). In
+the scratch copy on R9, with 4 threads, a corner took about 8 min with the 20 views against 5 min
+with one; the view grows from 1.0 to 3.8 MB. OpenSTA reads all three corners, and
+``handoff/liberty_supplies.py`` passes on the SS view.
 
 Figures on release 1.0's partition (``build/d2d_chan/6_3_final.odb`` and its SPEF), commit
 02b5b34 plus the correction (2,352 constraint tables a view):
@@ -596,6 +655,8 @@ Figures on release 1.0's partition (``build/d2d_chan/6_3_final.odb`` and its SPE
 
 Over all inputs, delta on ``clk_link`` arcs is +1.5 to +16.5 ps for setup and +10.4 to +14.2 ps
 for hold at SS, +0.8 to +9.9 ps for setup and +6.1 to +8.6 ps for hold at FF.
+These are the deltas of the single view, at 0 ps. With the writing above, ``rst_n``'s setup arc
+is set, not raised: 888.8 - 872.5 = 16.3 ps at SS on these figures.
 
 The check
 ~~~~~~~~~
@@ -794,6 +855,20 @@ sees 15.8 ps flat); that term is inside the inputs' figures above, which the clo
 No view fix was made in this run: ``flow/d2d_top/view_variation.tcl`` and ``.py`` are as in
 commit 26573a4.
 
+The view writing above (subsection The writing) takes up these three causes, the data slew and
+the variation's growth with the latency. Its only measurement: ``make check-view-vs-flat`` on run
+T16 with R9's views, written as built and written that way in the scratch copy (integration guide,
+Partition views against the flat layout). Failing pin checks fall from 10,322 to 6,051; the worst
+reads +2.3 ps of setup at SS (``fab_tx_valid``, ``fab_tx_data``) and +1.6 ps of hold at FF
+(``phy_tx_lane``, ``scan_out``) against +100.3 ps (``rst_n``) and +123.8 ps (``fab_rx_data``);
+``rst_n`` reads 0.0 ps. What remains is the clock's edge inside the partition. The view takes the
+top's pin slew, which the top computes on the view's lumped pin capacitance (13.06 fF on
+``clk_link``), as an ideal ramp at the port; flat, the top's wire goes on into the partition's.
+P0's first ``clk_link`` buffer sees 137.0 ps in the partition alone and 129.3 ps flat at SS, and
+the view clocks the registers 1.3 to 1.8 ps later than flat: inputs' setup at SS and outputs' hold
+at FF read up to 2.3 ps easier. No Liberty table carries that, so the check still fails at its
+1 ps margin.
+
 Open: the flat check (``make check-flat-timing``) and the guard bands count the budgets from all
 registers, the top's sign-off from the top's own. At the sign-off's reference, flat on release
 1.0: ``fab_tx_valid[1]`` setup +11.8 ps at SS (all registers: +0.9 ps), ``fab_tx_valid[5]``
@@ -810,6 +885,11 @@ every ``clk_link`` input (``phy_rx_lane``, ``fab_tx_data``, ``fab_tx_valid``, ``
 sign-off's reference. So repair will add hold buffers on the fabric and PHY inputs, and the flat
 setup window of ``fab_tx_valid`` cannot take one. The window must be widened first, at its cause
 (Edisto-D2D specification, section Margins). Repair was not run on the corrected views.
+
+With the early output arcs the top's repair reads the outputs' hold harder and the inputs' setup
+easier: on T16 with R9, the median of ``fab_rx_data``'s hold at FF, views minus flat, goes from
+103.7 ps on the views as built to 1.2 ps on views written that way. Repair has not run on such
+views; the top's sign-off figures need a build that writes them (the next ``make signoff``).
 
 Hand-off checks
 ---------------

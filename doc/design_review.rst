@@ -376,11 +376,20 @@ for the clock tree and the power grid's sign-off.
      - open: on release 1.0's databases, with both sides timed from the port reference that
        sign-off takes on the views (commit 3c12b8d), the check fails as it should on the views as
        written (13,085 pin checks) and still on the corrected views (10,399). With the correction
-       every ``clk_link`` input passes setup at SS; what remains lies in the views: they are written
-       with a 0 ps clock edge where the top delivers 74 to 107 ps of slew at SS, each output has one
-       clock-to-output arc from its latest path, which the top's hold reads, and ``rst_n``'s
-       recovery arcs include the partition's clock latency (project checks page, Views against the
-       flat layout)
+       every ``clk_link`` input passes setup at SS; what remained lay in the views: they were
+       written with a 0 ps clock edge where the top delivers 74 to 107 ps of slew at SS, each output
+       had one clock-to-output arc from its latest path, which the top's hold reads, and ``rst_n``'s
+       recovery arcs included the partition's clock latency. The view writing now tables each arc
+       over the clock and data pins' slews, adds an early clock-to-output arc on each output, sets
+       ``rst_n``'s setup arc to the bound less the partition's derated slack and grows the variation
+       with the clock latency (``flow/d2d_top/abstract.tcl``, ``view_slews.py``,
+       ``view_variation.tcl`` and ``.py``); written that way in a scratch copy on T16 with R9, the
+       check reads 6,051 failing pin checks against 10,322 with R9's views as built, the worst
+       +2.3 ps of setup at SS and +1.6 ps of hold at FF. Still open: no build has written its views
+       this way (the first is the next ``make signoff``; run T17's views were written the old way),
+       and 1.3 to 1.8 ps of clock edge inside the partition, which no Liberty table carries, keeps
+       the check failing at 1 ps (project checks page, Views against the flat layout; integration
+       guide, Partition views against the flat layout)
    * - DR-11
      - A flat 5% on the views' hold checks adds about 6 ps to ``fab_tx_valid[5]``'s hold at FF,
        and hold repair would then put a BUFx2 (18.6 ps at SS) on an input with +0.9 ps of flat

@@ -512,11 +512,15 @@ Partition views against the flat layout
 ---------------------------------------
 
 The block's sign-off times each partition on its Liberty views. ``flow/d2d_top/abstract.tcl``
-writes each corner in its own ``write_timing_model`` session, and ``flow/d2d_top/view_variation.tcl``
-raises each input pin's checks by the partition's own variation (Project checks, section Views
-against the flat layout). ``make check-view-vs-flat`` (``scripts/checks.mk``) compares the slack that
-the top reads on the views with the flat layout's slack at every partition boundary pin, in
-``func``: setup at SS, hold at FF. The flat layout is the top's sign-off netlist with each
+writes each corner in its own session, with ``write_timing_model`` at four clock slews and five data
+slews; ``flow/d2d_top/view_slews.py`` puts those views together as tables of the pins' slews, with
+an early clock-to-output arc on each output; ``flow/d2d_top/view_variation.tcl`` and ``.py`` raise
+each input pin's checks by the partition's own variation and set ``rst_n``'s setup arc from its
+bound (Project checks, section Views against the flat layout). No build has written its views this
+way yet; the views of runs T16 and T17 were written once per corner at 0 ps on every port, with
+one clock-to-output arc per output. ``make check-view-vs-flat`` (``scripts/checks.mk``) compares
+the slack that the top reads on the views with the flat layout's slack at every partition boundary
+pin, in ``func``: setup at SS, hold at FF. The flat layout is the top's sign-off netlist with each
 partition's netlist and parasitics, as ``scripts/flat_timing.tcl`` reads them. A pin fails where
 the views read more than 1 ps easier (Edisto-D2D specification, section Partition views).
 
@@ -628,7 +632,9 @@ The view writing can correct all five:
 - ``rst_n``'s arc as the bound less the partition's derated slack;
 - the delta grown with the latency.
 
-That was tried in a scratch copy of ``flow/d2d_top`` and is not in the repository. On R9 it reads
+That writing is now the flow's (Project checks, section Views against the flat layout, The
+writing). It was run only in a scratch copy of ``flow/d2d_top``, and the first build that writes its
+views that way is the next ``make signoff``. On R9 it reads
 ``VIEW VS FLAT FAIL: 6051``, the worst +2.3 ps of setup at SS (``fab_tx_valid``, ``fab_tx_data``)
 and +1.6 ps of hold at FF (``phy_tx_lane``), with ``rst_n`` at 0.0 ps
 (``runs/t16_top_route/view_vs_flat_fix.txt``). What remains is the clock's edge inside the

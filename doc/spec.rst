@@ -788,13 +788,28 @@ Partition views
 ---------------
 
 The top times each partition through its Liberty views (Top floorplan, section Partition views).
-The top's SDC derates every cell's delay by 5%, the views' delay arcs among them, so those arcs
-stay as ``write_timing_model`` writes them. The views' setup and hold check arcs would miss the
-partition's own variation behind each input pin, so each input pin's checks gain the difference
-between the partition's own timing of that pin without and with the derates: setup at SS, hold at
-FF (design review DR-10 and DR-11). The top's sign-off on the views is then never easier than the
-flat layout: at every boundary pin, in ``func``, the slack read on the views exceeds the flat
-slack by at most 1 ps (Project checks, section Views against the flat layout).
+The views are read at the slews that the top delivers: each arc is a table of the transition at
+the partition's clock pin, and each check arc also of the transition at its data pin, from views
+written at 0 to 150 ps on the clock pins and 0 to 80 ps on the data inputs (``scan_in`` at 0 ps).
+Each output carries two clock-to-output arcs: the late one from its latest path, for setup, and an
+early one from its earliest path, for hold. The top's SDC derates every cell's delay by 5%, the
+views' delay arcs among them, so those arcs stay as ``write_timing_model`` writes them. The views'
+setup and hold check arcs would miss the partition's own variation behind each input pin, so each
+input pin's checks gain the difference between the partition's own timing of that pin without and
+with the derates, setup at SS and hold at FF, grown with the partition's clock latency at each
+clock slew (design review DR-10 and DR-11). ``rst_n``, which both SDCs bound with
+``set_max_delay -ignore_clock_latency`` in place of a recovery check, takes as its setup arc the
+bound less the partition's own slack with the derates. The top's sign-off on the views is then
+never easier than the flat layout: at every boundary pin, in ``func``, the slack read on the views
+exceeds the flat slack by at most 1 ps (Project checks, section Views against the flat layout).
+
+No build has written its views this way yet: the first is the next ``make signoff``, and run T17's
+views were written the old way, at 0 ps on every port with one clock-to-output arc per output.
+Written this way in a scratch copy, on run T16's top with R9's partition, the views still read up
+to 2.3 ps of setup at SS and 1.6 ps of hold at FF easier than flat: 6,051 failing pin checks,
+against 10,322 with the views as built (integration guide, Partition views against the flat
+layout). What remains is the clock edge inside the partition, 1.3 to 1.8 ps, which no Liberty
+table carries, so the views do not meet the 1 ps above yet.
 
 Spare cells
 -----------
