@@ -447,9 +447,10 @@ for the clock tree and the power grid's sign-off.
        buildable from commit 8118bd2.
      - ``make signoff`` of release 1.1 from an empty build folder: all four configurations SIGNOFF
        PASS, revision B's ECO within 150 cells added and 400 moved
-     - open: revision B's ECO ran again on R9 within its limits (136 cells added, 0 moved) and
-       ``d2d_chan_b`` passed sign-off against R9 (``frozen`` included), and ``d2d_top_b`` against
-       T16; the one ``make signoff`` from an empty build folder is not run
+     - open: revision B's ECO ran again on R11 within its limits (132 cells added, 0 moved) and
+       ``d2d_chan_b`` passed sign-off against R11 (``frozen`` included), and ``d2d_top_b`` against
+       T17, in one ``make signoff`` on a built partition; the one ``make signoff`` from an empty
+       build folder is not run
 
    * - R5-1
      - ``fab_tx_valid`` drives the enable of the skid clock gates ``u_skid_gate0/1``, whose clock
@@ -464,7 +465,7 @@ for the clock tree and the power grid's sign-off.
        and the count (commit cc7487f).
      - ``signoff run --only design,bench`` of both levels (latencies: transmit 6, receive 4 cycles,
        as before); the mutants of the build's sign-off; the flat check at SS, both revisions
-     - open
+     - holds: benches of both levels pass with the same latencies, mutants 30 of 30 and 20 of 20 at both levels of run R11/T17; the flat check at SS reads +14.3 ps (revision B +15.2 ps) against T16's +2.1 and -5.6 ps, and ``fab_tx_valid`` +14.5 to +26.6 ps in the ECO's window
    * - R5-2
      - The top's hold repair put two BUFx2 (41.0 ps at SS) ahead of P0's ``fab_rx_ready``, where
        the flat layout keeps +39.2 ps of hold at FF with them, and the top's ECO removed hold
@@ -475,7 +476,7 @@ for the clock tree and the power grid's sign-off.
        windows, and removes the top's hold buffers nearest the pin while flat hold at FF keeps
        12 ps and the top's own sign-off hold 4 ps.
      - the next top run's ``make checks`` and ``make checks-b`` (flat setup at SS, hold at FF)
-     - open
+     - holds: T17's ECO removed one top hold buffer ahead of each partition's ``fab_rx_ready`` (6); flat setup +14.3 ps at SS and hold +30.7 ps at FF (revision B +15.2 and +29.3 ps); the top's own hold +6.8 ps
    * - R5-3
      - The error log's gates 0 to 3 give their registers a mean 33 ps before the gates' median
        (run T16's extraction at SS), which sets ``clk_ring`` skew at 78.4 ps at SS and 88.2 ps at FF
@@ -484,7 +485,7 @@ for the clock tree and the power grid's sign-off.
      - ``flow/d2d_top/cts.tcl`` puts BUFx2 in front of a gate whose registers come early by half a
        stage or more on the estimate, scaled to the extraction (``doc/gen/gate_front_fit.py``).
      - the next top run's flat check, ``clk_ring`` skew at SS and FF
-     - open
+     - listed: the error log's gates came together (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spreads 59.8 to 119.4 ps and the block read 91.5 ps at SS and 91.7 ps at FF; listed in ``scripts/guard_bands.toml`` after three attempts
    * - R5-4
      - One of the error log's scan enable nets, 92 pins behind a BUFx24, reads 312.5 ps of slew at
        FF (97.7% of the limit) at its far end, where its driver switches in 26 ps: the slope is the
@@ -493,7 +494,7 @@ for the clock tree and the power grid's sign-off.
      - The top's placement and route repairs limit a net's fanout to 24 (``flow/d2d_top/repair.tcl``,
        ``route.tcl``).
      - the next top run's sign-off, ``electrical`` at every corner
-     - open
+     - partly: the scan enable's nets hold (T17's worst slew at FF 245.3 ps); the top's band is still missed at SS, 305.6 ps (95.5%) on ``wire7008/A``, the return of P0's ``scan_out[5]``, open for a third attempt
    * - R5-5
      - ``clk_link`` insertion 592.1 ps at SS (run T16) against the 580 ps band: the spine reaches
        the partitions' pins at about 380 ps and the partition's tree adds about 210 ps.
@@ -503,4 +504,4 @@ for the clock tree and the power grid's sign-off.
        gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
        minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
      - the flat check's insertion at SS
-     - listed in ``scripts/guard_bands.toml`` with its best figure; the 595 ps limit holds
+     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps); the 595 ps limit holds

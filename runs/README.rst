@@ -229,3 +229,18 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - working tree of 1819f44; 61025ae, then 4ec99ec
      - ``d2d_chan``, ``d2d_chan_b``, ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS; CHECKS FAIL at both revisions (guard bands; revision B's flat setup -5.6 ps); not a release candidate
      - `release_1_1.rst <release_1_1.rst>`__
+   * - R11
+     - ``make route-chan``, 8 threads (from synthesis on cc7487f, its fix stage again on 2205a8a), then ``make signoff``
+     - cc7487f, 2205a8a; ``make signoff`` on 42e31a9
+     - SIGNOFF PASS with ``lock`` compared; setup +13.7 ps, hold +3.7 ps, slew 89.2% at SS; 59,296 routed cells; seven SLVT swaps in the fix stage
+     - `r11_chan_route.rst <r11_chan_route.rst>`__, `r11_chan_route/ <r11_chan_route/>`__
+   * - B on R11
+     - ``make signoff``'s ``eco`` step and ``signoff run signoff/d2d_chan_b.toml --record -j 5``
+     - 42e31a9
+     - 132 cells added, 0 moved, 24 swapped to SLVT; SIGNOFF PASS with ``lock`` and ``frozen`` against R11, setup +7.3 ps, hold +4.5 ps
+     - `r11_chan_route.rst <r11_chan_route.rst>`__
+   * - T17
+     - ``make signoff`` (``top-final`` to ``handoff``) in one invocation
+     - 42e31a9
+     - ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS; setup +27.0 and +27.2 ps, hold +6.8 ps; flat window +14.3 / +15.2 ps setup, +30.7 / +29.3 ps hold; CHECKS FAIL on the top's slew band (95.5% at SS) and ``clk_ring`` skew (91.5 / 91.7 ps)
+     - `t17_top_route.rst <t17_top_route.rst>`__, `t17_top_route/ <t17_top_route/>`__

@@ -1,5 +1,5 @@
-Release 1.1: builds so far (R9, revision B on R9, T16)
-======================================================
+Release 1.1: builds so far (R9 and T16; R11 and T17)
+====================================================
 
 Release 1.1 is being built and is not released. This record gathers its deciding runs so far and
 the results of ``make checks`` and ``make checks-b`` on them; each run's own record gives its
@@ -104,3 +104,23 @@ from an empty build folder. Seen and not closed:
   into its database, so those nets carry no parasitics in revision B's views.
 - The protocol model check's message model is cut down to sequence numbers modulo 4 and does not
   reproduce M-6, which a bench run covers (specification, Protocol model check).
+
+Build on commit 42e31a9: R11, revision B on R11, T17
+----------------------------------------------------
+
+One ``make signoff`` in the main build folder on commit 42e31a9, from 20:26 to about 00:35 UTC on
+2026-12-26/27, with the partition R11 routed before by ``make route-chan`` (runs/r11_chan_route.rst,
+runs/t17_top_route.rst). Every sign-off step passed in that invocation; ``make checks`` and
+``make checks-b`` failed on the guard bands alone.
+
+- ``d2d_chan`` SIGNOFF PASS: setup +13.7 ps, hold +3.7 ps, slew 285.3 ps (89.2%), mutants 30 of 30
+  and 20 of 20, power 70.91 mW.
+- Revision B's ECO: 132 cells added, 0 moved, 3 removed, 24 swapped to SLVT; ``d2d_chan_b`` SIGNOFF
+  PASS: setup +7.3 ps, hold +4.5 ps.
+- ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS: setup +27.0 and +27.2 ps, hold +6.8 ps; slew 305.6 ps
+  at SS on ``wire7008/A`` (95.5%).
+- Flat window met at both revisions: setup +14.3 and +15.2 ps at SS, hold +30.7 and +29.3 ps at FF.
+- Guard bands missed: the top's slew at SS, and ``clk_ring`` skew 91.5 ps at SS and 91.7 ps at FF
+  (listed after the run); ``clk_link`` insertion 585.5 ps listed.
+- CI passed on a fresh clone of 42e31a9 (33 min 56 s), and on a fresh clone of the later flow content
+  with the new view writing and the flow files' citations (38 min 39 s).
