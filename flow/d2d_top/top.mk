@@ -18,7 +18,7 @@ TOP_RTL ?= $(addprefix $(CURDIR)/rtl/,d2d_top.v d2d_ring_node.v d2d_repair_mgr.v
 TOP_CORNERS := SS TT FF
 # each partition's power in the flow's own IR analysis: its own run's, 70.90 mW in run R7's sign-off
 # on commit 60a2179, whose bench draws every payload bit at random (64.47 mW before it; the
-# architecture's 1.3 W/mm2 of DR-8 gave 19.5 mW)
+# planning estimate's 1.3 W/mm2 of DR-8 gave 19.5 mW; Edisto-D2D specification, section Power)
 TOP_CHAN_MW ?= 70.90
 # pinned, so that runs repeat
 TOP_THREADS := 4
@@ -37,16 +37,21 @@ $(TOP_CHAN_VIEWS)/d2d_chan.lef: $(TOP_CHAN_ODB) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D) $(TOP_DIR)/logs
 	$(TOP_ENV) TOP_VIEW=lef TOP_VIEW_DIR=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_DIR)/logs/abstract_lef.log
 
-# write_timing_model's view goes to written/, with the partition's own variation at each input pin
-# beside it (view_variation.tcl sources abstract.tcl); the view that the top reads is that one with
-# its input setup and hold checks raised by it (view_variation.py; architecture, Release 1.1, Views
-# that carry on-chip variation)
-VIEW_VARIATION_DEPS = $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/view_variation.tcl $(TOP_FLOW)/view_variation.py
+# write_timing_model's views go to written/slews/, one for each clock and data slew, with the
+# outputs' latest and earliest arrivals and the partition's own variation at each input pin beside
+# them (view_variation.tcl sources abstract.tcl); view_slews.py puts them together as written/'s view,
+# its tables indexed by the pins' slews, with an early arc on each output; the view that the top reads
+# is that one with its input setup and hold checks raised by the variation (view_variation.py;
+# Edisto-D2D specification, section Partition views)
+VIEW_VARIATION_DEPS = $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/view_variation.tcl $(TOP_FLOW)/view_variation.py \
+  $(TOP_FLOW)/view_slews.py
 
 $(TOP_CHAN_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_ODB) $(TOP_CHAN_SDC) $(VIEW_VARIATION_DEPS)
 	mkdir -p $(@D)/written $(TOP_DIR)/logs
 	$(TOP_ENV) TOP_VIEW=$* TOP_VIEW_DIR=$(@D)/written VIEW_VARIATION_OUT=$(@D)/written/d2d_chan_$*.variation.tsv \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/view_variation.tcl > $(TOP_DIR)/logs/abstract_$*.log
+	$(PYTHON) $(TOP_FLOW)/view_slews.py $(@D)/written/slews $* $(@D)/written/d2d_chan_$*.arrivals.tsv \
+	  $(@D)/written/d2d_chan_$*.lib >> $(TOP_DIR)/logs/abstract_$*.log
 	$(PYTHON) $(TOP_FLOW)/view_variation.py $(@D)/written/d2d_chan_$*.lib $(@D)/written/d2d_chan_$*.variation.tsv $@ \
 	  >> $(TOP_DIR)/logs/abstract_$*.log
 
@@ -72,6 +77,8 @@ $(TOP_CHAN_B_VIEWS)/d2d_chan_%.lib: $(TOP_CHAN_B_ODB) $(TOP_CHAN_B_SPEF) $(TOP_C
 	$(TOP_ENV) TOP_CHAN_ODB=$(TOP_CHAN_B_ODB) TOP_CHAN_SPEF=$(TOP_CHAN_B_SPEF) TOP_VIEW=$* TOP_VIEW_DIR=$(@D)/written \
 	  VIEW_VARIATION_OUT=$(@D)/written/d2d_chan_$*.variation.tsv $(TOP_OPENROAD) $(TOP_FLOW)/view_variation.tcl \
 	  > $(TOP_DIR)/logs/abstract_b_$*.log
+	$(PYTHON) $(TOP_FLOW)/view_slews.py $(@D)/written/slews $* $(@D)/written/d2d_chan_$*.arrivals.tsv \
+	  $(@D)/written/d2d_chan_$*.lib >> $(TOP_DIR)/logs/abstract_b_$*.log
 	$(PYTHON) $(TOP_FLOW)/view_variation.py $(@D)/written/d2d_chan_$*.lib $(@D)/written/d2d_chan_$*.variation.tsv $@ \
 	  >> $(TOP_DIR)/logs/abstract_b_$*.log
 
@@ -99,7 +106,7 @@ $(TOP_DIR)/io.odb: $(TOP_DIR)/floorplan.odb $(TOP_FLOW)/io.tcl
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/io.odb $(TOP_FLOW)/pdn.tcl $(TOP_SIGNOFF)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_DIR)/logs/pdn.log
 
-# spare cells for metal-only ECOs, FIXED before placement (architecture, Release 1.1)
+# spare cells for metal-only ECOs, FIXED before placement (Edisto-D2D specification, section Spare cells)
 $(TOP_DIR)/spares.odb: $(TOP_DIR)/pdn.odb $(TOP_FLOW)/spares.tcl $(CURDIR)/flow/spares_common.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/spares.tcl > $(TOP_DIR)/logs/spares.log
 
@@ -135,7 +142,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/repaired.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)
 
 # the partition's GDS once its routed run has written one; until then its cell stays empty in the top's GDS
 TOP_CHAN_GDS ?=
-# the replay macro has no GDS (architecture, Fixed names)
+# the replay macro has no GDS (Edisto-D2D specification, section Replay macro)
 TOP_EMPTY_CELLS = fakeregfile.*$(if $(wildcard $(TOP_CHAN_GDS)),,|d2d_chan)
 TOP_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 

@@ -9,9 +9,15 @@ related clock and data edge (rise, fall), delta_ps = the pin's worst slack in th
 without the derates minus with them. Each value of a pin's setup or hold constraint table (its
 rise_constraint for a rising data edge, fall_constraint for a falling one, related to that clock)
 gains delta_ps, which makes the check harder by the variation that the flat layout sees behind the
-pin (architecture, Release 1.1, Views that carry on-chip variation). Delay arcs, clock tree paths,
+pin (Edisto-D2D specification, section Partition views). Delay arcs, clock tree paths,
 capacitances and every other line stay as written: the top's SDC derates the delay arcs itself
 (design review DR-10). The output differs from the input in those values and in the library comment.
+
+The view's check tables have a row for each clock slew at the clock pin and a column for each data
+slew at the pin (flow/d2d_top/view_slews.py). The table's difference is timed at 0 ps on both; each
+row at a later clock slew also gains the derate times the partition's clock latency growth over the
+first row (shift_values). A pin that both SDCs bound with set_max_delay -ignore_clock_latency (rst_n)
+has its arc_ps in the table, one figure per data slew: its setup tables are set to them, on every row.
 
 Stops (exit 1) on a check arc with no figure in the table and on a table it cannot read, so that no
 view leaves the flow half corrected. Figures for checks that the view has no arc for (a crossing that
@@ -47,19 +53,54 @@ def read_deltas(path):
                 continue
             row = dict(zip(header, fields))
             key = (row["pin"], row["check"], row["clock"], row["edge"])
-            deltas[key] = max(LEAST_DELTA_PS, float(row["delta_ps"]))
+            if row.get("arc_ps"):
+                # a pin that a set_max_delay -ignore_clock_latency bounds: its arc is set, not raised
+                deltas[key] = ("set", [float(value) for value in row["arc_ps"].split(",")])
+            else:
+                deltas[key] = ("shift", max(LEAST_DELTA_PS, float(row["delta_ps"])))
     return deltas
 
 
-def shift_values(text, delta):
-    """The values(...) text with every number in its quoted lists raised by delta."""
+def read_clock_derate(path):
+    """The derate of the partition's cells and nets, from the table's head: the clock tree's."""
+    for line in open(path):
+        if (match := re.match(r"# variation_derate\t([0-9.]+)", line)):
+            return float(match.group(1))
+    raise ValueError(f"{path} gives no variation_derate")
+
+
+def shift_values(text, change, check=None, derate=0.0):
+    """The values(...) text with every number in its quoted lists raised by change's delta, or set to
+    its value ('set').
+
+    A table with a row for each clock slew (flow/d2d_top/view_slews.py; the first row at 0 ps, the
+    slew that view_variation.tcl times at) has each later row raised by derate times the growth of
+    the partition's clock latency from the first row, which that row's values give: the setup arc
+    falls and the hold arc rises by it. The derates make the capture clock early for setup and late
+    for hold, so their difference grows with the latency (0.9 ps on phy_rx_lane at SS, T16)."""
+    how, amount = change
+    rows = [[float(value) for value in group.split(",")] for group in re.findall(r'"([^"]*)"', text)]
+    if not rows:
+        raise ValueError(f"no quoted values in {text.strip()!r}")
+    first = rows[0]
+    index = iter(range(len(rows)))
+
     def shift(match):
         numbers = [float(value) for value in match.group(1).split(",")]
-        return '"' + ", ".join(f"{value + delta:.{DIGITS}f}" for value in numbers) + '"'
-    shifted, count = re.subn(r'"([^"]*)"', shift, text)
-    if count == 0:
-        raise ValueError(f"no quoted values in {text.strip()!r}")
-    return shifted
+        row = next(index)
+        if how == "set":
+            # one row of the table: the arc at each data slew of its columns
+            if len(amount) != len(numbers):
+                raise ValueError(f"{len(amount)} arcs for a row of {len(numbers)} values")
+            return '"' + ", ".join(f"{value:.{DIGITS}f}" for value in amount) + '"'
+        shifted = []
+        for column, value in enumerate(numbers):
+            growth = 0.0
+            if row > 0 and check in ("setup", "hold"):
+                growth = first[column] - value if check == "setup" else value - first[column]
+            shifted.append(value + amount + derate * max(0.0, growth))
+        return '"' + ", ".join(f"{value:.{DIGITS}f}" for value in shifted) + '"'
+    return re.sub(r'"([^"]*)"', shift, text)
 
 
 def main():
@@ -70,18 +111,14 @@ def main():
     lines = open(written).read().split("\n")
 
     pin = related = check = edge = None
+    index_first = None
+    clock_derate = read_clock_derate(variation)
     used = set()
     missing = []
     corrected = 0
-    values_open = None  # (index of the first line, delta) of a values(...) that spans lines
     out = []
     for number, line in enumerate(lines, 1):
         stripped = line.strip()
-        if values_open is not None:
-            out.append(shift_values(line, values_open) if '"' in line else line)
-            if stripped.endswith(");"):
-                values_open = None
-            continue
         match = re.match(r'pin\("([^"]+)"\)\s*\{', stripped)
         if match:
             pin, related, check, edge = match.group(1), None, None, None
@@ -93,6 +130,9 @@ def main():
             check = CHECK_OF_TYPE.get(match.group(1))
         elif (match := re.match(r"(\w+)\s*\(", stripped)) and match.group(1) in EDGE_OF_TABLE:
             edge = EDGE_OF_TABLE[match.group(1)]
+            index_first = None
+        elif stripped.startswith("index_1(") and edge is not None:
+            index_first = float(re.findall(r'"([^"]*)"', stripped)[0].split(",")[0])
         elif stripped.startswith("comment") and number < 5:
             line = re.sub(r'"[^"]*"', '"input setup and hold checks raised by the partition\'s own variation, '
                           'flow/d2d_top/view_variation.py"', line)
@@ -103,9 +143,11 @@ def main():
             else:
                 used.add(key)
                 corrected += 1
-                line = shift_values(line, deltas[key])
                 if not stripped.endswith(");"):
-                    values_open = deltas[key]
+                    raise ValueError(f"line {number}: a values() that spans lines")
+                if index_first not in (None, 0.0):
+                    raise ValueError(f"line {number}: a table whose first clock slew is {index_first} ps, not 0")
+                line = shift_values(line, deltas[key], check, clock_derate)
         elif stripped == "}" and edge is not None:
             edge = None
         out.append(line)
@@ -120,7 +162,12 @@ def main():
         sys.exit(1)
     with open(out_path, "w") as out_file:
         out_file.write("\n".join(out))
-    worst = max(deltas.items(), key=lambda item: item[1]) if deltas else (None, 0.0)
+    shifts = {key: amount for key, (how, amount) in deltas.items() if how == "shift"}
+    worst = max(shifts.items(), key=lambda item: item[1]) if shifts else (None, 0.0)
+    for key, (how, amount) in sorted(deltas.items()):
+        if how == "set":
+            print("VIEW VARIATION: %s %s to %s, %s set to the bound's arc" % key
+                  + " " + ", ".join(f"{value:.3f}" for value in amount) + " ps")
     print(f"VIEW VARIATION: {corrected} constraint tables of {written} raised by their pin's difference; "
           f"largest {worst[1]:.3f} ps at {worst[0]}; written to {out_path}")
 

@@ -1,5 +1,5 @@
 # The partition's own on-chip variation at each input pin, for the views' setup and hold check arcs
-# (architecture, Release 1.1, Views that carry on-chip variation; design review DR-10 and DR-11).
+# (Edisto-D2D specification, section Partition views; design review DR-10 and DR-11).
 #
 # write_timing_model sets derates aside. The top's SDC derates every cell's delay, the view's delay arcs
 # among them, so those stay as written; a check arc is no delay and takes no derate at the top, so the
@@ -27,8 +27,21 @@ set variation_out $::env(VIEW_VARIATION_OUT)
 # widest input fanout to distinct endpoints in func is far below it
 set variation_paths_per_pin 1000
 # pins whose worst paths go to the log, with and without the derates, for the record: the skid clock
-# gate's input (architecture, Release 1.1, Margins for rebuilds and later ECOs)
+# gate's input (Edisto-D2D specification, section Margins)
 set variation_report_pins {fab_tx_valid}
+# inputs that both SDCs bound with set_max_delay -ignore_clock_latency in place of a recovery check
+# ("crossings and reset": rst_n reaches only the reset synchronizers). write_timing_model writes their
+# arc as the inside's delay and check less the capture clock's latency inside, and the top's bound
+# ignores the latency on its own side only: run T16's rst_n read 93.6 to 100.3 ps easier at SS on the
+# views than flat. Their setup arc is the bound less the pin's slack with the derates in the partition
+# alone, which is the inside's delay and check, derated, without the clock's latency (arc_ps below),
+# timed at each data slew of the view's axis (abstract.tcl's view_data_slews): P0's rst_n sees 72.9 ps
+# at SS, and its input buffer takes 46.6 ps behind it.
+set variation_bound_pins {rst_n}
+set bound_arcs [dict create]
+if {![info exists ::crossing_bound]} {
+  utl::error FLW 84 "view_variation: $::env(TOP_CHAN_SDC) sets no crossing_bound"
+}
 
 # The derates, read from both SDCs. The flat timing of the block (scripts/flat_timing.tcl) reads the
 # top's SDC alone, so the top's values are the ones that the partition's cells take in the flat layout;
@@ -45,7 +58,7 @@ proc variation_sdc_value {file name} {
 }
 # variation_derate: specification, Verification and sign-off, 5% OCV on cells and nets, early and late
 # (constraints/d2d_top.sdc and constraints/d2d_chan.sdc, "on-chip variation")
-# typical_only_derate: 10% on fakeregfile_64x64, which has only a typical view (architecture, Fixed names)
+# typical_only_derate: 10% on fakeregfile_64x64, which has only a typical view (Edisto-D2D specification, section Replay macro)
 foreach name {variation_derate typical_only_derate} {
   set top_value [variation_sdc_value $::env(TOP_SDC) $name]
   set chan_value [variation_sdc_value $::env(TOP_CHAN_SDC) $name]
@@ -127,12 +140,30 @@ foreach state {on off} {
   }
 }
 
+# the bound pins' setup slack with the derates at each data slew of the view
+variation_derates on
+foreach name $variation_bound_pins {
+  set port [get_ports $name]
+  foreach data_slew $view_data_slews {
+    set_input_transition $data_slew $port
+    dict for {key figures} [variation_worst $port] {
+      if {[lindex $key 0] eq "setup"} {
+        dict lappend bound_arcs [list $name {*}$key] [format %.3f [expr {$::crossing_bound - [lindex $figures 0]}]]
+      }
+    }
+  }
+  set_input_transition 0 $port
+}
+
 set channel [open $variation_out w]
 puts $channel "# flow/d2d_top/view_variation.tcl: corner $variation_corner, partition $::env(TOP_CHAN_ODB)"
 puts $channel "# derates from $::env(TOP_SDC) (checked against $::env(TOP_CHAN_SDC)):\
   cells and nets $derate(variation_derate), replay macro $derate(typical_only_derate)"
+# the clock trees' derate, for view_variation.py's growth of each check with the clock slew
+puts $channel "# variation_derate\t$derate(variation_derate)"
 puts $channel "# delta_ps = slack_off_ps - slack_on_ps, worst path from the pin in the partition alone"
-puts $channel "pin\tcheck\tclock\tedge\tslack_off_ps\tslack_on_ps\tdelta_ps\tendpoint_on"
+puts $channel "# arc_ps = crossing_bound $::crossing_bound ps - slack with derates, at data slews $view_data_slews ps: the setup arc of a pin that the bound times ($variation_bound_pins)"
+puts $channel "pin\tcheck\tclock\tedge\tslack_off_ps\tslack_on_ps\tdelta_ps\tendpoint_on\tarc_ps"
 set rows 0
 set unmatched 0
 foreach port $data_inputs {
@@ -147,8 +178,12 @@ foreach port $data_inputs {
     lassign [dict get $on $key] slack_on endpoint
     set slack_off [lindex [dict get $off $key] 0]
     lassign $key check clock edge
-    puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s" $name $check $clock $edge \
-      $slack_off $slack_on [expr {$slack_off - $slack_on}] $endpoint]
+    set arc ""
+    if {[dict exists $bound_arcs [list $name {*}$key]]} {
+      set arc [join [dict get $bound_arcs [list $name {*}$key]] ,]
+    }
+    puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s\t%s" $name $check $clock $edge \
+      $slack_off $slack_on [expr {$slack_off - $slack_on}] $endpoint $arc]
     incr rows
   }
 }
