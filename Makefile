@@ -155,7 +155,7 @@ top_chan_final := TOP_CHAN_ODB=$(CURDIR)/$(chan_build)/6_3_final.odb TOP_CHAN_GD
 
 # sign-off's routing check of one configuration in a folder of its own (a run empties its folder):
 # every routed stage that a sign-off reads, ECOs included, passes it before its step passes
-# (architecture, Release 1.1, Margins)
+# (Edisto-D2D specification, section Margins)
 routing_check = signoff run $(1) --only routing --out build/signoff_routing/$(2) -j $(signoff_jobs)
 
 signoff-step-route-chan:

@@ -38,7 +38,7 @@ set replay_macro [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early [expr {1.0 - $typical_only_derate}] -cell_delay $replay_macro
 set_timing_derate -late [expr {1.0 + $typical_only_derate}] -cell_delay $replay_macro
 
-# drivers and loads, as at the top (architecture, Ports)
+# drivers and loads, as at the top (Edisto-D2D specification, section Targets)
 set port_driver BUFx2_ASAP7_75t_L
 set phy_load 5.0
 set other_load 10.0
@@ -72,7 +72,7 @@ set_input_delay {*}$link_outside -min 0.0 $fabric_inputs
 # six on fab_rx_ready, and left fab_tx_valid +0.9 ps of flat setup at SS. Their hold is mended here,
 # behind the fork, by this much more than the top's data path gives at FF (run T15: fab_tx_valid
 # held -0.2 ps and fab_rx_ready -26.7 ps at FF without the top's hold buffers), so that the top
-# needs none and the flat window keeps 10 ps on both sides (architecture, Release 1.1, Margins)
+# needs none and the flat window keeps 10 ps on both sides (Edisto-D2D specification, section Margins)
 set control_hold_guard 40.0
 set_input_delay {*}$link_outside -min [expr {-$control_hold_guard}] [get_ports {fab_tx_valid fab_rx_ready}]
 set_output_delay {*}$link_outside -max $fabric_budget $fabric_outputs

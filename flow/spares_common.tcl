@@ -1,4 +1,4 @@
-# Spare cells for metal-only ECOs (architecture, Release 1.1, Spare cells), shared by the
+# Spare cells for metal-only ECOs (Edisto-D2D specification, section Spare cells), shared by the
 # partition's and the top's spares stages and by scripts/spare_cells.tcl. Procs only; the numbers
 # that place the clusters live in each level's stage.
 #
@@ -12,7 +12,7 @@ namespace eval spares {
   variable prefix spare_
   variable tie_low TIELOx1_ASAP7_75t_L
   variable tie_high TIEHIx1_ASAP7_75t_L
-  # architecture, Release 1.1: two-input NAND and NOR, inverters, a buffer, AOI22, OAI22, two flops.
+  # Edisto-D2D specification, section Spare cells: two-input NAND and NOR, inverters, a buffer, AOI22, OAI22, two flops.
   # The platform bars the *xp* and *x1p* sizes; DFFHQNx1 is the non-scan flop that the scan chains
   # (SDFH*) never pick up. Entries: name, master, count.
   variable flop_cluster {

@@ -54,7 +54,8 @@ module d2d_tx_build (
   localparam [1:0] KIND_NAK = 2'd2;
   localparam [1:0] KIND_CTRL = 2'd3;
 
-  // T1 skid: two entries used as a ring, so each entry loads only on its own push
+  // T1 skid: two entries used as a ring, each behind a clock gate of its own; the entry under the
+  // write pointer loads on every ready cycle (below)
   reg  [255:0] skid0_q;
   reg  [255:0] skid1_q;
   reg  [1:0]   skid_count_q;

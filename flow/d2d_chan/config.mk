@@ -11,7 +11,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.8
 # the slow corner sets the clock (asap7 closing notes)
 export CORNER = WC
 
-# LVT for logic, flops and clock buffers; SLVT enters only at repair (architecture, Clocks and test)
+# LVT for logic, flops and clock buffers; SLVT enters only at repair (Edisto-D2D specification, section Targets)
 export ASAP7_USE_VT = LVT
 
 # the stock adder map and the abc pass inside synth slow the link clock's paths (asap7 closing notes)

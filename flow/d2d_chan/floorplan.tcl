@@ -54,7 +54,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # bands: the lane and flit bands at one density, with the macro row's channels counted in the flit band
 set macro_row_free [expr {$core_width * $macro_height - $macro_area}]
 set band_density [expr {$cell_area / ($core_width * ($core_height - $macro_height) + $macro_row_free)}]
-set flit_minimum 10.0  ;# architecture, Floorplan: fabric flops within 10 um of the south pins
+set flit_minimum 10.0  ;# Edisto-D2D specification, section Floorplan: fabric flops within 10 um of the south pins
 set lane_height [expr {$lane_area / $band_density / $core_width}]
 set flit_height [expr {$row_height * round(($core_height - $macro_height - $lane_height) / $row_height)}]
 set flit_height [expr {max($flit_height, $flit_minimum)}]

@@ -23,7 +23,7 @@ report_slacks 5_2_global_route_before $corners
 set slew_margin 20  ;# percent below Liberty's limits
 set cap_margin 10
 set setup_margin 15.0
-# hold at FF: sign-off must keep +2 ps (architecture, Release 1.1, Margins). Release 1.0's worst,
+# hold at FF: sign-off must keep +2 ps (Edisto-D2D specification, section Margins). Release 1.0's worst,
 # +1.3 ps (+0.8 ps in its rebuild from an empty build folder), was fab_rx_ready, now mended inside
 # with the SDC's control_hold_guard; its internal paths kept 4.3 ps in the flow's extraction (R8,
 # u_link_ctrl/good_map_q[8] to u_lane_restore/raw_q[50]). A margin of 15 ps here added 2,016 hold

@@ -23,8 +23,9 @@ foreach macro $macros {
 }
 
 # room for the revision B patch beside d2d_retry: a region at the mean of the macros' address pins,
-# in the channel that holds that point, held at 60% so that 150 new cells fit (architecture,
-# Floorplan). The placer puts d2d_retry's loop there, beside raddr_in, rather than south of the row.
+# in the channel that holds that point, held at 60% so that 150 new cells fit (Edisto-D2D
+# specification, section Floorplan). The placer puts d2d_retry's loop there, beside raddr_in, rather
+# than south of the row.
 set eco_density 0.60
 set eco_aspect 3.0  ;# three times as wide as deep
 set retry_area 0.0

@@ -7,7 +7,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M1/M2 rails on the cell rows, M5/M6 straps, pins on M6 for the top's grid (architecture, Power)
+# M1/M2 rails on the cell rows, M5/M6 straps, pins on M6 for the top's grid (Edisto-D2D specification, section Power)
 set rail_width 0.018    ;# the cells' own rail width
 set rail_pitch 0.54     ;# two rows, VDD and VSS alternating
 set strap_pitch 5.4     ;# the platform's grid, 1% drop inside the partition (locked limits)

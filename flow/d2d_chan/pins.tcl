@@ -114,7 +114,7 @@ spread_on_edge $transmit south M5 $core_west [expr {$west_control - $clock_gap}]
 spread_on_edge $receive south M5 [expr {$east_control + $clock_gap}] $core_east
 
 # west and east: link scan chains over the height, chain 0 north; the ring and chain 16 in the flit band
-set chain_count 16  ;# architecture, Clocks and test: 16 clk_link chains
+set chain_count 16  ;# Edisto-D2D specification, section Clock trees and scan: 16 clk_link chains
 set chain_height [expr {($core_north - $core_south) / $chain_count}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set y [expr {$core_north - ($chain + 0.5) * $chain_height}]

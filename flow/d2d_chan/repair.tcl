@@ -19,7 +19,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 
-# setup at SS; SLVT is allowed from here on, up to 25% of the cells (architecture, Clocks and test)
+# setup at SS; SLVT is allowed from here on, up to 25% of the cells (Edisto-D2D specification, section Targets)
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 set setup_margin 0.0

@@ -3,7 +3,7 @@ load_stage 4_1_global
 
 set block [ord::get_db_block]
 set database [ord::get_db]
-set link_chains 16  ;# architecture, Clocks and test: 16 clk_link chains and 1 clk_ring chain
+set link_chains 16  ;# Edisto-D2D specification, section Clock trees and scan: 16 clk_link chains and 1 clk_ring chain
 set ring_chain 16
 set lockup_cell DLLx1_ASAP7_75t_L  ;# transparent while the clock is low: the next stage gains half a cycle of hold
 

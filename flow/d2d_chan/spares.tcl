@@ -2,14 +2,14 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/../spares_common.tcl
 load_stage 3_pdn
 
-# Spare cells for metal-only ECOs (architecture, Release 1.1, Spare cells): clusters of twelve
+# Spare cells for metal-only ECOs (Edisto-D2D specification, section Spare cells): clusters of twelve
 # cells, placed FIXED after the power grid so that global placement flows around them, over the lane
 # band, in the macro channels, over the flit band and beside d2d_retry, so that no standard cell is
 # more than 15 um from a cluster. flow/spares_common.tcl builds and places each cluster.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set reach_limit 15.0   ;# um, architecture, Release 1.1: no standard cell further from a cluster
+set reach_limit 15.0   ;# um, Edisto-D2D specification, section Spare cells: no standard cell further from a cluster
 # lane band, 76.7 um deep: 7 columns by 4 rows, pitch 20.9 x 19.2 um, so a point between four
 # clusters lies 14.2 um from them; 8 x 4 would add four clusters for 13.3 um
 set lane_columns 7

@@ -34,7 +34,8 @@ proc join_west {} {
   }
 }
 
-# both clocks: a spine east along the south strip (architecture, Clocks and test; design review DR-7)
+# both clocks: a spine east along the south strip (Edisto-D2D specification, section Clock trees and
+# scan; design review DR-7)
 set spine_cell [$db findMaster BUFx16f_ASAP7_75t_L]
 # the trunk's longest segment: run T8's spine took 358.9 to 400.0 ps to the pins with a BUFx16f
 # every 250 um; trunk_pitch is judged on the placed top's clock tree (runs record)
@@ -367,10 +368,10 @@ if {$link_top_root ne "NULL"} {
 }
 set_propagated_clock [all_clocks]
 
-# the spine's nets wide on the layers it runs on, twice spaced (architecture, Clocks and test: four
-# times). The kit's width table allows 1, 5, 9 and more times the minimum on M4 to M7, and the deck's
-# W.3 rules bar even multiples, so four times is five; M4 and M5 keep the minimum, since they only
-# reach the buffers' pins, where a wide M4 or M5 broke W.3 in run T2
+# the spine's nets wide on the layers it runs on, twice spaced (Edisto-D2D specification, section
+# Clock trees and scan: four times). The kit's width table allows 1, 5, 9 and more times the minimum
+# on M4 to M7, and the deck's W.3 rules bar even multiples, so four times is five; M4 and M5 keep
+# the minimum, since they only reach the buffers' pins, where a wide M4 or M5 broke W.3 in run T2
 set spine_width_factor 5
 create_ndr -name spine -width "M6:M7 *$spine_width_factor" -spacing {M6:M7 *2}
 # every trunk and path net of both clocks, the top's paths among them: without the rule run T4's
@@ -529,10 +530,10 @@ proc internal_latency {clock} {
   return [expr {$sum / 2}]
 }
 
-# every partition tap drives the same pin through the same wire, so taps are compared at their inputs.
-# The top's own registers of a clock stand at their mean, less one tap's own delay and the partition's
-# own tree, so that they are balanced to the partitions' registers (architecture, Clocks and test) and
-# the port budgets count from one mean
+# every partition tap drives the same pin through the same wire, so taps are compared at their
+# inputs. The top's own registers of a clock stand at their mean, less one tap's own delay and the
+# partition's own tree, so that they are balanced to the partitions' registers (Edisto-D2D
+# specification, section Clock trees and scan) and the port budgets count from one mean
 proc tap_entries {clock taps top_tap {lead 0.0} {local_layer ""}} {
   set entries {}
   foreach tap $taps {

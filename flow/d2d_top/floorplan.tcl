@@ -11,11 +11,11 @@ set chan_master [[ord::get_db] findMaster d2d_chan]
 set chan_width [ord::dbu_to_microns [$chan_master getWidth]]
 set chan_height [ord::dbu_to_microns [$chan_master getHeight]]
 
-# architecture, Floorplan: west region for the top's logic
+# Edisto-D2D specification, section Floorplan: west region for the top's logic
 set west_width 40.0
-# requirements: plain channels between partitions at most 12 um
+# Edisto-D2D specification, section Targets: plain channels between partitions at most 12 um
 set channel_max 12.0
-# architecture, Floorplan: clock spine, rst_n, scan_en, test_mode and the ring and scan returns
+# Edisto-D2D specification, section Floorplan: clock spine, rst_n, scan_en, test_mode and the ring and scan returns
 set south_strip 12.0
 # the 2 um row halo, then seven rows for a channel's 608 phy port buffers, which fill about one
 set north_strip 4.0

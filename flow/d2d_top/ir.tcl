@@ -14,7 +14,8 @@ if {$stage eq "placed"} {
   read_spef $top_dir/$stage.spef
 }
 
-# each partition draws its own run's power when there is one, else the architecture's estimate
+# each partition draws its own run's power when there is one, else the planning estimate
+# (Edisto-D2D specification, section Power)
 set chan_watts [expr {$::env(TOP_CHAN_MW) / 1000.0}]
 set chan_master [[ord::get_db] findMaster d2d_chan]
 foreach inst [[ord::get_db_block] getInsts] {

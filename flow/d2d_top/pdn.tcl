@@ -27,8 +27,8 @@ set cut_pitch_m8_m9 0.114
 set halo 2.0
 
 # rails, and the stock m5 straps that join them. The m9 straps are the block's VDD and VSS pins, so
-# that the chip's grid joins the block on them and the chip's LVS names them (architecture, Release
-# 1.1, Supply pins); the feed points below stay where the chip grid's landings are
+# that the chip's grid joins the block on them and the chip's LVS names them (Edisto-D2D
+# specification, section Power); the feed points below stay where the chip grid's landings are
 set supply_pin_layers {M9}
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -53,7 +53,8 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
   -offset [expr {$band_low - $halo - $spine_clearance - $m6_pair + $m6_width / 2 - $core_low}] -number_of_straps 1
 
 # The grid carries each partition's own run's power (64.47 mW, run R7's sign-off) from the landings
-# to the partitions' m6 pins. Runs T4 to T8 sized it for the architecture's 19.5 mW, and sign-off
+# to the partitions' m6 pins. Runs T4 to T8 sized it for the planning estimate of 19.5 mW
+# (Edisto-D2D specification, section Power), and sign-off
 # had timed the partitions at 0 W, since their [[macro]] entry gave no GDS; with their power counted,
 # run T8's grid dropped 4.59% on VDD and 4.88% on VSS at P0's centre against 2%. The flow's own
 # analysis (ir.tcl, 4.30% and 4.68% there) of variants of run T8's grid at that power: m7 at half

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set chan_master [[ord::get_db] findMaster d2d_chan]
 
-# the top's own chains (architecture, Clocks and test): each plain flop takes the scan flop of its
+# the top's own chains (Edisto-D2D specification, section Clock trees and scan): each plain flop takes the scan flop of its
 # drive strength before placement, so that placement sees its size; only QN is kept, so chains
 # invert. The reset synchronizers' DFFASRHQNx1 and the clock gates stay out; scan.tcl stitches
 set scan_twin {
@@ -217,7 +217,7 @@ set clock_pin [lindex [[$block findBTerm clk_link] getBPins] 0]
 set clock_box [lindex [$clock_pin getBoxes] 0]
 set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
 set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
-# eight rows around the spine's height: BUFx16f taps and a four-times-wide m6 trunk (architecture, Clocks and test)
+# eight rows around the spine's height: BUFx16f taps and a four-times-wide m6 trunk (Edisto-D2D specification, section Clock trees and scan)
 set spine_band [ord::microns_to_dbu 2.16]
 set spine_cells 0
 foreach inst [$block getInsts] {

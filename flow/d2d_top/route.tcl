@@ -5,12 +5,14 @@ read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set reports $top_dir/reports
 
-# requirements: the top routes to M7; M1 holds the rails. Clock nets keep to M5-M7, so that the
-# spines run on M6 in the south strip (architecture, Clocks and test)
+# the top routes to M7 (Edisto-D2D specification, section Targets); M1 holds the rails. Clock nets
+# keep to M5-M7, so that the spines run on M6 in the south strip (Edisto-D2D specification, section
+# Clock trees and scan)
 set_routing_layers -signal M2-M7 -clock M5-M7
 # platform fastroute.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
-# architecture, Floorplan: the ring and scan returns and the strip's other long nets run on M4/M6 in
+# Edisto-D2D specification, section Floorplan: the ring and scan returns and the strip's other long
+# nets run on M4/M6 in
 # the south strip. Run T4 left them on M2 and M3, where the return of scan_out[3] from P5 took 1.19 ns
 # of BUFx12 repeaters to the west edge and missed the scan port budget by 365.1 ps at SS. Run T5 kept
 # a fifth of M2's tracks in the strip, which still held those nets (-170.1 ps), so M2 carries no

@@ -8,7 +8,7 @@ set database [ord::get_db]
 set chan_master [$database findMaster d2d_chan]
 set group [$block findGroup top_logic]
 set west_box [lindex [[$group getRegion] getBoundaries] 0]
-# architecture, Clocks and test: the top's own flops in their own chains, scan_in and scan_out 17 and 18
+# Edisto-D2D specification, section Clock trees and scan: the top's own flops in their own chains, scan_in and scan_out 17 and 18
 set top_chains {17 18}
 # transparent while its clock is low, so the flop after it gains half a cycle of hold
 set lockup_cell DLLx1_ASAP7_75t_L

@@ -15,7 +15,7 @@ set_thread_count $::env(TOP_THREADS)
 
 source $platform_dir/liberty_suppressions.tcl
 
-# lvt only: the architecture's vt plan (Clocks and test)
+# lvt only: the vt plan (Edisto-D2D specification, section Targets)
 set cell_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach view $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]

@@ -2,7 +2,7 @@ source $::env(TOP_FLOW)/setup.tcl
 source $::env(TOP_FLOW)/../spares_common.tcl
 read_db $top_dir/pdn.odb
 
-# Spare cells for metal-only ECOs (architecture, Release 1.1, Spare cells), placed FIXED after the
+# Spare cells for metal-only ECOs (Edisto-D2D specification, section Spare cells), placed FIXED after the
 # power grid so that placement flows around them. Clusters with flops lie only in the west region,
 # where the top's registers and their tree are; the south strip beside each partition and the north
 # strip get combinational clusters, off the clock spines' band and the pin columns
