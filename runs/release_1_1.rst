@@ -108,10 +108,10 @@ from an empty build folder. Seen and not closed:
 Build on commit 42e31a9: R11, revision B on R11, T17
 ----------------------------------------------------
 
-One ``make signoff`` in the main build folder on commit 42e31a9, from 20:26 to about 00:35 UTC on
-2026-12-26/27, with the partition R11 routed before by ``make route-chan`` (runs/r11_chan_route.rst,
+One ``make signoff`` in the main build folder on commit 42e31a9, from 20:26 UTC on 2026-12-26 to
+00:27 UTC on 2026-12-27 (14,424 s), with the partition R11 routed before by ``make route-chan`` (runs/r11_chan_route.rst,
 runs/t17_top_route.rst). Every sign-off step passed in that invocation; ``make checks`` and
-``make checks-b`` failed on the guard bands alone.
+``make checks-b`` failed on the guard bands alone; ``make handoff`` wrote every folder.
 
 - ``d2d_chan`` SIGNOFF PASS: setup +13.7 ps, hold +3.7 ps, slew 285.3 ps (89.2%), mutants 30 of 30
   and 20 of 20, power 70.91 mW.

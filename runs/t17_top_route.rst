@@ -60,7 +60,8 @@ Sign-off and checks
   90.2 ps); ``clk_link`` insertion 585.5 ps (revision B 591.5 ps) printed LISTED. With the
   ``clk_ring`` listing added to ``scripts/guard_bands.toml`` after the run, the same script on the
   same reports misses the top's slew band alone (``guard_bands_relisted.txt``).
-- ``make handoff``: see the README's figures of this build.
+- ``make handoff``: every folder written (411 s), pin checks and read-back passing. ``make signoff``
+  took 14,424 s in all and ended with ``checks`` and ``checks-b`` failed.
 
 Clocks
 ------

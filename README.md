@@ -29,11 +29,23 @@ runs/release_1_0/rebuild_from_empty.txt:
 - `make checks`, `make checks-b` FLAT TIMING FAIL at SS: -0.95 ps into `fab_tx_valid[3]`'s skid clock gate (revision B -0.4 ps); `clk_ring` skew 90.5 ps SS, 95.5 ps FF; `clk_link` insertion 590.8 ps SS.
 - `make handoff` wrote all four folders although three sign-offs had failed.
 
-**Release 1.1 is not released.** Its builds so far (runs/release_1_1.rst): R9, the partition with
-spare cells (working tree of 1819f44, signed off from 61025ae), revision B's ECO on R9 (61025ae) and
-T16, the top with M9 supply pins (61025ae, its ECO on 4ec99ec), each SIGNOFF PASS with `lock`
-compared; `make checks` and `make checks-b` on them CHECKS FAIL: not a release candidate. Release
-1.1 adds spare cells, the block's `VDD` and `VSS` pins on M9, partition views with on-chip
+**Release 1.1 is not released.** Its latest build (runs/release_1_1.rst, runs/r11_chan_route.rst,
+runs/t17_top_route.rst) is one `make signoff` in the main build folder on commit 42e31a9 (its
+partition R11 routed before by `make route-chan`; the commits after 42e31a9 change documents, run
+records, `signoff/pending` and the listing of the `clk_ring` band, except the two named below):
+
+- `d2d_chan` (R11, skid clock gates enabled from registered state) SIGNOFF PASS, `lock` compared: setup +13.7 ps, hold +3.7 ps, slew 89.2% of its limit.
+- `d2d_chan_b` (revision B's ECO on R11: 132 cells added, 0 moved) SIGNOFF PASS: setup +7.3 ps, hold +4.5 ps.
+- `d2d_top` and `d2d_top_b` (T17) SIGNOFF PASS: setup +27.0 and +27.2 ps, hold +6.8 ps.
+- `make checks` and `make checks-b` CHECKS FAIL on the guard bands alone. The flat window is met at both revisions (setup +14.3 and +15.2 ps at SS, hold +30.7 and +29.3 ps at FF, band 10 ps). Missed: the top's slew band at SS (305.6 ps, 95.5%, on `wire7008/A`) and `clk_ring` skew (91.5 ps SS, 91.7 ps FF), now listed; `clk_link` insertion 585.5 ps is listed.
+- `make handoff` wrote every folder (411 s). `make signoff` took 14,424 s and ended with `checks` and `checks-b` failed.
+
+Commits after that build, not yet in any build: the partition views' writing with slew tables and
+early output arcs (`flow/d2d_top/abstract.tcl`, `view_slews.py`; integration guide, Partition views
+against the flat layout), and comment-only citations in the flow files. CI (`.ci/run`) passed on
+a fresh clone of exactly that content (38 min 39 s) and on 42e31a9 (33 min 56 s).
+
+Release 1.1 adds spare cells, the block's `VDD` and `VSS` pins on M9, partition views with on-chip
 variation, a hand-off that stops on a verdict other than PASS, guard bands inside the limits, and
 sign-off's routing check after each route and ECO in `make signoff`.
 
@@ -75,21 +87,19 @@ partition is about 2.2 times its cell estimate; no function was cut or padded to
 
 ## Open
 
-Each figure names its run; the full items are in runs/release_1_1.rst, Open after these runs.
+Each figure names its run; the full items are in runs/release_1_1.rst and signoff/pending.
 
-- Release 1.1 in one `make signoff` from an empty build folder, every step passing, then `signoff run --release` on all four: not run.
-- Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found; on the machine that built release 1.0 the partition's detailed route repeats byte for byte from one global-route database (runs/route_repeat.rst).
-- Guard bands: eight missed on release 1.0's sign-off reports; T16 misses the top's slew band (312.5 ps at FF on `wire7067`, 97.7% against 95%).
-- Partition slew band: R9 meets it (93.6% at FF); R10, one small change beside the skid multiplexer, stopped at 333.7 ps against 320 ps.
-- Flat window: revision B on R9 and T16 misses flat setup at SS by 5.6 ps (P1's skid clock gate) and 4.5 ps (P0's `out_read_q`); revision A keeps +2.1 ps against the 10 ps band.
-- `clk_link` insertion at SS: 592.1 ps (T16), 587.4 ps (release 1.0) against the 580 ps band; the top's spine reaches the partitions at about 380 ps against 300 ps planned (DR-7).
-- `clk_ring` skew: 88.2 ps at FF (T16) against the 80 ps band; the top's own registers spread over 66 ps at SS (T16); the rebuild read 95.5 ps at FF.
-- Views against the flat layout (DR-10): fail at 10,399 pin checks on release 1.0's corrected views; flat hold on `fab_tx_valid[5]` -7.3 ps at FF at sign-off's reference.
+- Release 1.1 in one `make signoff` from an empty build folder on a commit whose build passed step by step, every step passing, then `signoff run --release` on all four: not run. The next build is the first with the new view writing.
+- The top's slew band: 305.6 ps at SS on `wire7008/A` (95.5% against 95%), P0's `scan_out[5]` return (T17); a third attempt at the route stage is open.
+- `clk_ring` skew 91.5 ps SS, 91.7 ps FF (T17) and `clk_link` insertion 585.5 ps SS (T17) are listed in `scripts/guard_bands.toml` after three attempts each; the locked limits (100 ps, 595 ps) hold.
+- Views against the flat layout (DR-10): 10,322 pin checks fail on T16 with R9's views; the new writing read 6,051 in a scratch copy (worst 2.3 ps, the clock edge inside the partition); no build has used it.
+- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); T17 still has 18,204 hold buffers.
+- Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
 - Benches (runs/b_top_rewinds.rst): a timer up to about 12 cycles early passes; no check requires a rewind for every valid NAK; two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
 - Revision B's extraction: 46 names of `u_ring_seg/u_ack_skip_sync` do not read back, so those nets carry no parasitics in its views.
 - The protocol model check counts sequence numbers modulo 4 and does not reproduce M-6; a bench run covers it.
-- Commit cc7487f changes the skid clock gates' enable (`rtl/d2d_tx_build.v`) after T16; no run record of a layout with it yet.
+- Sign-off's extraction gives the spine's five-wide M6 the resistance of a minimum-width wire (runs/t16_top_route/wire_rc_fit.txt): seen, not a sign-off check's failure, left as it is.
 
 ## Tools
 
@@ -103,8 +113,8 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) last passed on a fresh clone of b203fe7 (12 steps, 31 min 34 s); earlier runs are in
-runs/release_1_0.rst and runs/release_1_1.rst.
+CI (`.ci/run`) last passed on a fresh clone of the content of this README's commit except documents
+(38 min 39 s); earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
