@@ -113,8 +113,9 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) last passed on a fresh clone of the content of this README's commit except documents
-(38 min 39 s); earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
+CI (`.ci/run`) last passed (38 min 39 s) on a fresh clone whose flow, constraints, RTL, scripts and
+Makefile equal this commit's; this commit adds documents, run records, `signoff/pending` and the
+guard bands' listing. Earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
