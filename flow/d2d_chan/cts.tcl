@@ -150,6 +150,89 @@ foreach entry $macro_clock_pins {
 }
 puts [join $macro_leaves \n]
 
+# The clusters can reach past their diameter: on R11's placement clkbuf_leaf_9_clk_ring drove 31
+# registers along 50.7 um of the ring's flit band, and its registers were the partition's latest
+# clk_ring sinks (139.8 ps at the leaf buffer, up to 150.4 ps at SS routed, against 122.1 to 135.1 ps
+# at the other leaves' buffers). A leaf whose sinks span more than the cluster diameter is split in
+# two along its longer side: the far half gets a leaf buffer of its own on the same parent net, and
+# each buffer moves to the centre of its half. On R11's placement at the clock tree stage (SS,
+# estimated) this took the latest clk_ring register from 163.3 to 149.1 ps, and clk_link's tree kept
+# 188.2 to 249.9 ps. The rule is kept to clk_ring's tree: no leaf of clk_link's own tree spans more
+# than the diameter there, and the leaves behind the skid and output clock gates (30 to 41 um along
+# one row) stay as run R11 closed them, since splitting them moved clk_link's earliest register
+# from 188.2 to 183.5 ps, untried through routing
+set split_clocks {clk_ring}
+# the port that a clock net's tree starts from, through clock buffers only (none behind a gate)
+proc tree_port {net} {
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+proc sink_span {pins} {
+  set xs [lmap entry $pins {lindex $entry 1}]
+  set ys [lmap entry $pins {lindex $entry 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set split_leaves {}
+foreach clock_net [$block getNets] {
+  if {[$clock_net getSigType] ne "CLOCK" || [$clock_net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set leaf_buffer [[$clock_net getFirstOutput] getInst]
+  if {![string match clkbuf_leaf_* [$leaf_buffer getName]] || [tree_port $clock_net] ni $split_clocks} {
+    continue
+  }
+  set sinks {}
+  foreach pin [$clock_net getITerms] {
+    if {[$pin getIoType] eq "INPUT"} {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      lappend sinks [list $pin $pin_x $pin_y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  lassign [sink_span $sinks] span_x span_y
+  if {max($span_x, $span_y) <= [dbu $cluster_diameter]} {
+    continue
+  }
+  set sorted [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set near_half [lrange $sorted 0 [expr {$half - 1}]]
+  set far_half [lrange $sorted $half end]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name [string map {clkbuf_leaf_ clkbuf_split_} [$leaf_buffer getName]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $split_net
+  foreach entry $far_half {
+    set pin [lindex $entry 0]
+    $pin disconnect
+    $pin connect $split_net
+  }
+  foreach group [list $near_half $far_half] inst [list $leaf_buffer $buffer] {
+    set centre_x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group])}]
+    set centre_y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group])}]
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+  }
+  lappend split_leaves [format "%s: %d sinks over %.1f x %.1f um, %d moved to %s" [$leaf_buffer getName] \
+    [llength $sinks] [microns $span_x] [microns $span_y] [llength $far_half] $name]
+}
+puts [join $split_leaves \n]
+
 # the clusters keep a sink that lies far from the rest, such as the lockup latch at the chain's exit
 # by scan_out[16], 66 um from its leaf buffer with 74 ps of clock slew at TT against the 60 ps
 # allowed; such a sink gets a leaf buffer of its own beside it, on the parent net of its leaf
@@ -192,6 +275,56 @@ foreach clock_net [$block getNets] {
   }
 }
 puts [join $far_sinks \n]
+
+# A register or latch that the tree builder hangs on a branch net, with no leaf buffer, is clocked
+# one stage early: on R11's placement the chain 16 lockup latch scan_lockup_16 sat on
+# clknet_1_1__leaf_clk_ring, 90.8 ps after the pin at SS routed against 123.6 to 150.4 ps for the
+# ring's registers, so the partition's clk_ring tree spread 59.6 ps. Such a sink gets a leaf buffer
+# beside it on that branch net. Clock gates stay on their branch nets: each drives a tree of its own
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_buffers {clkbuf_leaf_* clkbuf_split_* clkbuf_far_* clkbuf_macro_*}
+set branch_sinks {}
+foreach clock_net [$block getNets] {
+  if {[$clock_net getSigType] ne "CLOCK" || [$clock_net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set is_leaf 0
+  foreach pattern $leaf_buffers {
+    if {[string match $pattern [$driver getName]]} {
+      set is_leaf 1
+    }
+  }
+  if {$is_leaf} {
+    continue
+  }
+  foreach pin [$clock_net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$pin getInst]
+    set master [$sink getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set name clkbuf_branch_[string map {/ _} [$sink getName]]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set branch_net [odb::dbNet_create $block ${name}_net]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $branch_net
+    $pin disconnect
+    $pin connect $branch_net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend branch_sinks "[$sink getName]/[[$pin getMTerm] getName]: $name on [$clock_net getName]"
+  }
+}
+puts [join $branch_sinks \n]
 detailed_placement
 
 # from here the clocks propagate and the port budgets follow the tree
@@ -224,7 +357,7 @@ report_clock_tree 5_1_cts SS
 report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   -fields {fanout cap slew} > $report_dir/5_1_cts_hold.rpt
 set channel [open $report_dir/5_1_cts_macro_clock.txt w]
-puts $channel [join [concat $macro_leaves $far_sinks] \n]
+puts $channel [join [concat $macro_leaves $split_leaves $far_sinks $branch_sinks] \n]
 close $channel
 report_resources 5_1_cts
 save_stage 5_1_cts

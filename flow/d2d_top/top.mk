@@ -137,7 +137,7 @@ $(TOP_DIR)/repaired.odb: $(TOP_DIR)/cts.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/l
 
 route-top: $(TOP_DIR)/routed.odb
 
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/repaired.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/legalize.tcl
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/repaired.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/legalize.tcl $(TOP_FLOW)/output_buffers.tcl
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_DIR)/logs/route.log
 
 # the partition's GDS once its routed run has written one; until then its cell stays empty in the top's GDS
