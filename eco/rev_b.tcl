@@ -597,6 +597,54 @@ proc chain_neighbour {inst domain} {
   return $best
 }
 
+# clock: each new register goes on a leaf of its clock with room, not on its scan neighbour's. In run
+# T17 the synchronizer's two registers joined their neighbour's leaf, clknet_leaf_247_clk_link_regs,
+# which held the partition's latest clk_link registers; its load took them from 234.4 to 238.9 ps at
+# SS (sign-off's extraction of revision A and of the ECO's result, the partition alone), and the
+# block's insertion from 585.5 to 591.5 ps. A leaf with room is one of the same clock, not behind a
+# clock gate, with fewer registers than the tree's clusters (flow/d2d_chan/cts.tcl) and its buffer
+# within the cluster diameter of the register; of those, the leaf whose latest register is
+# earliest on this session's parasitics. With none in reach, the nearest leaf with room.
+set leaf_room 30  ;# registers, flow/d2d_chan/cts.tcl's cluster size
+set leaf_reach 30.0  ;# um, flow/d2d_chan/cts.tcl's cluster diameter
+proc leaf_with_room {flop domain} {
+  set best ""
+  set best_key {}
+  set reach [dbu $::leaf_reach]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$driver getName]] || [clock_root $net] ne $domain} {
+      continue
+    }
+    set sinks [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] {}]
+    if {[llength $sinks] >= $::leaf_room} {
+      continue
+    }
+    set latest 0.0
+    foreach iterm $sinks {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL"} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    set d [distance $flop $driver]
+    # in reach first, then the earliest latest register; out of reach, the nearest
+    set key [expr {$d <= $reach ? [list 0 $latest] : [list 1 $d]}]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $domain with room for [$flop getName]"
+  }
+  return [list $best [expr {[lindex $best_key 0] == 0 ? [format "latest register %.1f ps" [lindex $best_key 1]] : [format "out of reach, %.1f um" [microns [lindex $best_key 1]]]}]]
+}
+
 set scan_report {}
 set ring_flop [lindex $new_flops 0 0]
 set meta_flop [lindex $new_flops 1 0]
@@ -607,15 +655,17 @@ foreach {flops domain} [list [list $ring_flop] clk_ring [list $meta_flop $sync_f
   set scan_enable [[$after findITerm SE] getNet]
   set previous [[$after findITerm SI] getNet]
   foreach flop $flops {
-    [$flop findITerm CLK] connect $clock
+    lassign [leaf_with_room $flop $domain] leaf why
+    [$flop findITerm CLK] connect $leaf
     [$flop findITerm SE] connect $scan_enable
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
-    lappend changed_nets $clock $scan_enable
+    lappend changed_nets $leaf $scan_enable
+    lappend scan_report "[$flop getName] on clock net [$leaf getName] ($why)"
   }
   [$after findITerm SI] disconnect
   [$after findITerm SI] connect $previous
-  lappend scan_report "[join [lmap flop $flops {$flop getName}] {, }] ahead of [$after getName] on clock net [$clock getName]"
+  lappend scan_report "[join [lmap flop $flops {$flop getName}] {, }] ahead of [$after getName] in its chain"
 }
 
 # each input of the patch from the copy of its net, behind revision A's buffers, nearest to the
@@ -702,8 +752,16 @@ if {$routed} {
     # paths: setup missed by 54.4 ps into u_tx_build/ready_q, and u_bond_mon/net3199 broke the slew
     # limit, where revision A on its own guides met both (closing notes of the sign-off tool, ECOs:
     # destroying every wire and keeping the guides held slack within 7 ps)
+    # Revision A's clock wires stay, but for the leaves that gained a register above: run T17
+    # routed them again with the rest, and the registers that the patch left alone moved by -3.8 to
+    # +6.4 ps at SS (sign-off's extraction, the partition alone)
     set unguided {}
+    set kept_clock_nets 0
     foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        incr kept_clock_nets
+        continue
+      }
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         dict set rerouted [$net getName] $net
@@ -712,6 +770,7 @@ if {$routed} {
         lappend unguided [$net getName]
       }
     }
+    puts "revision A's wires kept on $kept_clock_nets clock nets"
     if {[llength $unguided]} {
       error "[llength $unguided] nets have no route guide after the incremental global route: [lrange $unguided 0 9]"
     }
