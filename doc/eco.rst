@@ -254,11 +254,57 @@ any case (held nets made special, with their shapes as special wires, in a scrat
 DEF; the changed nets routed and spliced back). That is the next job's method for the spare cells
 (doc/spares.rst), and it was not built for this release.
 
+Clock nets
+----------
+
+Run T17 (commit 42e31a9) put revision B's clock 6.0 ps later than revision A's at the block: flat
+``clk_link`` insertion 591.5 ps against 585.5 ps at SS, 3.5 ps from the locked 595 ps. The latest
+register at revision B was one of the patch's own, ``gen_chan[4].u_chan/u_ring_seg/u_ack_skip_sync/q``
+(``make checks-b``, flat timing at SS). Traced in the partition alone, at SS on sign-off's
+extraction of each revision (``scripts/clock_sinks.tcl``'s method, ``clk_link`` registers):
+
+- The ECO joined the synchronizer's two registers to their scan neighbour's leaf,
+  ``clknet_leaf_247_clk_link_regs``, which already held the partition's latest registers
+  (``u_rx_check/payload_q[236]`` and ``out_read_q`` among its 33 sinks). Its new load took that leaf
+  from 234.4 to 238.9 ps, the partition's latest ``clk_link`` register at revision B.
+- The ECO took every wire off, the clock nets' too, and routed them again: the 9,698 registers that
+  the patch leaves alone moved by -3.8 to +6.4 ps (mean +0.4 ps).
+
+From this commit the ECO (``eco/rev_b.tcl``) does two things to clock nets, and nothing else:
+
+- Each new register goes on a leaf of its clock with room, not on its scan neighbour's: a leaf of
+  the same clock, not behind a clock gate, with fewer registers than the tree's clusters (30), its
+  buffer within the cluster diameter (30 um) of the register; of those, the one whose latest register
+  is earliest. Its scan neighbour stays the same.
+- Revision A's clock wires stay. Only the leaves that gained a register lose theirs and are routed
+  again with the changed signal nets.
+
+The metal-only ECO that follows this release cannot move the clock either: its spare flops are
+clocked from a leaf within 10 um (Edisto-D2D specification, section Spare cells), and it keeps every
+clock wire but those leaves'.
+
+The ECO's timing against sign-off
+---------------------------------
+
+In run T17 revision B's SLVT stage (``eco/rev_b_vt.tcl``) read +18.1 ps of setup at SS after its
+swaps, and sign-off read +7.3 ps on the same layout. Both worst paths are the same:
+``u_rx_check/out_read_q`` to ``fab_rx_data[19]``. The data arrives at 574.7 ps in the ECO's session
+and at 575.4 ps in sign-off. The required time differs by 10.0 ps: the output budget counts from
+the registers' mean arrival (the partition's SDC, ``at_mean_arrival``), and that reference differs.
+The ECO's session has SS and FF loaded at once and times on its own extraction. It puts the
+reference on ``u_bond_mon/_45568_/CLK`` at 231.0 ps. Sign-off, one corner a session on its own
+extraction, puts it on ``u_tx_build/wr_data[14]/CLK`` at 221.0 ps. The ECO's SPEF also leaves
+out the nets of ``u_ring_seg/u_ack_skip_sync``: 76 of its names do not read back into the
+database (``STA-1650`` and ``STA-1648`` in ``6_final_vt.log``). Those nets are timed without
+parasitics there. Nothing changes for this release: the stage's 15 ps margin covered the
+difference. A metal-only ECO must judge its patch in sessions with one corner loaded, as sign-off
+does, on parasitics that name every net.
+
 Open
 ----
 
-- The 31 SLVT cells stand only in revision B's layout, where the worst path, into
-  ``u_tx_build/ready_q``, keeps 26.5 ps; revision A keeps its own cells.
+- The SLVT swaps of revision B's stage stand only in revision B's layout (31 on R7, 24 on R11 in
+  run T17); revision A keeps its own cells.
 - ``ack_skip_en_q`` adds one flop to the ``clk_ring`` chain, which changes that chain's inversion.
-- The top has not been run on revision B's views; the ECO leaves the partition's pins and clock
-  tree as they were (``frozen``), and its views were not written.
+- The top signs off on revision B's views as ``d2d_top_b`` since run T17 (``signoff/d2d_top_b.toml``,
+  ``make checks-b``). The ECO leaves the partition's pins as they were (``frozen``).

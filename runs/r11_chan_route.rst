@@ -71,5 +71,15 @@ Flow figures (``r11_chan_route/``):
   changed: setup +15.3 ps, hold +6.5 ps at FF on the flow's extraction (``fix.txt``).
 - ``clk_link`` in the partition at SS: 170.5 to 234.4 ps, 63.9 ps of skew (R9: 174.2 to 238.7 ps)
   (``clock_tree.txt``).
+- ``clk_ring`` in the partition at SS on the routed layout and its SPEF (``scripts/clock_sinks.tcl``
+  with ``CLOCK_SINKS_STAGE=6_3_final``, summed by ``scripts/clock_sinks.py`` into
+  ``clk_ring_final.txt``, run on commit effe366 against this run's database): 275 sinks from 90.8
+  to 150.4 ps, 59.6 ps apart. The earliest is the chain 16 lockup latch ``scan_lockup_16``, which
+  the tree builder hung on the branch net ``clknet_1_1__leaf_clk_ring`` with no leaf buffer; the 274
+  flip-flops span 123.6 to 150.4 ps (26.8 ps). The latest are the 29 sinks of
+  ``clkbuf_leaf_9_clk_ring`` (141.1 to 150.4 ps), a cluster of 31 sinks before the far-sink rule
+  that spans 50.7 um of the flit band, against the 30 um cluster diameter; its buffer leaves at
+  139.8 ps, the other leaves at 122.1 to 135.1 ps. At the clock tree stage, on its estimate, the
+  same tree read 105.7 to 163.3 ps (``clk_ring_cts.txt``).
 
 Pictures: ``6_3_final.png`` (the routed partition) and ``5_2_congestion.png``.
