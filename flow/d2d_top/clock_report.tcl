@@ -31,15 +31,11 @@ proc ps {pin} {
   return $arrival
 }
 
+# the view's arc at the transition of the first partition's clock pin on this estimate
+source $::env(TOP_FLOW)/view_arcs.tcl
 proc view_arc {clock side} {
-  set file [open $::chan_views/d2d_chan_$::corner.lib]
-  set text [read $file]
-  close $file
-  set pattern [format {pin\("%s"\) \{.*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock $side]
-  if {![regexp $pattern $text -> latency]} {
-    utl::error FLW 31 "the partition's view gives $clock no $side clock-tree arc"
-  }
-  return $latency
+  set pin_slew [get_property [get_pins "[[lindex $::partitions 0] getName]/$clock"] slew_max_rise]
+  return [view_clock_arc $::chan_views/d2d_chan_$::corner.lib $clock $side $pin_slew]
 }
 
 set report [open $top_dir/reports/clock_${stage}_$corner.txt w]

@@ -514,18 +514,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # the partition's own tree for a clock: the mean of its view's earliest and latest clock-tree arcs
-# (rising edge), which stands for the mean of its registers' arrival
+# (rising edge), which stands for the mean of its registers' arrival, read at the transition that
+# the first partition's clock pin has on this estimate (view_arcs.tcl)
+source $::env(TOP_FLOW)/view_arcs.tcl
 proc internal_latency {clock} {
-  set file [open $::chan_views/d2d_chan_$::corner.lib]
-  set text [read $file]
-  close $file
+  set pin_slew [get_property [get_pins "[[lindex $::partitions 0] getName]/$clock"] slew_max_rise]
   set sum 0.0
   foreach side {min max} {
-    set pattern [format {pin\("%s"\) \{.*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock $side]
-    if {![regexp $pattern $text -> latency]} {
-      utl::error FLW 22 "the partition's view gives $clock no $side clock-tree arc"
-    }
-    set sum [expr {$sum + $latency}]
+    set sum [expr {$sum + [view_clock_arc $::chan_views/d2d_chan_$::corner.lib $clock $side $pin_slew]}]
   }
   return [expr {$sum / 2}]
 }

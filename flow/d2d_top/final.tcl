@@ -59,16 +59,14 @@ foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $chan_master} { lappend partitions [$inst getName] }
 }
 set partitions [lsort -dictionary $partitions]
-# the partition's own tree at a corner: its view's earliest and latest clock-tree arcs (rising edge)
+# the partition's own tree at a corner: its view's earliest and latest clock-tree arcs (rising edge),
+# at the transition of the first partition's clock pin (the worst over this session's corners)
+source $::env(TOP_FLOW)/view_arcs.tcl
 proc internal_tree {clock view} {
-  set file [open $::chan_views/d2d_chan_$view.lib]
-  set text [read $file]
-  close $file
+  set pin_slew [get_property [get_pins "[lindex $::partitions 0]/$clock"] slew_max_rise]
   set times {}
   foreach side {min max} {
-    set pattern [format {pin\("%s"\) \{.*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $clock $side]
-    if {![regexp $pattern $text -> latency]} { set latency 0 }
-    lappend times $latency
+    lappend times [view_clock_arc $::chan_views/d2d_chan_$view.lib $clock $side $pin_slew]
   }
   return $times
 }

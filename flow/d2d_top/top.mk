@@ -126,7 +126,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/placed.odb $(TOP_FLOW)/scan.tcl
 
 cts-top: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_pins.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_pins.tcl $(TOP_FLOW)/view_arcs.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_DIR)/logs/cts.log
 
 repair-top: $(TOP_DIR)/repaired.odb
@@ -148,7 +148,7 @@ TOP_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.png
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb $(TOP_FLOW)/final.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/view_arcs.tcl
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
 
