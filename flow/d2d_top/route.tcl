@@ -35,6 +35,15 @@ set die [$block getDieArea]
 set strip_m2_adjustment 1.0
 set_global_routing_region_adjustment [list [ord::dbu_to_microns $strip_x0] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $strip_y1]] -layer M2 -adjustment $strip_m2_adjustment
+# partition outputs on long top nets get a buffer beside the pin before the global route
+# (output_buffers.tcl), which then routes their new nets; run T17's global route, so treated, read
+# 101 such outputs (97 scan_out, P5's ring_out_vld and 3 ring_out_dat) and P0's scan_out[5] return
+# at 192.5 ps at wire7008/A at SS before the repair below, against 236.9 ps. Inserted inside the
+# repair's incremental global route, they stopped its estimate (EST-0104)
+source $::env(TOP_FLOW)/legalize.tcl
+source $::env(TOP_FLOW)/output_buffers.tcl
+buffer_partition_outputs
+legalize_top_cells
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -63,11 +72,6 @@ set slew_margin 25
 # this estimate had passed at a 10% margin
 set cap_margin 20
 global_route -start_incremental
-# partition outputs on long top nets get a buffer beside the pin first (output_buffers.tcl); run T17's
-# global route, so treated, read 101 such outputs (97 scan_out, P5's ring_out_vld and 3 ring_out_dat)
-# and P0's scan_out[5] return at 192.5 ps at wire7008/A at SS, before this repair, against 236.9 ps
-source $::env(TOP_FLOW)/output_buffers.tcl
-buffer_partition_outputs
 # as in repair.tcl: repair_design leaves nets under case analysis alone
 unset_case_analysis [get_ports {scan_en test_mode}]
 # the fanout limit of repair.tcl, for nets that this repair splits again
