@@ -270,14 +270,22 @@ extraction of each revision (``scripts/clock_sinks.tcl``'s method, ``clk_link`` 
 - The ECO took every wire off, the clock nets' too, and routed them again: the 9,698 registers that
   the patch leaves alone moved by -3.8 to +6.4 ps (mean +0.4 ps).
 
-From this commit the ECO (``eco/rev_b.tcl``) does two things to clock nets, and nothing else:
+The ECO (``eco/rev_b.tcl``) now does two things to clock nets, and nothing else:
 
-- Each new register goes on a leaf of its clock with room, not on its scan neighbour's: a leaf of
-  the same clock, not behind a clock gate, with fewer registers than the tree's clusters (30), its
-  buffer within the cluster diameter (30 um) of the register; of those, the one whose latest register
-  is earliest. Its scan neighbour stays the same.
+- Each new register goes on a leaf of its clock in reach, not on its scan neighbour's by default: a
+  leaf of the same clock, not behind a clock gate, whose buffer lies within the cluster diameter
+  (30 um) of the register. One with room (fewer registers than the tree's clusters, 30) comes first,
+  then a full one, each time the one whose latest register is earliest. A leaf out of reach is taken
+  only when none is in reach. Its scan neighbour stays the same.
 - Revision A's clock wires stay. Only the leaves that gained a register lose theirs and are routed
   again with the changed signal nets.
+
+Run R12 (runs/r12_chan_route.rst, Revision B on R12) ran the first form of the rule, which took the
+nearest leaf with room when none in reach had room. It kept revision A's wires on 411 clock nets,
+and the partition's latest ``clk_link`` register came 1.0 ps after revision A's (T17: 4.5 ps). But
+the synchronizer's two registers went to ``clknet_leaf_289_clk_link_regs``, 57.6 um from its buffer,
+and sign-off read 61.2 ps of clock slew at TT on ``meta_q`` against 60 ps: ``d2d_chan_b`` failed
+``clocks``. The rule above is the revised one. It is not yet in a build that sign-off has read.
 
 The metal-only ECO that follows this release cannot move the clock either: its spare flops are
 clocked from a leaf within 10 um (Edisto-D2D specification, section Spare cells), and it keeps every

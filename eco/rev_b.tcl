@@ -597,14 +597,17 @@ proc chain_neighbour {inst domain} {
   return $best
 }
 
-# clock: each new register goes on a leaf of its clock with room, not on its scan neighbour's. In run
-# T17 the synchronizer's two registers joined their neighbour's leaf, clknet_leaf_247_clk_link_regs,
-# which held the partition's latest clk_link registers; its load took them from 234.4 to 238.9 ps at
-# SS (sign-off's extraction of revision A and of the ECO's result, the partition alone), and the
-# block's insertion from 585.5 to 591.5 ps. A leaf with room is one of the same clock, not behind a
-# clock gate, with fewer registers than the tree's clusters (flow/d2d_chan/cts.tcl) and its buffer
-# within the cluster diameter of the register; of those, the leaf whose latest register is
-# earliest on this session's parasitics. With none in reach, the nearest leaf with room.
+# clock: each new register goes on a leaf of its clock within reach, not on its scan neighbour's
+# leaf by default. In run T17 the synchronizer's two registers joined their neighbour's leaf,
+# clknet_leaf_247_clk_link_regs, which held the partition's latest clk_link registers; its load took
+# them from 234.4 to 238.9 ps at SS (sign-off's extraction of revision A and of the ECO's result, the
+# partition alone), and the block's insertion from 585.5 to 591.5 ps. A leaf in reach is one of the
+# same clock, not behind a clock gate, whose buffer lies within the cluster diameter of the register;
+# of those, one with room (fewer registers than the tree's clusters) first, and the one whose latest
+# register is earliest on this session's parasitics. Run R12's revision B took the nearest leaf with
+# room when none in reach had room: clknet_leaf_289_clk_link_regs, 57.6 um from meta_q, whose clock
+# pin then read 61.2 ps of slew at TT against sign-off's 60 ps. A leaf out of reach is taken only
+# when no leaf is in reach, the nearest.
 set leaf_room 30  ;# registers, flow/d2d_chan/cts.tcl's cluster size
 set leaf_reach 30.0  ;# um, flow/d2d_chan/cts.tcl's cluster diameter
 proc leaf_with_room {flop domain} {
@@ -620,9 +623,6 @@ proc leaf_with_room {flop domain} {
       continue
     }
     set sinks [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] {}]
-    if {[llength $sinks] >= $::leaf_room} {
-      continue
-    }
     set latest 0.0
     foreach iterm $sinks {
       set pin [sta::find_pin [$iterm getName]]
@@ -631,8 +631,12 @@ proc leaf_with_room {flop domain} {
       }
     }
     set d [distance $flop $driver]
-    # in reach first, then the earliest latest register; out of reach, the nearest
-    set key [expr {$d <= $reach ? [list 0 $latest] : [list 1 $d]}]
+    # in reach with room, then in reach and full, each by its latest register; out of reach, the nearest
+    if {$d <= $reach} {
+      set key [list [expr {[llength $sinks] < $::leaf_room ? 0 : 1}] $latest [llength $sinks]]
+    } else {
+      set key [list 2 $d [llength $sinks]]
+    }
     if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
         ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
       set best $net
@@ -640,9 +644,12 @@ proc leaf_with_room {flop domain} {
     }
   }
   if {$best eq ""} {
-    error "no leaf of $domain with room for [$flop getName]"
+    error "no leaf of $domain for [$flop getName]"
   }
-  return [list $best [expr {[lindex $best_key 0] == 0 ? [format "latest register %.1f ps" [lindex $best_key 1]] : [format "out of reach, %.1f um" [microns [lindex $best_key 1]]]}]]
+  lassign $best_key class figure count
+  set why [lindex [list "in reach with room" "in reach, full" "out of reach"] $class]
+  return [list $best [format "%s, %d registers, %s" $why $count \
+    [expr {$class < 2 ? [format "latest register %.1f ps" $figure] : [format "%.1f um" [microns $figure]]}]]]
 }
 
 set scan_report {}
@@ -654,8 +661,10 @@ foreach {flops domain} [list [list $ring_flop] clk_ring [list $meta_flop $sync_f
   set clock [[$after findITerm CLK] getNet]
   set scan_enable [[$after findITerm SE] getNet]
   set previous [[$after findITerm SI] getNet]
+  # the registers of one group (the synchronizer's two stages) share the first one's leaf, so that
+  # no skew falls between them
+  lassign [leaf_with_room [lindex $flops 0] $domain] leaf why
   foreach flop $flops {
-    lassign [leaf_with_room $flop $domain] leaf why
     [$flop findITerm CLK] connect $leaf
     [$flop findITerm SE] connect $scan_enable
     [$flop findITerm SI] connect $previous
