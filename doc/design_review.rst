@@ -385,11 +385,13 @@ for the clock tree and the power grid's sign-off.
        with the clock latency (``flow/d2d_top/abstract.tcl``, ``view_slews.py``,
        ``view_variation.tcl`` and ``.py``); written that way in a scratch copy on T16 with R9, the
        check reads 6,051 failing pin checks against 10,322 with R9's views as built, the worst
-       +2.3 ps of setup at SS and +1.6 ps of hold at FF. Still open: no build has written its views
-       this way (the first is the next ``make signoff``; run T17's views were written the old way),
-       and 1.3 to 1.8 ps of clock edge inside the partition, which no Liberty table carries, keeps
-       the check failing at 1 ps (project checks page, Views against the flat layout; integration
-       guide, Partition views against the flat layout)
+       +2.3 ps of setup at SS and +1.6 ps of hold at FF. Run T18 is the first build that wrote its
+       views this way: ``make check-view-vs-flat`` on its own databases fails 5,698 pin checks
+       (views minus flat up to +2.2 ps of setup at SS on ``fab_tx_data``, +1.7 ps of hold at FF on
+       ``phy_tx_lane``; ``runs/t18_top_route/view_vs_flat.txt``). Still open: the 1.3 to 2.2 ps of
+       clock edge inside the partition, which no Liberty table carries, keeps the check failing at
+       1 ps (project checks page, Views against the flat layout; integration guide, Partition views
+       against the flat layout)
    * - DR-11
      - A flat 5% on the views' hold checks adds about 6 ps to ``fab_tx_valid[5]``'s hold at FF,
        and hold repair would then put a BUFx2 (18.6 ps at SS) on an input with +0.9 ps of flat
@@ -449,8 +451,10 @@ for the clock tree and the power grid's sign-off.
        PASS, revision B's ECO within 150 cells added and 400 moved
      - open: revision B's ECO ran again on R11 within its limits (132 cells added, 0 moved) and
        ``d2d_chan_b`` passed sign-off against R11 (``frozen`` included), and ``d2d_top_b`` against
-       T17, in one ``make signoff`` on a built partition; the one ``make signoff`` from an empty
-       build folder is not run
+       T17. On R12 (the same limits met, ``frozen`` passed) ``d2d_chan_b`` failed ``clocks``, 61.2 ps
+       of clock slew at TT on a new register that the ECO's first leaf rule put 57.6 um from its leaf
+       buffer, and revision B's insertion read 596.4 ps; the rule is revised and not yet run. The one
+       ``make signoff`` from an empty build folder is not run
 
    * - R5-1
      - ``fab_tx_valid`` drives the enable of the skid clock gates ``u_skid_gate0/1``, whose clock
@@ -485,7 +489,7 @@ for the clock tree and the power grid's sign-off.
      - ``flow/d2d_top/cts.tcl`` puts BUFx2 in front of a gate whose registers come early by half a
        stage or more on the estimate, scaled to the extraction (``doc/gen/gate_front_fit.py``).
      - the next top run's flat check, ``clk_ring`` skew at SS and FF
-     - listed: the error log's gates came together (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spreads 59.8 to 119.4 ps and the block read 91.5 ps at SS and 91.7 ps at FF; listed in ``scripts/guard_bands.toml`` after three attempts
+     - holds, narrowly: the error log's gates came together in T17 (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spread 90.8 to 150.4 ps at SS (its lockup latch on a branch net, one leaf over 50.7 um) and the block read 91.5 ps at SS and 91.7 ps at FF. The fourth attempt, in the partition's tree (``flow/d2d_chan/cts.tcl``: a leaf wider than the cluster diameter split, the lockup latch on a leaf of its own), gave R12 116.0 to 135.3 ps, and T18's block 61.2 ps at SS and 79.6 ps at FF; the listing in ``scripts/guard_bands.toml`` stays, since FF is 0.4 ps under the band
    * - R5-4
      - One of the error log's scan enable nets, 92 pins behind a BUFx24, reads 312.5 ps of slew at
        FF (97.7% of the limit) at its far end, where its driver switches in 26 ps: the slope is the
@@ -494,7 +498,13 @@ for the clock tree and the power grid's sign-off.
      - The top's placement and route repairs limit a net's fanout to 24 (``flow/d2d_top/repair.tcl``,
        ``route.tcl``).
      - the next top run's sign-off, ``electrical`` at every corner
-     - partly: the scan enable's nets hold (T17's worst slew at FF 245.3 ps); the top's band is still missed at SS, 305.6 ps (95.5%) on ``wire7008/A``, the return of P0's ``scan_out[5]``, open for a third attempt
+     - holds: the scan enable's nets hold (T17's worst slew at FF 245.3 ps). The band's last miss,
+       305.6 ps at SS (95.5%) on ``wire7008/A`` in T17, the return of P0's ``scan_out[5]``, read
+       236.9 ps on the route stage's global-route estimate (23.9 fF of wire against 28.3 fF
+       extracted), inside the repair's 25% margin. The third attempt puts a BUFx4 beside each
+       partition output whose top net reaches past 50 um, ahead of the global route
+       (``flow/d2d_top/output_buffers.tcl``, 102 outputs): T18's worst slew at SS is 277.3 ps on
+       ``scan_out_18_buffer/A`` (86.7%), 228.9 ps at TT and 220.5 ps at FF on ``wire7012/A``
    * - R5-5
      - ``clk_link`` insertion 592.1 ps at SS (run T16) against the 580 ps band: the spine reaches
        the partitions' pins at about 380 ps and the partition's tree adds about 210 ps.
@@ -504,4 +514,4 @@ for the clock tree and the power grid's sign-off.
        gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
        minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
      - the flat check's insertion at SS
-     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps); the 595 ps limit holds
+     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf: the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets) is not yet run

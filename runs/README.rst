@@ -244,3 +244,18 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 42e31a9
      - ``d2d_top`` and ``d2d_top_b`` SIGNOFF PASS; setup +27.0 and +27.2 ps, hold +6.8 ps; flat window +14.3 / +15.2 ps setup, +30.7 / +29.3 ps hold; CHECKS FAIL on the top's slew band (95.5% at SS) and ``clk_ring`` skew (91.5 / 91.7 ps)
      - `t17_top_route.rst <t17_top_route.rst>`__, `t17_top_route/ <t17_top_route/>`__
+   * - R12
+     - ``make signoff``'s steps ``route-chan`` (8 threads, from synthesis) and ``signoff-chan``
+     - flow of 6503362
+     - SIGNOFF PASS with ``lock`` compared; setup +11.3 ps, hold +3.6 ps, slew 89.4% at SS; ``clk_ring`` 116.0 to 135.3 ps in the partition at SS (R11: 90.8 to 150.4 ps)
+     - `r12_chan_route.rst <r12_chan_route.rst>`__, `r12_chan_route/ <r12_chan_route/>`__
+   * - B on R12
+     - ``make signoff``'s steps ``eco`` and ``signoff-chan-b``
+     - flow of 6503362
+     - 132 cells added, 0 moved, 22 swapped to SLVT; SIGNOFF FAIL on ``clocks``: 61.2 ps of clock slew at TT on the new ``meta_q`` (at most 60 ps); setup +14.7 ps, hold +3.2 ps
+     - `r12_chan_route.rst <r12_chan_route.rst>`__
+   * - T18
+     - ``make signoff``'s steps ``top-final`` to ``handoff``, by hand in the script's order
+     - flow of c54315d
+     - ``d2d_top`` SIGNOFF PASS, setup +5.7 ps, hold +6.6 ps, slew 86.7% at SS; ``d2d_top_b`` SIGNOFF FAIL on ``levels`` (revision B's partition); CHECKS PASS (``clk_ring`` skew 61.2 / 79.6 ps, flat window +12.3 / +24.6 ps); CHECKS FAIL at revision B (insertion 596.4 ps at the ECO's ``meta_q``)
+     - `t18_top_route.rst <t18_top_route.rst>`__, `t18_top_route/ <t18_top_route/>`__

@@ -1,5 +1,5 @@
-Release 1.1: builds so far (R9 and T16; R11 and T17)
-====================================================
+Release 1.1: builds so far (R9 and T16; R11 and T17; R12 and T18)
+=================================================================
 
 Release 1.1 is being built and is not released. This record gathers its deciding runs so far and
 the results of ``make checks`` and ``make checks-b`` on them; each run's own record gives its
@@ -124,3 +124,33 @@ runs/t17_top_route.rst). Every sign-off step passed in that invocation; ``make c
   (listed after the run); ``clk_link`` insertion 585.5 ps listed.
 - CI passed on a fresh clone of 42e31a9 (33 min 56 s), and on a fresh clone of the later flow content
   with the new view writing and the flow files' citations (38 min 39 s).
+
+Build of R12 and T18 (flow of commit c54315d)
+---------------------------------------------
+
+``make signoff`` started on commit effe366 at 02:31 UTC on 2026-12-27, in the main build folder,
+from synthesis. Its ``route-chan`` and ``signoff-chan`` steps passed. Its ``eco`` step was stopped by
+hand three minutes in, in error, and started again by hand (``make signoff-step-eco``); its
+``top-final`` step stopped twice at the top (FLW-0022 at the clock tree stage: the views' clock
+arcs are tables now, mended in 864ddad; EST-0104 at the route stage, mended in c54315d). The rest
+ran by hand in the script's order, each step logged under ``build/signoff_steps`` (runs/r12_chan_route.rst,
+runs/t18_top_route.rst):
+
+- ``d2d_chan`` (R12) SIGNOFF PASS: setup +11.3 ps, hold +3.6 ps, slew 286.2 ps (89.4%), mutants 30
+  of 30 and 20 of 20, power 70.91 mW.
+- Revision B's ECO: 132 cells added, 0 moved, 3 removed, 22 swapped to SLVT; ``d2d_chan_b`` SIGNOFF
+  FAIL on ``clocks``: 61.2 ps of clock slew at TT (at most 60 ps) on the new ``meta_q``, on a leaf
+  57.6 um from its buffer. Every other check passed: setup +14.7 ps, hold +3.2 ps.
+- ``d2d_top`` SIGNOFF PASS: setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS (86.7%).
+  ``d2d_top_b`` SIGNOFF FAIL on ``levels`` alone.
+- ``make checks`` CHECKS PASS: ``clk_ring`` skew 61.2 ps at SS and 79.6 ps at FF, the top's slew band
+  met, ``clk_link`` insertion 587.0 ps listed; flat window +12.3 ps of setup at SS and +24.6 ps of
+  hold at FF. ``make checks-b`` CHECKS FAIL on the flat check: revision B's insertion 596.4 ps at SS,
+  over the locked 595 ps, at the same new register.
+- ``make check-view-vs-flat``: 5,698 pin checks fail, the views at most 2.2 ps easier than flat.
+- @@HANDOFF@@
+- CI passed on a fresh clone of c80837c (63 min 31 s, beside the build) and of e6c2695 (53 min 55 s).
+
+What the release run still needs: revision B's ECO with the revised leaf rule through sign-off
+(``d2d_chan_b`` clocks, revision B's insertion), then a step-by-step build in which every step
+passes, then the release run itself.

@@ -3,67 +3,67 @@ d2d_chan,bench_goodput_permille,1000
 d2d_chan,bench_nak_replay_cycles,11
 d2d_chan,bench_rx_latency_cycles,4
 d2d_chan,bench_tx_latency_cycles,6
-d2d_chan,cell_area_um2,8434.03
+d2d_chan,cell_area_um2,8432.42
 d2d_chan,core_area_um2,17898.9
 d2d_chan,die_area_um2,18483.9
 d2d_chan,excepted_endpoints,734
 d2d_chan,exceptions,10
-d2d_chan,hold_slack_ns,0.00367
+d2d_chan,hold_slack_ns,0.003583
 d2d_chan,max_delays_ns,10.8888
 d2d_chan,period_ns,0.8888
-d2d_chan,power_mw,70.91
-d2d_chan,setup_slack_ns,0.013687
+d2d_chan,power_mw,70.912
+d2d_chan,setup_slack_ns,0.011314
 d2d_chan,synth_cells,55444
 d2d_chan,timed_endpoints,41628
-d2d_chan,wire_length_um,380994
+d2d_chan,wire_length_um,380937
 d2d_chan_b,bench_goodput_permille,1000
 d2d_chan_b,bench_nak_replay_cycles,11
 d2d_chan_b,bench_rx_latency_cycles,4
 d2d_chan_b,bench_tx_latency_cycles,6
-d2d_chan_b,cell_area_um2,8449.21
+d2d_chan_b,cell_area_um2,8447.59
 d2d_chan_b,core_area_um2,17898.9
 d2d_chan_b,die_area_um2,18483.9
 d2d_chan_b,excepted_endpoints,738
 d2d_chan_b,exceptions,10
-d2d_chan_b,hold_slack_ns,0.004546
+d2d_chan_b,hold_slack_ns,0.003231
 d2d_chan_b,max_delays_ns,10.8888
 d2d_chan_b,period_ns,0.8888
-d2d_chan_b,power_mw,70.9387
-d2d_chan_b,setup_slack_ns,0.007342
+d2d_chan_b,power_mw,70.9178
+d2d_chan_b,setup_slack_ns,0.014723
 d2d_chan_b,synth_cells,55632
 d2d_chan_b,timed_endpoints,41640
-d2d_chan_b,wire_length_um,382056
+d2d_chan_b,wire_length_um,380599
 d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4
 d2d_top,bench_tx_latency_cycles,6
-d2d_top,cell_area_um2,3898.88
+d2d_top,cell_area_um2,3860.71
 d2d_top,core_area_um2,141350
 d2d_top,die_area_um2,142588
 d2d_top,excepted_endpoints,98
 d2d_top,exceptions,8
-d2d_top,hold_slack_ns,0.006836
+d2d_top,hold_slack_ns,0.006572
 d2d_top,max_delays_ns,10.8888
 d2d_top,period_ns,0.8888
-d2d_top,power_mw,437.612
-d2d_top,setup_slack_ns,0.027009
+d2d_top,power_mw,437.412
+d2d_top,setup_slack_ns,0.005696
 d2d_top,synth_cells,11505
 d2d_top,timed_endpoints,24569
-d2d_top,wire_length_um,279603
+d2d_top,wire_length_um,279805
 d2d_top_b,bench_goodput_permille,1000
 d2d_top_b,bench_nak_replay_cycles,11
 d2d_top_b,bench_rx_latency_cycles,4
 d2d_top_b,bench_tx_latency_cycles,6
-d2d_top_b,cell_area_um2,3898.88
+d2d_top_b,cell_area_um2,3860.71
 d2d_top_b,core_area_um2,141350
 d2d_top_b,die_area_um2,142588
 d2d_top_b,excepted_endpoints,98
 d2d_top_b,exceptions,8
-d2d_top_b,hold_slack_ns,0.006836
+d2d_top_b,hold_slack_ns,0.006572
 d2d_top_b,max_delays_ns,10.8888
 d2d_top_b,period_ns,0.8888
-d2d_top_b,power_mw,437.784
-d2d_top_b,setup_slack_ns,0.027152
+d2d_top_b,power_mw,437.446
+d2d_top_b,setup_slack_ns,0.008512
 d2d_top_b,synth_cells,11505
 d2d_top_b,timed_endpoints,24569
-d2d_top_b,wire_length_um,279603
+d2d_top_b,wire_length_um,279805

@@ -29,21 +29,22 @@ runs/release_1_0/rebuild_from_empty.txt:
 - `make checks`, `make checks-b` FLAT TIMING FAIL at SS: -0.95 ps into `fab_tx_valid[3]`'s skid clock gate (revision B -0.4 ps); `clk_ring` skew 90.5 ps SS, 95.5 ps FF; `clk_link` insertion 590.8 ps SS.
 - `make handoff` wrote all four folders although three sign-offs had failed.
 
-**Release 1.1 is not released.** Its latest build (runs/release_1_1.rst, runs/r11_chan_route.rst,
-runs/t17_top_route.rst) is one `make signoff` in the main build folder on commit 42e31a9 (its
-partition R11 routed before by `make route-chan`; the commits after 42e31a9 change documents, run
-records, `signoff/pending` and the listing of the `clk_ring` band, except the two named below):
+**Release 1.1 is not released.** Its latest build (runs/release_1_1.rst, runs/r12_chan_route.rst,
+runs/t18_top_route.rst) is `make signoff`'s steps in the main build folder on the flow of commit
+c54315d, from synthesis. `make signoff` itself stopped in its `top-final` step twice (the views'
+clock-tree arcs are tables now; the route stage's new buffers), and after those were mended the steps
+ran by hand in the script's order:
 
-- `d2d_chan` (R11, skid clock gates enabled from registered state) SIGNOFF PASS, `lock` compared: setup +13.7 ps, hold +3.7 ps, slew 89.2% of its limit.
-- `d2d_chan_b` (revision B's ECO on R11: 132 cells added, 0 moved) SIGNOFF PASS: setup +7.3 ps, hold +4.5 ps.
-- `d2d_top` and `d2d_top_b` (T17) SIGNOFF PASS: setup +27.0 and +27.2 ps, hold +6.8 ps.
-- `make checks` and `make checks-b` CHECKS FAIL on the guard bands alone. The flat window is met at both revisions (setup +14.3 and +15.2 ps at SS, hold +30.7 and +29.3 ps at FF, band 10 ps). Missed: the top's slew band at SS (305.6 ps, 95.5%, on `wire7008/A`) and `clk_ring` skew (91.5 ps SS, 91.7 ps FF), now listed; `clk_link` insertion 585.5 ps is listed.
-- `make handoff` wrote every folder (411 s). `make signoff` took 14,424 s and ended with `checks` and `checks-b` failed.
+- `d2d_chan` (R12: its `clk_ring` leaves split, the lockup latch on a leaf) SIGNOFF PASS, `lock` compared: setup +11.3 ps, hold +3.6 ps, slew 89.4% of its limit; its `clk_ring` tree 116.0 to 135.3 ps at SS (R11: 90.8 to 150.4 ps).
+- `d2d_chan_b` (revision B's ECO on R12: 132 cells added, 0 moved) SIGNOFF FAIL on `clocks`: 61.2 ps of clock slew at TT on the new `meta_q`, put on a leaf 57.6 um from its buffer (at most 60 ps); every other check passed (setup +14.7 ps, hold +3.2 ps).
+- `d2d_top` (T18: views with slew tables, a buffer beside each long partition output) SIGNOFF PASS: setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS (86.7%; T17 95.5%). `d2d_top_b` SIGNOFF FAIL on `levels` alone, which reads `d2d_chan_b`'s FAIL.
+- `make checks` CHECKS PASS: every guard band met or listed (`clk_ring` skew 61.2 ps SS and 79.6 ps FF, under its 80 ps band; `clk_link` insertion 587.0 ps listed), the flat window +12.3 ps of setup at SS and +24.6 ps of hold at FF. `make checks-b` CHECKS FAIL on the flat check alone: revision B's `clk_link` insertion 596.4 ps at SS, over the locked 595 ps, at the ECO's new `meta_q` (its window +14.3 and +23.0 ps).
+- `make check-view-vs-flat` on T18: 5,698 pin checks fail, the views at most 2.2 ps easier than flat.
 
-Commits after that build, not yet in any build: the partition views' writing with slew tables and
-early output arcs (`flow/d2d_top/abstract.tcl`, `view_slews.py`; integration guide, Partition views
-against the flat layout), and comment-only citations in the flow files. CI (`.ci/run`) passed on
-a fresh clone of exactly that content (38 min 39 s) and on 42e31a9 (33 min 56 s).
+The commits after c54315d change the ECO's leaf rule (not yet run), scripts, documents, run records,
+`signoff/pending` and the guard bands' listing. CI (`.ci/run`) passed on a fresh clone of c80837c
+(63 min 31 s, beside the build); the later commits change no file that CI reads but `signoff/pending`
+and documents.
 
 Release 1.1 adds spare cells, the block's `VDD` and `VSS` pins on M9, partition views with on-chip
 variation, a hand-off that stops on a verdict other than PASS, guard bands inside the limits, and
@@ -89,11 +90,11 @@ partition is about 2.2 times its cell estimate; no function was cut or padded to
 
 Each figure names its run; the full items are in runs/release_1_1.rst and signoff/pending.
 
-- Release 1.1 in one `make signoff` from an empty build folder on a commit whose build passed step by step, every step passing, then `signoff run --release` on all four: not run. The next build is the first with the new view writing.
-- The top's slew band: 305.6 ps at SS on `wire7008/A` (95.5% against 95%), P0's `scan_out[5]` return (T17); a third attempt at the route stage is open.
-- `clk_ring` skew 91.5 ps SS, 91.7 ps FF (T17) and `clk_link` insertion 585.5 ps SS (T17) are listed in `scripts/guard_bands.toml` after three attempts each; the locked limits (100 ps, 595 ps) hold.
-- Views against the flat layout (DR-10): 10,322 pin checks fail on T16 with R9's views; the new writing read 6,051 in a scratch copy (worst 2.3 ps, the clock edge inside the partition); no build has used it.
-- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); T17 still has 18,204 hold buffers.
+- Release 1.1 in one `make signoff` from an empty build folder on a commit whose build passed step by step, every step passing, then `signoff run --release` on all four: not run. The step-by-step build of R12/T18 did not pass every step (below).
+- Revision B's partition: `d2d_chan_b` SIGNOFF FAIL on `clocks`, 61.2 ps of clock slew at TT on the ECO's new `meta_q` against 60 ps (R12), and so `d2d_top_b` on `levels` (T18). The ECO's leaf rule is revised (doc/eco.rst, Clock nets); no build has run it.
+- `clk_link` insertion 587.0 ps at SS (T18) stays listed in `scripts/guard_bands.toml` after three attempts; revision B's 596.4 ps crosses the locked 595 ps (above). `clk_ring` skew met its band in T18 (61.2 ps SS, 79.6 ps FF: 0.4 ps to spare), and its listing stays.
+- Views against the flat layout (DR-10): `make check-view-vs-flat` on T18, the first build with the new view writing, fails 5,698 pin checks, the views at most 2.2 ps easier (the clock edge inside the partition; T16 with R9's views: 10,322).
+- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); T18 has 17,539 (T17 18,204).
 - Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
 - Benches (runs/b_top_rewinds.rst): a timer up to about 12 cycles early passes; no check requires a rewind for every valid NAK; two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
@@ -113,9 +114,10 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) last passed (38 min 39 s) on a fresh clone whose flow, constraints, RTL, scripts and
-Makefile equal this commit's; this commit adds documents, run records, `signoff/pending` and the
-guard bands' listing. Earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
+CI (`.ci/run`) last passed (63 min 31 s, with a build beside it) on a fresh clone of commit c80837c,
+whose flow, constraints, RTL and Makefile equal this commit's; the commits after it change documents,
+run records, `signoff/pending` and the guard bands' listing. Earlier runs are in
+runs/release_1_0.rst and runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
