@@ -148,7 +148,10 @@ runs/t18_top_route.rst):
   hold at FF. ``make checks-b`` CHECKS FAIL on the flat check: revision B's insertion 596.4 ps at SS,
   over the locked 595 ps, at the same new register.
 - ``make check-view-vs-flat``: 5,698 pin checks fail, the views at most 2.2 ps easier than flat.
-- @@HANDOFF@@
+- ``make handoff`` failed, as it should on two failed sign-offs (255 s): it wrote ``d2d_chan`` and
+  ``d2d_top`` and refused ``d2d_chan_b`` and ``d2d_top_b``. Their folders from T17's hand-off
+  (00:23 and 00:27 UTC) were left in ``build/handoff`` beside the new ones; the hand-off does not
+  clear a refused level's old folder.
 - CI passed on a fresh clone of c80837c (63 min 31 s, beside the build) and of e6c2695 (53 min 55 s).
 
 What the release run still needs: revision B's ECO with the revised leaf rule through sign-off

@@ -90,3 +90,10 @@ Checks and clocks
   partition's fourth attempt brought the block under the band at both corners, at FF by 0.4 ps.
 - ``clk_link`` insertion at SS: 540.3 to 587.0 ps (T17: 541.7 to 585.5 ps), listed against the
   580 ps band; skew 46.7 ps at SS and 41.7 ps at FF.
+
+Hand-off
+--------
+
+``make handoff`` (255 s, ``build/signoff_steps/handoff.log``) failed, as it should with two sign-offs
+failed: it wrote ``d2d_chan`` and ``d2d_top`` (17 files each) and refused ``d2d_chan_b`` and
+``d2d_top_b``. The refused levels' folders of T17's hand-off stayed in ``build/handoff``.

@@ -40,6 +40,7 @@ ran by hand in the script's order:
 - `d2d_top` (T18: views with slew tables, a buffer beside each long partition output) SIGNOFF PASS: setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS (86.7%; T17 95.5%). `d2d_top_b` SIGNOFF FAIL on `levels` alone, which reads `d2d_chan_b`'s FAIL.
 - `make checks` CHECKS PASS: every guard band met or listed (`clk_ring` skew 61.2 ps SS and 79.6 ps FF, under its 80 ps band; `clk_link` insertion 587.0 ps listed), the flat window +12.3 ps of setup at SS and +24.6 ps of hold at FF. `make checks-b` CHECKS FAIL on the flat check alone: revision B's `clk_link` insertion 596.4 ps at SS, over the locked 595 ps, at the ECO's new `meta_q` (its window +14.3 and +23.0 ps).
 - `make check-view-vs-flat` on T18: 5,698 pin checks fail, the views at most 2.2 ps easier than flat.
+- `make handoff` wrote `d2d_chan` and `d2d_top` and refused both revision B levels, as it should; it leaves a refused level's folder of an earlier build in place.
 
 The commits after c54315d change the ECO's leaf rule (not yet run), scripts, documents, run records,
 `signoff/pending` and the guard bands' listing. CI (`.ci/run`) passed on a fresh clone of c80837c
