@@ -308,6 +308,10 @@ parasitics there. Nothing changes for this release: the stage's 15 ps margin cov
 difference. A metal-only ECO must judge its patch in sessions with one corner loaded, as sign-off
 does, on parasitics that name every net.
 
+Run R12's revision B read the same way: the SLVT stage +23.0 ps of setup and -5.8 ps of hold at FF
+(``u_rx_check/out_write_q/SI``, driven by the new ``q`` whose net had no parasitics there), sign-off
++14.7 ps and +3.2 ps (runs/r12_chan_route.rst, Revision B on R12).
+
 Open
 ----
 
