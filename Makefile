@@ -187,7 +187,14 @@ top_eco_probe := $(CURDIR)/build/signoff/d2d_top_eco_probe $(CURDIR)/build/signo
 top_eco_probe_run = signoff run $(1) --only slack,electrical --out $(2) -j $(signoff_jobs); rc=$$?; \
 	if [ $$rc -gt 1 ]; then echo "probe of $(1) ended with exit $$rc"; exit $$rc; fi
 
+# eco.tcl mends the routed database, so its probes must read the final stage of that database. When
+# the final database is an earlier ECO's (build/d2d_top/final_from_eco), the final stage and its GDS
+# are written again from the routed one first: in run T19 the step ran again on T18's ECO result,
+# its probes found nothing left to mend, and the new ECO dropped the two hold buffers that T18's had
+# taken out (runs/t19_top_route.rst)
 signoff-step-top-eco:
+	if [ -e build/d2d_top/final_from_eco ]; then \
+	  $(MAKE) $(top_chan_final) -W $(CURDIR)/build/d2d_top/routed.odb final-top final-top-b; fi
 	$(call top_eco_probe_run,signoff/d2d_top.toml,build/signoff/d2d_top_eco_probe)
 	$(call top_eco_probe_run,signoff/d2d_top_b.toml,build/signoff/d2d_top_b_eco_probe)
 	$(MAKE) top-flat-window

@@ -285,7 +285,12 @@ nearest leaf with room when none in reach had room. It kept revision A's wires o
 and the partition's latest ``clk_link`` register came 1.0 ps after revision A's (T17: 4.5 ps). But
 the synchronizer's two registers went to ``clknet_leaf_289_clk_link_regs``, 57.6 um from its buffer,
 and sign-off read 61.2 ps of clock slew at TT on ``meta_q`` against 60 ps: ``d2d_chan_b`` failed
-``clocks``. The rule above is the revised one. It is not yet in a build that sign-off has read.
+``clocks``. The rule above is the revised one. Run R12's second revision B ECO (commit 02bbb52,
+runs/r12_chan_route.rst, Revision B on R12, with the revised leaf rule) ran it. The synchronizer's
+registers went to ``clknet_leaf_277_clk_link_regs``, in reach and full. That leaf ended at 222.5 ps
+with them (revision A 218.9 ps), 12.5 ps before the partition's latest register. The latest came
+1.1 ps after revision A's, and the registers that the patch left alone moved by -1.4 to +3.9 ps.
+Sign-off read 48.1 ps of clock slew at TT at most, and ``d2d_chan_b`` passed.
 
 The metal-only ECO that follows this release cannot move the clock either: its spare flops are
 clocked from a leaf within 10 um (Edisto-D2D specification, section Spare cells), and it keeps every
@@ -310,7 +315,8 @@ does, on parasitics that name every net.
 
 Run R12's revision B read the same way: the SLVT stage +23.0 ps of setup and -5.8 ps of hold at FF
 (``u_rx_check/out_write_q/SI``, driven by the new ``q`` whose net had no parasitics there), sign-off
-+14.7 ps and +3.2 ps (runs/r12_chan_route.rst, Revision B on R12).
++14.7 ps and +3.2 ps (runs/r12_chan_route.rst, Revision B on R12). The second ECO on R12 read +18.9
+ps of setup and -9.4 ps of hold at FF in that stage, and sign-off read +14.0 ps and +3.7 ps.
 
 Open
 ----

@@ -104,5 +104,45 @@ signoff/d2d_chan_b.toml --record -j 5`` (1,428 s; ``build/signoff_steps/signoff-
   on leaf 289.
 
 The leaf rule is revised after this run (``eco/rev_b.tcl``, ``leaf_with_room``): a leaf in reach
-is taken even when it is full, and a leaf out of reach only when none is in reach. No build has run
-the revised rule through sign-off.
+is taken even when it is full, and a leaf out of reach only when none is in reach. The next section
+runs it.
+
+Revision B on R12, with the revised leaf rule
+---------------------------------------------
+
+``make signoff`` on commit 02bbb52 (``eco/rev_b.tcl`` of c80837c), in the main build folder. Its
+``route-chan`` step found every stage's inputs unchanged and built nothing (the routing check alone,
+321 s), and ``signoff-chan`` gave R12's figures again. The ``eco`` step then ran on R12's
+``6_3_final.odb`` (6,402 s, four threads). The step ``signoff-chan-b`` (1,490 s) failed on
+``clocks`` only, because ``signoff/pending`` still held the row ``d2d_chan_b:clocks`` and nothing
+failed under it. The script was stopped there by hand while ``top-b`` went on. Then the rows
+``d2d_chan_b:clocks`` and ``d2d_top_b:levels`` came out of ``signoff/pending``, and ``make
+signoff-step-signoff-chan-b`` ran again on the same database (1,427 s;
+``build/signoff_steps/signoff-chan-b.log``; ``r12_chan_route/signoff_summary_b2.txt``).
+
+- The ECO: 132 cells added, 0 moved, the same 3 removed, 22 swapped to SLVT. Its SLVT stage read
+  -4.9 ps of setup at SS before the swaps and +18.9 ps after, and -9.4 ps of hold at FF, on its own
+  session with two corners loaded. Revision A's wires stayed on 411 clock nets
+  (``r12_chan_route/eco_b2.txt``).
+- The new registers' leaves: ``ack_skip_en_q`` on ``clknet_leaf_10_clk_ring``, as before (in reach
+  with room). The synchronizer's ``meta_q`` and ``q`` went to ``clknet_leaf_277_clk_link_regs``,
+  in reach and full (30 registers). Of the leaves in reach, its latest register was the earliest:
+  241.7 ps on the ECO session's parasitics. Both stages share the leaf.
+- ``d2d_chan_b`` **SIGNOFF PASS**, 29 checks, ``lock`` compared.
+  - ``clocks`` passed: clock slew 48.1 ps at TT at most, on ``u_link_ctrl/rx_map[18]/CLK``. The
+    first ECO read 61.2 ps on ``meta_q``.
+  - ``frozen`` passed.
+  - Setup +14.0 ps at SS (first ECO +14.7 ps); hold +3.7 ps at FF (+3.2 ps).
+  - Slew 280.1 ps at SS (87.5%); power 70.91 mW; static drop 0.829%.
+  - Coverage 95.1% of lines and 94.1% of branches; mutants 30 of 30 and 20 of 20.
+- ``clk_link`` in the partition at SS (``scripts/clock_sinks.tcl`` on revision B's ``6_final`` and
+  ``6_routed.spef``; ``r12_chan_route/b2_clk_link_final.txt``): 203.7 to 235.0 ps, against revision
+  A's 203.6 to 233.9 ps.
+  - Leaf 277 went from 218.0-218.9 ps (30 sinks) to 220.2-222.5 ps (32 sinks). The two new
+    registers are at 220.2 ps, 12.5 ps before the partition's latest.
+  - The registers that the patch left alone moved by -1.4 to +3.9 ps, mean +0.6 ps; the most moved
+    are on leaf 277.
+  - The latest, on ``clknet_leaf_247_clk_link_regs``, is 1.1 ps later than revision A's (first ECO:
+    1.0 ps).
+  - ``clk_ring`` (``b2_clk_ring_final.txt``): 116.0 to 135.6 ps (revision A 116.0 to 135.3 ps).
+    Leaf 10 went from 125.6-125.7 ps with 5 sinks to 127.0-128.2 ps with 6.

@@ -25,14 +25,14 @@ d2d_chan_b,core_area_um2,17898.9
 d2d_chan_b,die_area_um2,18483.9
 d2d_chan_b,excepted_endpoints,738
 d2d_chan_b,exceptions,10
-d2d_chan_b,hold_slack_ns,0.003231
+d2d_chan_b,hold_slack_ns,0.003709
 d2d_chan_b,max_delays_ns,10.8888
 d2d_chan_b,period_ns,0.8888
-d2d_chan_b,power_mw,70.9178
-d2d_chan_b,setup_slack_ns,0.014723
+d2d_chan_b,power_mw,70.911
+d2d_chan_b,setup_slack_ns,0.014048
 d2d_chan_b,synth_cells,55632
 d2d_chan_b,timed_endpoints,41640
-d2d_chan_b,wire_length_um,380599
+d2d_chan_b,wire_length_um,380568
 d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4

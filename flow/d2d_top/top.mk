@@ -149,6 +149,7 @@ TOP_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.png
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/view_arcs.tcl
+	rm -f $(TOP_DIR)/final_from_eco
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
 
@@ -204,9 +205,11 @@ top-route-fix:
 	  > $(TOP_DIR)/logs/route_fix.log
 	$(MAKE) top-eco-final
 
-# the final stage, GDS and revision B's copies from the ECO's database
+# the final stage, GDS and revision B's copies from the ECO's database; final_from_eco marks the
+# final database as the ECO's, until the final stage runs again on the routed database
 top-eco-final:
 	$(TOP_ENV) TOP_REPAIR_CORNERS="SS FF" TOP_FINAL_INPUT=eco $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log
+	touch $(TOP_DIR)/final_from_eco
 	$(TOP_ENV) TOP_CORNER=TT TOP_CHAN_MW=$(TOP_CHAN_MW) TOP_IR_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/logs/ir_final.log
 	rm -f $(TOP_DIR)/final.gds $(TOP_DIR)/final_b.gds $(TOP_DIR)/final_b.odb $(TOP_DIR)/final_b.v
 	$(MAKE) -o $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.png final-top-b
