@@ -453,8 +453,10 @@ for the clock tree and the power grid's sign-off.
        ``d2d_chan_b`` passed sign-off against R11 (``frozen`` included), and ``d2d_top_b`` against
        T17. On R12 (the same limits met, ``frozen`` passed) ``d2d_chan_b`` failed ``clocks``, 61.2 ps
        of clock slew at TT on a new register that the ECO's first leaf rule put 57.6 um from its leaf
-       buffer, and revision B's insertion read 596.4 ps; the rule is revised and not yet run. The one
-       ``make signoff`` from an empty build folder is not run
+       buffer, and revision B's insertion read 596.4 ps. The revised rule ran in the build of T19
+       (second ECO on R12: 132 cells added, 0 moved, clock slew 48.1 ps at TT): all four
+       configurations SIGNOFF PASS, ``make checks`` and ``make checks-b`` pass, revision B's
+       insertion 588.1 ps. The one ``make signoff`` from an empty build folder is not run
 
    * - R5-1
      - ``fab_tx_valid`` drives the enable of the skid clock gates ``u_skid_gate0/1``, whose clock
@@ -489,7 +491,7 @@ for the clock tree and the power grid's sign-off.
      - ``flow/d2d_top/cts.tcl`` puts BUFx2 in front of a gate whose registers come early by half a
        stage or more on the estimate, scaled to the extraction (``doc/gen/gate_front_fit.py``).
      - the next top run's flat check, ``clk_ring`` skew at SS and FF
-     - holds, narrowly: the error log's gates came together in T17 (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spread 90.8 to 150.4 ps at SS (its lockup latch on a branch net, one leaf over 50.7 um) and the block read 91.5 ps at SS and 91.7 ps at FF. The fourth attempt, in the partition's tree (``flow/d2d_chan/cts.tcl``: a leaf wider than the cluster diameter split, the lockup latch on a leaf of its own), gave R12 116.0 to 135.3 ps, and T18's block 61.2 ps at SS and 79.6 ps at FF; the listing in ``scripts/guard_bands.toml`` stays, since FF is 0.4 ps under the band
+     - holds, narrowly: the error log's gates came together in T17 (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spread 90.8 to 150.4 ps at SS (its lockup latch on a branch net, one leaf over 50.7 um) and the block read 91.5 ps at SS and 91.7 ps at FF. The fourth attempt, in the partition's tree (``flow/d2d_chan/cts.tcl``: a leaf wider than the cluster diameter split, the lockup latch on a leaf of its own), gave R12 116.0 to 135.3 ps, and T18's block 61.2 ps at SS and 79.6 ps at FF; the listing in ``scripts/guard_bands.toml`` stays, since FF is 0.4 ps under the band. T19: the same at revision A, revision B 61.5 and 79.8 ps (0.2 ps under the band at FF)
    * - R5-4
      - One of the error log's scan enable nets, 92 pins behind a BUFx24, reads 312.5 ps of slew at
        FF (97.7% of the limit) at its far end, where its driver switches in 26 ps: the slope is the
@@ -514,4 +516,4 @@ for the clock tree and the power grid's sign-off.
        gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
        minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
      - the flat check's insertion at SS
-     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf: the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets) is not yet run
+     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``

@@ -1,5 +1,5 @@
-Release 1.1: builds so far (R9 and T16; R11 and T17; R12 and T18)
-=================================================================
+Release 1.1: builds so far (R9 and T16; R11 and T17; R12 and T18; T19)
+=======================================================================
 
 Release 1.1 is being built and is not released. This record gathers its deciding runs so far and
 the results of ``make checks`` and ``make checks-b`` on them; each run's own record gives its
@@ -154,6 +154,43 @@ runs/t18_top_route.rst):
   clear a refused level's old folder.
 - CI passed on a fresh clone of c80837c (63 min 31 s, beside the build) and of e6c2695 (53 min 55 s).
 
-What the release run still needs: revision B's ECO with the revised leaf rule through sign-off
-(``d2d_chan_b`` clocks, revision B's insertion), then a step-by-step build in which every step
-passes, then the release run itself.
+What the release run still needed after this build: revision B's ECO with the revised leaf rule
+through sign-off (``d2d_chan_b`` clocks, revision B's insertion), then a step-by-step build in
+which every step passes, then the release run itself.
+
+Build of T19 (commits 02bbb52 and 7457fac)
+------------------------------------------
+
+``make signoff`` on commit 02bbb52 at 08:48 UTC on 2026-12-27, in the main build folder. The later
+steps ran by hand in the script's order on 7457fac, each logged under ``build/signoff_steps``
+(runs/r12_chan_route.rst, Revision B on R12, with the revised leaf rule; runs/t19_top_route.rst).
+
+- ``route-chan`` and ``top-final`` built nothing, since their inputs were unchanged. ``d2d_chan``
+  (R12) SIGNOFF PASS again, with R12's figures.
+- Revision B's second ECO on R12 (revised leaf rule): 132 cells added, 0 moved, 22 swapped to SLVT.
+  The synchronizer went on a leaf in reach.
+  - The step's ``d2d_chan_b`` run failed ``clocks`` only, on the stale pending row
+    ``d2d_chan_b:clocks``.
+  - With that row and ``d2d_top_b:levels`` removed, ``d2d_chan_b`` **SIGNOFF PASS**: clock slew
+    48.1 ps at TT, setup +14.0 ps, hold +3.7 ps, slew 280.1 ps at SS (87.5%).
+- The first ``top-eco`` read T18's ECO result as its start and undid it. Since 7457fac the step
+  writes the final stage again from the routed database first. Run again, it gave T18's top, byte
+  for byte.
+- ``d2d_top`` **SIGNOFF PASS** (setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS).
+  ``d2d_top_b`` **SIGNOFF PASS** (setup +9.1 ps, hold +6.6 ps), its ``levels`` on
+  ``d2d_chan_b``'s PASS.
+- ``make checks`` **CHECKS PASS**, T18's lines again: flat window +12.3 ps of setup at SS and
+  +24.6 ps of hold at FF; ``clk_ring`` skew 61.2 and 79.6 ps; ``clk_link`` insertion 587.0 ps
+  listed.
+- ``make checks-b`` **CHECKS PASS**: flat window +14.7 and +23.3 ps; ``clk_ring`` skew 61.5 and
+  79.8 ps, under the 80 ps band by 0.2 ps at FF. ``clk_link`` insertion 588.1 ps is listed against
+  the 580 ps band, under the locked 595 ps. Its latest register is ``u_bond_mon/e1_block_q[106]``,
+  as at revision A.
+- ``make check-view-vs-flat``: T18's result, 5,698 pin checks, at most 2.2 ps.
+- ``make handoff`` wrote all four folders (378 s), and no file of an earlier build is left in
+  ``build/handoff``.
+- CI passed on a fresh clone of 7457fac (55 min 32 s, beside the build).
+
+Every sign-off passed, and both check sets pass with each band met or listed. What is left for
+release 1.1 is the release run: one ``make signoff`` from an empty build folder, then ``signoff run
+--release`` on all four configurations.

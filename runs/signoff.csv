@@ -62,8 +62,8 @@ d2d_top_b,exceptions,8
 d2d_top_b,hold_slack_ns,0.006572
 d2d_top_b,max_delays_ns,10.8888
 d2d_top_b,period_ns,0.8888
-d2d_top_b,power_mw,437.446
-d2d_top_b,setup_slack_ns,0.008512
+d2d_top_b,power_mw,437.405
+d2d_top_b,setup_slack_ns,0.009105
 d2d_top_b,synth_cells,11505
 d2d_top_b,timed_endpoints,24569
 d2d_top_b,wire_length_um,279805

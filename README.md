@@ -29,23 +29,21 @@ runs/release_1_0/rebuild_from_empty.txt:
 - `make checks`, `make checks-b` FLAT TIMING FAIL at SS: -0.95 ps into `fab_tx_valid[3]`'s skid clock gate (revision B -0.4 ps); `clk_ring` skew 90.5 ps SS, 95.5 ps FF; `clk_link` insertion 590.8 ps SS.
 - `make handoff` wrote all four folders although three sign-offs had failed.
 
-**Release 1.1 is not released.** Its latest build (runs/release_1_1.rst, runs/r12_chan_route.rst,
-runs/t18_top_route.rst) is `make signoff`'s steps in the main build folder on the flow of commit
-c54315d, from synthesis. `make signoff` itself stopped in its `top-final` step twice (the views'
-clock-tree arcs are tables now; the route stage's new buffers), and after those were mended the steps
-ran by hand in the script's order:
+**Release 1.1 is not released.** Its latest build, T19 (runs/release_1_1.rst, Build of T19;
+runs/r12_chan_route.rst; runs/t19_top_route.rst), is `make signoff` on commit 02bbb52 in the main
+build folder. Its later steps ran by hand in the script's order on 7457fac. It did not start from an
+empty build folder: the partition R12 and the top's route are those of the build of R12 and T18
+(flow of c54315d), whose inputs are unchanged. Every sign-off passed:
 
-- `d2d_chan` (R12: its `clk_ring` leaves split, the lockup latch on a leaf) SIGNOFF PASS, `lock` compared: setup +11.3 ps, hold +3.6 ps, slew 89.4% of its limit; its `clk_ring` tree 116.0 to 135.3 ps at SS (R11: 90.8 to 150.4 ps).
-- `d2d_chan_b` (revision B's ECO on R12: 132 cells added, 0 moved) SIGNOFF FAIL on `clocks`: 61.2 ps of clock slew at TT on the new `meta_q`, put on a leaf 57.6 um from its buffer (at most 60 ps); every other check passed (setup +14.7 ps, hold +3.2 ps).
-- `d2d_top` (T18: views with slew tables, a buffer beside each long partition output) SIGNOFF PASS: setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS (86.7%; T17 95.5%). `d2d_top_b` SIGNOFF FAIL on `levels` alone, which reads `d2d_chan_b`'s FAIL.
-- `make checks` CHECKS PASS: every guard band met or listed (`clk_ring` skew 61.2 ps SS and 79.6 ps FF, under its 80 ps band; `clk_link` insertion 587.0 ps listed), the flat window +12.3 ps of setup at SS and +24.6 ps of hold at FF. `make checks-b` CHECKS FAIL on the flat check alone: revision B's `clk_link` insertion 596.4 ps at SS, over the locked 595 ps, at the ECO's new `meta_q` (its window +14.3 and +23.0 ps).
-- `make check-view-vs-flat` on T18: 5,698 pin checks fail, the views at most 2.2 ps easier than flat.
-- `make handoff` wrote `d2d_chan` and `d2d_top` and refused both revision B levels, as it should; it leaves a refused level's folder of an earlier build in place.
+- `d2d_chan` (R12) SIGNOFF PASS, `lock` compared: setup +11.3 ps, hold +3.6 ps, slew 89.4% of its limit.
+- `d2d_chan_b` SIGNOFF PASS: revision B's ECO on R12 with the revised leaf rule, 132 cells added, 0 moved. Clock slew 48.1 ps at TT (the first ECO on R12 read 61.2 ps), setup +14.0 ps, hold +3.7 ps. Its first run in the build failed only on a stale pending row, removed before the second run.
+- `d2d_top` SIGNOFF PASS: setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS (86.7%). `d2d_top_b` SIGNOFF PASS: setup +9.1 ps, hold +6.6 ps. The top's final database is T18's byte for byte. The ECO step had first run on T18's ECO result and undone it; since 7457fac it restarts from the routed database.
+- `make checks` and `make checks-b` CHECKS PASS. Every guard band is met or listed: `clk_ring` skew 61.2 / 79.6 ps at revision A and 61.5 / 79.8 ps at revision B, against 80 ps. `clk_link` insertion 587.0 and 588.1 ps is listed against 580 ps, with 595 ps locked. The flat window is +12.3 / +24.6 ps and +14.7 / +23.3 ps.
+- `make check-view-vs-flat`: 5,698 pin checks fail, the views at most 2.2 ps easier than flat (listed).
+- `make handoff` wrote all four folders (378 s); no file of an earlier build is left in `build/handoff`.
 
-The commits after c54315d change the ECO's leaf rule (not yet run), scripts, documents, run records,
-`signoff/pending` and the guard bands' listing. CI (`.ci/run`) passed on a fresh clone of c80837c
-(63 min 31 s, beside the build); the later commits change no file that CI reads but `signoff/pending`
-and documents.
+CI (`.ci/run`) passed on a fresh clone of 7457fac (55 min 32 s, beside the build). The commits after
+7457fac change run records, documents and `signoff/pending`.
 
 Release 1.1 adds spare cells, the block's `VDD` and `VSS` pins on M9, partition views with on-chip
 variation, a hand-off that stops on a verdict other than PASS, guard bands inside the limits, and
@@ -91,10 +89,9 @@ partition is about 2.2 times its cell estimate; no function was cut or padded to
 
 Each figure names its run; the full items are in runs/release_1_1.rst and signoff/pending.
 
-- Release 1.1 in one `make signoff` from an empty build folder on a commit whose build passed step by step, every step passing, then `signoff run --release` on all four: not run. The step-by-step build of R12/T18 did not pass every step (below).
-- Revision B's partition: `d2d_chan_b` SIGNOFF FAIL on `clocks`, 61.2 ps of clock slew at TT on the ECO's new `meta_q` against 60 ps (R12), and so `d2d_top_b` on `levels` (T18). The ECO's leaf rule is revised (doc/eco.rst, Clock nets); no build has run it.
-- `clk_link` insertion 587.0 ps at SS (T18) stays listed in `scripts/guard_bands.toml` after three attempts; revision B's 596.4 ps crosses the locked 595 ps (above). `clk_ring` skew met its band in T18 (61.2 ps SS, 79.6 ps FF: 0.4 ps to spare), and its listing stays.
-- Views against the flat layout (DR-10): `make check-view-vs-flat` on T18, the first build with the new view writing, fails 5,698 pin checks, the views at most 2.2 ps easier (the clock edge inside the partition; T16 with R9's views: 10,322).
+- Release 1.1 in one `make signoff` from an empty build folder in a clone beside the locked limits, then `signoff run --release` on all four: not run. It comes next, on 7457fac or a commit after it that changes only documents.
+- `clk_link` insertion 587.0 ps at SS (T18, T19), revision B 588.1 ps (T19), stays listed in `scripts/guard_bands.toml` after three attempts (580 ps band, 595 ps locked). `clk_ring` skew meets its band with 0.4 ps to spare at FF (revision B 0.2 ps), and its listing stays.
+- Views against the flat layout (DR-10): `make check-view-vs-flat` on T18 and T19, the first builds with the new view writing, fails 5,698 pin checks, the views at most 2.2 ps easier (the clock edge inside the partition; T16 with R9's views: 10,322).
 - The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); T18 has 17,539 (T17 18,204).
 - Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
