@@ -115,7 +115,7 @@ Revision B on R12, with the revised leaf rule
 321 s), and ``signoff-chan`` gave R12's figures again. The ``eco`` step then ran on R12's
 ``6_3_final.odb`` (6,402 s, four threads). The step ``signoff-chan-b`` (1,490 s) failed on
 ``clocks`` only, because ``signoff/pending`` still held the row ``d2d_chan_b:clocks`` and nothing
-failed under it. The script was stopped there by hand while ``top-b`` went on. Then the rows
+failed under it. The script was stopped there while ``top-b`` went on. Then the rows
 ``d2d_chan_b:clocks`` and ``d2d_top_b:levels`` came out of ``signoff/pending``, and ``make
 signoff-step-signoff-chan-b`` ran again on the same database (1,427 s;
 ``build/signoff_steps/signoff-chan-b.log``; ``r12_chan_route/signoff_summary_b2.txt``).

@@ -162,7 +162,7 @@ Build of T19 (commits 02bbb52 and 7457fac)
 ------------------------------------------
 
 ``make signoff`` on commit 02bbb52 at 08:48 UTC on 2026-12-27, in the main build folder. The later
-steps ran by hand in the script's order on 7457fac, each logged under ``build/signoff_steps``
+steps ran as separate commands in the script's order on 7457fac, each logged under ``build/signoff_steps``
 (runs/r12_chan_route.rst, Revision B on R12, with the revised leaf rule; runs/t19_top_route.rst).
 
 - ``route-chan`` and ``top-final`` built nothing, since their inputs were unchanged. ``d2d_chan``

@@ -2,7 +2,7 @@ T19: T18's routed top, its ECO again on revision B's second ECO
 ================================================================
 
 Commands: ``make signoff`` on commit 02bbb52 in the main build folder, from 08:48 UTC on
-2026-12-27, then its later steps by hand in the script's order on 7457fac, each logged under
+2026-12-27, then its later steps as separate commands in the script's order on 7457fac, each logged under
 ``build/signoff_steps``. The partition is R12, and its revision B is the second ECO on R12
 (runs/r12_chan_route.rst, Revision B on R12, with the revised leaf rule).
 
@@ -10,7 +10,7 @@ Commands: ``make signoff`` on commit 02bbb52 in the main build folder, from 08:4
   ``signoff-chan`` passed (1,495 s). ``eco`` passed (6,402 s). ``signoff-chan-b`` failed (1,490 s),
   only on the stale pending row ``d2d_chan_b:clocks``. The script was stopped there, while its
   ``top-b`` step went on (11:06 to 11:34 UTC).
-- By hand: ``signoff-chan-b`` again without the rows ``d2d_chan_b:clocks`` and
+- As separate commands: ``signoff-chan-b`` again without the rows ``d2d_chan_b:clocks`` and
   ``d2d_top_b:levels`` (1,427 s, beside ``top-b``), then ``top-eco``, ``signoff-top`` and
   ``signoff-top-b``, ``checks`` and ``checks-b`` beside ``make check-view-vs-flat``, and
   ``handoff``.

@@ -31,7 +31,7 @@ runs/release_1_0/rebuild_from_empty.txt:
 
 **Release 1.1 is not released.** Its latest build, T19 (runs/release_1_1.rst, Build of T19;
 runs/r12_chan_route.rst; runs/t19_top_route.rst), is `make signoff` on commit 02bbb52 in the main
-build folder. Its later steps ran by hand in the script's order on 7457fac. It did not start from an
+build folder. Its later steps ran as separate commands in the script's order on 7457fac. It did not start from an
 empty build folder: the partition R12 and the top's route are those of the build of R12 and T18
 (flow of c54315d), whose inputs are unchanged. Every sign-off passed:
 
