@@ -259,3 +259,13 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - flow of c54315d
      - ``d2d_top`` SIGNOFF PASS, setup +5.7 ps, hold +6.6 ps, slew 86.7% at SS; ``d2d_top_b`` SIGNOFF FAIL on ``levels`` (revision B's partition); CHECKS PASS (``clk_ring`` skew 61.2 / 79.6 ps, flat window +12.3 / +24.6 ps); CHECKS FAIL at revision B (insertion 596.4 ps at the ECO's ``meta_q``)
      - `t18_top_route.rst <t18_top_route.rst>`__, `t18_top_route/ <t18_top_route/>`__
+   * - B on R12, revised leaf rule
+     - ``make signoff``'s step ``eco`` on 02bbb52, then ``signoff-chan-b`` again as a separate command once the stale pending rows ``d2d_chan_b:clocks`` and ``d2d_top_b:levels`` were removed
+     - 02bbb52, then 7457fac
+     - 132 cells added, 0 moved, 3 removed, 22 swapped to SLVT; the synchronizer on ``clknet_leaf_277_clk_link_regs``; SIGNOFF PASS with ``lock`` and ``frozen`` against R12: clock slew 48.1 ps at TT, setup +14.0 ps, hold +3.7 ps
+     - `r12_chan_route.rst <r12_chan_route.rst>`__ (Revision B on R12, with the revised leaf rule), `r12_chan_route/ <r12_chan_route/>`__
+   * - T19
+     - ``make signoff`` on 02bbb52 (``route-chan`` and ``top-final`` current), then its later steps as separate commands in the script's order on 7457fac
+     - 02bbb52, then 7457fac
+     - ``d2d_top`` SIGNOFF PASS (setup +5.7 ps, hold +6.6 ps) and ``d2d_top_b`` SIGNOFF PASS (setup +9.1 ps, hold +6.6 ps); CHECKS PASS at both revisions (``clk_ring`` skew 79.6 / 79.8 ps at FF, ``clk_link`` insertion 587.0 / 588.1 ps listed); hand-off of all four; the top's final database equals T18's
+     - `t19_top_route.rst <t19_top_route.rst>`__, `t19_top_route/ <t19_top_route/>`__
