@@ -456,7 +456,11 @@ for the clock tree and the power grid's sign-off.
        buffer, and revision B's insertion read 596.4 ps. The revised rule ran in the build of T19
        (second ECO on R12: 132 cells added, 0 moved, clock slew 48.1 ps at TT): all four
        configurations SIGNOFF PASS, ``make checks`` and ``make checks-b`` pass, revision B's
-       insertion 588.1 ps. The one ``make signoff`` from an empty build folder is not run
+       insertion 588.1 ps. The release run (Runs, Release 1.1: the release run; commit d215a93),
+       one ``make signoff`` from an empty build folder: all four configurations SIGNOFF PASS, with
+       ``--release`` too, and revision B's ECO 132 cells added, 0 moved. So the check is met, but
+       release 1.1 is not released, since ``make checks-b`` missed revision B's slew band at FF
+       (R5-6)
 
    * - R5-1
      - ``fab_tx_valid`` drives the enable of the skid clock gates ``u_skid_gate0/1``, whose clock
@@ -516,4 +520,16 @@ for the clock tree and the power grid's sign-off.
        gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
        minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
      - the flat check's insertion at SS
-     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``
+     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``; the release run reads 587.3 and 588.4 ps
+   * - R5-6
+     - Revision B's slew at FF reads 318.2 ps on ``u_tx_build/_5912_/B`` in the release run (99.4% of
+       the 320 ps limit; T19 275.3 ps), past the 95% band. The pin is a far sink of the skid
+       multiplexer's ``u_tx_build/net1897``: one BUFx10, 96 sinks, 23 um to the western cluster. Its
+       far end moves by 43 ps between routes. Revision B's ECO routes every signal wire again on
+       revision A's guides, and it reads no slew.
+     - medium
+     - not yet chosen: a slew check in the ECO on sign-off's extraction, or the partition's repair
+       splitting the net
+     - ``make checks-b``'s guard bands on the next release run
+     - open: found in the release run, with no attempt yet (runs/release_1_1_run.rst, Revision B's
+       slew at FF)

@@ -60,7 +60,9 @@ is signed off only as it was first routed. ``make signoff`` from an empty build 
 (Known limitations, below); its hand-off step passed all the same. The hand-off of release 1.0
 writes a folder whatever the sign-off run's verdict and copies that verdict into ``manifest.txt``,
 so a folder is signed off only when its manifest's ``sign-off run`` line says ``verdict PASS``.
-Release 1.1, planned and not yet built, will replace release 1.0.
+Release 1.1 will replace release 1.0. It is not released yet: its release run (commit d215a93;
+Runs, Release 1.1: the release run) wrote all four folders from sign-off verdicts of PASS, but
+``make checks-b`` failed on revision B's slew band, so those folders are not a release.
 
 Each folder holds:
 
@@ -695,9 +697,9 @@ Open at the block level (README, Open; design review):
   Liberty views. Supply pins are planned for release 1.1.
 - The partition's views carry no on-chip variation (What the integration receives); views with
   on-chip variation are planned for release 1.1.
-- Release 1.1's views still read easier than the flat layout: 10,322 pin checks on T16 with R9,
-  up to 123.8 ps of hold at FF and 100.3 ps of setup at SS (Partition views against the flat
-  layout).
+- Release 1.1's views still read easier than the flat layout: 6,172 pin checks in its release run,
+  at most 2.2 ps of setup at SS and 1.7 ps of hold at FF (T16 with R9: 10,322 pin checks, up to
+  123.8 ps of hold at FF and 100.3 ps of setup at SS; Partition views against the flat layout).
 
 Open for the release (Runs, Release 1.0):
 

@@ -269,3 +269,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - 02bbb52, then 7457fac
      - ``d2d_top`` SIGNOFF PASS (setup +5.7 ps, hold +6.6 ps) and ``d2d_top_b`` SIGNOFF PASS (setup +9.1 ps, hold +6.6 ps); CHECKS PASS at both revisions (``clk_ring`` skew 79.6 / 79.8 ps at FF, ``clk_link`` insertion 587.0 / 588.1 ps listed); hand-off of all four; the top's final database equals T18's
      - `t19_top_route.rst <t19_top_route.rst>`__, `t19_top_route/ <t19_top_route/>`__
+   * - Release 1.1, release run
+     - a fresh clone beside the locked limits, ``make signoff`` from an empty build folder; ``signoff run --release`` on the four configurations in a second clone of the same commit
+     - d215a93
+     - every step ran in one invocation (4 h 29 min); SIGNOFF PASS at all four with ``--record`` and with ``--release``; CHECKS PASS at revision A; CHECKS FAIL at revision B on its slew band (318.2 ps at FF, 99.4% of the limit); hand-off of all four; the partition is another draw than R12 from its clock tree stage on (``optimize_mirroring``)
+     - `release_1_1_run.rst <release_1_1_run.rst>`__, `release_1_1_run/ <release_1_1_run/>`__

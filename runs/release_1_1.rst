@@ -1,7 +1,8 @@
-Release 1.1: builds so far (R9 and T16; R11 and T17; R12 and T18; T19)
-=======================================================================
+Release 1.1: builds so far (R9 and T16; R11 and T17; R12 and T18; T19) and the release run
+==========================================================================================
 
-Release 1.1 is being built and is not released. This record gathers its deciding runs so far and
+Release 1.1 is being built and is not released. Its release run, on commit d215a93, has a record
+of its own (release_1_1_run.rst) and is summed up at the end of this one. This record gathers its deciding runs so far and
 the results of ``make checks`` and ``make checks-b`` on them; each run's own record gives its
 commands, tool lines and excerpts (r9_chan_route.rst, t16_top_route.rst). The figures of
 ``runs/signoff.csv`` are these runs'.
@@ -169,10 +170,12 @@ steps ran as separate commands in the script's order on 7457fac, each logged und
   (R12) SIGNOFF PASS again, with R12's figures.
 - Revision B's second ECO on R12 (revised leaf rule): 132 cells added, 0 moved, 22 swapped to SLVT.
   The synchronizer went on a leaf in reach.
+
   - The step's ``d2d_chan_b`` run failed ``clocks`` only, on the stale pending row
     ``d2d_chan_b:clocks``.
   - With that row and ``d2d_top_b:levels`` removed, ``d2d_chan_b`` **SIGNOFF PASS**: clock slew
     48.1 ps at TT, setup +14.0 ps, hold +3.7 ps, slew 280.1 ps at SS (87.5%).
+
 - The first ``top-eco`` read T18's ECO result as its start and undid it. Since 7457fac the step
   writes the final stage again from the routed database first. Run again, it gave T18's top, byte
   for byte.
@@ -194,3 +197,16 @@ steps ran as separate commands in the script's order on 7457fac, each logged und
 Every sign-off passed, and both check sets pass with each band met or listed. What is left for
 release 1.1 is the release run: one ``make signoff`` from an empty build folder, then ``signoff run
 --release`` on all four configurations.
+
+The release run (commit d215a93)
+--------------------------------
+
+One ``make signoff`` in a fresh clone beside the locked limits, from an empty build folder, from
+15:34 to 20:04 UTC on 2026-12-27, then ``signoff run --release`` on the four configurations
+(release_1_1_run.rst). Every step ran in that invocation. All four sign-offs passed, with
+``--record`` and with ``--release``, and ``make checks`` passed. ``make checks-b`` failed on one
+guard band: revision B's slew at FF, 318.2 ps on ``u_tx_build/_5912_/B`` (99.4% of the 320 ps
+limit; T19 275.3 ps). ``make handoff`` wrote all four folders. From the same placement, the
+partition's clock tree stage mirrored four cells otherwise than in R12, so the partition and
+everything after it are another draw than T19's. The record gives both builds' figures side by side
+and traces both findings. Release 1.1 is not released.

@@ -8,14 +8,14 @@ d2d_chan,core_area_um2,17898.9
 d2d_chan,die_area_um2,18483.9
 d2d_chan,excepted_endpoints,734
 d2d_chan,exceptions,10
-d2d_chan,hold_slack_ns,0.003583
+d2d_chan,hold_slack_ns,0.00341
 d2d_chan,max_delays_ns,10.8888
 d2d_chan,period_ns,0.8888
-d2d_chan,power_mw,70.912
-d2d_chan,setup_slack_ns,0.011314
+d2d_chan,power_mw,70.9106
+d2d_chan,setup_slack_ns,0.011301
 d2d_chan,synth_cells,55444
 d2d_chan,timed_endpoints,41628
-d2d_chan,wire_length_um,380937
+d2d_chan,wire_length_um,380973
 d2d_chan_b,bench_goodput_permille,1000
 d2d_chan_b,bench_nak_replay_cycles,11
 d2d_chan_b,bench_rx_latency_cycles,4
@@ -25,45 +25,45 @@ d2d_chan_b,core_area_um2,17898.9
 d2d_chan_b,die_area_um2,18483.9
 d2d_chan_b,excepted_endpoints,738
 d2d_chan_b,exceptions,10
-d2d_chan_b,hold_slack_ns,0.003709
+d2d_chan_b,hold_slack_ns,0.003593
 d2d_chan_b,max_delays_ns,10.8888
 d2d_chan_b,period_ns,0.8888
-d2d_chan_b,power_mw,70.911
-d2d_chan_b,setup_slack_ns,0.014048
+d2d_chan_b,power_mw,70.9097
+d2d_chan_b,setup_slack_ns,0.008238
 d2d_chan_b,synth_cells,55632
 d2d_chan_b,timed_endpoints,41640
-d2d_chan_b,wire_length_um,380568
+d2d_chan_b,wire_length_um,380580
 d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4
 d2d_top,bench_tx_latency_cycles,6
-d2d_top,cell_area_um2,3860.71
+d2d_top,cell_area_um2,3861.27
 d2d_top,core_area_um2,141350
 d2d_top,die_area_um2,142588
 d2d_top,excepted_endpoints,98
 d2d_top,exceptions,8
-d2d_top,hold_slack_ns,0.006572
+d2d_top,hold_slack_ns,0.005955
 d2d_top,max_delays_ns,10.8888
 d2d_top,period_ns,0.8888
-d2d_top,power_mw,437.412
-d2d_top,setup_slack_ns,0.005696
+d2d_top,power_mw,437.407
+d2d_top,setup_slack_ns,0.008575
 d2d_top,synth_cells,11505
 d2d_top,timed_endpoints,24569
-d2d_top,wire_length_um,279805
+d2d_top,wire_length_um,279893
 d2d_top_b,bench_goodput_permille,1000
 d2d_top_b,bench_nak_replay_cycles,11
 d2d_top_b,bench_rx_latency_cycles,4
 d2d_top_b,bench_tx_latency_cycles,6
-d2d_top_b,cell_area_um2,3860.71
+d2d_top_b,cell_area_um2,3861.27
 d2d_top_b,core_area_um2,141350
 d2d_top_b,die_area_um2,142588
 d2d_top_b,excepted_endpoints,98
 d2d_top_b,exceptions,8
-d2d_top_b,hold_slack_ns,0.006572
+d2d_top_b,hold_slack_ns,0.005955
 d2d_top_b,max_delays_ns,10.8888
 d2d_top_b,period_ns,0.8888
-d2d_top_b,power_mw,437.405
-d2d_top_b,setup_slack_ns,0.009105
+d2d_top_b,power_mw,437.4
+d2d_top_b,setup_slack_ns,0.011095
 d2d_top_b,synth_cells,11505
 d2d_top_b,timed_endpoints,24569
-d2d_top_b,wire_length_um,279805
+d2d_top_b,wire_length_um,279893

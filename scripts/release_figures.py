@@ -6,7 +6,7 @@ BUILD_DIR is the build folder of one `make signoff` (its build/ link). The figur
 that invocation wrote, each line naming its file:
 - build/signoff/NAME/report.json of d2d_chan, d2d_chan_b, d2d_top and d2d_top_b (figures and
   check items of `signoff run --record`);
-- build/d2d_chan/reports/6_3_final_replay_loop.rpt and 6_3_final.rpt (the partition's flow);
+- build/d2d_chan/reports/6_3_final_replay_loop.rpt, 4_place.rpt and 6_3_final.rpt (the partition's flow);
 - build/d2d_chan_eco/reports/6_routed_eco.rpt and 6_final_vt.rpt (revision B's ECO);
 - build/d2d_top/final.v (the top's hold buffers and taps, by instance name and master);
 - build/signoff_steps/checks.log and checks-b.log (`make checks`, `make checks-b`).
@@ -93,6 +93,8 @@ def main():
         chan = os.path.join(build, "d2d_chan", "reports")
         loop = read(os.path.join(chan, "6_3_final_replay_loop.rpt"))
         out.append("d2d_chan: " + find(r"^replay loop worst setup slack .*$", loop, "6_3_final_replay_loop.rpt").group(0))
+        placed = read(os.path.join(chan, "4_place.rpt"))
+        out.append("d2d_chan: flow placed " + find(r"^cells \d+$", placed, "4_place.rpt").group(0))
         final = read(os.path.join(chan, "6_3_final.rpt"))
         out.append("d2d_chan: flow final " + find(r"^cells \d+$", final, "6_3_final.rpt").group(0))
 
@@ -120,7 +122,7 @@ def main():
                             r"^clk_(link|ring): \d+ registers at (SS|FF), insertion .*$",
                             r"^clk_(link|ring): partition clock pins at (SS|FF) .*$",
                             r"^(VDD|VSS) +[\d.]+% +[\d.]+% +[\d.]+% +[\d.]+%$",
-                            r"^(LISTED|MISSED) .*$",
+                            r"^(LISTED|MISS) .*$",
                             r"^GUARD BANDS (PASS|FAIL).*$",
                             r"^FLAT TIMING (PASS|FAIL).*$",
                             r"^IR SUM (PASS|FAIL).*$",

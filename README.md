@@ -7,92 +7,105 @@ flit with a CRC-16, replays lost flits from four replay SRAMs (Go-back-N over a 
 and steers around a bad bond with one spare per group of 19. The block (`d2d_top`) holds
 `NUM_CH` = 6 partitions, the register ring's node, the repair manager and a 32-entry error log.
 
-![routed partition](doc/images/d2d_chan_routed.png)
+![release run's partition](runs/release_1_1_run/d2d_chan_final.png)
 
-Release 1.0's routed partition `d2d_chan`, as run R8 made it (`make route-chan`, commit 9c3d200;
-runs/r8_chan_route/6_3_final.png); release 1.0's routed DEF equals R8's. M4 to M6 over the four
-replay macros, the lane band north of them and the flit band south.
+The routed partition `d2d_chan` of release 1.1's release run (`make signoff` from an empty build
+folder on commit d215a93; the flow's `build/d2d_chan/reports/6_3_final.png`): M4 to M6 over the
+four replay macros, the lane band north of them and the flit band south.
+
+![release run's block](runs/release_1_1_run/d2d_top_final.png)
+
+The routed block `d2d_top` of the same run after the top's ECO, drawn from its final database by
+`flow/d2d_top/image.tcl` as a separate command (runs/release_1_1_run.rst, Pictures): six
+partitions in a row over 1,006 um, the top's own logic at the west end, its wires in the channels
+between the partitions and along the south edge.
 
 ## Signed off
 
-**Release 1.0 builds from commit 8118bd2 and is signed off only as it was first routed.** Run
-"Release 1.0" (runs/release_1_0.rst): `make signoff` in a fresh clone (0314790, fast-forwarded to
-cfc2cc0, then again on 8118bd2 with the built levels) gave SIGNOFF PASS for `d2d_chan`,
-`d2d_chan_b`, `d2d_top` and `d2d_top_b`, CHECKS PASS at both revisions and the hand-off, and
-`signoff run --release` passed on all four. `make signoff` of 9402ae1 (the same flow) from an empty
-build folder on a second machine of the project's kind failed, as reported in
-runs/release_1_0/rebuild_from_empty.txt:
+**Release 1.1 is not released.** Its release run (run "Release 1.1: the release run",
+runs/release_1_1_run.rst) is one `make signoff` in a fresh clone of commit d215a93 beside the
+specification's locked limits, from an empty build folder, 15:34 to 20:04 UTC on 2026-12-27,
+then `signoff run --release` on the four configurations. Every figure in this README's targets
+table comes from that run alone.
 
-- `d2d_chan` SIGNOFF PASS, setup +28.7 ps, hold +0.8 ps; R8's global route (470,416 um), another detailed route.
-- `d2d_chan_b` SIGNOFF FAIL on `electrical`: slew at FF 321.1 ps against 320 ps on `u_tx_build/_5930_/A2`.
-- `d2d_top`, `d2d_top_b` SIGNOFF FAIL on `routing`: one M6 spacing after the top's ECO, whose router counted 0.
-- `make checks`, `make checks-b` FLAT TIMING FAIL at SS: -0.95 ps into `fab_tx_valid[3]`'s skid clock gate (revision B -0.4 ps); `clk_ring` skew 90.5 ps SS, 95.5 ps FF; `clk_link` insertion 590.8 ps SS.
-- `make handoff` wrote all four folders although three sign-offs had failed.
+- `d2d_chan` **SIGNOFF PASS**, `lock` compared: setup +11.3 ps, hold +3.4 ps, slew 286.1 ps at FF (89.4% of its limit).
+- `d2d_chan_b` **SIGNOFF PASS**: revision B's ECO added 132 cells, moved none and swapped none to SLVT. Setup +8.2 ps, hold +3.6 ps, clock slew 47.8 ps at TT. Its slew at FF is 318.2 ps on `u_tx_build/_5912_/B`, 99.4% of the 320 ps limit.
+- `d2d_top` **SIGNOFF PASS**: setup +8.6 ps, hold +6.0 ps, slew 273.1 ps at SS (85.3%), 17,545 hold buffers. `d2d_top_b` **SIGNOFF PASS**: setup +11.1 ps, hold +6.0 ps.
+- `make checks` **CHECKS PASS**: flat window +12.2 ps of setup at SS and +29.6 ps of hold at FF; `clk_ring` skew 59.9 / 77.4 ps at SS / FF against the 80 ps band; `clk_link` insertion 587.3 ps at SS, listed (580 ps band, 595 ps locked).
+- `make checks-b` **CHECKS FAIL**, on the guard bands alone: revision B's slew at FF, 318.2 ps against the 95% band (304 ps), in `func` and `shift`. Every other band is met or listed (flat window +14.3 / +28.7 ps, insertion 588.4 ps listed). No attempt at this band has been made; it stands in `signoff/pending` with its figure.
+- `make handoff` wrote all four folders (324 s). `make signoff` ended after 4 h 29 min with `checks-b` its one failed step.
+- `signoff run --release` **PASS** on all four, in a second clone of the same commit beside the locked limits: `d2d_chan` 29 checks, `d2d_chan_b` 30, `d2d_top` 30, `d2d_top_b` 31, `lock` and `record` among them, nothing open.
 
-**Release 1.1 is not released.** Its latest build, T19 (runs/release_1_1.rst, Build of T19;
-runs/r12_chan_route.rst; runs/t19_top_route.rst), is `make signoff` on commit 02bbb52 in the main
-build folder. Its later steps ran as separate commands in the script's order on 7457fac. It did not start from an
-empty build folder: the partition R12 and the top's route are those of the build of R12 and T18
-(flow of c54315d), whose inputs are unchanged. Every sign-off passed:
+Release 1.1 is not released because its release run must pass both check sets, and `make checks-b`
+failed. The figure that failed is a guard band inside the limit, and the limit itself is met. The
+cause, traced in the record (Revision B's slew at FF): revision B's ECO routes every signal wire
+again, and it reads no slew. The skid multiplexer's 96-sink net `u_tx_build/net1897` holds the
+partition's worst slew at FF in each of the three layouts traced, and its far end moved by 43 ps
+between two routes (275.3 ps in T19's revision B).
 
-- `d2d_chan` (R12) SIGNOFF PASS, `lock` compared: setup +11.3 ps, hold +3.6 ps, slew 89.4% of its limit.
-- `d2d_chan_b` SIGNOFF PASS: revision B's ECO on R12 with the revised leaf rule, 132 cells added, 0 moved. Clock slew 48.1 ps at TT (the first ECO on R12 read 61.2 ps), setup +14.0 ps, hold +3.7 ps. Its first run in the build failed only on a stale pending row, removed before the second run.
-- `d2d_top` SIGNOFF PASS: setup +5.7 ps, hold +6.6 ps, slew 277.3 ps at SS (86.7%). `d2d_top_b` SIGNOFF PASS: setup +9.1 ps, hold +6.6 ps. The top's final database is T18's byte for byte. The ECO step had first run on T18's ECO result and undone it; since 7457fac it restarts from the routed database.
-- `make checks` and `make checks-b` CHECKS PASS. Every guard band is met or listed: `clk_ring` skew 61.2 / 79.6 ps at revision A and 61.5 / 79.8 ps at revision B, against 80 ps. `clk_link` insertion 587.0 and 588.1 ps is listed against 580 ps, with 595 ps locked. The flat window is +12.3 / +24.6 ps and +14.7 / +23.3 ps.
-- `make check-view-vs-flat`: 5,698 pin checks fail, the views at most 2.2 ps easier than flat (listed).
-- `make handoff` wrote all four folders (378 s); no file of an earlier build is left in `build/handoff`.
-
-CI (`.ci/run`) passed on a fresh clone of 7457fac (55 min 32 s, beside the build). The commits after
-7457fac change run records, documents and `signoff/pending`.
+The run is not a copy of T19, the step-by-step build before it (runs/release_1_1.rst, Build of
+T19). From the same placement, the partition's clock tree stage mirrored four cells otherwise
+(`optimize_mirroring`: 19,454 cells mirrored in both, HPWL 326,029.4 against 326,029.2 um), so
+every later stage of the partition, and the top from its repair stage on, is another draw. The
+record gives both sets of figures side by side.
 
 Release 1.1 adds spare cells, the block's `VDD` and `VSS` pins on M9, partition views with on-chip
 variation, a hand-off that stops on a verdict other than PASS, guard bands inside the limits, and
 sign-off's routing check after each route and ECO in `make signoff`.
 
+**Release 1.0** builds from commit 8118bd2 and is signed off only as it was first routed (run
+"Release 1.0", runs/release_1_0.rst). `make signoff` of 9402ae1 (the same flow) from an empty build
+folder on a second machine of the project's kind failed: `d2d_chan_b` on slew at FF (321.1 ps),
+both tops on one M6 spacing after the top's ECO, and flat setup at SS by 0.95 ps
+(runs/release_1_0/rebuild_from_empty.txt).
+
 ## Targets
 
-Figures of run "Release 1.0" (commit 8118bd2, 2026-12-26), equal to those of R8 (commit 9c3d200),
-revision B's ECO on R8 and T15; they stand for release 1.0 as first routed, not for a rebuild. The
-partition is about 2.2 times its cell estimate; no function was cut or padded to change the count
-(runs/release_1_0.rst, Cell count).
+Figures of release 1.1's release run (commit d215a93, 2026-12-27; `make signoff`, then
+`scripts/release_figures.py build`, runs/release_1_1_run/figures.txt), at revision A unless
+revision B is named. The partition is about 2.2 times its cell estimate; no function was cut or
+padded to change the count (runs/release_1_0.rst, Cell count).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source in the run |
 |---|---|---|---|
-| goodput, error-free workload | 1000 permille | 1000 | release 1.0, all four sign-offs |
-| transmit accept to bond pins | 7 cycles | 6 | release 1.0 (R8) |
-| bond pins to fabric | 7 cycles | 4 | release 1.0 (R8) |
-| NAK to first replayed flit | 12 cycles | 11 | release 1.0 (R8) |
-| partition setup and hold, SS and FF, both modes | 0 ps | +30.0 ps setup, +1.3 ps hold (sign-off) | release 1.0 (R8) |
-| read-pointer loop slack, revision A | 120 ps | 147.9 ps extracted | release 1.0 (R8) |
-| partition static IR drop | 1% | 0.535% VDD, 0.710% VSS at 70.815 mW | release 1.0 (R8) |
-| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass | release 1.0 (R8) |
-| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0% | release 1.0 (R8) |
-| mutants, `d2d_chan` | 26 of 30, 14 of 20 | 30, 20 | release 1.0 (R8) |
-| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0%; revision B 98.4%, 98.0% | release 1.0 |
-| mutants, `d2d_top` | 26 of 30, 14 of 20 | 30, 20; revision B 30, 20 | release 1.0 (T15: 30, 19; revision B 29, 19) |
-| partition cells | 25,000 (estimate) | 55,445 at synthesis, 54,678 placed, 58,295 routed | release 1.0 (R8) |
-| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1); 49.5% placed | release 1.0 (R8) |
-| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.04% routed (23 of 58,295 cells), 0.002% placed; revision B 0.12% (68 of 58,426) | release 1.0 (runs/release_1_0/slvt_share.txt) |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 134 added, 0 moved, 45 swapped to SLVT; setup +33.2 ps, hold +1.4 ps (sign-off) | release 1.0 (ECO on R8) |
-| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,586 um2 | release 1.0 (T15) |
-| top cells | 12,000 (estimate) | 11,505 logic at synthesis; routed with 35,465 cells, 16,082 of them hold buffers, and 7,972 taps | release 1.0 (T15) |
-| top setup and hold, SS and FF, both modes, port budgets | 0 ps | setup +12.7 ps, hold +6.4 ps; revision B +12.9 ps and +5.3 ps (sign-off) | release 1.0 (T15) |
-| top static IR drop, each partition at its own run's power | 2% | 1.796% VDD, 1.830% VSS; revision B 1.797%, 1.831% | release 1.0 (T15) |
-| IR drop, partition and top added | 3% | 2.331% VDD, 2.540% VSS; revision B 2.330%, 2.541% (`make check-ir-sum`) | release 1.0 (R8, T15) |
-| top DRC, LVS, routing, slew, capacitance | sign-off | pass | release 1.0 (T15) |
-| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 547.7 to 587.4 ps; revision B 546.4 to 587.0 ps; at FF 378.3 to 417.0 ps | release 1.0, `make checks` (T15) |
-| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 39.7 ps SS, 38.7 ps FF / 59.3 ps SS, 63.6 ps FF | release 1.0, `make checks` (T15) |
-| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 11.3 ps SS, 10.9 ps FF; `clk_ring` 18.3 ps SS, 17.4 ps FF | release 1.0, `make checks` (T15) |
-| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +0.9 ps at SS in `func` (revision B +1.4 ps), +167.0 ps at FF; hold +42.6 ps SS, +6.6 ps FF in `func`, +7.3 ps FF in `shift` | release 1.0, `make checks` (T15) |
+| goodput, error-free workload | 1000 permille | 1000 | all four sign-offs |
+| transmit accept to bond pins | 7 cycles | 6 | `d2d_chan` sign-off |
+| bond pins to fabric | 7 cycles | 4 | `d2d_chan` sign-off |
+| NAK to first replayed flit | 12 cycles | 11 | `d2d_chan` sign-off |
+| partition setup and hold, SS, TT and FF, both modes | 0 ps | setup +11.3 ps, hold +3.4 ps; revision B +8.2 ps, +3.6 ps | sign-off |
+| read-pointer loop slack, revision A | 120 ps | 150.4 ps at SS, the flow's extraction | `6_3_final_replay_loop.rpt` |
+| partition static IR drop | 1% | 0.759% VDD, 0.825% VSS at 70.91 mW; revision B 0.762%, 0.829% | sign-off |
+| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass; slew at most 286.1 ps (89.4%) at FF, revision B 318.2 ps (99.4%) at FF | sign-off |
+| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0%; revision B 95.1%, 94.1% | sign-off |
+| mutants, `d2d_chan` | 85% of all, 70% of control | 30 of 30, 20 of 20; revision B the same | sign-off |
+| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0%; revision B 98.4%, 98.0% | sign-off |
+| mutants, `d2d_top` | 85% of all, 70% of control | 30 of 30, 20 of 20; revision B the same | sign-off |
+| partition cells | 25,000 (estimate) | 55,444 at synthesis, 55,339 placed, 59,274 routed | sign-off, flow reports |
+| partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1) | sign-off, `make checks` |
+| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.06% routed (36 of 59,274 cells); revision B 0.06% (36 of 59,403) | runs/release_1_1_run/slvt_share.txt |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 132 added, 0 moved, 3 removed, none swapped to SLVT; loop +20.0 ps; setup +8.2 ps, hold +3.6 ps (sign-off) | ECO reports, sign-off |
+| top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,588 um2 | sign-off |
+| top cells | 12,000 (estimate) | 11,505 logic at synthesis; 37,657 cells in the final layout, 17,545 of them hold buffers, 7,972 taps | sign-off, `final.v` |
+| top setup and hold, SS, TT and FF, both modes, port budgets | 0 ps | setup +8.6 ps, hold +6.0 ps; revision B +11.1 ps, +6.0 ps | sign-off |
+| top static IR drop, each partition at its own run's power | 2% | 1.862% VDD, 1.835% VSS; revision B the same | sign-off |
+| IR drop, partition and top added | 3% | 2.621% VDD, 2.660% VSS; revision B 2.624%, 2.664% | `make check-ir-sum` |
+| top DRC, LVS, routing, slew, capacitance | sign-off | pass; slew at most 273.1 ps (85.3%) at SS | sign-off |
+| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 541.1 to 587.3 ps, listed against the 580 ps band; revision B 541.2 to 588.4 ps; at FF 373.8 to 415.4 ps | `make checks` |
+| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 46.2 ps SS, 41.6 ps FF / 59.9 ps SS, 77.4 ps FF; revision B 47.2, 41.8 / 59.8, 77.3 ps | `make checks` |
+| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 12.7 ps SS, 11.5 ps FF; `clk_ring` 19.9 ps SS, 18.9 ps FF; revision B the same | `make checks` |
+| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +12.2 ps at SS in `func` (revision B +14.3 ps), +193.4 ps at FF; hold +82.1 ps SS, +29.6 ps FF in `func` (revision B +28.7 ps), +31.1 ps FF in `shift` | `make checks` |
 
 ## Open
 
-Each figure names its run; the full items are in runs/release_1_1.rst and signoff/pending.
+Each figure names its run; the full items are in runs/release_1_1_run.rst, runs/release_1_1.rst and
+signoff/pending.
 
-- Release 1.1 in one `make signoff` from an empty build folder in a clone beside the locked limits, then `signoff run --release` on all four: not run. It comes next, on 7457fac or a commit after it that changes only documents.
-- `clk_link` insertion 587.0 ps at SS (T18, T19), revision B 588.1 ps (T19), stays listed in `scripts/guard_bands.toml` after three attempts (580 ps band, 595 ps locked). `clk_ring` skew meets its band with 0.4 ps to spare at FF (revision B 0.2 ps), and its listing stays.
-- Views against the flat layout (DR-10): `make check-view-vs-flat` on T18 and T19, the first builds with the new view writing, fails 5,698 pin checks, the views at most 2.2 ps easier (the clock edge inside the partition; T16 with R9's views: 10,322).
-- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); T18 has 17,539 (T17 18,204).
+- Release 1.1 is not released: its release run (d215a93) passed every sign-off, with `--release`, and `make checks`, but `make checks-b` failed on revision B's slew band at FF, 318.2 ps on `u_tx_build/_5912_/B` against 304 ps (95% of the limit; T19 275.3 ps). No attempt at that band has been made yet. Revision B's ECO routes every signal wire again and reads no slew, and one BUFx10 drives the 96 sinks of the skid multiplexer's `u_tx_build/net1897` over 23 um. One more release run follows the fix.
+- The partition's clock tree stage does not repeat: `optimize_mirroring` turned 4 and then 5 instances otherwise than in R12 from the same placement (runs/release_1_1_run.rst, Where the run leaves T19), so no build reproduces an earlier partition exactly.
+- `clk_link` insertion 587.3 ps at SS, revision B 588.4 ps (release run), stays listed in `scripts/guard_bands.toml` after three attempts (580 ps band, 595 ps locked). `clk_ring` skew meets its band at FF with 2.6 ps to spare in the release run (T19: 0.4 ps), and its listing stays.
+- Views against the flat layout (DR-10): `make check-view-vs-flat` on the release run's views fails 6,172 pin checks (T18 and T19: 5,698), the views at most 2.2 ps of setup and 1.7 ps of hold easier than flat (the clock edge inside the partition).
+- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); the release run's top has 17,545 hold buffers.
+- `build/d2d_top/reports/final.png` shows the top before its ECO: the ECO's final stage holds the database as old when it asks for the picture (runs/release_1_1_run.rst, Pictures).
 - Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
 - Benches (runs/b_top_rewinds.rst): a timer up to about 12 cycles early passes; no check requires a rewind for every valid NAK; two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
@@ -112,10 +125,11 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) last passed (63 min 31 s, with a build beside it) on a fresh clone of commit c80837c,
-whose flow, constraints, RTL and Makefile equal this commit's; the commits after it change documents,
-run records, `signoff/pending` and the guard bands' listing. Earlier runs are in
-runs/release_1_0.rst and runs/release_1_1.rst.
+CI (`.ci/run`) passed on commit d215a93, the release run's commit (38 min 49 s, on a fresh clone
+with an empty `HOME`). The commits after it change run records, documents, `signoff/pending`, the
+run table and four scripts that no build step runs (`scripts/release_figures.py`,
+`scripts/net_slew.tcl`, `scripts/def_net_layers.py`, `scripts/inst_listing.tcl`). Earlier runs are
+in runs/release_1_0.rst and runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
@@ -128,6 +142,7 @@ runs/release_1_0.rst and runs/release_1_1.rst.
 | `make check-guard-bands` | the guard bands of `scripts/guard_bands.toml` on both levels' sign-off reports and the flat check's logs (part of both check sets) |
 | `make check-view-vs-flat`; `make hold-buffers` | the partitions' views against the flat layout (DR-10); the top's hold buffers by class, partition and cause (doc/hold_buffers.rst) |
 | `make handoff` | one folder per level and revision under `build/handoff`: database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
+| `python3 scripts/release_figures.py build` | the targets table's figures from one build folder, each from a named report; it fails on any missing file or line |
 | `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of the four configurations, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (outside CI) |
 
 ## Layout of the repository
