@@ -126,7 +126,8 @@ lock,design,bench,coverage,mutants` at both levels, the partition's flow through
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
 CI (`.ci/run`) passed on commit d215a93, the release run's commit (38 min 49 s, on a fresh clone
-with an empty `HOME`). The commits after it change run records, documents, `signoff/pending`, the
+with an empty `HOME`), and on a fresh clone of f2fbb20, the commit of the release run's record
+(12 steps, 35 min 51 s, with an empty `HOME`). The commits after d215a93 change run records, documents, `signoff/pending`, the
 run table and four scripts that no build step runs (`scripts/release_figures.py`,
 `scripts/net_slew.tcl`, `scripts/def_net_layers.py`, `scripts/inst_listing.tcl`). Earlier runs are
 in runs/release_1_0.rst and runs/release_1_1.rst.
