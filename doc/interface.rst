@@ -235,16 +235,19 @@ Events
    * - 1
      - BOND_THRESHOLD
      - bit 8: unused bond; bits 7:0 receive bond index 0 to 151
-     - counter value
+     - counter value; data and flag are read when the event leaves the pending vector
+       (specification, Bond monitor)
    * - 2
      - REPAIR_DONE
      - bit 11 direction (0 receive, 1 transmit); bits 10:8 group; bits 4:0 new map of that group
      - attempt number
    * - 3
      - REPAIR_FAILED
-     - as REPAIR_DONE, with the requested map; bits 7:5 reason (1 rejected, 2 attempts
-       exhausted, 3 not accepted or abandoned)
-     - attempt number
+     - as REPAIR_DONE, with the requested map; a training without a request gives group 0 and
+       its confirmed map. Bits 7:5 reason (1 rejected, 2 attempts exhausted, 3 not accepted or
+       abandoned)
+     - attempt number; for a write that is not run (reason 3), the current attempt count
+       (LINK_STATUS 15:8)
    * - 4
      - LINK_RESTART
      - bit 0: 1 if by link down, 0 if the other end restarted
@@ -322,7 +325,9 @@ All registers are 16 bits. Unlisted bits read 0 and ignore writes. "Link" regist
      - RW
      - 128
      - link
-     - 15:0 PRBS check window in cycles
+     - 15:0 PRBS check window in cycles. ``TRAIN_WINDOW`` / 4 must cover one round trip and the
+       checkers' lock; the reset value gives 32 cycles, which covers PHY latencies of up to 8
+       cycles each way
    * - 0x008
      - REPAIR_REQ
      - RW
@@ -359,13 +364,14 @@ All registers are 16 bits. Unlisted bits read 0 and ignore writes. "Link" regist
      - RO
      - 0
      - link
-     - CRC-bad flits, saturating
+     - CRC-bad flits received in RUN, saturating
    * - 0x031
      - CNT_REPLAY
      - RO
      - 0
      - link
-     - replays started, saturating
+     - replays started: every valid NAK in RUN, time-out and training exit with ``U`` other
+       than ``W``, also one that restarts a replay; saturating
    * - 0x032
      - CNT_DROPPED
      - RO
@@ -383,7 +389,8 @@ All registers are 16 bits. Unlisted bits read 0 and ignore writes. "Link" regist
      - RO
      - 0
      - link
-     - NAK flits sent, saturating
+     - NAKs given a transmit slot, also one that a restart or training overtakes before the
+       pins; saturating
    * - 0x03F
      - CNT_CLEAR
      - WO
@@ -453,10 +460,12 @@ Registers of ``d2d_top``
      - LOG entry e (0 to 31), word w (0 to 4)
      - RO
      - 0
-     - w0: 15 valid, 14:11 kind, 10:8 channel, 7 direction, 6:4 group; w1: 8:0 detail bits
-       8:0 of the event; w2: 15:0 event data; w3: time stamp 15:0; w4: time stamp 31:16
+     - w0: 15 valid, 14:11 kind, 10:8 channel, 7 direction, 6:4 group (BOND_THRESHOLD: the
+       bond's group, bond / 19; LINK_RESTART and RETRAIN: 0); w1: 8:0 detail bits 8:0 of the
+       event; w2: 15:0 event data; w3: time stamp 15:0; w4: time stamp 31:16
 
-The repair manager's own log kind is 6 (REPAIR_START), with the requested group and bond.
+The repair manager's own log kind is 6 (REPAIR_START), logged when the write's RESP returns: group
+in w0, bond within the group in w1, the written ``REPAIR_REQ`` value in w2.
 
 Where requests meet
 -------------------
@@ -483,6 +492,9 @@ Where requests meet
    * - An EVENT from a stop outside the block passes through the block
      - its hop grows by ``NUM_CH`` (saturating at 255); it leaves on ``ring_out`` and is not
        logged
+   * - A CRC-good START arrives in the cycle in which the link-down count in START expires
+     - the link down is taken (``e`` + 1, h = 0) and ``p`` takes that START's ``epoch`` (Link
+       start in the specification)
    * - A valid NAK and a valid acknowledgement arrive in the same flit
      - the acknowledgement is applied, then the NAK if still valid
    * - The other end starts a training while this end runs its own

@@ -198,6 +198,8 @@ Each end of the link runs one state machine (``d2d_link_ctrl``):
 Acknowledgements in the ``ack`` field of any CRC-good flit but a START are used in RUN, TRAIN_R
 and TRAIN_S.
 Sequence state and the replay buffer are kept through TRAIN_R and TRAIN_S.
+A change of the steer maps replaces the two flits then in the transmit pipeline with PRBS on every
+bond.
 
 Link start
 ~~~~~~~~~~
@@ -232,7 +234,8 @@ are still delivered. Payloads accepted from the fabric but not yet numbered are 
 after the start. Those dropped flits are the only ones that the link can lose, and ``CNT_DROPPED``
 counts them.
 
-A link down in START adds one to ``e`` again and keeps ``p``. In TRAIN_S a START reply replaces
+A link down in START adds one to ``e`` again and keeps ``p``, unless a CRC-good START arrives in
+that cycle (interface specification, Where requests meet). In TRAIN_S a START reply replaces
 one PRBS slot, which falls inside the other end's settling time.
 
 Two bits let a START tell this start from the three before it. While one end is cut off, the
@@ -265,7 +268,8 @@ most 64, and the replay buffer address of sequence s is s mod 64.
 - A NAK with sequence s is valid when (s - ``U``) < (``W`` - ``U``). Then ``U`` becomes s (the
   NAK acknowledges everything before s) and a replay from s starts. An invalid NAK is ignored.
 - Replay timer: while ``U`` differs from ``W``, a counter counts cycles without a change of
-  ``U``. At ``REPLAY_TIMEOUT`` a replay from ``U`` starts and the counter restarts.
+  ``U``. At ``REPLAY_TIMEOUT`` a replay from ``U`` starts. The counter also restarts whenever a
+  replay starts.
 - A replay stops new accepts, lets every payload already accepted be numbered, written and sent
   (in order, ahead of the replay), then reads and sends ``R`` = s, s+1, ... up to ``W`` - 1. The
   header and CRC of a replayed flit are rebuilt with the current ``ack``. New accepts resume
@@ -341,17 +345,20 @@ every attempt):
    a group with no erroring bond keeps its map; any other group makes the attempt fail.
 4. Sets its restore maps and sends CTRL MAP(n, maps) in every slot until it has received 16
    consecutive CRC-good CTRL MAPPED(n) flits through the new maps.
-5. Sends one CTRL RESUME(n) and enters RUN. In RUN it answers every CRC-good MAPPED(n) with
-   another RESUME(n).
+5. Enters RUN and sends one CTRL RESUME(n) as an answer in RUN (Pipeline and latency). In RUN it
+   answers CRC-good MAPPED(n) flits with RESUME(n); MAPPED flits that arrive while a RESUME is
+   pending share it.
 
 An attempt that has not reached step 5 within ``TRAIN_WINDOW`` x 4 cycles of its start fails.
 After a failed attempt the restore end starts attempt n+1 with the same reason. After
 ``TRAIN_ATTEMPTS`` (4) failed attempts it raises REPAIR_FAILED (reason 2) and takes the link down
-(Link start), which returns both ends to maps of 18. A rejected request raises REPAIR_FAILED
-(reason 1) in step 3 and goes on to step 4 with the confirmed maps unchanged, so that both ends
-leave the training through the normal confirmation. That event is the request's only one: the
-training raises no REPAIR_DONE when it reaches RUN, and no second REPAIR_FAILED if its attempts
-run out, the link restarts or the training is abandoned.
+(Link start), which returns both ends to maps of 18. The attempt count also steps after the last
+failed attempt n, so it reads n + 1, REPAIR_FAILED carries n, and the next training starts at
+n + 2. A rejected request raises REPAIR_FAILED (reason 1) in step 3 and goes on to step 4 with
+the confirmed maps unchanged, so that both ends leave the training through the normal
+confirmation. That event is the request's only one: the training raises no REPAIR_DONE when it
+reaches RUN, and no second REPAIR_FAILED if its attempts run out, the link restarts or the
+training is abandoned.
 
 Every write of ``REPAIR_REQ`` with bit 15 set ends in exactly one REPAIR_DONE or REPAIR_FAILED.
 A write that arrives while a training runs, in START, or in TRAIN_S, raises REPAIR_FAILED with
@@ -407,7 +414,12 @@ the comparison and on any map change.
 
 When a counter reaches ``ERR_THRESHOLD`` it raises one BOND_THRESHOLD event for that bond, with
 a flag if the bond is the group's unused bond. Pending events queue in a 152-bit vector and leave
-one at a time, lowest bond first. ``CNT_CLEAR`` clears every counter.
+one at a time. The lowest pending bond is taken from the vector whenever the output stage has
+room; up to four events already taken (two output registers and the crossing to ``clk_ring``)
+leave ahead of a bond that reaches the threshold after them. Data and flag are read when the
+event leaves the vector for the second output register; the data is then the threshold or more,
+unless ``CNT_CLEAR`` or a write that raises ``ERR_THRESHOLD`` came between. ``CNT_CLEAR`` clears
+every counter.
 
 In TRAIN_R the checkers of all 152 bonds feed the sticky training error bits instead.
 
@@ -477,8 +489,9 @@ READ returns the value held before the edge at which its W2 word arrives. With `
 stopped through a reset, the count keeps its value until the clock restarts, and its return to 0
 then is a change like any other.
 
-``d2d_err_log`` holds 32 entries in flops: valid, kind, channel, direction, group, bond, count
-and a 32-bit time stamp (``clk_ring`` cycles since reset). New entries fill the lowest free
+``d2d_err_log`` holds 32 entries in flops: valid, kind, channel, direction, group, detail, data
+and a 32-bit time stamp (``clk_ring`` cycles since reset), each kind's fields as the interface
+specification gives them (Events; Registers of ``d2d_top``). New entries fill the lowest free
 entry; when all 32 are valid, further events only increment ``LOG_LOST``. ``LOG_CLEAR`` empties
 the log.
 
