@@ -400,7 +400,9 @@ All registers are 16 bits. Unlisted bits read 0 and ignore writes. "Link" regist
 Any other address answers with the RESP error bit set and data 0. A write to a read-only
 register is ignored and answered with the written data; CNT_CLEAR reads 0. An ``ERR_THRESHOLD``
 of 0 raises no event, since an event is raised when a counter steps to exactly the threshold.
-``RETRAIN_NAKS`` = 0 turns hard-fail training off.
+``RETRAIN_NAKS`` = 0 turns hard-fail training off. A limit written below the count already
+reached acts at once: ``NAK_INTERVAL``, ``REPLAY_TIMEOUT``, ``RETRAIN_NAKS``, ``LINKDOWN_CYCLES``
+and ``TRAIN_WINDOW``.
 
 Registers of ``d2d_top``
 ------------------------

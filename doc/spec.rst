@@ -217,7 +217,8 @@ from before a restart would otherwise pair two different starts and lose payload
 
 An end in RUN, TRAIN_R or TRAIN_S answers a CRC-good START that has ``heard`` = 1, ``echo`` =
 ``e`` and ``reply`` = 0 with one START of its own (``heard`` = 1, ``echo`` = that flit's
-``epoch``, ``reply`` = 1) in its next slot, since the other end is still in START and waits for
+``epoch``, ``reply`` = 1) in its next slot, in RUN the first that no accepted payload needs
+(Pipeline and latency), since the other end is still in START and waits for
 it. It ignores a START with ``heard`` = 1 that does not match, or that has ``reply`` = 1.
 
 An end in RUN, TRAIN_R or TRAIN_S that receives a CRC-good START with ``heard`` = 0 knows that the
@@ -577,7 +578,8 @@ the cycle in which ``fab_tx_valid`` and ``fab_tx_ready`` are both high.
 
 A control answer in RUN (a RESUME or a START reply) takes the first slot that no accepted payload
 needs, and ``fab_tx_ready`` is low while one is pending, so an answer never delays an accepted
-payload. Slot priority is replay, NAK, new DATA, answer, IDLE.
+payload. A due NAK takes the next slot, inside a replay too; otherwise slot priority is replay, new
+DATA, answer, IDLE.
 
 The NAK figure counts the accepted flits that leave ahead of the replay. The receive figure
 assumes ``fab_rx_ready`` high.
@@ -621,19 +623,19 @@ take longer than the five-minute limit, so ``make model`` runs the model five wa
      - States
    * - ``link_msgs``
      - one reset of either end, no channel fault
-     - 1,662,965
+     - 1,721,279
    * - ``link_msgs_fault``
      - one lost or corrupted flit, so one link down; no reset
-     - 2,781,166
+     - 2,888,255
    * - ``link_msgs_train``
      - one repair request and hard-fail training, no reset or channel fault
-     - 4,510,573
+     - 4,638,043
    * - ``link_msgs_live``
      - liveness, one channel fault, two payloads
-     - 799,206
+     - 864,709
    * - ``link_msgs_train_live``
      - liveness, training, two payloads
-     - 969,272
+     - 1,010,960
 
 On earlier texts of this specification the model found six faults, each now a rule above: a late
 START restarting a link that had just started (only ``heard`` = 0 restarts), a TRAIN_REQ reaching

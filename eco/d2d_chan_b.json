@@ -58,12 +58,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=regs",
+      "+test=regs+limits",
       "+test=errors",
-      "+test=replay",
+      "+test=replay+nak_slot",
       "+test=stalls",
       "+test=hardfail",
-      "+test=repair",
+      "+test=repair+answer_slot",
       "+test=reset",
       "+test=reset_sweep",
       "+test=peer_reset",

@@ -199,7 +199,8 @@ class LinkEnd:
         self.buffer = [None] * WINDOW
         self.e = 0
         self.error = False
-        self.nak_timer = 0
+        # cycles since the last NAK while the error flag stays set, None before the first
+        self.nak_wait = None
         self.timer = 0
         self.delivered = []
         self.sent_acked = 0
@@ -268,13 +269,14 @@ class LinkEnd:
                 self.r = self.u
                 self.replaying = True
                 self.timer = 0
+        # timers count up and compare with >=, so a limit lowered below the count acts at once
         if self.error:
-            if self.nak_timer == 0:
-                self.nak_timer = nak_interval
+            if self.nak_wait is None or self.nak_wait >= nak_interval:
+                self.nak_wait = 0
                 return make_flit(NAK, self.e, self.e, 0)
-            self.nak_timer -= 1
+            self.nak_wait += 1
         else:
-            self.nak_timer = 0
+            self.nak_wait = None
         if self.replaying:
             if self.r == self.w:
                 self.replaying = False
@@ -394,6 +396,16 @@ def self_check():
     expect(not end.replaying, "nak of the next sequence was taken")
     end.take_nak(4)
     expect(end.replaying and end.r == 4 and end.u == 4, "valid nak did not rewind")
+
+    # a limit written below the count already reached acts at once (interface specification, Registers)
+    end = LinkEnd("limits")
+    end.w = 5
+    end.u = 0
+    end.error = True
+    sent = [fields(end.send(None, 3000, 3000))["kind"] for _ in range(1400)]
+    expect(sent.count(NAK) == 1 and not end.replaying, "a NAK repeat or a replay before its limit")
+    expect(fields(end.send(None, 200, 200))["kind"] == NAK, "NAK_INTERVAL lowered below the count did not act")
+    expect(end.replaying, "REPLAY_TIMEOUT lowered below the count did not act")
 
     counts, _ = run_link(3000, 0.0, 3, seed=2)
     expect(min(counts) >= 3000 - 4 * WINDOW - 20, f"clean link delivered only {counts}")

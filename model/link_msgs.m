@@ -541,9 +541,11 @@ ruleset e: end_t do
     node[e].start_sent := true;
   end;
 
-  -- the one START that answers an end still in START, in the next slot
+  -- the one START that answers an end still in START, in the next slot; in RUN after the
+  -- replay under way, since an answer never delays an accepted payload
   rule "send START reply"
-    linked(e) & node[e].reply_due & channel[e].count < CHANNEL_DEPTH
+    linked(e) & node[e].reply_due & !(node[e].state = S_RUN & node[e].replaying)
+    & channel[e].count < CHANNEL_DEPTH
   ==>
     var f: flit_t;
   begin
@@ -616,7 +618,7 @@ ruleset e: end_t do
   end;
 
   rule "send replayed DATA"
-    node[e].state = S_RUN & node[e].replaying & !node[e].reply_due & channel[e].count < CHANNEL_DEPTH
+    node[e].state = S_RUN & node[e].replaying & channel[e].count < CHANNEL_DEPTH
   ==>
     var f: flit_t;
   begin

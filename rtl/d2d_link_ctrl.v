@@ -261,8 +261,10 @@ module d2d_link_ctrl (
   assign reply_pending = replies_q != 7'd0;
   assign reply_sent = reply_pending & (state_q != STATE_RUN | ctrl_sent);
 
-  // only the restore end of a training has no link down: its attempts time out
-  assign link_down = state_q != STATE_TRAIN_R & linkdown_timer_q == linkdown_cycles;
+  // only the restore end of a training has no link down: its attempts time out.
+  // The timer stops at LINKDOWN_CYCLES, so a smaller value written while it
+  // runs acts at once.
+  assign link_down = state_q != STATE_TRAIN_R & linkdown_timer_q >= linkdown_cycles;
 
   // training outcome from the sticky PRBS errors in two register stages:
   // per group the error count and the lowest erroring bond (E1), then the
@@ -558,7 +560,7 @@ module d2d_link_ctrl (
   // link down counts cycles without a CRC-good flit
   always @* begin
     linkdown_timer_d = linkdown_timer_q;
-    if (linkdown_timer_q != linkdown_cycles) begin
+    if (linkdown_timer_q < linkdown_cycles) begin
       linkdown_timer_d = linkdown_timer_q + 16'd1;
     end
     if (rx_good | state_q == STATE_TRAIN_R | restart) begin

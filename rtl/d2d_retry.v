@@ -92,7 +92,7 @@ module d2d_retry (
   wire        rewind;
   wire        restart;
 
-  assign rewind = run & oldest_q != next_q & (timer_q == replay_timeout | run_enter);
+  assign rewind = run & oldest_q != next_q & (timer_q >= replay_timeout | run_enter);
   assign restart = (run & nak_valid) | rewind;
 
   // read pointer: the macros read read_d, and read_q keeps it
@@ -129,10 +129,11 @@ module d2d_retry (
   assign rd_en = read_now;
   assign rd_addr = read_d[5:0];
 
-  // replay timer counts cycles without a change of the oldest flit
+  // replay timer counts cycles without a change of the oldest flit. It stops
+  // at REPLAY_TIMEOUT, so a smaller value written while it runs acts at once.
   always @* begin
     timer_d = timer_q;
-    if (timer_q != replay_timeout) begin
+    if (timer_q < replay_timeout) begin
       timer_d = timer_q + 16'd1;
     end
     if (~run | restart | ack_moved | oldest_q == next_q) begin

@@ -227,7 +227,8 @@ module d2d_rx_check (
   assign idle_clear = run & good_idle & seq_q == expected_q;
   assign error_set = crc_bad | (run & good_data & ~duplicate & ~deliver) |
                      (run & good_idle & seq_q != expected_q);
-  assign repeat_due = error_q & ~nak_req_q & nak_timer_q == nak_interval;
+  // the timer stops at NAK_INTERVAL, so a smaller value written while it runs acts at once
+  assign repeat_due = error_q & ~nak_req_q & nak_timer_q >= nak_interval;
 
   always @* begin
     error_d = error_q;
@@ -239,6 +240,8 @@ module d2d_rx_check (
     end
   end
 
+  // a raised request stays until its NAK is sent, even if the flag clears meanwhile: the retry
+  // control has already left the next slot free of a replay read for it
   always @* begin
     nak_req_d = nak_req_q;
     if (nak_sent) begin
@@ -247,14 +250,14 @@ module d2d_rx_check (
     if ((error_set & ~error_q) | repeat_due) begin
       nak_req_d = 1'b1;
     end
-    if (~error_d) begin
+    if (run_entry | seq_clear) begin
       nak_req_d = 1'b0;
     end
   end
 
   always @* begin
     nak_timer_d = nak_timer_q;
-    if (error_q & ~nak_req_q & nak_timer_q != nak_interval) begin
+    if (error_q & ~nak_req_q & nak_timer_q < nak_interval) begin
       nak_timer_d = nak_timer_q + 16'd1;
     end
     if (nak_sent | ~error_q) begin

@@ -202,12 +202,15 @@ module d2d_tx_build (
 
   // a replay read waits until every accepted payload is written and sent ahead of it
   assign drained = skid_count_q == 2'd0 & ~t2_valid_q & ~ready_q;
-  assign slot_wanted = ctrl_req | nak_req;
+  // only a NAK takes a slot inside a replay; a control answer waits for its end
+  assign slot_wanted = nak_req;
 
   // T3 choice in priority order: control outside RUN, replay data (it cannot
   // wait), NAK, new data, a control answer (RESUME or a START reply), IDLE.
-  // An accepted payload never waits for an answer, which keeps the transmit
-  // latency when answers arrive in every cycle.
+  // A due NAK still takes the next slot inside a replay, since slot_wanted
+  // makes the retry control skip the read for that slot. An accepted payload
+  // never waits for an answer, which keeps the transmit latency when answers
+  // arrive in every cycle.
   assign ctrl_payload = {ctrl_op, 4'd0, ctrl_flags, ctrl_attempt, 192'd0, ctrl_maps};
   assign nak_sent = run & ~replay_valid & nak_req;
   assign ctrl_sent = run & ~replay_valid & ~nak_req & ~t2_valid_q & ctrl_req;

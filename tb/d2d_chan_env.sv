@@ -108,6 +108,9 @@ module d2d_chan_env
   int unsigned  u_index_at_restart;
   logic [6:0]   last_nak_seq;
   int           last_nak_cycle;
+  logic [15:0]  last_nak_interval;
+  // a replay at the pins whose last flit, W - 1, has not left yet
+  logic         replay_open;
   logic         nak_pending;
   logic [6:0]   nak_seq;
   int           nak_cycle;
@@ -173,6 +176,21 @@ module d2d_chan_env
     st.replay_skips++;
   endtask
 
+  // in RUN a replay runs to W - 1 in consecutive slots; only a due NAK takes a slot inside it
+  // (specification, Pipeline and latency). Revision B may end it early on an acknowledgement.
+  task automatic replay_gap(input string what, input logic answer);
+    if (!replay_open)
+      return;
+    if (fab_ctl.skip_allowed && !answer) begin
+      skipped($sformatf("the replay ended at seq %0d, before %0d, for %s", last_replay, w_pins - 7'd1, what));
+      replay_open = 1'b0;
+      return;
+    end
+    st.replay_gaps++;
+    error($sformatf("%s left inside the replay, after replayed seq %0d; the replay runs to seq %0d", what,
+                    last_replay, w_pins - 7'd1));
+  endtask
+
   // a start of the base die: its first START after reset, or an entry that toggles the start number
   task automatic start_sent(input logic [287:0] flit);
     logic       heard;
@@ -214,6 +232,7 @@ module d2d_chan_env
         nak_pending = 1'b0;
         last_nak_valid = 1'b0;
         replay_seen = 1'b0;
+        replay_open = 1'b0;
         last_nak_valid_in = 1'b0;
       end
       dut_in_start = 1'b1;
@@ -328,6 +347,7 @@ module d2d_chan_env
       restart_pending = 1'b0;
       last_nak_valid = 1'b0;
       replay_seen = 1'b0;
+      replay_open = 1'b0;
       last_nak_valid_in = 1'b0;
       accept_head = accept_tail;
       dut_in_start = 1'b1;
@@ -383,6 +403,7 @@ module d2d_chan_env
       st.dut_crc_bad_out++;
       nonrun_cycle = cycle;
       in_run = 1'b0;
+      replay_open = 1'b0;
     end
     if (stale)
       good = 1'b0;
@@ -396,6 +417,7 @@ module d2d_chan_env
       case (kind)
         KIND_IDLE: begin
           in_run = 1'b1;
+          replay_gap("an IDLE", 1'b0);
           if (seq != w_pins || flit[255:0] != 0)
             error($sformatf("IDLE with seq %0d (next new seq %0d) or a payload: %h", seq, w_pins, flit));
         end
@@ -404,7 +426,8 @@ module d2d_chan_env
           st.dut_naks++;
           if (flit[255:0] != 0)
             error($sformatf("NAK with a payload: %h", flit));
-          if (last_nak_valid && seq == last_nak_seq && e_model == seq && e_count == last_nak_e_count) begin
+          if (last_nak_valid && seq == last_nak_seq && e_model == seq && e_count == last_nak_e_count &&
+              nak_interval == last_nak_interval) begin
             if (cycle - last_nak_cycle < nak_interval || cycle - last_nak_cycle > nak_interval + NAK_REPEAT_LATE)
               error($sformatf("repeated NAK of seq %0d after %0d cycles, NAK_INTERVAL is %0d (window %0d to %0d)",
                               seq, cycle - last_nak_cycle, nak_interval, nak_interval,
@@ -412,6 +435,7 @@ module d2d_chan_env
           end
           last_nak_seq = seq;
           last_nak_cycle = cycle;
+          last_nak_interval = nak_interval;
           last_nak_e_count = e_count;
           last_nak_valid = 1'b1;
         end
@@ -425,6 +449,7 @@ module d2d_chan_env
             cap_count++;
           end
           if (seq == w_pins) begin
+            replay_gap($sformatf("new DATA seq %0d", seq), 1'b0);
             if (replay_seen && last_replay != w_pins - 7'd1)
               skipped($sformatf("the replay ended at seq %0d, before %0d", last_replay, w_pins - 7'd1));
             replay_seen = 1'b0;
@@ -476,6 +501,7 @@ module d2d_chan_env
               skipped($sformatf("the replay went from seq %0d to %0d", last_replay, seq));
             replay_seen = 1'b1;
             last_replay = seq;
+            replay_open = seq != w_pins - 7'd1;
             if (flit[255:0] != payload(TO_PEER, CHANNEL, seq_index[seq]))
               error($sformatf("replayed DATA seq %0d carries %h, expected payload %0d", seq, flit[255:0],
                               seq_index[seq]));
@@ -504,6 +530,14 @@ module d2d_chan_env
             error($sformatf("CTRL op %0d with maps set: %h", op, flit));
           if (op == OP_START && flit[239:236] != 0)
             error($sformatf("START with attempt byte bits 7:4 set: %h", flit));
+          if (op == OP_RESUME) begin
+            st.dut_resumes++;
+            st.resume_cycle = cycle;
+          end
+          if (op == OP_RESUME || (op == OP_START && flit[240 + FLAG_REPLY]))
+            replay_gap($sformatf("a CTRL answer (op %0d)", op), 1'b1);
+          else
+            replay_open = 1'b0;
           if (op == OP_START && flit[240 + FLAG_REPLY])
             reply_sent(flit);
           else if (op == OP_START) begin
@@ -624,6 +658,9 @@ module d2d_chan_env
       end
     end
     if (rst_n && rx_good && in_run) begin
+      // an IDLE with seq E clears the error flag, so the next NAK is a first one, not a repeat
+      if (kind == KIND_IDLE && seq == e_model)
+        last_nak_valid = 1'b0;
       if (kind == KIND_NAK) begin
         last_nak_in = seq;
         last_nak_valid_in = 1'b1;
@@ -796,6 +833,8 @@ module d2d_chan_env
     restart_pending = 1'b0;
     last_nak_seq = 0;
     last_nak_cycle = -1000000;
+    last_nak_interval = 16'd0;
+    replay_open = 1'b0;
     nak_pending = 1'b0;
     map_stable = 0;
     tx_map_seen = DEFAULT_MAPS;

@@ -43,6 +43,8 @@ module d2d_chan_tb;
   logic         rst_n;
   logic         peer_rst;
   string        test;
+  string        test_name;
+  string        test_rest;
   int           tb_errors;
 
   wire  [303:0] phy_tx_lane;
@@ -1180,6 +1182,380 @@ module d2d_chan_tb;
     drain(2000);
   endtask
 
+
+  // acknowledgements held and the fabric streaming until the window holds 64 unacknowledged flits
+  task automatic fill_window(input string name);
+    int waited;
+    int quiet;
+    int sent;
+    stream(1'b0);
+    waited = 0;
+    while (env.next_seq != env.oldest_seq && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    peer_ctl.ack_hold = 1'b1;
+    cycles(4);
+    fab_ctl.tx_enable = 1'b1;
+    waited = 0;
+    quiet = 0;
+    sent = env.next_seq;
+    while (quiet < 64 && waited < 2000) begin
+      cycles(1);
+      waited++;
+      quiet = env.next_seq == 7'(sent) ? quiet + 1 : 0;
+      sent = env.next_seq;
+    end
+    check(seq_dist(env.next_seq, env.oldest_seq) == WINDOW,
+          $sformatf("%s: the window filled to %0d unacknowledged flits, expected %0d", name,
+                    seq_dist(env.next_seq, env.oldest_seq), WINDOW));
+  endtask
+
+  // cycles at the pins of replayed DATA, NAKs and CRC-bad flits in, from the monitor's counters
+  int          watch_replayed [$];
+  int          watch_naks [$];
+  int          watch_bad_in [$];
+
+  task automatic watch(input int count);
+    int replayed;
+    int naks;
+    int bad_in;
+    for (int k = 0; k < count; k++) begin
+      replayed = env.dut_replayed;
+      naks = env.dut_naks;
+      bad_in = env.dut_crc_bad_in;
+      cycles(1);
+      for (int n = replayed; n < int'(env.dut_replayed); n++)
+        watch_replayed.push_back(env.cycle);
+      for (int n = naks; n < int'(env.dut_naks); n++)
+        watch_naks.push_back(env.cycle);
+      for (int n = bad_in; n < int'(env.dut_crc_bad_in); n++)
+        watch_bad_in.push_back(env.cycle);
+    end
+  endtask
+
+  task automatic watch_clear();
+    watch_replayed.delete();
+    watch_naks.delete();
+    watch_bad_in.delete();
+  endtask
+
+  // the peer NAKs the oldest of 64 unacknowledged flits; returns once the first replayed flit left
+  task automatic nak_window(input string name);
+    int waited;
+    peer_ctl.nak_seq = env.oldest_seq;
+    peer_ctl.nak_req++;
+    waited = 0;
+    while (watch_replayed.size() == 0 && waited < 40) begin
+      watch(1);
+      waited++;
+    end
+    check(watch_replayed.size() > 0, $sformatf("%s: no replay within 40 cycles of the peer's NAK", name));
+  endtask
+
+  // specification, Pipeline and latency: a due NAK takes the next slot, inside a replay too; a replay
+  // otherwise runs in consecutive slots (the monitor fails any other flit inside it). Go-back-N: receiver:
+  // a NAK follows every setting of the error flag, and repeats leave NAK_INTERVAL to NAK_INTERVAL + 3 cycles
+  // apart (the monitor checks the repeats).
+  task automatic test_nak_slot();
+    int latency_free;
+    int latency;
+    int gaps;
+    int in_replay;
+    ring_write(0, REPLAY_TIMEOUT, 16'hFFFF);
+    stream(1'b0);
+    cycles(200);
+
+    // outside a replay: a corrupted IDLE from the idle peer, then good IDLEs with seq E
+    watch_clear();
+    flip(1'b1, MATCH_IDLE, bond_bit(90, 0), 1, 0);
+    watch(40);
+    check(watch_bad_in.size() == 1 && watch_naks.size() == 1,
+          $sformatf("a corrupted IDLE outside a replay: %0d CRC-bad flits in, %0d NAKs out, expected 1 and 1",
+                    watch_bad_in.size(), watch_naks.size()));
+    latency_free = watch_naks.size() > 0 && watch_bad_in.size() > 0 ? watch_naks[0] - watch_bad_in[0] : 0;
+    $display("outside a replay a CRC-bad flit at phy_rx_lane is NAKed at phy_tx_lane %0d cycles later",
+             latency_free);
+
+    // the issue's input: inside a replay of 64, one CRC-bad flit, then a CRC-good IDLE with seq E
+    fill_window("NAK slot");
+    gaps = env.replay_gaps;
+    watch_clear();
+    nak_window("one CRC-bad IDLE");
+    watch(12);
+    flip(1'b1, MATCH_IDLE, bond_bit(91, 1), 1, 0);
+    watch(100);
+    check(watch_replayed.size() == WINDOW, $sformatf("one CRC-bad IDLE: %0d flits replayed, expected %0d",
+                                                     watch_replayed.size(), WINDOW));
+    check(env.replay_gaps == gaps, $sformatf("one CRC-bad IDLE: %0d flits other than a NAK inside the replay",
+                                             env.replay_gaps - gaps));
+    check(watch_bad_in.size() == 1, $sformatf("one CRC-bad IDLE: %0d CRC-bad flits in", watch_bad_in.size()));
+    check(watch_naks.size() == 1, $sformatf("one CRC-bad IDLE inside the replay drew %0d NAKs, expected 1",
+                                            watch_naks.size()));
+    if (watch_naks.size() > 0 && watch_bad_in.size() > 0) begin
+      latency = watch_naks[0] - watch_bad_in[0];
+      $display("one CRC-bad IDLE inside the replay (cycle %0d, replay from cycle %0d to %0d): NAK at cycle %0d",
+               watch_bad_in[0], watch_replayed[0], watch_replayed[$], watch_naks[0]);
+      check(latency <= latency_free + 1,
+            $sformatf("the NAK left %0d cycles after the CRC-bad flit inside a replay, %0d outside: not the next slot",
+                      latency, latency_free));
+      check(watch_naks[0] > watch_replayed[0] && watch_naks[0] < watch_replayed[$],
+            $sformatf("the NAK at cycle %0d is not inside the replay (cycles %0d to %0d)", watch_naks[0],
+                      watch_replayed[0], watch_replayed[$]));
+    end
+
+    // NAKs decided inside a replay: 40 CRC-bad flits from the streaming peer, NAK_INTERVAL 16; the first
+    // NAK takes the next slot and the repeats stay on time, all inside the replay
+    ring_write(0, NAK_INTERVAL, 16'd16);
+    nak_interval = 16'd16;
+    peer_ctl.src_enable = 1'b1;
+    cycles(20);
+    gaps = env.replay_gaps;
+    watch_clear();
+    nak_window("40 CRC-bad flits");
+    watch(8);
+    flip(1'b1, MATCH_ANY, bond_bit(92, 0), 40, 0);
+    watch(100);
+    check(watch_replayed.size() == WINDOW, $sformatf("40 CRC-bad flits: %0d flits replayed, expected %0d",
+                                                     watch_replayed.size(), WINDOW));
+    check(env.replay_gaps == gaps, $sformatf("40 CRC-bad flits: %0d flits other than a NAK inside the replay",
+                                             env.replay_gaps - gaps));
+    in_replay = 0;
+    foreach (watch_naks[k])
+      if (watch_naks[k] > watch_replayed[0] && watch_naks[k] < watch_replayed[$])
+        in_replay++;
+    $display("40 CRC-bad flits from cycle %0d inside the replay (cycles %0d to %0d): NAKs at %p",
+             watch_bad_in.size() > 0 ? watch_bad_in[0] : -1, watch_replayed[0], watch_replayed[$], watch_naks);
+    check(in_replay >= 3, $sformatf("40 CRC-bad flits: %0d NAKs inside the replay, expected the first and two repeats",
+                                 in_replay));
+    if (watch_naks.size() > 0 && watch_bad_in.size() > 0)
+      check(watch_naks[0] - watch_bad_in[0] <= latency_free + 1,
+            $sformatf("the first NAK left %0d cycles after the first CRC-bad flit inside a replay, %0d outside",
+                      watch_naks[0] - watch_bad_in[0], latency_free));
+
+    peer_ctl.ack_hold = 1'b0;
+    ring_write(0, NAK_INTERVAL, 16'd48);
+    nak_interval = 16'd48;
+    ring_write(0, REPLAY_TIMEOUT, 16'd256);
+    stream(1'b1);
+    cycles(300);
+    drain(2000);
+  endtask
+
+  // both ends reset together, the peer's PHY latency set while they are in reset
+  task automatic reset_both(input int phy_delay);
+    rst_n = 1'b0;
+    peer_rst = 1'b1;
+    peer_ctl.phy_delay = 4'(phy_delay);
+    #(RESET_NS + 20.0);
+    fork
+      begin
+        @(posedge rst_n);
+        repeat (4)
+          @(negedge clk_link);
+        peer_rst = 1'b0;
+      end
+      release_and_read(NAK_INTERVAL, 16'd48, "NAK_INTERVAL after a reset of both ends");
+    join
+    wait_run(3000);
+  endtask
+
+  // specification, Pipeline and latency: a control answer takes the first slot that no accepted payload
+  // needs. A training of the receive direction while 64 flits are unacknowledged, PHY latency 8 cycles
+  // each way: the block replays from U on leaving it while MAPPED flits still arrive; their RESUME
+  // answers wait for the end of the replay.
+  task automatic test_answer_slot();
+    int slot;
+    int first;
+    int gaps;
+    int resumes;
+    int waited;
+    int replay_first;
+    int replay_last;
+    int resume_cycles [$];
+    int in_replay;
+    int after;
+    int replayed;
+    reset_both(8);
+    ring_write(0, REPLAY_TIMEOUT, 16'hFFFF);
+    stream(1'b1);
+    cycles(300);
+    // the peer loses one DATA flit of the block and keeps quiet: every later one waits unacknowledged
+    peer_ctl.suppress_nak = 1'b1;
+    flip(1'b0, MATCH_DATA_NEW, bond_bit(33, 0), 1, 0);
+    waited = 0;
+    while (seq_dist(env.next_seq, env.oldest_seq) < 60 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    check(seq_dist(env.next_seq, env.oldest_seq) >= 60,
+          $sformatf("answer slot: only %0d flits unacknowledged", seq_dist(env.next_seq, env.oldest_seq)));
+    first = event_count;
+    gaps = env.replay_gaps;
+    replayed = env.dut_replayed;
+    ring_write(0, REPAIR_REQ, 16'h8000 | (16'd2 << 5) | 16'd3);
+    // from here every replayed flit and every RESUME is timed
+    replay_first = -1;
+    replay_last = -1;
+    waited = 0;
+    resumes = env.dut_resumes;
+    while (waited < 3000 && !(replay_first >= 0 && env.cycle - replay_last > 100)) begin
+      int replayed_before;
+      int resumes_before;
+      replayed_before = env.dut_replayed;
+      resumes_before = env.dut_resumes;
+      cycles(1);
+      waited++;
+      if (int'(env.dut_replayed) > replayed_before) begin
+        if (replay_first < 0)
+          replay_first = env.cycle;
+        replay_last = env.cycle;
+      end
+      if (int'(env.dut_resumes) > resumes_before)
+        resume_cycles.push_back(env.cycle);
+    end
+    expect_event(EVENT_DONE, first, {1'b0, 3'd2, 3'd0, 5'd3}, 12'hFFF, 1'b0, 16'd0, 10, slot);
+    in_replay = 0;
+    after = 0;
+    foreach (resume_cycles[k]) begin
+      if (resume_cycles[k] > replay_first && resume_cycles[k] < replay_last)
+        in_replay++;
+      if (resume_cycles[k] > replay_last)
+        after++;
+    end
+    $display("answer slot: replay of %0d flits from cycle %0d to %0d; RESUMEs at %p",
+             env.dut_replayed - replayed, replay_first, replay_last, resume_cycles);
+    check(replay_first >= 0, "answer slot: no replay after the training");
+    check(int'(env.dut_replayed) - replayed >= 60,
+          $sformatf("answer slot: %0d flits replayed after the training, expected at least 60",
+                    env.dut_replayed - replayed));
+    check(replay_last - replay_first == int'(env.dut_replayed) - replayed - 1,
+          $sformatf("answer slot: %0d replayed flits took %0d cycles, not consecutive slots",
+                    env.dut_replayed - replayed, replay_last - replay_first + 1));
+    check(in_replay == 0, $sformatf("answer slot: %0d RESUMEs inside the replay", in_replay));
+    check(after >= 1, "answer slot: no RESUME after the replay answers the MAPPED flits that arrived in RUN");
+    check(env.replay_gaps == gaps, $sformatf("answer slot: %0d flits other than a NAK inside the replay",
+                                             env.replay_gaps - gaps));
+    peer_ctl.suppress_nak = 1'b0;
+    ring_write(0, REPLAY_TIMEOUT, 16'd256);
+    cycles(300);
+    drain(3000);
+    check(env.corrupted == 0, $sformatf("answer slot: %0d corrupted payloads delivered", env.corrupted));
+  endtask
+
+  // interface specification, Registers of d2d_chan: a limit written below the count already reached
+  // acts at once
+  task automatic test_limits();
+    int write_start;
+    int write_end;
+    int waited;
+    int entries;
+    int replayed;
+    int naks;
+
+    // LINKDOWN_CYCLES: the peer silent; link down after 2000 cycles, then about 1000 cycles in START.
+    // RETRAIN_NAKS 0 keeps the CRC-bad flits from starting a training that maps the flipped bond out.
+    ring_write(0, RETRAIN_NAKS, 16'd0);
+    ring_write(0, LINKDOWN_CYCLES, 16'd2000);
+    stream(1'b0);
+    cycles(100);
+    entries = env.dut_entries;
+    flip(1'b1, MATCH_ANY, bond_bit(100, 0), 65535, 0);
+    waited = 0;
+    while (env.dut_entries == entries && waited < 2500) begin
+      cycles(1);
+      waited++;
+    end
+    check(env.dut_entries == entries + 1, $sformatf("LINKDOWN_CYCLES 2000: no link down after %0d silent cycles",
+                                                     waited));
+    cycles(1000);
+    entries = env.dut_entries;
+    write_start = env.cycle;
+    ring_write(0, LINKDOWN_CYCLES, 16'd300);
+    write_end = env.cycle;
+    cycles(8);
+    $display("LINKDOWN_CYCLES: 300 written in cycles %0d to %0d, about 1000 cycles into START; %0d START entries by cycle %0d",
+             write_start, write_end, env.dut_entries - entries, env.cycle);
+    check(env.dut_entries == entries + 1,
+          $sformatf("LINKDOWN_CYCLES 300 written about 1000 cycles into START: %0d link downs within 8 cycles of the write, expected 1",
+                    env.dut_entries - entries));
+    flip(1'b1, MATCH_ANY, '0, 0, 0);
+    ring_write(0, LINKDOWN_CYCLES, 16'd4096);
+    wait_run(3000);
+    stream(1'b1);
+    cycles(200);
+    drain(3000);
+
+    // REPLAY_TIMEOUT: 10 flits unacknowledged for 1200 to 1600 cycles under 3000, then 200
+    ring_write(0, REPLAY_TIMEOUT, 16'd3000);
+    stream(1'b0);
+    peer_ctl.ack_hold = 1'b1;
+    cycles(4);
+    fab_ctl.tx_limit = env.tx_index + 10;
+    fab_ctl.tx_enable = 1'b1;
+    cycles(20);
+    replayed = env.dut_replayed;
+    cycles(1380);
+    check(seq_dist(env.next_seq, env.oldest_seq) == 10,
+          $sformatf("REPLAY_TIMEOUT: %0d flits unacknowledged, expected 10", seq_dist(env.next_seq, env.oldest_seq)));
+    check(replayed == int'(env.dut_replayed), "REPLAY_TIMEOUT 3000: a replay before the write");
+    write_start = env.cycle;
+    ring_write(0, REPLAY_TIMEOUT, 16'd200);
+    write_end = env.cycle;
+    cycles(16);
+    $display("REPLAY_TIMEOUT: 200 written in cycles %0d to %0d, 1400 cycles without acknowledgement; %0d flits replayed by cycle %0d",
+             write_start, write_end, env.dut_replayed - replayed, env.cycle);
+    check(int'(env.dut_replayed) - replayed == 10,
+          $sformatf("REPLAY_TIMEOUT 200 written after 1400 cycles without acknowledgement: %0d flits replayed within 16 cycles of the write, expected 10",
+                    env.dut_replayed - replayed));
+    peer_ctl.ack_hold = 1'b0;
+    fab_ctl.tx_limit = 32'hFFFF_FFFF;
+    ring_write(0, REPLAY_TIMEOUT, 16'd256);
+    stream(1'b1);
+    cycles(200);
+    drain(3000);
+
+    // NAK_INTERVAL: every flit from the peer CRC-bad, 1200 to 1600 cycles after the first NAK under 3000
+    ring_write(0, NAK_INTERVAL, 16'd3000);
+    nak_interval = 16'd3000;
+    ring_write(0, LINKDOWN_CYCLES, 16'hFFFF);
+    stream(1'b0);
+    cycles(100);
+    naks = env.dut_naks;
+    flip(1'b1, MATCH_ANY, bond_bit(101, 1), 65535, 0);
+    waited = 0;
+    while (env.dut_naks == naks && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    check(env.dut_naks == naks + 1, "NAK_INTERVAL: no NAK after the first CRC-bad flit");
+    naks = env.dut_naks;
+    cycles(1400);
+    check(naks == int'(env.dut_naks), "NAK_INTERVAL 3000: a repeat before the write");
+    write_start = env.cycle;
+    nak_interval = 16'd200;
+    ring_write(0, NAK_INTERVAL, 16'd200);
+    write_end = env.cycle;
+    cycles(16);
+    $display("NAK_INTERVAL: 200 written in cycles %0d to %0d, about 1400 cycles after the first NAK; %0d NAKs by cycle %0d",
+             write_start, write_end, env.dut_naks - naks, env.cycle);
+    check(int'(env.dut_naks) - naks == 1,
+          $sformatf("NAK_INTERVAL 200 written 1400 cycles after the first NAK: %0d NAKs within 16 cycles of the write, expected 1",
+                    env.dut_naks - naks));
+    // the next repeats keep the new interval (the monitor checks them)
+    cycles(450);
+    check(int'(env.dut_naks) - naks == 3, $sformatf("NAK_INTERVAL 200: %0d NAKs in 466 cycles, expected 3",
+                                                    env.dut_naks - naks));
+    flip(1'b1, MATCH_ANY, '0, 0, 0);
+    ring_write(0, NAK_INTERVAL, 16'd48);
+    nak_interval = 16'd48;
+    ring_write(0, RETRAIN_NAKS, 16'd8);
+    ring_write(0, LINKDOWN_CYCLES, 16'd4096);
+    stream(1'b1);
+    cycles(300);
+    drain(3000);
+  endtask
+
   initial begin
     tb_errors = 0;
     clk_link_stop = 1'b0;
@@ -1188,7 +1564,24 @@ module d2d_chan_tb;
       test = "workload";
     $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
     power_on();
-    case (test)
+    // +test=A+B runs A, then B, on one start of the link
+    test_rest = test;
+    while (test_rest.len() > 0) begin
+      int cut;
+      cut = test_rest.len();
+      for (int k = test_rest.len() - 1; k >= 0; k--)
+        if (test_rest[k] == "+")
+          cut = k;
+      test_name = test_rest.substr(0, cut - 1);
+      test_rest = cut < test_rest.len() ? test_rest.substr(cut + 1, test_rest.len() - 1) : "";
+      $display("run %s: test %s from cycle %0d", test, test_name, env.cycle);
+      run_test(test_name);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "regs": test_regs();
       "errors": test_errors();
@@ -1201,9 +1594,11 @@ module d2d_chan_tb;
       "peer_reset": test_peer_reset();
       "spare": test_spare();
       "ackskip": test_ackskip();
-      default: check(1'b0, {"unknown test ", test});
+      "nak_slot": test_nak_slot();
+      "answer_slot": test_answer_slot();
+      "limits": test_limits();
+      default: check(1'b0, {"unknown test ", name});
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

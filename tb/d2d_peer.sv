@@ -37,10 +37,14 @@ module d2d_peer
   localparam int TO_DUT = 1;
   localparam int FROM_DUT = 0;
 
-  logic [303:0] rx_pipe [PHY_DELAY];
-  logic [303:0] tx_pipe [PHY_DELAY];
-  logic [39:0]  map_pipe [PHY_DELAY];
+  // the delay lines are PHY_MAX deep; ctl.phy_delay picks the tap, PHY_DELAY when it is 0
+  localparam int PHY_MAX = 8;
+
+  logic [303:0] rx_pipe [PHY_MAX];
+  logic [303:0] tx_pipe [PHY_MAX];
+  logic [39:0]  map_pipe [PHY_MAX];
   logic [303:0] lane_next;
+  int           phy_delay;
 
   logic [6:0]   gen_state [152];
   logic [6:0]   chk_history [152];
@@ -67,6 +71,7 @@ module d2d_peer
   logic [6:0]   e;
   logic         error_flag;
   logic         nak_due;
+  logic         nak_armed;
   int           nak_timer;
   int           naks_same;
   logic [6:0]   held_ack;
@@ -147,6 +152,7 @@ module d2d_peer
     e = 0;
     error_flag = 1'b0;
     nak_due = 1'b0;
+    nak_armed = 1'b0;
     nak_timer = 0;
     naks_same = 0;
     bad_since_nak = 1'b0;
@@ -289,13 +295,14 @@ module d2d_peer
     logic         deliver;
     logic [255:0] delivered;
 
-    raw = rx_pipe[PHY_DELAY - 1];
-    for (int i = PHY_DELAY - 1; i > 0; i--)
+    phy_delay = ctl.phy_delay == 4'd0 ? PHY_DELAY : ctl.phy_delay > PHY_MAX ? PHY_MAX : int'(ctl.phy_delay);
+    raw = rx_pipe[phy_delay - 1];
+    for (int i = PHY_MAX - 1; i > 0; i--)
       rx_pipe[i] <= rx_pipe[i - 1];
     rx_pipe[0] <= lane_in;
-    lane_next <= tx_pipe[PHY_DELAY - 1];
-    st.lane_map = map_pipe[PHY_DELAY - 1];
-    for (int i = PHY_DELAY - 1; i > 0; i--) begin
+    lane_next <= tx_pipe[phy_delay - 1];
+    st.lane_map = map_pipe[phy_delay - 1];
+    for (int i = PHY_MAX - 1; i > 0; i--) begin
       tx_pipe[i] <= tx_pipe[i - 1];
       map_pipe[i] <= map_pipe[i - 1];
     end
@@ -541,16 +548,20 @@ module d2d_peer
       if ((state == RUN || state == TRAIN_S || state == START) && linkdown_timer >= ctl.linkdown_cycles)
         restart(1'b1, other_number);
 
-      // nak timing
+      // nak timing: the first NAK at once, a repeat once the cycles since the last one reach
+      // NAK_INTERVAL, so a lower NAK_INTERVAL acts at once; a due NAK stays due in RUN until it is sent
       if (state == RUN && error_flag) begin
-        if (nak_timer == 0) begin
+        nak_timer++;
+        if (!nak_armed || nak_timer >= ctl.nak_interval) begin
           nak_due = 1'b1;
-          nak_timer = ctl.nak_interval;
+          nak_armed = 1'b1;
+          nak_timer = 0;
         end
-        nak_timer--;
       end else begin
         nak_timer = 0;
-        nak_due = 1'b0;
+        nak_armed = 1'b0;
+        if (state != RUN)
+          nak_due = 1'b0;
       end
 
       // replay timer counts cycles without a change of u
@@ -588,7 +599,8 @@ module d2d_peer
           start_flips_left--;
           st.flips_tx++;
         end
-      end else if (reply_due) begin
+      end else if (reply_due && !(state == RUN && replaying && r != w)) begin
+        // in RUN an answer waits for the end of a replay
         out_flit = make_flit(KIND_CTRL, 0, e, start_payload(1'b1, start_number, reply_echo, 1'b1));
         reply_due = 1'b0;
         st.replies++;
@@ -621,15 +633,16 @@ module d2d_peer
             bad_since_nak = 1'b0;
             if (naks_same >= ctl.retrain_naks)
               start_restore_training(1'b0, 3'd0, 5'd0);
-          end else if (resume_owed) begin
-            out_flit = make_flit(KIND_CTRL, 0, e, ctrl_payload(OP_RESUME, resumed_attempt, 8'd0, '0));
-            resume_owed = 1'b0;
           end else if (replaying && r != w) begin
             out_flit = make_flit(KIND_DATA, r, e, replay_buf[r[5:0]]);
             out_replay = 1'b1;
             r = r + 7'd1;
             if (r == w)
               replaying = 1'b0;
+          end else if (resume_owed) begin
+            // an answer takes the first slot after the replay
+            out_flit = make_flit(KIND_CTRL, 0, e, ctrl_payload(OP_RESUME, resumed_attempt, 8'd0, '0));
+            resume_owed = 1'b0;
           end else begin
             replaying = 1'b0;
             if (ctl.src_enable && st.src_count < ctl.src_limit && seq_dist(w, u) < WINDOW &&
@@ -692,7 +705,7 @@ module d2d_peer
     lfsr = 32'h1357_9BDF ^ 32'(channel);
     lane_out = '0;
     lane_next = '0;
-    for (int i = 0; i < PHY_DELAY; i++) begin
+    for (int i = 0; i < PHY_MAX; i++) begin
       rx_pipe[i] = '0;
       tx_pipe[i] = '0;
       map_pipe[i] = DEFAULT_MAPS;

@@ -62,6 +62,9 @@ package d2d_tb_pkg;
     // each change sends one NAK of nak_seq in RUN, ahead of the peer's own NAK
     logic [7:0]  nak_req;
     logic [6:0]  nak_seq;
+    // PHY latency each way in clk_link cycles, 1 to 8; 0 keeps the peer's PHY_DELAY. Change it only
+    // while both ends are in reset, so that no flit in flight is lost or sent twice.
+    logic [3:0]  phy_delay;
   } peer_ctl_t;
 
   typedef struct packed {
@@ -127,6 +130,11 @@ package d2d_tb_pkg;
     logic [15:0] resent_acked;
     logic [15:0] replay_skips;
     logic [15:0] late_acks;
+    // flits other than a NAK that left in RUN between two flits of one replay
+    logic [15:0] replay_gaps;
+    // CTRL RESUME flits at phy_tx_lane, and the cycle of the last one
+    logic [15:0] dut_resumes;
+    logic [31:0] resume_cycle;
     logic [6:0]  next_seq;
     logic [6:0]  oldest_seq;
     logic [15:0] captured;
