@@ -195,8 +195,17 @@ Each end of the link runs one state machine (``d2d_link_ctrl``):
      - PRBS on every bond, then CTRL MAPPED
      - no
 
-Acknowledgements in the ``ack`` field of any CRC-good flit but a START are used in RUN, TRAIN_R
-and TRAIN_S.
+Each state takes only these CRC-good flits:
+
+- START: START (Link start).
+- RUN: every flit; its ``ack`` unless it is a START (Go-back-N).
+- TRAIN_R: START, MAPPED(n) of its own attempt, and TRAIN_REQ with ``link_role`` = 1.
+- TRAIN_S: START, TRAIN_REQ, MAP(n), RESUME(n), and DATA while it sends MAPPED(n), which ends
+  the training and is not delivered.
+
+Outside RUN the other end may send PRBS for a whole sampling window, and under some maps one of
+its 127 patterns passes the CRC, so no ``ack``, NAK, DATA or IDLE is used there. The replay from
+``U`` on the return to RUN recovers what was in flight.
 Sequence state and the replay buffer are kept through TRAIN_R and TRAIN_S.
 
 Link start
@@ -403,7 +412,7 @@ may be a different flit from the replay. When the next CRC-good DATA flit with s
 arrives, the two are XORed over the bits that carry ``flit[264:0]`` (payload, kind and seq) under the current receive
 map; ack and CRC bits, and the unused bonds, are left out. If one or two bonds differ, each of
 their counters adds one; otherwise ``CNT_UNCHARGED`` adds one. The stored flit is dropped after
-the comparison and on any map change.
+the comparison, on any map change and on every entry into START.
 
 When a counter reaches ``ERR_THRESHOLD`` it raises one BOND_THRESHOLD event for that bond, with
 a flag if the bond is the group's unused bond. Pending events queue in a 152-bit vector and leave
@@ -514,7 +523,8 @@ reset, active high. The tables give the ports that other units rely on.
      - restore of Lanes, groups and steering
    * - ``d2d_bond_mon``
      - in ``clk``, ``rst``, ``rx_raw[303:0]``, ``rx_map[39:0]``, ``count_en``, ``train_sample``,
-       ``train_clear``, ``fail_capture``, ``good_compare``, ``map_changed``, ``cnt_clear``,
+       ``train_clear``, ``fail_capture``, ``good_compare``, ``map_changed``, ``start_state``,
+       ``cnt_clear``,
        ``err_threshold[11:0]``, ``event_ready``, ``cnt_sel[7:0]``; out ``tx_prbs[303:0]``,
        ``train_err[151:0]``, ``uncharged``, ``event_valid``, ``event_bond[8:0]``,
        ``event_count[11:0]``, ``cnt_value[11:0]``
@@ -627,13 +637,13 @@ take longer than the five-minute limit, so ``make model`` runs the model five wa
      - 2,781,166
    * - ``link_msgs_train``
      - one repair request and hard-fail training, no reset or channel fault
-     - 4,510,573
+     - 3,758,560
    * - ``link_msgs_live``
      - liveness, one channel fault, two payloads
      - 799,206
    * - ``link_msgs_train_live``
      - liveness, training, two payloads
-     - 969,272
+     - 842,023
 
 On earlier texts of this specification the model found six faults, each now a rule above: a late
 START restarting a link that had just started (only ``heard`` = 0 restarts), a TRAIN_REQ reaching

@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=regs",
       "+test=errors",
-      "+test=replay",
+      "+test=replay,prbs_alias",
       "+test=stalls",
       "+test=hardfail",
       "+test=repair",
@@ -68,7 +68,7 @@
       "+test=reset_sweep",
       "+test=peer_reset",
       "+test=spare",
-      "+test=ackskip"
+      "+test=ackskip,restart_store"
     ]
   },
   "spec": "doc/spec.rst",

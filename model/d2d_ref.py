@@ -159,6 +159,17 @@ def prbs_cycles(cycles):
     return lines
 
 
+# the generators run in step from their seeds, so the steer end's PRBS phase shows the same 127
+# patterns at every restore end; these are the ones that read as CRC-good flits under a map set
+def prbs_window_flits(maps):
+    flits = []
+    for bonds in prbs_cycles(127):
+        flit = restore(bonds, maps)
+        if crc_good(flit):
+            flits.append(flit)
+    return flits
+
+
 # bond bits that carry flit[264:0] under a map
 def charge_mask(maps):
     mask = 0
@@ -369,6 +380,16 @@ def self_check():
     expect(chargeable(good ^ (1 << 10), maps, 3), "a failed DATA flit that reads seq 3 was not stored")
     seq_bit = 2 * lane_bond(129, maps)
     expect(not chargeable(good ^ (1 << seq_bit), maps, 3), "a failed flit that reads another seq was stored")
+
+    # the bench's prbs_alias run: maps 17 in group 2 and 13 in group 4 make one pattern a CRC-good
+    # IDLE with seq 107 and ack 9; maps of 18 make none
+    alias_maps = [DEFAULT_MAP] * GROUPS
+    alias_maps[2] = 17
+    alias_maps[4] = 13
+    aliases = [fields(flit) for flit in prbs_window_flits(alias_maps)]
+    expect([(f["kind"], f["seq"], f["ack"]) for f in aliases] == [(IDLE, 107, 9)],
+           f"PRBS patterns that pass the crc under the bench's maps: {aliases}")
+    expect(prbs_window_flits([DEFAULT_MAP] * GROUPS) == [], "a PRBS pattern passes the crc under maps of 18")
 
     reply = start_payload(1, 3, 2, 1)
     expect(reply == (OP_START << 248) | (0b1001 << 240) | (0b1011 << 232),

@@ -432,9 +432,11 @@ begin
       endif;
     endif;
 
-    -- a START's ack is never used: after the other end's reset it reads 0, which can pass
-    -- the window test and release flits that the restart must count
-    if f.kind != START then
+    -- acks, NAKs, DATA and IDLE are used only in RUN: outside it the other end may send PRBS,
+    -- which can pass the CRC (Link states). A START's ack is never used: after the other end's
+    -- reset it reads 0, which can pass the window test and release flits that the restart must
+    -- count
+    if n.state = S_RUN & f.kind != START then
       take_ack(e, f.ack);
     endif;
 
@@ -442,12 +444,15 @@ begin
     case START:
       take_start_linked(e, f);
     case IDLE:
-      if f.seq = n.E then
-        n.error_flag := false;
-      else
-        set_error(e);
+      if n.state = S_RUN then
+        if f.seq = n.E then
+          n.error_flag := false;
+        else
+          set_error(e);
+        endif;
       endif;
     case DATA:
+      -- a DATA flit ends TRAIN_S and is not delivered
       if n.state = S_TRAIN_S then
         if n.sending_mapped then
           enter_run(e);
@@ -455,10 +460,13 @@ begin
         else
           error "DATA received in TRAIN_S before MAP";
         endif;
+      elsif n.state = S_RUN then
+        take_data(e, f);
       endif;
-      take_data(e, f);
     case NAK:
-      take_nak(e, f.seq);
+      if n.state = S_RUN then
+        take_nak(e, f.seq);
+      endif;
     case TRAIN_REQ:
       if e = END_B then
         error "TRAIN_REQ received by the restore end";

@@ -9,6 +9,7 @@ module d2d_bond_mon (
   input          fail_capture,
   input          good_compare,
   input          map_changed,
+  input          start_state,
   input          cnt_clear,
   input  [11:0]  err_threshold,
   input          event_ready,
@@ -129,7 +130,8 @@ module d2d_bond_mon (
     if (capture) begin
       fail_valid_d = 1'b1;
     end
-    if (good_compare | map_changed) begin
+    // a start clears E, so the next DATA with seq = E is another flit than the stored one
+    if (good_compare | map_changed | start_state) begin
       fail_valid_d = 1'b0;
     end
   end

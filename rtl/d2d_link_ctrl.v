@@ -821,7 +821,6 @@ module d2d_link_ctrl (
   // equals the same decode of the current state
   reg run_q;
   reg start_q;
-  reg ack_use_q;
   reg count_en_q;
   reg train_sample_q;
   reg train_clear_q;
@@ -831,7 +830,6 @@ module d2d_link_ctrl (
     if (rst) begin
       run_q <= 1'b0;
       start_q <= 1'b1;
-      ack_use_q <= 1'b0;
       count_en_q <= 1'b0;
       train_sample_q <= 1'b0;
       train_clear_q <= 1'b0;
@@ -839,7 +837,6 @@ module d2d_link_ctrl (
     end else begin
       run_q <= state_d == STATE_RUN;
       start_q <= state_d == STATE_START;
-      ack_use_q <= state_d != STATE_START;
       count_en_q <= state_d == STATE_RUN;
       train_sample_q <= state_d == STATE_TRAIN_R & phase_d == PHASE_SAMPLE;
       train_clear_q <= state_d == STATE_TRAIN_R & phase_d == PHASE_SETTLE;
@@ -848,16 +845,19 @@ module d2d_link_ctrl (
     end
   end
 
-  // a START's ack is never used: after the other end's reset it reads 0, which can pass the
-  // window test across the wrap and release flits that the restart must count. The decode
-  // comes from the verdict flops and meets the window test only at its last gate.
+  // acknowledgements and NAKs are used only in RUN: in TRAIN_R, TRAIN_S and START the other end
+  // may send PRBS, and a pattern that passes the CRC would move U; the replay on the return to
+  // RUN recovers what was in flight. A START's ack is never used: after the other end's reset it
+  // reads 0, which can pass the window test across the wrap and release flits that the restart
+  // must count. The decode comes from the verdict flops and meets the window test only at its
+  // last gate.
   wire        start_verdict;
 
   assign start_verdict = rx_kind == KIND_CTRL & rx_op == OP_START;
 
   assign run = run_q;
   assign start_state = start_q;
-  assign ack_use = ack_use_q & ~start_verdict;
+  assign ack_use = run_q & ~start_verdict;
   assign seq_clear = seq_clear_d;
   assign run_enter = run_enter_q;
   assign run_entry = state_d == STATE_RUN & state_q != STATE_RUN;

@@ -13,7 +13,6 @@ module d2d_rx_check (
 
   // link control
   input          run,
-  input          start_state,
   input          run_entry,
   input          seq_clear,
   output         rx_good,
@@ -107,7 +106,10 @@ module d2d_rx_check (
   assign in_order = good_data & seq_q == expected_q;
   assign behind = expected_q - seq_q;
   assign duplicate = good_data & behind != 7'd0 & behind <= 7'd64;
-  assign deliver = in_order & room & ~start_state;
+  // only RUN delivers: outside it the other end may send PRBS, and a pattern that passes the
+  // CRC as DATA with seq = E would reach the fabric; the replay on the return to RUN recovers
+  // what was in flight
+  assign deliver = in_order & room & run;
 
   // output skid, two entries used as a ring with the head on the fabric
   reg  [255:0] out0_q;

@@ -103,6 +103,13 @@ module d2d_chan_env
   int           nonrun_cycle;
   logic [6:0]   u_model;
   int unsigned  u_count;
+  // the base die takes an acknowledgement only in RUN (specification, Link states). It judges the ack of a
+  // flit at phy_rx_lane at its third edge, in the state that shows at phy_tx_lane four edges after that,
+  // so acknowledgements wait ACK_DELAY cycles here and count if the pins then show RUN.
+  localparam int ACK_DELAY = 6;
+  logic         dut_run_pins;
+  logic         ack_wait [ACK_DELAY];
+  logic [6:0]   ack_value [ACK_DELAY];
   int unsigned  epoch_base;
   logic         restart_pending;
   int unsigned  u_index_at_restart;
@@ -209,6 +216,8 @@ module d2d_chan_env
         u_model = 0;
         u_count = 0;
         e_model = 0;
+        if (stored)
+          st.stored_dropped++;
         stored = 1'b0;
         resync = 1'b1;
         nak_pending = 1'b0;
@@ -321,6 +330,7 @@ module d2d_chan_env
       u_count = 0;
       resync = 1'b1;
       in_run = 1'b0;
+      dut_run_pins = 1'b0;
       nonrun_cycle = cycle;
       e_model = 0;
       stored = 1'b0;
@@ -383,6 +393,7 @@ module d2d_chan_env
       st.dut_crc_bad_out++;
       nonrun_cycle = cycle;
       in_run = 1'b0;
+      dut_run_pins = 1'b0;
     end
     if (stale)
       good = 1'b0;
@@ -396,11 +407,13 @@ module d2d_chan_env
       case (kind)
         KIND_IDLE: begin
           in_run = 1'b1;
+          dut_run_pins = 1'b1;
           if (seq != w_pins || flit[255:0] != 0)
             error($sformatf("IDLE with seq %0d (next new seq %0d) or a payload: %h", seq, w_pins, flit));
         end
         KIND_NAK: begin
           in_run = 1'b1;
+          dut_run_pins = 1'b1;
           st.dut_naks++;
           if (flit[255:0] != 0)
             error($sformatf("NAK with a payload: %h", flit));
@@ -417,6 +430,7 @@ module d2d_chan_env
         end
         KIND_DATA: begin
           in_run = 1'b1;
+          dut_run_pins = 1'b1;
           if (fab_ctl.capture && cap_count < CAPTURE) begin
             cap_seq[cap_count] = seq;
             cap_data[cap_count] = flit[255:0];
@@ -516,6 +530,11 @@ module d2d_chan_env
           if (op == OP_MAPPED && flit[39:0] != peer_status.rx_map)
             error($sformatf("MAPPED(%0d) carries maps %h, the steer maps are %h", flit[239:232], flit[39:0],
                             peer_status.rx_map));
+          // a RESUME leaves only in RUN, a reply in any state but START
+          if (op == OP_RESUME)
+            dut_run_pins = 1'b1;
+          else if (!(op == OP_START && flit[240 + FLAG_REPLY]))
+            dut_run_pins = 1'b0;
           // a reply takes a slot in RUN; payloads accepted before it are not held to the limit
           if (op != OP_RESUME) begin
             nonrun_cycle = cycle;
@@ -557,6 +576,13 @@ module d2d_chan_env
                cycle, CHANNEL, rst_n, peer_status.state, good ? "good" : "bad", flit[257:256], flit[264:258],
                flit[271:265], flit[255:240], rx_good ? "good" : "bad", rx_flit[257:256], rx_flit[264:258],
                rx_flit[271:265], rx_flit[255:240]);
+    // a PRBS pattern that passes CRC-16 under the peer's steer maps (specification, Link states)
+    if (rst_n && rx_good && peer_status.lane_prbs) begin
+      st.prbs_good++;
+      st.prbs_good_kind = rx_flit[257:256];
+      st.prbs_good_seq = rx_flit[264:258];
+      st.prbs_good_ack = rx_flit[271:265];
+    end
     if (peer_status.lane_map != rx_map_seen)
       stored = 1'b0;
     rx_map_seen = peer_status.lane_map;
@@ -606,23 +632,28 @@ module d2d_chan_env
                         ANSWER_CYCLES, request_epoch[request_head % REQUESTS], dut_epoch));
       request_head++;
     end
-    // acknowledgements count in RUN, TRAIN_R and TRAIN_S, from every CRC-good flit but a START
+    // acknowledgements count in RUN, from every CRC-good flit but a START
     kind = rx_flit[257:256];
     op = rx_flit[255:248];
     seq = rx_flit[264:258];
     ack = rx_flit[271:265];
-    if (rst_n && rx_good && !dut_in_start) begin
-      if (!(kind == KIND_CTRL && op == OP_START)) begin
-        if (seq_dist(ack, u_model) <= seq_dist(w_pins, u_model)) begin
-          for (logic [6:0] s = u_model; s != ack; s++)
-            acked_at[s] = cycle;
-          if (ack != u_model)
-            st.late_acks++;
-          u_count += seq_dist(ack, u_model);
-          u_model = ack;
-        end
+    if (rst_n && ack_wait[ACK_DELAY - 1] && dut_run_pins && !dut_in_start) begin
+      ack = ack_value[ACK_DELAY - 1];
+      if (seq_dist(ack, u_model) <= seq_dist(w_pins, u_model)) begin
+        for (logic [6:0] s = u_model; s != ack; s++)
+          acked_at[s] = cycle - ACK_DELAY;
+        if (ack != u_model)
+          st.late_acks++;
+        u_count += seq_dist(ack, u_model);
+        u_model = ack;
       end
     end
+    for (int i = ACK_DELAY - 1; i > 0; i--) begin
+      ack_wait[i] = ack_wait[i - 1];
+      ack_value[i] = ack_value[i - 1];
+    end
+    ack_wait[0] = rst_n && rx_good && !(kind == KIND_CTRL && op == OP_START);
+    ack_value[0] = rx_flit[271:265];
     if (rst_n && rx_good && in_run) begin
       if (kind == KIND_NAK) begin
         last_nak_in = seq;
@@ -792,6 +823,11 @@ module d2d_chan_env
     nonrun_cycle = 0;
     u_model = 0;
     u_count = 0;
+    dut_run_pins = 1'b0;
+    for (int i = 0; i < ACK_DELAY; i++) begin
+      ack_wait[i] = 1'b0;
+      ack_value[i] = 0;
+    end
     epoch_base = 0;
     restart_pending = 1'b0;
     last_nak_seq = 0;

@@ -1180,15 +1180,191 @@ module d2d_chan_tb;
     drain(2000);
   endtask
 
-  initial begin
-    tb_errors = 0;
-    clk_link_stop = 1'b0;
-    defaults();
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
-    power_on();
-    case (test)
+  // While the other end sends PRBS the restore end takes no acknowledgement and delivers no payload
+  // (specification, Link states). With maps 17 in group 2 and 13 in group 4, one of the 127 patterns of the
+  // steer end's generators passes CRC-16 and reads as an IDLE with seq 107 and ack 9 (prbs_window_flits of
+  // the reference model, checked by its self-test). The base die's window is U = 127, W = 25 when a training
+  // starts, so that ack passes the window test and would move U to 9.
+  localparam logic [6:0] ALIAS_U = 7'd127;
+  localparam logic [6:0] ALIAS_W = 7'd25;
+  localparam logic [6:0] ALIAS_ACK = 7'd9;
+
+  task automatic test_prbs_alias();
+    int slot;
+    int first;
+    int waited;
+    int delivered;
+    int aliases;
+    first = event_count;
+    ring_write(0, REPAIR_REQ, 16'h8000 | (16'd2 << 5) | 16'd17);
+    expect_event(EVENT_DONE, first, {1'b0, 3'd2, 3'd0, 5'd17}, 12'hFFF, 1'b0, 16'd0, 2000, slot);
+    wait_run(2000);
+    first = event_count;
+    ring_write(0, REPAIR_REQ, 16'h8000 | (16'd4 << 5) | 16'd13);
+    expect_event(EVENT_DONE, first, {1'b0, 3'd4, 3'd0, 5'd13}, 12'hFFF, 1'b0, 16'd0, 2000, slot);
+    wait_run(2000);
+    ring_expect(0, RX_MAP0 + 16'd2, 16'd17, "RX_MAP2 after the request for bond 17");
+    ring_expect(0, RX_MAP0 + 16'd4, 16'd13, "RX_MAP4 after the request for bond 13");
+
+    // every flit acknowledged up to W = 127
+    drain(2000);
+    fab_ctl.tx_limit = env.tx_index + seq_dist(ALIAS_U, env.next_seq);
+    fab_ctl.tx_enable = 1'b1;
+    waited = 0;
+    while (!(env.next_seq == ALIAS_U && env.oldest_seq == ALIAS_U) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    check(env.next_seq == ALIAS_U && env.oldest_seq == ALIAS_U,
+          $sformatf("precondition: W %0d and U %0d at the pins, expected both %0d", env.next_seq, env.oldest_seq,
+                    ALIAS_U));
+
+    // the peer loses DATA 127 onward, so U stays 127 while W reaches 25; it streams to the base die, so that
+    // DATA is in flight when the training starts, and never trains on its NAK count
+    peer_ctl.retrain_naks = 8'd255;
+    peer_ctl.src_enable = 1'b1;
+    flip(1'b0, MATCH_DATA, bond_bit(40, 0), 65535, 0);
+    fab_ctl.tx_limit = env.tx_index + seq_dist(ALIAS_W, ALIAS_U);
+    waited = 0;
+    while (env.next_seq != ALIAS_W && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(100);
+    check(env.next_seq == ALIAS_W && env.oldest_seq == ALIAS_U,
+          $sformatf("precondition: W %0d and U %0d at the pins, expected %0d and %0d", env.next_seq, env.oldest_seq,
+                    ALIAS_W, ALIAS_U));
+
+    // a request that changes no map: the peer sends PRBS for the whole sampling window
+    first = event_count;
+    // the write's RESP comes after the training has started, so the bench watches the pins meanwhile
+    resp_seen = 1'b0;
+    ring_send({2'(RING_WRITE), 1'b0, 5'd0, 8'd0}, REPAIR_REQ, 16'h8000 | (16'd0 << 5) | 16'd18);
+    waited = 0;
+    while (env.in_run && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    check(!env.in_run, "the base die did not leave RUN for the training");
+    flip(1'b0, MATCH_ANY, '0, 0, 0);
+    fab_ctl.capture = 1'b1;
+    cycles(2);
+    delivered = env.rx_delivered;
+    aliases = env.prbs_good;
+    waited = 0;
+    while (!env.in_run && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    check(env.rx_delivered == delivered,
+          $sformatf("%0d payloads reached fab_rx while the base die trained", env.rx_delivered - delivered));
+    check(env.prbs_good > aliases, "no PRBS pattern of the peer passed CRC-16: the case tests nothing");
+    $display("the peer's PRBS passed CRC-16 %0d times, last as kind %0d seq %0d ack %0d", env.prbs_good - aliases,
+             env.prbs_good_kind, env.prbs_good_seq, env.prbs_good_ack);
+    check(resp_seen && resp_w1 == REPAIR_REQ, "no RESP for the write of REPAIR_REQ");
+    resp_seen = 1'b0;
+    expect_event(EVENT_DONE, first, {1'b0, 3'd0, 3'd0, 5'd18}, 12'hFFF, 1'b0, 16'd0, 2000, slot);
+    wait_run(2000);
+    cycles(100);
+    fab_ctl.capture = 1'b0;
+    cycles(1);
+    check(env.captured > 0 && u_env.cap_seq[0] == ALIAS_U,
+          $sformatf("the first DATA after the training has seq %0d (%0d captured), expected the replay from %0d",
+                    u_env.cap_seq[0], env.captured, ALIAS_U));
+    check(u_env.cap_seq[0] != ALIAS_ACK, "the replay after the training starts at the ack of a PRBS pattern");
+    fab_ctl.tx_limit = 32'hFFFF_FFFF;
+    stream(1'b1);
+    cycles(300);
+    drain(3000);
+    peer_ctl.retrain_naks = 8'd8;
+    ring_expect(0, CNT_DROPPED, 16'd0, "CNT_DROPPED after a training without a restart");
+    check(find_event(EVENT_RESTART, first) < 0, "a LINK_RESTART during or after the training");
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
+  endtask
+
+  // Bond monitor: the stored CRC-bad flit is dropped on every entry into START, so a restart of the other
+  // end between a failed DATA flit and its replay charges nothing. The peer's link down is its restart:
+  // everything the base die sends it is corrupted, so the base die's NAK never reaches it.
+  localparam int STORE_RESTARTS = 6;
+
+  task automatic test_restart_store();
+    int uncharged_before;
+    int dropped_before;
+    int stored_before;
+    int restarts;
+    int linkdowns;
+    int flips;
+    int first;
+    int slot;
+    int waited;
+    logic [15:0] value;
+    for (int g = 0; g < 8; g++)
+      ring_expect(0, RX_MAP0 + 16'(g), 16'd18, $sformatf("precondition: RX_MAP%0d", g));
+    ring_write(0, CNT_CLEAR, 16'd1);
+    cycles(20);
+    uncharged_before = env.uncharged;
+    dropped_before = env.expect_dropped;
+    stored_before = env.stored_dropped;
+    restarts = env.dut_restarts;
+    first = event_count;
+    peer_ctl.linkdown_cycles = 16'd64;
+    stream(1'b1);
+    cycles(100);
+    for (int k = 0; k < STORE_RESTARTS; k++) begin
+      linkdowns = peer.linkdowns;
+      flips = peer.flips_tx;
+      // one payload bit of one new DATA flit
+      flip(1'b1, MATCH_DATA_NEW, bond_bit(20 + k, 0), 1, 0);
+      waited = 0;
+      while (peer.flips_tx == flips && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      flip(1'b0, MATCH_ANY, bond_bit(70, 1), 65535, 0);
+      waited = 0;
+      while (peer.linkdowns == linkdowns && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      check(peer.linkdowns == linkdowns + 1, $sformatf("restart %0d: the peer had no link down", k));
+      flip(1'b0, MATCH_ANY, '0, 0, 0);
+      wait_run(3000);
+      cycles(200);
+    end
+    peer_ctl.linkdown_cycles = 16'd4096;
+    drain(3000);
+    check(env.dut_restarts - restarts == STORE_RESTARTS,
+          $sformatf("the base die restarted %0d times, expected %0d", env.dut_restarts - restarts, STORE_RESTARTS));
+    // one LINK_RESTART without the link-down flag for each restart of the peer
+    slot = first;
+    for (int k = 0; k < STORE_RESTARTS && slot >= 0; k++) begin
+      expect_event(EVENT_RESTART, slot, 12'd0, 12'hFFF, 1'b0, 16'd0, 10, slot);
+      if (slot >= 0)
+        slot++;
+    end
+    if (slot >= 0)
+      check(find_event(EVENT_RESTART, slot) < 0, "more LINK_RESTART events than restarts of the peer");
+    check(env.stored_dropped - stored_before == STORE_RESTARTS,
+          $sformatf("%0d of %0d restarts came with a stored CRC-bad flit: the case tests too little",
+                    env.stored_dropped - stored_before, STORE_RESTARTS));
+    ring_read(0, CNT_UNCHARGED, value);
+    check(value == 16'd0 && value == 16'(env.uncharged - uncharged_before),
+          $sformatf("CNT_UNCHARGED reads %0d after %0d restarts that each dropped a stored flit, the model %0d",
+                    value, STORE_RESTARTS, env.uncharged - uncharged_before));
+    for (int j = 0; j < 152; j++) begin
+      ring_read(0, BOND_ERR0 + 16'(j), value);
+      check(value == 16'd0, $sformatf("BOND_ERR%0d reads %0d after restarts that dropped stored flits", j, value));
+    end
+    ring_read(0, CNT_DROPPED, value);
+    check(value == 16'(env.expect_dropped - dropped_before),
+          $sformatf("CNT_DROPPED reads %0d, the base die had %0d flits unacknowledged", value,
+                    env.expect_dropped - dropped_before));
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
+  endtask
+
+  task automatic run_test(input string name);
+    $display("run %s: test %s from cycle %0d", test, name, env.cycle);
+    case (name)
       "workload": test_workload();
       "regs": test_regs();
       "errors": test_errors();
@@ -1201,8 +1377,32 @@ module d2d_chan_tb;
       "peer_reset": test_peer_reset();
       "spare": test_spare();
       "ackskip": test_ackskip();
-      default: check(1'b0, {"unknown test ", test});
+      "prbs_alias": test_prbs_alias();
+      "restart_store": test_restart_store();
+      default: check(1'b0, {"unknown test ", name});
     endcase
+  endtask
+
+  initial begin
+    tb_errors = 0;
+    clk_link_stop = 1'b0;
+    defaults();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
+    power_on();
+    // +test=a,b runs b after a in one simulation, without a reset between, so that the bench keeps to the
+    // twelve runs that sign-off allows
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test.getc(i) == ",") begin
+          run_test(test.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 

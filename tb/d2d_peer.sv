@@ -40,6 +40,7 @@ module d2d_peer
   logic [303:0] rx_pipe [PHY_DELAY];
   logic [303:0] tx_pipe [PHY_DELAY];
   logic [39:0]  map_pipe [PHY_DELAY];
+  logic         prbs_pipe [PHY_DELAY];
   logic [303:0] lane_next;
 
   logic [6:0]   gen_state [152];
@@ -295,9 +296,11 @@ module d2d_peer
     rx_pipe[0] <= lane_in;
     lane_next <= tx_pipe[PHY_DELAY - 1];
     st.lane_map = map_pipe[PHY_DELAY - 1];
+    st.lane_prbs = prbs_pipe[PHY_DELAY - 1];
     for (int i = PHY_DELAY - 1; i > 0; i--) begin
       tx_pipe[i] <= tx_pipe[i - 1];
       map_pipe[i] <= map_pipe[i - 1];
+      prbs_pipe[i] <= prbs_pipe[i - 1];
     end
 
     lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
@@ -369,6 +372,7 @@ module d2d_peer
       st.resume_index = st.src_count;
       tx_pipe[0] <= prbs;
       map_pipe[0] <= DEFAULT_MAPS;
+      prbs_pipe[0] <= 1'b1;
     end else begin
 
       // receive side injection, judged on the flit as the base die sent it
@@ -419,10 +423,11 @@ module d2d_peer
       if (!good && state == RUN)
         st.crc_bad++;
 
-      // acknowledgement, then nak; a START's ack is never used, so a restart counts w - u as it was
+      // acknowledgement, then nak, only in RUN, where the other end never sends PRBS; a START's ack is never
+      // used, so a restart counts w - u as it was
       is_start = good && kind == KIND_CTRL && op == OP_START;
       u_before = u;
-      if (good && state != START && !is_start) begin
+      if (good && state == RUN && !is_start) begin
         if (seq_dist(ack, u) <= seq_dist(w, u))
           u = ack;
       end
@@ -490,12 +495,8 @@ module d2d_peer
             steer_mode = STEER_MAPPED;
           end else if (good && ((kind == KIND_CTRL && op == OP_RESUME && flit_attempt == attempt) ||
                                 (kind == KIND_DATA && steer_mode == STEER_MAPPED))) begin
+            // the DATA flit ends the training and is not delivered: only RUN delivers
             enter_run_from_training();
-            if (kind == KIND_DATA && flit[264:258] == e && sink_count_start < 2) begin
-              sink[sink_count] = flit[255:0];
-              sink_count++;
-              e = e + 7'd1;
-            end
           end
         end
 
@@ -671,6 +672,7 @@ module d2d_peer
       bonds = stuck(inject_tx, bonds);
       tx_pipe[0] <= bonds;
       map_pipe[0] <= tx_map;
+      prbs_pipe[0] <= !out_is_flit;
     end
 
     st.state = 2'(state);
@@ -696,6 +698,7 @@ module d2d_peer
       rx_pipe[i] = '0;
       tx_pipe[i] = '0;
       map_pipe[i] = DEFAULT_MAPS;
+      prbs_pipe[i] = 1'b1;
     end
     for (int j = 0; j < 152; j++) begin
       gen_state[j] = prbs_seed(j);

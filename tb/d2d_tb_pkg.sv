@@ -67,6 +67,8 @@ package d2d_tb_pkg;
   typedef struct packed {
     logic [1:0]  state;
     logic [39:0] lane_map;
+    // the bonds on lane_out carry the generators' PRBS, not a steered flit
+    logic        lane_prbs;
     logic [39:0] tx_map;
     logic [39:0] rx_map;
     logic [7:0]  attempt;
@@ -134,6 +136,13 @@ package d2d_tb_pkg;
     logic [31:0] expect_dropped;
     logic [15:0] uncharged;
     logic [151:0] charged;
+    // stored CRC-bad flits that an entry of the base die into START dropped
+    logic [15:0] stored_dropped;
+    // CRC-good flits on phy_rx_lane while the peer sent PRBS, and the fields of the last one
+    logic [15:0] prbs_good;
+    logic [1:0]  prbs_good_kind;
+    logic [6:0]  prbs_good_seq;
+    logic [6:0]  prbs_good_ack;
     logic [15:0] corrupted;
     logic [15:0] errors;
   } env_status_t;

@@ -327,7 +327,7 @@ module d2d_top_tb;
 
   // Transmitter rewinds at the pins, in every run (specification, Go-back-N: transmitter; Link start; Training and
   // map change). The monitor keeps W, the next new seq, from the DATA flits on phy_tx_lane, and U, the oldest
-  // unacknowledged seq, from the ack and NAK fields of CRC-good flits on phy_rx_lane outside START, and reads each
+  // unacknowledged seq, from the ack and NAK fields of CRC-good flits on phy_rx_lane in RUN, and reads each
   // direction through the maps that the peer restores and steers with, as the channel environment does. A DATA flit
   // whose seq is not ahead of the DATA flit before it is a rewind, and each rewind needs a cause of its own:
   // - NAK: a NAK of the peer with that seq, valid for U and W, that reached phy_rx_lane at most NAK_LATENCY_LIMIT
@@ -357,6 +357,10 @@ module d2d_top_tb;
   localparam int REWIND_SPREAD = TRAIN_AHEAD + 1;
   localparam int RW_HISTORY = 16;
   localparam int REWINDS_SHOWN = 4;
+  // the block judges a flit on phy_rx_lane at its third edge, in the state that shows on phy_tx_lane four edges
+  // later, which the monitor has read by the cycle after: each flit waits this long and counts if the block was in
+  // RUN, as the arrival cycle
+  localparam int RX_USE_DELAY = 7;
 
   logic [6:0]   rw_w [NUM_CH];
   logic [6:0]   rw_u [NUM_CH];
@@ -371,6 +375,9 @@ module d2d_top_tb;
   logic [6:0]   rw_u_at [NUM_CH][RW_HISTORY];
   int           rw_prev_rewind [NUM_CH];
   logic         rw_training [NUM_CH];
+  logic         rw_run [NUM_CH];
+  logic         rx_wait [NUM_CH][RX_USE_DELAY];
+  logic [287:0] rx_waiting [NUM_CH][RX_USE_DELAY];
   logic         rw_train_due [NUM_CH];
   logic         rw_train_needed [NUM_CH];
   int           rw_train_exit [NUM_CH];
@@ -408,6 +415,9 @@ module d2d_top_tb;
     rw_u_at[c] = '{default: '0};
     rw_prev_rewind[c] = rw_cycle;
     rw_training[c] = 1'b0;
+    rw_run[c] = 1'b0;
+    for (int k = 0; k < RX_USE_DELAY; k++)
+      rx_wait[c][k] = 1'b0;
     rw_train_due[c] = 1'b0;
   endtask
 
@@ -442,7 +452,7 @@ module d2d_top_tb;
   endfunction
 
   task automatic rw_progress(input int c);
-    rw_event_at[c][rw_events[c] % RW_HISTORY] = rw_cycle;
+    rw_event_at[c][rw_events[c] % RW_HISTORY] = rw_cycle - RX_USE_DELAY;
     rw_events[c]++;
   endtask
 
@@ -480,9 +490,9 @@ module d2d_top_tb;
         rw_in_start[c] = 1'b1;
         continue;
       end
-      // receive pins: acknowledgements in every CRC-good flit but a START, outside START; then a NAK
-      rx = restore(phy_rx_lane[304 * c +: 304], peer[c].lane_map);
-      if (crc_good(rx) && !rw_in_start[c] && !(rx[257:256] == KIND_CTRL && rx[255:248] == OP_START)) begin
+      // receive pins: acknowledgements in every CRC-good flit but a START, in RUN; then a NAK
+      rx = rx_waiting[c][RX_USE_DELAY - 1];
+      if (rx_wait[c][RX_USE_DELAY - 1] && rw_run[c] && !rw_in_start[c]) begin
         ack = rx[271:265];
         restarted = 1'b0;
         if (ack != rw_u[c] && seq_dist(ack, rw_u[c]) <= seq_dist(rw_w[c], rw_u[c])) begin
@@ -493,7 +503,7 @@ module d2d_top_tb;
         // a NAK of W itself is valid only if the block numbered flits not yet on the pins: it may explain a
         // rewind, but only a NAK below W surely restarted the timer
         if (rx[257:256] == KIND_NAK && seq_dist(seq, rw_u[c]) <= seq_dist(rw_w[c], rw_u[c])) begin
-          rw_nak_at[c][seq] = rw_cycle;
+          rw_nak_at[c][seq] = rw_cycle - RX_USE_DELAY;
           if (seq != rw_w[c]) begin
             rw_u[c] = seq;
             restarted = 1'b1;
@@ -502,6 +512,13 @@ module d2d_top_tb;
         if (restarted)
           rw_progress(c);
       end
+      for (int k = RX_USE_DELAY - 1; k > 0; k--) begin
+        rx_wait[c][k] = rx_wait[c][k - 1];
+        rx_waiting[c][k] = rx_waiting[c][k - 1];
+      end
+      rx_waiting[c][0] = restore(phy_rx_lane[304 * c +: 304], peer[c].lane_map);
+      rx_wait[c][0] = crc_good(rx_waiting[c][0]) &&
+                      !(rx_waiting[c][0][257:256] == KIND_CTRL && rx_waiting[c][0][255:248] == OP_START);
       // transmit pins, through the maps the peer restores with; a START leaves through maps of 18
       tx_map = rw_map_held[c] ? DEFAULT_MAPS : peer[c].rx_map;
       tx = restore(phy_tx_lane[304 * c +: 304], tx_map);
@@ -511,6 +528,12 @@ module d2d_top_tb;
         tx_good = crc_good(tx);
       end
       seq = tx[264:258];
+      // RUN shows as IDLE, DATA, NAK or RESUME; a START reply leaves in any state but START
+      if (!tx_good || (tx[257:256] == KIND_CTRL && tx[255:248] != OP_RESUME &&
+                       !(tx[255:248] == OP_START && tx[240 + FLAG_REPLY])))
+        rw_run[c] = 1'b0;
+      else if (tx[257:256] != KIND_CTRL || tx[255:248] == OP_RESUME)
+        rw_run[c] = 1'b1;
       if (tx_good) begin
         if (tx[257:256] == KIND_CTRL && tx[255:248] == OP_START && !tx[240 + FLAG_REPLY]) begin
           rw_clear(c);
