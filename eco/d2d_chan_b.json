@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=regs+limits",
       "+test=errors",
-      "+test=replay+nak_slot",
+      "+test=replay+nak_slot+prbs_alias",
       "+test=stalls",
       "+test=hardfail",
       "+test=repair+answer_slot",
@@ -68,7 +68,7 @@
       "+test=reset_sweep",
       "+test=peer_reset",
       "+test=spare",
-      "+test=ackskip"
+      "+test=ackskip+restart_store"
     ]
   },
   "spec": "doc/spec.rst",
