@@ -50,7 +50,7 @@
       "+test=stalls",
       "+test=hardfail",
       "+test=repair",
-      "+test=reset",
+      "+test=link_stop+reset +verilator+rand+reset+1",
       "+test=reset_sweep",
       "+test=peer_reset",
       "+test=spare",

@@ -63,10 +63,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=regs",
+      "+test=regs+ring_gap",
       "+test=errlog",
       "+test=autorepair",
-      "+test=reset",
+      "+test=link_stop+reset +verilator+rand+reset+1",
       "+test=errors",
       "+test=stalls",
       "+test=ackskip",

@@ -48,19 +48,26 @@ module d2d_clk_mon (
 
   reg  [3:0] sample_q;
   reg  [2:0] hold_q;
+  reg  [2:0] settle_q;
   wire [2:0] hold_d;
   wire       changed;
 
-  assign changed = gray_sync != sample_q;
+  // the synchronizers give their reset value, not a sample of the count, until the second clk_ring
+  // edge after release, and sample_q holds a sample from the third; only then is a difference a
+  // change. With clk_link stopped through a reset the count keeps its value (specification, Top
+  // units), which the first samples would otherwise take for a change from 0.
+  assign changed = settle_q[2] & (gray_sync != sample_q);
   assign hold_d = changed ? HOLD_CYCLES : (hold_q != 3'd0) ? hold_q - 3'd1 : 3'd0;
 
   always @(posedge clk_ring) begin
     if (rst_ring) begin
       sample_q <= 4'd0;
       hold_q <= 3'd0;
+      settle_q <= 3'd0;
     end else begin
       sample_q <= gray_sync;
       hold_q <= hold_d;
+      settle_q <= {settle_q[1:0], 1'b1};
     end
   end
 

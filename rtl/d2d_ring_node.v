@@ -63,8 +63,10 @@ module d2d_ring_node #(
   wire [15:0] in_addr_d;
   wire        in_last;
 
+  // a gap restarts frame alignment at the next valid word, so the words of a frame broken by a
+  // gap are lost and never joined to the next frame (interface, Where requests meet)
   assign in_last = ring_in_vld & (in_count_q == 2'd2);
-  assign in_count_d = ~ring_in_vld ? in_count_q : in_last ? 2'd0 : in_count_q + 2'd1;
+  assign in_count_d = ring_in_vld & ~in_last ? in_count_q + 2'd1 : 2'd0;
   assign in_head_d = ring_in_vld & (in_count_q == 2'd0) ? ring_in_dat : in_head_q;
   assign in_addr_d = ring_in_vld & (in_count_q == 2'd1) ? ring_in_dat : in_addr_q;
 
@@ -145,8 +147,9 @@ module d2d_ring_node #(
   wire        chain_absorb;
   wire        chain_pass;
 
+  // frames back from the chain restart on a gap in the same way
   assign chain_last = ring_chain_in_vld & (chain_count_q == 2'd2);
-  assign chain_count_d = ~ring_chain_in_vld ? chain_count_q : chain_last ? 2'd0 : chain_count_q + 2'd1;
+  assign chain_count_d = ring_chain_in_vld & ~chain_last ? chain_count_q + 2'd1 : 2'd0;
   assign chain_head_d = ring_chain_in_vld & (chain_count_q == 2'd0) ? ring_chain_in_dat : chain_head_q;
   assign chain_addr_d = ring_chain_in_vld & (chain_count_q == 2'd1) ? ring_chain_in_dat : chain_addr_q;
 

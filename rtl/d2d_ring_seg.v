@@ -91,6 +91,12 @@ module d2d_ring_seg (
   reg [15:0] link_event_data_q;
   reg        event_ack_q;
 
+  // the ring side's view of the link side's levels since its own reset
+  reg  [1:0] link_sampled_q;
+  reg        ack_armed_q;
+  reg        event_armed_q;
+  wire       link_sampled;
+
   // ring side
 
   // input words, position within the incoming frame
@@ -265,8 +271,11 @@ module d2d_ring_seg (
       SERVE_IDLE: begin
         if (queue_count_q != 2'd0) begin
           if (head_in_link) begin
-            req_d = 1'b1;
-            serve_d = SERVE_ACK;
+            // an acknowledge still high from before the reset would answer this request
+            if (ack_armed_q) begin
+              req_d = 1'b1;
+              serve_d = SERVE_ACK;
+            end
           end else if (head_in_ring) begin
             resp_error_d = 1'b0;
             resp_data_d = head_write ? head_data : ring_ctrl_read;
@@ -350,7 +359,33 @@ module d2d_ring_seg (
     .q(event_req_ring)
   );
 
-  assign event_capture = event_req_ring & ~event_ack_q & ~event_pending_q;
+  // After its own reset the ring side takes the link side's acknowledge and event request only
+  // once it has seen each of them low. With clk_link stopped through a reset the link-domain
+  // registers keep their power-up or pre-reset values until the clock restarts, and clear on its
+  // first edges (specification, Clocks, resets and modes); a high level seen before then answers
+  // no request of this side and raises no event. Once they are seen low, the acknowledge rises
+  // only in answer to this side's request and the event request only for a new event. The
+  // synchronizers give their own reset value, not a sample, until the second clk_ring edge after
+  // release, so a low level counts from then on.
+  always @(posedge clk_ring) begin
+    if (rst_ring) begin
+      link_sampled_q <= 2'b00;
+      ack_armed_q <= 1'b0;
+      event_armed_q <= 1'b0;
+    end else begin
+      link_sampled_q <= {link_sampled_q[0], 1'b1};
+      if (link_sampled & ~ack_ring) begin
+        ack_armed_q <= 1'b1;
+      end
+      if (link_sampled & ~event_req_ring) begin
+        event_armed_q <= 1'b1;
+      end
+    end
+  end
+
+  assign link_sampled = link_sampled_q[1];
+
+  assign event_capture = event_armed_q & event_req_ring & ~event_ack_q & ~event_pending_q;
 
   always @(posedge clk_ring) begin
     if (rst_ring) begin

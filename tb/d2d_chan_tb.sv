@@ -152,12 +152,25 @@ module d2d_chan_tb;
     peer_rst = 1'b0;
   end
 
-  // a clk_link stopped through a reset restarts 20 ns after rst_n rises
+  // a clk_link stopped through a reset restarts link_restart_ns after rst_n rises (20 ns unless a run
+  // holds it longer, so that ring requests meet the link side before its first edge)
+  real          link_restart_ns;
+
   always @(posedge rst_n) begin
     if (clk_link_stop) begin
-      #20.0;
+      #(link_restart_ns);
       clk_link_stop = 1'b0;
     end
+  end
+
+  // clk_link stopped a set time after the next falling clk_ring edge, beside a ring frame
+  event         link_stop_at;
+  real          link_stop_delay;
+
+  always @(link_stop_at) begin
+    @(negedge clk_ring);
+    #(link_stop_delay);
+    clk_link_stop = 1'b1;
   end
 
   // a reset placed a set time after the next falling clk_ring edge, beside a ring frame
@@ -1180,29 +1193,135 @@ module d2d_chan_tb;
     drain(2000);
   endtask
 
+  // clk_link stopped through a reset (specification, Clocks, resets and modes): the link side keeps its power-up or
+  // pre-reset levels until the clock restarts, LINK_HOLD_NS after release, so that the first request and the ring
+  // side's first cycles meet them. No event may leave, and a first write is done before it is answered.
+  localparam real LINK_HOLD_NS = 300.0;
+  localparam int STOP_POINTS = 28;
+
+  // release with clk_link stopped, then the first request, a write whose RESP comes only after the restart
+  task automatic release_held(input logic [15:0] address, input logic [15:0] data, input string when);
+    int first_event;
+    int release_cycle;
+    first_event = event_count;
+    @(negedge clk_ring);
+    #1.3;
+    rst_n = 1'b1;
+    release_cycle = ring_cycle;
+    @(posedge clk_ring);
+    @(posedge clk_ring);
+    check(clk_link_stop, {"precondition: clk_link stopped when the first request is sent, ", when});
+    ring_write(0, address, data);
+    ring_expect(0, address, data, {"the first register written after reset, ", when});
+    check(event_count == first_event, $sformatf("%0d EVENT frames left on ring_out after reset, %s",
+                                                event_count - first_event, when));
+    for (int i = first_event; i < event_count && i < EVENT_SLOTS; i++)
+      $display("  event %0d at ring cycle %0d, %0d after release: %04h %04h %04h", i, event_cycle[i],
+               event_cycle[i] - release_cycle, event_w0[i], event_w1[i], event_w2[i]);
+  endtask
+
+  // clk_link stopped at point k of STOP_POINTS spread from a request's W0 to two cycles past its RESP, each at
+  // another phase of clk_link, then a reset with clk_link stopped
+  task automatic stop_across(input int k, input int span, input logic [15:0] w0, input logic [15:0] w1,
+                             input logic [15:0] w2);
+    link_stop_delay = RING_PERIOD_NS * (span + 2) * k / STOP_POINTS + 0.37 * k;
+    -> link_stop_at;
+    ring_send(w0, w1, w2);
+    wait (clk_link_stop);
+    repeat (4) @(posedge clk_ring);
+    rst_n = 1'b0;
+    #(RESET_NS);
+  endtask
+
+  task automatic test_link_stop();
+    int start;
+    int span;
+    logic [15:0] value;
+    // from power-up with clk_link idle: the first write of LINK_CTRL
+    clk_link_stop = 1'b1;
+    link_restart_ns = LINK_HOLD_NS;
+    rst_n = 1'b0;
+    peer_rst = 1'b1;
+    #(RESET_NS + 20.0);
+    release_held(LINK_CTRL, 16'd1, "from power-up with clk_link idle");
+    ring_write(0, LINK_CTRL, 16'd0);
+    wait_run(3000);
+
+    // a READ of LINK_STATUS, clk_link stopped across its crossing, then a write of NAK_INTERVAL
+    start = ring_cycle;
+    ring_read(0, LINK_STATUS, value);
+    span = ring_cycle - start;
+    $display("a READ of LINK_STATUS takes %0d clk_ring cycles from its first word to its RESP", span);
+    for (int k = 0; k < STOP_POINTS; k++) begin
+      stop_across(k, span, {2'd0, 1'b0, 5'd0, 8'd0}, LINK_STATUS, 16'd0);
+      release_held(NAK_INTERVAL, 16'(100 + k), $sformatf("stop %0d of %0d across a READ of LINK_STATUS", k, STOP_POINTS));
+    end
+
+    // a REPAIR_REQ write in START raises REPAIR_FAILED at once (specification, Training and map change): the link
+    // stays in START while the peer is held in reset, and some stops leave the event request high
+    peer_rst = 1'b1;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    release_and_read(NAK_INTERVAL, 16'd48, "NAK_INTERVAL after a reset with the peer held in reset");
+    start = ring_cycle;
+    ring_write(0, REPAIR_REQ, 16'h8000);
+    span = ring_cycle - start;
+    $display("a REPAIR_REQ write in START takes %0d clk_ring cycles from its first word to its RESP", span);
+    for (int k = 0; k < STOP_POINTS; k++) begin
+      stop_across(k, span, {2'd1, 1'b0, 5'd0, 8'd0}, REPAIR_REQ, 16'h8000 | 16'(k));
+      release_held(NAK_INTERVAL, 16'(200 + k), $sformatf("stop %0d of %0d across a REPAIR_REQ write", k, STOP_POINTS));
+    end
+    link_restart_ns = 20.0;
+    peer_rst = 1'b0;
+    wait_run(3000);
+  endtask
+
+  // a run names one test or several joined by '+', run in turn after one power-up; link_stop makes its own
+  string        tests [$];
+
+  task automatic split_tests(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
   initial begin
     tb_errors = 0;
     clk_link_stop = 1'b0;
+    link_restart_ns = 20.0;
     defaults();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
-    power_on();
-    case (test)
-      "workload": test_workload();
-      "regs": test_regs();
-      "errors": test_errors();
-      "replay": test_replay();
-      "stalls": test_stalls();
-      "hardfail": test_hardfail();
-      "repair": test_repair();
-      "reset": test_reset();
-      "reset_sweep": test_reset_sweep();
-      "peer_reset": test_peer_reset();
-      "spare": test_spare();
-      "ackskip": test_ackskip();
-      default: check(1'b0, {"unknown test ", test});
-    endcase
+    split_tests(test);
+    if (tests[0] != "link_stop")
+      power_on();
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload": test_workload();
+        "regs": test_regs();
+        "errors": test_errors();
+        "replay": test_replay();
+        "stalls": test_stalls();
+        "hardfail": test_hardfail();
+        "repair": test_repair();
+        "reset": test_reset();
+        "reset_sweep": test_reset_sweep();
+        "peer_reset": test_peer_reset();
+        "spare": test_spare();
+        "ackskip": test_ackskip();
+        "link_stop": begin
+          check(i == 0, "link_stop starts from power-up and comes first in a run");
+          test_link_stop();
+        end
+        default: check(1'b0, {"unknown test ", tests[i]});
+      endcase
+    end
     finish_run();
   end
 

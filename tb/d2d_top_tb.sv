@@ -194,12 +194,25 @@ module d2d_top_tb;
     peer_rst = '0;
   end
 
-  // a clk_link stopped through a reset restarts 20 ns after rst_n rises
+  // a clk_link stopped through a reset restarts link_restart_ns after rst_n rises (20 ns unless a run
+  // holds it longer, so that ring requests meet the link side before its first edge)
+  real          link_restart_ns;
+
   always @(posedge rst_n) begin
     if (clk_link_stop) begin
-      #20.0;
+      #(link_restart_ns);
       clk_link_stop = 1'b0;
     end
+  end
+
+  // clk_link stopped a set time after the next falling clk_ring edge, beside a ring frame
+  event         link_stop_at;
+  real          link_stop_delay;
+
+  always @(link_stop_at) begin
+    @(negedge clk_ring);
+    #(link_stop_delay);
+    clk_link_stop = 1'b1;
   end
 
   // a reset placed a set time after the next falling clk_ring edge, beside a ring frame
@@ -2135,29 +2148,245 @@ module d2d_top_tb;
     drain(2000);
   endtask
 
+  // a frame broken by a one-cycle gap on ring_in and a whole READ right after it: the broken frame is lost and the
+  // READ is answered as if alone; the next request shows that framing and the registers are as before (interface,
+  // Where requests meet). broken_words is 1 (W0 alone) or 2 (W0 and W1) and the broken frame is a WRITE of 0x001
+  // with the same hop as the READ.
+  task automatic broken_then_read(input int hop, input int broken_words, input logic [15:0] address,
+                                  input logic [15:0] expected, input string name);
+    int waited;
+    int passed_start;
+    passed_start = passed_frames;
+    resp_seen = 1'b0;
+    @(negedge clk_ring);
+    ring_in_vld = 1'b1;
+    ring_in_dat = {2'(RING_WRITE), 1'b0, 5'd0, 8'(hop)};
+    if (broken_words == 2) begin
+      @(negedge clk_ring);
+      ring_in_dat = 16'h001;
+    end
+    @(negedge clk_ring);
+    ring_in_vld = 1'b0;
+    ring_in_dat = '0;
+    ring_send({2'(RING_READ), 1'b0, 5'd0, 8'(hop)}, address, 16'd0);
+    waited = 0;
+    while (!resp_seen && waited < RING_TIMEOUT) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    check(resp_seen && resp_w1 == address && resp_w2 == expected && !resp_w0[12],
+          $sformatf("%s after a WRITE of 0x001 broken after W%0d at hop %0d: RESP %0d (%04h %04h %04h), expected address %03h data %04h",
+                    name, broken_words - 1, hop, resp_seen, resp_w0, resp_w1, resp_w2, address, expected));
+    resp_seen = 1'b0;
+    // a second RESP, for the broken WRITE, is reported by the ring monitor
+    repeat (20) @(posedge clk_ring);
+    check(!resp_seen && passed_frames == passed_start,
+          $sformatf("%s at hop %0d: after the READ's RESP %0d more RESP and %0d frames left on ring_out", name, hop,
+                    resp_seen, passed_frames - passed_start));
+    resp_seen = 1'b0;
+  endtask
+
+  // channel 2's hop 3 is odd, so a READ's W0 taken as the broken WRITE's data would set its link_role
+  localparam int GAP_CH = 2;
+
+  task automatic test_ring_gap();
+    logic [15:0] nak;
+    logic [15:0] timeout;
+    logic [15:0] log_count;
+    ring_read(GAP_CH + 1, NAK_INTERVAL, nak);
+    ring_read(GAP_CH + 1, REPLAY_TIMEOUT, timeout);
+    for (int broken = 2; broken >= 1; broken--) begin
+      broken_then_read(GAP_CH + 1, broken, NAK_INTERVAL, nak, $sformatf("channel %0d NAK_INTERVAL", GAP_CH));
+      ring_expect(GAP_CH + 1, LINK_CTRL, 16'd0, $sformatf("channel %0d LINK_CTRL after a broken WRITE of it", GAP_CH));
+      ring_expect(GAP_CH + 1, REPLAY_TIMEOUT, timeout,
+                  $sformatf("channel %0d REPLAY_TIMEOUT after a broken WRITE", GAP_CH));
+    end
+    ring_read(0, LOG_COUNT, log_count);
+    for (int broken = 2; broken >= 1; broken--) begin
+      broken_then_read(0, broken, LOG_COUNT, log_count, "LOG_COUNT");
+      ring_expect(0, REPAIR_CTRL, 16'd1, "REPAIR_CTRL after a broken WRITE of it");
+      ring_expect(0, TOP_ID, 16'(NUM_CH), "TOP_ID after a broken WRITE");
+    end
+  endtask
+
+  // clk_link stopped through a reset (specification, Clocks, resets and modes): the link side keeps its power-up or
+  // pre-reset levels until the clock restarts, LINK_HOLD_NS after release, so that the first requests and the ring
+  // side's first cycles meet them. No event may leave, the log and SPARE_USED stay empty, LINK_CLK reads 0, and a
+  // first write is done before it is answered.
+  localparam real LINK_HOLD_NS = 400.0;
+  localparam int STOP_CH = 2;
+  localparam int STOP_POINTS = 14;
+  localparam int STOP_LEAD = 25;
+
+  // the checks made while clk_link is still stopped after a release; first_event counts the events before release
+  // LINK_CLK is read with its W2 at the fifth clk_ring edge after release, when the clock monitor's first samples
+  // of the count have been compared (specification, Top units)
+  task automatic link_held_checks(input int first_event, input string when);
+    @(posedge clk_ring);
+    @(posedge clk_ring);
+    ring_expect(0, LINK_CLK, 16'd0, {"LINK_CLK in the third ring cycle after a reset with clk_link stopped, ", when});
+    ring_expect(0, SPARE_USED, 16'd0, {"SPARE_USED with clk_link stopped since reset, ", when});
+    ring_expect(0, LOG_COUNT, 16'd0, {"LOG_COUNT with clk_link stopped since reset, ", when});
+    check(clk_link_stop, {"precondition: clk_link still stopped after the reads of LINK_CLK, SPARE_USED and LOG_COUNT, ",
+                          when});
+    check(event_count == first_event, $sformatf("%0d EVENT frames left on ring_out with clk_link stopped since reset, %s",
+                                                event_count - first_event, when));
+    for (int i = first_event; i < event_count && i < EVENT_SLOTS; i++)
+      $display("  event %0d at ring cycle %0d, %0d after release: %04h %04h %04h", i, event_cycle[i],
+               event_cycle[i] - release_ring_cycle, event_w0[i], event_w1[i], event_w2[i]);
+  endtask
+
+  // from power-up with clk_link idle; the first write to each partition's LINK_CTRL must be done
+  task automatic power_on_link_idle();
+    int first_event;
+    clk_link_stop = 1'b1;
+    link_restart_ns = LINK_HOLD_NS;
+    rst_n = 1'b0;
+    peer_rst = '1;
+    #(RESET_NS + 20.0);
+    first_event = event_count;
+    @(negedge clk_ring);
+    #1.3;
+    rst_n = 1'b1;
+    release_ring_cycle = ring_cycle;
+    @(posedge clk_ring);
+    @(posedge clk_ring);
+    link_held_checks(first_event, "from power-up");
+    for (int c = 0; c < NUM_CH; c++)
+      ring_write(c + 1, LINK_CTRL, 16'd1);
+    for (int c = 0; c < NUM_CH; c++)
+      ring_expect(c + 1, LINK_CTRL, 16'd1, $sformatf("channel %0d LINK_CTRL after its first write since power-up", c));
+    check(event_count == first_event, $sformatf("%0d EVENT frames on ring_out after power-up with clk_link idle",
+                                                event_count - first_event));
+    for (int c = 0; c < NUM_CH; c++)
+      ring_write(c + 1, LINK_CTRL, 16'd0);
+    link_restart_ns = 20.0;
+    wait_run(3000);
+  endtask
+
+  // a REPAIR_REQ write in START raises REPAIR_FAILED at once (specification, Training and map change); clk_link stops
+  // at each point of its crossing, so that some stops leave the acknowledge or the event request high through a reset
+  task automatic test_link_stop();
+    int start;
+    int span;
+    int first_event;
+    logic [15:0] value;
+    power_on_link_idle();
+    // channel STOP_CH stays in START while its peer is held in reset
+    peer_rst[STOP_CH] = 1'b1;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge clk_ring);
+    #1.3;
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk_ring);
+    start = ring_cycle;
+    ring_write(STOP_CH + 1, REPAIR_REQ, 16'h8000);
+    span = ring_cycle - start;
+    $display("a REPAIR_REQ write in START through the node takes %0d clk_ring cycles", span);
+    link_restart_ns = LINK_HOLD_NS;
+    for (int k = 0; k < STOP_POINTS; k++) begin
+      // one clk_ring cycle apart, each at another phase of clk_link, from STOP_LEAD cycles before the RESP: the
+      // partition's handshake runs about 20 cycles before the RESP, which then crosses the partitions after it
+      link_stop_delay = RING_PERIOD_NS * (span - STOP_LEAD + k) + 0.37 * k;
+      -> link_stop_at;
+      ring_send({2'(RING_WRITE), 1'b0, 5'd0, 8'(STOP_CH + 1)}, REPAIR_REQ, 16'h8000 | 16'(k));
+      wait (clk_link_stop);
+      repeat (4) @(posedge clk_ring);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      first_event = event_count;
+      @(negedge clk_ring);
+      #1.3;
+      rst_n = 1'b1;
+      release_ring_cycle = ring_cycle;
+      @(posedge clk_ring);
+      @(posedge clk_ring);
+      link_held_checks(first_event, $sformatf("stop %0d of %0d across a REPAIR_REQ write", k, STOP_POINTS));
+      ring_write(STOP_CH + 1, NAK_INTERVAL, 16'(100 + k));
+      ring_expect(STOP_CH + 1, NAK_INTERVAL, 16'(100 + k),
+                  $sformatf("channel %0d NAK_INTERVAL written first after reset at stop %0d", STOP_CH, k));
+    end
+    link_restart_ns = 20.0;
+    peer_rst[STOP_CH] = 1'b0;
+    wait_run(3000);
+    ring_expect(0, LOG_COUNT, 16'd0, "LOG_COUNT once every link is back in RUN after the stops");
+    ring_expect(0, SPARE_USED, 16'd0, "SPARE_USED once every link is back in RUN after the stops");
+    restarts_in_shift();
+  endtask
+
+  // LINK_CLK at clk_ring edge 4 after a restart of clk_link (specification, Top units) with clk_link at the shift
+  // period, where the count moves by one in each clk_ring cycle: every bit of the count must count, since a restart
+  // from count 7 or 15 first changes bit 3 alone. The stops are k + SHIFT_RUN cycles apart, so that over
+  // SHIFT_RESTARTS restarts the count stops at every value.
+  localparam int SHIFT_RESTARTS = 16;
+  localparam int SHIFT_RUN = 8;
+
+  task automatic restarts_in_shift();
+    real period_saved;
+    period_saved = period_ns;
+    period_ns = RING_PERIOD_NS;
+    repeat (8) @(posedge clk_ring);
+    for (int k = 0; k < SHIFT_RESTARTS; k++) begin
+      step_link_clock(1'b1);
+      repeat (10) @(posedge clk_ring);
+      step_link_clock(1'b0);
+      @(posedge clk_ring);
+      ring_expect(0, LINK_CLK, 16'd1, $sformatf("LINK_CLK read at clk_ring edge 4 after restart %0d of clk_link at %0.1f ns",
+                                                 k, period_ns));
+      repeat (SHIFT_RUN + k) @(posedge clk_ring);
+    end
+    period_ns = period_saved;
+    repeat (8) @(posedge clk_ring);
+  endtask
+
+  // a run names one test or several joined by '+', run in turn after one power-up; link_stop makes its own
+  string        tests [$];
+
+  task automatic split_tests(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
   initial begin
     tb_errors = 0;
     clk_link_stop = 1'b0;
+    link_restart_ns = 20.0;
     defaults();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("run %s: seed %0d (payloads; +seed=N picks another)", test, tb_seed());
-    power_on();
-    case (test)
-      "workload": test_workload();
-      "regs": test_regs();
-      "errlog": test_errlog();
-      "autorepair": test_autorepair();
-      "reset": test_reset();
-      "errors": test_errors();
-      "stalls": test_stalls();
-      "ackskip": test_ackskip();
-      "peer_reset": test_peer_reset();
-      "hardfail": test_hardfail();
-      "spare": test_spare();
-      "reset_sweep": test_reset_sweep();
-      default: check(1'b0, {"unknown test ", test});
-    endcase
+    split_tests(test);
+    if (tests[0] != "link_stop")
+      power_on();
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload": test_workload();
+        "regs": test_regs();
+        "errlog": test_errlog();
+        "autorepair": test_autorepair();
+        "reset": test_reset();
+        "errors": test_errors();
+        "stalls": test_stalls();
+        "ackskip": test_ackskip();
+        "peer_reset": test_peer_reset();
+        "hardfail": test_hardfail();
+        "spare": test_spare();
+        "reset_sweep": test_reset_sweep();
+        "ring_gap": test_ring_gap();
+        "link_stop": begin
+          check(i == 0, "link_stop starts from power-up and comes first in a run");
+          test_link_stop();
+        end
+        default: check(1'b0, {"unknown test ", tests[i]});
+      endcase
+    end
     finish_run();
   end
 
