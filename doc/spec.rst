@@ -381,7 +381,9 @@ The steer end:
   with attempt n and sends PRBS on every bond.
 - On a CRC-good MAP(n, maps) with its current n, sets its steer maps and sends CTRL
   MAPPED(n, maps) through them in every slot.
-- On RESUME(n), or on a CRC-good DATA flit while it sends MAPPED(n), enters RUN.
+- On RESUME(n), or on a CRC-good DATA flit while it sends MAPPED(n), enters RUN. That DATA flit
+  is not delivered (Link states); if its seq was ``E``, the NAK that a later DATA flit draws in
+  RUN has it sent again.
 
 When the restore end reaches RUN after a training that was not a rejected request, it raises one
 REPAIR_DONE for each group whose map changed, or one for group 0 if none changed. The steer end
@@ -479,8 +481,9 @@ event with the direction bit clear; every request ends in one of them.
 keeps a 4-bit Gray count that advances by one on every edge and is reset by the top's own
 ``d2d_reset_sync`` in ``clk_link``. Each bit of the count crosses to ``clk_ring`` through its own
 ``d2d_sync``. One bit changes at a time, so a sample is the count before or after that bit's
-change, never a mix of two counts. In every ``clk_ring`` cycle the monitor compares the
-synchronized count with the sample of the cycle before. ``active`` is 1 when the two differed in
+change, never a mix of two counts. In every ``clk_ring`` cycle from the fourth edge after the
+ring domain's release, when the synchronizers and the sample hold real samples, the monitor
+compares the synchronized count with the sample of the cycle before. ``active`` is 1 when the two differed in
 one of the last N = 4 ``clk_ring`` cycles, and 0 after reset.
 
 N follows from the clock ratio. In ``func``, 1.125 GHz / 100 MHz = 11.25 ``clk_link`` cycles pass
