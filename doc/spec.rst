@@ -315,12 +315,15 @@ The receiver keeps ``E``, the awaited sequence number, and an error flag.
   set, each repeat leaving the pins ``NAK_INTERVAL`` to ``NAK_INTERVAL`` + 3 cycles after the
   previous NAK (the repeat waits for a free transmit slot). ``NAK_INTERVAL`` must be at least one round
   trip; its reset value is 48 cycles, which covers PHY latencies of up to 8 cycles each way.
+  A NAK, once due, leaves even if the flag clears before its slot, with seq = ``E`` as it is
+  then; a flag set again while it waits is answered by the same NAK.
 - NAK and CTRL flits never change ``E``.
 - The error flag is set only in RUN, and it and the NAK count clear on every entry into RUN.
 - In RUN, if ``RETRAIN_NAKS`` NAKs have been sent for the same ``E`` without it advancing, and at
   least one CRC-bad flit arrived in the interval before each of them, the end starts a training
   of its receive direction with no requested bond (hard-fail recovery). Losses to a full skid
-  alone never start a training.
+  alone never start a training. A NAK without a CRC-bad flit in the interval before it is not
+  counted and leaves the count as it is.
 
 The output skid holds two payloads. ``fab_rx_valid`` shows the head; a payload leaves when
 ``fab_rx_ready`` is high. The skid has room when it holds fewer than two payloads at the start of
