@@ -49,3 +49,21 @@ eco-chan-b:
 	# the GDS rule runs with the database marked old (-o), so a GDS older than the database goes first
 	$(if $(filter 1,$(eco_detail_route)),test $(eco_build)/6_final.gds -nt $(eco_build)/6_final.odb || rm -f $(eco_build)/6_final.gds)
 	$(if $(filter 1,$(eco_detail_route)),$(MAKE) chan_build=$(eco_build) -o $(eco_build)/6_final.odb $(eco_build)/6_final.gds)
+
+# eco/rev_b.tcl's table of revision A's synthesis nets, found and proven again on a synthesis of
+# revision A by eco/rev_b_find_nets.py; fails when the script finds no proven net for a port, or
+# when its table or accept_hold's driver differ from eco/rev_b.tcl's. Not part of make ci.
+eco_find_nets_synth ?= build/d2d_chan/1_synth.v
+eco_find_nets_rtl ?= rtl
+eco_find_nets_work := build/rev_b_find_nets
+
+.PHONY: eco-find-nets
+eco-find-nets:
+	mkdir -p $(eco_find_nets_work)
+	$(PYTHON) eco/rev_b_find_nets.py --rtl $(eco_find_nets_rtl) --work $(eco_find_nets_work) $(eco_find_nets_synth) \
+		> $(eco_find_nets_work)/table.txt
+	grep '^  ' $(eco_find_nets_work)/table.txt > $(eco_find_nets_work)/found.txt
+	sed -n '/^foreach {port net driver} {$$/,/^} {$$/p' eco/rev_b.tcl | sed '1d;$$d' > $(eco_find_nets_work)/rev_b_table.txt
+	test -s $(eco_find_nets_work)/rev_b_table.txt
+	diff $(eco_find_nets_work)/rev_b_table.txt $(eco_find_nets_work)/found.txt
+	grep -q "find_synthesis_net accept_hold $$(awk '$$1 == "accept_hold" {print $$3}' $(eco_find_nets_work)/table.txt)]" eco/rev_b.tcl
