@@ -69,22 +69,22 @@ HELPERS = {
 REFERENCES = [
     ("next_less_one_1_n", "d2d_retry", "~rev_b_next_less_one[1]"),
     ("next_less_one_3_n", "d2d_retry", "~rev_b_next_less_one[3]"),
-    ("next_less_one_6_n", "d2d_retry", "~rev_b_next_less_one[6]"),
+    ("next_less_one_6", "d2d_retry", "rev_b_next_less_one[6]"),
     ("ack_to_next", "d2d_retry", "ack_to_next"),
-    ("ack_valid_n", "d2d_retry", "~ack_valid"),
+    ("ack_valid", "d2d_retry", "ack_valid"),
     ("rewind_n", "d2d_retry", "~rewind"),
     ("restart_nak_n", "d2d_retry", "~(run & nak_valid)"),
     # the registers' synchronous clear
     ("clear_n", "d2d_retry", "~(rst | seq_clear)"),
-    # the AND of window[5:1]
-    ("window_ones", "d2d_retry", "&outstanding[5:1]"),
+    # at least 62 flits outstanding, accept_hold's window term
+    ("window_high", "d2d_retry", "outstanding >= 7'd62"),
     ("run", "d2d_link_ctrl", "run"),
     ("seq_clear", "d2d_link_ctrl", "seq_clear"),
     # the ring side's idle state with a request queued; head_in_ring rules out head_in_link
     ("serve_pending", "d2d_ring_seg", "serve_q == SERVE_IDLE & queue_count_q != 2'd0"),
     ("head_in_ring_n", "d2d_ring_seg", "~head_in_ring"),
 ]
-# revision A's accept_hold: replay_d, or at least 62 flits outstanding (window[6] | window_ones)
+# revision A's accept_hold: replay_d, or at least 62 flits outstanding (window_high)
 ACCEPT_REPLAY = ("d2d_retry", "replay_d")
 ACCEPT_WINDOW = ("d2d_retry", "outstanding >= 7'd62")
 # the reset synchronizers' second registers, which eco/rev_b.tcl takes by name
@@ -851,7 +851,7 @@ def main():
                     failures.append(str(failure))
         if module == ACCEPT_REPLAY[0]:
             accept = find_accept_hold(netlist, names, references[-3], references[-2], simulated, module,
-                                      arguments, proofs, failures, len(entries))
+                                      arguments, proofs, failures, len(entries), found.get("window_high"))
 
     # the reset synchronizers' second registers, by name
     for port, instance in RESETS:
@@ -887,15 +887,15 @@ def main():
         if port in found:
             net, driver = found[port]
             print(f"  {port} {net} {driver}")
-            if port == "window_ones" and accept and accept[0] == "or4":
-                for bit, (net, driver) in enumerate(accept[1]):
-                    print(f"  accept_replay_a[{bit}] {net} {driver}")
+        if port == "window_high" and accept and accept[0] in ("or4", "ao211"):
+            for bit, (net, driver) in enumerate(accept[1]):
+                print(f"  accept_replay_a[{bit}] {net} {driver}")
     for port, _ in RESETS:
         if port in found:
             print(f"  {port} {found[port][0]} {found[port][1]}")
     if accept:
         print(f"accept_hold {accept[2][0]} {accept[2][1]} ({accept[0]})")
-        if accept[0] != "or4":
+        if accept[0] not in ("or4", "ao211"):
             for bit, (net, driver) in enumerate(accept[1]):
                 print(f"accept_replay {bit} {net} {driver}")
     if tie:
@@ -908,9 +908,12 @@ def main():
 
 
 def find_accept_hold(netlist, names, replay_signature, window_signature, simulated, module, arguments, proofs, failures,
-                     first):
-    """Revision A's accept_hold: an OR4 of window[6], window_ones and two replay terms whose OR is
-    replay_d (the earlier synthesis), or a gate with one input of revision A's replay_d on its own."""
+                     first, window_high):
+    """Revision A's accept_hold: an OR4 of window[6], the AND of window[5:1] and two replay terms
+    whose OR is replay_d (an earlier synthesis); an AO211 whose A1 & A2 | B or A1 & A2 | C is replay_d
+    and whose other input is window_high (the synthesis of the current RTL), so that the patch takes
+    the three replay terms as accept_replay_a[0] to [2]; or a gate with one input of revision A's
+    replay_d on its own."""
     if "accept_hold" not in netlist.driver:
         failures.append("accept_hold: u_retry's accept_hold has no driver")
         return None
@@ -932,7 +935,27 @@ def find_accept_hold(netlist, names, replay_signature, window_signature, simulat
             found = [(netlist.survivor(netlist.buffer_root(n), names), netlist.driver_name(netlist.buffer_root(n)))
                      for n in terms]
             return ("or4", found, ("accept_hold", gate_name))
-        # a gate that is not an OR4: revision A's replay_d must be one net, which feeds both replay
+        if gate["type"].startswith("AO211"):
+            pins = gate["pins"]
+            window_inputs = [pins[p] for p in ("B", "C") if simulated.get(pins[p]) == window_signature]
+            if len(window_inputs) != 1:
+                raise Failure(f"accept_hold: AO211 {gate_name} has {len(window_inputs)} inputs equal to "
+                              f"{ACCEPT_WINDOW[1]} on the patterns, not one")
+            other = [pins[p] for p in ("B", "C") if pins[p] != window_inputs[0]]
+            terms = [pins["A1"], pins["A2"]] + other
+            proofs.append(prove(module, arguments.rtl, arguments.work, netlist, "accept_replay_a", terms,
+                                first, lambda wires: f"{wires[0]} & {wires[1]} | {wires[2]}"))
+            proofs.append(prove(module, arguments.rtl, arguments.work, netlist, "accept_window", window_inputs,
+                                first + 1, lambda wires: wires[0]))
+            window = (netlist.survivor(netlist.buffer_root(window_inputs[0]), names),
+                      netlist.driver_name(netlist.buffer_root(window_inputs[0])))
+            if window_high is not None and window_high != window:
+                raise Failure(f"accept_hold: AO211 {gate_name} takes its window term from {window[0]}, "
+                              f"not from window_high's {window_high[0]}")
+            found = [(netlist.survivor(netlist.buffer_root(n), names), netlist.driver_name(netlist.buffer_root(n)))
+                     for n in terms]
+            return ("ao211", found, ("accept_hold", gate_name))
+        # a gate that is neither an OR4 nor an AO211: revision A's replay_d must be one net, which feeds both replay
         # inputs of the patch, and the gate goes
         replay = [n for n, s in simulated.items() if s == replay_signature]
         roots = sorted({netlist.buffer_root(n) for n in replay})
