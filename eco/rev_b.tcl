@@ -159,32 +159,33 @@ proc take_over_d {name} {
 }
 
 # inputs of the patch: revision A's nets that compute the same values as the names of
-# eco/rev_b_patch.v. Registers and ports are found by name; the synthesis nets were found by
-# simulating revision A's synthesized d2d_retry and d2d_ring_seg against revision A's earlier
-# synthesis, whose nets the equivalence check had proven, and hold for this synthesis only.
-# Synthesis merged link control's run with count_en, and its seq_clear with inc_dropped.
+# eco/rev_b_patch.v. Registers and ports are found by name. The synthesis nets of the table hold
+# for the synthesis of the current RTL, found and proven by eco/rev_b_find_nets.py
+# (python3 eco/rev_b_find_nets.py build/d2d_chan/1_synth.v, or make eco-find-nets, which checks the
+# table); another synthesis needs the table again. Synthesis merged link control's run with
+# count_en, and its seq_clear with inc_dropped.
 set ports {}
 for {set bit 0} {$bit < 7} {incr bit} {
   dict set ports rx_ack\[$bit\] [find_net rx_ack\[$bit\]]
   dict set ports next_q\[$bit\] [find_net next_seq\[$bit\]]
 }
-dict set ports window_6 [find_net window\[6\]]
 foreach {port net driver} {
-  next_less_one_1_n u_retry/_404_ u_retry/_803_
-  next_less_one_3_n u_retry/_390_ u_retry/_789_
-  next_less_one_6_n u_retry/_402_ u_retry/_801_
-  ack_to_next u_retry/_168_ u_retry/_526_
-  ack_valid_n u_retry/_308_ u_retry/_678_
-  rewind_n u_retry/_256_ u_retry/_614_
-  restart_nak_n u_retry/_230_ u_retry/_588_
-  clear_n u_retry/_291_ u_retry/_655_
-  window_ones u_retry/_408_ u_retry/_807_
-  accept_replay_a[0] u_retry/_377_ u_retry/_776_
-  accept_replay_a[1] u_retry/_407_ u_retry/_806_
-  run count_en u_link_ctrl/_05273_
-  seq_clear inc_dropped u_link_ctrl/_05388_
-  serve_pending u_ring_seg/_1300_ u_ring_seg/_3481_
-  head_in_ring_n u_ring_seg/_1316_ u_ring_seg/_3497_
+  next_less_one_1_n u_retry/_428_ u_retry/_878_
+  next_less_one_3_n u_retry/_420_ u_retry/_870_
+  next_less_one_6 u_retry/_414_ u_retry/_864_
+  ack_to_next u_retry/_203_ u_retry/_612_
+  ack_valid u_retry/_333_ u_retry/_754_
+  rewind_n u_retry/_285_ u_retry/_694_
+  restart_nak_n u_retry/_236_ u_retry/_645_
+  clear_n u_retry/_319_ u_retry/_734_
+  window_high u_retry/_451_ u_retry/_901_
+  accept_replay_a[0] u_retry/_394_ u_retry/_844_
+  accept_replay_a[1] u_retry/_409_ u_retry/_859_
+  accept_replay_a[2] u_retry/_449_ u_retry/_899_
+  run count_en u_link_ctrl/_05330_
+  seq_clear inc_dropped u_link_ctrl/_05463_
+  serve_pending u_ring_seg/_1491_ u_ring_seg/_3796_
+  head_in_ring_n u_ring_seg/_1392_ u_ring_seg/_3682_
   rst_ring rst_ring u_reset_ring/u_second
   rst_link rst_link u_reset_link/u_second
 } {
@@ -289,21 +290,24 @@ foreach iterm [$tied getITerms] {
   odb::dbNet_destroy $tie_net
 }
 
-# revision A's accept_hold is one OR4, whose two replay terms arrive late; the patch drives the net
-# from the OR4's inputs in its place, so that those terms pass one gate, and the OR4 goes
-set accept_net [find_synthesis_net accept_hold u_retry/_808_]
+# revision A's accept_hold is one AO211 of accept_replay_a[0] & accept_replay_a[1],
+# accept_replay_a[2] and window_high, whose replay terms arrive late; the patch drives the net from
+# the AO211's inputs in its place, so that those terms pass one gate, and the AO211 goes
+set accept_net [find_synthesis_net accept_hold u_retry/_902_]
 foreach iterm [$accept_net getITerms] {
   if {[$iterm isOutputSignal]} {
-    set accept_or [$iterm getInst]
+    set accept_gate [$iterm getInst]
   }
 }
-foreach iterm [$accept_or getITerms] {
+set accept_inputs {}
+foreach iterm [$accept_gate getITerms] {
   if {[$iterm isInputSignal]} {
     lappend changed_nets [$iterm getNet]
+    lappend accept_inputs [$iterm getNet]
   }
 }
-lappend removed_cells [$accept_or getName]
-odb::dbInst_destroy $accept_or
+lappend removed_cells [$accept_gate getName]
+odb::dbInst_destroy $accept_gate
 dict set ports accept_hold $accept_net
 lappend changed_nets $accept_net
 
@@ -336,6 +340,65 @@ foreach {match master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_L)\s+
 foreach entry $new_flops {
   lappend new_cells [lindex $entry 0]
 }
+
+# a cell of revision A whose every output has lost its last load with the accept_hold gate goes, and
+# so on back through its inputs; with the table above the patch reads every input of the AO211, so
+# none goes
+proc sweep_unloaded {nets} {
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [dict exists $::is_new_cell [$driver getName]]} {
+      continue
+    }
+    set outputs {}
+    set loaded 0
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {![$iterm isOutputSignal] || $other eq "NULL"} {
+        continue
+      }
+      lappend outputs $other
+      if {[llength [$other getBTerms]]} {
+        set loaded 1
+      }
+      foreach load [$other getITerms] {
+        if {[$load isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+        lappend ::changed_nets [$iterm getNet]
+      }
+    }
+    lappend ::removed_cells [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach other $outputs {
+      set ::changed_nets [lsearch -all -inline -exact -not $::changed_nets $other]
+      set nets [lsearch -all -inline -exact -not $nets $other]
+      odb::dbNet_destroy $other
+    }
+  }
+}
+set is_new_cell {}
+foreach inst $new_cells {
+  dict set is_new_cell [$inst getName] 1
+}
+sweep_unloaded $accept_inputs
 puts "patch: [llength $new_cells] cells, [llength $removed_cells] removed"
 
 # first place: the mean of the cells each new cell connects to, repeated so that cells fed only by

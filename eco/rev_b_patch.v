@@ -6,14 +6,13 @@ module rev_b_patch (
   input        read_valid_q_n,
   input        next_less_one_1_n,
   input        next_less_one_3_n,
-  input        next_less_one_6_n,
+  input        next_less_one_6,
   input        ack_to_next,
-  input        ack_valid_n,
+  input        ack_valid,
   input        rewind_n,
   input        restart_nak_n,
   input        clear_n,
-  input        window_6,
-  input        window_ones,
+  input        window_high,
   input        run,
   input        seq_clear,
   input        replay_q_n,
@@ -24,7 +23,7 @@ module rev_b_patch (
   input        read_now_a,
   input        read_valid_d_a,
   input        replay_d_a,
-  input  [1:0] accept_replay_a,
+  input  [2:0] accept_replay_a,
 
   // revision B's values
   output [5:0] read_addr,
@@ -58,16 +57,14 @@ module rev_b_patch (
   wire       read_valid;
   wire [6:0] next_less_one;
   wire       ack_at_next;
-  wire       window_high;
 
   // revision A has no net for bits 2, 4 and 5 of next_q - 1 or rx_ack == next_q, so the patch
-  // forms them from registers and nets it has; window_ones is revision A's AND of window[5:1]
+  // forms them from registers and nets it has; window_high is revision A's outstanding >= 62
   assign read_q = ~read_q_n;
   assign read_valid = ~read_valid_q_n;
-  assign next_less_one = {~next_less_one_6_n, next_q[5] ^ ~|next_q[4:0], next_q[4] ^ ~|next_q[3:0],
+  assign next_less_one = {next_less_one_6, next_q[5] ^ ~|next_q[4:0], next_q[4] ^ ~|next_q[3:0],
                           ~next_less_one_3_n, next_q[2] ^ ~|next_q[1:0], ~next_less_one_1_n, ~next_q[0]};
   assign ack_at_next = rx_ack == next_q;
-  assign window_high = window_6 | window_ones;
 
   // next_read is read_q + read_valid, and rx_ack past it lies in the cyclic interval
   // (next_read, next_q]. With read_valid, that interval is (read_q, next_q] less read_q + 1, or
@@ -86,43 +83,44 @@ module rev_b_patch (
   // ack-skip
   wire skip;
   wire skip_all;
-  wire restart;
+  wire no_restart;
   wire jump;
   wire keep;
   wire jump_clear;
   wire hold;
 
-  // a copy of revision A's restart gate, one small load on its inputs, so that the patch does not
-  // slow the original
-  NAND2x1_ASAP7_75t_L u_restart (
+  // a copy of revision A's restart gate, complemented, one small load on its inputs, so that the
+  // patch does not slow the original
+  AND2x2_ASAP7_75t_L u_no_restart (
     .A(rewind_n),
     .B(restart_nak_n),
-    .Y(restart)
+    .Y(no_restart)
   );
 
   // ack_valid and restart come late from d2d_retry, so they meet the rest only in the gates of
-  // skip, jump and keep, which the mapping cannot fold back into the compares
-  wire skip_ready_n;
+  // skip, jump and keep, which the mapping cannot fold back into the compares. Revision A's
+  // synthesis has ack_valid in positive polarity only, so these gates are AND and NAND.
+  wire skip_ready;
 
-  assign skip_ready_n = ~(~sync_q_n & ~replay_q_n & ack_past_read);
+  assign skip_ready = ~sync_q_n & ~replay_q_n & ack_past_read;
 
-  NOR2x1_ASAP7_75t_L u_skip (
-    .A(ack_valid_n),
-    .B(skip_ready_n),
+  AND2x2_ASAP7_75t_L u_skip (
+    .A(ack_valid),
+    .B(skip_ready),
     .Y(skip)
   );
 
-  NOR3x1_ASAP7_75t_L u_jump (
-    .A(ack_valid_n),
-    .B(skip_ready_n),
-    .C(restart),
+  AND3x1_ASAP7_75t_L u_jump (
+    .A(ack_valid),
+    .B(skip_ready),
+    .C(no_restart),
     .Y(jump)
   );
 
-  OR3x1_ASAP7_75t_L u_keep (
-    .A(ack_valid_n),
-    .B(skip_ready_n),
-    .C(restart),
+  NAND3x1_ASAP7_75t_L u_keep (
+    .A(ack_valid),
+    .B(skip_ready),
+    .C(no_restart),
     .Y(keep)
   );
 
@@ -173,20 +171,23 @@ module rev_b_patch (
     .Y(replay_d)
   );
 
-  // revision A's accept_hold is one OR4 of window[6], window_ones and two terms of replay_d, which
-  // arrive late. The patch takes the OR4's place, so that those terms pass one gate.
+  // revision A's accept_hold is one AO211 of accept_replay_a[0] & accept_replay_a[1],
+  // accept_replay_a[2] and window_high; the first two terms are replay_d and arrive late. The patch
+  // takes the AO211's place, so that those terms pass one gate, whose C2 repeats C1.
   wire accept_keep;
   wire accept_set;
 
   assign accept_keep = ~(jump | skip_all);
   assign accept_set = window_high | ~accept_keep & (jump ? hold : run & ~seq_clear);
 
-  AO221x1_ASAP7_75t_L u_accept_hold (
+  AO322x2_ASAP7_75t_L u_accept_hold (
     .A1(accept_replay_a[0]),
-    .A2(accept_keep),
-    .B1(accept_replay_a[1]),
+    .A2(accept_replay_a[1]),
+    .A3(accept_keep),
+    .B1(accept_replay_a[2]),
     .B2(accept_keep),
-    .C(accept_set),
+    .C1(accept_set),
+    .C2(accept_set),
     .Y(accept_hold)
   );
 
