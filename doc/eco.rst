@@ -19,12 +19,14 @@ of revision A's netlist and whose outputs replace some of them. Yosys maps it to
 slow corner (``eco/rev_b_patch.tcl``). The gates that take revision A's late nets are instantiated
 by name, so that the mapping cannot move those nets deeper. Registers are found by their RTL
 names, whatever kind of flop synthesis appended after the dollar sign. Revision A's synthesis nets
-were found by simulating revision A's synthesized ``d2d_retry`` and ``d2d_ring_seg`` on random and
-biased values against revision A's earlier synthesis, whose nets the equivalence check had proven.
-Revision A computes ``ack_valid``, ``ack_to_next``, bits 1, 3 and 6 of ``next_q - 1``, ``rewind``,
-the nak's ``restart``, the clear, the AND of ``window[5:1]`` and the terms of ``accept_hold``. It
-has no net for bits 2, 4 and 5 of ``next_q - 1`` or ``rx_ack == next_q``. The patch forms those
-from the ``next_seq`` and ``rx_ack`` nets.
+hold for the synthesis of the current RTL. ``eco/rev_b_find_nets.py`` found them by simulating
+revision A's synthesized ``d2d_retry``, ``d2d_link_ctrl`` and ``d2d_ring_seg`` on random and biased
+values against the RTL, and proved each by Yosys SAT; ``make eco-find-nets`` checks the table of
+``eco/rev_b.tcl`` against its output. Revision A computes ``ack_valid``, ``ack_to_next``, bit 6 of
+``next_q - 1`` and the complements of bits 1 and 3, ``rewind``, the nak's ``restart``, the clear,
+``outstanding >= 62`` (``window_high``, ``u_retry/_451_``) and the three replay terms of
+``accept_hold``. It has no net for bits 2, 4 and 5 of ``next_q - 1`` or ``rx_ack == next_q``. The
+patch forms those from the ``next_seq`` and ``rx_ack`` nets.
 
 The skip decision does not read revision A's ``next_read``. ``next_read`` is ``read_q`` plus
 ``read_valid_q``, and an acknowledgement past it lies in the cyclic interval (``next_read``,
@@ -47,8 +49,8 @@ none of the patch's paths.
      - ANDed with ``~skip_all``
    * - D of ``replay_q`` (``replay_active``)
      - the jump's own value under ``jump``, the restart's under ``skip_all``, else revision A's
-   * - ``accept_hold`` (revision A's OR4 ``u_retry/_808_`` is removed)
-     - ``replay_d | outstanding >= 62`` of revision B, from the OR4's inputs
+   * - ``accept_hold`` (revision A's AO211 ``u_retry/_902_`` is removed)
+     - ``replay_d | outstanding >= 62`` of revision B, from the AO211's inputs
    * - D of ``u_ring_seg/resp_data_q[0]``
      - ORed with the read of RING_CTRL bit 0
    * - new ``u_ring_seg/ack_skip_en_q``, ``u_ack_skip_sync/meta_q``, ``u_ack_skip_sync/q``
@@ -56,13 +58,16 @@ none of the patch's paths.
 
 Revision A's ``rd_addr`` and the D inputs of ``read_q`` differ from revision B's only on a jump,
 so each passes one AO22 of the patch. ``ack_valid`` and ``restart`` arrive late from
-``d2d_retry``. ``ack_valid`` passes one gate into ``skip``, ``jump`` and its complement, and
-``restart`` two, because the patch copies revision A's ``restart`` gate rather than loading it. ``d2d_retry``'s own replay and
+``d2d_retry``. ``ack_valid`` passes one gate into ``skip``, ``jump`` and its complement (an AND2,
+an AND3 and a NAND3, since revision A has ``ack_valid`` only in positive polarity), and ``restart``
+two, because the patch copies revision A's ``restart`` gate, complemented, rather than loading it. ``d2d_retry``'s own replay and
 ``accept_hold`` logic keeps reading revision A's ``rd_addr`` and ``rd_en``, and the patch
-overrides its outputs where revision B differs. Revision A's ``accept_hold`` is one OR4 of
-``window[6]``, the AND of ``window[5:1]`` and two late terms of ``replay_d``. The patch's AO221
-takes its place, so that those two terms pass one gate, and the OR4 is removed. Revision A's tie
-cell on ``ack_skip_en`` and its buffer are removed too.
+overrides its outputs where revision B differs. Revision A's ``accept_hold`` is one AO211
+(``u_retry/_902_``) of ``_394_ & _409_``, ``_449_`` and ``window_high`` (``_451_``), where
+``_394_ & _409_ | _449_`` is revision A's ``replay_d`` and no single net is. The patch's AO322
+takes its place, so that the three late terms pass one gate, and the AO211 is removed; every input
+of the AO211 still has a load, so no other cell goes with it. Revision A's tie cell on
+``ack_skip_en`` and its buffer (``u_ring_seg/_5735_``) are removed too.
 
 The script places each new cell at the mean of the cells it connects to, starting from the mean
 of all the patch's neighbours, and legalizes with every other cell locked and two free sites on
@@ -318,11 +323,41 @@ Run R12's revision B read the same way: the SLVT stage +23.0 ps of setup and -5.
 +14.7 ps and +3.2 ps (runs/r12_chan_route.rst, Revision B on R12). The second ECO on R12 read +18.9
 ps of setup and -9.4 ps of hold at FF in that stage, and sign-off read +14.0 ps and +3.7 ps.
 
+The patch on the synthesis of the current RTL
+---------------------------------------------
+
+Commit 4b2b206 takes the patch's inputs from the synthesis of the current RTL
+(``build/d2d_chan/1_synth.v``). ``make eco-find-nets`` found and proved the 18 rows of
+``eco/rev_b.tcl``'s table and the AO211 ``u_retry/_902_`` of ``accept_hold`` (15 SAT proofs). On
+the earlier synthesis, with the RTL it was made from, the script gives the earlier table's 14 rows
+that the port list still has and its OR4 ``u_retry/_808_``; it fails on ``next_less_one_6``,
+``ack_valid`` and ``window_high``, which that synthesis computes only in the other polarity or not
+at all. ``make eco-patch-equiv`` proves with Yosys SAT that revision A's ``d2d_retry`` and
+``d2d_ring_seg``, cut at their registers, with the mapped patch give revision B's ``rd_addr``,
+``rd_en``, ``accept_hold`` and the next states of ``read_q``, ``read_valid_q``, ``replay_q``,
+``resp_data_q[0]``, ``ack_skip_en_q`` and both synchronizer stages: 21 outputs, proven for the
+one-hot codes of ``serve_q`` that the synthesis recodes it to. With the patch's ``u_keep`` changed
+from NAND3 to AND3 the same check fails on 13 outputs (``rd_addr[5:0]`` and the next state of
+``read_q``), and the target requires that failure.
+
+The mapped patch has 124 cells and 3 registers, 5 cells fewer than the earlier one. A dry run on a
+routed revision A of the same synthesis, not the final layout, stopped after the incremental global
+route (``ECO_DETAIL_ROUTE=0``, ``ECO_THREADS=4``; 2 min 27 s at 2.3 GB): it added 129 cells (2 of
+them repair buffers), moved none and removed 3 (``u_retry/_902_``, ``u_ring_seg/_5735_`` and
+``u_ring_seg/_5735__5754``), and rerouted 200 nets. On the global route's estimate the replay loop
+into ``raddr_in`` has 48.6 ps of setup slack at SS (113.3 ps before, on the start's SPEF), and the
+partition's worst setup slack is -45.1 ps (22.7 ps before), from ``u_rx_check/rx_ack[4]`` through
+``ack_valid`` (``u_retry/_754_``), the patch's ``u_skip``, six patch cells of ``accept_set`` and
+the AO322 of ``accept_hold`` into ``u_tx_build/ready_q``. The detailed route was not run.
+
 Open
 ----
 
 - The SLVT swaps of revision B's stage stand only in revision B's layout (31 on R7, 24 on R11 in
   run T17); revision A keeps its own cells.
 - ``ack_skip_en_q`` adds one flop to the ``clk_ring`` chain, which changes that chain's inversion.
+- On the synthesis of the current RTL, ``skip`` reaches ``accept_hold`` through six mapped cells of
+  ``accept_set``, and the dry run's global-route estimate misses setup by 45.1 ps on that path; the
+  detailed route and the SLVT stage of that run are not yet measured.
 - The top signs off on revision B's views as ``d2d_top_b`` since run T17 (``signoff/d2d_top_b.toml``,
   ``make checks-b``). The ECO leaves the partition's pins as they were (``frozen``).
