@@ -340,15 +340,24 @@ one-hot codes of ``serve_q`` that the synthesis recodes it to. With the patch's 
 from NAND3 to AND3 the same check fails on 13 outputs (``rd_addr[5:0]`` and the next state of
 ``read_q``), and the target requires that failure.
 
-The mapped patch has 124 cells and 3 registers, 5 cells fewer than the earlier one. A dry run on a
-routed revision A of the same synthesis, not the final layout, stopped after the incremental global
-route (``ECO_DETAIL_ROUTE=0``, ``ECO_THREADS=4``; 2 min 27 s at 2.3 GB): it added 129 cells (2 of
-them repair buffers), moved none and removed 3 (``u_retry/_902_``, ``u_ring_seg/_5735_`` and
-``u_ring_seg/_5735__5754``), and rerouted 200 nets. On the global route's estimate the replay loop
-into ``raddr_in`` has 48.6 ps of setup slack at SS (113.3 ps before, on the start's SPEF), and the
-partition's worst setup slack is -45.1 ps (22.7 ps before), from ``u_rx_check/rx_ack[4]`` through
-``ack_valid`` (``u_retry/_754_``), the patch's ``u_skip``, six patch cells of ``accept_set`` and
-the AO322 of ``accept_hold`` into ``u_tx_build/ready_q``. The detailed route was not run.
+The first mapped patch on this synthesis had 124 cells and 3 registers. A dry run on a routed
+revision A of the same synthesis, not the final layout, stopped after the incremental global route
+(``ECO_DETAIL_ROUTE=0``, ``ECO_THREADS=4``; 2 min 27 s at 2.3 GB): it added 129 cells (2 of them
+repair buffers), moved none, removed 3 (``u_retry/_902_``, ``u_ring_seg/_5735_`` and
+``u_ring_seg/_5735__5754``) and rerouted 200 nets. On the global route's estimate the partition's
+worst setup slack was -45.1 ps (22.7 ps before), from ``u_rx_check/rx_ack[4]`` through
+``ack_valid`` (``u_retry/_754_``), the patch's ``u_skip``, six mapped cells of ``accept_set`` and
+the AO322 of ``accept_hold`` into ``u_tx_build/ready_q``.
+
+So ``accept_keep`` and ``accept_set`` are written out with ``ack_valid`` and the restart terms
+factored, and their last gates are instantiated by name: ``ack_valid`` meets the rest in one NAND2
+(``u_accept_keep``) and one AO21 (``u_accept_set``) before the AO322, and the restart terms in an
+OA21 and an AO22 one gate earlier. ``make eco-patch-equiv`` proves the reworked patch (21 outputs,
+``EQUIV PASS``). The same dry run with it (``make eco_build=build/eco_dry/gr2
+eco_start=build/eco_dry/start/6_final.odb eco_detail_route=0 build/eco_dry/gr2/6_final.odb``) added
+133 cells, moved none and removed the same 3; the worst setup slack at SS on the global route's
+estimate is 20.3 ps, on the replay loop into ``raddr_in`` (113.3 ps before the ECO, on the start's
+SPEF). The detailed route was not run on that start.
 
 Open
 ----
@@ -356,8 +365,5 @@ Open
 - The SLVT swaps of revision B's stage stand only in revision B's layout (31 on R7, 24 on R11 in
   run T17); revision A keeps its own cells.
 - ``ack_skip_en_q`` adds one flop to the ``clk_ring`` chain, which changes that chain's inversion.
-- On the synthesis of the current RTL, ``skip`` reaches ``accept_hold`` through six mapped cells of
-  ``accept_set``, and the dry run's global-route estimate misses setup by 45.1 ps on that path; the
-  detailed route and the SLVT stage of that run are not yet measured.
 - The top signs off on revision B's views as ``d2d_top_b`` since run T17 (``signoff/d2d_top_b.toml``,
   ``make checks-b``). The ECO leaves the partition's pins as they were (``frozen``).

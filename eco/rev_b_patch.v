@@ -174,11 +174,59 @@ module rev_b_patch (
   // revision A's accept_hold is one AO211 of accept_replay_a[0] & accept_replay_a[1],
   // accept_replay_a[2] and window_high; the first two terms are replay_d and arrive late. The patch
   // takes the AO211's place, so that those terms pass one gate, whose C2 repeats C1.
+  // accept_keep is ~(jump | skip_all), and accept_set is window_high | (jump | skip_all) &
+  // (jump ? hold : run & ~seq_clear). Written out, with read_now = read_now_a wherever skip_all is 0:
+  //   jump | skip_all = ack_valid & skip_ready & (no_restart | ack_at_next)
+  //   accept_set = window_high | ack_valid & (no_restart ? set_jump : set_skip)
+  //   set_jump = skip_ready & run & ~seq_clear & ~ack_at_next & ~(read_now_a & rx_ack == next_less_one)
+  //   set_skip = skip_ready & run & ~seq_clear & ack_at_next
+  // ack_valid and the restart terms come late, so each meets the rest in the gates below, one
+  // gate before the AO322 (ack_valid) or two (the restart terms); a mapped accept_set put ack_valid
+  // six gates deep (-45.1 ps of setup on the first global route of this patch)
   wire accept_keep;
   wire accept_set;
+  wire keep_ready;
+  wire set_jump;
+  wire set_skip;
+  wire restart_any;
+  wire set_ready;
 
-  assign accept_keep = ~(jump | skip_all);
-  assign accept_set = window_high | ~accept_keep & (jump ? hold : run & ~seq_clear);
+  assign set_jump = skip_ready & run & ~seq_clear & ~ack_at_next & ~(read_now_a & rx_ack == next_less_one);
+  assign set_skip = skip_ready & run & ~seq_clear & ack_at_next;
+
+  NAND2x1_ASAP7_75t_L u_restart_any (
+    .A(rewind_n),
+    .B(restart_nak_n),
+    .Y(restart_any)
+  );
+
+  OA21x2_ASAP7_75t_L u_keep_ready (
+    .A1(no_restart),
+    .A2(ack_at_next),
+    .B(skip_ready),
+    .Y(keep_ready)
+  );
+
+  NAND2x1_ASAP7_75t_L u_accept_keep (
+    .A(ack_valid),
+    .B(keep_ready),
+    .Y(accept_keep)
+  );
+
+  AO22x1_ASAP7_75t_L u_set_ready (
+    .A1(no_restart),
+    .A2(set_jump),
+    .B1(restart_any),
+    .B2(set_skip),
+    .Y(set_ready)
+  );
+
+  AO21x1_ASAP7_75t_L u_accept_set (
+    .A1(ack_valid),
+    .A2(set_ready),
+    .B(window_high),
+    .Y(accept_set)
+  );
 
   AO322x2_ASAP7_75t_L u_accept_hold (
     .A1(accept_replay_a[0]),
