@@ -58,7 +58,7 @@ RTL_FILES = {
     "d2d_link_ctrl": ["d2d_link_ctrl.v"],
     "d2d_ring_seg": ["d2d_ring_seg.v", "d2d_sync.v"],
 }
-# helper wires for the references, declared at the end of the RTL module
+# auxiliary wires for the references, declared at the end of the RTL module
 HELPERS = {
     "d2d_retry": ["wire [6:0] rev_b_next_less_one = next_q - 7'd1;"],
     "d2d_link_ctrl": [],
