@@ -37,6 +37,14 @@ set hold_margin 10.0
 # stage's estimate (R6: 12.7%; R8: about 20%), and sign-off wants 95% of the limit at every corner
 set final_slew_margin 25  ;# percent below Liberty's limits: 240 ps, and 20% above that is 288 ps
 set final_cap_margin 15   ;# percent: sign-off's 95% with the margin of slew's estimate error
+# The estimate misses most on nets of many sinks spread over a band, whose far pins the repair
+# does not see near the limit: a net of 96 OA211x2 pins in u_ring_seg (one BUFx6f over 32 by
+# 16 um) read 251 ps at SS here after the final repair below and 333 ps in the extraction of the
+# first build with the ring mends; revision B's miss of release 1.1 was a net of 96 sinks, R6's a
+# net of 80 and R8's near miss one of 74. So no signal net keeps more than 64 sinks from here on;
+# timing repair follows the split
+set max_fanout 64
+set_max_fanout $max_fanout [current_design]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 tighten_replay_loop
