@@ -15,7 +15,11 @@ commits of this record. The script builds the partition bench (``d2d_chan_tb``) 
 bench (``d2d_top_tb``) with Verilator, once on each RTL, using the flags of sign-off's bench
 check. It then runs each test with ``+test=NAME``. A test passes when its log ends in
 ``BENCH PASS``. A verdict is ``ok`` only when the test fails before the mends and passes after
-them (``runs/functional_faults/summary.txt``).
+them (``runs/functional_faults/summary.txt``). The script's first run had a model of the
+reset synchronizer's flop that cleared only on an edge of ``RESETN``, so with ``clk_link`` stopped
+from power-up it stayed at its random value. Both ``link_stop+reset`` runs then stopped on an
+assertion, without a verdict, on either RTL. The script marked them MISS and failed. The model
+now clears on the level of ``RESETN``, as the cell does.
 
 .. list-table::
    :header-rows: 1
