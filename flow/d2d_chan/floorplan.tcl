@@ -3,7 +3,6 @@ load_stage 2_1_scan
 
 set block [ord::get_db_block]
 set utilization 0.50  ;# specification targets: partition utilization 50%, macros counted
-set aspect 1.2        ;# specification targets: outline about 1.2:1, width to height
 set core_margin 1.08  ;# four rows around the core for the endcaps and the edge pins' access
 set site_name asap7sc7p5t
 foreach library [[ord::get_db] getLibs] {
@@ -39,10 +38,15 @@ set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
-# outline
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# outline: the core of release 1.1, where 50% utilization with the macros at about 1.2:1 gave 2,716 sites
+# by 452 rows. It stays fixed, because the top's floorplan and the sign-off goal on the die area
+# (18,500 um2) are built around it. The RTL mends after release 1.1 grew the cell area by 0.2%, and
+# the outline derived from it came out one row taller (die 148.716 x 124.470 um, 18,511 um2).
+set core_sites 2716
+set core_rows 452
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \
@@ -67,6 +71,8 @@ puts $channel [format "cell area %.1f um2, lane band cells %.1f um2, macros %.1f
 puts $channel [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts $channel [format "lane band %.2f um, macro row %.2f um, flit band %.2f um" $lane_height $macro_height $flit_height]
 puts $channel [format "band density %.1f%%" [expr {100.0 * $band_density}]]
+puts $channel [format "utilization %.2f%% with the macros (%.1f um2 of core at %.0f%%)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $derived_area [expr {100.0 * $utilization}]]
 close $channel
 puts [exec cat $report_dir/2_2_floorplan.txt]
 

@@ -3,6 +3,80 @@ source [file dirname [info script]]/backend_common.tcl
 set corners {SS FF}
 load_routed_stage 5_1_cts $corners
 
+# Clock buffers switch every cycle and draw the most current per cell. The first build with the
+# 64-sink rule placed three of them (clkbuf_3_4_0, clkbuf_leaf_217 and clkbuf_3_5_0 of clk_link,
+# 48 uW together) within 5.4 um on one row (west edges 103.248, 104.922 and 108.648 um), and sign-off read 1.040% of static VSS drop on that
+# row's rail against 1%. The same layout has pairs of clock buffers on a rail in many places, and
+# none of them came near the limit. A rail carries its current to the M5 straps, 5.4 um apart
+# (pdn.tcl), so at most two clock buffers share a rail with west edges at most one strap pitch apart: a third moves two
+# rows, where neither of its rails is shared, and detailed placement makes room.
+set rail_spread [dbu 5.4]  ;# the strap pitch of pdn.tcl
+set rail_share_max 2
+set rail_moves_max 50      ;# the first build had one such group; more means the rule is wrong
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+
+# the clock buffers at or west of inst that share one of its rails within the spread
+proc rail_neighbours {inst others} {
+  set box [$inst getBBox]
+  set rails [list [$box yMin] [$box yMax]]
+  set found {}
+  foreach other $others {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMin] > [$box xMin] || [$box xMin] - [$other_box xMin] > $::rail_spread} {
+      continue
+    }
+    if {[$other_box yMin] in $rails || [$other_box yMax] in $rails} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend clock_buffers $inst
+  }
+}
+set rail_moves 0
+set rail_rounds 3          ;# detailed placement can shift a moved buffer back beside others
+for {set round 0} {$round < $rail_rounds} {incr round} {
+  set moved 0
+  foreach inst $clock_buffers {
+    set neighbours [rail_neighbours $inst $clock_buffers]
+    if {[llength $neighbours] < $rail_share_max} {
+      continue
+    }
+    # two rows north, then south, then four north, when placement put it back
+    lassign [$inst getLocation] x y
+    set step [expr {[lindex {2 -2 4} $round] * $row_height}]
+    if {$y + $step < [$core yMin] || $y + $step + $row_height > [$core yMax]} {
+      set step [expr {-$step}]
+    }
+    $inst setLocation $x [expr {$y + $step}]
+    incr moved
+    incr rail_moves
+    puts "rail spread: [$inst getName] moved [microns $step] um from [join [lmap other $neighbours {$other getName}]]"
+    if {$rail_moves > $rail_moves_max} {
+      utl::error FLW 60 "more than $rail_moves_max clock buffers moved apart on their rails"
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+}
+check_placement -verbose
+set rail_left {}
+foreach inst $clock_buffers {
+  if {[llength [rail_neighbours $inst $clock_buffers]] >= $rail_share_max} {
+    lappend rail_left [$inst getName]
+  }
+}
+puts "rail spread: $rail_moves clock buffers moved; [llength $rail_left] with more than $rail_share_max on a rail within [microns $rail_spread] um (inclusive) after detailed placement: $rail_left"
+
 set_routing_layers -signal M2-M6 -clock M4-M6
 set layer_adjustment 0.25  ;# the platform's fastroute.tcl; at 4_place it left no overflow
 set_global_routing_layer_adjustment M2-M6 $layer_adjustment
