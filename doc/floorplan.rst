@@ -3,17 +3,21 @@ Partition floorplan
 
 The channel partition ``d2d_chan`` is floorplanned by the Tcl stages in ``flow/d2d_chan/``, one
 stage a file, after ORFS synthesis (``make synth-chan``, ``make floorplan-chan``,
-``make place-chan``). Every size below is computed by the stage from the netlist it reads, so the
-figures change with the RTL. The figures of the sections below are those of the placement recorded
+``make place-chan``). The band sizes below are computed by the stage from the netlist it reads, so
+those figures change with the RTL. The figures of the sections below are those of the placement recorded
 under Run record (commit 045ba07). Release 1.0 holds run R8, which keeps run R7's placement; where its figures
 differ they are given under Release 1.0 (run R8).
 
 Outline
 -------
 
-The outline is sized from the scan netlist, after the plain flops have become scan flops, so
+The outline was sized from the scan netlist, after the plain flops had become scan flops, so
 that scan's area is counted. Cells and macros together fill 50% of the core (specification
-targets), and the core is 1.2 times as wide as it is high.
+targets), and the core is 1.2 times as wide as it is high. Since release 1.1 the core is fixed at
+that release's 2,716 sites by 452 rows (146.664 x 122.040 um, die 148.824 x 124.200 um), because
+the top's floorplan and the die-area goal of 18,500 um2 are built around it. The RTL mends after
+release 1.1 grew the cell area by 0.2%, to 8,026.9 um2, and the core is 50.08% full with the
+macros (``build/d2d_chan/reports/2_2_floorplan.txt``).
 
 .. list-table::
    :header-rows: 1
