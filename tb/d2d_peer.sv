@@ -111,6 +111,15 @@ module d2d_peer
   int           rx_gap_timer;
   logic [6:0]   dut_next_new;
 
+  // a training of the peer's own that crosses one of the other end (ctl.cross_req)
+  int           peer_cycle;
+  logic [7:0]   cross_seen;
+  logic         cross_armed;
+  int           cross_count;
+  logic [7:0]   cross_last;
+  int           cross_prev_at;
+  int           cross_at;
+
   peer_status_t st;
 
   function automatic logic filter_hit(input int filter, input logic is_flit, input logic [287:0] flit,
@@ -132,6 +141,7 @@ module d2d_peer
       MATCH_RESUME: return is_flit && kind == KIND_CTRL && op == OP_RESUME;
       MATCH_DATA: return is_flit && kind == KIND_DATA;
       MATCH_NOT_START: return !(is_flit && kind == KIND_CTRL && op == OP_START);
+      MATCH_PRBS: return !is_flit;
       default: return 1'b0;
     endcase
   endfunction
@@ -375,6 +385,9 @@ module d2d_peer
       requested = 1'b0;
       held_ack = 0;
       dut_next_new = 0;
+      cross_seen = ctl.cross_req;
+      cross_armed = 1'b0;
+      cross_at = -1;
       st.epoch++;
       st.resume_index = st.src_count;
       tx_pipe[0] <= prbs;
@@ -508,7 +521,7 @@ module d2d_peer
         end
 
         TRAIN_R: begin
-          if (good && kind == KIND_CTRL && op == OP_TRAIN_REQ && LINK_ROLE == 1) begin
+          if (good && kind == KIND_CTRL && op == OP_TRAIN_REQ && LINK_ROLE == 1 && !ctl.role_base) begin
             follow_training(flit_attempt);
           end else if (restore_phase == RESTORE_MAP) begin
             if (good && kind == KIND_CTRL && op == OP_MAPPED && flit_attempt == attempt && flit[39:0] == rx_map)
@@ -572,6 +585,34 @@ module d2d_peer
         replay_timer++;
       if (state == RUN && replay_timer >= ctl.replay_timeout)
         start_replay(u);
+
+      // a crossing training: timed from the other end's TRAIN_REQ flits as they reach the peer, and started from
+      // TRAIN_S before any MAP of the other end, so the peer's steer maps are still the confirmed ones
+      if (ctl.cross_req != cross_seen) begin
+        cross_seen = ctl.cross_req;
+        cross_armed = 1'b1;
+        cross_count = 0;
+        cross_at = -1;
+      end
+      if (cross_armed && good && kind == KIND_CTRL && op == OP_TRAIN_REQ &&
+          (cross_count == 0 || flit_attempt != cross_last)) begin
+        cross_count++;
+        cross_last = flit_attempt;
+        if (cross_count == int'(ctl.cross_attempt)) begin
+          cross_at = peer_cycle + (peer_cycle - cross_prev_at) + int'($signed(ctl.cross_offset));
+          cross_armed = 1'b0;
+        end
+        cross_prev_at = peer_cycle;
+      end
+      if (cross_at >= 0 && peer_cycle >= cross_at) begin
+        cross_at = -1;
+        if (state == TRAIN_S) begin
+          start_restore_training(1'b0, 3'd0, 5'd0);
+          st.crosses++;
+        end else begin
+          st.crosses_missed++;
+        end
+      end
 
       if (state == RUN && ctl.repair_req != repair_seen) begin
         repair_seen = ctl.repair_req;
@@ -688,6 +729,7 @@ module d2d_peer
       prbs_pipe[0] <= !out_is_flit;
     end
 
+    peer_cycle++;
     st.state = 2'(state);
     st.tx_map = tx_map;
     st.rx_map = rx_map;
@@ -751,6 +793,13 @@ module d2d_peer
     tx_gap_timer = 0;
     rx_gap_timer = 0;
     dut_next_new = 0;
+    peer_cycle = 0;
+    cross_seen = 0;
+    cross_armed = 1'b0;
+    cross_count = 0;
+    cross_last = 0;
+    cross_prev_at = 0;
+    cross_at = -1;
     deliver_valid = 1'b0;
     deliver_data = '0;
     status = '0;

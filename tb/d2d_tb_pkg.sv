@@ -31,6 +31,8 @@ package d2d_tb_pkg;
   localparam int MATCH_RESUME = 9;
   localparam int MATCH_DATA = 10;
   localparam int MATCH_NOT_START = 11;
+  // the cycles in which the bonds carry the generators' PRBS, not a flit
+  localparam int MATCH_PRBS = 12;
 
   typedef struct packed {
     logic         stuck_en;
@@ -65,6 +67,17 @@ package d2d_tb_pkg;
     // PHY latency each way in clk_link cycles, 1 to 8; 0 keeps the peer's PHY_DELAY. Change it only
     // while both ends are in reset, so that no flit in flight is lost or sent twice.
     logic [3:0]  phy_delay;
+    // a TRAIN_REQ of the other end in TRAIN_R is ignored, as at an end with LINK_CTRL.link_role = 0
+    // (specification, Training and map change)
+    logic        role_base;
+    // each change arms one training of the peer's own that crosses a training of the other end: the peer counts the
+    // attempt numbers of the other end's CRC-good TRAIN_REQ flits from the change on, takes the cycles between the
+    // first flits of attempts cross_attempt - 1 and cross_attempt as the attempt's length, and starts its own
+    // training (the restore end, without a request) cross_offset cycles (signed) after the end of attempt
+    // cross_attempt that this length gives, at its own receive side, if it is in TRAIN_S then
+    logic [7:0]  cross_req;
+    logic [2:0]  cross_attempt;
+    logic [15:0] cross_offset;
   } peer_ctl_t;
 
   typedef struct packed {
@@ -92,6 +105,9 @@ package d2d_tb_pkg;
     logic [15:0] flips_tx;
     logic [15:0] flips_rx;
     logic [15:0] errors;
+    // trainings started by cross_req, and those not started because the peer was not in TRAIN_S
+    logic [15:0] crosses;
+    logic [15:0] crosses_missed;
   } peer_status_t;
 
   typedef struct packed {
