@@ -68,7 +68,7 @@
       "+test=autorepair",
       "+test=link_stop+reset +verilator+rand+reset+1",
       "+test=errors",
-      "+test=stalls",
+      "+test=stalls+abandon_edge",
       "+test=ackskip",
       "+test=peer_reset",
       "+test=hardfail",

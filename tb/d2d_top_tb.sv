@@ -1994,6 +1994,216 @@ module d2d_top_tb;
 
   endtask
 
+  // A TRAIN_REQ of the other end that meets the last attempt of an end with LINK_CTRL.link_role = 1 (specification,
+  // Training and map change): the end abandons its own attempt and follows the other end's training, as TRAIN_S,
+  // whenever it judges that TRAIN_REQ while its training runs, up to and including the cycle in which the attempt
+  // would fail. Only a TRAIN_REQ that comes after that cycle finds the link gone down, since after TRAIN_ATTEMPTS
+  // failed attempts the end takes the link down (Link start). The specification does not order an abandon and a
+  // failure in one cycle; the bench holds the end to the abandon there, as it holds it before that cycle, because an
+  // abandoned attempt is not a failed one.
+  //
+  // The monitor reads the pins at the rising clk_link edge, as the rewind monitor does: the block's TRAIN_REQ flits on phy_tx_lane, through
+  // the maps that the peer restores with, and the peer's on phy_rx_lane, through the maps that it steers with. An
+  // attempt's first TRAIN_REQ shows on phy_tx_lane at the same distance from the attempt's start as the give-up's
+  // START from its end, so the last attempt's START is due one attempt length after that attempt's first TRAIN_REQ,
+  // with the length taken from the attempts before it. A TRAIN_REQ on phy_rx_lane is judged in the cycle whose
+  // state shows RX_USE_DELAY cycles later, so it is judged at the latest in the failing cycle when it reaches
+  // phy_rx_lane RX_USE_DELAY cycles or more before that START is due.
+  localparam int CROSS_ATTEMPTS = 4;
+  logic         cross_on [NUM_CH];
+  int           cross_attempts [NUM_CH];
+  logic [7:0]   cross_attempt [NUM_CH];
+  int           cross_first [NUM_CH][CROSS_ATTEMPTS];
+  int           cross_req_in [NUM_CH];
+  int           cross_start [NUM_CH];
+  int           cross_cycle;
+
+  initial begin
+    cross_cycle = 0;
+    for (int c = 0; c < NUM_CH; c++)
+      cross_on[c] = 1'b0;
+  end
+
+  task automatic cross_arm(input int c);
+    cross_attempts[c] = 0;
+    cross_attempt[c] = '0;
+    cross_req_in[c] = -1;
+    cross_start[c] = -1;
+    cross_on[c] = 1'b1;
+  endtask
+
+  // a flit on the pins through the given maps, else through maps of 18
+  function automatic logic [287:0] pins_flit(input logic [303:0] bonds, input logic [39:0] maps);
+    logic [287:0] flit;
+    flit = restore(bonds, maps);
+    if (!crc_good(flit))
+      flit = restore(bonds, DEFAULT_MAPS);
+    return flit;
+  endfunction
+
+  function automatic logic is_train_req(input logic [287:0] flit);
+    return crc_good(flit) && flit[257:256] == KIND_CTRL && flit[255:248] == OP_TRAIN_REQ;
+  endfunction
+
+  always @(posedge clk_link) begin
+    logic [287:0] tx;
+    logic [287:0] rx;
+    cross_cycle++;
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (!cross_on[c] || !rst_n)
+        continue;
+      tx = pins_flit(phy_tx_lane[304 * c +: 304], peer[c].rx_map);
+      rx = pins_flit(phy_rx_lane[304 * c +: 304], peer[c].tx_map);
+      if (is_train_req(tx) && (cross_attempts[c] == 0 || tx[239:232] != cross_attempt[c]) && cross_start[c] < 0) begin
+        if (cross_attempts[c] < CROSS_ATTEMPTS)
+          cross_first[c][cross_attempts[c]] = cross_cycle;
+        cross_attempts[c]++;
+        cross_attempt[c] = tx[239:232];
+      end
+      if (is_start(tx) && !tx[240 + FLAG_REPLY] && cross_start[c] < 0)
+        cross_start[c] = cross_cycle;
+      if (is_train_req(rx) && cross_attempts[c] >= CROSS_ATTEMPTS && cross_req_in[c] < 0)
+        cross_req_in[c] = cross_cycle;
+    end
+  end
+
+  // the sweep: in each of CROSS_ROUNDS rounds every channel's block requests a repair, three bonds of group
+  // CROSS_FAIL_GROUP fail in every PRBS cycle toward the block, so that every attempt fails in its choice (more than
+  // two bonds of a group show errors), and the peer starts its own training at another offset from the end of the
+  // block's last attempt, CROSS_FIRST_OFFSET to CROSS_FIRST_OFFSET + CROSS_ROUNDS * NUM_CH - 1 cycles at its own
+  // receive side; its TRAIN_REQ reaches phy_rx_lane about five cycles later (two cycles of PHY each way and the
+  // peer's own cycle), so the offsets reach some 20 cycles to either side of the failing cycle
+  localparam int CROSS_ROUNDS = 4;
+  localparam int CROSS_FIRST_OFFSET = -24;
+  localparam int CROSS_FAIL_GROUP = 6;
+  localparam int CROSS_REQ_GROUP = 2;
+  localparam int CROSS_REQ_BOND = 5;
+  // four attempts of a TRAIN_WINDOW of 128 take some 650 clk_link cycles (about 60 clk_ring cycles), the peer's
+  // training about 250 more
+  localparam int CROSS_EVENT_RING_CYCLES = 300;
+
+  task automatic test_abandon_edge();
+    logic [303:0] mask;
+    logic [15:0] value;
+    int restarts [NUM_CH];
+    int dropped [NUM_CH];
+    int first;
+    int failed;
+    int slot;
+    int length;
+    int due;
+    logic follow;
+    string outcome;
+    int followed;
+    int gave_up;
+    int exact;
+    mask = '0;
+    for (int b = 1; b <= 3; b++)
+      mask |= bond_bit(19 * CROSS_FAIL_GROUP + b, 0);
+    followed = 0;
+    gave_up = 0;
+    exact = 0;
+    stream(1'b1);
+    for (int c = 0; c < NUM_CH; c++) begin
+      ring_write(c + 1, LINK_CTRL, 16'd1);
+      peer_ctl[c].role_base = 1'b1;
+      peer_ctl[c].cross_attempt = 3'(CROSS_ATTEMPTS);
+    end
+    for (int round = 0; round < CROSS_ROUNDS; round++) begin
+      wait_run(3000);
+      cycles(100);
+      first = event_count;
+      for (int c = 0; c < NUM_CH; c++) begin
+        restarts[c] = int'(env[c].dut_restarts);
+        dropped[c] = int'(env[c].expect_dropped);
+        peer_ctl[c].cross_offset = 16'(CROSS_FIRST_OFFSET + round * NUM_CH + c);
+        peer_ctl[c].cross_req++;
+        cross_arm(c);
+        flip(c, 1'b1, MATCH_PRBS, mask, 16'hFFFF, 0);
+      end
+      for (int c = 0; c < NUM_CH; c++)
+        ring_write(c + 1, REPAIR_REQ, {1'b1, 7'd0, 3'(CROSS_REQ_GROUP), 5'(CROSS_REQ_BOND)});
+      for (int c = 0; c < NUM_CH; c++)
+        wait_channel_event(EVENT_FAILED, c, first, CROSS_EVENT_RING_CYCLES, slot);
+      for (int c = 0; c < NUM_CH; c++)
+        flip(c, 1'b1, MATCH_PRBS, '0, 0, 0);
+      wait_run(3000);
+      for (int c = 0; c < NUM_CH; c++) begin
+        cross_on[c] = 1'b0;
+        if (cross_attempts[c] < CROSS_ATTEMPTS) begin
+          check(1'b0, $sformatf("round %0d channel %0d: %0d attempts of the block seen, expected %0d", round, c,
+                                cross_attempts[c], CROSS_ATTEMPTS));
+          continue;
+        end
+        length = cross_first[c][3] - cross_first[c][2];
+        check(length == cross_first[c][2] - cross_first[c][1],
+              $sformatf("round %0d channel %0d: attempts of %0d and %0d cycles, failing alike in their choice", round,
+                        c, cross_first[c][2] - cross_first[c][1], length));
+        due = cross_first[c][3] + length;
+        follow = cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY <= due;
+        if (cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY == due)
+          exact++;
+        failed = find_channel_event(EVENT_FAILED, c, first);
+        if (follow) begin
+          followed++;
+          check(cross_start[c] < 0 && int'(env[c].dut_restarts) == restarts[c],
+                $sformatf("round %0d channel %0d: the peer's TRAIN_REQ reached phy_rx_lane %0d cycles before the last attempt's START was due, and the block sent START %0d cycles after it was due: it must follow as TRAIN_S",
+                          round, c, due - cross_req_in[c], cross_start[c] - due));
+          check(failed >= 0 && event_w1[failed][11:0] == {1'b0, 3'(CROSS_REQ_GROUP), 3'(REASON_REFUSED),
+                                                         5'(CROSS_REQ_BOND)} && event_w2[failed] == 16'(cross_attempt[c]),
+                $sformatf("round %0d channel %0d: REPAIR_FAILED %03h data %0d after the block abandoned attempt %0d, expected reason %0d",
+                          round, c, failed >= 0 ? event_w1[failed][11:0] : 12'h0, failed >= 0 ? event_w2[failed] : 16'h0,
+                          cross_attempt[c], REASON_REFUSED));
+          check(find_channel_event(EVENT_RESTART, c, first) < 0,
+                $sformatf("round %0d channel %0d: LINK_RESTART after the block abandoned its last attempt", round, c));
+          wait_channel_event(EVENT_DONE, c, first, CROSS_EVENT_RING_CYCLES, slot);
+          check(slot >= 0 && event_w1[slot][11],
+                $sformatf("round %0d channel %0d: REPAIR_DONE %04h, expected the steer end's, with the direction bit set",
+                          round, c, slot >= 0 ? event_w1[slot] : 16'h0));
+          check(int'(env[c].expect_dropped) == dropped[c],
+                $sformatf("round %0d channel %0d: %0d flits dropped after the block followed", round, c,
+                          int'(env[c].expect_dropped) - dropped[c]));
+        end else begin
+          gave_up++;
+          check(cross_start[c] == due,
+                $sformatf("round %0d channel %0d: the last attempt's START at %0d cycles from its due cycle; the peer's TRAIN_REQ reached phy_rx_lane %0d cycles before it was due",
+                          round, c, cross_start[c] - due, due - cross_req_in[c]));
+          check(failed >= 0 && int'(event_w1[failed][7:5]) == REASON_EXHAUSTED && event_w2[failed] == 16'(cross_attempt[c]),
+                $sformatf("round %0d channel %0d: REPAIR_FAILED %03h data %0d after the last attempt %0d, expected reason %0d",
+                          round, c, failed >= 0 ? event_w1[failed][11:0] : 12'h0, failed >= 0 ? event_w2[failed] : 16'h0,
+                          cross_attempt[c], REASON_EXHAUSTED));
+          wait_channel_event(EVENT_RESTART, c, first, CROSS_EVENT_RING_CYCLES, slot);
+          check(slot >= 0 && event_w1[slot][0],
+                $sformatf("round %0d channel %0d: LINK_RESTART %04h after the last attempt, expected a link down", round,
+                          c, slot >= 0 ? event_w1[slot] : 16'h0));
+        end
+        // a ring access takes some 400 clk_link cycles, so the status is read only next to the failing cycle
+        if (cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY >= due - 1 && cross_req_in[c] + RX_USE_DELAY <= due + 1)
+          ring_expect(c + 1, REPAIR_STATUS, 16'(STATUS_FAILED), $sformatf("round %0d channel %0d REPAIR_STATUS", round, c));
+        outcome = follow ? "followed" : "link down";
+        $display("abandon_edge round %0d channel %0d: offset %0d, attempt %0d of %0d cycles, TRAIN_REQ at phy_rx_lane %0d cycles before the START was due: %s",
+                 round, c, CROSS_FIRST_OFFSET + round * NUM_CH + c, cross_attempt[c], length,
+                 cross_req_in[c] < 0 ? -1 : due - cross_req_in[c], outcome);
+      end
+    end
+    for (int c = 0; c < NUM_CH; c++) begin
+      ring_write(c + 1, LINK_CTRL, 16'd0);
+      peer_ctl[c].role_base = 1'b0;
+    end
+    check(exact > 0 && followed > 0 && gave_up > 0,
+          $sformatf("the sweep met the failing cycle %0d times, followed %0d times and went down %0d times: it must meet each at least once",
+                    exact, followed, gave_up));
+    drain(3000);
+    for (int c = 0; c < NUM_CH; c++) begin
+      ring_read(c + 1, CNT_DROPPED, value);
+      check(value == 16'(env[c].expect_dropped),
+            $sformatf("channel %0d CNT_DROPPED reads %0d, the environment counted %0d flits dropped by restarts", c,
+                      value, env[c].expect_dropped));
+    end
+    $display("abandon_edge: the block followed %0d times, %0d of them in the failing cycle, and went down %0d times",
+             followed, exact, gave_up);
+  endtask
+
   // a bad spare is logged as unused and never repaired
   task automatic test_spare();
     logic [15:0] words [5];
@@ -2400,6 +2610,7 @@ module d2d_top_tb;
         "ackskip": test_ackskip();
         "peer_reset": test_peer_reset();
         "hardfail": test_hardfail();
+        "abandon_edge": test_abandon_edge();
         "spare": test_spare();
         "reset_sweep": test_reset_sweep();
         "ring_gap": test_ring_gap();
