@@ -2069,12 +2069,13 @@ module d2d_top_tb;
 
   // the sweep: in each of CROSS_ROUNDS rounds every channel's block requests a repair, three bonds of group
   // CROSS_FAIL_GROUP fail in every PRBS cycle toward the block, so that every attempt fails in its choice (more than
-  // two bonds of a group show errors), and the peer starts its own training at another offset from the end of the
-  // block's last attempt, CROSS_FIRST_OFFSET to CROSS_FIRST_OFFSET + CROSS_ROUNDS * NUM_CH - 1 cycles at its own
-  // receive side; its TRAIN_REQ reaches phy_rx_lane about five cycles later (two cycles of PHY each way and the
-  // peer's own cycle), so the offsets reach some 20 cycles to either side of the failing cycle
-  localparam int CROSS_ROUNDS = 4;
-  localparam int CROSS_FIRST_OFFSET = -24;
+  // two bonds of a group show errors), and every channel's peer starts its own training at the round's offset from
+  // the end of the block's last attempt, CROSS_FIRST_OFFSET + round cycles at its own receive side. Its TRAIN_REQ
+  // reaches phy_rx_lane about five cycles later (two cycles of PHY each way and the peer's own cycle), so the
+  // offsets reach three cycles to either side of the failing cycle, in every channel, since a fault may sit in any
+  // one channel; a round takes some 5,000 clk_link cycles, most of them in the six REPAIR_REQ writes
+  localparam int CROSS_ROUNDS = 7;
+  localparam int CROSS_FIRST_OFFSET = -15;
   localparam int CROSS_FAIL_GROUP = 6;
   localparam int CROSS_REQ_GROUP = 2;
   localparam int CROSS_REQ_BOND = 5;
@@ -2096,15 +2097,15 @@ module d2d_top_tb;
     string outcome;
     int followed;
     int gave_up;
-    int exact;
+    int exact [NUM_CH];
     mask = '0;
     for (int b = 1; b <= 3; b++)
       mask |= bond_bit(19 * CROSS_FAIL_GROUP + b, 0);
     followed = 0;
     gave_up = 0;
-    exact = 0;
     stream(1'b1);
     for (int c = 0; c < NUM_CH; c++) begin
+      exact[c] = 0;
       ring_write(c + 1, LINK_CTRL, 16'd1);
       peer_ctl[c].role_base = 1'b1;
       peer_ctl[c].cross_attempt = 3'(CROSS_ATTEMPTS);
@@ -2116,7 +2117,7 @@ module d2d_top_tb;
       for (int c = 0; c < NUM_CH; c++) begin
         restarts[c] = int'(env[c].dut_restarts);
         dropped[c] = int'(env[c].expect_dropped);
-        peer_ctl[c].cross_offset = 16'(CROSS_FIRST_OFFSET + round * NUM_CH + c);
+        peer_ctl[c].cross_offset = 16'(CROSS_FIRST_OFFSET + round);
         peer_ctl[c].cross_req++;
         cross_arm(c);
         flip(c, 1'b1, MATCH_PRBS, mask, 16'hFFFF, 0);
@@ -2142,7 +2143,7 @@ module d2d_top_tb;
         due = cross_first[c][3] + length;
         follow = cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY <= due;
         if (cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY == due)
-          exact++;
+          exact[c]++;
         failed = find_channel_event(EVENT_FAILED, c, first);
         if (follow) begin
           followed++;
@@ -2177,12 +2178,13 @@ module d2d_top_tb;
                 $sformatf("round %0d channel %0d: LINK_RESTART %04h after the last attempt, expected a link down", round,
                           c, slot >= 0 ? event_w1[slot] : 16'h0));
         end
-        // a ring access takes some 400 clk_link cycles, so the status is read only next to the failing cycle
-        if (cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY >= due - 1 && cross_req_in[c] + RX_USE_DELAY <= due + 1)
+        // a ring access takes some 400 clk_link cycles, so the status is read only in the round that met the failing
+        // cycle
+        if (cross_req_in[c] >= 0 && cross_req_in[c] + RX_USE_DELAY == due)
           ring_expect(c + 1, REPAIR_STATUS, 16'(STATUS_FAILED), $sformatf("round %0d channel %0d REPAIR_STATUS", round, c));
         outcome = follow ? "followed" : "link down";
         $display("abandon_edge round %0d channel %0d: offset %0d, attempt %0d of %0d cycles, TRAIN_REQ at phy_rx_lane %0d cycles before the START was due: %s",
-                 round, c, CROSS_FIRST_OFFSET + round * NUM_CH + c, cross_attempt[c], length,
+                 round, c, CROSS_FIRST_OFFSET + round, cross_attempt[c], length,
                  cross_req_in[c] < 0 ? -1 : due - cross_req_in[c], outcome);
       end
     end
@@ -2190,9 +2192,11 @@ module d2d_top_tb;
       ring_write(c + 1, LINK_CTRL, 16'd0);
       peer_ctl[c].role_base = 1'b0;
     end
-    check(exact > 0 && followed > 0 && gave_up > 0,
-          $sformatf("the sweep met the failing cycle %0d times, followed %0d times and went down %0d times: it must meet each at least once",
-                    exact, followed, gave_up));
+    for (int c = 0; c < NUM_CH; c++)
+      check(exact[c] > 0, $sformatf("channel %0d: the sweep never met the failing cycle", c));
+    check(followed > 0 && gave_up > 0,
+          $sformatf("the sweep followed %0d times and went down %0d times: it must do each at least once", followed,
+                    gave_up));
     drain(3000);
     for (int c = 0; c < NUM_CH; c++) begin
       ring_read(c + 1, CNT_DROPPED, value);
@@ -2201,7 +2205,7 @@ module d2d_top_tb;
                       value, env[c].expect_dropped));
     end
     $display("abandon_edge: the block followed %0d times, %0d of them in the failing cycle, and went down %0d times",
-             followed, exact, gave_up);
+             followed, exact.sum(), gave_up);
   endtask
 
   // a bad spare is logged as unused and never repaired
