@@ -47,7 +47,7 @@
       "+test=regs+limits",
       "+test=errors",
       "+test=replay+nak_slot+prbs_alias",
-      "+test=stalls",
+      "+test=stalls+abandon_edge",
       "+test=hardfail",
       "+test=repair+answer_slot",
       "+test=link_stop+reset +verilator+rand+reset+1",

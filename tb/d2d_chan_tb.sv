@@ -1113,6 +1113,199 @@ module d2d_chan_tb;
     check(env.corrupted == 0, $sformatf("M-6: %0d corrupted payloads delivered", env.corrupted));
   endtask
 
+  // A TRAIN_REQ of the peer that meets the last attempt of the partition with LINK_CTRL.link_role = 1
+  // (specification, Training and map change): the partition abandons its own attempt and follows the peer's
+  // training, as TRAIN_S, whenever it judges that TRAIN_REQ while its training runs, up to and including the cycle in
+  // which the attempt would fail. Only a TRAIN_REQ that comes after that cycle finds the link gone down, since after
+  // TRAIN_ATTEMPTS failed attempts the end takes the link down (Link start). The specification does not order an
+  // abandon and a failure in one cycle; the bench holds the end to the abandon there, as it holds it before that
+  // cycle, because an abandoned attempt is not a failed one.
+  //
+  // The monitor reads the pins at the rising clk_link edge: the partition's TRAIN_REQ flits on phy_tx_lane, through
+  // the maps that the peer restores with, and the peer's on phy_rx_lane, through the maps that it steers with. An
+  // attempt's first TRAIN_REQ shows on phy_tx_lane at the same distance from the attempt's start as the give-up's
+  // START from its end, so the last attempt's START is due one attempt length after that attempt's first TRAIN_REQ,
+  // with the length taken from the attempts before it. The partition judges a flit on phy_rx_lane at its third edge,
+  // in the state that shows on phy_tx_lane four edges later, which the monitor reads at the edge after: a TRAIN_REQ is
+  // judged at the latest in the failing cycle when it reaches phy_rx_lane CROSS_JUDGED cycles or more before that
+  // START is due.
+  localparam int CROSS_JUDGED = 7;
+  localparam int CROSS_ATTEMPTS = 4;
+  logic         cross_on;
+  int           cross_attempts;
+  logic [7:0]   cross_attempt;
+  int           cross_first [CROSS_ATTEMPTS];
+  int           cross_req_in;
+  int           cross_start;
+  int           cross_cycle;
+
+  initial begin
+    cross_on = 1'b0;
+    cross_cycle = 0;
+  end
+
+  task automatic cross_arm();
+    cross_attempts = 0;
+    cross_attempt = '0;
+    cross_req_in = -1;
+    cross_start = -1;
+    cross_on = 1'b1;
+  endtask
+
+  // a flit on the pins through the given maps, else through maps of 18
+  function automatic logic [287:0] pins_flit(input logic [303:0] bonds, input logic [39:0] maps);
+    logic [287:0] flit;
+    flit = restore(bonds, maps);
+    if (!crc_good(flit))
+      flit = restore(bonds, DEFAULT_MAPS);
+    return flit;
+  endfunction
+
+  function automatic logic is_ctrl(input logic [287:0] flit, input int op);
+    return crc_good(flit) && flit[257:256] == KIND_CTRL && int'(flit[255:248]) == op;
+  endfunction
+
+  always @(posedge clk_link) begin
+    logic [287:0] tx;
+    logic [287:0] rx;
+    cross_cycle++;
+    if (cross_on && rst_n) begin
+      tx = pins_flit(phy_tx_lane, peer.rx_map);
+      rx = pins_flit(phy_rx_lane, peer.tx_map);
+      if (is_ctrl(tx, OP_TRAIN_REQ) && (cross_attempts == 0 || tx[239:232] != cross_attempt) && cross_start < 0) begin
+        if (cross_attempts < CROSS_ATTEMPTS)
+          cross_first[cross_attempts] = cross_cycle;
+        cross_attempts++;
+        cross_attempt = tx[239:232];
+      end
+      if (is_ctrl(tx, OP_START) && !tx[240 + FLAG_REPLY] && cross_start < 0)
+        cross_start = cross_cycle;
+      if (is_ctrl(rx, OP_TRAIN_REQ) && cross_attempts >= CROSS_ATTEMPTS && cross_req_in < 0)
+        cross_req_in = cross_cycle;
+    end
+  end
+
+  // the sweep: in each of CROSS_ROUNDS rounds the partition requests a repair, three bonds of group CROSS_FAIL_GROUP
+  // fail in every PRBS cycle toward it, so that every attempt fails in its choice (more than two bonds of a group show
+  // errors), and the peer starts its own training at the next offset from the end of the partition's last attempt,
+  // from CROSS_FIRST_OFFSET on, at its own receive side; its TRAIN_REQ reaches phy_rx_lane about five cycles later
+  // (two cycles of PHY each way and the peer's own cycle), so the offsets reach some 12 cycles to either side of the
+  // failing cycle
+  localparam int CROSS_ROUNDS = 24;
+  localparam int CROSS_FIRST_OFFSET = -24;
+  localparam int CROSS_FAIL_GROUP = 6;
+  localparam int CROSS_REQ_GROUP = 2;
+  localparam int CROSS_REQ_BOND = 5;
+  // four attempts of a TRAIN_WINDOW of 128 take some 650 clk_link cycles (about 60 clk_ring cycles), the peer's
+  // training about 250 more
+  localparam int CROSS_EVENT_RING_CYCLES = 300;
+
+  task automatic test_abandon_edge();
+    logic [303:0] mask;
+    logic [15:0] value;
+    int restarts;
+    int dropped;
+    int first;
+    int failed;
+    int slot;
+    int length;
+    int due;
+    logic follow;
+    string outcome;
+    int followed;
+    int gave_up;
+    int exact;
+    mask = '0;
+    for (int b = 1; b <= 3; b++)
+      mask |= bond_bit(19 * CROSS_FAIL_GROUP + b, 0);
+    followed = 0;
+    gave_up = 0;
+    exact = 0;
+    stream(1'b1);
+    ring_write(0, LINK_CTRL, 16'd1);
+    peer_ctl.role_base = 1'b1;
+    peer_ctl.cross_attempt = 3'(CROSS_ATTEMPTS);
+    for (int round = 0; round < CROSS_ROUNDS; round++) begin
+      wait_run(3000);
+      cycles(100);
+      first = event_count;
+      restarts = int'(env.dut_restarts);
+      dropped = int'(env.expect_dropped);
+      peer_ctl.cross_offset = 16'(CROSS_FIRST_OFFSET + round);
+      peer_ctl.cross_req++;
+      cross_arm();
+      flip(1'b1, MATCH_PRBS, mask, 16'hFFFF, 0);
+      ring_write(0, REPAIR_REQ, {1'b1, 7'd0, 3'(CROSS_REQ_GROUP), 5'(CROSS_REQ_BOND)});
+      wait_event(EVENT_FAILED, first, CROSS_EVENT_RING_CYCLES, failed);
+      flip(1'b1, MATCH_PRBS, '0, 0, 0);
+      wait_run(3000);
+      cross_on = 1'b0;
+      if (cross_attempts < CROSS_ATTEMPTS) begin
+        check(1'b0, $sformatf("round %0d: %0d attempts of the partition seen, expected %0d", round, cross_attempts,
+                              CROSS_ATTEMPTS));
+        continue;
+      end
+      length = cross_first[3] - cross_first[2];
+      check(length == cross_first[2] - cross_first[1],
+            $sformatf("round %0d: attempts of %0d and %0d cycles, failing alike in their choice", round,
+                      cross_first[2] - cross_first[1], length));
+      due = cross_first[3] + length;
+      follow = cross_req_in >= 0 && cross_req_in + CROSS_JUDGED <= due;
+      if (cross_req_in >= 0 && cross_req_in + CROSS_JUDGED == due)
+        exact++;
+      if (follow) begin
+        followed++;
+        check(cross_start < 0 && int'(env.dut_restarts) == restarts,
+              $sformatf("round %0d: the peer's TRAIN_REQ reached phy_rx_lane %0d cycles before the last attempt's START was due, and the partition sent START %0d cycles after it was due: it must follow as TRAIN_S",
+                        round, due - cross_req_in, cross_start - due));
+        check(failed >= 0 && event_w1[failed][11:0] == {1'b0, 3'(CROSS_REQ_GROUP), 3'd3, 5'(CROSS_REQ_BOND)} &&
+              event_w2[failed] == 16'(cross_attempt),
+              $sformatf("round %0d: REPAIR_FAILED %03h data %0d after the partition abandoned attempt %0d, expected reason 3",
+                        round, failed >= 0 ? event_w1[failed][11:0] : 12'h0, failed >= 0 ? event_w2[failed] : 16'h0,
+                        cross_attempt));
+        check(find_event(EVENT_RESTART, first) < 0,
+              $sformatf("round %0d: LINK_RESTART after the partition abandoned its last attempt", round));
+        wait_event(EVENT_DONE, first, CROSS_EVENT_RING_CYCLES, slot);
+        check(slot >= 0 && event_w1[slot][11],
+              $sformatf("round %0d: REPAIR_DONE %04h, expected the steer end's, with the direction bit set", round,
+                        slot >= 0 ? event_w1[slot] : 16'h0));
+        check(int'(env.expect_dropped) == dropped,
+              $sformatf("round %0d: %0d flits dropped after the partition followed", round,
+                        int'(env.expect_dropped) - dropped));
+      end else begin
+        gave_up++;
+        check(cross_start == due,
+              $sformatf("round %0d: the last attempt's START at %0d cycles from its due cycle; the peer's TRAIN_REQ reached phy_rx_lane %0d cycles before it was due",
+                        round, cross_start - due, due - cross_req_in));
+        check(failed >= 0 && int'(event_w1[failed][7:5]) == 2 && event_w2[failed] == 16'(cross_attempt),
+              $sformatf("round %0d: REPAIR_FAILED %03h data %0d after the last attempt %0d, expected reason 2", round,
+                        failed >= 0 ? event_w1[failed][11:0] : 12'h0, failed >= 0 ? event_w2[failed] : 16'h0,
+                        cross_attempt));
+        wait_event(EVENT_RESTART, first, CROSS_EVENT_RING_CYCLES, slot);
+        check(slot >= 0 && event_w1[slot][0],
+              $sformatf("round %0d: LINK_RESTART %04h after the last attempt, expected a link down", round,
+                        slot >= 0 ? event_w1[slot] : 16'h0));
+      end
+      ring_expect(0, REPAIR_STATUS, 16'd3, $sformatf("round %0d REPAIR_STATUS", round));
+      outcome = follow ? "followed" : "link down";
+      $display("abandon_edge round %0d: offset %0d, attempt %0d of %0d cycles, TRAIN_REQ at phy_rx_lane %0d cycles before the START was due: %s",
+               round, CROSS_FIRST_OFFSET + round, cross_attempt, length, cross_req_in < 0 ? -1 : due - cross_req_in,
+               outcome);
+    end
+    ring_write(0, LINK_CTRL, 16'd0);
+    peer_ctl.role_base = 1'b0;
+    check(exact > 0 && followed > 0 && gave_up > 0,
+          $sformatf("the sweep met the failing cycle %0d times, followed %0d times and went down %0d times: it must meet each at least once",
+                    exact, followed, gave_up));
+    drain(3000);
+    ring_read(0, CNT_DROPPED, value);
+    check(value == 16'(env.expect_dropped),
+          $sformatf("CNT_DROPPED reads %0d, the environment counted %0d flits dropped by restarts", value,
+                    env.expect_dropped));
+    $display("abandon_edge: the partition followed %0d times, %0d of them in the failing cycle, and went down %0d times",
+             followed, exact, gave_up);
+  endtask
+
   // a bad spare raises BOND_THRESHOLD with the unused flag, at position 18 and at position 0 of a group
   task automatic test_spare();
     int slot;
@@ -1870,6 +2063,7 @@ module d2d_chan_tb;
       "replay": test_replay();
       "stalls": test_stalls();
       "hardfail": test_hardfail();
+      "abandon_edge": test_abandon_edge();
       "repair": test_repair();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
