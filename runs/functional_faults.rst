@@ -9,7 +9,7 @@ passes on the RTL after them. Revision B is the same patch on top of the mended 
 Run
 ---
 
-``scripts/fault_tests.sh 8a6ac81 HEAD`` was run with HEAD at 8300acb and the bench of 9f95715.
+``scripts/fault_tests.sh 8a6ac81 HEAD`` was run with HEAD at 6d6ec29, whose bench it used.
 8a6ac81 holds the RTL before the mends. The RTL after them is unchanged from dee822b through the
 commits of this record. The script builds the partition bench (``d2d_chan_tb``) and the block
 bench (``d2d_top_tb``) with Verilator, once on each RTL, using the flags of sign-off's bench
