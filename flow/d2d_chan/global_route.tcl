@@ -3,16 +3,16 @@ source [file dirname [info script]]/backend_common.tcl
 set corners {SS FF}
 load_routed_stage 5_1_cts $corners
 
-# Clock buffers switch every cycle and draw the most current per cell. The first build with the
-# 64-sink rule placed three of them (clkbuf_3_4_0, clkbuf_leaf_217 and clkbuf_3_5_0 of clk_link,
-# 48 uW together) within 5.4 um on one row (west edges 103.248, 104.922 and 108.648 um), and sign-off read 1.040% of static VSS drop on that
-# row's rail against 1%. The same layout has pairs of clock buffers on a rail in many places, and
-# none of them came near the limit. A rail carries its current to the M5 straps, 5.4 um apart
-# (pdn.tcl), so at most two clock buffers share a rail with west edges at most one strap pitch apart: a third moves two
-# rows, where neither of its rails is shared, and detailed placement makes room.
+# Clock buffers switch every cycle and draw the most current per cell, 16 to 18 uW each. Sign-off
+# read static VSS drop over 1% twice on rails that several of them shared: 1.040% where three lay
+# within 5.4 um on one row (west edges 103.248, 104.922 and 108.648 um), and, once no rail held
+# more than two, 1.032% where the two macro clock buffers of u_ram0 sat 0.76 um apart (36.6 uW).
+# A rail carries its current to the M5 straps, 5.4 um apart (pdn.tcl), so a clock buffer whose
+# rail holds another within one strap pitch to its west moves two rows, where neither of its rails
+# is shared, and detailed placement makes room.
 set rail_spread [dbu 5.4]  ;# the strap pitch of pdn.tcl
-set rail_share_max 2
-set rail_moves_max 50      ;# the first build had one such group; more means the rule is wrong
+set rail_share_max 1
+set rail_moves_max 200     ;# of 407 clock buffers; more than half means the rule is wrong
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rail_moves 0
-set rail_rounds 3          ;# detailed placement can shift a moved buffer back beside others
+set rail_rounds 6          ;# detailed placement can shift a moved buffer back beside others
 for {set round 0} {$round < $rail_rounds} {incr round} {
   set moved 0
   foreach inst $clock_buffers {
@@ -49,9 +49,9 @@ for {set round 0} {$round < $rail_rounds} {incr round} {
     if {[llength $neighbours] < $rail_share_max} {
       continue
     }
-    # two rows north, then south, then four north, when placement put it back
+    # two rows north, then south, then four, then six, when placement put it back
     lassign [$inst getLocation] x y
-    set step [expr {[lindex {2 -2 4} $round] * $row_height}]
+    set step [expr {[lindex {2 -2 4 -4 6 -6} $round] * $row_height}]
     if {$y + $step < [$core yMin] || $y + $step + $row_height > [$core yMax]} {
       set step [expr {-$step}]
     }
