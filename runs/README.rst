@@ -274,3 +274,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - d215a93
      - every step ran in one invocation (4 h 29 min); SIGNOFF PASS at all four with ``--record`` and with ``--release``; CHECKS PASS at revision A; CHECKS FAIL at revision B on its slew band (318.2 ps at FF, 99.4% of the limit); hand-off of all four; the partition is another draw than R12 from its clock tree stage on (``optimize_mirroring``)
      - `release_1_1_run.rst <release_1_1_run.rst>`__, `release_1_1_run/ <release_1_1_run/>`__
+   * - R13
+     - ``make signoff``'s steps ``route-chan`` (8 threads) and ``signoff-chan``, four builds
+     - RTL of dee822b; flow of 7bacf36, 7e14f74, 4212375, then 60ad8e7
+     - builds 1 to 3 failed (a 96-sink net over the slew limit in the fix stage; the die 18,511 um2 over its goal; static VSS drop 1.040% and 1.032% on rails shared by clock buffers); build 4 SIGNOFF PASS with ``lock`` compared, setup +22.3 ps, hold +5.6 ps, slew 84.7%, drop 0.660%
+     - `r13_chan_route.rst <r13_chan_route.rst>`__, `r13_chan_route/ <r13_chan_route/>`__
