@@ -279,3 +279,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - RTL of dee822b; flow of 7bacf36, 7e14f74, 4212375, then 60ad8e7
      - builds 1 to 3 failed (a 96-sink net over the slew limit in the fix stage; the die 18,511 um2 over its goal; static VSS drop 1.040% and 1.032% on rails shared by clock buffers); build 4 SIGNOFF PASS with ``lock`` compared, setup +22.3 ps, hold +5.6 ps, slew 84.7%, drop 0.660%
      - `r13_chan_route.rst <r13_chan_route.rst>`__, `r13_chan_route/ <r13_chan_route/>`__
+   * - B on R13
+     - ``make signoff``'s steps ``eco`` (four threads) and ``signoff-chan-b``
+     - patch of 8dc0bc1 (the table of ``eco/rev_b_find_nets.py``), RTL of dee822b
+     - 133 cells added, 0 moved, 3 removed, 60 swapped to SLVT (setup -143.8 ps before the swaps on the flow's extraction); SIGNOFF PASS with ``lock`` and ``frozen``, setup +7.7 ps, hold +6.2 ps, slew 82.9%
+     - `r13_chan_route.rst <r13_chan_route.rst>`__ (Revision B on R13), `r13_chan_route/ <r13_chan_route/>`__

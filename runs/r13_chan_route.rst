@@ -113,6 +113,32 @@ at SS, hold +5.0 ps at FF, replay loop 160.1 ps against the 120 ps that revision
 Pictures: ``r13_chan_route/d2d_chan_final.png`` (the routed partition, M4 to M6) and
 ``r13_chan_route/congestion.png`` (gcell usage at global route, the macros outlined).
 
+Revision B on R13
+-----------------
+
+``make signoff``'s ``eco`` step on R13's ``6_3_final.odb`` with the patch of 8dc0bc1 and the
+table of ``eco/rev_b_find_nets.py`` (3,777 s, four threads, routing check included), then
+``signoff-chan-b`` (959 s). Lines: ``r13_chan_route/eco_b.txt`` and ``signoff_summary_b.txt``.
+
+- The ECO added 133 cells, moved none and removed 3 (``u_retry/_902_``, ``u_ring_seg/_5735_`` and
+  its tie). ``ack_skip_en_q`` went on ``clknet_leaf_8_clk_ring``, and the synchronizer's two
+  registers on ``clknet_leaf_276_clk_link_regs``, both in reach with room.
+- After the ECO's route the flow's extraction read -131.5 ps of setup at SS, from
+  ``u_rx_check/payload_q[252]`` through link control's ``seq_clear`` (``u_link_ctrl/_05463_`` and
+  three buffers, at 861 ps) and six gates of the patch (``rev_b_103``, two AND3, ``u_set_ready``,
+  ``u_accept_set``, ``u_accept_hold``) into ``u_tx_build/ready_q``. The dry run on build 1 had read
+  +20.3 ps on global-route parasitics. The SLVT stage swapped 60 cells, and it read -143.8 ps before
+  and +7.7 ps after.
+- ``d2d_chan_b`` **SIGNOFF PASS**, 29 checks, ``lock`` compared, ``frozen`` with no change of
+  ports, clock tree, placement, pins or outline. Setup +7.7 ps at SS on the same path (band +5
+  ps), hold +6.2 ps at FF. Slew 265.3 ps at SS (82.9%), the old revision B miss is gone. Clock slew
+  51.6 ps at TT (at most 60). Drop 0.640% / 0.662%, power 70.86 mW. Coverage 96.3% and 95.9%,
+  mutants 30 of 30 and 20 of 20.
+
+The patch takes ``seq_clear`` six gates from ``accept_hold``. It could take it two gates from
+``accept_hold``, as it already does with ``ack_valid``. That rework is not made, and revision B's
++7.7 ps rests on the 60 SLVT swaps.
+
 Unchecked
 ---------
 

@@ -20,19 +20,19 @@ d2d_chan_b,bench_goodput_permille,1000
 d2d_chan_b,bench_nak_replay_cycles,11
 d2d_chan_b,bench_rx_latency_cycles,4
 d2d_chan_b,bench_tx_latency_cycles,6
-d2d_chan_b,cell_area_um2,8447.59
+d2d_chan_b,cell_area_um2,8469.83
 d2d_chan_b,core_area_um2,17898.9
 d2d_chan_b,die_area_um2,18483.9
 d2d_chan_b,excepted_endpoints,738
 d2d_chan_b,exceptions,10
-d2d_chan_b,hold_slack_ns,0.003593
+d2d_chan_b,hold_slack_ns,0.00619
 d2d_chan_b,max_delays_ns,10.8888
 d2d_chan_b,period_ns,0.8888
-d2d_chan_b,power_mw,70.9097
-d2d_chan_b,setup_slack_ns,0.008238
-d2d_chan_b,synth_cells,55632
-d2d_chan_b,timed_endpoints,41640
-d2d_chan_b,wire_length_um,380580
+d2d_chan_b,power_mw,70.8622
+d2d_chan_b,setup_slack_ns,0.007683
+d2d_chan_b,synth_cells,55702
+d2d_chan_b,timed_endpoints,41652
+d2d_chan_b,wire_length_um,379412
 d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4
