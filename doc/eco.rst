@@ -359,11 +359,20 @@ eco_start=build/eco_dry/start/6_final.odb eco_detail_route=0 build/eco_dry/gr2/6
 estimate is 20.3 ps, on the replay loop into ``raddr_in`` (113.3 ps before the ECO, on the start's
 SPEF). The detailed route was not run on that start.
 
+On R13's layout the ECO added 133 cells, moved none and removed the same 3. After its route the
+flow's extraction read -131.5 ps of setup at SS on a path that the dry run had not shown: link
+control's ``seq_clear`` (``inc_dropped``) arrives at 861 ps behind three buffers, and it passes six
+gates of the patch into ``accept_hold``. The SLVT stage swapped 60 cells and read +7.7 ps, and
+sign-off passed with +7.7 ps (run record R13, Revision B on R13).
+
 Open
 ----
 
 - The SLVT swaps of revision B's stage stand only in revision B's layout (31 on R7, 24 on R11 in
   run T17); revision A keeps its own cells.
 - ``ack_skip_en_q`` adds one flop to the ``clk_ring`` chain, which changes that chain's inversion.
+- ``seq_clear`` reaches ``accept_hold`` through six gates of the patch. Factored out like
+  ``ack_valid``, it would pass two. Revision B's +7.7 ps of setup on R13 rests on 60 SLVT swaps
+  until that is done.
 - The top signs off on revision B's views as ``d2d_top_b`` since run T17 (``signoff/d2d_top_b.toml``,
   ``make checks-b``). The ECO leaves the partition's pins as they were (``frozen``).
