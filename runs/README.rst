@@ -284,3 +284,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - patch of 8dc0bc1 (the table of ``eco/rev_b_find_nets.py``), RTL of dee822b
      - 133 cells added, 0 moved, 3 removed, 60 swapped to SLVT (setup -143.8 ps before the swaps on the flow's extraction); SIGNOFF PASS with ``lock`` and ``frozen``, setup +7.7 ps, hold +6.2 ps, slew 82.9%
      - `r13_chan_route.rst <r13_chan_route.rst>`__ (Revision B on R13), `r13_chan_route/ <r13_chan_route/>`__
+   * - T20
+     - ``make signoff``'s steps after ``route-chan`` as separate ``make signoff-step-STEP`` commands in the script's order, then ``make check-view-vs-flat``
+     - flow and RTL of 60ad8e7
+     - the top built again on R13: ECO of one hold buffer (probe -1.6 ps on ``scan_in[17]``); ``d2d_top`` SIGNOFF PASS (setup +6.4 ps, hold +7.0 ps) and ``d2d_top_b`` SIGNOFF PASS (setup +6.6 ps, hold +7.0 ps); CHECKS PASS at both revisions (flat window +16.6 / +24.7 ps; ``clk_link`` insertion 588.0 / 589.3 ps and ``clk_ring`` skew 90.9 / 90.8 ps at FF listed); VIEW VS FLAT FAIL (5,520 pin checks, at most 2.2 ps); hand-off of all four
+     - `t20_top_route.rst <t20_top_route.rst>`__, `t20_top_route/ <t20_top_route/>`__

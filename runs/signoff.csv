@@ -37,33 +37,33 @@ d2d_top,bench_goodput_permille,1000
 d2d_top,bench_nak_replay_cycles,11
 d2d_top,bench_rx_latency_cycles,4
 d2d_top,bench_tx_latency_cycles,6
-d2d_top,cell_area_um2,3861.27
+d2d_top,cell_area_um2,3857.52
 d2d_top,core_area_um2,141350
 d2d_top,die_area_um2,142588
 d2d_top,excepted_endpoints,98
 d2d_top,exceptions,8
-d2d_top,hold_slack_ns,0.005955
+d2d_top,hold_slack_ns,0.007037
 d2d_top,max_delays_ns,10.8888
 d2d_top,period_ns,0.8888
-d2d_top,power_mw,437.407
-d2d_top,setup_slack_ns,0.008575
-d2d_top,synth_cells,11505
-d2d_top,timed_endpoints,24569
-d2d_top,wire_length_um,279893
+d2d_top,power_mw,437.036
+d2d_top,setup_slack_ns,0.006365
+d2d_top,synth_cells,11488
+d2d_top,timed_endpoints,24581
+d2d_top,wire_length_um,267887
 d2d_top_b,bench_goodput_permille,1000
 d2d_top_b,bench_nak_replay_cycles,11
 d2d_top_b,bench_rx_latency_cycles,4
 d2d_top_b,bench_tx_latency_cycles,6
-d2d_top_b,cell_area_um2,3861.27
+d2d_top_b,cell_area_um2,3857.52
 d2d_top_b,core_area_um2,141350
 d2d_top_b,die_area_um2,142588
 d2d_top_b,excepted_endpoints,98
 d2d_top_b,exceptions,8
-d2d_top_b,hold_slack_ns,0.005955
+d2d_top_b,hold_slack_ns,0.007037
 d2d_top_b,max_delays_ns,10.8888
 d2d_top_b,period_ns,0.8888
-d2d_top_b,power_mw,437.4
-d2d_top_b,setup_slack_ns,0.011095
-d2d_top_b,synth_cells,11505
-d2d_top_b,timed_endpoints,24569
-d2d_top_b,wire_length_um,279893
+d2d_top_b,power_mw,437.096
+d2d_top_b,setup_slack_ns,0.00655
+d2d_top_b,synth_cells,11488
+d2d_top_b,timed_endpoints,24581
+d2d_top_b,wire_length_um,267887
