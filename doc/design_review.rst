@@ -495,7 +495,7 @@ for the clock tree and the power grid's sign-off.
      - ``flow/d2d_top/cts.tcl`` puts BUFx2 in front of a gate whose registers come early by half a
        stage or more on the estimate, scaled to the extraction (``doc/gen/gate_front_fit.py``).
      - the next top run's flat check, ``clk_ring`` skew at SS and FF
-     - holds, narrowly: the error log's gates came together in T17 (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spread 90.8 to 150.4 ps at SS (its lockup latch on a branch net, one leaf over 50.7 um) and the block read 91.5 ps at SS and 91.7 ps at FF. The fourth attempt, in the partition's tree (``flow/d2d_chan/cts.tcl``: a leaf wider than the cluster diameter split, the lockup latch on a leaf of its own), gave R12 116.0 to 135.3 ps, and T18's block 61.2 ps at SS and 79.6 ps at FF; the listing in ``scripts/guard_bands.toml`` stays, since FF is 0.4 ps under the band. T19: the same at revision A, revision B 61.5 and 79.8 ps (0.2 ps under the band at FF)
+     - listed, over the band at FF in T20: the error log's gates came together in T17 (register means 35.8 ps apart against 58.5 ps in T16), but R11's own ``clk_ring`` tree spread 90.8 to 150.4 ps at SS (its lockup latch on a branch net, one leaf over 50.7 um) and the block read 91.5 ps at SS and 91.7 ps at FF. The fourth attempt, in the partition's tree (``flow/d2d_chan/cts.tcl``: a leaf wider than the cluster diameter split, the lockup latch on a leaf of its own), gave R12 116.0 to 135.3 ps, and T18's block 61.2 ps at SS and 79.6 ps at FF; the listing in ``scripts/guard_bands.toml`` stays, since FF is 0.4 ps under the band. T19: the same at revision A, revision B 61.5 and 79.8 ps (0.2 ps under the band at FF). T20, on R13: 74.5 ps at SS and 90.9 ps at FF (revision B 74.6 and 90.8 ps), over the band at FF and listed; R13's own ``clk_ring`` tree spreads 100.7 to 124.2 ps at SS, and the block's latest register is P5's lockup latch of chain 16, about 10 ps after the partition's next register (Runs, T20)
    * - R5-4
      - One of the error log's scan enable nets, 92 pins behind a BUFx24, reads 312.5 ps of slew at
        FF (97.7% of the limit) at its far end, where its driver switches in 26 ps: the slope is the
@@ -520,7 +520,7 @@ for the clock tree and the power grid's sign-off.
        gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
        minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
      - the flat check's insertion at SS
-     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``; the release run reads 587.3 and 588.4 ps
+     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``; the release run reads 587.3 and 588.4 ps; T20, on R13, 588.0 and 589.3 ps
    * - R5-6
      - Revision B's slew at FF reads 318.2 ps on ``u_tx_build/_5912_/B`` in the release run (99.4% of
        the 320 ps limit; T19 275.3 ps), past the 95% band. The pin is a far sink of the skid
@@ -528,8 +528,8 @@ for the clock tree and the power grid's sign-off.
        far end moves by 43 ps between routes. Revision B's ECO routes every signal wire again on
        revision A's guides, and it reads no slew.
      - medium
-     - not yet chosen: a slew check in the ECO on sign-off's extraction, or the partition's repair
-       splitting the net
-     - ``make checks-b``'s guard bands on the next release run
-     - open: found in the release run, with no attempt yet (runs/release_1_1_run.rst, Revision B's
-       slew at FF)
+     - the partition's global route limits every signal net to 64 sinks before its routing repair
+       (``set_max_fanout 64``), so that no far cluster hangs on one driver (run R13, build 2)
+     - ``make checks-b``'s guard bands
+     - met in the build of R13 and T20 (commit 60ad8e7): revision B's worst slew at FF 236.3 ps
+       (73.8%) on ``u_bond_mon/_31371_/A`` (Runs, T20); not yet seen in a release run

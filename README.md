@@ -7,51 +7,44 @@ flit with a CRC-16, replays lost flits from four replay SRAMs (Go-back-N over a 
 and steers around a bad bond with one spare per group of 19. The block (`d2d_top`) holds
 `NUM_CH` = 6 partitions, the register ring's node, the repair manager and a 32-entry error log.
 
-![release run's partition](runs/release_1_1_run/d2d_chan_final.png)
+![R13's partition](runs/r13_chan_route/d2d_chan_final.png)
 
-The routed partition `d2d_chan` of release 1.1's release run (`make signoff` from an empty build
-folder on commit d215a93; the flow's `build/d2d_chan/reports/6_3_final.png`): M4 to M6 over the
-four replay macros, the lane band north of them and the flit band south.
+The routed partition `d2d_chan` of run R13, the first layout of the mended RTL (build 4 of
+runs/r13_chan_route.rst, commit 60ad8e7): M4 to M6 over the four replay macros, the lane band
+north of them and the flit band south.
 
-![release run's block](runs/release_1_1_run/d2d_top_final.png)
+![T20's block](runs/t20_top_route/final.png)
 
-The routed block `d2d_top` of the same run after the top's ECO, drawn from its final database by
-`flow/d2d_top/image.tcl` as a separate command (runs/release_1_1_run.rst, Pictures): six
+The routed block `d2d_top` of run T20 on R13, after the top's ECO, drawn from its final database by
+`flow/d2d_top/image.tcl` as a separate command (runs/t20_top_route.rst, Hand-off and picture): six
 partitions in a row over 1,006 um, the top's own logic at the west end, its wires in the channels
 between the partitions and along the south edge.
 
 ## Signed off
 
+**The mended RTL is signed off at all four levels; no release run has been made of it.** The
+seven functional faults at the ports are mended in both revisions (run record "Functional faults at
+the ports"), and the block and both partitions were laid out once with the mends: R13 (the
+partition, revision B as an ECO on it) and T20 (the block at both revisions). The steps of
+`make signoff` ran as separate `make signoff-step-STEP` commands in the script's order in one build
+folder, on the flow and RTL of commit 60ad8e7, from 2026-12-28 to 2026-12-29 (runs/r13_chan_route.rst,
+runs/t20_top_route.rst). The partition's own steps took four builds; each started from the first
+stage whose inputs had changed. Every figure in this README's targets table comes from that build.
+
+- `d2d_chan` **SIGNOFF PASS**, `lock` compared: setup +22.3 ps, hold +5.6 ps, slew 271.0 ps at SS (84.7% of its limit), replay loop 160.1 ps.
+- `d2d_chan_b` **SIGNOFF PASS**, `lock` and `frozen` compared: revision B's ECO added 133 cells, moved none, removed 3 and swapped 60 to SLVT. Setup +7.7 ps, hold +6.2 ps, clock slew 51.6 ps at TT, slew 265.3 ps at SS (82.9%).
+- `d2d_top` **SIGNOFF PASS**: setup +6.4 ps, hold +7.0 ps, slew 273.6 ps at SS (85.5%), 17,501 hold buffers; the top's ECO added one hold buffer. `d2d_top_b` **SIGNOFF PASS**: setup +6.6 ps, hold +7.0 ps.
+- `make checks` **CHECKS PASS**: flat window +16.6 ps of setup at SS and +24.7 ps of hold at FF; `clk_link` insertion 588.0 ps at SS and `clk_ring` skew 90.9 ps at FF, both listed against their bands (580 and 80 ps) and inside the locked limits (595 and 100 ps).
+- `make checks-b` **CHECKS PASS**: flat window +15.9 / +24.4 ps; revision B's slew at FF 236.3 ps (73.8%), so release 1.1's one failed band is met on this layout; insertion 589.3 ps and `clk_ring` skew 90.8 ps at FF, listed.
+- `make handoff` wrote all four folders (332 s).
+- `make check-view-vs-flat` **FAILS**, as in T18, T19 and the release run (see Open).
+
 **Release 1.1 is not released.** Its release run (run "Release 1.1: the release run",
-runs/release_1_1_run.rst) is one `make signoff` in a fresh clone of commit d215a93 beside the
-specification's locked limits, from an empty build folder, 15:34 to 20:04 UTC on 2026-12-27,
-then `signoff run --release` on the four configurations. Every figure in this README's targets
-table comes from that run alone.
-
-- `d2d_chan` **SIGNOFF PASS**, `lock` compared: setup +11.3 ps, hold +3.4 ps, slew 286.1 ps at FF (89.4% of its limit).
-- `d2d_chan_b` **SIGNOFF PASS**: revision B's ECO added 132 cells, moved none and swapped none to SLVT. Setup +8.2 ps, hold +3.6 ps, clock slew 47.8 ps at TT. Its slew at FF is 318.2 ps on `u_tx_build/_5912_/B`, 99.4% of the 320 ps limit.
-- `d2d_top` **SIGNOFF PASS**: setup +8.6 ps, hold +6.0 ps, slew 273.1 ps at SS (85.3%), 17,545 hold buffers. `d2d_top_b` **SIGNOFF PASS**: setup +11.1 ps, hold +6.0 ps.
-- `make checks` **CHECKS PASS**: flat window +12.2 ps of setup at SS and +29.6 ps of hold at FF; `clk_ring` skew 59.9 / 77.4 ps at SS / FF against the 80 ps band; `clk_link` insertion 587.3 ps at SS, listed (580 ps band, 595 ps locked).
-- `make checks-b` **CHECKS FAIL**, on the guard bands alone: revision B's slew at FF, 318.2 ps against the 95% band (304 ps), in `func` and `shift`. Every other band is met or listed (flat window +14.3 / +28.7 ps, insertion 588.4 ps listed). No attempt at this band has been made; it stands in `signoff/pending` with its figure.
-- `make handoff` wrote all four folders (324 s). `make signoff` ended after 4 h 29 min with `checks-b` its one failed step.
-- `signoff run --release` **PASS** on all four, in a second clone of the same commit beside the locked limits: `d2d_chan` 29 checks, `d2d_chan_b` 30, `d2d_top` 30, `d2d_top_b` 31, `lock` and `record` among them, nothing open.
-
-Release 1.1 is not released because its release run must pass both check sets, and `make checks-b`
-failed. The figure that failed is a guard band inside the limit, and the limit itself is met. The
-cause, traced in the record (Revision B's slew at FF): revision B's ECO routes every signal wire
-again, and it reads no slew. The skid multiplexer's 96-sink net `u_tx_build/net1897` holds the
-partition's worst slew at FF in each of the three layouts traced, and its far end moved by 43 ps
-between two routes (275.3 ps in T19's revision B).
-
-The run is not a copy of T19, the step-by-step build before it (runs/release_1_1.rst, Build of
-T19). From the same placement, the partition's clock tree stage mirrored four cells otherwise
-(`optimize_mirroring`: 19,454 cells mirrored in both, HPWL 326,029.4 against 326,029.2 um), so
-every later stage of the partition, and the top from its repair stage on, is another draw. The
-record gives both sets of figures side by side.
-
-Release 1.1 adds spare cells, the block's `VDD` and `VSS` pins on M9, partition views with on-chip
-variation, a hand-off that stops on a verdict other than PASS, guard bands inside the limits, and
-sign-off's routing check after each route and ECO in `make signoff`.
+runs/release_1_1_run.rst) is one `make signoff` in a fresh clone of commit d215a93, on the RTL before
+the mends, from an empty build folder, then `signoff run --release` on the four configurations. All
+four signed off there, with `--release` too, and `make checks` passed. `make checks-b` failed on one
+guard band, revision B's slew at FF (318.2 ps, 99.4% of the limit, against the 95% band). The build
+above meets that band, but it is not a release run, and it is built on other RTL.
 
 **Release 1.0** builds from commit 8118bd2 and is signed off only as it was first routed (run
 "Release 1.0", runs/release_1_0.rst). `make signoff` of 9402ae1 (the same flow) from an empty build
@@ -61,10 +54,10 @@ both tops on one M6 spacing after the top's ECO, and flat setup at SS by 0.95 ps
 
 ## Targets
 
-Figures of release 1.1's release run (commit d215a93, 2026-12-27; `make signoff`, then
-`scripts/release_figures.py build`, runs/release_1_1_run/figures.txt), at revision A unless
-revision B is named. The partition is about 2.2 times its cell estimate; no function was cut or
-padded to change the count (runs/release_1_0.rst, Cell count).
+Figures of the build of R13 and T20 (flow and RTL of commit 60ad8e7, 2026-12-28 and 29; the steps
+of `make signoff`, then `python3 scripts/release_figures.py build`, runs/t20_top_route/figures.txt),
+at revision A unless revision B is named. The partition is about 2.2 times its cell estimate; no
+function was cut or padded to change the count (runs/release_1_0.rst, Cell count).
 
 | Target | Limit | Measured | Source in the run |
 |---|---|---|---|
@@ -72,44 +65,48 @@ padded to change the count (runs/release_1_0.rst, Cell count).
 | transmit accept to bond pins | 7 cycles | 6 | `d2d_chan` sign-off |
 | bond pins to fabric | 7 cycles | 4 | `d2d_chan` sign-off |
 | NAK to first replayed flit | 12 cycles | 11 | `d2d_chan` sign-off |
-| partition setup and hold, SS, TT and FF, both modes | 0 ps | setup +11.3 ps, hold +3.4 ps; revision B +8.2 ps, +3.6 ps | sign-off |
-| read-pointer loop slack, revision A | 120 ps | 150.4 ps at SS, the flow's extraction | `6_3_final_replay_loop.rpt` |
-| partition static IR drop | 1% | 0.759% VDD, 0.825% VSS at 70.91 mW; revision B 0.762%, 0.829% | sign-off |
-| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass; slew at most 286.1 ps (89.4%) at FF, revision B 318.2 ps (99.4%) at FF | sign-off |
-| coverage, `d2d_chan` | 90% lines and branches | 95.0%, 94.0%; revision B 95.1%, 94.1% | sign-off |
+| partition setup and hold, SS, TT and FF, both modes | 0 ps | setup +22.3 ps, hold +5.6 ps; revision B +7.7 ps, +6.2 ps | sign-off |
+| read-pointer loop slack, revision A | 120 ps | 160.1 ps at SS, the flow's extraction | `6_3_final_replay_loop.rpt` |
+| partition static IR drop | 1% | 0.637% VDD, 0.660% VSS at 70.85 mW; revision B 0.640%, 0.662% | sign-off |
+| partition DRC, LVS, routing, equivalence, gate-level simulation, slew, capacitance | sign-off | pass; slew at most 271.0 ps (84.7%) at SS, revision B 265.3 ps (82.9%) at SS and 236.3 ps (73.8%) at FF | sign-off, `make checks-b` |
+| coverage, `d2d_chan` | 90% lines and branches | 96.3%, 95.8%; revision B 96.3%, 95.9% | sign-off |
 | mutants, `d2d_chan` | 85% of all, 70% of control | 30 of 30, 20 of 20; revision B the same | sign-off |
-| coverage, `d2d_top` | 90% lines and branches | 98.4%, 98.0%; revision B 98.4%, 98.0% | sign-off |
+| coverage, `d2d_top` | 90% lines and branches | 98.9%, 98.9%; revision B the same | sign-off |
 | mutants, `d2d_top` | 85% of all, 70% of control | 30 of 30, 20 of 20; revision B the same | sign-off |
-| partition cells | 25,000 (estimate) | 55,444 at synthesis, 55,339 placed, 59,274 routed | sign-off, flow reports |
+| partition cells | 25,000 (estimate) | 55,667 at synthesis, 55,516 placed, 59,352 routed | sign-off, flow reports |
 | partition outline | 18,500 um2 (goal), about 1.2:1 | 148.8 x 124.2 um, 18,484 um2 (1.198:1) | sign-off, `make checks` |
-| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.06% routed (36 of 59,274 cells); revision B 0.06% (36 of 59,403) | runs/release_1_1_run/slvt_share.txt |
-| revision B ECO | 150 cells added, 400 moved; loop closes | 132 added, 0 moved, 3 removed, none swapped to SLVT; loop +20.0 ps; setup +8.2 ps, hold +3.6 ps (sign-off) | ECO reports, sign-off |
+| SLVT share, partition (`scripts/slvt_share.tcl`) | 25% of cells | 0.03% routed (16 of 59,352 cells); revision B 0.13% (76 of 59,482) | runs/t20_top_route/slvt_share.txt |
+| revision B ECO | 150 cells added, 400 moved; loop closes | 133 added, 0 moved, 3 removed, 60 swapped to SLVT; loop +21.8 ps; setup +7.7 ps, hold +6.2 ps (sign-off) | ECO reports, sign-off |
 | top outline | 143,000 um2 (goal) | 1,005.9 x 141.75 um, 142,588 um2 | sign-off |
-| top cells | 12,000 (estimate) | 11,505 logic at synthesis; 37,657 cells in the final layout, 17,545 of them hold buffers, 7,972 taps | sign-off, `final.v` |
-| top setup and hold, SS, TT and FF, both modes, port budgets | 0 ps | setup +8.6 ps, hold +6.0 ps; revision B +11.1 ps, +6.0 ps | sign-off |
-| top static IR drop, each partition at its own run's power | 2% | 1.862% VDD, 1.835% VSS; revision B the same | sign-off |
-| IR drop, partition and top added | 3% | 2.621% VDD, 2.660% VSS; revision B 2.624%, 2.664% | `make check-ir-sum` |
-| top DRC, LVS, routing, slew, capacitance | sign-off | pass; slew at most 273.1 ps (85.3%) at SS | sign-off |
-| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 541.1 to 587.3 ps, listed against the 580 ps band; revision B 541.2 to 588.4 ps; at FF 373.8 to 415.4 ps | `make checks` |
-| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 46.2 ps SS, 41.6 ps FF / 59.9 ps SS, 77.4 ps FF; revision B 47.2, 41.8 / 59.8, 77.3 ps | `make checks` |
-| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 12.7 ps SS, 11.5 ps FF; `clk_ring` 19.9 ps SS, 18.9 ps FF; revision B the same | `make checks` |
-| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +12.2 ps at SS in `func` (revision B +14.3 ps), +193.4 ps at FF; hold +82.1 ps SS, +29.6 ps FF in `func` (revision B +28.7 ps), +31.1 ps FF in `shift` | `make checks` |
+| top cells | 12,000 (estimate) | 11,488 logic at synthesis; 37,588 cells in the final layout, 17,501 of them hold buffers, 7,972 taps | sign-off, `final.v` |
+| top setup and hold, SS, TT and FF, both modes, port budgets | 0 ps | setup +6.4 ps, hold +7.0 ps; revision B +6.6 ps, +7.0 ps | sign-off |
+| top static IR drop, each partition at its own run's power | 2% | 1.861% VDD, 1.834% VSS; revision B the same | sign-off |
+| IR drop, partition and top added | 3% | 2.498% VDD, 2.494% VSS; revision B 2.500%, 2.496% | `make check-ir-sum` |
+| top DRC, LVS, routing, slew, capacitance | sign-off | pass; slew at most 273.6 ps (85.5%) at SS | sign-off |
+| `clk_link` insertion, block-wide, SS, late derate | 595 ps (580 planned) | 544.0 to 588.0 ps, listed against the 580 ps band; revision B 544.2 to 589.3 ps; at FF 378.8 to 415.5 ps | `make checks` |
+| skew, block-wide, `clk_link` / `clk_ring` | 100 ps at SS and FF | 44.0 ps SS, 36.7 ps FF / 74.5 ps SS, 90.9 ps FF (listed against the 80 ps band); revision B 45.1, 37.6 / 74.6, 90.8 ps | `make checks` |
+| partitions' clock pins | within 30 ps at SS and FF | `clk_link` 8.4 ps SS, 7.5 ps FF; `clk_ring` 18.5 ps SS, 17.6 ps FF; revision B the same but 18.6 ps for `clk_ring` at SS | `make checks` |
+| flat setup and hold across partition boundaries, SS and FF, both modes | 0 ps | setup +16.6 ps at SS in `func` (revision B +15.9 ps), +189.0 ps at FF; hold +82.8 ps SS, +24.7 ps FF in `func` (revision B +24.4 ps), +25.6 ps FF in `shift` | `make checks` |
 
 ## Open
 
-Each figure names its run; the full items are in runs/release_1_1_run.rst, runs/release_1_1.rst and
-signoff/pending.
+Each figure names its run; the full items are in runs/r13_chan_route.rst, runs/t20_top_route.rst,
+runs/functional_faults.rst, runs/release_1_1_run.rst and signoff/pending.
 
-- Release 1.1 is not released: its release run (d215a93) passed every sign-off, with `--release`, and `make checks`, but `make checks-b` failed on revision B's slew band at FF, 318.2 ps on `u_tx_build/_5912_/B` against 304 ps (95% of the limit; T19 275.3 ps). No attempt at that band has been made yet. Revision B's ECO routes every signal wire again and reads no slew, and one BUFx10 drives the 96 sinks of the skid multiplexer's `u_tx_build/net1897` over 23 um. One more release run follows the fix.
-- The partition's clock tree stage does not repeat: `optimize_mirroring` turned 4 and then 5 instances otherwise than in R12 from the same placement (runs/release_1_1_run.rst, Where the run leaves T19), so no build reproduces an earlier partition exactly.
-- `clk_link` insertion 587.3 ps at SS, revision B 588.4 ps (release run), stays listed in `scripts/guard_bands.toml` after three attempts (580 ps band, 595 ps locked). `clk_ring` skew meets its band at FF with 2.6 ps to spare in the release run (T19: 0.4 ps), and its listing stays.
-- Views against the flat layout (DR-10): `make check-view-vs-flat` on the release run's views fails 6,172 pin checks (T18 and T19: 5,698), the views at most 2.2 ps of setup and 1.7 ps of hold easier than flat (the clock edge inside the partition).
-- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); the release run's top has 17,545 hold buffers.
+- No release run of the mended RTL: the build above is the steps of `make signoff` run one by one in one build folder, the partition's in four builds. Release 1.1's release run (d215a93) is on the RTL before the mends.
+- Revision B's setup, +7.7 ps against the 5 ps band, rests on 60 SLVT swaps: the patch takes link control's `seq_clear` six gates to `accept_hold`, where two would do, as it already does with `ack_valid`. That rework is not made (runs/r13_chan_route.rst, Revision B on R13).
+- The partition's clock tree stage does not repeat: `optimize_mirroring` turned instances otherwise from one placement (runs/release_1_1_run.rst, Where the run leaves T19), so no build reproduces an earlier partition exactly, and the rail rule of the global route then moves other clock buffers.
+- The rail rule (a clock buffer whose rail holds another within 5.4 um to its west moves two rows) leaves 4 clock buffers in pairs on one rail in R13, in the clock-gated trees of `u_rx_check`; the IR check reads their rails under 0.66%.
+- No signal net of the partition keeps more than 64 sinks from its routing repair on (R13, build 2): a design rule of this flow, not of the specification.
+- `clk_link` insertion 588.0 ps at SS, revision B 589.3 ps (T20), stays listed in `scripts/guard_bands.toml` after three attempts (580 ps band, 595 ps locked). `clk_ring` skew at FF is 90.9 ps in T20 (T18 79.6 ps, the release run 77.4 ps), listed against the 80 ps band (100 ps locked); its latest register is P5's lockup latch of chain 16, and no new attempt was made in T20.
+- Views against the flat layout (DR-10): `make check-view-vs-flat` fails 5,520 pin checks in T20 (the release run 6,172; T19 5,698), the views at most 2.2 ps of setup and 1.9 ps of hold easier than flat (the clock edge inside the partition).
+- The top's hold repair starts from placement estimates that read the port reference about 17 ps early (hold buffers page); T20's top has 17,501 hold buffers.
 - `build/d2d_top/reports/final.png` shows the top before its ECO: the ECO's final stage holds the database as old when it asks for the picture (runs/release_1_1_run.rst, Pictures).
 - Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
+- Functional faults, left as they are (runs/functional_faults.rst, Unchecked and left as they are): a ring frame broken on the partition chain cannot be driven from the bench; the link side is not mended for a stopped `clk_ring`, which the specification never stops; just after the entry into RUN from START the block still takes flits in the other end's two PRBS slots, and a PRBS alias in TRAIN_S resets the link-down timer; the second case of the replay NAK fault was not reproduced; the bench allows 24 cycles for a START reply in RUN; the bench environment races when `rst_n` falls on a `clk_link` edge.
 - Benches (runs/b_top_rewinds.rst): a timer up to about 12 cycles early passes; no check requires a rewind for every valid NAK; two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
-- Revision B's extraction: 46 names of `u_ring_seg/u_ack_skip_sync` do not read back, so those nets carry no parasitics in its views.
+- Revision B's extraction: names of `u_ring_seg/u_ack_skip_sync` (the synchronizer's two registers, their pins and nets) do not read back (38 warnings in each corner's view session of T20), so those nets carry no parasitics in its views.
 - The protocol model check counts sequence numbers modulo 4 and does not reproduce M-6; a bench run covers it.
 - Sign-off's extraction gives the spine's five-wide M6 the resistance of a minimum-width wire (runs/t16_top_route/wire_rc_fit.txt): seen, not a sign-off check's failure, left as it is.
 
@@ -125,12 +122,12 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) passed on commit d215a93, the release run's commit (38 min 49 s, on a fresh clone
-with an empty `HOME`), and on a fresh clone of f2fbb20, the commit of the release run's record
-(12 steps, 35 min 51 s, with an empty `HOME`). The commits after d215a93 change run records, documents, `signoff/pending`, the
-run table and four scripts that no build step runs (`scripts/release_figures.py`,
-`scripts/net_slew.tcl`, `scripts/def_net_layers.py`, `scripts/inst_listing.tcl`). Earlier runs are
-in runs/release_1_0.rst and runs/release_1_1.rst.
+CI (`.ci/run`) passed on the landing of commit 05b7f18 (31 min 2 s, on a fresh clone with an
+empty `HOME`), whose flow, RTL, benches and configurations are those of 60ad8e7, the build that the
+figures above come from. The commits after 05b7f18 change run records, documents, `signoff/pending`,
+the run table, the copies of release 1.1's ECO (Earlier layouts' ECOs, below) and one script that no
+build step runs (`scripts/ring_arrivals.tcl`). Earlier runs are in runs/release_1_0.rst and
+runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
@@ -143,8 +140,19 @@ in runs/release_1_0.rst and runs/release_1_1.rst.
 | `make check-guard-bands` | the guard bands of `scripts/guard_bands.toml` on both levels' sign-off reports and the flat check's logs (part of both check sets) |
 | `make check-view-vs-flat`; `make hold-buffers` | the partitions' views against the flat layout (DR-10); the top's hold buffers by class, partition and cause (doc/hold_buffers.rst) |
 | `make handoff` | one folder per level and revision under `build/handoff`: database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
+| `scripts/fault_tests.sh [BEFORE [AFTER]]` | each functional fault's test on the RTL before the mends (8a6ac81) and after them, with one bench: each must fail before and pass after (outside CI) |
+| `make eco-find-nets`; `make eco-patch-equiv` | revision B's table of revision A's synthesis nets found and proven again by Yosys SAT and compared with `eco/rev_b.tcl`; the mapped patch proven equal to revision B at its 21 outputs (outside CI) |
 | `python3 scripts/release_figures.py build` | the targets table's figures from one build folder, each from a named report; it fails on any missing file or line |
 | `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of the four configurations, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (outside CI) |
+
+### Earlier layouts' ECOs
+
+The new layout (R13 and T20) needs no ECO script or metal change of an earlier layout. Revision B's
+ECO for release 1.1's synthesis and layout, which `eco/rev_b.tcl` and `eco/rev_b_patch.v` held
+before the patch was rebased onto the mended RTL, stays in the tree as `eco/release_1_1/rev_b.tcl`
+and `eco/release_1_1/rev_b_patch.v`, outside the build and CI. It runs at commit d215a93, from its
+place there (`git checkout d215a93`, then `make eco-chan-b` on that commit's partition), as in
+release 1.1's release run.
 
 ## Layout of the repository
 
@@ -154,5 +162,5 @@ and the Rumur protocol models; `tests/cases/` vectors that `model/d2d_ref.py --w
 `constraints/` SDC of both levels, both modes; `flow/d2d_chan/`, `flow/d2d_top/` synthesis settings
 and one Tcl file per stage; `scripts/` the project's own checks and the CI script; `signoff/`
 sign-off configurations and limits; `doc/` specification, interface, review table, floorplans,
-constraints; `eco/` revision B as a patch; `runs/` the run table (runs/README.rst) and run records.
+constraints; `eco/` revision B as a patch (`eco/release_1_1/`: release 1.1's, kept); `runs/` the run table (runs/README.rst) and run records.
 `build/` is a link to a folder outside the checkout and is never committed.
