@@ -16,12 +16,14 @@ Revision B on R13). Everything in the top's flow was built again from synthesis,
 The top's flow
 --------------
 
-``top-final`` (2,712 s, four threads) built the top from its netlist to the final stage:
+``top-final`` (2,712 s, four threads) wrote R13's views, one corner in each OpenROAD session
+(``build/d2d_top/logs/abstract_SS.log``, ``_TT``, ``_FF``), then built the top from synthesis to
+the final stage:
 
 - placement: 11,488 cells of the top's logic, 6,815 port buffers;
 - clock trees (``build/d2d_top/logs/cts.log``): each clock a trunk of 3 BUFx16f, 6 taps and the
   top's root; 6 delay buffers on ``clk_link`` and 4 on ``clk_ring`` (T18: 6 and 5); 6 BUFx2 gate
-  fronts in front of the error log's 32 clock gates;
+  fronts, among the error log's 32 clock gates;
 - repair: 270 buffers on 8 nets for slew and fanout, no setup miss, 17,501 hold buffers;
 - global route: no overflow on any layer (``t20_top_route/congestion.txt``); detailed route ends
   with 0 violations.
