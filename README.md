@@ -105,6 +105,7 @@ runs/functional_faults.rst, runs/release_1_1_run.rst and signoff/pending.
 - Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
 - Functional faults, left as they are (runs/functional_faults.rst, Unchecked and left as they are): a ring frame broken on the partition chain cannot be driven from the bench; the link side is not mended for a stopped `clk_ring`, which the specification never stops; just after the entry into RUN from START the block still takes flits in the other end's two PRBS slots, and a PRBS alias in TRAIN_S resets the link-down timer; the second case of the replay NAK fault was not reproduced; the bench allows 24 cycles for a START reply in RUN; the bench environment races when `rst_n` falls on a `clk_link` edge.
+- The specification (Training) does not say what an end with `link_role` = 1 does when it uses the other end's TRAIN_REQ in the cycle in which its last attempt fails. The bench run `abandon_edge` expects it to follow as TRAIN_S there, which the RTL does, and so holds the RTL to that reading.
 - Benches (runs/b_top_rewinds.rst): a timer up to about 12 cycles early passes; no check requires a rewind for every valid NAK; two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
 - Revision B's extraction: names of `u_ring_seg/u_ack_skip_sync` (the synchronizer's two registers, their pins and nets) do not read back (38 warnings in each corner's view session of T20), so those nets carry no parasitics in its views.
 - The protocol model check counts sequence numbers modulo 4 and does not reproduce M-6; a bench run covers it.
