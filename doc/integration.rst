@@ -256,8 +256,8 @@ monitor's count (``rtl/d2d_top.v``); each partition has its own pair.
      - ``fab_tx_ready`` stays low until the link reaches RUN (its next state requires ``run``,
        ``rtl/d2d_tx_build.v``); ``fab_rx_valid`` rises with the first delivered payload
    * - ``phy_tx_lane``
-     - PRBS on every bond, from the generators' reset state; never a flit
-     - CTRL START flits in every slot until the other end answers (Link start)
+     - a void slot, never a flit: each group's bond 18 carries its generator's reset state, every other bond 0
+     - two void slots, then CTRL START flits in every slot until the other end answers (Link start)
    * - ``ring_out_vld``; ``ring_in_*``
      - ``ring_out_vld`` low; incoming ring words are dropped
      - the first ring access may be sent in the first ``clk_ring`` cycle after the ring domain's

@@ -254,8 +254,9 @@ Events
      - flits dropped
    * - 5
      - RETRAIN
-     - bits 6:0 the awaited sequence number
-     - NAKs sent
+     - bits 6:0 the awaited sequence number for which the NAKs were counted
+     - NAKs sent for it, as counted in the cycle that started the training; a payload delivered
+       in the next cycle does not change either
 
 A training raises one REPAIR_DONE for each group whose map changed. A training that changes no
 map reports one REPAIR_DONE with group 0 and the map of group 0. A rejected request raises only

@@ -66,7 +66,8 @@ While a domain's synchronized reset is asserted:
   output, which asserts asynchronously), so no fabric transfer is accepted or offered;
 - ``ring_out_vld`` is low and incoming ring words are not accepted (they are dropped);
 - every clock-gate enable is forced on, so gated registers see their reset;
-- ``phy_tx_lane`` carries PRBS on every bond (the generators' reset state), never a flit.
+- ``phy_tx_lane`` carries a void slot under maps of 18 (Link states), never a flit: each group's
+  bond 18 carries its generator's reset state, and every other bond 0.
 
 There is one reset pin, so the two domains always reset together. If ``clk_link`` is stopped
 during reset, ``fab_tx_ready`` and ``fab_rx_valid`` still go low at once; the link-domain
@@ -165,7 +166,8 @@ is 18, so bond 19g+18 is the spare. A map value of 19 to 31 is never written; th
 it as 18.
 
 The unused bond of each group carries PRBS from its own generator (see Bond monitor), so the
-spare is tested all the time. During the PRBS phase of a training every bond carries PRBS.
+spare is tested all the time. During the PRBS phase of a training every bond carries PRBS; in a
+void slot (Link states) every other bond carries 0.
 
 The transmit side's maps are ``tx_map[g]`` (steer) and the receive side's ``rx_map[g]``
 (restore). The two ends of one direction must hold the same map for a group before DATA flows
@@ -207,8 +209,20 @@ Outside RUN the other end may send PRBS for a whole sampling window, and under s
 its 127 patterns passes the CRC, so no ``ack``, NAK, DATA or IDLE is used there. The replay from
 ``U`` on the return to RUN recovers what was in flight.
 Sequence state and the replay buffer are kept through TRAIN_R and TRAIN_S.
-A change of the steer maps replaces the two flits then in the transmit pipeline with PRBS on every
-bond.
+
+A change of the steer maps replaces the two flits then in the transmit pipeline with void slots,
+and so does a reset, for the two slots after it and while it lasts: every bond that carries a lane
+under the new maps carries 0, and each group's unused bond its PRBS. Only the PRBS phase of a
+training puts PRBS on the lanes, and it meets the other end in TRAIN_R. An entry into START
+changes the steer maps to 18 while the other end may still be in RUN, under the restore maps that
+the last training left. Whatever those are, a group restored with a map below 18 reads its lane 17
+from bond 18 and every other lane from a bond at 0, and a group restored with 18 reads every lane
+at 0; so a void slot reads as one of 256 x 127 flits (the groups restored below 18, and the
+generators' phase), and none of them passes the CRC (the reference model's self-check reads them
+all). An end in RUN therefore takes nothing from the other end's void slots: no ``ack``, no
+sequence state and no payload. PRBS on every bond there would not do: under maps 17 in group 2 and
+13 in group 4, one of its patterns reads as a CRC-good IDLE with seq 107 and ack 9, which would
+release unacknowledged flits that the restart must count.
 
 Link start
 ~~~~~~~~~~
@@ -323,7 +337,9 @@ The receiver keeps ``E``, the awaited sequence number, and an error flag.
   least one CRC-bad flit arrived in the interval before each of them, the end starts a training
   of its receive direction with no requested bond (hard-fail recovery). Losses to a full skid
   alone never start a training. A NAK without a CRC-bad flit in the interval before it is not
-  counted and leaves the count as it is.
+  counted and leaves the count as it is. The training's RETRAIN event carries that ``E`` and that
+  count, even when the awaited flit is delivered in the cycle after the count is reached, as the
+  training starts (interface specification, Events).
 
 The output skid holds two payloads. ``fab_rx_valid`` shows the head; a payload leaves when
 ``fab_rx_ready`` is high. The skid has room when it holds fewer than two payloads at the start of
@@ -535,8 +551,9 @@ reset, active high. The tables give the ports that other units rely on.
    * - ``d2d_lane_steer``
      - in ``clk``, ``rst``, ``flit[287:0]``, ``prbs_all``, ``tx_map[39:0]``,
        ``prbs_bits[303:0]``; out ``phy_tx_lane[303:0]`` (bond output flops)
-     - steering of Lanes, groups and steering; with ``prbs_all`` every bond takes its
-       ``prbs_bits``
+     - steering of Lanes, groups and steering; the void slots of Link states (in reset, in
+       the two slots after it and in the two after a change of ``tx_map``, which it registers);
+       outside them, with ``prbs_all`` every bond takes its ``prbs_bits``
    * - ``d2d_lane_restore``
      - in ``clk``, ``rst``, ``phy_rx_lane[303:0]``, ``rx_map[39:0]``; out ``raw_q[303:0]``
        (bond input flops, R1), ``flit_q[287:0]`` (R2)

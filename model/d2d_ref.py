@@ -170,6 +170,29 @@ def prbs_window_flits(maps):
     return flits
 
 
+# a void slot (specification, Link states): 0 on every bond that carries a lane under maps of 18 and
+# PRBS on each group's unused bond, as after an entry into START and in reset
+def void_slot(prbs):
+    return steer(0, [DEFAULT_MAP] * GROUPS, prbs)
+
+
+# the fields of every CRC-good flit that slot(prbs) reads as under each map set of map_sets, at every
+# phase of the generators. By default the map sets are one of each class: a group restored with a map
+# below 18 reads its lane 17 from bond 18 and its other lanes from bonds 0 to 17, and one restored
+# with 18 to 31 reads bonds 0 to 17; 17 stands for every map below 18
+def void_slot_reads(slot, map_sets=None):
+    if map_sets is None:
+        map_sets = [[17 if (below >> g) & 1 else DEFAULT_MAP for g in range(GROUPS)] for below in range(256)]
+    phases = prbs_cycles(127)
+    reads = []
+    for maps in map_sets:
+        for prbs in phases:
+            flit = restore(slot(prbs), maps)
+            if crc_good(flit):
+                reads.append(fields(flit))
+    return reads
+
+
 # bond bits that carry flit[264:0] under a map
 def charge_mask(maps):
     mask = 0
@@ -392,6 +415,16 @@ def self_check():
     expect([(f["kind"], f["seq"], f["ack"]) for f in aliases] == [(IDLE, 107, 9)],
            f"PRBS patterns that pass the crc under the bench's maps: {aliases}")
     expect(prbs_window_flits([DEFAULT_MAP] * GROUPS) == [], "a PRBS pattern passes the crc under maps of 18")
+
+    # void slots (specification, Link states): read under every class of restore maps and every phase,
+    # none passes the crc; PRBS on every bond, read the same way, is the check's bad input and finds the
+    # alias above
+    expect(void_slot_reads(void_slot) == [], "a void slot reads as a CRC-good flit")
+    expect([(f["kind"], f["seq"], f["ack"]) for f in void_slot_reads(lambda prbs: prbs, [alias_maps])] ==
+           [(IDLE, 107, 9)], "PRBS on every bond, read as a void slot would be, does not show the alias")
+    sample = random.Random(5)
+    random_maps = [[sample.randrange(32) for _ in range(GROUPS)] for _ in range(40)]
+    expect(void_slot_reads(void_slot, random_maps) == [], "a void slot reads as a CRC-good flit under random maps")
 
     reply = start_payload(1, 3, 2, 1)
     expect(reply == (OP_START << 248) | (0b1001 << 240) | (0b1011 << 232),

@@ -299,11 +299,21 @@ module d2d_rx_check (
     end
   end
 
+  // the E and the NAK count that raise the request, taken in the same cycle, since a delivery in
+  // that cycle advances E and clears the count before link control reads them
+  reg  [6:0]   retrain_seq_q;
+  reg  [7:0]   retrain_count_q;
+
+  always @(posedge clk) begin
+    retrain_seq_q <= expected_q;
+    retrain_count_q <= nak_count_q;
+  end
+
   assign nak_req = nak_req_q;
   assign rx_error = error_q;
   assign retrain_req = retrain_q;
-  assign retrain_seq = expected_q;
-  assign retrain_count = nak_count_q;
+  assign retrain_seq = retrain_seq_q;
+  assign retrain_count = retrain_count_q;
 
   // bond monitor samples refer to the verdict's flit. Only a flit that reads
   // DATA and E can be compared with its replay; any other crc-bad flit
