@@ -70,7 +70,7 @@ eco-find-nets:
 
 # the patch, mapped, on revision A's synthesis of eco_find_nets_synth with eco/rev_b.tcl's table,
 # proven by Yosys SAT to give revision B's next state and outputs (eco/rev_b_patch_equiv.py); then
-# the same check on the patch with its gate u_keep changed from NAND3 to AND3, which must fail, so
+# the same check on the patch with its gate u_keep changed from OR3 to NOR3, which must fail, so
 # that a proof that cannot tell them apart fails the target. Not part of make ci.
 eco_equiv_work := build/rev_b_patch_equiv
 
@@ -82,7 +82,7 @@ eco-patch-equiv: $(eco_build)/rev_b_patch.v
 		--work $(eco_equiv_work)/patch $(eco_find_nets_synth) > $(eco_equiv_work)/patch.txt
 	grep -q '^EQUIV PASS$$' $(eco_equiv_work)/patch.txt
 	! $(PYTHON) eco/rev_b_patch_equiv.py --rtl-b $(rev_b_rtl) --patch $(eco_build)/rev_b_patch.v \
-		--change u_keep=AND3x1_ASAP7_75t_L --work $(eco_equiv_work)/changed $(eco_find_nets_synth) \
+		--change u_keep=NOR3x1_ASAP7_75t_L --work $(eco_equiv_work)/changed $(eco_find_nets_synth) \
 		> $(eco_equiv_work)/changed.txt
 	grep -q '^  DIFFERS ' $(eco_equiv_work)/changed.txt
 	cat $(eco_equiv_work)/patch.txt

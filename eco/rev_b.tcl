@@ -170,22 +170,22 @@ for {set bit 0} {$bit < 7} {incr bit} {
   dict set ports next_q\[$bit\] [find_net next_seq\[$bit\]]
 }
 foreach {port net driver} {
-  next_less_one_1_n u_retry/_428_ u_retry/_878_
-  next_less_one_3_n u_retry/_420_ u_retry/_870_
-  next_less_one_6 u_retry/_414_ u_retry/_864_
-  ack_to_next u_retry/_203_ u_retry/_612_
-  ack_valid u_retry/_333_ u_retry/_754_
-  rewind_n u_retry/_285_ u_retry/_694_
-  restart_nak_n u_retry/_236_ u_retry/_645_
-  clear_n u_retry/_319_ u_retry/_734_
-  window_high u_retry/_451_ u_retry/_901_
-  accept_replay_a[0] u_retry/_394_ u_retry/_844_
-  accept_replay_a[1] u_retry/_409_ u_retry/_859_
-  accept_replay_a[2] u_retry/_449_ u_retry/_899_
-  run count_en u_link_ctrl/_05330_
-  seq_clear inc_dropped u_link_ctrl/_05463_
-  serve_pending u_ring_seg/_1491_ u_ring_seg/_3796_
-  head_in_ring_n u_ring_seg/_1392_ u_ring_seg/_3682_
+  next_less_one_3_n u_retry/_438_ u_retry/_906_
+  next_less_one_6_n u_retry/_425_ u_retry/_893_
+  ack_to_next u_retry/_322_ u_retry/_754_
+  ack_valid_n u_retry/_347_ u_retry/_786_
+  rewind_n u_retry/_288_ u_retry/_715_
+  restart_nak_n u_retry/_235_ u_retry/_662_
+  clear_n u_retry/_332_ u_retry/_765_
+  accept_replay_a[0] u_retry/_465_ u_retry/_933_
+  accept_replay_a[1] u_retry/_465_ u_retry/_933_
+  accept_replay_a[2] u_retry/_465_ u_retry/_933_
+  accept_window_a[0] window[6] u_retry/_530_
+  accept_window_a[1] u_retry/_476_ u_retry/_944_
+  run count_en u_link_ctrl/_05436_
+  seq_clear inc_dropped u_link_ctrl/_05560_
+  serve_pending u_ring_seg/_1368_ u_ring_seg/_3615_
+  head_in_ring_n u_ring_seg/_1389_ u_ring_seg/_3636_
   rst_ring rst_ring u_reset_ring/u_second
   rst_link rst_link u_reset_link/u_second
 } {
@@ -290,10 +290,10 @@ foreach iterm [$tied getITerms] {
   odb::dbNet_destroy $tie_net
 }
 
-# revision A's accept_hold is one AO211 of accept_replay_a[0] & accept_replay_a[1],
-# accept_replay_a[2] and window_high, whose replay terms arrive late; the patch drives the net from
-# the AO211's inputs in its place, so that those terms pass one gate, and the AO211 goes
-set accept_net [find_synthesis_net accept_hold u_retry/_902_]
+# revision A's accept_hold is one OR3 of its replay_d (accept_replay_a) and the two terms of
+# outstanding >= 62 (accept_window_a); replay_d arrives late. The patch drives the net from the
+# OR3's inputs in its place, so that replay_d passes one gate, and the OR3 goes
+set accept_net [find_synthesis_net accept_hold u_retry/_945_]
 foreach iterm [$accept_net getITerms] {
   if {[$iterm isOutputSignal]} {
     set accept_gate [$iterm getInst]
@@ -342,7 +342,7 @@ foreach entry $new_flops {
 }
 
 # a cell of revision A whose every output has lost its last load with the accept_hold gate goes, and
-# so on back through its inputs; with the table above the patch reads every input of the AO211, so
+# so on back through its inputs; with the table above the patch reads every input of the OR3, so
 # none goes
 proc sweep_unloaded {nets} {
   while {[llength $nets]} {

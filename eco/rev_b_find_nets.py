@@ -67,17 +67,14 @@ HELPERS = {
 
 # (port of eco/rev_b_patch.v, RTL module, reference expression), in the order of eco/rev_b.tcl's table
 REFERENCES = [
-    ("next_less_one_1_n", "d2d_retry", "~rev_b_next_less_one[1]"),
     ("next_less_one_3_n", "d2d_retry", "~rev_b_next_less_one[3]"),
-    ("next_less_one_6", "d2d_retry", "rev_b_next_less_one[6]"),
+    ("next_less_one_6_n", "d2d_retry", "~rev_b_next_less_one[6]"),
     ("ack_to_next", "d2d_retry", "ack_to_next"),
-    ("ack_valid", "d2d_retry", "ack_valid"),
+    ("ack_valid_n", "d2d_retry", "~ack_valid"),
     ("rewind_n", "d2d_retry", "~rewind"),
     ("restart_nak_n", "d2d_retry", "~(run & nak_valid)"),
-    # the registers' synchronous clear
+    # the registers' synchronous clear; accept_hold's replay and window terms follow it in the table
     ("clear_n", "d2d_retry", "~(rst | seq_clear)"),
-    # at least 62 flits outstanding, accept_hold's window term
-    ("window_high", "d2d_retry", "outstanding >= 7'd62"),
     ("run", "d2d_link_ctrl", "run"),
     ("seq_clear", "d2d_link_ctrl", "seq_clear"),
     # the ring side's idle state with a request queued; head_in_ring rules out head_in_link
@@ -887,7 +884,12 @@ def main():
         if port in found:
             net, driver = found[port]
             print(f"  {port} {net} {driver}")
-        if port == "window_high" and accept and accept[0] in ("or4", "ao211"):
+        if port == "clear_n" and accept and accept[0] == "or3":
+            for bit, (net, driver) in enumerate(accept[1][:3]):
+                print(f"  accept_replay_a[{bit}] {net} {driver}")
+            for bit, (net, driver) in enumerate(accept[1][3:]):
+                print(f"  accept_window_a[{bit}] {net} {driver}")
+        elif port == "clear_n" and accept and accept[0] in ("or4", "ao211"):
             for bit, (net, driver) in enumerate(accept[1]):
                 print(f"  accept_replay_a[{bit}] {net} {driver}")
     for port, _ in RESETS:
@@ -895,7 +897,7 @@ def main():
             print(f"  {port} {found[port][0]} {found[port][1]}")
     if accept:
         print(f"accept_hold {accept[2][0]} {accept[2][1]} ({accept[0]})")
-        if accept[0] not in ("or4", "ao211"):
+        if accept[0] not in ("or4", "ao211", "or3"):
             for bit, (net, driver) in enumerate(accept[1]):
                 print(f"accept_replay {bit} {net} {driver}")
     if tie:
@@ -955,8 +957,24 @@ def find_accept_hold(netlist, names, replay_signature, window_signature, simulat
             found = [(netlist.survivor(netlist.buffer_root(n), names), netlist.driver_name(netlist.buffer_root(n)))
                      for n in terms]
             return ("ao211", found, ("accept_hold", gate_name))
-        # a gate that is neither an OR4 nor an AO211: revision A's replay_d must be one net, which feeds both replay
-        # inputs of the patch, and the gate goes
+        # an OR3 of revision A's replay_d and two terms whose OR is the window term (the synthesis of the RTL
+        # with the void slots): replay_d feeds the patch's three replay inputs and the two terms its two window
+        # inputs, and the gate goes
+        if gate["type"].startswith("OR3"):
+            replay = [n for n in inputs if simulated.get(n) == replay_signature]
+            window_inputs = [n for n in inputs if n not in replay]
+            if len(replay) != 1 or len(window_inputs) != 2:
+                raise Failure(f"accept_hold: OR3 {gate_name} has {len(replay)} inputs equal to {ACCEPT_REPLAY[1]} "
+                              f"on the patterns, not one")
+            proofs.append(prove(module, arguments.rtl, arguments.work, netlist, "accept_replay_a", replay,
+                                first, lambda wires: wires[0]))
+            proofs.append(prove(module, arguments.rtl, arguments.work, netlist, "accept_window", window_inputs,
+                                first + 1, lambda wires: " | ".join(wires)))
+            found = [(netlist.survivor(netlist.buffer_root(n), names), netlist.driver_name(netlist.buffer_root(n)))
+                     for n in replay * 3 + window_inputs]
+            return ("or3", found, ("accept_hold", gate_name))
+        # a gate that is neither an OR4, an AO211 nor an OR3: revision A's replay_d must be one net, which feeds
+        # both replay inputs of the patch, and the gate goes
         replay = [n for n, s in simulated.items() if s == replay_signature]
         roots = sorted({netlist.buffer_root(n) for n in replay})
         if len(roots) != 1:

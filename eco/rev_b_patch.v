@@ -4,15 +4,13 @@ module rev_b_patch (
   input  [6:0] next_q,
   input  [6:0] read_q_n,
   input        read_valid_q_n,
-  input        next_less_one_1_n,
   input        next_less_one_3_n,
-  input        next_less_one_6,
+  input        next_less_one_6_n,
   input        ack_to_next,
-  input        ack_valid,
+  input        ack_valid_n,
   input        rewind_n,
   input        restart_nak_n,
   input        clear_n,
-  input        window_high,
   input        run,
   input        seq_clear,
   input        replay_q_n,
@@ -24,6 +22,7 @@ module rev_b_patch (
   input        read_valid_d_a,
   input        replay_d_a,
   input  [2:0] accept_replay_a,
+  input  [1:0] accept_window_a,
 
   // revision B's values
   output [5:0] read_addr,
@@ -58,12 +57,12 @@ module rev_b_patch (
   wire [6:0] next_less_one;
   wire       ack_at_next;
 
-  // revision A has no net for bits 2, 4 and 5 of next_q - 1 or rx_ack == next_q, so the patch
-  // forms them from registers and nets it has; window_high is revision A's outstanding >= 62
+  // revision A has no net for bits 1, 2, 4 and 5 of next_q - 1 or rx_ack == next_q, so the patch
+  // forms them from registers and nets it has
   assign read_q = ~read_q_n;
   assign read_valid = ~read_valid_q_n;
-  assign next_less_one = {next_less_one_6, next_q[5] ^ ~|next_q[4:0], next_q[4] ^ ~|next_q[3:0],
-                          ~next_less_one_3_n, next_q[2] ^ ~|next_q[1:0], ~next_less_one_1_n, ~next_q[0]};
+  assign next_less_one = {~next_less_one_6_n, next_q[5] ^ ~|next_q[4:0], next_q[4] ^ ~|next_q[3:0],
+                          ~next_less_one_3_n, next_q[2] ^ ~|next_q[1:0], next_q[1] ^ ~next_q[0], ~next_q[0]};
   assign ack_at_next = rx_ack == next_q;
 
   // next_read is read_q + read_valid, and rx_ack past it lies in the cyclic interval
@@ -99,28 +98,37 @@ module rev_b_patch (
 
   // ack_valid and restart come late from d2d_retry, so they meet the rest only in the gates of
   // skip, jump and keep, which the mapping cannot fold back into the compares. Revision A's
-  // synthesis has ack_valid in positive polarity only, so these gates are AND and NAND.
+  // synthesis has ack_valid in negative polarity only, so these gates are NOR and OR.
   wire skip_ready;
+  wire skip_ready_n;
+  wire restart_any;
 
   assign skip_ready = ~sync_q_n & ~replay_q_n & ack_past_read;
+  assign skip_ready_n = ~skip_ready;
 
-  AND2x2_ASAP7_75t_L u_skip (
-    .A(ack_valid),
-    .B(skip_ready),
+  NAND2x1_ASAP7_75t_L u_restart_any (
+    .A(rewind_n),
+    .B(restart_nak_n),
+    .Y(restart_any)
+  );
+
+  NOR2x1_ASAP7_75t_L u_skip (
+    .A(ack_valid_n),
+    .B(skip_ready_n),
     .Y(skip)
   );
 
-  AND3x1_ASAP7_75t_L u_jump (
-    .A(ack_valid),
-    .B(skip_ready),
-    .C(no_restart),
+  NOR3x1_ASAP7_75t_L u_jump (
+    .A(ack_valid_n),
+    .B(skip_ready_n),
+    .C(restart_any),
     .Y(jump)
   );
 
-  NAND3x1_ASAP7_75t_L u_keep (
-    .A(ack_valid),
-    .B(skip_ready),
-    .C(no_restart),
+  OR3x1_ASAP7_75t_L u_keep (
+    .A(ack_valid_n),
+    .B(skip_ready_n),
+    .C(restart_any),
     .Y(keep)
   );
 
@@ -171,9 +179,9 @@ module rev_b_patch (
     .Y(replay_d)
   );
 
-  // revision A's accept_hold is one AO211 of accept_replay_a[0] & accept_replay_a[1],
-  // accept_replay_a[2] and window_high; the first two terms are replay_d and arrive late. The patch
-  // takes the AO211's place, so that those terms pass one gate, whose C2 repeats C1.
+  // revision A's accept_hold is one OR3 of its replay_d (accept_replay_a, all three) and the two
+  // terms whose OR is outstanding >= 62 (accept_window_a); replay_d arrives late. The patch takes
+  // the OR3's place, so that replay_d passes one gate, whose C2 repeats C1.
   // accept_keep is ~(jump | skip_all), and accept_set is window_high | (jump | skip_all) &
   // (jump ? hold : run & ~seq_clear). Written out, with read_now = read_now_a wherever skip_all is 0:
   //   jump | skip_all = ack_valid & skip_ready & (no_restart | ack_at_next)
@@ -182,49 +190,45 @@ module rev_b_patch (
   //   set_skip = skip_ready & run & ~seq_clear & ack_at_next
   // ack_valid and the restart terms come late, so each meets the rest in the gates below, one
   // gate before the AO322 (ack_valid) or two (the restart terms); a mapped accept_set put ack_valid
-  // six gates deep (-45.1 ps of setup on the first global route of this patch)
+  // six gates deep (-45.1 ps of setup on the first global route of an earlier patch)
   wire accept_keep;
   wire accept_set;
-  wire keep_ready;
+  wire keep_ready_n;
   wire set_jump;
   wire set_skip;
-  wire restart_any;
-  wire set_ready;
+  wire set_ready_n;
+  wire window_low;
 
   assign set_jump = skip_ready & run & ~seq_clear & ~ack_at_next & ~(read_now_a & rx_ack == next_less_one);
   assign set_skip = skip_ready & run & ~seq_clear & ack_at_next;
+  assign window_low = ~|accept_window_a;
 
-  NAND2x1_ASAP7_75t_L u_restart_any (
-    .A(rewind_n),
-    .B(restart_nak_n),
-    .Y(restart_any)
-  );
-
-  OA21x2_ASAP7_75t_L u_keep_ready (
+  OAI21x1_ASAP7_75t_L u_keep_ready (
     .A1(no_restart),
     .A2(ack_at_next),
     .B(skip_ready),
-    .Y(keep_ready)
+    .Y(keep_ready_n)
   );
 
-  NAND2x1_ASAP7_75t_L u_accept_keep (
-    .A(ack_valid),
-    .B(keep_ready),
+  OR2x2_ASAP7_75t_L u_accept_keep (
+    .A(ack_valid_n),
+    .B(keep_ready_n),
     .Y(accept_keep)
   );
 
-  AO22x1_ASAP7_75t_L u_set_ready (
+  AOI22x1_ASAP7_75t_L u_set_ready (
     .A1(no_restart),
     .A2(set_jump),
     .B1(restart_any),
     .B2(set_skip),
-    .Y(set_ready)
+    .Y(set_ready_n)
   );
 
-  AO21x1_ASAP7_75t_L u_accept_set (
-    .A1(ack_valid),
-    .A2(set_ready),
-    .B(window_high),
+  // ~ack_valid_n & ~set_ready_n | ~window_low
+  OAI21x1_ASAP7_75t_L u_accept_set (
+    .A1(ack_valid_n),
+    .A2(set_ready_n),
+    .B(window_low),
     .Y(accept_set)
   );
 
