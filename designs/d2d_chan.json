@@ -54,7 +54,9 @@
       "+test=reset_sweep",
       "+test=peer_reset",
       "+test=spare",
-      "+test=ackskip+restart_store"
+      "+test=ackskip+restart_store",
+      "+test=void_slots",
+      "+test=retrain_edge"
     ]
   },
   "spec": "doc/spec.rst",

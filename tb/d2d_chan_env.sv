@@ -127,6 +127,7 @@ module d2d_chan_env
   // until the base die's next START, which the base die sends with maps of 18
   logic [39:0]  dut_tx_map;
   logic         dut_map_held;
+  logic         dut_map_start;
   int           map_stable;
   int           reset_cycle;
 
@@ -317,6 +318,7 @@ module d2d_chan_env
     logic [255:0] p;
     logic         stale;
     logic [287:0] flit_default;
+    logic         void_default;
 
     cycle++;
     st.cycle = cycle;
@@ -380,8 +382,23 @@ module d2d_chan_env
     // transmit pins
     if (peer_rst)
       dut_map_held = 1'b1;
-    if (!dut_map_held)
+    // after the base die's entry into START its maps are 18 while the peer, still in RUN, restores with
+    // others, until the peer restarts
+    if (dut_map_start && peer_status.rx_map == DEFAULT_MAPS)
+      dut_map_start = 1'b0;
+    if (!dut_map_held && !dut_map_start)
       dut_tx_map = peer_status.rx_map;
+    // a void slot under maps of 18 (0 on every lane, which the peer's maps read otherwise), or a START of the base
+    // die read through them, while the peer restores with other maps: the base die has entered START
+    // (specification, Link states)
+    flit_default = restore(phy_tx_lane, DEFAULT_MAPS);
+    void_default = rst_n && cycle > reset_cycle + 2 && flit_default == '0 && restore(phy_tx_lane, dut_tx_map) != '0;
+    if (rst_n && !peer_rst && peer_status.rx_map != DEFAULT_MAPS && dut_tx_map != DEFAULT_MAPS &&
+        (void_default || (crc_good(flit_default) && flit_default[257:256] == KIND_CTRL &&
+                          flit_default[255:248] == OP_START && !flit_default[240 + FLAG_HEARD]))) begin
+      dut_tx_map = DEFAULT_MAPS;
+      dut_map_start = 1'b1;
+    end
     flit = restore(phy_tx_lane, dut_tx_map);
     good = crc_good(flit);
     kind = flit[257:256];
@@ -389,13 +406,13 @@ module d2d_chan_env
     seq = flit[264:258];
     if (good && !rst_n && reset_run >= 3)
       error($sformatf("a CRC-good flit on phy_tx_lane in reset: %h", flit));
-    // in reset every generator is held at its seed, (j mod 127) + 1, and every bond carries its bits
-    // (specification, Clocks, resets and modes; Bond monitor)
+    // in reset every generator is held at its seed, (j mod 127) + 1; each group's bond 18 carries its
+    // bits and every other bond 0 (specification, Clocks, resets and modes; Link states; Bond monitor)
     if (!rst_n && reset_run >= 3) begin
       for (int j = 0; j < 152; j++) begin
-        if (phy_tx_lane[2 * j +: 2] != prbs_bits(prbs_seed(j))) begin
-          error($sformatf("bond %0d carries %b in reset; its generator held at seed %0d gives %b", j,
-                          phy_tx_lane[2 * j +: 2], prbs_seed(j), prbs_bits(prbs_seed(j))));
+        if (phy_tx_lane[2 * j +: 2] != (j % 19 == 18 ? prbs_bits(prbs_seed(j)) : 2'b00)) begin
+          error($sformatf("bond %0d carries %b in reset; expected %b", j, phy_tx_lane[2 * j +: 2],
+                          j % 19 == 18 ? prbs_bits(prbs_seed(j)) : 2'b00));
           break;
         end
       end
@@ -876,6 +893,7 @@ module d2d_chan_env
     tx_map_seen = DEFAULT_MAPS;
     dut_tx_map = DEFAULT_MAPS;
     dut_map_held = 1'b0;
+    dut_map_start = 1'b0;
     rx_map_seen = DEFAULT_MAPS;
     reset_cycle = -10;
     e_model = 0;

@@ -1944,6 +1944,296 @@ module d2d_chan_tb;
     check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
   endtask
 
+  // Link states: an entry into START changes the steer maps to 18 and leaves two void slots, which the peer, still in
+  // RUN, reads CRC-bad under its restore maps. The peer's repairs give the base die's transmit direction maps 17 in
+  // group 2 and 13 in group 4, under which one phase of PRBS on every bond reads as a CRC-good IDLE (seq 107, ack 9).
+  // The peer's flits are corrupted until the base die's link down, timed so that its first slot after the entry falls
+  // at that phase; the peer has VOID_WINDOW flits unacknowledged, with the alias's ack in mid-window. Before the void
+  // slots the base die sent PRBS on every bond there: the peer took the ack and its restart counted fewer flits than
+  // the base die never received.
+  localparam int VOID_WINDOW = 60;
+  localparam logic [15:0] VOID_LINKDOWN = 16'd200;
+
+  logic [1:0] void_pattern [152][127];
+
+  // the phase of the base die's generators on its pins, from each group's unused bond under the peer's restore maps;
+  // -1 when no phase or more than one fits
+  function automatic int dut_phase(input logic [303:0] bonds, input logic [39:0] maps);
+    int found;
+    int j;
+    logic fits;
+    found = -1;
+    for (int t = 0; t < 127; t++) begin
+      fits = 1'b1;
+      for (int g = 0; g < 8; g++) begin
+        j = unused_bond(maps, g);
+        if (bonds[2 * j +: 2] != void_pattern[j][t])
+          fits = 1'b0;
+      end
+      if (fits)
+        found = found < 0 ? t : -2;
+    end
+    return found < 0 ? -1 : found;
+  endfunction
+
+  function automatic logic [303:0] prbs_every_bond(input int t);
+    logic [303:0] bonds;
+    for (int j = 0; j < 152; j++)
+      bonds[2 * j +: 2] = void_pattern[j][t];
+    return bonds;
+  endfunction
+
+  // a slot that is not a flit: CRC-bad under the peer's restore maps, or PRBS on every bond (which may pass the CRC)
+  function automatic logic not_a_flit(input logic [303:0] bonds, input logic [39:0] maps, input int t);
+    return !crc_good(restore(bonds, maps)) || bonds == prbs_every_bond(t);
+  endfunction
+
+  task automatic test_void_slots();
+    logic [6:0] state;
+    logic [39:0] alias_maps;
+    logic [287:0] flit;
+    logic [303:0] slot_bonds [2];
+    logic [6:0] alias_ack;
+    logic [6:0] target_u;
+    logic [15:0] value;
+    int alias_phase;
+    int ref_phase;
+    int ref_cycle;
+    int cut_cycle;
+    int slot_cycle;
+    int offset;
+    int waited;
+    int trainings;
+    int restarts;
+    int peer_w;
+    int rx_next_before;
+    int lost;
+    for (int j = 0; j < 152; j++) begin
+      state = prbs_seed(j);
+      for (int t = 0; t < 127; t++) begin
+        void_pattern[j][t] = prbs_bits(state);
+        state = prbs_next(state);
+      end
+    end
+    alias_maps = DEFAULT_MAPS;
+    alias_maps[5 * 2 +: 5] = 5'd17;
+    alias_maps[5 * 4 +: 5] = 5'd13;
+    alias_phase = -1;
+    for (int t = 0; t < 127; t++) begin
+      flit = restore(prbs_every_bond(t), alias_maps);
+      if (crc_good(flit)) begin
+        check(alias_phase < 0, "two phases of PRBS on every bond pass the CRC under the maps");
+        alias_phase = t;
+        alias_ack = flit[271:265];
+        $display("void_slots: under maps 17 in group 2 and 13 in group 4, PRBS phase %0d reads as kind %0d seq %0d ack %0d",
+                 t, flit[257:256], flit[264:258], flit[271:265]);
+      end
+    end
+    check(alias_phase >= 0, "precondition: no phase of PRBS on every bond passes the CRC under the maps");
+    ring_write(0, LINKDOWN_CYCLES, VOID_LINKDOWN);
+
+    // the generators' phase on the pins, and the cycles from the start of the corruption to the first slot. Under
+    // maps of 18 the entry changes no map, and the two flits then in the pipeline leave before the first START
+    stream(1'b1);
+    cycles(100);
+    ref_phase = dut_phase(phy_tx_lane, peer.rx_map);
+    ref_cycle = env.cycle;
+    check(ref_phase >= 0, "precondition: the phase of the base die's generators not found on its pins");
+    check(peer.rx_map == DEFAULT_MAPS, "precondition: the peer restores with maps other than 18");
+    cut_cycle = env.cycle;
+    flip(1'b1, MATCH_ANY, bond_bit(100, 0), 65535, 0);
+    waited = 0;
+    cycles(1);
+    flit = restore(phy_tx_lane, DEFAULT_MAPS);
+    while (!(crc_good(flit) && flit[257:256] == KIND_CTRL && flit[255:248] == OP_START && !flit[240 + FLAG_HEARD]) &&
+           waited < 2000) begin
+      cycles(1);
+      waited++;
+      flit = restore(phy_tx_lane, DEFAULT_MAPS);
+    end
+    offset = env.cycle - cut_cycle - 2;
+    check(dut_phase(phy_tx_lane, DEFAULT_MAPS) == (ref_phase + env.cycle - ref_cycle) % 127,
+          "the phase on the pins at the first START differs from the count");
+    flip(1'b1, MATCH_ANY, '0, 0, 0);
+    wait_run(3000);
+    cycles(100);
+    drain(3000);
+
+    // the peer's repairs: the base die steers group 2 with 17 and group 4 with 13
+    trainings = peer.trainings;
+    peer_ctl.repair_group = 3'd2;
+    peer_ctl.repair_bond = 5'd17;
+    peer_ctl.repair_req++;
+    waited = 0;
+    while (peer.trainings == trainings && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    wait_run(3000);
+    trainings = peer.trainings;
+    peer_ctl.repair_group = 3'd4;
+    peer_ctl.repair_bond = 5'd13;
+    peer_ctl.repair_req++;
+    waited = 0;
+    while (peer.trainings == trainings && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    wait_run(3000);
+    ring_expect(0, TX_MAP0 + 16'd2, 16'd17, "TX_MAP2 after the peer's repair of bond 17");
+    ring_expect(0, TX_MAP0 + 16'd4, 16'd13, "TX_MAP4 after the peer's repair of bond 13");
+    check(peer.rx_map == alias_maps, "precondition: the peer does not restore with maps 17 in group 2 and 13 in group 4");
+
+    // the peer alone streams until its next sequence is VOID_WINDOW / 2 before the alias's ack, all acknowledged
+    fab_ctl.tx_enable = 1'b0;
+    target_u = alias_ack - 7'(VOID_WINDOW / 2);
+    peer_w = int'(7'(peer.src_count - peer.resume_index));
+    peer_ctl.src_limit = peer.src_count + seq_dist(target_u, 7'(peer_w));
+    peer_ctl.src_enable = 1'b1;
+    cycles(300);
+    check(env.rx_next == peer.src_count && 7'(peer.src_count - peer.resume_index) == target_u,
+          $sformatf("precondition: the peer's next sequence is %0d with %0d of %0d delivered, expected %0d",
+                    7'(peer.src_count - peer.resume_index), env.rx_next, peer.src_count, target_u));
+    rx_next_before = env.rx_next;
+
+    // the corruption starts so that the first slot falls at the alias's phase; the peer then sends VOID_WINDOW flits
+    // that the base die never receives
+    while ((ref_phase + env.cycle + offset - ref_cycle) % 127 != alias_phase)
+      cycles(1);
+    cut_cycle = env.cycle;
+    flip(1'b1, MATCH_ANY, bond_bit(100, 0), 65535, 0);
+    peer_ctl.src_limit = peer.src_count + VOID_WINDOW;
+    restarts = peer.restarts;
+    cycles(1);
+    waited = 0;
+    while (!not_a_flit(phy_tx_lane, peer.rx_map, (ref_phase + env.cycle - ref_cycle) % 127) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    slot_cycle = env.cycle;
+    slot_bonds[0] = phy_tx_lane;
+    cycles(1);
+    slot_bonds[1] = phy_tx_lane;
+    check(slot_cycle - cut_cycle == offset,
+          $sformatf("precondition: the first slot came %0d cycles after the corruption began, the first time %0d",
+                    slot_cycle - cut_cycle, offset));
+    check((ref_phase + slot_cycle - ref_cycle) % 127 == alias_phase && dut_phase(slot_bonds[0], DEFAULT_MAPS) == alias_phase,
+          "precondition: the first slot is not at the alias's phase");
+    check(peer.src_count - rx_next_before > VOID_WINDOW / 2 && peer.state == 2'd1,
+          $sformatf("precondition: the peer (state %0d) had sent %0d flits that the base die never received, not past the alias's ack",
+                    peer.state, peer.src_count - rx_next_before));
+    for (int k = 0; k < 2; k++) begin
+      flit = restore(slot_bonds[k], alias_maps);
+      check(!crc_good(flit), $sformatf("slot %0d after the base die's entry into START reads as a CRC-good flit under the peer's maps: kind %0d seq %0d ack %0d",
+                                       k + 1, flit[257:256], flit[264:258], flit[271:265]));
+    end
+    flip(1'b1, MATCH_ANY, '0, 0, 0);
+    waited = 0;
+    while (peer.restarts == restarts && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    check(peer.restarts == restarts + 1, "the peer did not restart on the base die's START");
+    lost = int'(peer.resume_index) - rx_next_before;
+    check(int'(peer.last_dropped) == lost && lost == VOID_WINDOW,
+          $sformatf("the peer's restart counted %0d dropped flits; %0d of its payloads never reached fab_rx (%0d sent)",
+                    peer.last_dropped, lost, VOID_WINDOW));
+    $display("void_slots: the first slot %0d cycles after the corruption began, at phase %0d; the peer counted %0d dropped, %0d lost",
+             offset, alias_phase, peer.last_dropped, lost);
+    wait_run(3000);
+    ring_write(0, LINKDOWN_CYCLES, 16'd4096);
+    peer_ctl.src_limit = 32'hFFFF_FFFF;
+    stream(1'b1);
+    cycles(300);
+    drain(3000);
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
+  endtask
+
+  // Interface specification, Events: a RETRAIN carries the awaited sequence number and the NAKs sent for it. The
+  // peer sends one DATA flit and corrupts its first RETRAIN_FLIPS copies (the flit and the replays that the base
+  // die's NAKs ask for), so the base die NAKs the same E until RETRAIN_NAKS of them are counted and it trains. Each
+  // round takes another NAK_INTERVAL, which moves the replays against the NAKs; in some round the first good copy is
+  // delivered in the cycle after the eighth counted NAK leaves, as the training starts. Every RETRAIN must read the E
+  // of that flit and 8 NAKs. Before the mend, that round's event read E + 1 and 0.
+  localparam int RETRAIN_FLIPS = 8;
+  localparam int RETRAIN_FIRST_INTERVAL = 4;
+  localparam int RETRAIN_ROUNDS = 36;
+  // fab_rx_valid of a delivery in the cycle after the eighth counted NAK rises this many cycles before the first
+  // TRAIN_REQ of that training leaves on phy_tx_lane (read from the round that failed before the mend)
+  localparam int RETRAIN_EDGE_LEAD = 3;
+
+  task automatic test_retrain_edge();
+    int first;
+    int slot;
+    int waited;
+    int index;
+    int delivered_cycle;
+    int train_cycle;
+    int edge_rounds;
+    int retrains;
+    logic [6:0] awaited;
+    logic [287:0] flit;
+    logic [15:0] value;
+    ring_write(0, RETRAIN_NAKS, 16'd8);
+    peer_ctl.replay_timeout = 16'd4000;
+    stream(1'b0);
+    drain(3000);
+    edge_rounds = 0;
+    retrains = 0;
+    for (int round = 0; round < RETRAIN_ROUNDS; round++) begin
+      nak_interval = 16'(RETRAIN_FIRST_INTERVAL + round);
+      ring_write(0, NAK_INTERVAL, nak_interval);
+      first = event_count;
+      awaited = 7'(peer.src_count - peer.resume_index);
+      index = peer.src_count;
+      flip(1'b1, MATCH_DATA, bond_bit(100, 0), RETRAIN_FLIPS, 0);
+      peer_ctl.src_limit = peer.src_count + 1;
+      peer_ctl.src_enable = 1'b1;
+      delivered_cycle = -1;
+      train_cycle = -1;
+      waited = 0;
+      while (train_cycle < 0 && waited < 3000) begin
+        cycles(1);
+        waited++;
+        if (delivered_cycle < 0 && env.rx_next > index)
+          delivered_cycle = env.cycle;
+        flit = restore(phy_tx_lane, peer.rx_map);
+        if (crc_good(flit) && flit[257:256] == KIND_CTRL && flit[255:248] == OP_TRAIN_REQ)
+          train_cycle = env.cycle;
+      end
+      wait_run(3000);
+      cycles(50);
+      if (delivered_cycle < 0 && env.rx_next > index)
+        delivered_cycle = env.cycle;
+      slot = find_event(EVENT_RETRAIN, first);
+      $display("retrain_edge round %0d: NAK_INTERVAL %0d, E %0d; TRAIN_REQ at %0d, delivered at %0d; RETRAIN %s %03h data %0d",
+               round, nak_interval, awaited, train_cycle, delivered_cycle, slot >= 0 ? "detail" : "none",
+               slot >= 0 ? event_w1[slot][11:0] : 12'd0, slot >= 0 ? event_w2[slot] : 16'd0);
+      check(train_cycle >= 0 && slot >= 0, $sformatf("round %0d: no training or no RETRAIN event", round));
+      if (slot >= 0) begin
+        retrains++;
+        check(event_w1[slot][11:0] == {5'd0, awaited} && event_w2[slot] == 16'd8,
+              $sformatf("round %0d: RETRAIN with detail %03h and data %0d, the NAKs were for E %0d and 8 were counted",
+                        round, event_w1[slot][11:0], event_w2[slot], awaited));
+      end
+      if (train_cycle >= 0 && delivered_cycle >= 0 && train_cycle - delivered_cycle == RETRAIN_EDGE_LEAD)
+        edge_rounds++;
+      check(env.rx_next == index + 1, $sformatf("round %0d: fab_rx awaits payload %0d, the peer sent %0d", round,
+                                                env.rx_next, index + 1));
+    end
+    $display("retrain_edge: %0d rounds, %0d RETRAIN events, %0d with the delivery in the cycle after the eighth NAK",
+             RETRAIN_ROUNDS, retrains, edge_rounds);
+    check(edge_rounds > 0, "no round delivered the flit in the cycle after the eighth NAK: the case tests nothing");
+    nak_interval = 16'd48;
+    ring_write(0, NAK_INTERVAL, 16'd48);
+    peer_ctl.replay_timeout = 16'd256;
+    peer_ctl.src_limit = 32'hFFFF_FFFF;
+    stream(1'b1);
+    cycles(300);
+    drain(3000);
+    check(env.corrupted == 0, $sformatf("%0d corrupted payloads delivered", env.corrupted));
+  endtask
+
   // clk_link stopped through a reset (specification, Clocks, resets and modes): the link side keeps its power-up or
   // pre-reset levels until the clock restarts, LINK_HOLD_NS after release, so that the first request and the ring
   // side's first cycles meet them. No event may leave, and a first write is done before it is answered.
@@ -2079,6 +2369,8 @@ module d2d_chan_tb;
       end
       "prbs_alias": test_prbs_alias();
       "restart_store": test_restart_store();
+      "void_slots": test_void_slots();
+      "retrain_edge": test_retrain_edge();
       default: check(1'b0, {"unknown test ", name});
     endcase
   endtask

@@ -226,8 +226,9 @@ module d2d_top_tb;
     rst_n = 1'b0;
   end
 
-  // in reset every bond carries its generator's reset state, bond j from seed (j mod 127) + 1 (specification,
-  // Clocks, resets and modes; Bond monitor); the generators and the bond flops settle on the first two edges
+  // in reset each group's bond 18 carries its generator's reset state, bond j from seed (j mod 127) + 1, and every
+  // other bond 0 (specification, Clocks, resets and modes; Link states; Bond monitor); the generators and the bond
+  // flops settle on the first two edges
   localparam int PRBS_RESET_EDGES = 2;
   logic [303:0] prbs_reset_bonds;
   int           link_reset_edges;
@@ -235,7 +236,7 @@ module d2d_top_tb;
 
   initial begin
     for (int j = 0; j < 152; j++)
-      prbs_reset_bonds[2 * j +: 2] = prbs_bits(prbs_seed(j));
+      prbs_reset_bonds[2 * j +: 2] = j % 19 == 18 ? prbs_bits(prbs_seed(j)) : 2'b00;
     link_reset_edges = 0;
     prbs_reset_failed = 1'b0;
   end
