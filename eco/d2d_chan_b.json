@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=regs+limits",
-      "+test=errors",
+      "+test=errors+retrain_edge",
       "+test=replay+nak_slot+prbs_alias",
       "+test=stalls+abandon_edge",
       "+test=hardfail",
@@ -68,9 +68,7 @@
       "+test=reset_sweep",
       "+test=peer_reset",
       "+test=spare",
-      "+test=ackskip+restart_store",
-      "+test=void_slots",
-      "+test=retrain_edge"
+      "+test=ackskip+restart_store+void_slots"
     ]
   },
   "spec": "doc/spec.rst",

@@ -122,6 +122,10 @@ module d2d_chan_env
   logic [6:0]   nak_seq;
   int           nak_cycle;
   logic [6:0]   prbs_history [152];
+  // generator j's state after t steps from its seed, and the cycles that every bond has passed its PRBS check
+  logic [6:0]   gen_state_at [152][127];
+  int           prbs_steady;
+  logic         step_reported;
   logic [39:0]  tx_map_seen;
   // the maps the base die steers with: the peer's restore maps, except from a reset of the peer
   // until the base die's next START, which the base die sends with maps of 18
@@ -319,6 +323,8 @@ module d2d_chan_env
     logic         stale;
     logic [287:0] flit_default;
     logic         void_default;
+    logic         prbs_clean;
+    int           step_t;
 
     cycle++;
     st.cycle = cycle;
@@ -603,12 +609,32 @@ module d2d_chan_env
     else
       map_stable++;
     tx_map_seen = dut_tx_map;
+    prbs_clean = 1'b1;
     for (int j = 0; j < 152; j++) begin
       check = prbs_check(prbs_history[j], phy_tx_lane[2 * j +: 2]);
       prbs_history[j] = check[6:0];
+      if (check[7])
+        prbs_clean = 1'b0;
       if (j % 19 == map_of(tx_map_seen, j / 19) && check[7] && rst_n && map_stable > 64 &&
           cycle > reset_cycle + 12)
         error($sformatf("unused transmit bond %0d carries no PRBS", j));
+    end
+    // PRBS on every bond (the PRBS phase): the generators run in step from their seeds (specification, Bond
+    // monitor), so every bond's last seven bits are its generator's state after one and the same number of steps
+    prbs_steady = prbs_clean && rst_n ? prbs_steady + 1 : 0;
+    if (prbs_steady == 0)
+      step_reported = 1'b0;
+    if (prbs_steady >= 4 && !step_reported) begin
+      step_t = -1;
+      for (int t = 0; t < 127; t++)
+        if (gen_state_at[0][t] == prbs_history[0])
+          step_t = t;
+      for (int j = 0; j < 152 && !step_reported; j++) begin
+        if (step_t < 0 || prbs_history[j] != gen_state_at[j][step_t]) begin
+          error($sformatf("PRBS on every transmit bond: bond %0d's generator is not in step with bond 0's", j));
+          step_reported = 1'b1;
+        end
+      end
     end
 
     // nak to replay limit
@@ -939,6 +965,13 @@ module d2d_chan_env
       arrival[i] = -1000;
     for (int j = 0; j < 152; j++)
       prbs_history[j] = '0;
+    for (int j = 0; j < 152; j++) begin
+      gen_state_at[j][0] = prbs_seed(j);
+      for (int t = 1; t < 127; t++)
+        gen_state_at[j][t] = prbs_next(gen_state_at[j][t - 1]);
+    end
+    prbs_steady = 0;
+    step_reported = 1'b0;
   end
 
 endmodule
