@@ -5,8 +5,9 @@
 eco_build ?= build/d2d_chan_eco
 # the partition after its fix stage; the script times it on the SPEF of the same root name beside it
 eco_start ?= build/d2d_chan/6_3_final.odb
-# detailed routing peaks near 19 GB, so four threads rather than the flow's eight
-eco_threads ?= 4
+# detailed routing peaks near 20 GB with eight threads as with four (R14: 19.5 GB in the partition's
+# own detailed route at eight), and the machine has 47 GB: the flow's eight threads
+eco_threads ?= 8
 eco_start_synth ?= $(dir $(eco_start))1_synth.v
 eco_synth := build/d2d_chan_b
 # 0 stops the ECO after the incremental global route, with no detailed route and no GDS
