@@ -289,3 +289,8 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - flow and RTL of 60ad8e7
      - the top built again on R13: ECO of one hold buffer (probe -1.6 ps on ``scan_in[17]``); ``d2d_top`` SIGNOFF PASS (setup +6.4 ps, hold +7.0 ps) and ``d2d_top_b`` SIGNOFF PASS (setup +6.6 ps, hold +7.0 ps); CHECKS PASS at both revisions (flat window +16.6 / +24.7 ps; ``clk_link`` insertion 588.0 / 589.3 ps and ``clk_ring`` skew 90.9 / 90.8 ps at FF listed); VIEW VS FLAT FAIL (5,520 pin checks, at most 2.2 ps); hand-off of all four
      - `t20_top_route.rst <t20_top_route.rst>`__, `t20_top_route/ <t20_top_route/>`__
+   * - R14
+     - ``make signoff``'s steps ``route-chan`` (8 threads) and ``signoff-chan``, two builds; then ``eco`` (8 threads), stopped
+     - RTL of 29a8d4b, patch of 4b3db54; flow of 60ad8e7, then bf2d933 (stage ``5_4_clock_far``)
+     - build 1 failed ``clocks`` (68.7 ps of clock slew at TT on ``scan_lockup_16/CLK``, a far sink on a split leaf); build 2 ``d2d_chan`` SIGNOFF PASS, setup +17.95 ps, hold +2.8 ps; revision B's ECO routed with 0 markers (133 added, 0 moved) and stopped before its extraction; no ``d2d_chan_b`` sign-off, no top
+     - `r14_chan_route.rst <r14_chan_route.rst>`__, `r14_chan_route/ <r14_chan_route/>`__

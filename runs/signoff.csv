@@ -3,19 +3,19 @@ d2d_chan,bench_goodput_permille,1000
 d2d_chan,bench_nak_replay_cycles,11
 d2d_chan,bench_rx_latency_cycles,4
 d2d_chan,bench_tx_latency_cycles,6
-d2d_chan,cell_area_um2,8454.26
+d2d_chan,cell_area_um2,8527.99
 d2d_chan,core_area_um2,17898.9
 d2d_chan,die_area_um2,18483.9
 d2d_chan,excepted_endpoints,734
 d2d_chan,exceptions,10
-d2d_chan,hold_slack_ns,0.005583
+d2d_chan,hold_slack_ns,0.002809
 d2d_chan,max_delays_ns,10.8888
 d2d_chan,period_ns,0.8888
-d2d_chan,power_mw,70.8522
-d2d_chan,setup_slack_ns,0.022257
-d2d_chan,synth_cells,55667
-d2d_chan,timed_endpoints,41640
-d2d_chan,wire_length_um,379639
+d2d_chan,power_mw,71.0931
+d2d_chan,setup_slack_ns,0.01795
+d2d_chan,synth_cells,56263
+d2d_chan,timed_endpoints,41872
+d2d_chan,wire_length_um,383954
 d2d_chan_b,bench_goodput_permille,1000
 d2d_chan_b,bench_nak_replay_cycles,11
 d2d_chan_b,bench_rx_latency_cycles,4

@@ -7,22 +7,43 @@ flit with a CRC-16, replays lost flits from four replay SRAMs (Go-back-N over a 
 and steers around a bad bond with one spare per group of 19. The block (`d2d_top`) holds
 `NUM_CH` = 6 partitions, the register ring's node, the repair manager and a 32-entry error log.
 
-![R13's partition](runs/r13_chan_route/d2d_chan_final.png)
+![R14's partition](runs/r14_chan_route/d2d_chan_final.png)
 
-The routed partition `d2d_chan` of run R13, the first layout of the mended RTL (build 4 of
-runs/r13_chan_route.rst, commit 60ad8e7): M4 to M6 over the four replay macros, the lane band
-north of them and the flit band south.
+The routed partition `d2d_chan` of run R14, the first layout of the RTL with the void slots and the
+RETRAIN mend (build 2 of runs/r14_chan_route.rst, RTL of 29a8d4b, flow of bf2d933): M4 to M6 over
+the four replay macros, the lane band north of them and the flit band south.
 
 ![T20's block](runs/t20_top_route/final.png)
 
-The routed block `d2d_top` of run T20 on R13, after the top's ECO, drawn from its final database by
+The routed block `d2d_top` of run T20 on R13, the last finished layout of the block, on the RTL of
+60ad8e7, which lacks the mends of 29a8d4b; drawn from its final database by
 `flow/d2d_top/image.tcl` as a separate command (runs/t20_top_route.rst, Hand-off and picture): six
 partitions in a row over 1,006 um, the top's own logic at the west end, its wires in the channels
 between the partitions and along the south edge.
 
 ## Signed off
 
-**The mended RTL is signed off at all four levels; no release run has been made of it.** The
+### The RTL of 29a8d4b: R14, the partitions only
+
+The two faults of runs/slot_faults.rst (the other end's PRBS slots at its entry into START, and the
+RETRAIN event's values) are mended in the RTL of 29a8d4b, in both revisions; revision B's patch is
+rebased onto its synthesis (4b3db54, `make eco-patch-equiv` EQUIV PASS). Each fault's test fails on
+the RTL before the mend and passes after it (`scripts/fault_tests.sh` at 831a247: FAULT TESTS PASS
+for all nine faults). The partition was laid out once with the mends, R14, in two builds
+(runs/r14_chan_route.rst), as `make signoff`'s steps `route-chan`, `signoff-chan`, `eco` and
+`signoff-chan-b` run one by one in one build folder on 2026-12-30 (flow of bf2d933):
+
+- `d2d_chan` **SIGNOFF PASS** on R14 build 2, 28 checks, `lock` compared: setup +17.95 ps at SS, hold +2.8 ps at FF, clock slew at most 46.1 ps, static drop 0.585%, 71.09 mW, lines 96.3% and branches 95.9%, mutants 100% (runs/r14_chan_route/signoff_summary.txt). Build 1 had failed `clocks` on one pin (68.7 ps at TT on `scan_lockup_16/CLK`); build 2's new stage `5_4_clock_far` gave that far sink a buffer of its own on the routed layout.
+- `d2d_chan_b` **not signed off on R14**: revision B's ECO (patch of 4b3db54) added 133 cells, removed 3 and moved none, and routed with 0 markers; it was stopped before its extraction, SLVT swaps and GDS at this session's hand-off, so `signoff-chan-b` has not run.
+
+**The block is not laid out with the mends.** Revision B's partition is not finished on R14 (above). T21 (the top on R14, at both revisions) was not built
+in this session, so `d2d_top` and `d2d_top_b` are not signed off on the mended RTL, and neither check
+set, the views-against-flat check nor the hand-off ran on R14. The last finished layout of the block
+is R13 and T20 below, on the RTL of 60ad8e7, which lacks the mends of 29a8d4b.
+
+### The last finished layout: R13 and T20, RTL of 60ad8e7 (lacks the mends of 29a8d4b)
+
+**That RTL is signed off at all four levels; no release run has been made of it.** The
 seven functional faults at the ports are mended in both revisions (run record "Functional faults at
 the ports"), and the block and both partitions were laid out once with the mends: R13 (the
 partition, revision B as an ECO on it) and T20 (the block at both revisions). The steps of
@@ -56,7 +77,8 @@ both tops on one M6 spacing after the top's ECO, and flat setup at SS by 0.95 ps
 
 Figures of the build of R13 and T20 (flow and RTL of commit 60ad8e7, 2026-12-28 and 29; the steps
 of `make signoff`, then `python3 scripts/release_figures.py build`, runs/t20_top_route/figures.txt),
-at revision A unless revision B is named. The partition is about 2.2 times its cell estimate; no
+at revision A unless revision B is named. That RTL lacks the mends of 29a8d4b; R14's partition
+figures on the mended RTL are in Signed off above, and no top was built on it. The partition is about 2.2 times its cell estimate; no
 function was cut or padded to change the count (runs/release_1_0.rst, Cell count).
 
 | Target | Limit | Measured | Source in the run |
@@ -90,11 +112,14 @@ function was cut or padded to change the count (runs/release_1_0.rst, Cell count
 
 ## Open
 
-Each figure names its run; the full items are in runs/r13_chan_route.rst, runs/t20_top_route.rst,
-runs/functional_faults.rst, runs/release_1_1_run.rst and signoff/pending.
+Each figure names its run; the full items are in runs/r14_chan_route.rst, runs/slot_faults.rst,
+runs/r13_chan_route.rst, runs/t20_top_route.rst, runs/functional_faults.rst,
+runs/release_1_1_run.rst and signoff/pending.
 
-- No release run of the mended RTL: the build above is the steps of `make signoff` run one by one in one build folder, the partition's in four builds. Release 1.1's release run (d215a93) is on the RTL before the mends.
-- Revision B's setup, +7.7 ps against the 5 ps band, rests on 60 SLVT swaps: the patch takes link control's `seq_clear` six gates to `accept_hold`, where two would do, as it already does with `ack_valid`. That rework is not made (runs/r13_chan_route.rst, Revision B on R13).
+- The block on the RTL of 29a8d4b: the top (T21) is not built on R14, so `d2d_top` and `d2d_top_b` are not signed off with the two mends, and `make checks`, `make checks-b`, the views against flat and the hand-off have not run on R14. Next: `make signoff`'s steps from `top-final` on, on R14's build folder.
+- The far-sink rule of `cts.tcl` skips the leaves that its own split makes; R14 mends the one far sink it left on the routed layout (stage `5_4_clock_far`). The rule belongs in `cts.tcl`, at the next build from the clock tree stage.
+- No release run of the RTL of 60ad8e7 either: the build above is the steps of `make signoff` run one by one in one build folder, the partition's in four builds. Release 1.1's release run (d215a93) is on the RTL before the mends.
+- Revision B on R14 is routed but not extracted, swapped or signed off (runs/r14_chan_route.rst, Revision B on R14). On R13, revision B's setup, +7.7 ps against the 5 ps band, rested on 60 SLVT swaps: the patch takes link control's `seq_clear` six gates to `accept_hold`, where two would do, as it already does with `ack_valid`. That rework is not made (runs/r13_chan_route.rst, Revision B on R13).
 - The partition's clock tree stage does not repeat: `optimize_mirroring` turned instances otherwise from one placement (runs/release_1_1_run.rst, Where the run leaves T19), so no build reproduces an earlier partition exactly, and the rail rule of the global route then moves other clock buffers.
 - The rail rule (a clock buffer whose rail holds another within 5.4 um to its west moves two rows) leaves 4 clock buffers in pairs on one rail in R13, in the clock-gated trees of `u_rx_check`; the IR check reads their rails under 0.66%.
 - No signal net of the partition keeps more than 64 sinks from its routing repair on (R13, build 2): a design rule of this flow, not of the specification.
@@ -104,7 +129,8 @@ runs/functional_faults.rst, runs/release_1_1_run.rst and signoff/pending.
 - `build/d2d_top/reports/final.png` shows the top before its ECO: the ECO's final stage holds the database as old when it asks for the picture (runs/release_1_1_run.rst, Pictures).
 - Release 1.0's rebuild: why the top ECO's router counted 0 where sign-off found one M6 spacing, and what differs between two machines, not found (runs/route_repeat.rst).
 - Clock coupling to P5: 7.7 fF on `clk_link_spine_tree_5_tap_out` (T15); the flow has no crosstalk analysis.
-- Functional faults, left as they are (runs/functional_faults.rst, Unchecked and left as they are): a ring frame broken on the partition chain cannot be driven from the bench; the link side is not mended for a stopped `clk_ring`, which the specification never stops; just after the entry into RUN from START the block still takes flits in the other end's two PRBS slots, and a PRBS alias in TRAIN_S resets the link-down timer; the second case of the replay NAK fault was not reproduced; the bench allows 24 cycles for a START reply in RUN; the bench environment races when `rst_n` falls on a `clk_link` edge.
+- Functional faults, left as they are (runs/functional_faults.rst, Unchecked and left as they are): a ring frame broken on the partition chain cannot be driven from the bench; the link side is not mended for a stopped `clk_ring`, which the specification never stops; a PRBS alias in TRAIN_S resets the link-down timer; the second case of the replay NAK fault was not reproduced; the bench allows 24 cycles for a START reply in RUN; the bench environment races when `rst_n` falls on a `clk_link` edge.
+- Void slots (runs/slot_faults.rst): the mend is at the sending end. An end in RUN still takes every CRC-good flit, so it relies on the other end's void slots; a far end that still sent PRBS on every bond after a change of its maps would meet the alias again. The bench's peer sends no slot at all after its own map changes, so the partition's receive side never meets void slots from the bench. The test `retrain_edge` requires a round with a lead of 3 cycles, read from the run before the mend; a change of the receive pipeline's depth needs it read again.
 - The specification (Training) does not say what an end with `link_role` = 1 does when it uses the other end's TRAIN_REQ in the cycle in which its last attempt fails. The bench run `abandon_edge` expects it to follow as TRAIN_S there, which the RTL does, and so holds the RTL to that reading.
 - Benches (runs/b_top_rewinds.rst): a timer up to about 12 cycles early passes; no check requires a rewind for every valid NAK; two timer rewinds in a row run only at `REPLAY_TIMEOUT` 40.
 - Revision B's extraction: names of `u_ring_seg/u_ack_skip_sync` (the synchronizer's two registers, their pins and nets) do not read back (38 warnings in each corner's view session of T20), so those nets carry no parasitics in its views.
@@ -123,12 +149,12 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) passed on the landing of commit 05b7f18 (31 min 2 s, on a fresh clone with an
-empty `HOME`), whose flow, RTL, benches and configurations are those of 60ad8e7, the build that the
-figures above come from. The commits after 05b7f18 change run records, documents, `signoff/pending`,
-the run table, the copies of release 1.1's ECO (Earlier layouts' ECOs, below) and one script that no
-build step runs (`scripts/ring_arrivals.tcl`). Earlier runs are in runs/release_1_0.rst and
-runs/release_1_1.rst.
+CI (`.ci/run`) passed on the landing of commit 0ad478a (31 min, on a fresh clone with an empty
+`HOME`), whose flow, RTL and benches are those of 60ad8e7. The commits after it change the RTL
+(29a8d4b), the benches and the design descriptions' runs (94acbb4, 831a247), revision B's patch and
+the partition's back end (bf2d933); CI has not run on them before this landing. Here, on 831a247,
+`signoff run --only lock,design,bench,coverage,mutants` passed at both levels (partition: no mutant
+survived, 50 caught). Earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
@@ -141,19 +167,22 @@ runs/release_1_1.rst.
 | `make check-guard-bands` | the guard bands of `scripts/guard_bands.toml` on both levels' sign-off reports and the flat check's logs (part of both check sets) |
 | `make check-view-vs-flat`; `make hold-buffers` | the partitions' views against the flat layout (DR-10); the top's hold buffers by class, partition and cause (doc/hold_buffers.rst) |
 | `make handoff` | one folder per level and revision under `build/handoff`: database, GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest |
-| `scripts/fault_tests.sh [BEFORE [AFTER]]` | each functional fault's test on the RTL before the mends (8a6ac81) and after them, with one bench: each must fail before and pass after (outside CI) |
+| `scripts/fault_tests.sh [AFTER]` | each functional fault's test on the RTL before its mend (8a6ac81 for faults 1 to 7, 0ad478a for 8 and 9) and on AFTER, with one bench: each must fail before with its fault's own mismatch, and pass after (outside CI) |
 | `make eco-find-nets`; `make eco-patch-equiv` | revision B's table of revision A's synthesis nets found and proven again by Yosys SAT and compared with `eco/rev_b.tcl`; the mapped patch proven equal to revision B at its 21 outputs (outside CI) |
 | `python3 scripts/release_figures.py build` | the targets table's figures from one build folder, each from a named report; it fails on any missing file or line |
 | `make signoff` | every level from a clean checkout to GDS, revision B's ECO, the top's ECO (from timing-only sign-off runs and the flat window), `signoff run --record` of the four configurations, both check sets and the hand-off; `scripts/signoff_all.sh` runs independent steps side by side and logs each under `build/signoff_steps` (outside CI) |
 
 ### Earlier layouts' ECOs
 
-The new layout (R13 and T20) needs no ECO script or metal change of an earlier layout. Revision B's
-ECO for release 1.1's synthesis and layout, which `eco/rev_b.tcl` and `eco/rev_b_patch.v` held
-before the patch was rebased onto the mended RTL, stays in the tree as `eco/release_1_1/rev_b.tcl`
-and `eco/release_1_1/rev_b_patch.v`, outside the build and CI. It runs at commit d215a93, from its
-place there (`git checkout d215a93`, then `make eco-chan-b` on that commit's partition), as in
-release 1.1's release run.
+Revision B's patch and script are rebased onto the synthesis of the mended RTL (runs/slot_faults.rst,
+Revision B's patch on the mended RTL). The earlier ones stay in the tree, outside the build and CI,
+each with a header that names its layout:
+
+- `eco/r13/rev_b.tcl` and `eco/r13/rev_b_patch.v`: R13's (RTL of 60ad8e7). They run at commit
+  0ad478a, from their place there (`git checkout 0ad478a`, then `make eco-chan-b` on that commit's
+  partition), as in runs R13 and T20.
+- `eco/release_1_1/rev_b.tcl` and `eco/release_1_1/rev_b_patch.v`: release 1.1's. They run at commit
+  d215a93 the same way, as in release 1.1's release run.
 
 ## Layout of the repository
 
