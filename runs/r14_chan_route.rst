@@ -74,13 +74,13 @@ Revision B on R14
 iterations (16,616, 1,774, 937, 21, 0). The ECO's own estimate of the replay loop read 12.3 ps against
 the 120 ps that revision A needs (revision B needs it to close in one cycle), before its extraction and
 SLVT swaps (``build/d2d_chan_eco/logs/6_routed.log``). The step was stopped at 07:36 UTC, before its
-extraction, SLVT swaps and GDS, for this session's hand-off, so ``signoff-chan-b`` has not run:
+extraction, SLVT swaps and GDS, when work stopped for the hand-off, so ``signoff-chan-b`` has not run:
 ``d2d_chan_b`` is not signed off on R14.
 
 Where R14 leaves the block
 --------------------------
 
-The top was not built on R14 in this session: R14's second build ended at 05:55 UTC, and the top's
+The top was not built on R14: R14's second build ended at 05:55 UTC, and the top's
 steps (its flow, revision B's top, the top's ECO and the two sign-offs, about three hours in R13 and
-T20) could not end before this session's hand-off. The last finished layout of the block is T20 on
+T20) could not end before the hand-off. The last finished layout of the block is T20 on
 R13 (flow and RTL of 60ad8e7), which lacks the two mends.

@@ -34,10 +34,10 @@ for all nine faults). The partition was laid out once with the mends, R14, in tw
 `signoff-chan-b` run one by one in one build folder on 2026-12-30 (flow of bf2d933):
 
 - `d2d_chan` **SIGNOFF PASS** on R14 build 2, 28 checks, `lock` compared: setup +17.95 ps at SS, hold +2.8 ps at FF, clock slew at most 46.1 ps, static drop 0.585%, 71.09 mW, lines 96.3% and branches 95.9%, mutants 100% (runs/r14_chan_route/signoff_summary.txt). Build 1 had failed `clocks` on one pin (68.7 ps at TT on `scan_lockup_16/CLK`); build 2's new stage `5_4_clock_far` gave that far sink a buffer of its own on the routed layout.
-- `d2d_chan_b` **not signed off on R14**: revision B's ECO (patch of 4b3db54) added 133 cells, removed 3 and moved none, and routed with 0 markers; it was stopped before its extraction, SLVT swaps and GDS at this session's hand-off, so `signoff-chan-b` has not run.
+- `d2d_chan_b` **not signed off on R14**: revision B's ECO (patch of 4b3db54) added 133 cells, removed 3 and moved none, and routed with 0 markers; it was stopped before its extraction, SLVT swaps and GDS at 07:36 UTC on 2026-12-30, when work stopped for the hand-off, so `signoff-chan-b` has not run.
 
-**The block is not laid out with the mends.** Revision B's partition is not finished on R14 (above). T21 (the top on R14, at both revisions) was not built
-in this session, so `d2d_top` and `d2d_top_b` are not signed off on the mended RTL, and neither check
+**The block is not laid out with the mends.** Revision B's partition is not finished on R14 (above). T21 (the top on R14, at both revisions) was not
+built, so `d2d_top` and `d2d_top_b` are not signed off on the mended RTL, and neither check
 set, the views-against-flat check nor the hand-off ran on R14. The last finished layout of the block
 is R13 and T20 below, on the RTL of 60ad8e7, which lacks the mends of 29a8d4b.
 
