@@ -6,7 +6,7 @@ R14 is the first layout of the RTL of 29a8d4b, which mends the two faults of the
 machine had been replaced since R13 and T20, whose databases were gone, so the partition was built
 from synthesis in a new build folder. It took two builds, each ``make signoff-step-route-chan``
 (eight threads), then ``signoff-chan`` and ``eco`` (revision B, now eight threads), then
-``signoff-chan-b``. The top (T21) was not built in this session: see Where R14 leaves the block.
+``signoff-chan-b``. The top (T21) was not built: see Where R14 leaves the block.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ from synthesis in a new build folder. It took two builds, each ``make signoff-st
    * - 2
      - flow of bf2d933: stage ``5_4_clock_far``; 04:53 to 05:55 UTC
      - the new stage, on build 1's detailed route
-     - **SIGNOFF PASS** (``d2d_chan``); revision B's ECO routed with 0 markers, stopped before its extraction, SLVT swaps and GDS at this session's hand-off
+     - **SIGNOFF PASS** (``d2d_chan``); revision B's ECO routed with 0 markers, stopped before its extraction, SLVT swaps and GDS when work stopped for the hand-off (07:36 UTC)
 
 Build 1
 -------
