@@ -22,11 +22,12 @@ names, whatever kind of flop synthesis appended after the dollar sign. Revision 
 hold for the synthesis of the current RTL. ``eco/rev_b_find_nets.py`` found them by simulating
 revision A's synthesized ``d2d_retry``, ``d2d_link_ctrl`` and ``d2d_ring_seg`` on random and biased
 values against the RTL, and proved each by Yosys SAT; ``make eco-find-nets`` checks the table of
-``eco/rev_b.tcl`` against its output. Revision A computes ``ack_valid``, ``ack_to_next``, bit 6 of
-``next_q - 1`` and the complements of bits 1 and 3, ``rewind``, the nak's ``restart``, the clear,
-``outstanding >= 62`` (``window_high``, ``u_retry/_451_``) and the three replay terms of
-``accept_hold``. It has no net for bits 2, 4 and 5 of ``next_q - 1`` or ``rx_ack == next_q``. The
-patch forms those from the ``next_seq`` and ``rx_ack`` nets.
+``eco/rev_b.tcl`` against its output. On the synthesis of the RTL of 29a8d4b, revision A computes
+the complements of ``ack_valid`` and of bits 3 and 6 of ``next_q - 1``, ``ack_to_next``, the
+complements of ``rewind``, of the nak's ``restart`` and of the clear, and the inputs of
+``accept_hold``'s OR3: its ``replay_d`` and the two terms of ``outstanding >= 62``. It has no net for
+bits 1, 2, 4 and 5 of ``next_q - 1`` or ``rx_ack == next_q``. The patch forms those from the
+``next_seq`` and ``rx_ack`` nets.
 
 The skip decision does not read revision A's ``next_read``. ``next_read`` is ``read_q`` plus
 ``read_valid_q``, and an acknowledgement past it lies in the cyclic interval (``next_read``,
@@ -49,8 +50,8 @@ none of the patch's paths.
      - ANDed with ``~skip_all``
    * - D of ``replay_q`` (``replay_active``)
      - the jump's own value under ``jump``, the restart's under ``skip_all``, else revision A's
-   * - ``accept_hold`` (revision A's AO211 ``u_retry/_902_`` is removed)
-     - ``replay_d | outstanding >= 62`` of revision B, from the AO211's inputs
+   * - ``accept_hold`` (revision A's OR3 ``u_retry/_945_`` is removed)
+     - ``replay_d | outstanding >= 62`` of revision B, from the OR3's inputs
    * - D of ``u_ring_seg/resp_data_q[0]``
      - ORed with the read of RING_CTRL bit 0
    * - new ``u_ring_seg/ack_skip_en_q``, ``u_ack_skip_sync/meta_q``, ``u_ack_skip_sync/q``
@@ -58,16 +59,17 @@ none of the patch's paths.
 
 Revision A's ``rd_addr`` and the D inputs of ``read_q`` differ from revision B's only on a jump,
 so each passes one AO22 of the patch. ``ack_valid`` and ``restart`` arrive late from
-``d2d_retry``. ``ack_valid`` passes one gate into ``skip``, ``jump`` and its complement (an AND2,
-an AND3 and a NAND3, since revision A has ``ack_valid`` only in positive polarity), and ``restart``
+``d2d_retry``. ``ack_valid`` passes one gate into ``skip``, ``jump`` and its complement (a NOR2,
+a NOR3 and an OR3, since revision A has ``ack_valid`` only in negative polarity), and ``restart``
 two, because the patch copies revision A's ``restart`` gate, complemented, rather than loading it. ``d2d_retry``'s own replay and
 ``accept_hold`` logic keeps reading revision A's ``rd_addr`` and ``rd_en``, and the patch
-overrides its outputs where revision B differs. Revision A's ``accept_hold`` is one AO211
-(``u_retry/_902_``) of ``_394_ & _409_``, ``_449_`` and ``window_high`` (``_451_``), where
-``_394_ & _409_ | _449_`` is revision A's ``replay_d`` and no single net is. The patch's AO322
-takes its place, so that the three late terms pass one gate, and the AO211 is removed; every input
-of the AO211 still has a load, so no other cell goes with it. Revision A's tie cell on
-``ack_skip_en`` and its buffer (``u_ring_seg/_5735_``) are removed too.
+overrides its outputs where revision B differs. Revision A's ``accept_hold`` is one OR3
+(``u_retry/_945_``) of its ``replay_d``, which arrives late, and the two terms of
+``outstanding >= 62``. The patch's AO322 takes its place, with ``replay_d`` on the patch's three
+replay inputs and the two window terms on two inputs of their own, so that ``replay_d`` passes one gate, and the OR3 is
+removed; every input of the OR3 still has a load, so no other cell goes with it. Revision A's tie
+cell on ``ack_skip_en`` and its buffer (``u_ring_seg/_5647_`` and ``_5647__5656``) are removed too
+(R14's ECO report).
 
 The script places each new cell at the mean of the cells it connects to, starting from the mean
 of all the patch's neighbours, and legalizes with every other cell locked and two free sites on

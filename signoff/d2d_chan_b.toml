@@ -20,10 +20,10 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_ring_seg/ack_skip_en_q*",
   "u_ring_seg/u_ack_skip_sync/*",
-  "u_ring_seg/_5735_*",
-  "u_retry/_902_",
+  "u_ring_seg/_5647_*",
+  "u_retry/_945_",
 ]
-reason = "the three registers of revision B join existing clock leaves; revision A's tie of ack_skip_en and its buffer are swept, and the patch's gate takes the place of revision A's AO211 of accept_hold"
+reason = "the three registers of revision B join existing clock leaves; revision A's tie of ack_skip_en and its buffer are swept, and the patch's gate takes the place of revision A's OR3 of accept_hold (the names are those of the synthesis of the RTL of 29a8d4b)"
 
 [[goal]]                         # the ECO adds at most 150 cells (Edisto-D2D specification, section Targets)
 figure = "cells_added"
