@@ -294,3 +294,13 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - RTL of 29a8d4b, patch of 4b3db54; flow of 60ad8e7, then bf2d933 (stage ``5_4_clock_far``)
      - build 1 failed ``clocks`` (68.7 ps of clock slew at TT on ``scan_lockup_16/CLK``, a far sink on a split leaf); build 2 ``d2d_chan`` SIGNOFF PASS, setup +17.95 ps, hold +2.8 ps; revision B's ECO routed with 0 markers (133 added, 0 moved) and stopped before its extraction; no ``d2d_chan_b`` sign-off, no top
      - `r14_chan_route.rst <r14_chan_route.rst>`__, `r14_chan_route/ <r14_chan_route/>`__
+   * - R14 build 3, B on R14
+     - ``make signoff`` from an empty build folder, stopped in its side-by-side steps, which ran on; ``signoff-chan-b`` again by hand
+     - da1c337 (flow of bf2d933, RTL of 29a8d4b, patch of 4b3db54); frozen exceptions of d24e169
+     - the layout figures of build 2; ``d2d_chan`` SIGNOFF PASS (setup +17.95 ps, hold +2.8 ps); revision B's ECO 133 added, 0 moved, 3 removed, 25 swapped to SLVT; ``d2d_chan_b`` first FAIL on ``frozen`` (its exceptions named R13's removed cells), then a second run on d24e169's exceptions whose verdict was never read (the build folder was lost)
+     - `r14_chan_route.rst <r14_chan_route.rst>`__ (Build 3), `r14_chan_route/ <r14_chan_route/>`__
+   * - T21
+     - ``make signoff``'s ``top-final``, then ``make signoff-step-top-b``
+     - da1c337
+     - the top on R14 to its final stage: 15,806 hold buffers, no overflow, 0 router markers; the flow's setup -2.34 ps at SS on three port budgets before the ECO; stopped before the top's ECO: no top sign-off, check set or hand-off on R14
+     - `t21_top_route.rst <t21_top_route.rst>`__, `t21_top_route/ <t21_top_route/>`__

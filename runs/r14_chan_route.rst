@@ -6,7 +6,8 @@ R14 is the first layout of the RTL of 29a8d4b, which mends the two faults of the
 machine had been replaced since R13 and T20, whose databases were gone, so the partition was built
 from synthesis in a new build folder. It took two builds, each ``make signoff-step-route-chan``
 (eight threads), then ``signoff-chan`` and ``eco`` (revision B, now eight threads), then
-``signoff-chan-b``. The top (T21) was not built: see Where R14 leaves the block.
+``signoff-chan-b``. A third build, after the machine was replaced again, ran as ``make signoff``
+from an empty build folder: see Build 3.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,10 @@ from synthesis in a new build folder. It took two builds, each ``make signoff-st
      - flow of bf2d933: stage ``5_4_clock_far``; 04:53 to 05:55 UTC
      - the new stage, on build 1's detailed route
      - **SIGNOFF PASS** (``d2d_chan``); revision B's ECO routed with 0 markers, stopped before its extraction, SLVT swaps and GDS when work stopped for the hand-off (07:36 UTC)
+   * - 3
+     - the flow of bf2d933 in ``make signoff`` of da1c337; 2026-12-31, from 03:45 UTC
+     - synthesis, in an empty build folder
+     - the same layout figures as build 2; ``d2d_chan`` **SIGNOFF PASS**; revision B's ECO finished (25 SLVT swaps); ``d2d_chan_b`` failed ``frozen`` in its first sign-off, and the verdict of its second was never read
 
 Build 1
 -------
@@ -77,10 +82,35 @@ SLVT swaps (``build/d2d_chan_eco/logs/6_routed.log``). The step was stopped at 0
 extraction, SLVT swaps and GDS, when work stopped for the hand-off, so ``signoff-chan-b`` has not run:
 ``d2d_chan_b`` is not signed off on R14.
 
-Where R14 leaves the block
---------------------------
+Build 3: from an empty build folder
+-----------------------------------
 
-The top was not built on R14: R14's second build ended at 05:55 UTC, and the top's
-steps (its flow, revision B's top, the top's ECO and the two sign-offs, about three hours in R13 and
-T20) could not end before the hand-off. The last finished layout of the block is T20 on
-R13 (flow and RTL of 60ad8e7), which lacks the two mends.
+The machine had been replaced again, and the build folder was empty. ``make signoff`` of da1c337
+(RTL of 29a8d4b, patch of 4b3db54, flow of bf2d933; the commits after bf2d933 change run records and
+documents only) started from synthesis at 03:45 UTC on 2026-12-31:
+
+- ``route-chan`` passed in 9,763 s (03:45 to 06:28 UTC; detailed route 3,999 s at 19.55 GB). The
+  global route's congestion table is line for line build 1's (``congestion.txt``); the stage
+  ``5_4_clock_far`` found the same one far sink and wrote the same report
+  (``5_4_clock_far.txt``, ``.rpt``), and the final stage's summary equals build 2's
+  (``final_report.txt``). Sign-off's routing check of the routed stages passed.
+- ``signoff-chan`` (06:28 to 07:10 UTC, 2,535 s): ``d2d_chan`` **SIGNOFF PASS**, 28 checks,
+  ``lock`` compared (``r14_chan_route/build3_signoff.txt``), with build 2's figures: setup +17.95 ps
+  at SS, hold +2.8 ps at FF, power 71.093 mW, 56,263 cells at synthesis. ``--record`` wrote
+  ``runs/signoff.csv`` again with no change.
+- ``eco`` passed in 6,538 s at eight threads (06:28 to 08:17 UTC), beside ``signoff-chan`` and the
+  top's flow: the same 133 cells added, 3 removed, 0 moved, and the detailed route's counts of
+  build 2's ECO (16,616, 1,774, 937, 21, 0). The replay loop read 150.5 ps before the patch and
+  12.3 ps after it on the ECO's estimate; the extraction and SLVT swaps took setup at SS from -18.5
+  to +19.7 ps with 25 swaps, hold at FF 3.5 ps before and after (``r14_chan_route/eco_b.txt``).
+- ``signoff-chan-b``: the first run (08:17 to 08:51 UTC) failed ``frozen``: the configuration's
+  exceptions named the cells that the ECO removes on R13's synthesis, and matched none of the three
+  that it removes on R14's (``r14_chan_route/build3_signoff_b_first.txt``). Commit d24e169 names
+  R14's. The second run, on those exceptions, started at about 08:51 UTC; when its log was last read,
+  at 09:19 UTC, every check that had ended had passed, ``frozen`` among them. The machine was
+  replaced after that, the build folder with it, and the run's verdict was never read.
+
+``make signoff`` itself was stopped at 06:45 UTC, with its three side-by-side steps running, and the
+steps after them ran from a script of the same order but one change: ``top-b`` starts once ``eco``
+and ``top-final`` end, beside ``signoff-chan-b`` (as in T20), and ``handoff`` beside the check sets.
+The top's steps are recorded in `t21_top_route.rst <t21_top_route.rst>`__.

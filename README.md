@@ -29,17 +29,20 @@ The two faults of runs/slot_faults.rst (the other end's PRBS slots at its entry 
 RETRAIN event's values) are mended in the RTL of 29a8d4b, in both revisions; revision B's patch is
 rebased onto its synthesis (4b3db54, `make eco-patch-equiv` EQUIV PASS). Each fault's test fails on
 the RTL before the mend and passes after it (`scripts/fault_tests.sh` at 831a247: FAULT TESTS PASS
-for all nine faults). The partition was laid out once with the mends, R14, in two builds
-(runs/r14_chan_route.rst), as `make signoff`'s steps `route-chan`, `signoff-chan`, `eco` and
-`signoff-chan-b` run one by one in one build folder on 2026-12-30 (flow of bf2d933):
+for all nine faults). The partition is laid out once with the mends, R14 (runs/r14_chan_route.rst).
+Its figures here come from R14's third build: `make signoff` of da1c337 (flow of bf2d933) from an
+empty build folder on 2026-12-31, stopped at 06:45 UTC in its side-by-side steps, which ran on, with
+`signoff-chan-b` and `top-b` started by hand after them. The build repeated build 2's layout figures.
 
-- `d2d_chan` **SIGNOFF PASS** on R14 build 2, 28 checks, `lock` compared: setup +17.95 ps at SS, hold +2.8 ps at FF, clock slew at most 46.1 ps, static drop 0.585%, 71.09 mW, lines 96.3% and branches 95.9%, mutants 100% (runs/r14_chan_route/signoff_summary.txt). Build 1 had failed `clocks` on one pin (68.7 ps at TT on `scan_lockup_16/CLK`); build 2's new stage `5_4_clock_far` gave that far sink a buffer of its own on the routed layout.
-- `d2d_chan_b` **not signed off on R14**: revision B's ECO (patch of 4b3db54) added 133 cells, removed 3 and moved none, and routed with 0 markers; it was stopped before its extraction, SLVT swaps and GDS at 07:36 UTC on 2026-12-30, when work stopped for the hand-off, so `signoff-chan-b` has not run.
+- `d2d_chan` **SIGNOFF PASS** on R14, 28 checks, `lock` compared: setup +17.95 ps at SS, hold +2.8 ps at FF, clock slew at most 46.1 ps, static drop 0.585%, 71.09 mW, lines 96.3% and branches 95.9%, mutants 100% (runs/r14_chan_route/build3_signoff.txt; build 2 read the same). Build 1 had failed `clocks` on one pin (68.7 ps at TT on `scan_lockup_16/CLK`); the stage `5_4_clock_far` gives that far sink a buffer of its own on the routed layout.
+- `d2d_chan_b`: not signed off on R14; the verdict of its second sign-off in build 3 was never read, the build folder having been lost with the machine. Revision B's ECO (patch of 4b3db54) added 133 cells, moved none, removed 3 and swapped 25 to SLVT (setup at SS -18.5 ps before the swaps, +19.7 ps after, on the flow's extraction; runs/r14_chan_route/eco_b.txt). Its first sign-off failed `frozen`: the configuration's exceptions still named the cells that the ECO removed on R13's synthesis; d24e169 names R14's (runs/r14_chan_route/build3_signoff_b_first.txt).
 
-**The block is not laid out with the mends.** Revision B's partition is not finished on R14 (above). T21 (the top on R14, at both revisions) was not
-built, so `d2d_top` and `d2d_top_b` are not signed off on the mended RTL, and neither check
-set, the views-against-flat check nor the hand-off ran on R14. The last finished layout of the block
-is R13 and T20 below, on the RTL of 60ad8e7, which lacks the mends of 29a8d4b.
+**The block is not laid out with the mends.** T21, the top on R14, was built to its final stage
+(runs/t21_top_route.rst): no overflow, 0 router markers, 15,806 hold buffers, and the flow's own
+setup -2.34 ps at SS on three port budgets before the top's ECO. The top's ECO did not run, so
+`d2d_top` and `d2d_top_b` are not signed off on the mended RTL, and neither check set, the views
+against flat nor the hand-off ran on R14. The last finished layout of the block is R13 and T20
+below, on the RTL of 60ad8e7, which lacks the mends of 29a8d4b.
 
 ### The last finished layout: R13 and T20, RTL of 60ad8e7 (lacks the mends of 29a8d4b)
 
@@ -78,7 +81,7 @@ both tops on one M6 spacing after the top's ECO, and flat setup at SS by 0.95 ps
 Figures of the build of R13 and T20 (flow and RTL of commit 60ad8e7, 2026-12-28 and 29; the steps
 of `make signoff`, then `python3 scripts/release_figures.py build`, runs/t20_top_route/figures.txt),
 at revision A unless revision B is named. That RTL lacks the mends of 29a8d4b; R14's partition
-figures on the mended RTL are in Signed off above, and no top was built on it. The partition is about 2.2 times its cell estimate; no
+figures on the mended RTL are in Signed off above; the top on it (T21) stops before its ECO. The partition is about 2.2 times its cell estimate; no
 function was cut or padded to change the count (runs/release_1_0.rst, Cell count).
 
 | Target | Limit | Measured | Source in the run |
@@ -116,10 +119,10 @@ Each figure names its run; the full items are in runs/r14_chan_route.rst, runs/s
 runs/r13_chan_route.rst, runs/t20_top_route.rst, runs/functional_faults.rst,
 runs/release_1_1_run.rst and signoff/pending.
 
-- The block on the RTL of 29a8d4b: the top (T21) is not built on R14, so `d2d_top` and `d2d_top_b` are not signed off with the two mends, and `make checks`, `make checks-b`, the views against flat and the hand-off have not run on R14. Next: `make signoff`'s steps from `top-final` on, on R14's build folder.
+- The block on the RTL of 29a8d4b: T21 (the top on R14) stops before the top's ECO, so `d2d_top` and `d2d_top_b` are not signed off with the two mends, and `make checks`, `make checks-b`, the views against flat and the hand-off have not run on R14. Next: `make signoff-step-top-eco` and the steps after it on R14's build folder (runs/t21_top_route.rst, Where T21 stops), else `make signoff` from the start, about seven hours on this machine.
 - The far-sink rule of `cts.tcl` skips the leaves that its own split makes; R14 mends the one far sink it left on the routed layout (stage `5_4_clock_far`). The rule belongs in `cts.tcl`, at the next build from the clock tree stage.
 - No release run of the RTL of 60ad8e7 either: the build above is the steps of `make signoff` run one by one in one build folder, the partition's in four builds. Release 1.1's release run (d215a93) is on the RTL before the mends.
-- Revision B on R14 is routed but not extracted, swapped or signed off (runs/r14_chan_route.rst, Revision B on R14). On R13, revision B's setup, +7.7 ps against the 5 ps band, rested on 60 SLVT swaps: the patch takes link control's `seq_clear` six gates to `accept_hold`, where two would do, as it already does with `ack_valid`. That rework is not made (runs/r13_chan_route.rst, Revision B on R13).
+- On R13, revision B's setup, +7.7 ps against the 5 ps band, rested on 60 SLVT swaps: the patch takes link control's `seq_clear` six gates to `accept_hold`, where two would do, as it already does with `ack_valid`. That rework is not made (runs/r13_chan_route.rst, Revision B on R13).
 - The partition's clock tree stage does not repeat: `optimize_mirroring` turned instances otherwise from one placement (runs/release_1_1_run.rst, Where the run leaves T19), so no build reproduces an earlier partition exactly, and the rail rule of the global route then moves other clock buffers.
 - The rail rule (a clock buffer whose rail holds another within 5.4 um to its west moves two rows) leaves 4 clock buffers in pairs on one rail in R13, in the clock-gated trees of `u_rx_check`; the IR check reads their rails under 0.66%.
 - No signal net of the partition keeps more than 64 sinks from its routing repair on (R13, build 2): a design rule of this flow, not of the specification.
@@ -149,12 +152,10 @@ The test command, which CI runs: `make ci`. It runs the model's self-check, `sig
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through scan stitching
 with its checks, and `signoff run --early` at both levels, side by side within 14 threads.
 
-CI (`.ci/run`) passed on the landing of commit 0ad478a (31 min, on a fresh clone with an empty
-`HOME`), whose flow, RTL and benches are those of 60ad8e7. The commits after it change the RTL
-(29a8d4b), the benches and the design descriptions' runs (94acbb4, 831a247), revision B's patch and
-the partition's back end (bf2d933); CI has not run on them before this landing. Here, on 831a247,
-`signoff run --only lock,design,bench,coverage,mutants` passed at both levels (partition: no mutant
-survived, 50 caught). Earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
+CI (`.ci/run`) passed on the landing of commit da1c337 (72 min, on a fresh clone with an empty
+`HOME`), whose RTL (29a8d4b), benches (831a247), revision B's patch (4b3db54) and flow (bf2d933) are
+those of R14. The commits after it change revision B's sign-off configuration (its frozen
+exceptions, d24e169), the ECO page and run records; CI has not run on them before this landing. Earlier runs are in runs/release_1_0.rst and runs/release_1_1.rst.
 
 | Command | Result |
 |---|---|
