@@ -244,3 +244,30 @@ proc release_replay_loop {} {
   }
   unset_path_exceptions -setup -to [replay_loop_ends]
 }
+
+# Setup repair holds the fabric's two control inputs to a budget tighter than the SDC's by
+# control_input_margin; hold repair and every report read the SDC's own budget. The top times these
+# pins on the partition's views, which carry none of the on-chip variation of the top's clock tree
+# (write_timing_model sets the derates aside), after the top's port buffer: run T16's boundary trace
+# (runs/t16_top_route/boundary_trace.txt) read 37.8 ps of setup at SS from fab_tx_valid with the
+# partition alone and 2.1 ps on the flat layout. The margin covers those 35.7 ps and the top's
+# 5 ps band (scripts/guard_bands.toml), with room for the spread between builds
+set control_input_margin 50.0  ;# ps
+
+proc control_inputs {} {
+  return [get_ports {fab_tx_valid fab_rx_ready}]
+}
+
+proc tighten_control_inputs {} {
+  if {$::MODE ne "func"} {
+    return
+  }
+  set_input_delay {*}$::link_outside -max [expr {$::fabric_budget + $::control_input_margin}] [control_inputs]
+}
+
+proc release_control_inputs {} {
+  if {$::MODE ne "func"} {
+    return
+  }
+  set_input_delay {*}$::link_outside -max $::fabric_budget [control_inputs]
+}

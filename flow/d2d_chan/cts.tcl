@@ -340,7 +340,9 @@ tighten_replay_loop
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 set setup_margin 0.0
+tighten_control_inputs
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+release_control_inputs
 set_dont_use $slvt_cells
 set hold_margin 10.0  ;# extraction and sign-off's one-corner sessions against the estimate here
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -21,7 +21,9 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 set setup_margin 0.0
 tighten_replay_loop
+tighten_control_inputs
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+release_control_inputs
 release_replay_loop
 detailed_placement
 optimize_mirroring

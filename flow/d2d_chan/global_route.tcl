@@ -124,7 +124,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 tighten_replay_loop
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
+tighten_control_inputs
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+release_control_inputs
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
