@@ -304,3 +304,13 @@ figures of the routed runs are in ``runs/signoff.csv``.
      - da1c337
      - the top on R14 to its final stage: 15,806 hold buffers, no overflow, 0 router markers; the flow's setup -2.34 ps at SS on three port budgets before the ECO; stopped before the top's ECO: no top sign-off, check set or hand-off on R14
      - `t21_top_route.rst <t21_top_route.rst>`__, `t21_top_route/ <t21_top_route/>`__
+   * - R15, B on R15
+     - the steps of ``make signoff`` in its order (``route-chan``, ``signoff-chan``, ``eco``, ``signoff-chan-b``), from an empty build folder
+     - 94a8d2b (RTL of 29a8d4b, patch of 4b3db54; setup repair holds ``fab_tx_valid`` and ``fab_rx_ready`` 50 ps tighter)
+     - ``d2d_chan`` SIGNOFF PASS (setup +18.95 ps, hold +4.1 ps); the control inputs keep +79.7 and +73.5 ps of setup against the SDC's budget; revision B's ECO 133 added, 0 moved, 3 removed, 25 swapped to SLVT; ``d2d_chan_b`` SIGNOFF PASS (setup +16.4 ps, hold +4.4 ps)
+     - `r15_chan_route.rst <r15_chan_route.rst>`__, `r15_chan_route/ <r15_chan_route/>`__
+   * - T22
+     - the steps of ``make signoff`` in its order after the partition's, and a timing-only sign-off of the top before its ECO
+     - 94a8d2b
+     - ``d2d_top`` SIGNOFF PASS (setup +15.5 ps, hold +3.9 ps; T21's miss from ``fab_tx_valid[3]`` now +22.5 ps), ``d2d_top_b`` SIGNOFF PASS (+9.5 ps, +3.9 ps); the top's ECO changed nothing; ``make checks`` and ``make checks-b`` FAIL on one item, ``clk_link`` insertion 607.1 ps (606.7 ps) at SS over the 595 ps required; views against flat FAIL (6,171 pin checks, at most 2.2 ps); hand-off written
+     - `t22_top_route.rst <t22_top_route.rst>`__, `t22_top_route/ <t22_top_route/>`__
