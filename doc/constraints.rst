@@ -127,6 +127,14 @@ Targets). A partition budget is therefore the top budget plus 60 ps:
 - PHY: 310 + 30 + 30 = 370 ps,
 - fabric: 440 + 30 + 30 = 500 ps.
 
+The fabric's control inputs, ``fab_tx_valid`` and ``fab_rx_ready``, keep the 500 ps budget in the
+SDC and in sign-off, but the partition's setup repair holds them to 550 ps
+(``control_input_margin``, ``flow/d2d_chan/common.tcl``); hold repair reads the SDC's budget. The
+top reads these pins well below the partition alone, by more than the 60 ps above allows for: run
+T16's boundary trace read 37.8 ps of setup at SS from ``fab_tx_valid`` with the partition alone and
+2.1 ps on the flat layout. The SDC also guards
+their hold inside the partition with ``control_hold_guard``: a minimum input delay 40 ps below 0.
+
 Ring and scan ports join neighbouring partitions. For a hop from one partition's output to the
 next one's input, the two budgets must add up to at least one period plus the hop itself: two
 port buffers, the 12 um channel and the clock difference between neighbours, taken as 200 ps.

@@ -520,7 +520,7 @@ for the clock tree and the power grid's sign-off.
        gave no gain; sign-off's extraction gives the spine's five-wide M6 the resistance of a
        minimum-width wire (about 11 against 10.1 ohm/um, ``runs/t16_top_route/wire_rc_fit.txt``).
      - the flat check's insertion at SS
-     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``; the release run reads 587.3 and 588.4 ps; T20, on R13, 588.0 and 589.3 ps
+     - listed in ``scripts/guard_bands.toml`` with its best figure (T17: 585.5 ps at SS, revision B 591.5 ps; T18: 587.0 ps). In T18 revision B read 596.4 ps, over the locked 595 ps, at the ECO's new register on a far leaf. With the revised leaf rule of ``eco/rev_b.tcl`` (doc/eco.rst, Clock nets), T19 reads 587.0 ps at revision A and 588.1 ps at revision B, whose latest register is again ``u_bond_mon/e1_block_q[106]``; the release run reads 587.3 and 588.4 ps; T20, on R13, 588.0 and 589.3 ps T22, on R15 (RTL of 29a8d4b), reads 607.1 ps at revision A and 606.7 ps at revision B, over the locked 595 ps, at P2's ``u_rx_check/out0_q[8]``: not met, listed as a miss in ``signoff/pending`` (Runs, T22).
    * - R5-6
      - Revision B's slew at FF reads 318.2 ps on ``u_tx_build/_5912_/B`` in the release run (99.4% of
        the 320 ps limit; T19 275.3 ps), past the 95% band. The pin is a far sink of the skid

@@ -63,9 +63,9 @@ so a folder is signed off only when its manifest's ``sign-off run`` line says ``
 Release 1.1 will replace release 1.0. It is not released yet: its release run (commit d215a93;
 Runs, Release 1.1: the release run) wrote all four folders from sign-off verdicts of PASS, but
 ``make checks-b`` failed on revision B's slew band, so those folders are not a release. The build
-of the mended RTL (commit 60ad8e7; Runs, R13 and T20) wrote all four folders from sign-off
-verdicts of PASS with both check sets passed, as separate steps of ``make signoff`` in one build
-folder, not as a release run.
+of the RTL of 29a8d4b (flow of 94a8d2b; Runs, R15 and T22) wrote all four folders from sign-off
+verdicts of PASS, as the steps of ``make signoff`` in one build folder, not as a release run; both
+check sets failed there on the block's ``clk_link`` insertion (607.1 ps at SS against 595 ps).
 
 Each folder holds:
 
@@ -701,8 +701,8 @@ Open at the block level (README, Open; design review):
 - The partition's views carry no on-chip variation (What the integration receives); views with
   on-chip variation are planned for release 1.1.
 - Release 1.1's views still read easier than the flat layout: 6,172 pin checks in its release run,
-  at most 2.2 ps of setup at SS and 1.7 ps of hold at FF; on the mended RTL (Runs, T20) 5,520, at
-  most 2.2 ps and 1.9 ps (T16 with R9: 10,322 pin checks, up to
+  at most 2.2 ps of setup at SS and 1.7 ps of hold at FF; on the RTL of 29a8d4b (Runs, T22)
+  6,171, at most 2.2 ps and 1.6 ps (T16 with R9: 10,322 pin checks, up to
   123.8 ps of hold at FF and 100.3 ps of setup at SS; Partition views against the flat layout).
 
 Open for the release (Runs, Release 1.0):
